@@ -1,0 +1,302 @@
+Neemucha-TRK interface
+======================
+
+This is what a user of the block sees at its ports and registers. Timing
+budgets of the ports are in the constraints and their derivation in the
+specification.
+
+Ports of trk_top
+----------------
+
+=================== ===== ====== ======== ===================================
+port                dir   width  clock    function
+=================== ===== ====== ======== ===================================
+clk_core            in    1               core clock, 120 MHz
+rst_core_n          in    1               core reset, active low, asynchronous
+dump_valid          in    1      clk_core dump record valid
+dump_ready          out   1      clk_core dump record accepted
+dump_data           in    57     clk_core dump record
+nco_valid           out   1      clk_core NCO word valid
+nco_ready           in    1      clk_core NCO word accepted
+nco_data            out   64     clk_core NCO word
+clk_fab             in    1               fabric clock, 60 MHz
+rst_fab_n           in    1               fabric reset, active low, asynchronous
+ahb_hsel            in    1      clk_fab  AHB-Lite select
+ahb_haddr           in    16     clk_fab  byte address
+ahb_htrans          in    2      clk_fab  transfer type
+ahb_hwrite          in    1      clk_fab  write
+ahb_hsize           in    3      clk_fab  size, only 2 (word) is accepted
+ahb_hwdata          in    32     clk_fab  write data
+ahb_hready          in    1      clk_fab  bus ready
+ahb_hrdata          out   32     clk_fab  read data
+ahb_hreadyout       out   1      clk_fab  slave ready
+ahb_hresp           out   1      clk_fab  error response
+scan_en             in    1               scan shift enable
+test_mode           in    1               test mode (shift and mbist)
+scan_in             in    10     see scan scan chain inputs
+scan_out            out   10     see scan scan chain outputs
+tap_tck             in    1               TAP clock, 25 MHz
+tap_trst_n          in    1               TAP reset, active low, asynchronous
+tap_tms             in    1      tap_tck  TAP mode select
+tap_tdi             in    1      tap_tck  TAP data in
+tap_tdo             out   1      tap_tck  TAP data out (falling edge)
+=================== ===== ====== ======== ===================================
+
+scan_in[7:0] and scan_out[7:0] carry two chains per slice (slice ``s`` on bits
+``2s+1:2s``), scan_in[8] and scan_out[8] the top's core domain and scan_in[9]
+and scan_out[9] its fabric domain. The TAP is not scanned. In functional mode
+scan_out is low.
+
+Ports of trk_slice
+------------------
+
+================= ===== ===== =============================================
+port              dir   width function
+================= ===== ===== =============================================
+clk_core          in    1     core clock
+rst_core_n        in    1     core reset, active low, asynchronous
+dump_valid        in    1     dump record valid
+dump_ready        out   1     dump record accepted
+dump_data         in    55    dump record without channel[1:0]
+nco_valid         out   1     NCO word valid
+nco_ready         in    1     NCO word accepted
+nco_data          out   62    NCO word without channel[1:0]
+cfg_req           in    1     cfg access, one cycle per access
+cfg_we            in    1     cfg write
+cfg_addr          in    10    cfg word address
+cfg_wdata         in    32    cfg write data
+cfg_ack           out   1     cfg access done, one cycle
+cfg_rdata         out   32    cfg read data, valid with cfg_ack
+mbist_start       in    1     start MBIST (level, in mbist mode)
+mbist_done        out   1     MBIST finished
+mbist_fail        out   3     MBIST failure: bank even, bank odd, state
+scan_en           in    1     scan shift enable
+test_mode         in    1     test mode
+scan_in           in    2     scan chain inputs
+scan_out          out   2     scan chain outputs
+================= ===== ===== =============================================
+
+Every slice output is driven by a flip-flop and every input is captured by
+flip-flops.
+
+Streams
+-------
+
+dump and nco are valid/ready streams. A word transfers on a rising edge of
+clk_core at which both valid and ready are high. The sender keeps valid high
+and the data stable until the transfer. The block never makes nco_valid
+depend on nco_ready, and may drop dump_ready in any cycle.
+
+Dump record (57 bits)
+
+====== =====================================================
+bits   field
+====== =====================================================
+56:51  channel; slice = channel[1:0], local channel = channel[5:2]
+50     band: 0 L1 C/A, 1 L5 pilot
+49:48  tap: 0 early, 1 prompt, 2 late, 3 noise
+47:24  I, signed
+23:0   Q, signed
+====== =====================================================
+
+NCO word (64 bits)
+
+====== =====================================================
+bits   field
+====== =====================================================
+63:58  channel
+57     band
+56:54  kind: 0 carrier frequency, 1 code frequency, 2 carrier aid,
+       3 code aid; 4 to 7 are not sent
+53:48  sequence number of the update, per channel and loop, modulo 64
+47:0   NCO word, two's complement
+====== =====================================================
+
+A slice sees dump_data[54:0] (``{local channel, band, tap, I, Q}``) and sends
+nco_data[61:0] (``{local channel, band, kind, sequence, word}``). The top
+removes and inserts ``channel[1:0]``.
+
+Words sent per channel
+
+========================= ==== ==== ===========================================
+event                     band kind word
+========================= ==== ==== ===========================================
+L1 prompt                 1    2    L5 carrier aid, then
+                          1    3    L5 code aid, then
+                          0    0    L1 carrier NCO word
+early and late paired     0    1    L1 code NCO word
+L5 epoch with a prompt    1    0    L5 carrier correction
+========================= ==== ==== ===========================================
+
+The sequence number counts the channel's carrier updates in carrier words
+and aid words, its DLL updates in code words and its L5 FLL updates in L5
+correction words, each from 0 after reset (the first update sends 1).
+
+The correlator bank sets the L5 carrier NCO to the latest carrier aid plus
+the latest L5 carrier correction, and the L5 code NCO to the latest code aid.
+
+Records of the same channel and band are processed in arrival order. L1 taps
+may arrive in any order; an L1 prompt reads the state as left by every earlier
+prompt of that channel. L5 pilot taps of a channel must arrive in tap order
+within a code period; the specification states how a duplicated, dropped or
+early record is counted.
+
+cfg bus
+-------
+
+The top's cfg masters issue ``cfg_req`` for one cycle with ``cfg_we``,
+``cfg_addr`` and ``cfg_wdata``, and issue no further request to that slice
+until ``cfg_ack``, which is high for one cycle. ``cfg_rdata`` is valid with
+``cfg_ack`` (zero for a write). No access is acknowledged while the slice
+clears its state SRAM after a reset or while MBIST runs.
+
+Slice address map (word addresses)
+
+============= ===== =========================================================
+address       access contents
+============= ===== =========================================================
+0x000-0x0FF   RW    state SRAM word ``{local channel[3:0], word[3:0]}``
+0x100+2c      RW    channel control of local channel c
+0x101+2c      R     channel status of local channel c
+0x120         RW    gains
+0x140+c       R     capture local channel c; returns capture status
+0x150-0x156   R     capture buffer, state words 2 to 8 of the captured channel
+0x160         R     high-half holding register
+other         R     reads 0, writes are ignored
+============= ===== =========================================================
+
+A read of state word 0, 2, 4 or 6 of a channel reads that word and the next
+one as a consistent pair (as the measurement capture does), returns the low
+word and stores the high word in the holding register. A read of word 1, 3,
+5 or 7 returns the holding register, so a 48-bit value is read low half first.
+Other state words are read directly.
+
+Channel control (0x100+2c), reset value 0
+
+====== ======================================================================
+bits   field
+====== ======================================================================
+31     L1 enable
+30     L5 enable; a write that sets it (from 0) restarts the channel's L5 state
+28:24  secondary-code phase of the first L5 code period (0 to 19)
+23:16  integration length N in code periods (20 to 160 specified; 0 reads as 256)
+15:0   bin step h, units of 2 pi / 2^16 per code period
+====== ======================================================================
+
+Channel status (0x101+2c)
+
+====== ======================================================================
+bits   field
+====== ======================================================================
+23:16  code period count n of the current epoch
+12:8   secondary-code phase k
+4      epoch bit
+3      a DLL magnitude is pending (2 early, 3 late in bit 2)
+0      L5 started
+====== ======================================================================
+
+Gains (0x120), reset value 0: kp [4:0], ki [9:5], kf [14:10], kc [19:15],
+k5 [24:20], each a left shift of 0 to 31.
+
+Capture status: bit 0 torn (the capture restarted 16 times), bits 7:4 the
+number of restarts. The capture buffer is owned by the snapshot writer: AHB
+accesses to 0x140 to 0x15F of a slice end with an ERROR response.
+
+AHB-Lite registers
+------------------
+
+Only word transfers (``ahb_hsize`` = 2) are accepted; any other size, an
+unmapped address, a write to a read-only location and an access that the
+block refuses end with the two-cycle ERROR response. Fabric registers answer
+with no wait state, snapshot reads with one, and core-domain accesses with
+wait states until the core has done the access.
+
+============== ====== ====== ================================================
+address        domain access contents
+============== ====== ====== ================================================
+0x0000         fabric R      identification 0x4E54524B
+0x0004         fabric R      status: [0] core ready, [1] MBIST running,
+                             [5:4] buffer readable, [6] fabric ready
+0x0008         fabric W      snapshot release: 1 in bit b releases buffer b
+0x0100         core   RW     snapshot control: [0] request (write 1, reads
+                             0), [1] periodic enable
+0x0104         core   RW     snapshot period in core cycles, at least 4,096
+0x0108         core   RW     snapshot status: [0] overrun (write 1 clears),
+                             [1] writer busy, [5:4] buffer handed over,
+                             [31:16] sequence number of the last snapshot
+0x010C         core   RW     gains of all four slices (read from slice 0)
+0x4000-0x7FFF  core   RW     slice s = haddr[13:12], cfg address haddr[11:2]
+0x8000-0x87FF  fabric R      snapshot buffer 0, word {channel, index}
+0x8800-0x8FFF  fabric R      snapshot buffer 1
+============== ====== ====== ================================================
+
+Snapshot
+--------
+
+A snapshot is taken on a write of the request bit or every ``period`` core
+cycles while the periodic enable is set. The writer takes a buffer that
+software has released, captures every channel's measurement words slice by
+slice, writes them with the snapshot's sequence number, and hands the buffer
+to the fabric. A buffer holds eight words per channel at word address
+``{channel[5:0], index[2:0]}``:
+
+===== =======================================================
+index contents
+===== =======================================================
+0-6   state words 2 to 8 of the channel, as captured together
+7     snapshot sequence number (32 bits, counts from 1 after reset)
+===== =======================================================
+
+If no buffer is free when a snapshot is due, the writer skips it and sets the
+overrun bit. Buffer ownership is two-way: the core hands a buffer over and the
+fabric gives it back when software writes the release bit, each through a
+synchronized handshake. A snapshot read of a buffer that is not readable ends
+with ERROR. A buffer becomes readable only once the fabric has seen the
+hand-over, so the two SRAM ports never meet on one buffer.
+
+Resets
+------
+
+Each clock domain has its own reset. Each is asserted asynchronously and
+released through its own synchronizer.
+
+While ``rst_core_n`` is low or its synchronizer has not yet released,
+dump_ready and nco_valid are low and AHB accesses to core-domain addresses end
+with ERROR. After release the slices clear their state SRAMs (256 cycles);
+then dump_ready rises. All channels are disabled, gains are 0, and both
+snapshot buffers are free once the fabric shows that it reads neither.
+A core-domain access in flight when the core reset asserts ends with ERROR.
+
+While ``rst_fab_n`` is low, and until the cycle after its synchronizer
+releases, ``ahb_hreadyout`` is low, so no transfer is accepted. The core keeps
+tracking. A core-domain access that the core has already started is completed
+and its response is dropped. After the release the fabric reads the core's
+hand-over state again before any buffer is readable; snapshot reads before
+then end with ERROR.
+
+While ``tap_trst_n`` is low the TAP is in Test-Logic-Reset with IDCODE
+selected. An MBIST run in progress continues.
+
+MBIST and TAP
+-------------
+
+MBIST runs only with test_mode high and scan_en low. It is started through
+the TAP and tests all 14 SRAMs with a March C- algorithm at core speed, each
+through its BIST port. While it runs, dump_ready and nco_valid are low and
+snapshot reads end with ERROR. After it, the core and fabric resets are
+required, because the SRAMs hold test patterns.
+
+TAP instructions (4-bit IR)
+
+====== ============= ======= ================================================
+IR     name          DR bits contents
+====== ============= ======= ================================================
+0x1    IDCODE        32      0x17A1D001
+0x8    MBIST_CTRL    1       1 starts MBIST on Update-DR
+0x9    MBIST_STATUS  16      [0] done, [1] running, [15:2] fail of each SRAM
+0xF    BYPASS        1       bypass
+====== ============= ======= ================================================
+
+Other IR values select BYPASS. The fail bits are, from bit 2 up: slice 0 bank
+even, bank odd, state; slices 1, 2 and 3 likewise; snapshot buffer 0;
+snapshot buffer 1.

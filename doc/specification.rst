@@ -1,0 +1,396 @@
+Neemucha-TRK specification
+==========================
+
+Neemucha-TRK is the cross-band aiding tracker of a dual-frequency GNSS
+receiver. It takes correlator dumps for 64 channels, each with an L1 C/A and
+an L5 pilot signal, closes the L1 carrier and code loops, runs a narrow FLL on
+the L5 pilot after long coherent integration, and returns carrier and code NCO
+words to the correlator bank. The L5 carrier and code NCOs are aided from the
+L1 carrier Doppler. The block is built in IHP SG13G2 at 120 MHz as a top level
+(``trk_top``) that places one hardened partition (``trk_slice``) four times.
+
+Ports, records and registers as seen from outside are given in the interface
+specification. This document gives the internal organisation, the arithmetic
+that the reference model and the RTL share bit for bit, and the physical plan.
+
+Conventions
+-----------
+
+All arithmetic is two's complement. The following operators are used below.
+
+============== ==========================================================
+operator       meaning
+============== ==========================================================
+``asr(x, k)``  arithmetic shift right by k (rounds toward minus infinity)
+``wrap(x, n)`` x reduced to n bits and read as signed
+``sat(x, n)``  x clamped to the signed n-bit range
+``abs(x)``     magnitude, one bit wider than x
+============== ==========================================================
+
+One cycle is one period of ``clk_core`` (8.333 ns). A code period is the
+1 ms interval in which the correlator bank sends one record per tap of a
+channel and band.
+
+Top level
+---------
+
+============== ======== ==========================================================
+unit           clock    function
+============== ======== ==========================================================
+trk_dump_dist  core     input register, one queue per slice, back-pressure
+trk_nco_merge  core     round-robin merge of the four slice streams
+trk_ahb_regs   fabric   AHB-Lite slave, register file, snapshot read port
+trk_cfg_bridge both     register accesses from fabric to the core and cfg buses
+trk_snapshot   both     snapshot writer, two 2P buffers, buffer ownership
+trk_mbist_ctrl core     starts the slice engines and its own, collects results
+trk_tap        TAP      IEEE 1149.1 TAP with MBIST data registers
+============== ======== ==========================================================
+
+Dump distribution
+~~~~~~~~~~~~~~~~~
+
+The input register accepts one record per cycle. The slice is
+``channel[1:0]``, so a channel-ordered stream spreads over all four slices.
+Each slice has a four-entry queue that falls through when it is empty. The
+input register forwards its record to the queue of the addressed slice and
+holds it while that queue is full, so ``dump_ready`` falls only when the
+addressed slice's queue is full. The top strips ``channel[1:0]`` and the slice
+sees ``dump_data[54:0]``.
+
+NCO merge
+~~~~~~~~~
+
+Each slice stream ends in a one-entry merge register. A round-robin arbiter
+picks among the merge registers that hold a word, so a slice that does not
+assert valid never holds up another. The chosen word goes to the output
+register, with the slice number inserted as ``channel[1:0]``. Words of one
+slice leave in the order that the slice sent them.
+
+Slice
+-----
+
+================ ============================================================
+unit             function
+================ ============================================================
+trk_slice_in     input register and split into L1 path, L1 tap queue and
+                 pilot queue
+trk_wipe         L5 code-period tracking and secondary-code wipe-off
+trk_binrot       complex rotation of a wiped dump by a bin phase
+                 (NumBinRot instances)
+trk_cohacc       read-modify-write of the two coherent-sum banks, epoch control
+trk_disc         four-quadrant arctangent, magnitudes, shared divider,
+                 early-minus-late and L5 bin discriminators
+trk_loop         Costas PLL with FLL assist, DLL and L5 FLL filters, state
+                 SRAM arbiter
+trk_aid          aiding scaler
+trk_slice_out    NCO word queues and output register
+trk_slice_cfg    cfg bus target, channel registers, measurement capture
+trk_slice_bist   MBIST engine for the three slice SRAMs
+================ ============================================================
+
+Every slice output is driven by a flip-flop and every slice input is captured
+by flip-flops, so no combinational path crosses the slice boundary.
+
+Input split
+~~~~~~~~~~~
+
+The slice input register holds one record. From it, an L1 prompt goes straight
+to the arctangent when the carrier update may start (see the state SRAM
+schedule), other L1 records go to a four-entry L1 tap queue, and pilot records
+go to an eight-entry pilot queue. The register holds its record while the
+destination cannot take it. L1 records therefore never wait behind pilot
+records, because the pilot queue alone absorbs the bin work. Records of a
+channel and band that is not enabled are accepted and dropped.
+
+L5 code periods
+~~~~~~~~~~~~~~~
+
+The correlator bank sends a channel's pilot taps in tap order (early, prompt,
+late, noise) within a code period. Records of different channels may
+interleave freely. For each channel, ``trk_wipe`` keeps the last pilot tap
+seen, the code period count ``n`` in the current epoch, the epoch bit, the
+secondary-code phase ``k`` (0 to 19) and the bin phase base ``theta``.
+A pilot record of tap ``t`` for channel ``c`` is handled as follows.
+
+1. If ``t`` equals the channel's last tap, the record is a duplicate. It is
+   dropped and nothing changes.
+2. Otherwise, if ``t`` is lower than the last tap, a new code period
+   begins: ``n = n + 1``, ``k = (k + 1) mod 20``,
+   ``theta = wrap(theta + h, 16)``. If ``n`` then equals the channel's
+   integration length ``N``, the epoch ends: ``n = 0``, ``theta = 0``, the
+   epoch bit flips, the first-write flags of the channel are cleared, and an
+   L5 FLL update of the finished epoch is requested.
+3. The record is wiped with chip ``k``, rotated and accumulated into the
+   current epoch. The last tap becomes ``t``.
+
+When a channel's L5 path is enabled, its state starts at ``n = 0``,
+``theta = 0``, epoch 0, first-write flags clear, ``k`` from the channel
+register and the last tap set to none. Rule 1 and rule 2 do not apply to the
+first record after the start, which therefore opens code period 0.
+
+Consequences that the testbench checks: a dropped tap changes nothing else, a
+duplicated record is ignored, and two code periods that each deliver only the
+same single tap are taken as one period.
+
+The secondary code is the 20-chip Neuman-Hofman code
+``0 0 0 0 0 1 0 0 1 1 0 1 0 1 0 0 1 1 1 0`` (chip 0 first). A chip of 1
+negates the record: ``I5 = -I``, ``Q5 = -Q`` on 25 bits, else
+``I5 = I``, ``Q5 = Q``.
+
+Bin rotation
+~~~~~~~~~~~~
+
+The eight bins ``b = 0..7`` are offsets of ``(2b - 7) h / 2`` phase units per
+code period from the aided L5 frequency, with ``h`` the channel's bin step in
+units of 2 pi / 2^16. The bin phase of a record is
+``phi_b = wrap((2b - 7) * theta, 16)``. The rotator uses
+``p = phi_b[15:6]`` (ten bits, truncated) and the sine table
+
+``T[j] = floor(2047 * sin(2 pi j / 1024) + 0.5)`` for ``j = 0..256``.
+
+With quadrant ``q = p[9:8]`` and ``r = p[7:0]``, ``S(p)`` is ``T[r]``,
+``T[256 - r]``, ``-T[r]`` or ``-T[256 - r]`` for ``q`` = 0, 1, 2, 3, and
+``C(p) = S((p + 256) mod 1024)``. The rotated dump is
+
+::
+
+   Ir = asr(I5 * C + Q5 * S + 1024, 11)
+   Qr = asr(Q5 * C - I5 * S + 1024, 11)
+
+With NumBinRot = 2, rotator 0 handles the even bins and rotator 1 the odd
+bins, one bin each per cycle. With NumBinRot = 1, one rotator handles bins 0
+to 7 in order.
+
+Coherent accumulation
+~~~~~~~~~~~~~~~~~~~~~
+
+Bank even holds bins 0, 2, 4, 6 and bank odd bins 1, 3, 5, 7. The word address
+is ``{epoch, local channel[3:0], b[2:1], tap[1:0]}`` and the word is
+``{I[31:0], Q[31:0]}``. For each record and bin,
+
+::
+
+   first:     I = sat(Ir, 32)            Q = sat(Qr, 32)
+   otherwise: I = sat(I + Ir, 32)        Q = sat(Q + Qr, 32)
+
+where "first" holds for the first record of that channel and tap in the
+epoch (the channel's first-write flag of the tap is clear). The first write
+does not read the bank.
+
+A pilot record occupies each bank for ``16 / NumBinRot`` cycles: first all of
+its reads, then all of its writes (with NumBinRot = 2, four reads then four
+writes on each bank). The next record's reads start only after the last write,
+so a record of the same channel and tap never reads a word whose update is in
+flight, and the pipeline needs neither forwarding nor a hazard stall. This
+gives ``FIGURE pilot_dump_cycles`` = 16 / NumBinRot at saturation.
+
+When an epoch ends, ``trk_cohacc`` reads the finished epoch's eight prompt
+bins (tap 1) of the channel between two records and passes them to the L5 bin
+discriminator. If the finished epoch received no prompt record, the read is
+skipped and no L5 FLL update is made.
+
+The 32-bit sum holds 160 dumps of the largest rotated value only with
+saturation, which is why it saturates rather than wraps.
+
+Arctangent
+~~~~~~~~~~
+
+Every L1 prompt starts one CORDIC arctangent in five stages of three
+iterations each. With 26-bit ``x`` and ``y`` and a 16-bit angle ``z`` in units
+of 2 pi / 2^16:
+
+::
+
+   if I < 0: x = -I, y = -Q, z = 32768
+   else:     x =  I, y =  Q, z = 0
+   for i in 0..14:
+       if y >= 0: x, y, z = x + asr(y, i), y - asr(x, i), z + A[i]
+       else:      x, y, z = x - asr(y, i), y + asr(x, i), z - A[i]
+   phase = wrap(z, 16)
+
+with ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1``.
+
+The Costas error folds the phase to plus or minus 90 degrees, and the FLL
+error is the wrapped difference from the channel's previous prompt phase,
+folded the same way so that a data bit transition does not count:
+
+::
+
+   fold(a)  = ((a + 16384) mod 32768) - 16384
+   e_pll    = fold(phase)
+   e_fll    = fold(wrap(phase - prev_phase, 16))
+
+Magnitudes and divider
+~~~~~~~~~~~~~~~~~~~~~~
+
+A tap's magnitude is ``m = abs(I) + abs(Q)`` (25 bits, unsigned). The shared
+divider computes
+
+::
+
+   div14(n, d) = 0                                   if d == 0
+               = sign(n) * floor(abs(n) * 16384 / d) otherwise
+
+for ``abs(n) <= d`` and ``d < 2^40``, so the result lies in -16384 to 16384.
+It is a restoring divider of 15 steps, one per cycle, shared by the DLL and
+the L5 bin discriminator. The DLL has priority.
+
+Loop filters
+~~~~~~~~~~~~
+
+Gains are left shifts from the gain register: ``kp``, ``ki``, ``kf`` for the
+carrier loop, ``kc`` for the DLL and ``k5`` for the L5 FLL, each 0 to 31.
+``<<`` is a left shift on 48 bits.
+
+Carrier loop, on every L1 prompt of an enabled channel:
+
+::
+
+   F  = wrap(F + (e_pll << ki) + (e_fll << kf), 48)
+   W  = wrap(F + (e_pll << kp), 48)
+   prev_phase = phase
+   P  = P + asr((m_prompt >> 9) - P, 4)                 (16 bits)
+   seq_carrier = (seq_carrier + 1) mod 64
+
+``W`` is the L1 carrier NCO word (band 0, kind carrier frequency) and the L1
+carrier Doppler ``D`` that the aid uses.
+
+DLL, when the early and late taps of a channel pair up: the early and late
+records are paired by arrival. A channel keeps one pending magnitude and
+which tap it came from. An early (late) record with a pending late (early)
+magnitude completes the pair and clears it; otherwise its magnitude becomes
+the pending one, replacing any earlier one. On each pair:
+
+::
+
+   e_dll = div14(m_early - m_late, m_early + m_late)
+   C     = wrap(C + (e_dll << kc), 48)
+   seq_dll = (seq_dll + 1) mod 64
+
+``C`` is the L1 code NCO word (band 0, kind code frequency).
+
+Noise tap, on every L1 noise record: ``N = N + asr((m_noise >> 9) - N, 4)``
+(16 bits).
+
+L5 FLL, when an epoch's prompt bins are read with magnitudes ``m0..m7`` (each
+``abs(I) + abs(Q)`` of the 32-bit sums, 33 bits):
+
+::
+
+   lo    = m0 + m1 + m2 + m3
+   hi    = m4 + m5 + m6 + m7
+   e_l5  = div14(hi - lo, hi + lo)
+   G     = wrap(G + (e_l5 << k5), 48)
+   seq_l5 = (seq_l5 + 1) mod 64
+
+``G`` is the L5 carrier frequency correction (band 1, kind carrier
+frequency). The correlator bank sets the L5 carrier NCO to the latest
+carrier aid plus the latest correction ``G``. The band 1 carrier frequency word
+therefore carries the correction alone, never the total.
+
+Aiding scaler
+~~~~~~~~~~~~~
+
+From the carrier update's ``W`` (``D``):
+
+::
+
+   carrier aid = asr(D * 840769410953908 + 2^49, 50)
+   code aid    = asr(D * 467906454791740 + 2^55, 56)
+
+The constants are ``round(115/154 * 2^50)`` and ``round(2^56/154)``. Both
+results lie within 0.57 LSB of the exact values ``D * 115/154`` and
+``D / 154`` over the whole 48-bit range of ``D``. Each aid word carries the
+sequence number of the carrier update that it comes from.
+
+Order of output words
+~~~~~~~~~~~~~~~~~~~~~
+
+A carrier update emits three words in this order: L5 carrier aid (band 1,
+kind carrier aid), L5 code aid (band 1, kind code aid), L1 carrier word
+(band 0, kind carrier frequency). They leave the slice on consecutive cycles
+when the output is ready. DLL and L5 FLL words wait in a second queue and
+leave only between carrier bundles. Each word carries the sequence number of
+the update that made it, counted per channel and per loop (carrier, DLL, L5
+FLL) from 0 after reset. The two aid words carry the carrier update's number.
+Separate counts keep every word independent of the timing between the loops.
+
+State SRAM
+~~~~~~~~~~
+
+The 256x32 state SRAM has 16 words per channel at address
+``{local channel[3:0], word[3:0]}``.
+
+===== ======================================================== ============
+word  contents                                                 writer
+===== ======================================================== ============
+0     F[31:0], carrier frequency integrator                    carrier
+1     prev_phase[15:0] in bits 31:16, F[47:32] in bits 15:0    carrier
+2     W[31:0], L1 carrier NCO word                             carrier
+3     seq_carrier in bits 21:16, W[47:32] in bits 15:0         carrier
+4     C[31:0], L1 code NCO word                                DLL
+5     seq_dll in bits 21:16, C[47:32] in bits 15:0             DLL
+6     G[31:0], L5 carrier correction                           L5 FLL
+7     seq_l5 in bits 21:16, G[47:32] in bits 15:0              L5 FLL
+8     N[15:0] in bits 31:16, P[15:0] in bits 15:0              status
+9-15  free for software                                        cfg
+===== ======================================================== ============
+
+Words 2 to 8 are the channel's seven measurement words. Unused bits read 0.
+The three sequence counts of each channel are kept in flip-flops and copied
+into words 3, 5 and 7 by the writes that update those words.
+
+The port does one access per cycle. The carrier update has a fixed pattern:
+reads of words 0 and 1 at offsets 0 and 1 from its start, and writes of
+words 0, 1, 2 and 3 at offsets 8 to 11. A reservation register of 12 bits
+shifts each cycle. A prompt starts when its pattern is free in the
+reservation register, when no carrier update of the same channel is in flight,
+and when the output queue has room for its bundle. Every other client (DLL,
+L5 FLL, cfg and measurement capture) makes single accesses in cycles that the
+reservation register leaves free, so it can never delay a carrier start.
+Among those clients the order is DLL, L5 FLL, status, cfg. Each of the DLL
+and L5 FLL clients handles one update at a time (read, compute, write). P and
+N are kept in flip-flops; the status client writes word 8 from them whenever
+either has changed since the channel's last status write, so the word settles
+to the latest P and N once traffic stops.
+
+After every core reset the slice writes zero to all 256 words before it
+raises ``dump_ready`` or acknowledges a cfg access. MBIST leaves test
+patterns in the SRAMs, and a reset can fall between the two writes of a
+48-bit value. The coherent-sum banks need no clearing, because the
+first-write flags are cleared by the reset.
+
+Measurement capture
+~~~~~~~~~~~~~~~~~~~
+
+A channel's seven measurement words are captured as one consistent set for
+the snapshot. The capture reads words 2 to 8 with single accesses and
+restarts if any of the channel's words 2 to 8 is written before the last read.
+The carrier update keeps its priority, so a capture never adds to the aid
+latency, and the set never mixes the halves of two updates. A capture that
+restarts more than 15 times reports the set as it stands with the status bit
+``torn`` set. This cannot happen at the input rates of the requirements.
+
+Aid latency budget
+------------------
+
+From an L1 prompt at the top's ``dump_data`` to the channel's L5 carrier aid
+at ``nco_data``, counted between the two handshakes, without contention:
+
+================================================ ======
+stage                                            cycles
+================================================ ======
+top input register, per-slice queue              2
+slice input register and split                   1
+arctangent, three iterations a stage             5
+carrier loop filter with FLL assist              3
+aiding scaler                                    2
+slice output register                            1
+top merge register, top output register          2
+total                                            16
+================================================ ======
+
+The code aid leaves one cycle after the carrier aid (17), and the L1 carrier
+word one cycle later. The testbench reports the worst of the two aid words as
+``FIGURE aid_latency_cycles``, against the limit of 19. The state words are
+read during the arctangent, so they add no cycle.
