@@ -152,18 +152,18 @@ clears its state SRAM after a reset or while MBIST runs.
 
 Slice address map (word addresses)
 
-============= ===== =========================================================
+============= ====== ========================================================
 address       access contents
-============= ===== =========================================================
-0x000-0x0FF   RW    state SRAM word ``{local channel[3:0], word[3:0]}``
-0x100+2c      RW    channel control of local channel c
-0x101+2c      R     channel status of local channel c
-0x120         RW    gains
-0x140+c       R     capture local channel c; returns capture status
-0x150-0x156   R     capture buffer, state words 2 to 8 of the captured channel
-0x160         R     high-half holding register
-other         R     reads 0, writes are ignored
-============= ===== =========================================================
+============= ====== ========================================================
+0x000-0x0FF   RW     state SRAM word ``{local channel[3:0], word[3:0]}``
+0x100+2c      RW     channel control of local channel c
+0x101+2c      R      channel status of local channel c
+0x120         RW     gains
+0x140+c       R      capture local channel c, returns capture status
+0x150-0x156   R      capture buffer, state words 2 to 8 of the captured channel
+0x160         R      high-half holding register
+other         R      reads 0, writes are ignored
+============= ====== ========================================================
 
 A read of state word 0, 2, 4 or 6 of a channel reads that word and the next
 one as a consistent pair (as the measurement capture does), returns the low
@@ -262,8 +262,9 @@ released through its own synchronizer.
 
 While ``rst_core_n`` is low or its synchronizer has not yet released,
 dump_ready and nco_valid are low and AHB accesses to core-domain addresses end
-with ERROR. After release the slices clear their state SRAMs (256 cycles);
-then dump_ready rises. All channels are disabled, gains are 0, and both
+with ERROR. After release the slices clear their state SRAMs, which takes
+256 cycles after the slice's own reset synchronizer has released; only then
+does dump_ready rise. All channels are disabled, gains are 0, and both
 snapshot buffers are free once the fabric shows that it reads neither.
 A core-domain access in flight when the core reset asserts ends with ERROR.
 
@@ -282,9 +283,17 @@ MBIST and TAP
 
 MBIST runs only with test_mode high and scan_en low. It is started through
 the TAP and tests all 14 SRAMs with a March C- algorithm at core speed, each
-through its BIST port. While it runs, dump_ready and nco_valid are low and
-snapshot reads end with ERROR. After it, the core and fabric resets are
-required, because the SRAMs hold test patterns.
+through its BIST port, on a solid and a checkerboard background. A run starts
+when the MBIST_CTRL bit changes from 0 to 1, at most once per core reset, and
+takes about 21,600 core cycles. From the start until the next core reset,
+dump_ready and nco_valid are low, no cfg access is acknowledged, and snapshot
+reads end with ERROR. The core and fabric resets are then required, because
+the SRAMs hold test patterns.
+
+While test_mode is high the reset synchronizers are bypassed, so each reset
+acts straight from its pin. test_mode changes only while the clocks are
+stopped, and the resets that follow MBIST are applied after test_mode has
+returned to 0.
 
 TAP instructions (4-bit IR)
 
@@ -297,6 +306,7 @@ IR     name          DR bits contents
 0xF    BYPASS        1       bypass
 ====== ============= ======= ================================================
 
-Other IR values select BYPASS. The fail bits are, from bit 2 up: slice 0 bank
+Other IR values select BYPASS. The MBIST_STATUS fail bits read 0 until done
+is seen in the TAP clock domain, two TAP clock edges after it is set. The fail bits are, from bit 2 up: slice 0 bank
 even, bank odd, state; slices 1, 2 and 3 likewise; snapshot buffer 0;
 snapshot buffer 1.

@@ -10,8 +10,10 @@ L1 carrier Doppler. The block is built in IHP SG13G2 at 120 MHz as a top level
 (``trk_top``) that places one hardened partition (``trk_slice``) four times.
 
 Ports, records and registers as seen from outside are given in the interface
-specification. This document gives the internal organisation, the arithmetic
-that the reference model and the RTL share bit for bit, and the physical plan.
+specification. This document gives the internal organisation and the
+arithmetic that the reference model and the RTL share bit for bit. Clocks,
+resets and test, the floorplan and the power grid have documents of their
+own.
 
 Conventions
 -----------
@@ -394,3 +396,59 @@ The code aid leaves one cycle after the carrier aid (17), and the L1 carrier
 word one cycle later. The testbench reports the worst of the two aid words as
 ``FIGURE aid_latency_cycles``, against the limit of 19. The state words are
 read during the arctangent, so they add no cycle.
+
+Test case files
+---------------
+
+The reference model writes each test case as a folder ``tests/cases/NAME``
+that the testbench reads with ``$readmemh``. Every file holds one hex value a
+line, with no comments or blank lines.
+
+=========== ================ ===================================================
+file        digits a line    contents
+=========== ================ ===================================================
+counts.hex  any              four lines: setup entries, dump entries, expected
+                             words, measurement words (448, or 0 if unchecked)
+setup.hex   12               ``{ahb address[15:0], data[31:0]}``, AHB word
+                             writes done in order after reset, each completed
+                             before the next, before any dump
+dumps.hex   16               ``{gap[6:0], record[56:0]}``: dump_valid stays low
+                             for ``gap`` cycles, then the record is presented
+                             until it is accepted
+expect.hex  16               the expected NCO words in the model's order
+meas.hex    8                448 words, channel 0 to 63, state words 2 to 8 of
+                             each, as they stand once every dump is processed
+=========== ================ ===================================================
+
+The testbench compares the words it receives for each key
+``{channel, band, kind}`` in order with the model's words of that key, and the
+totals must match. A snapshot taken once the traffic has drained must equal
+meas.hex at buffer indices 0 to 6.
+
+The cases are:
+
+============ ================================================================
+case         contents
+============ ================================================================
+workload     all 64 channels on both bands, integration length 20, records in
+             the workload order, no gaps, at least one epoch end per channel
+latency      traffic on a few channels, one at a time, each code period with
+             the channel's four L5 records ahead of its four L1 records and
+             about 60 idle cycles between periods
+invariant    carrier words crossing bit 32 both ways and near the 48-bit
+             extremes, large gains
+backpressure a few channels and code periods with random gaps
+taps         L1 taps shuffled, duplicated and dropped; L5 records duplicated
+             and dropped in tap order; channels interleaved
+epochs       integration lengths from 20 to 160, several epoch flips
+short        four channels, three code periods, for checks after resets
+============ ================================================================
+
+The workload order is: for each code period, for each tap (early, prompt,
+late, noise), for each channel 0 to 63, the channel's L1 record and then its
+L5 record. Consecutive pairs of records therefore go to the four slices in
+turn, and
+each slice receives one pilot record every eight cycles, which keeps every
+slice's bin engine saturated. Generated signals carry a drifting carrier
+phase, L1 data bits, the L5 secondary code and noise from a seeded generator,
+so every loop sees nonzero errors. Each case stays under about 25,000 records.

@@ -1,0 +1,195 @@
+Clocks, resets and test
+=======================
+
+The block has three clocks, each with its own reset, and three modes selected
+by ``test_mode`` and ``scan_en``. The core clock runs the slices, dump
+distribution, NCO merge, the snapshot writer and MBIST. The fabric clock runs
+the AHB-Lite slave and the snapshot read port. The TAP clock runs only the
+TAP. The three clocks are asynchronous to each other, and every crossing
+between them is a synchronized handshake.
+
+Clocks
+------
+
+======== ========= ======= ==========================================
+clock    period    source  logic
+======== ========= ======= ==========================================
+clk_core 8.333 ns  pin     slices, trk_dump_dist, trk_nco_merge,
+                           trk_snapshot writer, trk_mbist_ctrl
+clk_fab  16.667 ns pin     trk_ahb_regs, fabric side of trk_cfg_bridge
+                           and trk_snapshot
+tap_tck  40 ns     pin     trk_tap
+======== ========= ======= ==========================================
+
+The core period is set at the slow corner (1.08 V, 125 C). Setup uncertainty
+is 3% of each period and hold uncertainty is 50 ps. Timing uses 5% early and
+late derates at every corner.
+
+======== ============== ============= =========
+clock    setup          hold          derate
+======== ============== ============= =========
+clk_core 0.25 ns        0.05 ns       0.95/1.05
+clk_fab  0.50 ns        0.05 ns       0.95/1.05
+tap_tck  1.20 ns        0.05 ns       0.95/1.05
+======== ============== ============= =========
+
+Modes
+-----
+
+Each mode is a constraint set with case analysis on the two test pins.
+
+====== ========= ======= =========================================== ===========================
+mode   test_mode scan_en periods                                     what it times
+====== ========= ======= =========================================== ===========================
+func   0         0       clk_core 8.333, clk_fab 16.667, tap_tck 40  normal operation
+shift  1         1       every clock 40 ns from the tester           scan shift
+mbist  1         0       clk_core 8.333, clk_fab 16.667, tap_tck 40  MBIST and at-speed capture
+====== ========= ======= =========================================== ===========================
+
+The TAP is clocked in every mode, and its port budgets (10 ns of
+``tap_tck``) apply in every mode, because MBIST is started and read through it.
+In shift mode ``clk_core`` and ``clk_fab`` are separate tester clocks at
+25 MHz, and no scan chain crosses between them.
+
+Port budgets are taken from the mean clock arrival.
+
+============================= ================ ============= ==========
+ports                         clock            in and out    modes
+============================= ================ ============= ==========
+dump\_, nco\_                 clk_core         3.3 ns        func, mbist
+ahb\_                         clk_fab          9.0 ns        func, mbist
+scan_in, scan_out             shift clocks     10 ns         shift
+tap_tms, tap_tdi, tap_tdo     tap_tck          10 ns         all
+============================= ================ ============= ==========
+
+Resets
+------
+
+Each domain has one active-low reset pin. The reset is asserted
+asynchronously and released through a two-flop synchronizer
+(``trk_reset_sync``) clocked by the domain's own clock, so the release is
+an ordinary timed path with recovery and removal checks.
+
+========== ======== ================================================
+pin        clock    synchronized copy drives
+========== ======== ================================================
+rst_core_n clk_core core logic of the top, and rst_core_n of each slice
+rst_fab_n  clk_fab  fabric logic, including ahb_hreadyout
+tap_trst_n tap_tck  trk_tap
+========== ======== ================================================
+
+Each slice passes its ``rst_core_n`` through its own ``trk_reset_sync``
+again. The top's copy reaches four slices over long wires, and the second
+synchronizer keeps every recovery path inside the slice short.
+
+With ``test_mode`` high the synchronizer is bypassed and the reset pin drives
+the domain directly, so the tester controls reset during scan and MBIST. The
+resets that follow MBIST are applied after ``test_mode`` has returned to 0,
+so they are released through the synchronizers as in normal operation.
+``test_mode`` changes only while the clocks are stopped, because it also
+switches the snapshot SRAMs' port B clock.
+
+What a reset of one domain alone does at the ports is given in the interface
+specification, section Resets.
+
+Clock-domain crossings
+----------------------
+
+Every crossing carries held data with a two-flop synchronizer (``trk_sync``)
+on the control signal, the scheme that signoff calls "qualified". The data
+is stable for at least two destination cycles before the synchronized
+control signal samples it.
+
+======================== =========== ============ ==================================
+crossing                 from        to           signals
+======================== =========== ============ ==================================
+register access          clk_fab     clk_core     request, address, write data
+access done              clk_core    clk_fab      acknowledge, read data
+buffer hand-over         clk_core    clk_fab      hand-over state of each buffer
+buffer release           clk_fab     clk_core     release state of each buffer
+MBIST start              tap_tck     clk_core     start level from MBIST_CTRL
+MBIST status             clk_core    tap_tck      done, running, fail bits
+resets                   pin         each domain  rst_core_n, rst_fab_n, tap_trst_n
+======================== =========== ============ ==================================
+
+Each crossing path, from the launching register (or the reset pin) to the
+first synchronizer stage and to the held data's capture register, has a
+``set_max_delay`` of 8.333 ns, one core period, and a false hold path. The
+bound keeps the data and the control signal within one fast cycle of each
+other, which is all that the handshake needs. Hold is not checked on these
+paths because the data is held by the protocol and not by the clock.
+
+The two ports of a snapshot SRAM are not a crossing. The buffer ownership
+handshake keeps port A (core) and port B (fabric) off the same buffer, and
+the macro has no timing arc between its ports.
+
+Snapshot SRAM port B clock
+--------------------------
+
+In the 2P 512x32 Liberty, B_DOUT is timed only from B_CLK. A wrapped clock
+mux (``trk_clock_mux``) therefore drives B_CLK and B_BIST_CLK together. It
+selects ``clk_fab`` with ``test_mode`` low and ``clk_core`` with
+``test_mode`` high. Case analysis on ``test_mode`` leaves one clock on port B
+in each mode, so the core-speed BIST read of port B is timed in mbist mode.
+Its clock to B_DOUT is about 6.6 ns at the slow corner (6.9 ns with the late
+derate), against 8.08 ns.
+
+Port A of every SRAM has A_CLK and A_BIST_CLK on one net, for the same
+reason.
+
+SRAM read path
+--------------
+
+The SRAM read is the longest path in the core domain. The 512x64 banks give
+6.42 ns from clock to DOUT at the slow corner, and 6.74 ns with the late
+derate, against 8.08 ns of period less setup uncertainty. Every SRAM output
+goes straight into a register placed at the macro pins, with no logic
+between.
+
+The SRAM clock pins are tapped about 0.4 ns earlier in the clock tree than
+their capture registers. This moves 0.4 ns of margin from the SRAM input
+paths, which are short, to the read path. The earlier SRAM clock also covers
+part of the SRAM input hold time, which reaches about 1.2 ns at the slow
+corner, and placed hold buffers cover the rest. The cell budget allows about
+1,000 hold cells per slice.
+
+Clock gating
+------------
+
+Register groups that share a load enable are clocked through
+``trk_clock_gate``, which wraps ``sg13g2_slgcp_1``. Its test enable (SCE) is
+tied to ``scan_en``, so every gated register shifts in shift mode. No gate is
+placed on the SRAM clock pins or on the synchronizers.
+
+Scan
+----
+
+The design has full scan. The TAP is not scanned, because it must keep
+working while the chains shift.
+
+================ ============== ==================================
+chain pins       clock in shift contents
+================ ============== ==================================
+scan_in[2s+1:2s] clk_core       slice s, two chains, on the slice's
+                                scan_in[1:0]
+scan_in[8]       clk_core       top core domain
+scan_in[9]       clk_fab        top fabric domain
+================ ============== ==================================
+
+No chain ends on the first stage of a synchronizer. That stage must drive
+only the second stage, so that its output net stays short for the settling
+time. Chains are balanced by the flow, and a shift simulation of every chain
+runs on the final netlist.
+
+MBIST
+-----
+
+MBIST runs in mbist mode at the functional periods. ``trk_mbist_ctrl``
+starts the four slice engines and its own engine for the two snapshot SRAMs
+from the TAP's MBIST_CTRL register, through the TAP to core crossing. Every
+BIST path is then a single-cycle path on ``clk_core``, port B of the
+snapshot SRAMs included. The same mode times scan capture at speed.
+
+An engine changes an SRAM's BIST enable only while both its functional and
+its BIST memory enables are low, as the datasheet requires one cycle before
+and after the change.

@@ -1,0 +1,253 @@
+Power grid
+==========
+
+The block has one supply net pair, VDD and VSS, fed from the chip's ring at
+ten taps on TopMetal2. Each slice is a hardened macro whose supply pins are
+its TopMetal1 straps. The top connects to those pins from TopMetal2 straps
+that run only horizontally over the slices, and it carries all vertical
+current on TopMetal1 in its own regions. The SRAMs' supply pins are Metal4
+stripes, which are crossed by Metal5 straps.
+
+Supply taps
+-----------
+
+There are five VDD and five VSS taps on TopMetal2. The north edge has VDD,
+VSS, VDD, VSS, VDD from west to east at x = (i + 0.5) W / 5. The south edge
+has VSS, VDD, VSS, VDD, VSS at x = (i + 0.5) (W - 400) / 5, so that no tap
+falls in the keep-out. For the estimated die width W = 3,107.36 um:
+
+===== ===== ============ =========================
+edge  net   x (um)       over
+===== ===== ============ =========================
+north VDD   310.74       NW slice
+north VSS   932.21       NW slice
+north VDD   1,553.68     NE slice
+north VSS   2,175.15     NE slice
+north VDD   2,796.62     east band
+south VSS   270.74       SW slice
+south VDD   812.21       SW slice
+south VSS   1,353.68     channel
+south VDD   1,895.15     SE slice
+south VSS   2,436.62     SE slice
+===== ===== ============ =========================
+
+The positions move with W and are recomputed from the final die width.
+
+Top grid
+--------
+
+TopMetal2 straps run horizontally across the die, 10 um wide, VDD and VSS
+alternating every 20 um. Straps below y = 400 um stop at the keep-out. Over
+the slices these are the only top supply wires, and they meet every slice
+TopMetal1 strap of their own net with a TopVia2 array.
+
+Each ring margin along the north and south edges holds two TopMetal2 rails,
+12 um each at the starting margin width. On the north edge the outer rail is VDD and the inner rail VSS. The
+outer rail is cut at each VSS tap, so each of its three pieces holds one VDD
+tap, and each VSS tap passes through its cut to the inner rail. The south
+edge is the same with the nets exchanged. Both south rails end at the
+keep-out. No tap connection crosses the other net on one layer.
+
+Vertical current runs in the top's own regions, on TopMetal1 and, in the
+east and west ring margins, also on TopMetal2:
+
+================== ============================================ ============
+region             straps                                       extent
+================== ============================================ ============
+west ring margin   VDD on TopMetal1, VSS on TopMetal2, width    full height
+                   from section Vertical current in the top
+channel            one VDD and one VSS, 17 um each              full height
+east band, strip   one VDD and one VSS, 12 um each, in the      full height
+                   30 um west of the keep-out
+east band          VDD and VSS pairs, 20 um each, 100 um pitch  from y = 400
+east ring margin   as the west ring margin                      from y = 400
+middle band        VDD and VSS pairs, 10 um each, 100 um pitch  band height
+================== ============================================ ============
+
+Each TopMetal1 strap joins the TopMetal2 straps and rails of its own net with
+TopVia2 arrays, and feeds the top's own cells through stacked vias to the
+Metal1 rails. Over the snapshot SRAMs, Metal5 straps are added as in the
+slice.
+
+Slice grid
+----------
+
+================= ========================================================
+layer             use
+================= ========================================================
+Metal1            cell rails (0.44 um), on every row
+Metal5            straps over the SRAMs only, 1.5 um (section SRAM straps)
+TopMetal1         straps, 2.2 um, VDD and VSS alternating every 40 um, full
+                  height, which are the slice's supply pins
+================= ========================================================
+
+Over logic, each TopMetal1 strap drops to the Metal1 rails through a via
+stack at every crossing. Over an SRAM it drops to the Metal5 straps through
+TopVia1, and the Metal5 straps cross the macro's Metal4 VDD!, VDDARRAY! and
+VSS! pins with Via4 arrays. A 2.2 um TopMetal1 strap takes one column of
+TopVia2 cuts (0.9 um cut, 0.5 um enclosure), so a crossing with a 10 um
+TopMetal2 strap holds five cuts.
+
+Budgets
+-------
+
+The requirement is a static drop of at most 2% per rail at 1.25 times the
+peak workload's power. The drop is linear in current, so this is 1.6% at the
+workload's own power, which is what the IR check measures. Because the drops
+of the two levels add, the 1.6% is shared out as 0.8% for the slice, fed at
+its TopMetal1 pins, and 0.8% for the top, fed at the ten taps. At the IR
+check's 1.2 V this is 9.6 mV per rail and level.
+
+The top's 9.6 mV is split further for sizing: 6.4 mV for the vertical
+TopMetal1, 2.4 mV for the edge rails and 0.8 mV for the TopMetal2 straps
+over the slices.
+
+Current density is held in every strap and via to 70% of the technology
+LEF's DCCURRENTDENSITY AVERAGE at 1.25 times the workload's currents, at both
+levels. Routing-layer values are per um of width and cut-layer values are
+applied per cut.
+
+========= =========== ===================== ===================
+layer     LEF limit   70% at 1.25x          same, at 1x
+========= =========== ===================== ===================
+Metal1    1 mA/um     0.70 mA/um            0.56 mA/um
+Metal5    2 mA/um     1.40 mA/um            1.12 mA/um
+Via1-Via4 0.4 mA      0.28 mA a cut         0.224 mA a cut
+TopVia1   1.4 mA      0.98 mA a cut         0.784 mA a cut
+TopMetal1 15 mA/um    10.5 mA/um            8.4 mA/um
+TopVia2   10 mA       7.0 mA a cut          5.6 mA a cut
+TopMetal2 16 mA/um    11.2 mA/um            8.96 mA/um
+========= =========== ===================== ===================
+
+The sheet resistances used below are the LEF's: 0.103 ohm/sq for Metal5,
+0.021 for TopMetal1 and 0.0145 for TopMetal2.
+
+SRAM straps
+-----------
+
+The coherent-sum bank's datasheet gives 91.4 uW/MHz of typical power at
+1.2 V. In the workload each bank makes an access every cycle, so at 120 MHz
+it draws 10.97 mW, or 9.14 mA. The fast-corner figure (108.3 uW/MHz at
+1.32 V) gives 9.85 mA, which lies within the factor 1.25. Sized current:
+1.25 x 9.14 = 11.43 mA per bank. VSS! carries all of it. The split between
+VDD! and VDDARRAY! is not given, so each is sized for all of it.
+
+Over each 512x64 bank there are four Metal5 straps: a VDD strap across the
+interface rows (macro y below 38.8 um), where it crosses 64 short VDD! pins
+and the 4 full-height ones, a VDD strap across the array, where it crosses
+64 VDDARRAY! pins and the 4 full-height VDD! pins, and one VSS strap in each
+region, crossing the 68 VSS! pins. Each strap therefore has 64 to 68
+crossings.
+
+============================= ================================= ============
+quantity                      arithmetic                        value
+============================= ================================= ============
+Via4 cuts needed per net      11.43 / 0.28                      41
+cuts per crossing, 1.5 x 2.81 3 across the strap x 6 along      18
+Via4 cuts per strap           18 x 64 (at least)                1,152
+Metal5 current, worst segment 11.43 x 80 / 784.48               1.17 mA
+Metal5 width needed           1.17 / 1.40                       0.83 um
+Metal5 width chosen           two TopVia1 rows per feed         1.5 um
+Metal5 load at 1.25x          1.17 / 1.5                        39% of LEF
+TopVia1 at a feed             2 x 2 cuts, worst feed 1.75 mA    31% of LEF
+============================= ================================= ============
+
+The cut arrays use the Via4 pitch of 0.48 um (0.19 um cut, 0.29 um in arrays)
+and 0.05 um enclosure. Even one cut per crossing would meet the 41 cuts, so
+Via4 never limits. The Metal5 width is set by the current along the strap.
+Each strap is fed by TopVia1 from every slice TopMetal1 strap of its net, one
+every 80 um, and a segment beside a feed carries at most the current of one
+feed pitch of pins. The worst feed is the last one before a macro end, which
+serves up to 120 um of pins (1.75 mA). A strap of 0.83 um would meet the
+limit. The width of 1.5 um is the least that takes two rows of TopVia1 cuts,
+and the four straps take 6 um of the 191.34 um macro height, so Metal5 over
+the banks stays almost entirely free for signals.
+
+The same straps serve the state SRAM (37.7 uW/MHz, 4.72 mA sized) and the
+top's snapshot SRAMs (47.6 uW/MHz, sized with both ports at 120 MHz as
+11.9 mA, under TopMetal1 straps of the middle band every 100 um), with a
+worst Metal5 segment of 0.91 mA and 1.74 mA. Both are within the limit.
+
+All SRAM figures are the datasheet's typical power. They are confirmed against
+signoff's per-instance power of the routed workload, which has not been run.
+
+Vertical current in the top
+---------------------------
+
+The top's IR analysis sees each slice as a macro and draws the slice's
+current at its pins. It does not count current through the slices' own
+TopMetal1, so the top's share must be met by the TopMetal2 straps and the
+top's TopMetal1 alone.
+
+A slice that draws a current I evenly over its height L from one edge, through
+vertical TopMetal1 of total width w per net, drops I x 0.021 x L / (2 w). With
+L = 1,043.28 um this is 10.95 mV for 1 mA through 1 um. The 6.4 mV share then
+needs 1.71 um of vertical TopMetal1 per net for every mA of the slice.
+
+A slice in the west column is fed through the west ring margin (12 um per
+net) and about half of the channel (8.5 um per net), which is 20.5 um, or
+12.0 mA at 6.4 mV. The SE slice is fed from the south through half of the
+channel and the strip west of the keep-out, which is also 20.5 um. The NE
+slice has the east band and is far better fed.
+
+The two banks alone draw 18.3 mA per slice in the workload. Even with the
+whole 9.6 mV, 20.5 um carries 18.0 mA. Margins of 30 um with one TopMetal1
+strap per net therefore cannot meet the top's 0.8% for the west column and
+the SE slice, whatever the slice's logic draws. This is why the east and west
+ring margins are built as follows.
+
+* The ring margins carry both layers. In the west and east margins TopMetal1
+  carries VDD over the full width and TopMetal2 carries VSS, which counts 1.45
+  times its width because of its lower sheet resistance. VDD straps over the
+  slices stop short of the TopMetal2 strap and drop onto the TopMetal1 strap
+  beside it, and the south inner VDD rail does the same, so nothing crosses
+  on one layer. The north and south margins keep their two TopMetal2 rails.
+* The ring margins are widened. For a slice current I at the workload, a
+  west margin of width M gives M - 4 um of VDD and 1.45 (M - 17) um of VSS,
+  each plus the 8.5 um from the channel, and both must reach 1.71 I um. The
+  edge rails are sized the same way, for the tap current that flows along them
+  to the nearest vertical strap, within 2.4 mV.
+
+Every 10 um added to the east and west margins widens the die by 20 um and,
+for 1.25:1, heightens it by 16 um. The margin width is fixed from the slice's
+workload current before the top floorplan is fixed.
+
+Through-current in the slices
+-----------------------------
+
+In silicon, the slices' TopMetal1 straps carry part of the vertical current
+in parallel with the top's. The current in a slice strap of width 2.2 um is
+bounded by the vertical voltage gradient of the top's own solution, which is
+steeper than the real one because the slice paths are left out. Near the
+feeding edge that gradient is I x 0.021 / w per um, so a slice strap carries
+at most I x 2.2 / w. With 20.5 um of vertical TopMetal1 that is 0.11 I per
+strap. With the slice's own current of I / 16 per strap added, the strap
+stays within the 23.1 mA that 2.2 um of TopMetal1 may carry at 1.25x as long
+as the slice draws less than about 100 mA.
+
+The routed check takes the bound from the top's voltage file instead: for
+each slice strap, the largest voltage difference between two neighbouring
+TopVia2 crossings of its net divided by the strap's resistance between them.
+It adds that current, times 1.25, to the slice's own current in the strap and
+to the TopVia2 arrays at both crossings.
+
+Figures and runs
+----------------
+
+============================ ============================================ ========
+figure                       from                                         status
+============================ ============================================ ========
+SRAM currents                kit datasheets, this chapter                 derived
+slice workload current       signoff power of trk_slice, workload run     not run
+ring margin and rail widths  this chapter's rules, from that current      open
+slice IR drop (0.8%)         signoff ir of the routed trk_slice           not run
+top IR drop (0.8%)           signoff ir of the routed trk_top             not run
+current density, both levels routed current-density check on each         not run
+                             level's current file, with the
+                             through-current bound
+per-instance SRAM power      signoff power, instance table                not run
+============================ ============================================ ========
+
+No power, IR or current-density run has been made yet. The figures above
+that are marked derived come from the kit's typical-corner datasheets, and
+are estimates until the routed runs confirm them.
