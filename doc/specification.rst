@@ -68,6 +68,39 @@ assert valid never holds up another. The chosen word goes to the output
 register, with the slice number inserted as ``channel[1:0]``. Words of one
 slice leave in the order that the slice sent them.
 
+Snapshot ownership
+~~~~~~~~~~~~~~~~~~
+
+Each snapshot buffer has two handshake bits, ``handed[b]`` from the core and
+``released[b]`` from the fabric, and the two sides exchange ``core_alive`` and
+``waiting_core``. Every one of these crosses through a two-flop synchronizer.
+
+========== ================= ============================ ====================== =================
+side       state             outputs                      leaves when            next
+========== ================= ============================ ====================== =================
+core       wait for fabric   handed 0, core_alive 0       waiting_core seen 1    both buffers free
+core       free              handed 0                     snapshot due, chosen   filling
+core       filling           port A writes                last word written      handed
+core       handed            handed 1                     released seen 1        returning
+core       returning         handed 0                     released seen 0        free
+fabric     waiting           waiting_core 1, none         core_alive seen 1      idle
+                             readable                     for two cycles
+fabric     idle              released 0                   handed seen 1          readable
+fabric     readable          port B reads allowed         release write          releasing
+fabric     releasing         released 1                   handed seen 0          idle
+========== ================= ============================ ====================== =================
+
+The core starts in "wait for fabric" after its reset, and the fabric in
+"waiting" after its own. When the fabric sees ``core_alive`` fall, both of its
+buffers return to idle and it waits again. A buffer is therefore readable
+only while the core holds it in "handed", and the core writes only a buffer
+that the fabric has shown idle, so the two ports of one SRAM never meet. A
+release written just before a fabric reset can be lost, and the buffer then
+becomes readable again. Snapshot reads are refused while test_mode is high,
+because port B then runs on clk_core. A snapshot that falls due while the
+writer is busy or no buffer is free is skipped and sets the overrun bit. The
+capture status of each channel is not kept in the buffer.
+
 Slice
 -----
 
