@@ -163,6 +163,14 @@ When a channel's L5 path is enabled, its state starts at ``n = 0``,
 register and the last tap set to none. Rule 1 and rule 2 do not apply to the
 first record after the start, which therefore opens code period 0.
 
+The count ``n`` is eight bits and wraps, and the epoch ends when the
+incremented count equals ``N`` modulo 256 (``N`` = 0 stands for 256). A
+secondary-code phase above 19 in the channel register starts at that value
+modulo 20. A record of a disabled channel changes nothing, and enabling the
+channel again restarts it. When the start of a channel and one of its records
+meet in one cycle, the record sees the restarted state. The status bit "L5
+started" is set by the first record after a start.
+
 Consequences that the testbench checks: a dropped tap changes nothing else, a
 duplicated record is ignored, and two code periods that each deliver only the
 same single tap are taken as one period.
