@@ -1,7 +1,7 @@
 package trk_pkg;
 
   // sizing
-  localparam int NumBinRot = 2;
+  localparam int NumBinRot = 1;
   localparam int NumSlices = 4;
   localparam int NumLocalChannels = 16;
 

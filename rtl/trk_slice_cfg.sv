@@ -101,7 +101,8 @@ module trk_slice_cfg (
   logic [15:0][30:0] control;
 
   for (genvar c = 0; c < 16; c++) begin : g_control
-    logic gated_clk;
+    logic        gated_clk;
+    logic [30:0] value;
 
     assign control_write[c] = start && request_we && is_control && (request_channel == 4'(c));
 
@@ -114,11 +115,13 @@ module trk_slice_cfg (
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
-        control[c] <= '0;
+        value <= '0;
       end else begin
-        control[c] <= {request_wdata[31:30], request_wdata[28:0]};
+        value <= {request_wdata[31:30], request_wdata[28:0]};
       end
     end
+
+    assign control[c] = value;
 
     assign ch_l1_enable[c] = control[c][30];
     assign ch_l5_enable[c] = control[c][29];
