@@ -165,6 +165,10 @@ address       access contents
 other         R      reads 0, writes are ignored
 ============= ====== ========================================================
 
+Over AHB, a write to the channel status, the capture addresses or the holding
+register ends with ERROR and changes nothing. A write to an address marked
+"other" completes and is ignored.
+
 A read of state word 0, 2, 4 or 6 of a channel reads that word and the next
 one as a consistent pair (as the measurement capture does), returns the low
 word and stores the high word in the holding register. A read of word 1, 3,

@@ -171,6 +171,13 @@ channel again restarts it. When the start of a channel and one of its records
 meet in one cycle, the record sees the restarted state. The status bit "L5
 started" is set by the first record after a start.
 
+Disabling the L5 path freezes its state. A restart sets only the code-period
+state above; the loop states F, C and G and the sequence counts are kept
+until a core reset. A control write while the L5 path stays enabled takes the
+new ``N`` and ``h`` at once, and the new secondary-code phase at the next
+start. Aid words are sent for every L1 prompt of a channel whose L1 path is
+enabled, whatever its L5 enable.
+
 Consequences that the testbench checks: a dropped tap changes nothing else, a
 duplicated record is ignored, and two code periods that each deliver only the
 same single tap are taken as one period.
@@ -232,8 +239,9 @@ bins (tap 1) of the channel between two records and passes them to the L5 bin
 discriminator. If the finished epoch received no prompt record, the read is
 skipped and no L5 FLL update is made.
 
-The 32-bit sum holds 160 dumps of the largest rotated value only with
-saturation, which is why it saturates rather than wraps.
+The largest rotated value is 11,857,920, so 160 dumps sum to at most
+1,897,267,200 and fit in 32 bits. The sum still saturates, because the length
+field allows up to 256 code periods and the sum can overflow from 182 on.
 
 Arctangent
 ~~~~~~~~~~

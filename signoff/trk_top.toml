@@ -1,0 +1,34 @@
+include = "signoff/trk_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/trk_top/results/ihp-sg13g2/trk_top/base/1_2_yosys.v"
+odb = "build/flow/trk_top/results/ihp-sg13g2/trk_top/base/6_final.odb"
+gds = "build/flow/trk_top/results/ihp-sg13g2/trk_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/trk_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/trk_top.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["sdc/trk_top.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement"
