@@ -246,7 +246,7 @@ field allows up to 256 code periods and the sum can overflow from 182 on.
 Arctangent
 ~~~~~~~~~~
 
-Every L1 prompt starts one CORDIC arctangent in five stages of three
+Every L1 prompt starts one CORDIC arctangent in five stages of two
 iterations each. With 26-bit ``x`` and ``y`` and a 16-bit angle ``z`` in units
 of 2 pi / 2^16:
 
@@ -254,12 +254,16 @@ of 2 pi / 2^16:
 
    if I < 0: x = -I, y = -Q, z = 32768
    else:     x =  I, y =  Q, z = 0
-   for i in 0..14:
+   for i in 0..9:
        if y >= 0: x, y, z = x + asr(y, i), y - asr(x, i), z + A[i]
        else:      x, y, z = x - asr(y, i), y + asr(x, i), z - A[i]
    phase = wrap(z, 16)
 
-with ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1``.
+with ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20``. After ten
+iterations the residual angle is below atan(2^-9), about 21 units (0.11
+degree), which is far below the loop's phase noise. Each iteration is a
+26-bit add whose sign steers the next, so two iterations are what one stage
+holds at 120 MHz at the slow corner.
 
 The Costas error folds the phase to plus or minus 90 degrees, and the FLL
 error is the wrapped difference from the channel's previous prompt phase,
@@ -433,7 +437,7 @@ stage                                            cycles
 ================================================ ======
 top input register, per-slice queue              2
 slice input register and split                   1
-arctangent, three iterations a stage             5
+arctangent, two iterations a stage               5
 carrier loop filter with FLL assist              3
 aiding scaler                                    2
 slice output register                            1

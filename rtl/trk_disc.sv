@@ -46,9 +46,9 @@ module trk_disc
     logic [15:0]        z;
   } cordic_t;
 
-  localparam logic [15:0] Angle [15] = '{
+  localparam logic [15:0] Angle [10] = '{
     16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326, 16'd163, 16'd81,
-    16'd41, 16'd20, 16'd10, 16'd5, 16'd3, 16'd1, 16'd1
+    16'd41, 16'd20
   };
 
   function automatic cordic_t rotate(input cordic_t a, input int i);
@@ -101,21 +101,19 @@ module trk_disc
   assign stage_in[4] = stage_q[3];
   assign stage_in[5] = stage_q[4];
 
-  // arctangent, three iterations a stage
+  // arctangent, two iterations a stage
   for (genvar s = 1; s <= 5; s++) begin : g_stage
     cordic_t step1;
-    cordic_t step2;
     logic    enable;
 
     if (s == 1) begin : g_first
       assign step1 = stage_in[s];
       assign enable = carrier_start;
     end else begin : g_next
-      assign step1 = rotate(stage_in[s], 3 * s - 3);
+      assign step1 = rotate(stage_in[s], 2 * s - 2);
       assign enable = stage_valid[s - 1];
     end
-    assign step2 = rotate(step1, 3 * s - 2);
-    assign stage_out[s] = rotate(step2, 3 * s - 1);
+    assign stage_out[s] = rotate(step1, 2 * s - 1);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

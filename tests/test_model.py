@@ -96,7 +96,9 @@ def test_cordic_against_atan2():
     for i, q in vectors:
         phase = rules.cordic_phase(i, q)
         assert -32768 <= phase < 32768
-        assert abs(angle_error(phase, i, q)) <= 4, (i, q, phase)
+        # ten iterations leave at most atan(2^-9) (20.4 units) plus the
+        # rounding of the ten table angles
+        assert abs(angle_error(phase, i, q)) <= 26, (i, q, phase)
 
 
 def test_fold_and_errors():
