@@ -289,7 +289,9 @@ MBIST runs only with test_mode high and scan_en low. It is started through
 the TAP and tests all 14 SRAMs with a March C- algorithm at core speed, each
 through its BIST port, on a solid and a checkerboard background. A run starts
 when the MBIST_CTRL bit changes from 0 to 1, at most once per core reset, and
-takes about 21,600 core cycles. From the start until the next core reset,
+takes about 21,600 core cycles. An Update-DR of MBIST_CTRL while test_mode is
+low loads 0, so a start written in functional mode is ignored and a later one
+in mbist mode still starts the run. From the start until the next core reset,
 dump_ready and nco_valid are low, no cfg access is acknowledged, and snapshot
 reads end with ERROR. The core and fabric resets are then required, because
 the SRAMs hold test patterns.

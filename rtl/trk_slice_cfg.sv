@@ -161,7 +161,7 @@ module trk_slice_cfg (
   logic [3:0]  read_channel;
   logic [3:0]  read_first;
   logic [3:0]  read_last;
-  logic [3:0]  read_next;
+  logic [4:0]  read_next;
   logic        read_capture;
   logic        read_issued_all;
   logic        read_disturbed;
@@ -174,15 +174,15 @@ module trk_slice_cfg (
   logic [6:0][31:0] capture_buffer;
   logic        read_done;
 
-  assign read_issued_all = read_next > read_last;
-  assign read_disturbed = (state == CfgRead) && (read_next != read_first) && !read_issued_all
+  assign read_issued_all = read_next > {1'b0, read_last};
+  assign read_disturbed = (state == CfgRead) && (read_next != {1'b0, read_first}) && !read_issued_all
                         && state_write && (state_write_addr[7:4] == read_channel)
                         && (state_write_addr[3:0] >= read_first) && (state_write_addr[3:0] <= read_last);
   assign read_done = (state == CfgRead) && read_issued_all && (land_valid == '0) && !busy;
 
   assign mem_req = (state == CfgWrite) || ((state == CfgRead) && !read_issued_all);
   assign mem_we = state == CfgWrite;
-  assign mem_addr = (state == CfgWrite) ? request_addr[7:0] : {read_channel, read_next};
+  assign mem_addr = (state == CfgWrite) ? request_addr[7:0] : {read_channel, read_next[3:0]};
   assign mem_wdata = request_wdata;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -204,7 +204,7 @@ module trk_slice_cfg (
         read_channel <= request_addr[7:4];
         read_first <= request_word;
         read_last <= state_pair_low ? request_word + 4'd1 : request_word;
-        read_next <= request_word;
+        read_next <= {1'b0, request_word};
         read_capture <= 1'b0;
         restarts <= '0;
         torn <= 1'b0;
@@ -212,24 +212,24 @@ module trk_slice_cfg (
         read_channel <= request_addr[3:0];
         read_first <= 4'd2;
         read_last <= 4'd8;
-        read_next <= 4'd2;
+        read_next <= 5'd2;
         read_capture <= 1'b1;
         restarts <= '0;
         torn <= 1'b0;
       end else if (read_disturbed && (restarts != 4'd15)) begin
         restarts <= restarts + 4'd1;
-        read_next <= read_first;
+        read_next <= {1'b0, read_first};
       end else if (read_disturbed) begin
         torn <= 1'b1;
         if (mem_grant) begin
-          read_next <= read_next + 4'd1;
+          read_next <= read_next + 5'd1;
         end
       end else if (mem_grant && (state == CfgRead)) begin
-        read_next <= read_next + 4'd1;
+        read_next <= read_next + 5'd1;
       end
 
       land_valid <= {land_valid[0], mem_grant && (state == CfgRead)};
-      land_slot <= {land_slot[0], 3'(read_next - read_first)};
+      land_slot <= {land_slot[0], 3'(read_next[3:0] - read_first)};
 
       if (land_valid[1]) begin
         if (read_capture) begin

@@ -4,6 +4,7 @@ module trk_tap (
   input  logic        tap_tms,
   input  logic        tap_tdi,
   output logic        tap_tdo,
+  input  logic        test_mode,
 
   output logic        mbist_start,
   input  logic        mbist_done,
@@ -168,9 +169,11 @@ module trk_tap (
           endcase
         end
 
+        // a start written in functional mode is dropped, so that the bit
+        // still rises when the start is written again in mbist mode
         UpdateDr: begin
           if (ir == IrMbistCtrl) begin
-            mbist_start <= dr_shift[0];
+            mbist_start <= dr_shift[0] && test_mode;
           end
         end
 

@@ -473,6 +473,7 @@ module trk_top
     .tap_tms       (tap_tms),
     .tap_tdi       (tap_tdi),
     .tap_tdo       (tap_tdo),
+    .test_mode     (test_mode),
     .mbist_start   (mbist_start),
     .mbist_done    (mbist_done),
     .mbist_running (mbist_running),

@@ -1,0 +1,1905 @@
+module trk_tb;
+
+  import trk_pkg::NumBinRot;
+
+  localparam logic [15:0] AddrIdentification = 16'h0000;
+  localparam logic [15:0] AddrStatus = 16'h0004;
+  localparam logic [15:0] AddrRelease = 16'h0008;
+  localparam logic [15:0] AddrSnapshotControl = 16'h0100;
+  localparam logic [15:0] AddrSnapshotPeriod = 16'h0104;
+  localparam logic [15:0] AddrSnapshotStatus = 16'h0108;
+  localparam logic [15:0] AddrGains = 16'h010C;
+  localparam logic [31:0] Identification = 32'h4E54524B;
+  localparam logic [31:0] IdCode = 32'h17A1D001;
+  localparam int LatencyLimit = 19;
+  localparam int PilotSkip = 16;
+  localparam int QuietCycles = 400;
+  localparam int AhbTimeout = 2000;
+
+  // inputs change this long after a clock edge: Verilator lets a process that resumes at an edge
+  // update a signal before the design samples it at that same edge
+  localparam realtime DriveDelay = 0.5;
+
+  // ports
+  logic        clk_core = 1'b0;
+  logic        rst_core_n = 1'b1;
+  logic        dump_valid = 1'b0;
+  logic        dump_ready;
+  logic [56:0] dump_data = '0;
+  logic        nco_valid;
+  logic        nco_ready = 1'b1;
+  logic [63:0] nco_data;
+  logic        clk_fab = 1'b0;
+  logic        rst_fab_n = 1'b1;
+  logic        ahb_hsel = 1'b0;
+  logic [15:0] ahb_haddr = '0;
+  logic [1:0]  ahb_htrans = 2'b00;
+  logic        ahb_hwrite = 1'b0;
+  logic [2:0]  ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic        ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [9:0]  scan_in = '0;
+  logic [9:0]  scan_out;
+  logic        tap_tck = 1'b0;
+  logic        tap_trst_n = 1'b1;
+  logic        tap_tms = 1'b1;
+  logic        tap_tdi = 1'b0;
+  logic        tap_tdo;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  trk_top dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .dump_valid    (dump_valid),
+    .dump_ready    (dump_ready),
+    .dump_data     (dump_data),
+    .nco_valid     (nco_valid),
+    .nco_ready     (nco_ready),
+    .nco_data      (nco_data),
+    .clk_fab       (clk_fab),
+    .rst_fab_n     (rst_fab_n),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .tap_tck       (tap_tck),
+    .tap_trst_n    (tap_trst_n),
+    .tap_tms       (tap_tms),
+    .tap_tdi       (tap_tdi),
+    .tap_tdo       (tap_tdo)
+  );
+
+  // clocks
+  real core_period_ns = 8.333;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    #1.25;
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #3.1;
+    forever #8.3335 clk_fab = ~clk_fab;
+  end
+
+  initial begin
+    #7.3;
+    forever #20.0 tap_tck = ~tap_tck;
+  end
+
+  longint core_cycle = 0;
+  always @(posedge clk_core) core_cycle <= core_cycle + 1;
+
+  // results
+  string test_name = "";
+  int error_count = 0;
+  bit finished = 1'b0;
+  bit abort_requested = 1'b0;
+
+  // loop bounds are variables, so that loops around checks are not unrolled at every call
+  int channel_count = 64;
+  int measurement_count = 7;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 12 || message.substr(0, 7) == "watchdo")
+      $display("ERROR at %0t: %s", $time, message);
+  endfunction
+
+  // case files
+  string case_root = "tests/cases";
+  string case_name = "";
+  int setup_count = 0;
+  int dump_count = 0;
+  int expect_count = 0;
+  int meas_count = 0;
+  logic [47:0] setup_words [0:4095];
+  logic [63:0] dump_words [0:32767];
+  logic [63:0] expect_words [0:65535];
+  logic [31:0] meas_words [0:447];
+  bit l1_enabled [64];
+  bit channel_active [64];
+
+  function automatic int lines_in(string path);
+    int file;
+    int lines;
+    string text;
+    file = $fopen(path, "r");
+    if (file == 0)
+      return -1;
+    lines = 0;
+    while ($fgets(text, file) > 0)
+      lines++;
+    $fclose(file);
+    return lines;
+  endfunction
+
+  function automatic bit file_ready(string path, int expected_lines);
+    int lines = lines_in(path);
+    if (lines == expected_lines)
+      return 1'b1;
+    if (lines < 0)
+      fail($sformatf("case file %s is missing", path));
+    else
+      fail($sformatf("case file %s has %0d lines, counts.hex gives %0d", path, lines, expected_lines));
+    return 1'b0;
+  endfunction
+
+  task automatic load_case(input string name);
+    string folder;
+    logic [31:0] counts [0:3];
+    int channel;
+    int slice;
+    int cfg_address;
+    folder = {case_root, "/", name, "/"};
+    case_name = name;
+    if (!file_ready({folder, "counts.hex"}, 4)) begin
+      abort_requested = 1'b1;
+      return;
+    end
+    $readmemh({folder, "counts.hex"}, counts);
+    setup_count = int'(counts[0]);
+    dump_count = int'(counts[1]);
+    expect_count = int'(counts[2]);
+    meas_count = int'(counts[3]);
+    if (setup_count > 4096 || dump_count > 32768 || expect_count > 65536 || !(meas_count inside {0, 448})) begin
+      fail($sformatf("case %s: counts %0d %0d %0d %0d out of range", name, setup_count, dump_count, expect_count, meas_count));
+      abort_requested = 1'b1;
+      return;
+    end
+    if (dump_count == 0 || expect_count == 0) begin
+      fail($sformatf("case %s has no dumps or no expected words", name));
+      abort_requested = 1'b1;
+      return;
+    end
+    if (setup_count > 0 && !file_ready({folder, "setup.hex"}, setup_count)
+        || !file_ready({folder, "dumps.hex"}, dump_count) || !file_ready({folder, "expect.hex"}, expect_count)
+        || meas_count > 0 && !file_ready({folder, "meas.hex"}, meas_count)) begin
+      abort_requested = 1'b1;
+      return;
+    end
+    if (setup_count > 0)
+      $readmemh({folder, "setup.hex"}, setup_words, 0, setup_count - 1);
+    $readmemh({folder, "dumps.hex"}, dump_words, 0, dump_count - 1);
+    $readmemh({folder, "expect.hex"}, expect_words, 0, expect_count - 1);
+    if (meas_count > 0)
+      $readmemh({folder, "meas.hex"}, meas_words);
+
+    // channels enabled by the setup
+    foreach (l1_enabled[index])
+      l1_enabled[index] = 1'b0;
+    for (int i = 0; i < setup_count; i++) begin
+      if (setup_words[i][47:46] == 2'b01) begin
+        slice = int'(setup_words[i][45:44]);
+        cfg_address = int'(setup_words[i][43:34]);
+        if (cfg_address >= 'h100 && cfg_address < 'h120 && cfg_address % 2 == 0) begin
+          channel = ((cfg_address - 'h100) / 2) * 4 + slice;
+          l1_enabled[channel] = setup_words[i][31];
+        end
+      end
+    end
+    foreach (channel_active[index])
+      channel_active[index] = 1'b0;
+    for (int i = 0; i < dump_count; i++)
+      channel_active[dump_words[i][56:51]] = 1'b1;
+    $display("case %s: %0d setup writes, %0d dumps, %0d expected words, %0d measurement words",
+             name, setup_count, dump_count, expect_count, meas_count);
+    load_expected();
+  endtask
+
+  // nco monitor
+  int expected_queue [1024][$];
+  int received_count = 0;
+  int compared_count = 0;
+  int mismatch_count = 0;
+  longint last_word_cycle = 0;
+  bit emitted [logic [63:0]];
+  logic [63:0] observed_words [$];
+  int bundle_stage [4];
+  logic [5:0] bundle_channel [4];
+  logic [5:0] bundle_sequence [4];
+  logic [47:0] carrier_aid_of [64][64];
+  logic [47:0] code_aid_of [64][64];
+  bit [1:0] aid_seen [64][64];
+  int invariant_checks = 0;
+  longint prompt_cycle [64][64];
+  bit [1:0] prompt_waiting [64][64];
+  int prompt_count [64];
+  int worst_latency = -1;
+  int latency_samples = 0;
+  bit strict_prompts = 1'b0;
+
+  function automatic int key_of(logic [63:0] word);
+    return int'(word[63:54]);
+  endfunction
+
+  function automatic string key_text(int key);
+    return $sformatf("{channel %0d, band %0d, kind %0d}", key >> 4, (key >> 3) & 1, key & 7);
+  endfunction
+
+  function automatic void load_expected();
+    foreach (expected_queue[key])
+      expected_queue[key].delete();
+    for (int i = 0; i < expect_count; i++)
+      expected_queue[key_of(expect_words[i])].push_back(i);
+    received_count = 0;
+    compared_count = 0;
+    emitted.delete();
+    observed_words.delete();
+    foreach (bundle_stage[slice])
+      bundle_stage[slice] = 0;
+    for (int channel = 0; channel < channel_count; channel++) begin
+      prompt_count[channel] = 0;
+      for (int sequence_number = 0; sequence_number < channel_count; sequence_number++) begin
+        aid_seen[channel][sequence_number] = 2'b00;
+        prompt_waiting[channel][sequence_number] = 2'b00;
+      end
+    end
+  endfunction
+
+  function automatic void report_mismatch(int key, string expected, logic [63:0] word);
+    mismatch_count++;
+    fail($sformatf("mismatch key %s: expected %s, got 0x%016h", key_text(key), expected, word));
+  endfunction
+
+  function automatic void receive_word(logic [63:0] word);
+    int key;
+    int index;
+    key = key_of(word);
+    received_count++;
+    last_word_cycle = core_cycle;
+    emitted[word] = 1'b1;
+    if (expected_queue[key].size() == 0) begin
+      report_mismatch(key, "no further word", word);
+    end else begin
+      index = expected_queue[key].pop_front();
+      compared_count++;
+      if (expect_words[index] !== word)
+        report_mismatch(key, $sformatf("0x%016h (expect.hex line %0d)", expect_words[index], index + 1), word);
+    end
+    check_bundle(word);
+    check_invariant(word);
+    note_latency(word);
+  endfunction
+
+  always @(posedge clk_core)
+    if (rst_core_n && nco_valid && nco_ready)
+      receive_word(nco_data);
+
+  // carrier bundle order within a slice
+  function automatic void check_bundle(logic [63:0] word);
+    int slice;
+    bit carrier_aid;
+    bit code_aid;
+    bit carrier;
+    slice = int'(word[59:58]);
+    carrier_aid = word[57:54] == 4'b1010;
+    code_aid = word[57:54] == 4'b1011;
+    carrier = word[57:54] == 4'b0000;
+    case (bundle_stage[slice])
+      0: begin
+        if (carrier_aid) begin
+          bundle_stage[slice] = 1;
+          bundle_channel[slice] = word[63:58];
+          bundle_sequence[slice] = word[53:48];
+        end else if (code_aid || carrier) begin
+          fail($sformatf("word 0x%016h of slice %0d does not follow a carrier aid", word, slice));
+        end
+      end
+      1: begin
+        bundle_stage[slice] = code_aid && word[63:58] == bundle_channel[slice] && word[53:48] == bundle_sequence[slice] ? 2 : 0;
+        if (bundle_stage[slice] == 0)
+          fail($sformatf("word 0x%016h of slice %0d breaks a carrier bundle, a code aid was due", word, slice));
+      end
+      default: begin
+        bundle_stage[slice] = 0;
+        if (!(carrier && word[63:58] == bundle_channel[slice] && word[53:48] == bundle_sequence[slice]))
+          fail($sformatf("word 0x%016h of slice %0d breaks a carrier bundle, an L1 carrier word was due", word, slice));
+      end
+    endcase
+  endfunction
+
+  // aiding invariant, independent of the model
+  function automatic longint magnitude(longint value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  function automatic void check_invariant(logic [63:0] word);
+    int channel;
+    int sequence_number;
+    longint doppler;
+    longint carrier_aid;
+    longint code_aid;
+    channel = int'(word[63:58]);
+    sequence_number = int'(word[53:48]);
+    case (word[57:54])
+      4'b1010: begin
+        carrier_aid_of[channel][sequence_number] = word[47:0];
+        aid_seen[channel][sequence_number][0] = 1'b1;
+      end
+      4'b1011: begin
+        code_aid_of[channel][sequence_number] = word[47:0];
+        aid_seen[channel][sequence_number][1] = 1'b1;
+      end
+      4'b0000: begin
+        if (aid_seen[channel][sequence_number] != 2'b11) begin
+          fail($sformatf("L1 carrier word 0x%016h arrived without both aid words", word));
+        end else begin
+          doppler = longint'($signed(word[47:0]));
+          carrier_aid = longint'($signed(carrier_aid_of[channel][sequence_number]));
+          code_aid = longint'($signed(code_aid_of[channel][sequence_number]));
+          invariant_checks++;
+          if (magnitude(154 * carrier_aid - 115 * doppler) > 154)
+            fail($sformatf("channel %0d sequence %0d: carrier aid 0x%012h is not W*115/154 within one LSB (W 0x%012h)",
+                           channel, sequence_number, carrier_aid_of[channel][sequence_number], word[47:0]));
+          if (magnitude(154 * code_aid - doppler) > 154)
+            fail($sformatf("channel %0d sequence %0d: code aid 0x%012h is not W/154 within one LSB (W 0x%012h)",
+                           channel, sequence_number, code_aid_of[channel][sequence_number], word[47:0]));
+        end
+        aid_seen[channel][sequence_number] = 2'b00;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // aid latency from the prompt handshake
+  function automatic void note_latency(logic [63:0] word);
+    int channel;
+    int sequence_number;
+    int latency;
+    bit [1:0] which;
+    if (!word[57] || !(word[56:54] inside {3'd2, 3'd3}))
+      return;
+    channel = int'(word[63:58]);
+    sequence_number = int'(word[53:48]);
+    which = word[54] ? 2'b10 : 2'b01;
+    if ((prompt_waiting[channel][sequence_number] & which) == 2'b00) begin
+      if (strict_prompts)
+        fail($sformatf("aid word 0x%016h matches no accepted prompt", word));
+      return;
+    end
+    prompt_waiting[channel][sequence_number] &= ~which;
+    latency = int'(core_cycle - prompt_cycle[channel][sequence_number]);
+    latency_samples++;
+    if (latency > worst_latency)
+      worst_latency = latency;
+    if (strict_prompts && latency > LatencyLimit)
+      fail($sformatf("aid word 0x%016h left %0d cycles after its prompt, the limit is %0d", word, latency, LatencyLimit));
+  endfunction
+
+  // dump driver
+  bit dump_abort = 1'b0;
+  int accepted_count = 0;
+  int pilot_count [4];
+  longint pilot_first [4];
+  longint pilot_last [4];
+
+  function automatic void dump_accepted(logic [56:0] record);
+    int channel;
+    int slice;
+    int sequence_number;
+    channel = int'(record[56:51]);
+    slice = channel % 4;
+    accepted_count++;
+    if (record[50]) begin
+      pilot_count[slice]++;
+      if (pilot_count[slice] == PilotSkip + 1)
+        pilot_first[slice] = core_cycle;
+      pilot_last[slice] = core_cycle;
+    end else if (record[49:48] == 2'd1 && l1_enabled[channel]) begin
+      prompt_count[channel]++;
+      sequence_number = prompt_count[channel] % 64;
+      prompt_cycle[channel][sequence_number] = core_cycle;
+      prompt_waiting[channel][sequence_number] = 2'b11;
+    end
+  endfunction
+
+  task automatic drive_dumps(input int extra_gap);
+    int gap;
+    bit accepted;
+    accepted_count = 0;
+    foreach (pilot_count[slice])
+      pilot_count[slice] = 0;
+    @(posedge clk_core);
+    for (int i = 0; i < dump_count && !dump_abort; i++) begin
+      gap = int'(dump_words[i][63:57]);
+      if (extra_gap > 0 && $urandom_range(0, 3) == 0)
+        gap += $urandom_range(1, extra_gap);
+      #DriveDelay;
+      if (gap > 0) begin
+        dump_valid = 1'b0;
+        repeat (gap) @(posedge clk_core);
+        #DriveDelay;
+      end
+      dump_valid = 1'b1;
+      dump_data = dump_words[i][56:0];
+      do begin
+        @(posedge clk_core);
+        accepted = dump_ready && rst_core_n;
+      end while (!accepted && !dump_abort);
+      if (accepted)
+        dump_accepted(dump_words[i][56:0]);
+    end
+    #DriveDelay;
+    dump_valid = 1'b0;
+  endtask
+
+  // random nco_ready stalls
+  bit stall_stop = 1'b0;
+
+  task automatic drive_nco_stalls();
+    while (!stall_stop) begin
+      @(posedge clk_core);
+      #DriveDelay;
+      if ($urandom_range(0, 63) == 0) begin
+        nco_ready = 1'b0;
+        repeat ($urandom_range(8, 48)) @(posedge clk_core);
+        #DriveDelay;
+      end
+      nco_ready = $urandom_range(0, 2) != 0;
+    end
+    nco_ready = 1'b1;
+  endtask
+
+  task automatic wait_drained();
+    longint quiet_from;
+    quiet_from = core_cycle;
+    while (core_cycle - (last_word_cycle > quiet_from ? last_word_cycle : quiet_from) < QuietCycles)
+      @(posedge clk_core);
+  endtask
+
+  task automatic check_totals();
+    int missing;
+    int first_key;
+    missing = 0;
+    first_key = -1;
+    foreach (expected_queue[key]) begin
+      if (expected_queue[key].size() > 0 && first_key < 0)
+        first_key = key;
+      missing += expected_queue[key].size();
+    end
+    if (accepted_count != dump_count)
+      fail($sformatf("case %s: %0d of %0d dumps accepted", case_name, accepted_count, dump_count));
+    if (missing > 0) begin
+      mismatch_count++;
+      fail($sformatf("case %s: %0d expected words never arrived, first of key %s: expected 0x%016h, got nothing",
+                     case_name, missing, key_text(first_key), expect_words[expected_queue[first_key][0]]));
+    end
+    $display("case %s: %0d words received, %0d compared, %0d expected", case_name, received_count, compared_count, expect_count);
+  endtask
+
+  // words seen in the state SRAM must be words that the channel sent
+  function automatic logic [63:0] word_of(int channel, bit band, int kind, logic [31:0] low, logic [31:0] high);
+    return {channel[5:0], band, kind[2:0], high[21:16], high[15:0], low};
+  endfunction
+
+  function automatic void observe_state(int channel, int word, logic [31:0] low, logic [31:0] high);
+    case (word)
+      2: observed_words.push_back(word_of(channel, 1'b0, 0, low, high));
+      4: observed_words.push_back(word_of(channel, 1'b0, 1, low, high));
+      default: observed_words.push_back(word_of(channel, 1'b1, 0, low, high));
+    endcase
+    if (high[31:22] != 0)
+      fail($sformatf("channel %0d state word %0d has unused bits set: 0x%08h", channel, word + 1, high));
+  endfunction
+
+  task automatic check_observed();
+    int torn;
+    torn = 0;
+    foreach (observed_words[i]) begin
+      if (observed_words[i][53:0] != 0 && !emitted.exists(observed_words[i])) begin
+        torn++;
+        if (torn == 1)
+          fail($sformatf("48-bit value read as 0x%016h {channel, band, kind, sequence, word} was never sent on nco_data",
+                         observed_words[i]));
+      end
+    end
+    $display("%0d 48-bit values read back, %0d not among the words sent", observed_words.size(), torn);
+  endtask
+
+  // protocol assertions
+  bit core_started = 1'b0;
+  bit fab_started = 1'b0;
+
+  nco_held: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+                             nco_valid && !nco_ready |=> nco_valid && $stable(nco_data))
+    else $error("nco_valid fell or nco_data changed before the transfer");
+
+  core_outputs_known: assert property (@(posedge clk_core) core_started |-> !$isunknown({dump_ready, nco_valid}))
+    else $error("dump_ready or nco_valid is unknown");
+
+  nco_data_known: assert property (@(posedge clk_core) core_started && nco_valid |-> !$isunknown(nco_data))
+    else $error("nco_data is unknown while nco_valid is high");
+
+  fab_outputs_known: assert property (@(posedge clk_fab) fab_started |-> !$isunknown({ahb_hreadyout, ahb_hresp}))
+    else $error("ahb_hreadyout or ahb_hresp is unknown");
+
+  core_reset_quiet: assert property (@(posedge clk_core) core_started && !rst_core_n |-> !dump_ready && !nco_valid)
+    else $error("dump_ready or nco_valid is high during the core reset");
+
+  fab_reset_quiet: assert property (@(posedge clk_fab) fab_started && !rst_fab_n |-> !ahb_hreadyout)
+    else $error("ahb_hreadyout is high during the fabric reset");
+
+  error_two_cycles: assert property (@(posedge clk_fab) disable iff (!rst_fab_n)
+                                     ahb_hresp && !ahb_hreadyout |=> ahb_hresp && ahb_hreadyout)
+    else $error("the ERROR response did not end in its second cycle");
+
+  error_first_cycle: assert property (@(posedge clk_fab) disable iff (!rst_fab_n)
+                                      ahb_hresp && ahb_hreadyout |-> $past(ahb_hresp && !ahb_hreadyout))
+    else $error("the ERROR response had no first cycle with ahb_hreadyout low");
+
+  // the resets act at once, not at the next edge
+  always @(negedge rst_core_n)
+    if (core_started) begin
+      #0.1;
+      assert (!dump_ready && !nco_valid)
+        else $error("dump_ready or nco_valid stayed high after rst_core_n fell");
+    end
+
+  always @(negedge rst_fab_n)
+    if (fab_started) begin
+      #0.1;
+      assert (!ahb_hreadyout)
+        else $error("ahb_hreadyout stayed high after rst_fab_n fell");
+    end
+
+  // mbist: the ports must stay quiet from the first to the last status capture that shows MBIST running
+  bit mbist_window = 1'b0;
+  bit mbist_watch = 1'b0;
+  bit port_active = 1'b0;
+  longint active_from [$];
+  longint active_to [$];
+  event tap_capture;
+
+  mbist_quiet: assert property (@(posedge clk_core) mbist_window |-> !dump_ready && !nco_valid)
+    else $error("dump_ready or nco_valid is high while MBIST runs");
+
+  always @(tap_capture)
+    mbist_window = 1'b0;
+
+  always @(posedge clk_core)
+    if (mbist_watch && (dump_ready || nco_valid) != port_active) begin
+      if (port_active)
+        active_to.push_back(core_cycle);
+      else
+        active_from.push_back(core_cycle);
+      port_active <= dump_ready || nco_valid;
+    end
+
+  // first rise of dump_ready after each core reset
+  bit ready_seen = 1'b0;
+  longint ready_cycle = 0;
+
+  always @(posedge clk_core)
+    if (rst_core_n && dump_ready && !ready_seen) begin
+      ready_seen <= 1'b1;
+      ready_cycle <= core_cycle;
+    end
+
+  // AHB-Lite master, one process that serves every caller in turn
+  bit ahb_abort = 1'b0;
+  bit ahb_aborted = 1'b0;
+  int ahb_access_count = 0;
+  int ahb_error_count = 0;
+  longint ahb_done_cycle = 0;
+  int ahb_wait_cycles = 0;
+  int ahb_requested = 0;
+  int ahb_served = 0;
+  bit ahb_request_now = 1'b0;
+  bit ahb_request_select = 1'b0;
+  bit ahb_request_write = 1'b0;
+  logic [15:0] ahb_request_address = '0;
+  logic [2:0] ahb_request_size = 3'd2;
+  logic [31:0] ahb_request_data = '0;
+  logic [31:0] ahb_result_data = '0;
+  bit ahb_result_error = 1'b0;
+
+  initial forever begin
+    wait (ahb_served != ahb_requested);
+    if (!ahb_request_now)
+      @(negedge clk_fab);
+    ahb_hsel = ahb_request_select;
+    ahb_htrans = 2'b10;
+    ahb_haddr = ahb_request_address;
+    ahb_hwrite = ahb_request_write;
+    ahb_hsize = ahb_request_size;
+    ahb_wait_cycles = 0;
+    do begin
+      @(posedge clk_fab);
+      ahb_wait_cycles++;
+    end while (!ahb_hready && !ahb_abort && ahb_wait_cycles < AhbTimeout);
+    ahb_aborted = ahb_abort;
+    #DriveDelay;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_result_data = '0;
+    ahb_result_error = 1'b1;
+    if (!ahb_aborted) begin
+      ahb_hwdata = ahb_request_data;
+      do begin
+        @(posedge clk_fab);
+        ahb_wait_cycles++;
+      end while (!ahb_hready && !ahb_abort && ahb_wait_cycles < AhbTimeout);
+      ahb_aborted = ahb_abort;
+      ahb_result_data = ahb_hrdata;
+      ahb_result_error = ahb_hresp || ahb_aborted;
+    end
+    if (ahb_wait_cycles >= AhbTimeout) begin
+      fail($sformatf("AHB %0s of 0x%04h still waiting after %0d clk_fab cycles",
+                     ahb_request_write ? "write" : "read", ahb_request_address, AhbTimeout));
+      abort_requested = 1'b1;
+    end
+    ahb_done_cycle = core_cycle;
+    ahb_access_count++;
+    if (ahb_result_error && !ahb_aborted)
+      ahb_error_count++;
+    ahb_served++;
+  end
+
+  task automatic ahb_request(input bit now, input bit select, input bit write, input logic [15:0] address,
+                             input logic [31:0] write_data, input logic [2:0] size,
+                             output logic [31:0] read_data, output bit error);
+    if (ahb_served != ahb_requested)
+      fail("two bench processes use the AHB at once");
+    ahb_request_now = now;
+    ahb_request_select = select;
+    ahb_request_write = write;
+    ahb_request_address = address;
+    ahb_request_data = write_data;
+    ahb_request_size = size;
+    ahb_requested++;
+    wait (ahb_served == ahb_requested);
+    read_data = ahb_result_data;
+    error = ahb_result_error;
+  endtask
+
+  task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [31:0] write_data,
+                              input logic [2:0] size, output logic [31:0] read_data, output bit error);
+    ahb_request(1'b0, 1'b1, write, address, write_data, size, read_data, error);
+  endtask
+
+  // issued at once, for an access in the first cycle after a reset
+  task automatic ahb_transfer_now(input bit write, input logic [15:0] address, input logic [31:0] write_data,
+                                  output logic [31:0] read_data, output bit error);
+    ahb_request(1'b1, 1'b1, write, address, write_data, 3'd2, read_data, error);
+  endtask
+
+  task automatic ahb_read(input logic [15:0] address, output logic [31:0] data);
+    bit error;
+    ahb_transfer(1'b0, address, '0, 3'd2, data, error);
+    if (error && !ahb_aborted)
+      fail($sformatf("AHB read of 0x%04h ended with ERROR", address));
+  endtask
+
+  task automatic ahb_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    ahb_transfer(1'b1, address, data, 3'd2, unused, error);
+    if (error && !ahb_aborted)
+      fail($sformatf("AHB write of 0x%08h to 0x%04h ended with ERROR", data, address));
+  endtask
+
+  task automatic expect_read(input logic [15:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s: read 0x%08h at 0x%04h, expected 0x%08h", what, data, address, expected));
+  endtask
+
+  task automatic expect_error(input bit write, input logic [15:0] address, input logic [2:0] size, input string what);
+    logic [31:0] data;
+    bit error;
+    ahb_transfer(write, address, 32'h0BAD_F00D, size, data, error);
+    if (!error)
+      fail($sformatf("%s: %s of 0x%04h with size %0d ended with OKAY, expected ERROR",
+                     what, write ? "write" : "read", address, size));
+  endtask
+
+  // register map
+  function automatic logic [15:0] slice_address(int slice, int cfg_address);
+    return 16'h4000 | 16'(slice << 12) | 16'(cfg_address << 2);
+  endfunction
+
+  function automatic logic [15:0] state_address(int channel, int word);
+    return slice_address(channel % 4, (channel / 4) * 16 + word);
+  endfunction
+
+  function automatic logic [15:0] control_address(int channel);
+    return slice_address(channel % 4, 'h100 + 2 * (channel / 4));
+  endfunction
+
+  function automatic logic [15:0] buffer_address(int buffer, int channel, int index);
+    return 16'h8000 | 16'(buffer << 11) | 16'((channel * 8 + index) << 2);
+  endfunction
+
+  task automatic read_status(output logic [31:0] status);
+    ahb_read(AddrStatus, status);
+  endtask
+
+  task automatic wait_ready();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+      if (polls > 400) begin
+        fail($sformatf("the block never showed core and fabric ready, status 0x%08h", status));
+        abort_requested = 1'b1;
+        return;
+      end
+    end while (!(status[0] && status[6]));
+  endtask
+
+  task automatic run_setup();
+    for (int i = 0; i < setup_count; i++)
+      ahb_write(setup_words[i][47:32], setup_words[i][31:0]);
+  endtask
+
+  // snapshot buffers
+  logic [31:0] buffer_words [512];
+  bit buffer_word_read [512];
+  int snapshot_sequence = 0;
+
+  task automatic wait_readable(input logic [1:0] mask, input bit value, input int polls, output logic [1:0] readable);
+    logic [31:0] status;
+    int count;
+    count = 0;
+    do begin
+      read_status(status);
+      readable = status[5:4];
+      count++;
+      if (count > polls) begin
+        fail($sformatf("buffer readable bits stayed 0b%02b waiting for 0b%02b to be %0d", readable, mask, value));
+        return;
+      end
+    end while (value ? (readable & mask) == 2'b00 : (readable & mask) != 2'b00);
+  endtask
+
+  task automatic take_snapshot(output int buffer);
+    logic [31:0] status;
+    logic [1:0] previous;
+    logic [1:0] readable;
+    read_status(status);
+    previous = status[5:4];
+    ahb_write(AddrSnapshotControl, 32'h1);
+    wait_readable(~previous, 1'b1, 3000, readable);
+    readable &= ~previous;
+    buffer = readable[0] ? 0 : 1;
+  endtask
+
+  function automatic bit read_this(int channel, int index, bit full);
+    return full || index == 7 || channel_active[channel] || channel == 0 || channel == 63;
+  endfunction
+
+  task automatic read_buffer(input int buffer, input bit full, input int idle);
+    for (int word = 0; word < 512; word++) begin
+      buffer_word_read[word] = read_this(word / 8, word % 8, full);
+      if (buffer_word_read[word]) begin
+        ahb_read(buffer_address(buffer, word / 8, word % 8), buffer_words[word]);
+        repeat (idle) @(posedge clk_fab);
+      end
+    end
+  endtask
+
+  // cleared state, apart from one word that software wrote
+  logic [31:0] marker_value = '0;
+
+  function automatic logic [31:0] expected_zeros(int word, int sequence_number);
+    if (word % 8 == 7)
+      return 32'(sequence_number);
+    return word == 5 * 8 ? marker_value : 32'h0;
+  endfunction
+
+  // source: 0 cleared state, 1 meas.hex, 2 anything the channels sent
+  task automatic check_buffer(input int buffer, input int sequence_number, input int source, input string what);
+    int wrong;
+    logic [31:0] expected;
+    wrong = 0;
+    snapshot_sequence = int'(buffer_words[7]);
+    for (int channel = 0; channel < channel_count; channel++) begin
+      if (buffer_word_read[channel * 8 + 7] && buffer_words[channel * 8 + 7] != buffer_words[7]) begin
+        wrong++;
+        if (wrong == 1)
+          fail($sformatf("%s: buffer %0d channel %0d holds sequence number %0d, channel 0 holds %0d",
+                         what, buffer, channel, buffer_words[channel * 8 + 7], buffer_words[7]));
+      end
+      for (int index = 0; index < measurement_count; index++) begin
+        if (!buffer_word_read[channel * 8 + index] || source == 2)
+          continue;
+        expected = source == 1 ? meas_words[channel * 7 + index] : expected_zeros(channel * 8 + index, -1);
+        if (buffer_words[channel * 8 + index] !== expected) begin
+          wrong++;
+          if (wrong == 1)
+            fail($sformatf("%s: buffer %0d channel %0d index %0d (state word %0d) is 0x%08h, expected 0x%08h",
+                           what, buffer, channel, index, index + 2, buffer_words[channel * 8 + index], expected));
+        end
+      end
+      if (source == 2 && buffer_word_read[channel * 8])
+        for (int word = 2; word < 8; word += 2)
+          observe_state(channel, word, buffer_words[channel * 8 + word - 2], buffer_words[channel * 8 + word - 1]);
+    end
+    if (sequence_number >= 0 && snapshot_sequence != sequence_number)
+      fail($sformatf("%s: buffer %0d holds sequence number %0d, expected %0d", what, buffer, snapshot_sequence, sequence_number));
+  endtask
+
+  task automatic release_buffer(input int buffer);
+    logic [1:0] readable;
+    ahb_write(AddrRelease, 32'(1 << buffer));
+    wait_readable(2'(1 << buffer), 1'b0, 50, readable);
+  endtask
+
+  task automatic wait_writer_idle();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      ahb_read(AddrSnapshotStatus, status);
+      polls++;
+      if (polls > 2000) begin
+        fail("the snapshot writer stayed busy");
+        return;
+      end
+    end while (status[1]);
+  endtask
+
+  task automatic release_all();
+    logic [31:0] status;
+    int polls;
+    ahb_write(AddrRelease, 32'h3);
+    polls = 0;
+    do begin
+      ahb_read(AddrSnapshotStatus, status);
+      polls++;
+      if (polls > 200) begin
+        fail($sformatf("buffers still handed over after their release, snapshot status 0x%08h", status));
+        return;
+      end
+    end while (status[5:4] != 2'b00);
+  endtask
+
+  task automatic final_snapshot();
+    int buffer;
+    ahb_write(AddrSnapshotControl, 32'h0);
+    wait_writer_idle();
+    release_all();
+    take_snapshot(buffer);
+    read_buffer(buffer, 1'b1, 0);
+    check_buffer(buffer, -1, meas_count > 0 ? 1 : 2, {"snapshot after the ", case_name, " traffic"});
+    release_buffer(buffer);
+    check_observed();
+  endtask
+
+  // background AHB traffic while dumps flow
+  bit reader_stop = 1'b0;
+  int snapshots_read = 0;
+  int direct_reads = 0;
+
+  task automatic read_pairs(input int channel);
+    logic [31:0] low;
+    logic [31:0] high;
+    for (int word = 2; word < 8 && !reader_stop; word += 2) begin
+      ahb_read(state_address(channel, word), low);
+      if (ahb_aborted)
+        return;
+      ahb_read(state_address(channel, word + 1), high);
+      if (ahb_aborted)
+        return;
+      observe_state(channel, word, low, high);
+      direct_reads++;
+    end
+  endtask
+
+  task automatic snapshot_reader(input bit direct, input bit full);
+    logic [31:0] status;
+    int buffer;
+    int channel;
+    int last_sequence;
+    last_sequence = 0;
+    channel = 0;
+    while (!reader_stop) begin
+      if (direct) begin
+        do channel = (channel + 1) % 64;
+        while (!channel_active[channel]);
+        read_pairs(channel);
+      end
+      read_status(status);
+      if (status[5:4] != 2'b00 && !reader_stop) begin
+        buffer = status[4] ? 0 : 1;
+        read_buffer(buffer, full, 0);
+        check_buffer(buffer, -1, 2, "periodic snapshot");
+        if (snapshot_sequence <= last_sequence)
+          fail($sformatf("snapshot sequence number %0d follows %0d", snapshot_sequence, last_sequence));
+        last_sequence = snapshot_sequence;
+        snapshots_read++;
+        release_buffer(buffer);
+      end else if (!direct) begin
+        repeat (16) @(posedge clk_fab);
+      end
+    end
+  endtask
+
+  // JTAG driver, one process that serves every scan; a TAP reset cuts the scan short
+  longint tap_capture_cycle = 0;
+  int tap_requested = 0;
+  int tap_served = 0;
+  int tap_request_kind = 0;
+  int tap_request_length = 0;
+  logic [31:0] tap_request_data = '0;
+  logic [31:0] tap_result = '0;
+
+  initial forever begin
+    bit tms;
+    int steps;
+    wait (tap_served != tap_requested);
+    tap_result = '0;
+    steps = tap_request_kind == 0 ? 6 : tap_request_length + (tap_request_kind == 1 ? 6 : 5);
+    for (int step = 0; step < steps && tap_trst_n; step++) begin
+      case (tap_request_kind)
+        0: tms = step < 5;
+        1: tms = step < 2 || step == tap_request_length + 3 || step == tap_request_length + 4;
+        default: tms = step == 0 || step == tap_request_length + 2 || step == tap_request_length + 3;
+      endcase
+      @(negedge tap_tck);
+      tap_tms = tms;
+      tap_tdi = step >= steps - tap_request_length - 2 && step < steps - 2 ? tap_request_data[step - (steps - tap_request_length - 2)] : 1'b0;
+      @(posedge tap_tck);
+      if (step >= steps - tap_request_length - 2 && step < steps - 2)
+        tap_result[step - (steps - tap_request_length - 2)] = tap_tdo;
+      if (tap_request_kind == 2 && step == 2) begin
+        tap_capture_cycle = core_cycle;
+        -> tap_capture;
+      end
+    end
+    tap_served++;
+  end
+
+  // kind: 0 Test-Logic-Reset then Run-Test/Idle, 1 instruction scan, 2 data scan, all from Run-Test/Idle
+  task automatic tap_scan_start(input int kind, input int length, input logic [31:0] data);
+    if (tap_served != tap_requested)
+      fail("two bench processes use the TAP at once");
+    tap_request_kind = kind;
+    tap_request_length = length;
+    tap_request_data = data;
+    tap_requested++;
+  endtask
+
+  task automatic tap_scan(input int kind, input int length, input logic [31:0] data, output logic [31:0] result);
+    tap_scan_start(kind, length, data);
+    wait (tap_served == tap_requested);
+    result = tap_result;
+  endtask
+
+  task automatic tap_reset_by_tms();
+    logic [31:0] unused;
+    tap_scan(0, 0, 32'h0, unused);
+  endtask
+
+  task automatic tap_shift_ir(input logic [3:0] instruction, output logic [3:0] captured);
+    logic [31:0] result;
+    tap_scan(1, 4, {28'h0, instruction}, result);
+    captured = result[3:0];
+  endtask
+
+  task automatic tap_shift_dr(input int length, input logic [31:0] data_in, output logic [31:0] data_out);
+    tap_scan(2, length, data_in, data_out);
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] instruction);
+    logic [3:0] captured;
+    tap_shift_ir(instruction, captured);
+    if (captured[1:0] != 2'b01)
+      fail($sformatf("instruction register captured 0b%04b, its two low bits must be 01", captured));
+  endtask
+
+  task automatic check_idcode(input string what);
+    logic [31:0] value;
+    tap_shift_dr(32, 32'h0, value);
+    if (value != IdCode)
+      fail($sformatf("%s: IDCODE read 0x%08h, expected 0x%08h", what, value, IdCode));
+  endtask
+
+  task automatic check_bypass(input logic [3:0] instruction);
+    logic [31:0] value;
+    logic [7:0] pattern;
+    pattern = 8'(($urandom_range(0, 255) << 1) | 1);
+    tap_instruction(instruction);
+    tap_shift_dr(8, {24'h0, pattern}, value);
+    if (value[7:0] != {pattern[6:0], 1'b0})
+      fail($sformatf("IR 0x%01h: shifted 0x%02h through bypass and read 0x%02h, expected 0x%02h",
+                     instruction, pattern, value[7:0], {pattern[6:0], 1'b0}));
+  endtask
+
+  // resets, asserted at any time and released at the pin
+  longint core_release_cycle = 0;
+
+  task automatic assert_core_reset();
+    #($urandom_range(100, 8000) / 1000.0);
+    rst_core_n = 1'b0;
+    dump_abort = 1'b1;
+  endtask
+
+  task automatic release_core_reset();
+    @(posedge clk_fab);
+    #($urandom_range(2000, 6000) / 1000.0);
+    rst_core_n = 1'b1;
+    core_release_cycle = core_cycle;
+    ready_seen = 1'b0;
+    foreach (l1_enabled[channel])
+      l1_enabled[channel] = 1'b0;
+  endtask
+
+  task automatic assert_fab_reset();
+    #($urandom_range(100, 15000) / 1000.0);
+    rst_fab_n = 1'b0;
+    ahb_abort = 1'b1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+  endtask
+
+  task automatic release_fab_reset();
+    @(posedge clk_fab);
+    #($urandom_range(2000, 6000) / 1000.0);
+    rst_fab_n = 1'b1;
+    ahb_abort = 1'b0;
+    fork
+      begin
+        @(posedge clk_fab);
+        #0.1;
+        if (ahb_hreadyout)
+          fail("ahb_hreadyout rose at the first clk_fab edge after rst_fab_n, before its synchronizer released");
+      end
+    join_none
+  endtask
+
+  task automatic start_all();
+    #0.5;
+    rst_core_n = 1'b0;
+    rst_fab_n = 1'b0;
+    tap_trst_n = 1'b0;
+    core_started = 1'b1;
+    fab_started = 1'b1;
+    repeat (4) @(posedge clk_fab);
+    #3.7;
+    rst_fab_n = 1'b1;
+    #5.3;
+    rst_core_n = 1'b1;
+    core_release_cycle = core_cycle;
+    ready_seen = 1'b0;
+    #11.0;
+    tap_trst_n = 1'b1;
+    wait_ready();
+  endtask
+
+  task automatic wait_dump_ready_after_reset();
+    longint low_cycles;
+    while (!ready_seen)
+      @(posedge clk_core);
+    low_cycles = ready_cycle - core_release_cycle;
+    $display("dump_ready rose %0d cycles after rst_core_n was released", low_cycles);
+    if (low_cycles < 256)
+      fail($sformatf("dump_ready rose %0d cycles after the core reset, before the 256-cycle state SRAM clear", low_cycles));
+  endtask
+
+  task automatic run_traffic(input string name, input int extra_gap);
+    load_case(name);
+    run_setup();
+    drive_dumps(extra_gap);
+    wait_drained();
+    check_totals();
+  endtask
+
+  // runs
+  task automatic test_workload();
+    real worst_cycles;
+    real cycles;
+    start_all();
+    load_case("workload");
+    run_setup();
+    ahb_write(AddrSnapshotPeriod, 32'd6000);
+    ahb_write(AddrSnapshotControl, 32'h2);
+    reader_stop = 1'b0;
+    fork
+      begin
+        drive_dumps(0);
+        wait_drained();
+        reader_stop = 1'b1;
+      end
+      snapshot_reader(1'b0, 1'b1);
+    join
+    check_totals();
+    final_snapshot();
+    if (snapshots_read < 2)
+      fail($sformatf("only %0d periodic snapshots were read out during the workload", snapshots_read));
+    worst_cycles = 0.0;
+    for (int slice = 0; slice < 4; slice++) begin
+      if (pilot_count[slice] < PilotSkip + 64) begin
+        fail($sformatf("slice %0d took only %0d pilot dumps", slice, pilot_count[slice]));
+        continue;
+      end
+      cycles = real'(pilot_last[slice] - pilot_first[slice]) / real'(pilot_count[slice] - PilotSkip - 1);
+      $display("slice %0d: %0d pilot dumps, %.3f cycles each", slice, pilot_count[slice] - PilotSkip, cycles);
+      if (cycles > worst_cycles)
+        worst_cycles = cycles;
+    end
+    $display("%0d periodic snapshots read out, %0d aid invariant checks", snapshots_read, invariant_checks);
+    $display("FIGURE pilot_dump_cycles %.3f", worst_cycles);
+    $display("FIGURE bin_rotators %0d", NumBinRot);
+    if (worst_cycles > 16.0 / NumBinRot + 0.05)
+      fail($sformatf("pilot dumps take %.3f cycles at saturation, the slice must take one in %0d",
+                     worst_cycles, 16 / NumBinRot));
+  endtask
+
+  task automatic test_latency();
+    start_all();
+    strict_prompts = 1'b1;
+    run_traffic("latency", 0);
+    final_snapshot();
+    $display("%0d aid words timed, worst %0d cycles from the prompt", latency_samples, worst_latency);
+    if (latency_samples == 0)
+      fail("no aid word could be timed");
+    $display("FIGURE aid_latency_cycles %0d", worst_latency);
+  endtask
+
+  task automatic test_invariant();
+    start_all();
+    load_case("invariant");
+    run_setup();
+    ahb_write(AddrSnapshotPeriod, 32'd4096);
+    ahb_write(AddrSnapshotControl, 32'h2);
+    reader_stop = 1'b0;
+    fork
+      begin
+        drive_dumps(0);
+        wait_drained();
+        reader_stop = 1'b1;
+      end
+      snapshot_reader(1'b1, 1'b0);
+    join
+    check_totals();
+    final_snapshot();
+    $display("%0d aid invariant checks, %0d direct 48-bit reads, %0d periodic snapshots",
+             invariant_checks, direct_reads, snapshots_read);
+    if (invariant_checks == 0 || direct_reads == 0 || snapshots_read == 0)
+      fail("the invariant run checked nothing of one kind");
+  endtask
+
+  task automatic test_backpressure();
+    start_all();
+    load_case("backpressure");
+    run_setup();
+    stall_stop = 1'b0;
+    fork
+      begin
+        drive_dumps(24);
+        wait_drained();
+        stall_stop = 1'b1;
+      end
+      drive_nco_stalls();
+    join
+    check_totals();
+    final_snapshot();
+  endtask
+
+  task automatic test_plain(input string name);
+    start_all();
+    run_traffic(name, 0);
+    final_snapshot();
+  endtask
+
+  task automatic test_ahb();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] written [16];
+    logic [31:0] data;
+    bit error;
+    int channel;
+    start_all();
+
+    // identification and status
+    expect_read(AddrIdentification, Identification, "identification");
+    read_status(status);
+    if (!status[0] || status[1] || status[5:4] != 2'b00 || !status[6])
+      fail($sformatf("status after reset is 0x%08h, expected core ready, fabric ready, no buffer, no MBIST", status));
+    expect_read(AddrSnapshotStatus, 32'h0, "snapshot status after reset");
+    expect_read(AddrGains, 32'h0, "gains after reset");
+
+    // refused sizes
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      expect_error(1'b0, AddrIdentification, 3'(size), "size");
+      expect_error(1'b1, AddrGains, 3'(size), "size");
+      expect_error(1'b0, state_address(5, 9), 3'(size), "size");
+    end
+    expect_read(AddrGains, 32'h0, "gains after writes of other sizes");
+
+    // unmapped and read-only
+    expect_error(1'b0, 16'h000C, 3'd2, "unmapped");
+    expect_error(1'b0, 16'h0010, 3'd2, "unmapped");
+    expect_error(1'b0, 16'h0110, 3'd2, "unmapped");
+    expect_error(1'b0, 16'h0200, 3'd2, "unmapped");
+    expect_error(1'b0, 16'h1000, 3'd2, "unmapped");
+    expect_error(1'b0, 16'h3FFC, 3'd2, "unmapped");
+    expect_error(1'b0, 16'h9000, 3'd2, "unmapped");
+    expect_error(1'b0, 16'hC000, 3'd2, "unmapped");
+    expect_error(1'b0, 16'hFFFC, 3'd2, "unmapped");
+    expect_error(1'b1, 16'h0014, 3'd2, "unmapped");
+    expect_error(1'b1, 16'hA000, 3'd2, "unmapped");
+    expect_error(1'b1, AddrIdentification, 3'd2, "read-only");
+    expect_error(1'b1, AddrStatus, 3'd2, "read-only");
+    expect_error(1'b1, buffer_address(0, 3, 1), 3'd2, "read-only");
+    expect_error(1'b1, buffer_address(1, 60, 7), 3'd2, "read-only");
+    expect_read(AddrIdentification, Identification, "identification after refused writes");
+
+    // capture addresses belong to the snapshot writer
+    for (int slice = 0; slice < 4; slice++) begin
+      expect_error(1'b0, slice_address(slice, 'h140), 3'd2, "capture");
+      expect_error(1'b0, slice_address(slice, 'h14F), 3'd2, "capture");
+      expect_error(1'b0, slice_address(slice, 'h150), 3'd2, "capture buffer");
+      expect_error(1'b0, slice_address(slice, 'h156), 3'd2, "capture buffer");
+      expect_error(1'b0, slice_address(slice, 'h15F), 3'd2, "capture");
+      expect_error(1'b1, slice_address(slice, 'h143), 3'd2, "capture");
+    end
+
+    // unused slice addresses read 0 and ignore writes
+    ahb_write(slice_address(2, 'h170), 32'hFFFF_FFFF);
+    expect_read(slice_address(2, 'h170), 32'h0, "unused slice address");
+    expect_read(slice_address(1, 'h3FF), 32'h0, "unused slice address");
+
+    // gains broadcast, read back from slice 0
+    ahb_write(AddrGains, 32'h01A2_B3C4);
+    expect_read(AddrGains, 32'h01A2_B3C4, "gains");
+    for (int slice = 0; slice < 4; slice++)
+      expect_read(slice_address(slice, 'h120), 32'h01A2_B3C4, $sformatf("gains of slice %0d", slice));
+    ahb_write(slice_address(2, 'h120), 32'h0012_3456);
+    expect_read(slice_address(2, 'h120), 32'h0012_3456, "gains of slice 2 alone");
+    expect_read(slice_address(3, 'h120), 32'h01A2_B3C4, "gains of slice 3 after a write to slice 2");
+    expect_read(AddrGains, 32'h01A2_B3C4, "gains read from slice 0");
+
+    // read-write registers
+    ahb_write(AddrSnapshotPeriod, 32'd50000);
+    expect_read(AddrSnapshotPeriod, 32'd50000, "snapshot period");
+    ahb_write(AddrSnapshotControl, 32'h0);
+    expect_read(AddrSnapshotControl, 32'h0, "snapshot control");
+    ahb_write(control_address(21), 32'h0A14_1234);
+    expect_read(control_address(21), 32'h0A14_1234, "channel control");
+    expect_read(control_address(22), 32'h0, "channel control of another channel");
+
+    // state words, and the holding register for 48-bit values
+    ahb_write(state_address(9, 0), 32'h1111_2222);
+    ahb_write(state_address(9, 1), 32'hFEDC_ABCD);
+    ahb_write(state_address(13, 0), 32'h3333_4444);
+    ahb_write(state_address(13, 1), 32'h0123_5555);
+    expect_read(state_address(9, 0), 32'h1111_2222, "state word 0");
+    expect_read(state_address(9, 1), 32'hFEDC_ABCD, "state word 1 from the holding register");
+    expect_read(slice_address(1, 'h160), 32'hFEDC_ABCD, "holding register");
+    expect_read(state_address(13, 0), 32'h3333_4444, "state word 0 of a second channel");
+    expect_read(state_address(9, 1), 32'h0123_5555, "word 1 address after another channel's low half");
+    for (int word = 9; word < 16; word++) begin
+      written[word] = $urandom();
+      ahb_write(state_address(42, word), written[word]);
+    end
+    for (int word = 9; word < 16; word++)
+      expect_read(state_address(42, word), written[word], "software state word");
+
+    // an unselected transfer does nothing
+    ahb_request(1'b0, 1'b0, 1'b1, AddrGains, 32'h0000_0001, 3'd2, data, error);
+    if (error)
+      fail("a transfer with ahb_hsel low got an ERROR response");
+    expect_read(AddrGains, 32'h01A2_B3C4, "gains after an unselected write");
+
+    // pipelined transfers: a write, then a read of the same register
+    @(negedge clk_fab);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = AddrGains;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    do @(posedge clk_fab);
+    while (!ahb_hready);
+    #DriveDelay;
+    ahb_hwdata = 32'h0155_AA55;
+    ahb_hwrite = 1'b0;
+    do @(posedge clk_fab);
+    while (!ahb_hready);
+    if (ahb_hresp)
+      fail("pipelined write of the gains ended with ERROR");
+    #DriveDelay;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    do @(posedge clk_fab);
+    while (!ahb_hready);
+    if (ahb_hresp || ahb_hrdata != 32'h0155_AA55)
+      fail($sformatf("pipelined read after a write of the gains returned 0x%08h, error %0d", ahb_hrdata, ahb_hresp));
+    expect_read(AddrIdentification, Identification, "identification after pipelined transfers");
+
+    // crossings: random core-domain writes and reads
+    for (int i = 0; i < 16; i++) begin
+      channel = $urandom_range(0, 63);
+      value = $urandom();
+      ahb_write(state_address(channel, 9 + i % 7), value);
+      expect_read(AddrIdentification, Identification, "identification between core accesses");
+      expect_read(state_address(channel, 9 + i % 7), value, "software state word through the bridge");
+    end
+
+    // core reset: core-domain accesses refused, fabric registers answer
+    assert_core_reset();
+    repeat (3) @(posedge clk_fab);
+    expect_error(1'b0, AddrGains, 3'd2, "gains during the core reset");
+    expect_error(1'b1, state_address(4, 10), 3'd2, "state word during the core reset");
+    expect_read(AddrIdentification, Identification, "identification during the core reset");
+    read_status(status);
+    if (status[0])
+      fail("status shows core ready during the core reset");
+    release_core_reset();
+    wait_ready();
+    expect_read(AddrGains, 32'h0, "gains after the core reset");
+    expect_read(state_address(42, 12), 32'h0, "state word after the core reset");
+
+    // fabric reset: the first write after the pin release is kept
+    ahb_write(AddrGains, 32'h0000_7777);
+    assert_fab_reset();
+    repeat (5) @(posedge clk_fab);
+    release_fab_reset();
+    ahb_transfer_now(1'b1, AddrGains, 32'h00AB_CDEF, data, error);
+    if (error)
+      fail("the write issued in the first cycle after the fabric reset ended with ERROR");
+    expect_read(AddrGains, 32'h00AB_CDEF, "gains written in the first cycle after the fabric reset");
+
+    assert_fab_reset();
+    repeat (3) @(posedge clk_fab);
+    release_fab_reset();
+    ahb_transfer_now(1'b1, state_address(37, 11), 32'h5EED_0037, data, error);
+    if (error)
+      fail("the state word write issued in the first cycle after the fabric reset ended with ERROR");
+    expect_read(state_address(37, 11), 32'h5EED_0037, "state word written in the first cycle after the fabric reset");
+
+    // fabric reset during a core-domain access
+    ahb_write(state_address(50, 10), 32'h5A5A_1234);
+    fork
+      begin
+        logic [31:0] unused;
+        bit refused;
+        ahb_transfer(1'b1, state_address(51, 10), 32'h1357_9BDF, 3'd2, unused, refused);
+      end
+      begin
+        repeat (2) @(posedge clk_fab);
+        assert_fab_reset();
+      end
+    join
+    repeat (4) @(posedge clk_fab);
+    release_fab_reset();
+    ahb_transfer_now(1'b0, state_address(50, 10), 32'h0, data, error);
+    if (error || data != 32'h5A5A_1234)
+      fail($sformatf("first read after a fabric reset during a core access returned 0x%08h, error %0d", data, error));
+    ahb_read(state_address(51, 10), data);
+    if (data != 32'h0 && data != 32'h1357_9BDF)
+      fail($sformatf("the write cut by the fabric reset left 0x%08h", data));
+    expect_read(AddrGains, 32'h00AB_CDEF, "gains after the fabric resets");
+  endtask
+
+  task automatic test_snapshot();
+    int buffer_x;
+    int buffer_y;
+    int buffer;
+    int sequence_x;
+    int sequence_y;
+    int first_sequence;
+    logic [1:0] readable;
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] first_data;
+    bit error;
+    bit first_error;
+    bit stop_reading;
+    start_all();
+
+    // nothing is readable before the first snapshot
+    expect_error(1'b0, buffer_address(0, 0, 0), 3'd2, "buffer 0 before any snapshot");
+    expect_error(1'b0, buffer_address(1, 63, 7), 3'd2, "buffer 1 before any snapshot");
+    run_traffic("short", 0);
+
+    // first snapshot on request
+    take_snapshot(buffer_x);
+    buffer_y = 1 - buffer_x;
+    read_buffer(buffer_x, 1'b1, 0);
+    check_buffer(buffer_x, 1, 1, "first snapshot");
+    ahb_read(AddrSnapshotStatus, status);
+    if (status[31:16] != 16'd1 || !status[4 + buffer_x] || status[0])
+      fail($sformatf("snapshot status 0x%08h after the first snapshot", status));
+    expect_error(1'b0, buffer_address(buffer_y, 5, 2), 3'd2, "buffer not yet written");
+
+    // the periodic writer fills the other buffer, then has to skip
+    ahb_write(AddrSnapshotPeriod, 32'd4096);
+    ahb_write(AddrSnapshotControl, 32'h2);
+    wait_readable(2'(1 << buffer_y), 1'b1, 3000, readable);
+    read_buffer(buffer_x, 1'b1, 5);
+    check_buffer(buffer_x, 1, 1, "first snapshot read out over more than one period");
+    read_buffer(buffer_y, 1'b0, 0);
+    check_buffer(buffer_y, 2, 1, "second snapshot");
+    ahb_read(AddrSnapshotStatus, status);
+    if (!status[0])
+      fail($sformatf("no overrun after a period with both buffers held, snapshot status 0x%08h", status));
+    if (status[31:16] != 16'd2)
+      fail($sformatf("snapshot status shows sequence number %0d while both buffers are held, expected 2", status[31:16]));
+    ahb_write(AddrSnapshotControl, 32'h0);
+    wait_writer_idle();
+    ahb_write(AddrSnapshotStatus, 32'h1);
+    ahb_read(AddrSnapshotStatus, status);
+    if (status[0])
+      fail("the overrun bit did not clear on a write of 1");
+
+    // a request with both buffers held is skipped
+    ahb_write(AddrSnapshotControl, 32'h1);
+    repeat (600) @(posedge clk_fab);
+    ahb_read(AddrSnapshotStatus, status);
+    if (!status[0] || status[1] || status[31:16] != 16'd2)
+      fail($sformatf("a request with both buffers held must be skipped with an overrun, snapshot status 0x%08h", status));
+    read_buffer(buffer_x, 1'b0, 0);
+    check_buffer(buffer_x, 1, 1, "held buffer after a skipped request");
+    read_buffer(buffer_y, 1'b0, 0);
+    check_buffer(buffer_y, 2, 1, "second held buffer after a skipped request");
+
+    // a released buffer is refused, then refilled, and the held one is kept
+    release_buffer(buffer_x);
+    expect_error(1'b0, buffer_address(buffer_x, 0, 7), 3'd2, "released buffer");
+    take_snapshot(buffer);
+    if (buffer != buffer_x)
+      fail($sformatf("the writer filled buffer %0d, which software still holds", buffer));
+    read_buffer(buffer_x, 1'b0, 0);
+    check_buffer(buffer_x, -1, 1, "refilled buffer");
+    sequence_x = snapshot_sequence;
+    ahb_read(AddrSnapshotStatus, status);
+    if (sequence_x <= 2 || status[31:16] != 16'(sequence_x))
+      fail($sformatf("refilled buffer holds sequence number %0d, snapshot status 0x%08h", sequence_x, status));
+    read_buffer(buffer_y, 1'b0, 0);
+    check_buffer(buffer_y, 2, 1, "held buffer after the refill");
+
+    // core reset in mid-fill: the held buffer is never read torn, and both buffers come back free
+    release_buffer(buffer_y);
+    ahb_write(AddrSnapshotControl, 32'h1);
+    ahb_read(AddrSnapshotStatus, status);
+    if (!status[1])
+      fail($sformatf("snapshot writer not busy right after a request, snapshot status 0x%08h", status));
+    assert_core_reset();
+    repeat (6) @(posedge clk_fab);
+    release_core_reset();
+    ahb_transfer_now(1'b0, buffer_address(buffer_x, 0, 7), 32'h0, data, error);
+    if (!error && data != 32'(sequence_x))
+      fail($sformatf("held buffer read at the core reset release returned 0x%08h with OKAY", data));
+    wait_ready();
+    wait_readable(2'b11, 1'b0, 200, readable);
+    expect_error(1'b0, buffer_address(buffer_x, 0, 7), 3'd2, "buffer held across a core reset");
+    take_snapshot(buffer);
+    read_buffer(buffer, 1'b0, 0);
+    check_buffer(buffer, 1, 0, "first snapshot after a core reset");
+    release_buffer(buffer);
+
+    // core reset in mid-readout of a snapshot with a marker word
+    marker_value = 32'h1234_5678;
+    ahb_write(state_address(5, 2), marker_value);
+    take_snapshot(buffer);
+    read_buffer(buffer, 1'b0, 0);
+    check_buffer(buffer, 2, 0, "snapshot with a marker word");
+    stop_reading = 1'b0;
+    fork
+      begin
+        int word;
+        word = 0;
+        while (!stop_reading) begin
+          ahb_transfer(1'b0, buffer_address(buffer, word / 8, word % 8), 32'h0, 3'd2, data, error);
+          if (!error && data !== expected_zeros(word, 2))
+            fail($sformatf("buffer %0d word %0d read as 0x%08h with OKAY around a core reset", buffer, word, data));
+          word = (word + 13) % 512;
+        end
+      end
+      begin
+        repeat (20) @(posedge clk_fab);
+        assert_core_reset();
+        repeat (8) @(posedge clk_fab);
+        stop_reading = 1'b1;
+      end
+    join
+    release_core_reset();
+    ahb_transfer_now(1'b0, buffer_address(buffer, 5, 0), 32'h0, data, error);
+    if (!error && data != marker_value)
+      fail($sformatf("buffer read at the core reset release in mid-readout returned 0x%08h with OKAY", data));
+    marker_value = 32'h0;
+    wait_ready();
+    wait_readable(2'b11, 1'b0, 200, readable);
+    take_snapshot(buffer);
+    read_buffer(buffer, 1'b0, 0);
+    check_buffer(buffer, 1, 0, "first snapshot after a core reset in mid-readout");
+
+    // fabric reset in mid-fill, with a read at the pin release
+    release_all();
+    ahb_write(AddrSnapshotControl, 32'h1);
+    repeat (30) @(posedge clk_fab);
+    assert_fab_reset();
+    repeat (4) @(posedge clk_fab);
+    release_fab_reset();
+    ahb_transfer_now(1'b0, buffer_address(0, 63, 7), 32'h0, first_data, first_error);
+    wait_readable(2'b11, 1'b1, 3000, readable);
+    buffer = readable[0] ? 0 : 1;
+    read_buffer(buffer, 1'b0, 0);
+    check_buffer(buffer, -1, 0, "snapshot filled across a fabric reset");
+    first_sequence = snapshot_sequence;
+    if (first_sequence < 2)
+      fail($sformatf("snapshot filled across a fabric reset holds sequence number %0d", first_sequence));
+    if (!first_error && (buffer != 0 || first_data != 32'(first_sequence)))
+      fail($sformatf("read at the fabric reset release returned 0x%08h with OKAY before buffer 0 was handed over", first_data));
+
+    // fabric reset in mid-readout
+    stop_reading = 1'b0;
+    fork
+      begin
+        int word;
+        word = 0;
+        while (!stop_reading) begin
+          ahb_read(buffer_address(buffer, word / 8, word % 8), data);
+          if (!ahb_aborted && data !== expected_zeros(word, first_sequence))
+            fail($sformatf("buffer %0d word %0d read as 0x%08h before a fabric reset", buffer, word, data));
+          word = (word + 7) % 512;
+        end
+      end
+      begin
+        repeat (25) @(posedge clk_fab);
+        stop_reading = 1'b1;
+        assert_fab_reset();
+      end
+    join
+    repeat (3) @(posedge clk_fab);
+    release_fab_reset();
+    ahb_transfer_now(1'b0, buffer_address(buffer, 17, 7), 32'h0, first_data, first_error);
+    if (!first_error && first_data != 32'(first_sequence))
+      fail($sformatf("read at the fabric reset release in mid-readout returned 0x%08h", first_data));
+    wait_readable(2'(1 << buffer), 1'b1, 200, readable);
+    read_buffer(buffer, 1'b0, 0);
+    check_buffer(buffer, first_sequence, 0, "held buffer after a fabric reset in mid-readout");
+    ahb_read(AddrSnapshotStatus, status);
+    if (status[5:4] != 2'(1 << buffer))
+      fail($sformatf("snapshot status 0x%08h after a fabric reset, expected buffer %0d handed over", status, buffer));
+    release_buffer(buffer);
+    expect_error(1'b0, buffer_address(buffer, 2, 3), 3'd2, "buffer released after a fabric reset");
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [31:0] unused;
+    bit error;
+    bit tap_stop;
+    bit background_stop;
+    int idcode_reads;
+    start_all();
+
+    // core reset in mid-traffic
+    load_case("short");
+    run_setup();
+    ahb_write(state_address(1, 9), 32'hCAFE_F00D);
+    dump_abort = 1'b0;
+    fork
+      drive_dumps(0);
+      begin
+        wait (accepted_count >= dump_count / 3);
+        assert_core_reset();
+        repeat (4) @(posedge clk_fab);
+        release_core_reset();
+        ahb_transfer_now(1'b0, state_address(1, 9), 32'h0, data, error);
+        if (!error && (data != 32'h0 || core_cycle - core_release_cycle < 256))
+          fail($sformatf("state word read at the core reset release returned 0x%08h after %0d cycles",
+                         data, core_cycle - core_release_cycle));
+      end
+    join
+    wait_dump_ready_after_reset();
+    expect_read(state_address(1, 9), 32'h0, "software state word after the core reset");
+    if (nco_valid)
+      fail("nco_valid is high after the core reset with no traffic");
+
+    // a core-domain access in flight when the core reset asserts
+    assert_core_reset();
+    repeat (3) @(posedge clk_fab);
+    release_core_reset();
+    repeat (24) @(posedge clk_core);
+    fork
+      ahb_transfer(1'b0, state_address(2, 9), 32'h0, 3'd2, data, error);
+      begin
+        repeat (60) @(posedge clk_core);
+        if (ahb_served != ahb_requested)
+          assert_core_reset();
+      end
+    join
+    if (!rst_core_n) begin
+      if (!error)
+        fail("a core-domain access in flight at the core reset ended with OKAY");
+      repeat (2) @(posedge clk_fab);
+      release_core_reset();
+    end else begin
+      fail($sformatf("a state word read issued during the state SRAM clear ended after %0d cycles, error %0d",
+                     ahb_done_cycle - core_release_cycle, error));
+    end
+    wait_ready();
+    wait_dump_ready_after_reset();
+
+    // the whole case after the reset, with a fabric and a TAP reset in mid-traffic
+    load_case("short");
+    run_setup();
+    ahb_write(state_address(2, 10), 32'h5A5A_1234);
+    tap_reset_by_tms();
+    dump_abort = 1'b0;
+    tap_stop = 1'b0;
+    background_stop = 1'b0;
+    idcode_reads = 0;
+    fork
+      begin
+        drive_dumps(0);
+        wait_drained();
+        tap_stop = 1'b1;
+      end
+      begin
+        while (!background_stop) begin
+          ahb_read(state_address(2, 10), data);
+          if (!ahb_aborted && data != 32'h5A5A_1234)
+            fail($sformatf("software state word read 0x%08h during traffic", data));
+          ahb_transfer(1'b1, state_address(3, 11), 32'h0000_0033, 3'd2, unused, error);
+        end
+      end
+      begin
+        wait (accepted_count >= dump_count / 4);
+        background_stop = 1'b1;
+        assert_fab_reset();
+        repeat (5) @(posedge clk_fab);
+        release_fab_reset();
+        ahb_transfer_now(1'b0, state_address(2, 10), 32'h0, data, error);
+        if (error || data != 32'h5A5A_1234)
+          fail($sformatf("read at the fabric reset release in mid-traffic returned 0x%08h, error %0d", data, error));
+      end
+      begin
+        while (!tap_stop) begin
+          tap_instruction(4'h1);
+          check_idcode("during traffic");
+          idcode_reads++;
+          if (idcode_reads == 2) begin
+            tap_scan_start(1, 4, 32'h9);
+            repeat (5) @(posedge tap_tck);
+            #3.0;
+            tap_trst_n = 1'b0;
+            wait (tap_served == tap_requested);
+            repeat (2) @(posedge tap_tck);
+            #4.0;
+            tap_release_reset();
+            check_idcode("first scan after the TAP reset");
+          end
+        end
+      end
+    join
+    check_totals();
+    final_snapshot();
+    if (idcode_reads < 3)
+      fail($sformatf("only %0d IDCODE reads during the traffic", idcode_reads));
+  endtask
+
+  task automatic poll_mbist_once(output logic [31:0] value);
+    tap_instruction(4'h9);
+    tap_shift_dr(16, 32'h0, value);
+    if (value[1])
+      mbist_window = 1'b1;
+  endtask
+
+  task automatic poll_mbist(output logic [15:0] result, output longint first_running, output longint last_running);
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    first_running = 0;
+    last_running = 0;
+    tap_instruction(4'h9);
+    do begin
+      repeat (8) @(posedge tap_tck);
+      tap_shift_dr(16, 32'h0, value);
+      result = value[15:0];
+      if (result[1]) begin
+        if (first_running == 0)
+          first_running = tap_capture_cycle;
+        last_running = tap_capture_cycle;
+        mbist_window = 1'b1;
+      end
+      polls++;
+      if (polls > 400) begin
+        fail($sformatf("MBIST not done after %0d polls, status 0x%04h", polls, result));
+        return;
+      end
+    end while (!result[0]);
+  endtask
+
+  task automatic tap_release_reset();
+    tap_trst_n = 1'b1;
+    tap_tms = 1'b0;
+    repeat (3) @(posedge tap_tck);
+  endtask
+
+  task automatic test_mbist();
+    logic [15:0] result;
+    logic [31:0] status;
+    logic [31:0] value;
+    longint first_running;
+    longint last_running;
+    longint start_cycle;
+    int buffer;
+    start_all();
+
+    // TAP
+    tap_reset_by_tms();
+    check_idcode("after Test-Logic-Reset");
+    tap_instruction(4'h1);
+    check_idcode("IR 0x1");
+    check_bypass(4'hF);
+    check_bypass(4'h3);
+    check_bypass(4'h0);
+
+    // traffic, then a snapshot left readable
+    run_traffic("short", 0);
+    take_snapshot(buffer);
+
+    // a start is ignored in functional mode
+    tap_instruction(4'h8);
+    tap_shift_dr(1, 32'h1, value);
+    repeat (200) @(posedge clk_core);
+    tap_instruction(4'h9);
+    tap_shift_dr(16, 32'h0, value);
+    if (value[1] || !dump_ready)
+      fail($sformatf("MBIST started with test_mode low, status 0x%04h", value[15:0]));
+
+    // mbist mode
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    tap_instruction(4'h8);
+    mbist_watch = 1'b1;
+    tap_shift_dr(1, 32'h1, value);
+    start_cycle = core_cycle;
+    poll_mbist_once(value);
+    if (!value[1])
+      fail($sformatf("MBIST_STATUS 0x%04h does not show MBIST running after the start", value[15:0]));
+    read_status(status);
+    if (!status[1])
+      fail($sformatf("status 0x%08h does not show MBIST running", status));
+    expect_error(1'b0, buffer_address(buffer, 1, 1), 3'd2, "snapshot read during MBIST");
+
+    // a TAP reset does not stop the run
+    #3.0;
+    tap_trst_n = 1'b0;
+    repeat (2) @(posedge tap_tck);
+    #4.0;
+    tap_release_reset();
+    check_idcode("first scan after a TAP reset during MBIST");
+    poll_mbist(result, first_running, last_running);
+    mbist_watch = 1'b0;
+    mbist_window = 1'b0;
+    if (port_active)
+      active_to.push_back(core_cycle);
+    $display("MBIST status 0x%04h, running seen from %0d to %0d cycles after the start",
+             result, first_running - start_cycle, last_running - start_cycle);
+    if (result[15:2] != 0)
+      fail($sformatf("MBIST reports failing SRAMs, status 0x%04h", result));
+    if (result[1] || first_running == 0)
+      fail($sformatf("MBIST status 0x%04h, running was seen %0s", result, first_running == 0 ? "never" : "with done"));
+    foreach (active_from[i])
+      assert (active_to[i] <= first_running || active_from[i] > last_running)
+        else $error("dump_ready or nco_valid was high %0d to %0d cycles after the MBIST start, while MBIST ran",
+                    active_from[i] - start_cycle, active_to[i] - start_cycle);
+
+    // both resets, then the case again from the cleared SRAMs
+    #1.3;
+    rst_core_n = 1'b0;
+    dump_abort = 1'b1;
+    #6.1;
+    rst_fab_n = 1'b0;
+    ahb_abort = 1'b1;
+    repeat (3) @(posedge clk_fab);
+    test_mode = 1'b0;
+    repeat (3) @(posedge clk_fab);
+    #2.2;
+    rst_fab_n = 1'b1;
+    ahb_abort = 1'b0;
+    release_core_reset();
+    wait_ready();
+    wait_dump_ready_after_reset();
+    read_status(status);
+    if (status[5:4] != 2'b00 || status[1])
+      fail($sformatf("status 0x%08h after MBIST and both resets", status));
+    dump_abort = 1'b0;
+    run_traffic("short", 0);
+    final_snapshot();
+  endtask
+
+  // verdict
+  task automatic finish_test();
+    if (finished)
+      return;
+    finished = 1'b1;
+    $display("test %s: %0d dumps accepted, %0d words received, %0d compared, %0d mismatches, %0d aid checks, %0d AHB accesses (%0d ERROR), %0d errors",
+             test_name, accepted_count, received_count, compared_count, mismatch_count, invariant_checks,
+             ahb_access_count, ahb_error_count, error_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // watchdog
+  realtime watchdog_limit = 1.5ms;
+
+  initial begin
+    while ($realtime < watchdog_limit && !abort_requested)
+      #1us;
+    if (!abort_requested)
+      fail($sformatf("watchdog: test %s still running after %0t", test_name, $time));
+    finish_test();
+  end
+
+  initial begin
+    int seed;
+    $timeformat(-9, 1, " ns", 0);
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    void'($value$plusargs("cases=%s", case_root));
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test=NAME given");
+      abort_requested = 1'b1;
+    end
+    $display("test %s, clk_core period %.3f ns, %0d bin rotators", test_name, core_period_ns, NumBinRot);
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "invariant": test_invariant();
+      "backpressure": test_backpressure();
+      "taps": test_plain("taps");
+      "epochs": test_plain("epochs");
+      "ahb": test_ahb();
+      "snapshot": test_snapshot();
+      "resets": test_resets();
+      "mbist": test_mbist();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_test();
+  end
+
+endmodule
