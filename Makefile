@@ -1,0 +1,118 @@
+BUILD := $(CURDIR)/build/flow
+NUM_CORES ?= 4
+export TMPDIR := /tmp
+export NUM_CORES
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(BUILD)/$(1) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk NUM_CORES=$(NUM_CORES)
+RESULTS = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+
+# a frozen copy of the rtl can be named on the command line
+RTL_FILES ?= $(CURDIR)/rtl/trk_pkg.sv $(filter-out %/trk_pkg.sv,$(sort $(wildcard $(CURDIR)/rtl/*.sv)))
+export RTL_FILES
+RTL := $(RTL_FILES)
+FLOW_LIB := $(wildcard flow/lib/*)
+SLICE := $(call RESULTS,trk_slice)
+TOP := $(call RESULTS,trk_top)
+
+.PHONY: all slice-synth slice-floorplan slice-gp slice-place slice-abstract \
+  top-synth top-floorplan top-gp top-place check-slice check-top clean-flow \
+  slice-report top-report check-slice-placed check-top-placed
+
+all: top-place
+
+# trk_slice
+slice-synth: $(SLICE)/1_synth.odb
+slice-floorplan: $(SLICE)/2_floorplan.odb
+slice-gp: $(SLICE)/3_3_place_gp.odb
+slice-place: $(SLICE)/3_place.odb
+slice-abstract: $(SLICE)/trk_slice.lef
+
+$(SLICE)/1_synth.odb: $(RTL) sdc/trk_slice.sdc flow/trk_slice/config.mk flow/lib/common.mk
+	$(call ORFS,trk_slice) do-yosys-canonicalize do-yosys do-1_synth
+	$(PYTHON_EXE) scripts/count_cells.py $(BUILD)/trk_slice/reports/ihp-sg13g2/trk_slice/base/synth_stat.txt
+
+$(SLICE)/2_floorplan.odb: $(SLICE)/1_synth.odb $(FLOW_LIB) flow/trk_slice/outline.tcl \
+    flow/trk_slice/floorplan.tcl flow/trk_slice/pdn.tcl
+	$(call ORFS,trk_slice) do-floorplan
+
+$(SLICE)/3_3_place_gp.odb: $(SLICE)/2_floorplan.odb flow/trk_slice/pins.tcl flow/trk_slice/scan.tcl
+	$(call ORFS,trk_slice) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(SLICE)/3_place.odb: $(SLICE)/3_3_place_gp.odb
+	$(call ORFS,trk_slice) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# timing views, one corner a session: with several corners loaded the fast
+# view gets the slow clock-to-output. The views are written without the
+# port drivers, which write_timing_model would count into every arc.
+$(SLICE)/trk_slice.lef: $(SLICE)/3_place.odb
+	cp $(SLICE)/3_place.odb $(SLICE)/3_place_views.odb
+	sed '/^set_driving_cell/d' $(SLICE)/3_place.sdc > $(SLICE)/3_place_views.sdc
+	for corner in fast typ slow; do \
+	  $(call ORFS,trk_slice) ABSTRACT_SOURCE=3_place_views CORNERS=$$corner do-generate_abstract || exit 1; \
+	  test -s $(SLICE)/trk_slice_$$corner.lib || exit 1; \
+	done
+
+# trk_top
+top-synth: $(TOP)/1_synth.odb
+top-floorplan: $(TOP)/2_floorplan.odb
+top-gp: $(TOP)/3_3_place_gp.odb
+top-place: $(TOP)/3_place.odb
+
+$(TOP)/1_synth.odb: $(RTL) $(SLICE)/trk_slice.lef sdc/trk_top.sdc flow/trk_top/config.mk flow/lib/common.mk
+	$(call ORFS,trk_top) do-yosys-canonicalize do-yosys do-1_synth
+	$(PYTHON_EXE) scripts/count_cells.py $(BUILD)/trk_top/reports/ihp-sg13g2/trk_top/base/synth_stat.txt
+
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb $(FLOW_LIB) flow/trk_top/outline.tcl \
+    flow/trk_top/floorplan.tcl flow/trk_top/pdn.tcl flow/trk_top/taps.tcl
+	$(call ORFS,trk_top) do-floorplan
+
+$(TOP)/3_3_place_gp.odb: $(TOP)/2_floorplan.odb flow/trk_top/pins.tcl flow/trk_top/scan.tcl
+	$(call ORFS,trk_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TOP)/3_place.odb: $(TOP)/3_3_place_gp.odb
+	$(call ORFS,trk_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# placed timing
+SLICE_GROUPS = sram_read from *u_bank_*.u_macro,*u_state.u_macro \
+  rotator to *u_binrot.* aid to u_aid.* loop to u_loop.* disc to u_disc.*
+TOP_GROUPS = sram_read from *u_snap_*.u_macro merge to u_nco_merge.* \
+  dump to u_dump_dist.* ahb to u_ahb_regs.* slice_in from u_slice_*
+
+slice-report: $(SLICE)/3_place.odb
+	$(call ORFS,trk_slice) TRK_DB=$(SLICE)/3_place.odb TRK_DB_SDC=$(SLICE)/3_place.sdc \
+	  TRK_GROUPS="$(SLICE_GROUPS)" RUN_SCRIPT=$(CURDIR)/flow/lib/report_place.tcl run \
+	  > $(BUILD)/trk_slice/place_timing.txt
+	grep -E "WNS|^group" $(BUILD)/trk_slice/place_timing.txt
+
+top-report: $(TOP)/3_place.odb
+	$(call ORFS,trk_top) TRK_DB=$(TOP)/3_place.odb TRK_DB_SDC=$(TOP)/3_place.sdc \
+	  TRK_GROUPS="$(TOP_GROUPS)" RUN_SCRIPT=$(CURDIR)/flow/lib/report_place.tcl run \
+	  > $(BUILD)/trk_top/place_timing.txt
+	grep -E "WNS|^group" $(BUILD)/trk_top/place_timing.txt
+
+# checks
+SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach m,$(1),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+START_CELLS = $$(sed -n 's/^trk: cells \([0-9]*\) um2.*/\1/p' $(BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base/2_1_floorplan.log)
+CHECK = openroad -no_splash -no_init -exit -python
+
+check-slice: $(SLICE)/3_3_place_gp.odb
+	TRK_CHECK_LIBS="$(call SLOW_LIBS,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist)" \
+	  $(CHECK) scripts/check_flow.py trk_slice sdc/trk_slice.sdc $<
+	TRK_START_CELLS=$(call START_CELLS,trk_slice) TRK_GLOBAL_PLACEMENT=1 \
+	  $(CHECK) scripts/check_floorplan.py trk_slice $<
+
+check-top: $(TOP)/3_3_place_gp.odb
+	TRK_CHECK_LIBS="$(call SLOW_LIBS,RM_IHPSG13_2P_512x32_c2_bm_bist) $(SLICE)/trk_slice_slow.lib" \
+	  $(CHECK) scripts/check_flow.py trk_top sdc/trk_top.sdc $<
+	TRK_GLOBAL_PLACEMENT=1 $(CHECK) scripts/check_floorplan.py trk_top $<
+
+check-slice-placed: $(SLICE)/3_place.odb
+	TRK_START_CELLS=$(call START_CELLS,trk_slice) $(CHECK) scripts/check_floorplan.py trk_slice $<
+
+check-top-placed: $(TOP)/3_place.odb
+	$(CHECK) scripts/check_floorplan.py trk_top $<
+
+clean-flow:
+	rm -rf $(BUILD)/trk_slice $(BUILD)/trk_top

@@ -1,0 +1,2 @@
+# cells added by placement and repair need their supply pins joined
+global_connect
