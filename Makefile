@@ -116,3 +116,24 @@ check-top-placed: $(TOP)/3_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)/trk_slice $(BUILD)/trk_top
+
+# verification
+SIGNOFF = signoff run -j $(NUM_CORES)
+
+.PHONY: test mutants early-slice early-top ci
+
+test:
+	python3 -m pytest -q tests
+	$(SIGNOFF) signoff/trk_slice.toml --only lock,design,bench --out build/signoff/test_slice
+	$(SIGNOFF) signoff/trk_top.toml --only lock,design,bench --out build/signoff/test_top
+
+mutants:
+	$(SIGNOFF) signoff/trk_top.toml --only mutants --out build/signoff/mutants_top
+
+early-slice: $(SLICE)/3_3_place_gp.odb
+	$(SIGNOFF) signoff/trk_slice.toml --early $<
+
+early-top: $(TOP)/1_synth.odb
+	$(SIGNOFF) signoff/trk_top.toml --early $(TOP)/1_2_yosys.v
+
+ci: test mutants check-slice early-slice early-top

@@ -24,8 +24,34 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# the slice is tested where it stands, so its bench builds the top's
+# snapshot buffers too
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+# slice boundary budgets, as in the constraints
+[[timing.port]]
+name = ["clk_core"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0

@@ -27,8 +27,59 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+[[macro]]
+name = "trk_slice"
+lef = "build/flow/trk_slice/results/ihp-sg13g2/trk_slice/base/trk_slice.lef"
+gds = "build/flow/trk_slice/results/ihp-sg13g2/trk_slice/base/6_final.gds"
+lib = { slow = "build/flow/trk_slice/results/ihp-sg13g2/trk_slice/base/trk_slice_slow.lib", typical = "build/flow/trk_slice/results/ihp-sg13g2/trk_slice/base/trk_slice_typ.lib", fast = "build/flow/trk_slice/results/ihp-sg13g2/trk_slice/base/trk_slice_fast.lib" }
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+# ports and modes that the locked limits leave open, as in the constraints
+[[timing.port]]
+name = ["clk_core", "clk_fab", "tap_tck"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["rst_core_n", "rst_fab_n", "tap_trst_n", "test_mode"]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.3]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_2"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["dump_*", "nco_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_2"
+load_ff = 15.0
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_4"
+load_ff = 50.0
