@@ -88,15 +88,17 @@ module trk_tb;
   // clocks
   real core_period_ns = 8.333;
 
+  bit clocks_held = 1'b0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
     #1.25;
-    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+    forever #(core_period_ns / 2.0) clk_core = clocks_held ? 1'b0 : ~clk_core;
   end
 
   initial begin
     #3.1;
-    forever #8.3335 clk_fab = ~clk_fab;
+    forever #8.3335 clk_fab = clocks_held ? 1'b0 : ~clk_fab;
   end
 
   initial begin
@@ -580,7 +582,7 @@ module trk_tb;
         else $error("ahb_hreadyout stayed high after rst_fab_n fell");
     end
 
-  // mbist: the ports must stay quiet from the first to the last status capture that shows MBIST running
+  // quiet ports from the first to the last status capture that shows MBIST running
   bit mbist_window = 1'b0;
   bit mbist_watch = 1'b0;
   bit port_active = 1'b0;
@@ -829,7 +831,7 @@ module trk_tb;
     return word == 5 * 8 ? marker_value : 32'h0;
   endfunction
 
-  // source: 0 cleared state, 1 meas.hex, 2 anything the channels sent
+  // the source is 0 for the cleared state, 1 for meas.hex and 2 for any value the channels sent
   task automatic check_buffer(input int buffer, input int sequence_number, input int source, input string what);
     int wrong;
     logic [31:0] expected;
@@ -957,7 +959,7 @@ module trk_tb;
     end
   endtask
 
-  // JTAG driver, one process that serves every scan; a TAP reset cuts the scan short
+  // JTAG driver, one process that serves every scan, cut short by a TAP reset
   longint tap_capture_cycle = 0;
   int tap_requested = 0;
   int tap_served = 0;
@@ -992,7 +994,7 @@ module trk_tb;
     tap_served++;
   end
 
-  // kind: 0 Test-Logic-Reset then Run-Test/Idle, 1 instruction scan, 2 data scan, all from Run-Test/Idle
+  // kinds 0 to 2 are a TMS reset, an instruction scan and a data scan, each ending in Run-Test/Idle
   task automatic tap_scan_start(input int kind, input int length, input logic [31:0] data);
     if (tap_served != tap_requested)
       fail("two bench processes use the TAP at once");
@@ -1171,8 +1173,23 @@ module trk_tb;
   task automatic test_latency();
     start_all();
     strict_prompts = 1'b1;
-    run_traffic("latency", 0);
+    load_case("latency");
+    run_setup();
+    ahb_write(AddrSnapshotPeriod, 32'd4096);
+    ahb_write(AddrSnapshotControl, 32'h2);
+    reader_stop = 1'b0;
+    fork
+      begin
+        drive_dumps(0);
+        wait_drained();
+        reader_stop = 1'b1;
+      end
+      snapshot_reader(1'b0, 1'b0);
+    join
+    check_totals();
     final_snapshot();
+    if (snapshots_read == 0)
+      fail("no periodic snapshot was taken during the latency traffic");
     $display("%0d aid words timed, worst %0d cycles from the prompt", latency_samples, worst_latency);
     if (latency_samples == 0)
       fail("no aid word could be timed");
@@ -1268,6 +1285,9 @@ module trk_tb;
     expect_error(1'b1, AddrStatus, 3'd2, "read-only");
     expect_error(1'b1, buffer_address(0, 3, 1), 3'd2, "read-only");
     expect_error(1'b1, buffer_address(1, 60, 7), 3'd2, "read-only");
+    expect_error(1'b1, slice_address(1, 'h101), 3'd2, "channel status");
+    expect_error(1'b1, slice_address(3, 'h11F), 3'd2, "channel status");
+    expect_error(1'b1, slice_address(0, 'h160), 3'd2, "holding register");
     expect_read(AddrIdentification, Identification, "identification after refused writes");
 
     // capture addresses belong to the snapshot writer
@@ -1327,7 +1347,7 @@ module trk_tb;
       fail("a transfer with ahb_hsel low got an ERROR response");
     expect_read(AddrGains, 32'h01A2_B3C4, "gains after an unselected write");
 
-    // pipelined transfers: a write, then a read of the same register
+    // pipelined write and read of one register
     @(negedge clk_fab);
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
@@ -1361,7 +1381,7 @@ module trk_tb;
       expect_read(state_address(channel, 9 + i % 7), value, "software state word through the bridge");
     end
 
-    // core reset: core-domain accesses refused, fabric registers answer
+    // core-domain accesses refused during a core reset
     assert_core_reset();
     repeat (3) @(posedge clk_fab);
     expect_error(1'b0, AddrGains, 3'd2, "gains during the core reset");
@@ -1375,7 +1395,7 @@ module trk_tb;
     expect_read(AddrGains, 32'h0, "gains after the core reset");
     expect_read(state_address(42, 12), 32'h0, "state word after the core reset");
 
-    // fabric reset: the first write after the pin release is kept
+    // first write after a fabric reset
     ahb_write(AddrGains, 32'h0000_7777);
     assert_fab_reset();
     repeat (5) @(posedge clk_fab);
@@ -1494,7 +1514,7 @@ module trk_tb;
     read_buffer(buffer_y, 1'b0, 0);
     check_buffer(buffer_y, 2, 1, "held buffer after the refill");
 
-    // core reset in mid-fill: the held buffer is never read torn, and both buffers come back free
+    // core reset in mid-fill, after which both buffers come back free
     release_buffer(buffer_y);
     ahb_write(AddrSnapshotControl, 32'h1);
     ahb_read(AddrSnapshotStatus, status);
@@ -1749,6 +1769,16 @@ module trk_tb;
     end while (!result[0]);
   endtask
 
+  // test_mode changes only with clk_core and clk_fab stopped low
+  task automatic set_test_mode(input bit value);
+    clocks_held = 1'b1;
+    #40.0;
+    test_mode = value;
+    scan_en = 1'b0;
+    #40.0;
+    clocks_held = 1'b0;
+  endtask
+
   task automatic tap_release_reset();
     tap_trst_n = 1'b1;
     tap_tms = 1'b0;
@@ -1788,8 +1818,7 @@ module trk_tb;
       fail($sformatf("MBIST started with test_mode low, status 0x%04h", value[15:0]));
 
     // mbist mode
-    test_mode = 1'b1;
-    scan_en = 1'b0;
+    set_test_mode(1'b1);
     tap_instruction(4'h8);
     mbist_watch = 1'b1;
     tap_shift_dr(1, 32'h1, value);
@@ -1825,16 +1854,15 @@ module trk_tb;
         else $error("dump_ready or nco_valid was high %0d to %0d cycles after the MBIST start, while MBIST ran",
                     active_from[i] - start_cycle, active_to[i] - start_cycle);
 
-    // both resets, then the case again from the cleared SRAMs
+    // functional mode, both resets, then the case again from the cleared SRAMs
+    set_test_mode(1'b0);
     #1.3;
     rst_core_n = 1'b0;
     dump_abort = 1'b1;
     #6.1;
     rst_fab_n = 1'b0;
     ahb_abort = 1'b1;
-    repeat (3) @(posedge clk_fab);
-    test_mode = 1'b0;
-    repeat (3) @(posedge clk_fab);
+    repeat (4) @(posedge clk_fab);
     #2.2;
     rst_fab_n = 1'b1;
     ahb_abort = 1'b0;
