@@ -82,6 +82,7 @@
       "+test=backpressure",
       "+test=taps",
       "+test=epochs",
+      "+test=presets",
       "+test=ahb",
       "+test=snapshot",
       "+test=resets",
@@ -93,7 +94,8 @@
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "trk_slice"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

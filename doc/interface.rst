@@ -234,6 +234,12 @@ address        domain access contents
 0x8800-0x8FFF  fabric R      snapshot buffer 1
 ============== ====== ====== ================================================
 
+Reads of the release register return 0, unused bits of the gains read 0, and
+a snapshot period below 4,096 is stored as 4,096. Status bit 0 is set once
+the core is out of reset and has exchanged its buffer state with the fabric.
+It does not wait for the state SRAM clear, during which core-domain accesses
+get wait states.
+
 Snapshot
 --------
 
@@ -252,7 +258,9 @@ index contents
 ===== =======================================================
 
 If no buffer is free when a snapshot is due, the writer skips it and sets the
-overrun bit. Buffer ownership is two-way: the core hands a buffer over and the
+overrun bit. A skipped snapshot takes no sequence number. After a core reset
+the fabric gives up both buffers, and snapshot reads end with ERROR until the
+core hands a buffer over again. Buffer ownership is two-way: the core hands a buffer over and the
 fabric gives it back when software writes the release bit, each through a
 synchronized handshake. A snapshot read of a buffer that is not readable ends
 with ERROR. A buffer becomes readable only once the fabric has seen the
@@ -273,7 +281,10 @@ snapshot buffers are free once the fabric shows that it reads neither.
 A core-domain access in flight when the core reset asserts ends with ERROR.
 
 While ``rst_fab_n`` is low, and until the cycle after its synchronizer
-releases, ``ahb_hreadyout`` is low, so no transfer is accepted. The core keeps
+releases, ``ahb_hreadyout`` is low, so no transfer is accepted. This departs
+from the usual AHB rule of HREADYOUT high in reset, because no port may accept
+a transfer while the logic behind it is in reset. In a system with several
+slaves the bus's hready must therefore follow this slave during its reset. The core keeps
 tracking. A core-domain access that the core has already started is completed
 and its response is dropped. After the release the fabric reads the core's
 hand-over state again before any buffer is readable; snapshot reads before

@@ -494,7 +494,13 @@ backpressure a few channels and code periods with random gaps
 taps         L1 taps shuffled, duplicated and dropped; L5 records duplicated
              and dropped in tap order; channels interleaved
 epochs       integration lengths from 20 to 160, several epoch flips
-short        four channels, three code periods, for checks after resets
+presets      every state word written before traffic, idle channels,
+             partial tap sets, gains per slice
+short        four channels, one in each slice, for 21 code periods, with
+             records of a channel without L5 and of a disabled channel, for
+             the checks around resets, snapshots and MBIST
+restart      L5 stopped and restarted, length and step changed while enabled,
+             written between records, checked by the model's own tests only
 ============ ================================================================
 
 The workload order is: for each code period, for each tap (early, prompt,
@@ -505,3 +511,30 @@ each slice receives one pilot record every eight cycles, which keeps every
 slice's bin engine saturated. Generated signals carry a drifting carrier
 phase, L1 data bits, the L5 secondary code and noise from a seeded generator,
 so every loop sees nonzero errors. Each case stays under about 25,000 records.
+
+Size and NumBinRot
+------------------
+
+Cells were counted at the first synthesis of each level, flat, with the
+flow's area mapping, and exclude buffers and ties.
+
+=================== ========== ================ ==================
+level               NumBinRot  logic cells      flip-flops
+=================== ========== ================ ==================
+trk_slice           2          71,830           8,455
+trk_slice           1          57,832           7,760
+trk_top (own)                  10,761           2,380
+=================== ========== ================ ==================
+
+Four slices and the top's own logic come to 298,081 cells with two rotators
+and 242,089 with one. Both are far above the planned 79,000, and one rotator
+comes nearest, so NumBinRot is 1. A pilot dump then takes 16 cycles, which
+still keeps up with the correlator bank: a slice receives 64 pilot records a
+code period, or 1,024 cycles of bin work in 120,000.
+
+The top's own logic is at its estimate of 11,000. The slice is about 3.4
+times its estimate of 17,000. Each rotator holds four 25 x 12 products and a
+sine table, the arctangent ten 26-bit add-subtract stages, the loop filters
+three 48-bit shifted sums, and the aiding scaler two 48-bit constant
+multiplies. None of this can be cut without cutting function, so the slice
+stays above its estimate.

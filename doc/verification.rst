@@ -134,6 +134,8 @@ backpressure backpressure Random nco_ready stalls (up to 48 cycles) and extra
                           random dump gaps. All words and the final snapshot.
 taps         taps         Shuffled, duplicated and dropped taps.                R5
 epochs       epochs       Integration lengths from 20 to 256 and epoch flips.   R11
+presets      presets      Every state word written before traffic, idle
+                          channels, partial tap sets, gains per slice.
 ahb          none         Identification, status, every size but word, unmapped R14
                           and read-only addresses, capture addresses, channel
                           status and holding register writes, gains broadcast

@@ -1921,6 +1921,7 @@ module trk_tb;
       "backpressure": test_backpressure();
       "taps": test_plain("taps");
       "epochs": test_plain("epochs");
+      "presets": test_plain("presets");
       "ahb": test_ahb();
       "snapshot": test_snapshot();
       "resets": test_resets();
