@@ -1,0 +1,24 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is
+at the slow corner with 5% derate and 3% setup uncertainty, and hold at the
+fast corner. Placed runs have ideal clocks and estimated parasitics, and no
+setup repair before the clock tree. Overflow is the global placer's final
+overflow. No run has reached routing, so no DRC count exists yet.
+
+.. csv-table::
+   :header: run, stage, level, WNS (ns), TNS (ns), hold (ns), overflow, DRC, area
+
+   1, synthesis, trk_slice, , , , , , "71,830 logic cells"
+   1, synthesis, trk_top, , , , , , "10,761 logic cells"
+   2, placement, trk_slice, -4.418, "-1,623", -0.272, 0.10, not routed, core 1747.7 x 1304.1 um
+   2, placement, trk_top, -5.332, -965, -0.249, 0.10, not routed, die 4035.4 x 3231.9 um
+   3, "testbench, sign-off", trk_top, , , , , , all ten runs pass
+   4, "mutants, sign-off", trk_top, , , , , , "22 of 30 caught, control draw passed"
+
+Records:
+
+- run 1: r01_first_synthesis.rst
+- run 2: r02_first_placement.rst
+- runs 3 and 4: r03_bench_and_mutants.rst
