@@ -70,7 +70,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb $(FLOW_LIB) flow/trk_top/outline.tcl 
 $(TOP)/3_3_place_gp.odb: $(TOP)/2_floorplan.odb flow/trk_top/pins.tcl flow/trk_top/scan.tcl
 	$(call ORFS,trk_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(TOP)/3_place.odb: $(TOP)/3_3_place_gp.odb
+$(TOP)/3_place.odb: $(TOP)/3_3_place_gp.odb flow/trk_top/release_guide.tcl
 	$(call ORFS,trk_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # placed timing

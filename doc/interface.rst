@@ -212,7 +212,7 @@ AHB-Lite registers
 Only word transfers (``ahb_hsize`` = 2) are accepted; any other size, an
 unmapped address, a write to a read-only location and an access that the
 block refuses end with the two-cycle ERROR response. Fabric registers answer
-with no wait state, snapshot reads with one, and core-domain accesses with
+with no wait state, snapshot reads with two, and core-domain accesses with
 wait states until the core has done the access.
 
 ============== ====== ====== ================================================

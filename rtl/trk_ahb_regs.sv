@@ -41,7 +41,8 @@ module trk_ahb_regs (
   typedef enum logic [2:0] {
     PhaseIdle,
     PhaseRelease,
-    PhaseSnapshot,
+    PhaseSnapshotRead,
+    PhaseSnapshotData,
     PhaseCoreStart,
     PhaseCoreWait,
     PhaseError,
@@ -73,6 +74,9 @@ module trk_ahb_regs (
   logic [12:0]              held_addr;
   logic [1:0]               settle;
   logic                     settled;
+  logic [1:0]               read_request;
+  logic [8:0]               read_address;
+  logic [31:0]              snap_word;
 
   trk_sync #(
     .Width (1)
@@ -123,12 +127,26 @@ module trk_ahb_regs (
                      || (hit_snapshot && !snap_ok)
                      || !(hit_ident || hit_status || hit_release || hit_core_reg || hit_slice || hit_snapshot);
 
-  // snapshot reads address the sram in the address phase
-  for (genvar b = 0; b < 2; b++) begin : g_read
-    assign snap_read_en[b] = accept && word_size && hit_snapshot && snap_ok && (snap_buffer == 1'(b));
+  // snapshot read request, registered from the address phase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_request <= '0;
+      read_address <= '0;
+    end else begin
+      read_request <= '0;
+      if (accept && hit_snapshot && !decode_error) begin
+        read_request[snap_buffer] <= 1'b1;
+        read_address <= ahb_haddr[10:2];
+      end
+    end
   end
 
-  assign snap_read_addr = ahb_haddr[10:2];
+  // Port B runs on clk_core while test_mode is high, so its functional
+  // inputs and the read data are forced to zero then. This also keeps the
+  // functional enable low around the bist enable changes.
+  assign snap_read_en = read_request & {2{!test_mode}};
+  assign snap_read_addr = read_address & {9{!test_mode}};
+  assign snap_word = (read_buffer ? snap_rdata_1 : snap_rdata_0) & {32{!test_mode}};
 
   assign status = {25'd0, fab_ready, readable, 2'd0, mbist_active_fab, core_ready};
 
@@ -144,8 +162,11 @@ module trk_ahb_regs (
       held_addr <= '0;
     end else begin
       case (phase)
-        PhaseSnapshot: begin
-          ahb_hrdata <= read_buffer ? snap_rdata_1 : snap_rdata_0;
+        PhaseSnapshotRead: begin
+          phase <= PhaseSnapshotData;
+        end
+        PhaseSnapshotData: begin
+          ahb_hrdata <= snap_word;
           ahb_hreadyout <= 1'b1;
           phase <= PhaseIdle;
         end
@@ -180,7 +201,7 @@ module trk_ahb_regs (
             end else if (hit_snapshot) begin
               ahb_hreadyout <= 1'b0;
               read_buffer <= snap_buffer;
-              phase <= PhaseSnapshot;
+              phase <= PhaseSnapshotRead;
             end else if (hit_core_reg || hit_slice) begin
               ahb_hreadyout <= 1'b0;
               held_we <= ahb_hwrite;

@@ -76,6 +76,8 @@ module trk_mbist_ctrl
   logic [1:0] fail_b;
   logic [1:0] step_engine_done;
   logic [NumSlices-1:0] slice_seen;
+  logic [31:0] snap0_b_rdata_test;
+  logic [31:0] snap1_b_rdata_test;
 
   // start request
   // the edge detector resets to high, so a request left high across a core
@@ -179,6 +181,11 @@ module trk_mbist_ctrl
     end
   end
 
+  // Port B runs on clk_fab with test_mode low, so its read data reaches the
+  // port b engines only with test_mode high, when it runs on clk_core.
+  assign snap0_b_rdata_test = snap0_b_rdata & {32{test_mode}};
+  assign snap1_b_rdata_test = snap1_b_rdata & {32{test_mode}};
+
   // snapshot buffer 0
   trk_mbist_engine #(
     .AddrWidth  (9),
@@ -221,7 +228,7 @@ module trk_mbist_ctrl
     .bist_read_en  (snap0_b_bist_read_en),
     .bist_addr     (snap0_b_bist_addr),
     .bist_wdata    (snap0_b_bist_wdata),
-    .rdata         (snap0_b_rdata)
+    .rdata         (snap0_b_rdata_test)
   );
 
   // snapshot buffer 1
@@ -266,7 +273,7 @@ module trk_mbist_ctrl
     .bist_read_en  (snap1_b_bist_read_en),
     .bist_addr     (snap1_b_bist_addr),
     .bist_wdata    (snap1_b_bist_wdata),
-    .rdata         (snap1_b_rdata)
+    .rdata         (snap1_b_rdata_test)
   );
 
 endmodule

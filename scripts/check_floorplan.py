@@ -74,6 +74,14 @@ class Checker:
                 return True
         return False
 
+    def rows_in(self, region):
+        x1, y1, x2, y2 = region
+        count = 0
+        for row in self.block.getRows():
+            a, b, c, d = self.box(row.getBBox())
+            count += a < x2 and x1 < c and b < y2 and y1 < d
+        return count
+
     def pin_side(self, bterm):
         die = self.box(self.block.getDieArea())
         sides = set()
@@ -221,7 +229,7 @@ def check_top(check):
     # keep-out at the south east corner
     keepout = (die[2] - KEEPOUT, die[1], die[2], die[1] + KEEPOUT)
     check.expect(check.empty(keepout), "no cells in the keep-out")
-    check.expect(check.blocked(keepout), "hard placement blockage over the keep-out")
+    check.expect(check.rows_in(keepout) == 0, f"no rows over the keep-out ({check.rows_in(keepout)})")
     macros_in = [i.getName() for i in check.block.getInsts() if i.getMaster().isBlock()
                  and check.box(i.getBBox())[0] < keepout[2] and check.box(i.getBBox())[2] > keepout[0]
                  and check.box(i.getBBox())[1] < keepout[3] and check.box(i.getBBox())[3] > keepout[1]]

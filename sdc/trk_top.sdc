@@ -102,13 +102,17 @@ if {$mode eq "shift"} {
   set scan_budget 3.3
 }
 set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside -max $scan_budget [get_ports scan_en]
-set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
 if {$mode eq "flow"} {
-  # test_mode is free in the flow, so that the reset bypass and the
-  # snapshot clock mux select get buffered, and constant in signoff
-  set_input_delay {*}$outside -max $scan_budget [get_ports test_mode]
-  set_input_delay {*}$outside -min 0.0 [get_ports test_mode]
+  # Both test controls are free in the flow, so that their fan-out, the
+  # reset bypass and the snapshot clock mux select get buffered, and
+  # constant in signoff. They get no outside delay here, because test_mode
+  # changes only with the clocks stopped and scan_en switches only in
+  # shift, at 40 ns, so an at-speed budget would chase paths of no mode.
+  set_input_delay {*}$outside -max 0.0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
+} else {
+  set_input_delay {*}$outside -max $scan_budget [get_ports scan_en]
+  set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
 }
 set_input_delay {*}$outside -max $scan_budget $scan_core_in
 set_input_delay {*}$outside -min 0.0 $scan_core_in
@@ -147,6 +151,16 @@ set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
 # hold has no meaning between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
+
+# snapshot port B in the flow
+if {$mode eq "flow"} {
+  # With test_mode free both clocks reach port B through its clock mux at
+  # once. The read data goes on to ahb_hrdata only with test_mode low,
+  # when port B runs on clk_fab, so its clk_core launch towards clk_fab is
+  # false. Signoff times each mode with one clock on port B.
+  set_false_path -from [get_clocks clk_core] -through [get_pins {u_snap_*.u_macro/B_DOUT[*]}] \
+    -to [get_clocks clk_fab]
+}
 
 # crossings between tap_tck and clk_core
 # MBIST start leaves the TAP through a two-flop synchronizer with stable

@@ -4,8 +4,9 @@ SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist
 include $(dir $(lastword $(MAKEFILE_LIST)))../lib/common.mk
 export SDC_FILE = $(TRK_ROOT)/sdc/trk_top.sdc
 
-# the slice is placed from its own views, one corner a file
-SLICE_VIEWS = $(TRK_ROOT)/build/flow/trk_slice/results/ihp-sg13g2/trk_slice/base
+# the slice is placed from its own views, one corner a file, built in the
+# same folder as the top
+SLICE_VIEWS = $(abspath $(WORK_HOME)/..)/trk_slice/results/ihp-sg13g2/trk_slice/base
 export ADDITIONAL_LEFS += $(SLICE_VIEWS)/trk_slice.lef
 export ADDITIONAL_SLOW_LIBS += $(SLICE_VIEWS)/trk_slice_slow.lib
 export ADDITIONAL_FAST_LIBS += $(SLICE_VIEWS)/trk_slice_fast.lib
@@ -31,6 +32,11 @@ export PRE_IO_PLACEMENT_TCL = $(TRK_ROOT)/flow/trk_top/pins.tcl
 # routability mode then reverts again and again without converging.
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# The AHB slave's guide steers global placement only, which therefore
+# runs without the resizer (see the floorplan).
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(TRK_ROOT)/flow/trk_top/release_guide.tcl
 
 # scan chains, stitched by location after the first placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TRK_ROOT)/flow/trk_top/scan.tcl

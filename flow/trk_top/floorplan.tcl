@@ -31,11 +31,17 @@ set snap_height [::trk::um [[$snap_1 getMaster] getHeight]]
 ::trk::place $snap_1 [expr {$band_x2 - $snap_width}] [expr {$band_y2 - $snap_height}] R0
 ::trk::place [::trk::find_macro *u_snap_0*] [expr {$band_x2 - $snap_width}] $band_y1 MX
 
+# Areas free of cells lose their rows instead of getting placement
+# blockages. Global placement counts every blockage of the die as fixed
+# area inside a fence, which left the AHB slave's fence below zero free
+# area and diverged (GPL-0302, GPL-0307).
+
 # channels beside the srams
 set channel $::trk::macro_channel
 foreach name {*u_snap_0* *u_snap_1*} {
   lassign [::trk::inst_box [::trk::find_macro $name]] x1 y1 x2 y2
-  ::trk::keep_free [expr {$x1 - $channel}] $y1 $x1 $y2 "west of $name"
+  ::trk::cut_rows_in [expr {$x1 - $channel}] $y1 $x1 $y2
+  puts [format "trk: no rows in %.2f %.2f %.2f %.2f (west of %s)" [expr {$x1 - $channel}] $y1 $x1 $y2 $name]
 }
 
 # The keep-out for the process monitor at the die's south east corner
@@ -43,8 +49,8 @@ foreach name {*u_snap_0* *u_snap_1*} {
 set keepout $::trk::keepout
 set x1 [expr {$die_x2 - $keepout}]
 set y2 [expr {$die_y1 + $keepout}]
-::trk::keep_free $x1 $die_y1 $die_x2 $y2 "process monitor"
 ::trk::cut_rows_in $x1 $die_y1 $die_x2 [expr {$y2 + $::trk::row_height}]
+puts [format "trk: no rows in %.2f %.2f %.2f %.2f (process monitor)" $x1 $die_y1 $die_x2 $y2]
 set tech [[ord::get_db] getTech]
 foreach layer [$tech getLayers] {
   if {[$layer getType] ne "ROUTING" || [$layer getName] eq "TopMetal2"} {
@@ -53,3 +59,96 @@ foreach layer [$tech getLayers] {
   odb::dbObstruction_create [::trk::block] $layer [::trk::dbu $x1] [::trk::dbu $die_y1] \
     [::trk::dbu $die_x2] [::trk::dbu $y2]
 }
+
+# A unit is guided into its place by a region that global placement keeps
+# its group in. The group holds the unit's registers and every gate fed
+# only by the unit's input ports, those registers and gates already taken,
+# so its decode goes in with it. The resizer stops on high-fanout nets that
+# enter a region (RSZ-2008 on the fabric reset), and detailed placement
+# keeps every other cell out of any region (DPL-0036). Global placement
+# therefore runs without timing at this level, and the guides are removed
+# as soon as it is done.
+proc ::trk::fed_by {inst members ports} {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    incr inputs
+    set driven 0
+    foreach bterm [$net getBTerms] {
+      if {[string match $ports [$bterm getName]]} {
+        set driven 1
+      }
+    }
+    foreach source [$net getITerms] {
+      if {[$source isOutputSignal] && [dict exists $members [[$source getInst] getName]]} {
+        set driven 1
+      }
+    }
+    if {!$driven} {
+      return 0
+    }
+  }
+  return [expr {$inputs > 0}]
+}
+
+proc ::trk::guide {name prefix ports x1 y1 x2 y2} {
+  set block [::trk::block]
+  set members [dict create]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[string match $prefix [$inst getName]]} {
+      dict set members [$inst getName] $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  set registers [dict size $members]
+  foreach bterm [$block getBTerms] {
+    if {[string match $ports [$bterm getName]] && [$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || [dict exists $members [$inst getName]] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[::trk::fed_by $inst $members $ports]} {
+        dict set members [$inst getName] $inst
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+          }
+        }
+      }
+    }
+  }
+
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType SUGGESTED
+  odb::dbBox_create $region [::trk::dbu $x1] [::trk::dbu $y1] [::trk::dbu $x2] [::trk::dbu $y2]
+  set group [odb::dbGroup_create $region $name]
+  dict for {member inst} $members {
+    $group addInst $inst
+  }
+  puts [format "trk: guide %s at %.2f %.2f %.2f %.2f, %d registers and %d gates" \
+    $name $x1 $y1 $x2 $y2 $registers [expr {[dict size $members] - $registers}]]
+}
+
+# AHB slave in the east band under the ahb_ pins
+set east_band_x1 [expr {$east_x + $slice_width}]
+::trk::guide ahb_slave u_ahb_regs.* ahb_* [expr {$east_band_x1 + 80.0}] [expr {$core_y2 - 300.0}] \
+  [expr {$core_x2 - 40.0}] [expr {$core_y2 - 60.0}]
+
+# dump distribution at the band's west end, beside the dump_ pins
+::trk::guide dump_distribution u_dump_dist.* dump_* [expr {$core_x1 + 20.0}] [expr {$band_y1 + 20.0}] \
+  [expr {$core_x1 + 500.0}] [expr {$band_y2 - 20.0}]
