@@ -623,6 +623,7 @@ module trk_binrot (
   endfunction
 
   localparam int Levels = tree_levels();
+  localparam logic [35:0] RowConstant = 36'd1024 - 2 * (36'h7ff << 24);
 
   logic [1:0][35:0] tree_sum;
   logic [1:0][35:0] tree_carry;
@@ -635,11 +636,15 @@ module trk_binrot (
     assign cosine_operand = (part == 0) ? operand_ic : operand_qc;
     assign sine_operand = (part == 0) ? operand_qs : operand_is;
 
+    // each row carries its sign bit inverted instead of a sign extension, and
+    // the constant row takes the rounding term less 2^24 for every row
     for (genvar j = 0; j < 11; j++) begin : g_row
-      assign rows[j] = cosine_magnitude[j] ? (36'(cosine_operand) <<< j) : 36'd0;
-      assign rows[11 + j] = sine_magnitude[j] ? (36'(sine_operand) <<< j) : 36'd0;
+      assign rows[j] = 36'({~(cosine_magnitude[j] & cosine_operand[24]),
+                             cosine_magnitude[j] ? cosine_operand[23:0] : 24'd0}) << j;
+      assign rows[11 + j] = 36'({~(sine_magnitude[j] & sine_operand[24]),
+                                  sine_magnitude[j] ? sine_operand[23:0] : 24'd0}) << j;
     end
-    assign rows[22] = 36'd1024;
+    assign rows[22] = RowConstant;
 
     for (genvar level = 0; level < Levels; level++) begin : g_level
       localparam int Count = tree_rows(level);

@@ -36,7 +36,9 @@ module trk_cohacc
   output logic [7:0][31:0]        bins_i,
   output logic [7:0][31:0]        bins_q,
 
-  output logic                    busy
+  output logic                    busy,
+
+  input  logic                    scan_en
 );
 
   // bins per rotator, and the cycles that a record holds the banks
@@ -321,8 +323,6 @@ module trk_cohacc
       result_owed <= 1'b0;
       bins_valid <= 1'b0;
       bins_channel <= '0;
-      bins_i <= '0;
-      bins_q <= '0;
     end else begin
       if (accept && wiped_bins_read) begin
         result_owed <= 1'b1;
@@ -333,16 +333,41 @@ module trk_cohacc
         bins_valid <= 1'b0;
       end
       if (ops[AddStage].valid && ops[AddStage].prompt_read) begin
-        bins_i[{ops[AddStage].index[2:1], 1'b0}] <= even_captured[63:32];
-        bins_q[{ops[AddStage].index[2:1], 1'b0}] <= even_captured[31:0];
-        bins_i[{ops[AddStage].index[2:1], 1'b1}] <= odd_captured[63:32];
-        bins_q[{ops[AddStage].index[2:1], 1'b1}] <= odd_captured[31:0];
         if (ops[AddStage].index[2:1] == 2'd3) begin
           bins_valid <= 1'b1;
           bins_channel <= ops[AddStage].channel;
         end
       end
     end
+  end
+
+  // prompt bin pairs, one clock gate each
+  for (genvar pair = 0; pair < 4; pair++) begin : g_bin_pair
+    logic        pair_clk;
+    logic [63:0] even_bin;
+    logic [63:0] odd_bin;
+
+    trk_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (ops[AddStage].valid && ops[AddStage].prompt_read && (ops[AddStage].index[2:1] == 2'(pair))),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        even_bin <= '0;
+        odd_bin <= '0;
+      end else begin
+        even_bin <= even_captured;
+        odd_bin <= odd_captured;
+      end
+    end
+
+    assign bins_i[2 * pair] = even_bin[63:32];
+    assign bins_q[2 * pair] = even_bin[31:0];
+    assign bins_i[2 * pair + 1] = odd_bin[63:32];
+    assign bins_q[2 * pair + 1] = odd_bin[31:0];
   end
 
   // activity

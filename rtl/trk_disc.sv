@@ -37,7 +37,9 @@ module trk_disc
   output logic                   l5_valid,
   input  logic                   l5_ready,
   output logic [3:0]             l5_channel,
-  output logic signed [15:0]     l5_error
+  output logic signed [15:0]     l5_error,
+
+  input  logic                   scan_en
 );
 
   typedef struct packed {
@@ -51,24 +53,40 @@ module trk_disc
     16'd41, 16'd20
   };
 
+  // the sign of y picks add or subtract in one adder, and the extra low bit
+  // carries the +1 of a subtraction
+  function automatic logic signed [25:0] add_or_subtract(input logic signed [25:0] a, input logic signed [25:0] b,
+                                                        input logic subtract);
+    // verilator lint_off UNUSEDSIGNAL
+    logic [26:0] sum;
+    // verilator lint_on UNUSEDSIGNAL
+    sum = {a, 1'b1} + {b ^ {26{subtract}}, subtract};
+    return sum[26:1];
+  endfunction
+
   function automatic cordic_t rotate(input cordic_t a, input int i);
     cordic_t b;
-    if (!a.y[25]) begin
-      b.x = a.x + (a.y >>> i);
-      b.y = a.y - (a.x >>> i);
-      b.z = a.z + Angle[i];
-    end else begin
-      b.x = a.x - (a.y >>> i);
-      b.y = a.y + (a.x >>> i);
-      b.z = a.z - Angle[i];
-    end
+    b.x = add_or_subtract(a.x, a.y >>> i, a.y[25]);
+    b.y = add_or_subtract(a.y, a.x >>> i, !a.y[25]);
+    b.z = a.z;
     return b;
+  endfunction
+
+  // both angle steps of a stage as one constant, so z takes one add
+  function automatic logic [15:0] angle_step(input int i, input logic first_negative, input logic second_negative);
+    case ({first_negative, second_negative})
+      2'b00: angle_step = Angle[i] + Angle[i + 1];
+      2'b01: angle_step = Angle[i] - Angle[i + 1];
+      2'b10: angle_step = -Angle[i] + Angle[i + 1];
+      default: angle_step = -Angle[i] - Angle[i + 1];
+    endcase
   endfunction
 
   // arctangent, first stage
   // the reflection for I < 0 is folded into iteration 0 as an inversion
-  // plus two carry terms, to keep one adder per iteration in this stage
+  // plus carry terms, to keep one adder per iteration in this stage
   logic              reflect;
+  logic [24:0]       prompt_magnitude_next;
   logic signed [25:0] x_inverted;
   logic signed [25:0] y_inverted;
   logic              y_start_negative;
@@ -83,17 +101,11 @@ module trk_disc
   assign y_inverted = 26'(prompt_q) ^ {26{reflect}};
   assign y_start_negative = reflect ? (!prompt_q[23] && (prompt_q != '0)) : prompt_q[23];
 
-  always_comb begin
-    if (!y_start_negative) begin
-      first_rotation.x = x_inverted + y_inverted + {24'd0, reflect, 1'b0};
-      first_rotation.y = y_inverted - x_inverted;
-      first_rotation.z = {reflect, 15'd0} + Angle[0];
-    end else begin
-      first_rotation.x = x_inverted - y_inverted;
-      first_rotation.y = y_inverted + x_inverted + {24'd0, reflect, 1'b0};
-      first_rotation.z = {reflect, 15'd0} - Angle[0];
-    end
-  end
+  // iteration 0 leaves x at abs(I) + abs(Q), the prompt magnitude
+  assign first_rotation.x = 26'(prompt_magnitude_next);
+  assign first_rotation.y = y_inverted + (x_inverted ^ {26{!y_start_negative}})
+                          + (y_start_negative ? {24'd0, reflect, 1'b0} : 26'd1);
+  assign first_rotation.z = {reflect, 15'd0};
 
   assign stage_in[1] = first_rotation;
   assign stage_in[2] = stage_q[1];
@@ -104,24 +116,43 @@ module trk_disc
   // arctangent, two iterations a stage
   for (genvar s = 1; s <= 5; s++) begin : g_stage
     cordic_t step1;
+    cordic_t step2;
+    logic    first_negative;
     logic    enable;
 
     if (s == 1) begin : g_first
       assign step1 = stage_in[s];
+      assign first_negative = y_start_negative;
       assign enable = carrier_start;
     end else begin : g_next
       assign step1 = rotate(stage_in[s], 2 * s - 2);
+      assign first_negative = stage_in[s].y[25];
       assign enable = stage_valid[s - 1];
     end
-    assign stage_out[s] = rotate(step1, 2 * s - 1);
+    assign step2 = rotate(step1, 2 * s - 1);
+    assign stage_out[s].x = step2.x;
+    assign stage_out[s].y = step2.y;
+    assign stage_out[s].z = step2.z + angle_step(2 * s - 2, first_negative, step1.y[25]);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic    stage_clk;
+    cordic_t stage_reg;
+
+    trk_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk or negedge rst_n) begin
       if (!rst_n) begin
-        stage_q[s] <= '0;
-      end else if (enable) begin
-        stage_q[s] <= stage_out[s];
+        stage_reg <= '0;
+      end else begin
+        stage_reg <= stage_out[s];
       end
     end
+
+    assign stage_q[s] = stage_reg;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -135,10 +166,6 @@ module trk_disc
   assign arct_phase = stage_q[5].z;
 
   // prompt magnitude, scaled for the average
-  // verilator lint_off UNUSEDSIGNAL
-  logic [24:0] prompt_magnitude_next;
-  // verilator lint_on UNUSEDSIGNAL
-
   assign prompt_magnitude_next = 25'(prompt_i ^ {24{prompt_i[23]}}) + 25'(prompt_q ^ {24{prompt_q[23]}})
                                + 25'(prompt_i[23]) + 25'(prompt_q[23]);
 
@@ -187,6 +214,7 @@ module trk_disc
   logic        tap_is_early;
   logic        tap_is_late;
   logic        pair_complete;
+  logic        pending_store;
   logic [24:0] other_magnitude;
   logic [24:0] early_magnitude;
   logic [24:0] late_magnitude;
@@ -206,13 +234,12 @@ module trk_disc
   assign early_magnitude = tap_is_early ? tap_stage_magnitude : other_magnitude;
   assign late_magnitude = tap_is_early ? other_magnitude : tap_stage_magnitude;
 
+  assign pending_store = tap_stage_go && (tap_is_early || tap_is_late) && !pair_complete;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dll_pending <= '0;
       dll_pending_late <= '0;
-      for (int c = 0; c < 16; c++) begin
-        pending_magnitude[c] <= '0;
-      end
     end else if (tap_stage_go && (tap_is_early || tap_is_late)) begin
       if (pair_complete) begin
         dll_pending[tap_stage_channel] <= 1'b0;
@@ -220,9 +247,31 @@ module trk_disc
       end else begin
         dll_pending[tap_stage_channel] <= 1'b1;
         dll_pending_late[tap_stage_channel] <= tap_is_late;
-        pending_magnitude[tap_stage_channel] <= tap_stage_magnitude;
       end
     end
+  end
+
+  // pending magnitudes, one clock gate per channel
+  for (genvar c = 0; c < 16; c++) begin : g_pending
+    logic        pending_clk;
+    logic [24:0] pending_reg;
+
+    trk_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pending_store && (tap_stage_channel == 4'(c))),
+      .test_enable (scan_en),
+      .gated_clk   (pending_clk)
+    );
+
+    always_ff @(posedge pending_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pending_reg <= '0;
+      end else begin
+        pending_reg <= tap_stage_magnitude;
+      end
+    end
+
+    assign pending_magnitude[c] = pending_reg;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -256,6 +305,7 @@ module trk_disc
   logic        bin_c_done;
   logic [34:0] sum_low;
   logic [34:0] sum_high;
+  logic [34:0] sum_next;
   logic [3:0]  bins_latched_channel;
   logic        l5_pair_valid;
   logic        l5_pair_take;
@@ -314,6 +364,9 @@ module trk_disc
     end
   end
 
+  // one adder serves both sums, since a bin goes to one of them
+  assign sum_next = (bin_b_high ? sum_high : sum_low) + 35'(bin_b_magnitude);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_low <= '0;
@@ -325,9 +378,9 @@ module trk_disc
         sum_low <= '0;
         sum_high <= '0;
       end else if (bin_b_valid && bin_b_high) begin
-        sum_high <= sum_high + 35'(bin_b_magnitude);
+        sum_high <= sum_next;
       end else if (bin_b_valid) begin
-        sum_low <= sum_low + 35'(bin_b_magnitude);
+        sum_low <= sum_next;
       end
     end
   end

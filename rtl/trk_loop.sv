@@ -57,7 +57,9 @@ module trk_loop
   output logic                     mem_read_en,
   output logic [7:0]               mem_addr,
   output logic [31:0]              mem_wdata,
-  input  logic [31:0]              mem_rdata
+  input  logic [31:0]              mem_rdata,
+
+  input  logic                     scan_en
 );
 
   // carrier reads at offsets 0 and 1, writes at 8 to 11
@@ -173,6 +175,15 @@ module trk_loop
   end
 
   // loop filter stage 2, frequency integrator
+  // the three terms are compressed to two ahead of the one carry-propagate add
+  logic [47:0] integrator_sum;
+  logic [47:0] integrator_carry;
+
+  assign integrator_sum = {state_high, state_low} ^ l1_pll_integral ^ l1_fll_integral;
+  assign integrator_carry = (({state_high, state_low} & l1_pll_integral) | ({state_high, state_low} & l1_fll_integral)
+                          | (l1_pll_integral & l1_fll_integral)) << 1;
+
+
   // the next carrier update starts at least four cycles later, so words 0
   // and 1 are still in state_low and state_high here, and l2 still holds
   // this update's integrator and phase for the writes at offsets 8 and 9
@@ -188,7 +199,7 @@ module trk_loop
       if (l1_valid) begin
         l2_channel <= l1_channel;
         l2_phase <= l1_phase;
-        l2_integrator <= {state_high, state_low} + l1_pll_integral + l1_fll_integral;
+        l2_integrator <= integrator_sum + integrator_carry;
         l2_pll_proportional <= l1_pll_proportional;
       end
     end
@@ -232,25 +243,53 @@ module trk_loop
   assign prompt_channel_1 = offset_channel[1];
   assign prompt_step = 18'(prompt_scaled) - 18'(prompt_average[prompt_channel_1]);
   assign prompt_next = 16'(18'(prompt_average[prompt_channel_1]) + 18'($signed(prompt_step) >>> 4));
-  assign prompt_changed = offset_valid[1] && (prompt_next != prompt_average[prompt_channel_1]);
   assign noise_step = 18'(noise_scaled) - 18'(noise_average[noise_channel]);
   assign noise_next = 16'(18'(noise_average[noise_channel]) + 18'($signed(noise_step) >>> 4));
-  assign noise_changed = noise_valid && (noise_next != noise_average[noise_channel]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < 16; c++) begin
-        prompt_average[c] <= '0;
-        noise_average[c] <= '0;
-      end
-    end else begin
-      if (prompt_changed) begin
-        prompt_average[prompt_channel_1] <= prompt_next;
-      end
-      if (noise_changed) begin
-        noise_average[noise_channel] <= noise_next;
+  // an average changes exactly when its step shifted by four is not zero,
+  // which is known before the second add
+  assign prompt_changed = offset_valid[1] && (prompt_step[17:4] != '0);
+  assign noise_changed = noise_valid && (noise_step[17:4] != '0);
+
+  // one clock gate per channel and average
+  for (genvar c = 0; c < 16; c++) begin : g_average
+    logic        prompt_clk;
+    logic        noise_clk;
+    logic [15:0] prompt_reg;
+    logic [15:0] noise_reg;
+
+    trk_clock_gate u_prompt_gate (
+      .clk         (clk),
+      .enable      (prompt_changed && (prompt_channel_1 == 4'(c))),
+      .test_enable (scan_en),
+      .gated_clk   (prompt_clk)
+    );
+
+    trk_clock_gate u_noise_gate (
+      .clk         (clk),
+      .enable      (noise_changed && (noise_channel == 4'(c))),
+      .test_enable (scan_en),
+      .gated_clk   (noise_clk)
+    );
+
+    always_ff @(posedge prompt_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        prompt_reg <= '0;
+      end else begin
+        prompt_reg <= prompt_next;
       end
     end
+
+    always_ff @(posedge noise_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        noise_reg <= '0;
+      end else begin
+        noise_reg <= noise_next;
+      end
+    end
+
+    assign prompt_average[c] = prompt_reg;
+    assign noise_average[c] = noise_reg;
   end
 
   // free cycles go to the dll and l5 fll updates, status, then cfg

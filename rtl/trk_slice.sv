@@ -130,7 +130,8 @@ module trk_slice
     .pilot_channel  (pilot_channel),
     .pilot_tap      (pilot_tap),
     .pilot_i        (pilot_i),
-    .pilot_q        (pilot_q)
+    .pilot_q        (pilot_q),
+    .scan_en        (scan_en)
   );
 
   // l5 pilot path
@@ -227,7 +228,8 @@ module trk_slice
     .bins_channel    (bins_channel),
     .bins_i          (bins_i),
     .bins_q          (bins_q),
-    .busy            (cohacc_busy)
+    .busy            (cohacc_busy),
+    .scan_en         (scan_en)
   );
 
   // discriminators
@@ -276,7 +278,8 @@ module trk_slice
     .l5_valid         (l5_valid),
     .l5_ready         (l5_ready),
     .l5_channel       (l5_channel),
-    .l5_error         (l5_error)
+    .l5_error         (l5_error),
+    .scan_en          (scan_en)
   );
 
   // loop filters and state sram schedule
@@ -350,7 +353,8 @@ module trk_slice
     .mem_read_en      (state_read_en),
     .mem_addr         (state_addr),
     .mem_wdata        (state_wdata),
-    .mem_rdata        (state_mem_rdata)
+    .mem_rdata        (state_mem_rdata),
+    .scan_en          (scan_en)
   );
 
   // aiding scaler
@@ -373,7 +377,8 @@ module trk_slice
     .bundle_seq          (bundle_seq),
     .bundle_carrier_aid  (bundle_carrier_aid),
     .bundle_code_aid     (bundle_code_aid),
-    .bundle_carrier_word (bundle_carrier_word)
+    .bundle_carrier_word (bundle_carrier_word),
+    .scan_en             (scan_en)
   );
 
   // output queues and register

@@ -30,7 +30,9 @@ module trk_slice_in
   output logic [3:0]                pilot_channel,
   output logic [1:0]                pilot_tap,
   output logic signed [23:0]        pilot_i,
-  output logic signed [23:0]        pilot_q
+  output logic signed [23:0]        pilot_q,
+
+  input  logic                      scan_en
 );
 
   localparam int EntryWidth = 54;
@@ -142,12 +144,8 @@ module trk_slice_in
       tap_write_ptr <= '0;
       tap_read_ptr <= '0;
       tap_count <= '0;
-      for (int i = 0; i < TapDepth; i++) begin
-        tap_mem[i] <= '0;
-      end
     end else begin
       if (tap_push) begin
-        tap_mem[tap_write_ptr] <= {main_channel, main_tap, main_data[47:0]};
         tap_write_ptr <= tap_write_ptr + 2'd1;
       end
       if (tap_pop) begin
@@ -155,6 +153,29 @@ module trk_slice_in
       end
       tap_count <= tap_count + 3'(tap_push) - 3'(tap_pop);
     end
+  end
+
+  // tap queue entries, one clock gate each
+  for (genvar i = 0; i < TapDepth; i++) begin : g_tap_entry
+    logic                  entry_clk;
+    logic [EntryWidth-1:0] entry;
+
+    trk_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (tap_push && (tap_write_ptr == 2'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= {main_channel, main_tap, main_data[47:0]};
+      end
+    end
+
+    assign tap_mem[i] = entry;
   end
 
   // pilot queue
@@ -168,12 +189,8 @@ module trk_slice_in
       pilot_write_ptr <= '0;
       pilot_read_ptr <= '0;
       pilot_count <= '0;
-      for (int i = 0; i < PilotDepth; i++) begin
-        pilot_mem[i] <= '0;
-      end
     end else begin
       if (pilot_push) begin
-        pilot_mem[pilot_write_ptr] <= {main_channel, main_tap, main_data[47:0]};
         pilot_write_ptr <= pilot_write_ptr + 3'd1;
       end
       if (pilot_pop) begin
@@ -181,6 +198,29 @@ module trk_slice_in
       end
       pilot_count <= pilot_count + 4'(pilot_push) - 4'(pilot_pop);
     end
+  end
+
+  // pilot queue entries, one clock gate each
+  for (genvar i = 0; i < PilotDepth; i++) begin : g_pilot_entry
+    logic                  entry_clk;
+    logic [EntryWidth-1:0] entry;
+
+    trk_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pilot_push && (pilot_write_ptr == 3'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= {main_channel, main_tap, main_data[47:0]};
+      end
+    end
+
+    assign pilot_mem[i] = entry;
   end
 
 endmodule

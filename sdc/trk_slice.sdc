@@ -60,8 +60,30 @@ if {$mode eq "shift"} {
 } else {
   set budget 5.0
 }
+set data_in [get_ports {dump_valid dump_data[*] nco_ready cfg_req cfg_we cfg_addr[*] cfg_wdata[*] mbist_start scan_in[*]}]
 set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside -max $budget $inputs
-set_input_delay {*}$outside -min 0.0 $inputs
+set_input_delay {*}$outside -max $budget $data_in
+set_input_delay {*}$outside -min 0.0 $data_in
 set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0.0 $outputs
+
+# test controls
+# test_mode changes only with the clocks stopped and scan_en switches only
+# in shift, so signoff holds both by case analysis. In the flow they are
+# free with no outside delay, so that their fan-out is buffered without
+# chasing an at-speed budget that no mode has.
+if {$mode eq "flow"} {
+  set control_budget 0.0
+} else {
+  set control_budget $budget
+}
+set_input_delay {*}$outside -max $control_budget [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
+
+# reset
+# rst_core_n asserts asynchronously and is released through the slice's own
+# synchronizer, or reaches the registers directly when test_mode is high.
+# Bound it to one core period and leave out hold, which has no meaning for
+# an input with no clock.
+set_max_delay 8.333 -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
