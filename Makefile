@@ -39,8 +39,12 @@ $(SLICE)/2_floorplan.odb: $(SLICE)/1_synth.odb $(FLOW_LIB) flow/trk_slice/outlin
 $(SLICE)/3_3_place_gp.odb: $(SLICE)/2_floorplan.odb flow/trk_slice/pins.tcl flow/trk_slice/scan.tcl
 	$(call ORFS,trk_slice) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
+# the stock flow repairs setup only after the clock tree, so placement ends
+# with a repair round of its own
 $(SLICE)/3_place.odb: $(SLICE)/3_3_place_gp.odb
-	$(call ORFS,trk_slice) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call ORFS,trk_slice) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
+	  do-3_6_place_repair_timing
+	cp $(SLICE)/3_6_place_repair_timing.odb $@
 
 # timing views, one corner a session: with several corners loaded the fast
 # view gets the slow clock-to-output. The views are written without the
@@ -71,7 +75,9 @@ $(TOP)/3_3_place_gp.odb: $(TOP)/2_floorplan.odb flow/trk_top/pins.tcl flow/trk_t
 	$(call ORFS,trk_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(TOP)/3_place.odb: $(TOP)/3_3_place_gp.odb flow/trk_top/release_guide.tcl
-	$(call ORFS,trk_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call ORFS,trk_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
+	  do-3_6_place_repair_timing
+	cp $(TOP)/3_6_place_repair_timing.odb $@
 
 # placed timing
 SLICE_GROUPS = sram_read from *u_bank_*.u_macro,*u_state.u_macro \

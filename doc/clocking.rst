@@ -134,6 +134,13 @@ in each mode, so the core-speed BIST read of port B is timed in mbist mode.
 Its clock to B_DOUT is about 6.6 ns at the slow corner (6.9 ns with the late
 derate), against 8.08 ns.
 
+Port B's functional enables, its address and its read data on the way to
+ahb_hrdata are held at zero while ``test_mode`` is high, and the MBIST
+engines of port B see its read data only then. No path therefore crosses
+between clk_fab and clk_core at port B in any mode. The AHB slave reads port
+B from fabric flops that hold the captured address phase, so no AHB input
+reaches the macro in the same cycle.
+
 Port A of every SRAM has A_CLK and A_BIST_CLK on one net, for the same
 reason.
 

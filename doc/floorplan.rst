@@ -158,11 +158,22 @@ Keep-out
 --------
 
 The southeast corner holds a keep-out of 400 x 400 um for the chip's process
-monitor and its sense lines. It contains no cells and no SRAMs. Placement is
-blocked in it, routing is blocked on Metal1 to TopMetal1, and the block draws
-no TopMetal2 there either, which leaves it to the chip. The SE slice is
+monitor and its sense lines. It contains no cells and no SRAMs. It has no
+rows, routing is blocked on Metal1 to TopMetal1, and the block draws no
+TopMetal2 there either, which leaves it to the chip. Cell-free areas at the
+top are made by cutting rows rather than by placement blockages, because the
+global placer counts every blockage as fixed area inside any region. The SE slice is
 separated from it by the 30 um strip of the east band west of the keep-out,
 which holds no cells and carries a pair of supply straps.
+
+Placement guides
+----------------
+
+Two regions guide global placement at the top: the AHB slave and register
+file under the ``ahb_`` pins in the east band, and dump distribution at the west
+end of the middle band. They are removed right after global placement, so
+that the buffers which repair inserts later are never fenced away from
+legal rows.
 
 Layers
 ------
