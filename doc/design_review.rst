@@ -7,10 +7,12 @@ concrete failing case. Findings R1 to R10 came from the first reading. R11 to
 R14 came from a second reading and were settled in the specification and the
 interface specification before any RTL was written.
 
-The last column names the testbench run (by its test case) or the signoff run
-that shows the fix. None of these runs has been made yet. The testbench, the
-flow and the signoff configuration are still being written, so every entry
-below is a plan for coverage and not a result.
+The last column names the testbench run or the signoff run that shows the
+fix. Every testbench run named here passes on the RTL (commit 22e9ad3 and
+later). Of the physical runs, ``signoff run --early`` has passed at both
+levels in all three modes, and placement has run. Routing, the grid checks
+and the whole signoff run have not, so R6, R10 and the mbist-mode timing of
+R7 are still open.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +66,7 @@ below is a plan for coverage and not a result.
      - One four-quadrant arctangent per prompt gives both the Costas and the
        FLL error. Queues fall through when empty. The recounted budget is 16
        cycles for the carrier aid and 17 for the code aid.
-     - latency (FIGURE aid_latency_cycles, at most 19)
+     - latency (FIGURE aid_latency_cycles 17, at most 19)
    * - R5
      - Reading the prompt's state when the early record arrives lets records
        such as ch3 early, ch7 early, ch3 prompt update channel 3 from channel
@@ -99,15 +101,16 @@ below is a plan for coverage and not a result.
        A_CLK shares a net with its A_BIST_CLK. The engines change a BIST
        enable only with both memory enables low. Snapshot reads are refused
        during MBIST, and the core and fabric resets follow it.
-     - mbist (all 14 SRAMs, RTL and final netlist), signoff timing, mode
-       mbist (not run yet)
+     - mbist (all 14 SRAMs on the RTL); on the final netlist and in signoff
+       timing of mode mbist not run yet
    * - R8
      - The shift mode had no TAP clock, so every TAP register was unclocked
        and tap_tms, tap_tdi and tap_tdo had no delays in shift.
      - serious
      - tap_tck is defined at 40 ns in every mode, and the tap port budgets
        apply in every mode. The locked limits carry both.
-     - signoff run --early, mode shift (not run yet)
+     - signoff run --early at both levels: constrained, sdc and exceptions
+       pass in mode shift
    * - R9
      - With the slice chosen by channel[5:4], a channel-ordered stream sends
        128 records in a row to slice 0, so the workload measures 32 cycles per
@@ -115,8 +118,8 @@ below is a plan for coverage and not a result.
      - minor
      - The slice is channel[1:0], dump distribution has a queue per slice,
        and the specification fixes the workload's record order.
-     - workload (FIGURE pilot_dump_cycles equal to 16/NumBinRot, and
-       per-slice activity in the power report)
+     - workload (FIGURE pilot_dump_cycles 15.996 against 16/NumBinRot = 16);
+       per-slice activity in the power report not run yet
    * - R10
      - The planned 7 mA per coherent-sum bank is below the kit's figures
        (9.14 mA from the datasheet), so Metal5 and Via4 sized from it would
