@@ -264,7 +264,9 @@ core hands a buffer over again. Buffer ownership is two-way: the core hands a bu
 fabric gives it back when software writes the release bit, each through a
 synchronized handshake. A snapshot read of a buffer that is not readable ends
 with ERROR. A buffer becomes readable only once the fabric has seen the
-hand-over, so the two SRAM ports never meet on one buffer.
+hand-over, so the two SRAM ports never meet on one buffer. In functional
+mode port B runs on clk_fab alone, so a held buffer can be read while
+clk_core is stopped.
 
 Resets
 ------
@@ -303,9 +305,9 @@ when the MBIST_CTRL bit changes from 0 to 1, at most once per core reset, and
 takes about 21,600 core cycles. An Update-DR of MBIST_CTRL while test_mode is
 low loads 0, so a start written in functional mode is ignored and a later one
 in mbist mode still starts the run. From the start until the next core reset,
-dump_ready and nco_valid are low, no cfg access is acknowledged, and snapshot
-reads end with ERROR. The core and fabric resets are then required, because
-the SRAMs hold test patterns.
+dump_ready and nco_valid are low, no cfg access is acknowledged, and AHB
+accesses to core-domain addresses and snapshot reads end with ERROR. The core
+and fabric resets are then required, because the SRAMs hold test patterns.
 
 While test_mode is high the reset synchronizers are bypassed, so each reset
 acts straight from its pin. test_mode changes only while the clocks are

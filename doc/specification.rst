@@ -487,7 +487,7 @@ workload     all 64 channels on both bands, integration length 20, records in
              the workload order, no gaps, at least one epoch end per channel
 latency      traffic on a few channels, one at a time, each code period with
              the channel's four L5 records ahead of its four L1 records and
-             about 60 idle cycles between periods
+             about 100 idle cycles between periods
 invariant    carrier words crossing bit 32 both ways and near the 48-bit
              extremes, large gains
 backpressure a few channels and code periods with random gaps

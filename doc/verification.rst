@@ -39,23 +39,28 @@ exception, because its own synchronizer holds it in Test-Logic-Reset for two
 TCK edges after the pin. TMS is therefore held low from the first edge and
 the scan starts from Run-Test/Idle three edges later.
 
-clk_core and clk_fab are stopped low while test_mode changes. No input
-changes at an edge that samples it. The AHB address phase and the TAP inputs
-change on a falling edge, and the other inputs 0.5 ns after the rising edge
-that they follow, because Verilator lets a process that resumes at an edge
-update a signal before the design samples it at that edge.
+clk_core and clk_fab are stopped low while test_mode changes. In the snapshot
+run clk_core alone is also stopped for a while, to read a held buffer on
+clk_fab alone. No input changes at an edge that samples it. The AHB address
+phase and the TAP inputs change on a falling edge, and the other inputs
+0.5 ns after the rising edge that they follow, because Verilator lets a
+process that resumes at an edge update a signal before the design samples it
+at that edge.
 
 Drivers
 ~~~~~~~
 
 The dump driver presents the records of ``dumps.hex`` with their gaps and
-holds each until ``dump_ready``. The AHB-Lite master is a single process that
-serves every caller in turn: one word transfer at a time, with wait states,
-the two-cycle ERROR response, transfers with ``ahb_hsel`` low, and one
-pipelined write and read. A transfer that waits 2,000 clk_fab cycles fails
-the run. The JTAG driver is a single process for instruction scans, data
-scans and TMS resets. TMS and TDI change on the falling edge of tap_tck and
-TDO is sampled on the rising edge.
+holds each until ``dump_ready``. The ahb run also sends pilot records of its
+own, with I and Q zero: channel 4 with taps 0, 2 and 3 and never a prompt,
+and channel 0 with tap 0 alone, so that neither makes an NCO word. The
+AHB-Lite master is a single process that serves every caller in turn: one
+word transfer at a time, with wait states, the two-cycle ERROR response,
+transfers with ``ahb_hsel`` low, and one pipelined write and read. A
+transfer that waits 2,000 clk_fab cycles fails the run. The JTAG driver is
+a single process for instruction scans, data scans and TMS resets. TMS and
+TDI change on the falling edge of tap_tck and TDO is sampled on the rising
+edge.
 
 Checks
 ~~~~~~
@@ -124,13 +129,19 @@ workload     workload     Sustained peak: no gaps, nco_ready high, periodic     
                           snapshots every 6,000 cycles read out in full and
                           released. All words, the final snapshot, the pilot
                           dump rate against 16/NumBinRot.
-latency      latency      Aid latency of every prompt against 19 cycles, with   R1, R4,
-                          the channel's own pilot records ahead of its L1       R12
-                          records and periodic snapshots running.
+latency      latency      Aid latency of every prompt against 19 cycles, with   R1, R3,
+                          the channel's own pilot records ahead of its L1       R4, R12
+                          records and periodic snapshots running. The case
+                          then runs again from reset, and each code period
+                          starts 0 to 23 cycles (one more for each period of
+                          the slice) after a direct read of the channel's
+                          carrier word is issued, so that the carrier update
+                          writes the word before, between and after the reads
+                          of its two halves.
 invariant    invariant    The aiding invariant, and direct 48-bit reads and     R3, R12
                           periodic snapshots while carrier words carry through
                           bits 31, 32 and 47.
-backpressure backpressure Random nco_ready stalls (up to 48 cycles) and extra   
+backpressure backpressure Random nco_ready stalls (up to 48 cycles) and extra
                           random dump gaps. All words and the final snapshot.
 taps         taps         Shuffled, duplicated and dropped taps.                R5
 epochs       epochs       Integration lengths from 20 to 256 and epoch flips.   R11
@@ -140,27 +151,34 @@ ahb          none         Identification, status, every size but word, unmapped 
                           and read-only addresses, capture addresses, channel
                           status and holding register writes, gains broadcast
                           and read from slice 0, read-write registers, the
-                          holding register, an unselected transfer, a
-                          pipelined write and read, random core-domain accesses,
-                          core-domain ERROR during a core reset, and a write
-                          issued at the fabric reset pin release.
+                          holding register, an unselected transfer, a pipelined
+                          write and read, random core-domain accesses, 32 L5
+                          restarts with start phases 20 to 31, whose own queued
+                          pilot record reaches the channel one cycle later in
+                          each, so that one meets the start in its cycle, each
+                          checked in the channel status, core-domain ERROR
+                          during a core reset, and a write issued at the fabric
+                          reset pin release.
 snapshot     short        Reads of a buffer that is not readable, sequence      R2
-                          numbers, a readout slower than the 4,096-cycle period
-                          (overrun, no held buffer rewritten), a request with
-                          both buffers held, release and refill, a core reset
-                          in mid-fill and in mid-readout, and a fabric reset in
+                          numbers, a held buffer read with clk_core stopped, a
+                          readout slower than the 4,096-cycle period (overrun,
+                          no held buffer rewritten), a request with both
+                          buffers held, release and refill, a core reset in
+                          mid-fill and in mid-readout, and a fabric reset in
                           mid-fill and in mid-readout, each with a read at the
                           pin release.
 resets       short        A core reset in mid-traffic with a read at the pin    R2, R13
                           release, dump_ready low for at least 256 cycles, a
                           core-domain access in flight when the core reset
-                          asserts, then the whole case with a fabric reset and a
-                          TAP reset in mid-traffic. All words and the snapshot.
+                          asserts, then the whole case with a fabric reset and
+                          a TAP reset in mid-traffic. All words and the
+                          snapshot.
 mbist        short        IDCODE, BYPASS and other IR values, a start in        R7, R13
                           functional mode ignored, MBIST of all 14 SRAMs in
-                          mbist mode with snapshot reads refused and a TAP
-                          reset during the run, then both resets and the case
-                          against the model.
+                          mbist mode with snapshot reads and slice accesses
+                          (state words, gains, channel control) ending with
+                          ERROR and a TAP reset during the run, then both
+                          resets and the case against the model.
 ============ ============ ===================================================== ==========
 
 The slice is tested where it stands, as ``dut.u_slice_0`` of the workload
@@ -176,24 +194,26 @@ time is for one run, without the build.
 ============ ======== ============= =========== =========================
 run          result   simulated     wall time   figure
 ============ ======== ============= =========== =========================
-workload     pass     356 us        0.7 s       pilot_dump_cycles 15.996,
+workload     pass     356 us        2.1 s       pilot_dump_cycles 15.996,
                                                 bin_rotators 1
-latency      pass     161 us        0.3 s       aid_latency_cycles 17
-invariant    pass     269 us        0.6 s
-backpressure pass     185 us        0.4 s
-taps         pass     112 us        0.3 s
-epochs       pass     346 us        0.7 s
-ahb          pass     30 us         0.1 s
-snapshot     pass     445 us        1.2 s
-resets       pass     91 us         0.3 s
-mbist        pass     314 us        0.9 s
-total                               5.5 s
+latency      pass     370 us        2.1 s       aid_latency_cycles 17
+invariant    pass     269 us        1.8 s
+backpressure pass     185 us        1.3 s
+taps         pass     112 us        0.6 s
+epochs       pass     346 us        1.9 s
+presets      pass     141 us        1.1 s
+ahb          pass     103 us        0.5 s
+snapshot     pass     448 us        2.6 s
+resets       pass     91 us         0.5 s
+mbist        pass     315 us        1.9 s
+total                               16.3 s
 ============ ======== ============= =========== =========================
 
 The pilot dump rate of 16 cycles per record matches 16/NumBinRot. The worst
 aid latency of 17 cycles is the code aid, one cycle after the carrier aid,
-within the limit of 19. The MBIST run reported no failing SRAM and showed
-MBIST running from 461 to 21,478 cycles after the start.
+within the limit of 19, in both passes of the latency run. The MBIST run
+reported no failing SRAM and showed MBIST running from 485 to 21,502 cycles
+after the start.
 
 Two runs failed on an earlier RTL and passed after its fixes: ahb, on a
 state word 15 read that never completed, and mbist, on a run that did not
@@ -202,9 +222,10 @@ start after a start had been written in functional mode.
 Checks shown to fail
 --------------------
 
-Each check was made to fail once, on a case folder with one altered file or
-on a copy of the design with a fault added at its ports. Neither is part of
-the project.
+Each check was made to fail once, on a case folder with one altered file, on
+a copy of the design with a fault added at its ports, or on a copy of the RTL
+with one mutant of the section below applied by hand. None of these is part
+of the project.
 
 =============================== ===========================================
 bad input                       first failure reported
@@ -223,7 +244,76 @@ ERROR without its first cycle   error_two_cycles
 one dump accepted in four       pilot_dump_cycles 32 against 16
 snapshot word bit 0 flipped     the snapshot compare and the 48-bit read
 tap_tdo inverted                IDCODE and the IR capture bits
+slice accesses OKAY in MBIST    state word read during MBIST with OKAY
+port B clocked by clk_core      held buffer read with clk_core stopped
+start phase 29 taken as 11      L5 carrier correction of channel 0
+start phase 23 taken as 1 when  status of channel 0 after the start
+a record meets the start
+pair read restart lost          latency, a carrier word of channel 0 that
+                                was never sent
 =============================== ===========================================
+
+Mutants
+-------
+
+The signoff mutant check draws 30 mutants over all modules, of which 26 must
+be caught, and 20 in control logic, of which 14 must be caught. The first
+draw caught 22 of 30 over all modules (4 more were proved equivalent) and
+passed the control draw. Three of its survivors led to the checks below. Each
+check was seen to fail on a copy of the RTL with the mutant applied by hand,
+in slice 0 alone where the mutant lies in slice 0, and to pass on the RTL.
+
+=========================== ============================== ====================
+mutant                      effect at the ports            answered by
+=========================== ============================== ====================
+trk_wipe, bit 1 of a start  a record that meets an L5      ahb, L5 restarts met
+phase above 19 inverted     start with a phase of 20 to    by a queued record
+where a record meets the    31 begins two chips off
+start
+trk_slice_cfg, restart      a pair or capture read mixes   latency, second pass
+only before the first read  halves of two updates
+trk_clock_mux, select       port B runs on clk_core in     snapshot, held
+stuck at 1                  functional mode                buffer read with
+                                                           clk_core stopped
+=========================== ============================== ====================
+
+With these checks the draw caught 24 of 30 over all modules (3 more were
+proved equivalent), two short of the bar, and 18 of 20 in control logic (3 of
+them by a hang). The RTL had changed since the first draw, so two of its
+survivors (trk_disc over all modules and trk_ahb_regs in control logic) were
+no longer drawn, and two new ones over all modules were. The remaining
+survivors have no effect that the specification lets a test see at the
+ports.
+
+=========================== ===================================================
+mutant                      reason
+=========================== ===================================================
+trk_cfg_bridge, register    The fabric side refuses every core-domain access
+strobe not blocked in       once it sees MBIST running, so the strobe can only
+MBIST                       act on an access that meets the start in the
+                            synchronizers. It writes a snapshot register that
+                            the core reset after MBIST clears before any read.
+trk_slice_in, pilot queue   The entry is read only while the queue holds a
+entry 0 not reset           record, and the reset empties the queue.
+trk_reset_sync, bypass      Slice 0 leaves reset two cycles before the others.
+inverted in slice 0         dump_ready waits for every slice, and no cycle
+                            count of a slice's own synchronizer is specified.
+trk_sram_2p_512x32, port B  The BIST engine drives the expected word on the
+BIST write enable of        data pins during reads, and the macro returns the
+buffer 0 stuck at 1         written word when write and read enables are both
+                            high. Every read that becomes a write therefore
+                            returns the expected word and leaves the word that
+                            was there, so MBIST still passes.
+trk_mbist_engine, close     The snapshot buffer steps of MBIST take a few dozen
+wait count                  cycles longer. The run length is specified as
+                            about 21,600 cycles.
+trk_cohacc, first write     The bank is also read on a first write, and the
+reads the bank              data is discarded.
+trk_slice, slice 3 MBIST    The top holds mbist_start high until the next core
+stop without bist_active    reset, so the stop holds without it.
+trk_mbist_engine, step of   Single-operation March elements take two cycles
+one-operation elements      for each address. Only the run length changes.
+=========================== ===================================================
 
 Not covered
 -----------
@@ -233,4 +323,9 @@ assertions only act in a four-state simulator, because Verilator has none.
 The snapshots taken while traffic runs are only held to the words that the
 channels sent, since the model gives the measurements after the drain alone.
 After a fabric reset that cuts a core-domain write, the written word may hold
-either value, and only the next access is checked.
+either value, and only the next access is checked. In the second latency
+pass, a carrier update falls between the reads of a pair at one step of the
+24, at present step 12 of slice 0 (counted from 0). Likewise, the queued
+record of the ahb run meets the L5 start at one step of the 32, at present
+step 15. A change of the RTL that moves either by more than 11 or 15 cycles
+needs another lead for the reads or the restarts.

@@ -117,8 +117,10 @@ def case_short():
     stimulus.gains(kp=12, ki=6, kf=10, kc=14, k5=12)
     signals = {}
     for channel in range(5):
-        start = rng.randrange(20)
-        stimulus.control(channel, l1=1, l5=int(channel < 4), start_phase=start, length=20,
+        # channels 0 and 2 write their start phase plus 20, which the wipe takes modulo 20
+        start = rng.randrange(12) if channel % 2 == 0 else rng.randrange(20)
+        phase = start + 20 if channel % 2 == 0 else start
+        stimulus.control(channel, l1=1, l5=int(channel < 4), start_phase=phase, length=20,
                          bin_step=rng.randrange(1, 1 << 11))
         signals[channel] = ordinary_signals(rng, start)
 

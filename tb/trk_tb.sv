@@ -89,11 +89,12 @@ module trk_tb;
   real core_period_ns = 8.333;
 
   bit clocks_held = 1'b0;
+  bit core_clock_held = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
     #1.25;
-    forever #(core_period_ns / 2.0) clk_core = clocks_held ? 1'b0 : ~clk_core;
+    forever #(core_period_ns / 2.0) clk_core = clocks_held || core_clock_held ? 1'b0 : ~clk_core;
   end
 
   initial begin
@@ -433,9 +434,20 @@ module trk_tb;
     end
   endfunction
 
+  task automatic present_record(input int index);
+    bit accepted;
+    dump_valid = 1'b1;
+    dump_data = dump_words[index][56:0];
+    do begin
+      @(posedge clk_core);
+      accepted = dump_ready && rst_core_n;
+    end while (!accepted && !dump_abort);
+    if (accepted)
+      dump_accepted(dump_words[index][56:0]);
+  endtask
+
   task automatic drive_dumps(input int extra_gap);
     int gap;
-    bit accepted;
     accepted_count = 0;
     foreach (pilot_count[slice])
       pilot_count[slice] = 0;
@@ -450,14 +462,7 @@ module trk_tb;
         repeat (gap) @(posedge clk_core);
         #DriveDelay;
       end
-      dump_valid = 1'b1;
-      dump_data = dump_words[i][56:0];
-      do begin
-        @(posedge clk_core);
-        accepted = dump_ready && rst_core_n;
-      end while (!accepted && !dump_abort);
-      if (accepted)
-        dump_accepted(dump_words[i][56:0]);
+      present_record(i);
     end
     #DriveDelay;
     dump_valid = 1'b0;
@@ -746,6 +751,10 @@ module trk_tb;
 
   function automatic logic [15:0] control_address(int channel);
     return slice_address(channel % 4, 'h100 + 2 * (channel / 4));
+  endfunction
+
+  function automatic logic [15:0] status_address(int channel);
+    return slice_address(channel % 4, 'h101 + 2 * (channel / 4));
   endfunction
 
   function automatic logic [15:0] buffer_address(int buffer, int channel, int index);
@@ -1190,6 +1199,15 @@ module trk_tb;
     final_snapshot();
     if (snapshots_read == 0)
       fail("no periodic snapshot was taken during the latency traffic");
+
+    // again from reset, with direct carrier word reads
+    start_all();
+    load_case("latency");
+    run_setup();
+    drive_paired_reads();
+    wait_drained();
+    check_totals();
+    final_snapshot();
     $display("%0d aid words timed, worst %0d cycles from the prompt", latency_samples, worst_latency);
     if (latency_samples == 0)
       fail("no aid word could be timed");
@@ -1219,6 +1237,65 @@ module trk_tb;
       fail("the invariant run checked nothing of one kind");
   endtask
 
+  // Each code period of a slice starts one cycle later than the one before, counted from the
+  // issue of a direct read of the channel's carrier word, so that some carrier update writes the
+  // word between the reads of its two halves.
+  localparam int PairLead = 8;
+  localparam int PairSteps = 24;
+
+  task automatic drive_paired_reads();
+    int first;
+    int last;
+    int channel;
+    int offset;
+    int groups;
+    int group_step [4];
+    logic [31:0] low;
+    logic [31:0] high;
+    bit error;
+    accepted_count = 0;
+    foreach (group_step[slice])
+      group_step[slice] = 0;
+    first = 0;
+    groups = 0;
+    direct_reads = 0;
+    while (first < dump_count && !abort_requested) begin
+      groups++;
+      last = first + 1;
+      while (last < dump_count && dump_words[last][63:57] == 0)
+        last++;
+      channel = int'(dump_words[first][56:51]);
+      offset = group_step[channel % 4] % PairSteps;
+      group_step[channel % 4]++;
+      repeat (int'(dump_words[first][63:57])) @(posedge clk_core);
+      @(negedge clk_fab);
+      fork
+        begin
+          repeat (PairLead) @(negedge clk_fab);
+          ahb_transfer_now(1'b0, state_address(channel, 2), 32'h0, low, error);
+          if (error)
+            fail($sformatf("read of the carrier word of channel %0d ended with ERROR", channel));
+          ahb_read(state_address(channel, 3), high);
+          observe_state(channel, 2, low, high);
+          direct_reads++;
+        end
+        begin
+          repeat (offset) @(posedge clk_core);
+          for (int i = first; i < last; i++) begin
+            #DriveDelay;
+            present_record(i);
+          end
+          #DriveDelay;
+          dump_valid = 1'b0;
+        end
+      join
+      first = last;
+    end
+    $display("%0d carrier words read directly, one for each of %0d code period groups", direct_reads, groups);
+    if (direct_reads != groups)
+      fail("a code period group went without its direct read");
+  endtask
+
   task automatic test_backpressure();
     start_all();
     load_case("backpressure");
@@ -1240,6 +1317,59 @@ module trk_tb;
     start_all();
     run_traffic(name, 0);
     final_snapshot();
+  endtask
+
+  // Channel 4 keeps slice 0's pilot path busy with records that never include a prompt, so its
+  // epochs make no word. A record of channel 0 queues behind them while channel 0's L5 path is
+  // stopped and started again, and each attempt sends the records one cycle later, so that in
+  // one attempt the record reaches the wipe in the cycle of the start.
+  localparam int RestartSteps = 32;
+  localparam int RestartLead = 16;
+  localparam int BusyRecords = 5;
+
+  task automatic l5_restarts();
+    logic [31:0] status;
+    int phase;
+    int busy_tap;
+    busy_tap = 0;
+    ahb_write(control_address(4), {2'b01, 1'b0, 5'd0, 8'd20, 16'h0100});
+    ahb_write(control_address(0), {2'b01, 1'b0, 5'd20, 8'd20, 16'h0100});
+    for (int step = 0; step < RestartSteps; step++) begin
+      phase = 20 + step % 12;
+      repeat (120) @(posedge clk_core);
+      @(negedge clk_fab);
+      fork
+        begin
+          repeat (RestartLead - 1) @(negedge clk_fab);
+          ahb_write(control_address(0), {2'b00, 1'b0, 5'(phase), 8'd20, 16'h0100});
+          ahb_write(control_address(0), {2'b01, 1'b0, 5'(phase), 8'd20, 16'h0100});
+        end
+        begin
+          repeat (step) @(posedge clk_core);
+          for (int record = 0; record <= BusyRecords; record++) begin
+            #DriveDelay;
+            dump_valid = 1'b1;
+            if (record < BusyRecords) begin
+              dump_data = {6'd4, 1'b1, 2'(busy_tap), 48'd0};
+              busy_tap = busy_tap == 0 ? 2 : (busy_tap == 2 ? 3 : 0);
+            end else begin
+              dump_data = {6'd0, 1'b1, 2'd0, 48'd0};
+            end
+            do @(posedge clk_core);
+            while (!dump_ready);
+          end
+          #DriveDelay;
+          dump_valid = 1'b0;
+        end
+      join
+      repeat (40) @(posedge clk_core);
+      ahb_read(status_address(0), status);
+      if (status[23:16] != 8'd0 || status[12:8] != 5'(phase % 20) || status[4])
+        fail($sformatf("channel 0 status 0x%08h after an L5 start with phase %0d, expected period 0, phase %0d, epoch 0",
+                       status, phase, phase % 20));
+    end
+    ahb_write(control_address(0), 32'h0);
+    ahb_write(control_address(4), 32'h0);
   endtask
 
   task automatic test_ahb();
@@ -1381,6 +1511,9 @@ module trk_tb;
       expect_read(state_address(channel, 9 + i % 7), value, "software state word through the bridge");
     end
 
+    // L5 restarts of channel 0 met by its own queued record
+    l5_restarts();
+
     // core-domain accesses refused during a core reset
     assert_core_reset();
     repeat (3) @(posedge clk_fab);
@@ -1467,6 +1600,15 @@ module trk_tb;
     if (status[31:16] != 16'd1 || !status[4 + buffer_x] || status[0])
       fail($sformatf("snapshot status 0x%08h after the first snapshot", status));
     expect_error(1'b0, buffer_address(buffer_y, 5, 2), 3'd2, "buffer not yet written");
+
+    // a held buffer is read on clk_fab alone
+    core_clock_held = 1'b1;
+    for (int word = 0; word < 48; word++)
+      if (word % 8 != 7)
+        expect_read(buffer_address(buffer_x, word / 8, word % 8), meas_words[(word / 8) * 7 + word % 8],
+                    "held buffer read with clk_core stopped");
+    expect_read(buffer_address(buffer_x, 63, 7), 32'd1, "held buffer read with clk_core stopped");
+    core_clock_held = 1'b0;
 
     // the periodic writer fills the other buffer, then has to skip
     ahb_write(AddrSnapshotPeriod, 32'd4096);
@@ -1830,6 +1972,10 @@ module trk_tb;
     if (!status[1])
       fail($sformatf("status 0x%08h does not show MBIST running", status));
     expect_error(1'b0, buffer_address(buffer, 1, 1), 3'd2, "snapshot read during MBIST");
+    expect_error(1'b0, state_address(6, 9), 3'd2, "state word read during MBIST");
+    expect_error(1'b1, state_address(7, 12), 3'd2, "state word write during MBIST");
+    expect_error(1'b0, AddrGains, 3'd2, "gains read during MBIST");
+    expect_error(1'b1, control_address(2), 3'd2, "channel control write during MBIST");
 
     // a TAP reset does not stop the run
     #3.0;
