@@ -19,11 +19,12 @@ overflow. No run has reached routing, so no DRC count exists yet.
    5, synthesis, trk_slice, , , , , , "49,934 logic cells"
    5, placement and repair, trk_slice, -0.048, -0.128, 0.001, 0.10, not routed, "58,379 cells, 946,973 um2"
    5, placement and repair, trk_top, -0.242, -0.250, 0.024, 0.10, not routed, "14,113 cells, 253,163 um2"
+   6, "mutants, sign-off", trk_top, , , , , , "24 of 30 caught, control 18 of 20"
 
 Records:
 
 - run 1: r01_first_synthesis.rst
 - run 2: r02_first_placement.rst
-- runs 3 and 4: r03_bench_and_mutants.rst
+- runs 3, 4 and 6: r03_bench_and_mutants.rst
 - run 5: r05_placement.rst, with the layout pictures trk_slice_place.png and
   trk_top_place.png

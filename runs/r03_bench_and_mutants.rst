@@ -26,3 +26,33 @@ functional mode, the snapshot port-B clock select, a wait count in the MBIST
 close sequence, and a first write that also reads the bank. Each gets a
 better test where the specification allows one; those that stand are listed
 with their reason in the test plan.
+
+Run 6: second mutant draw
+-------------------------
+
+Tests were added for the survivors that the specification lets a test see:
+pair reads of a channel's carrier word timed against its carrier updates (in
+a second pass of the latency run), a held snapshot buffer read with clk_core
+stopped, secondary-code start phases above 19 (also meeting a record in the
+start cycle), and accesses refused during MBIST. Each was seen to fail on a
+copy of the RTL with its mutation. On commit f45c6d3::
+
+   FAIL  mutants      1 of 2 items passed, 1120 s
+         fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent)
+
+The control draw caught 18 of 20. The six survivors of the draw over all
+modules are listed as pending, each with the reason no port shows it: an
+unreset pilot queue entry, slice 0's reset bypass (dump_ready waits for every
+slice), a first write that also reads the bank, the MBIST close wait count,
+port B's BIST write enable stuck high (the engine drives the expected word
+while it reads, so the model returns it) and the cfg bridge's register strobe
+during MBIST. The eleven runs now take 16.3 s together, above the 15 s aimed
+at, because the latency run's second pass and the ahb run's restarts added
+1.4 s and the clock-gated RTL simulates more slowly.
+
+========= ============ ============
+draw      run 4        run 6
+========= ============ ============
+all       22 of 30     24 of 30
+control   passed       18 of 20
+========= ============ ============

@@ -33,9 +33,9 @@ placed, and nothing is routed yet.
 | placed cells in all | about 79,000 | 247,629 | run 5, f3952f9 |
 | top outline | 1.25:1 | 3927.8 x 3145.0 um (1.249) | run 5, f3952f9 |
 | slice starting utilization | 52% | 52%, core 1693.4 x 1258.7 um | run 5, f3952f9 |
-| testbench | every run passes | 11 of 11 | sign-off bench check |
+| testbench | every run passes, under 15 s together | 11 of 11 pass, 16.3 s together | run 6, f45c6d3 |
 | coverage | 90% of lines and branches | 98.0% lines, 97.5% branches | sign-off coverage check, 22e9ad3 |
-| mutants | 26 of 30, 14 of 20 in control | 22 of 30, control draw passed | run 4, 22e9ad3 |
+| mutants | 26 of 30, 14 of 20 in control | 24 of 30, control 18 of 20; six survivors listed as pending | run 6, f45c6d3 |
 | static IR drop, current density | 2%, 70% of the LEF limit | not run | |
 | DRC, LVS, routed timing | clean | not run | |
 
