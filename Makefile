@@ -11,7 +11,7 @@ RESULTS = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 RTL_FILES ?= $(CURDIR)/rtl/trk_pkg.sv $(filter-out %/trk_pkg.sv,$(sort $(wildcard $(CURDIR)/rtl/*.sv)))
 export RTL_FILES
 RTL := $(RTL_FILES)
-FLOW_LIB := $(wildcard flow/lib/*)
+FLOW_LIB := $(filter-out %/pre_cts.tcl %/post_cts.tcl %/sram_clock.tcl %/report_clock.tcl,$(wildcard flow/lib/*))
 SLICE := $(call RESULTS,trk_slice)
 TOP := $(call RESULTS,trk_top)
 
@@ -143,3 +143,29 @@ early-top: $(TOP)/1_synth.odb
 	$(SIGNOFF) signoff/trk_top.toml --early $(TOP)/1_2_yosys.v
 
 ci: test mutants check-slice early-slice early-top
+
+# clock tree and routing of trk_slice
+ROUTE_HOOKS = PRE_CTS_TCL=$(CURDIR)/flow/lib/pre_cts.tcl \
+  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/trk_slice/port_diodes.tcl \
+  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/lib/report_clock.tcl \
+  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
+
+.PHONY: slice-cts slice-grt slice-route slice-final
+
+slice-cts: $(SLICE)/4_cts.odb
+slice-grt: $(SLICE)/5_1_grt.odb
+slice-route: $(SLICE)/5_route.odb
+slice-final: $(SLICE)/6_final.odb
+
+$(SLICE)/4_cts.odb: $(SLICE)/3_place.odb flow/lib/pre_cts.tcl flow/lib/post_cts.tcl \
+    flow/lib/sram_clock.tcl flow/lib/report_clock.tcl
+	$(call ORFS,trk_slice) $(ROUTE_HOOKS) do-4_1_cts do-4_cts
+
+$(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb flow/trk_slice/port_diodes.tcl
+	$(call ORFS,trk_slice) $(ROUTE_HOOKS) do-5_1_grt
+
+$(SLICE)/5_route.odb: $(SLICE)/5_1_grt.odb
+	$(call ORFS,trk_slice) $(ROUTE_HOOKS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(SLICE)/6_final.odb: $(SLICE)/5_route.odb
+	$(call ORFS,trk_slice) $(ROUTE_HOOKS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

@@ -153,8 +153,17 @@ derate, against 8.08 ns of period less setup uncertainty. Every SRAM output
 goes straight into a register placed at the macro pins, with no logic
 between.
 
+The placer does not yet keep every capture register at the macro pins, and
+placement repair then buffers the read data against the SRAM outputs'
+0.06 pF load limit. In run 7 this put one buffer on every read-data net of
+the state SRAM and on 51 of 64 of bank odd, still with positive slack.
+
 The SRAM clock pins are tapped about 0.4 ns earlier in the clock tree than
-their capture registers. This moves 0.4 ns of margin from the SRAM input
+their capture registers. Each SRAM's A_CLK and A_BIST_CLK are moved to a net
+of their own before the tree is built, and after it that net is fed through
+one buffer from the tree net that arrives nearest to 0.4 ns ahead of the
+capture registers. In run 7 the lead is 0.35 to 0.41 ns at the slow corner
+and about 0.15 ns at the fast corner. This moves 0.4 ns of margin from the SRAM input
 paths, which are short, to the read path. The earlier SRAM clock also covers
 part of the SRAM input hold time, which reaches about 1.2 ns at the slow
 corner, and placed hold buffers cover the rest. The cell budget allows about

@@ -5,7 +5,8 @@ Each run that decided something has a record beside this table. Timing is
 at the slow corner with 5% derate and 3% setup uncertainty, and hold at the
 fast corner. Placed runs have ideal clocks and estimated parasitics, and no
 setup repair before the clock tree. Overflow is the global placer's final
-overflow. No run has reached routing, so no DRC count exists yet.
+overflow. Run 7 is the first to reach routing, and its detailed route was stopped
+after the first pass.
 
 .. csv-table::
    :header: run, stage, level, WNS (ns), TNS (ns), hold (ns), overflow, DRC, area
@@ -20,6 +21,9 @@ overflow. No run has reached routing, so no DRC count exists yet.
    5, placement and repair, trk_slice, -0.048, -0.128, 0.001, 0.10, not routed, "58,379 cells, 946,973 um2"
    5, placement and repair, trk_top, -0.242, -0.250, 0.024, 0.10, not routed, "14,113 cells, 253,163 um2"
    6, "mutants, sign-off", trk_top, , , , , , "24 of 30 caught, control 18 of 20"
+   7, clock tree and repair, trk_slice, -0.093, -0.410, 0.050, , not routed, "61,219 cells, 1,051,822 um2"
+   7, global route and repair, trk_slice, -0.322, -6.914, 0.050, 0, not routed, "61,959 cells, 1,058,846 um2"
+   7, "detailed route, stopped", trk_slice, , , , , "14,735 after pass 1", 
 
 Records:
 
@@ -28,3 +32,4 @@ Records:
 - runs 3, 4 and 6: r03_bench_and_mutants.rst
 - run 5: r05_placement.rst, with the layout pictures trk_slice_place.png and
   trk_top_place.png
+- run 7: r07_slice_route.rst

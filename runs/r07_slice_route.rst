@@ -1,8 +1,8 @@
-Run 6: clock tree and global route of the slice
-===============================================
+Run 7: clock tree and routing of the slice
+==========================================
 
-The placed slice of run 5 was taken through ``make slice-cts`` and
-``make slice-grt`` with four cores. The tree was built with leaf clusters of
+The placed slice of run 5 was taken through ``make slice-cts``,
+``make slice-grt`` and the start of ``make slice-route`` with four cores. The tree was built with leaf clusters of
 8 and a buffer distance of 100 um, and timing was repaired after it through
 the post-tree hook, with the constraints read again against the built tree.
 Global route used the flow's layer adjustments (0.65 on Metal2, 0.5 on
@@ -92,19 +92,40 @@ slice inputs. The top reads the slice from an abstract without antenna
 figures, so its wires into these pins are checked against nothing else.
 No slew, capacitance or fanout limit is violated after global route.
 
+Detailed route
+--------------
+
+Global route had no overflow and setup within about 0.3 ns, so detailed
+route was started. Pin access took about 9 minutes and the first pass 20
+minutes, which ended with 14,735 violations, mostly Metal2 spacing and shorts
+on Metal2 and Metal3::
+
+   [INFO DRT-0199]   Number of violations = 14735.
+   Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Metal Spacing        0      0   4287      0     94      0     55      0     14
+   Recheck            123      0   2980      0   1868      0   1239      0    274
+   Short                0    138   2254     65   1113      2    105      4    108
+
+The run was stopped 4 minutes into the second pass, because the time set
+aside for the run had ended. One pass shows no trend, so convergence is
+unknown. At this rate a complete detailed route will take well over an hour
+on four cores. No routed database, fill or GDS exists yet.
+
 Results
 -------
 
-================= ============ ============ ============
-figure            placement    clock tree   global route
-================= ============ ============ ============
-WNS (ns)          -0.048       -0.093       -0.322
+================= ============ ============ ============ ===============
+figure            placement    clock tree   global route detailed route
+================= ============ ============ ============ ===============
+WNS (ns)          -0.048       -0.093       -0.322       not reached
 TNS (ns)          -0.128       -0.410       -6.914
 hold (ns)         +0.001       +0.050       +0.050
 overflow          0.10 (GPL)                0
+DRC                                                      14,735 after
+                                                         the first pass
 cells             58,379       61,219       61,959
 cell area (um2)   946,973      1,051,822    1,058,846
-================= ============ ============ ============
+================= ============ ============ ============ ===============
 
 Placement timing is with ideal clocks. The clock tree adds 11% of cell area.
 Of the 61,959 cells at global route, 2,030 are clock buffers and 205 are
@@ -113,7 +134,9 @@ antenna diodes.
 Not checked
 -----------
 
-Signoff has not been run on these databases, and no parasitics have been
-extracted. The SRAM lead and the skew figures above come from estimated
-parasitics. The top has not been taken past placement, so its SRAM taps are
-untried.
+Detailed route did not finish, so there is no DRC count of a routed
+database, no antenna check after routing and no extraction. Signoff has not
+been run on these databases. The SRAM lead and the skew figures above come
+from estimated parasitics. The hook's error for a tree without a free net
+has never been seen to fire. The top has not been taken past placement, so
+its SRAM taps are untried.
