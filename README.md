@@ -18,7 +18,9 @@ The placed top (run 5): four slice abstracts around the middle band, the
 ## Targets and results
 
 The design is not signed off. This is the trial netlist: both levels are
-placed, and nothing is routed yet.
+placed, and the slice has been through its clock tree and global route
+(run 7, setup -0.322 ns and hold +0.050 ns with estimated parasitics, no
+overflow). Nothing is routed in detail yet.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
