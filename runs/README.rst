@@ -25,11 +25,8 @@ after the first pass.
    7, global route and repair, trk_slice, -0.322, -6.914, 0.050, 0, not routed, "61,959 cells, 1,058,846 um2"
    7, "detailed route, stopped", trk_slice, , , , , "14,735 after pass 1", 
 
-Records:
-
-- run 1: r01_first_synthesis.rst
-- run 2: r02_first_placement.rst
-- runs 3, 4 and 6: r03_bench_and_mutants.rst
-- run 5: r05_placement.rst, with the layout pictures trk_slice_place.png and
-  trk_top_place.png
-- run 7: r07_slice_route.rst
+The records beside this table are titled by their runs: "Run 1: first
+synthesis of both levels", "Run 2: first placement of both levels", "Runs 3
+and 4: testbench and mutants" (with run 6, the second mutant draw), "Run 5:
+placement with the reworked slice" (with the layout pictures of both placed
+levels) and "Run 7: clock tree and routing of the slice".
