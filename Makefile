@@ -11,9 +11,37 @@ RESULTS = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 RTL_FILES ?= $(CURDIR)/rtl/trk_pkg.sv $(filter-out %/trk_pkg.sv,$(sort $(wildcard $(CURDIR)/rtl/*.sv)))
 export RTL_FILES
 RTL := $(RTL_FILES)
-FLOW_LIB := $(filter-out %/pre_cts.tcl %/post_cts.tcl %/sram_clock.tcl %/report_clock.tcl,$(wildcard flow/lib/*))
+FLOW_LIB := $(filter-out %/pre_cts.tcl %/post_cts.tcl %/sram_clock.tcl %/report_clock.tcl %/port_diodes.tcl,$(wildcard flow/lib/*))
 SLICE := $(call RESULTS,trk_slice)
 TOP := $(call RESULTS,trk_top)
+
+# Stages are redone when the content of their inputs changes, not their
+# dates, so that a fresh checkout goes on from a kept build folder.
+STAMPS := $(BUILD)/stamps
+STAMP = $(STAMPS)/$(1).sha1
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/%.sha1: FORCE
+	@mkdir -p $(STAMPS)
+	@{ echo $(patsubst $(CURDIR)/%,%,$(sort $($*))); cat $(sort $($*)); } | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+SLICE_SYNTH = $(RTL) sdc/trk_slice.sdc flow/trk_slice/config.mk flow/lib/common.mk
+SLICE_FLOORPLAN = $(FLOW_LIB) flow/trk_slice/outline.tcl flow/trk_slice/floorplan.tcl \
+  flow/trk_slice/pdn.tcl
+SLICE_GP = flow/trk_slice/pins.tcl flow/trk_slice/scan.tcl
+SLICE_CTS = flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/sram_clock.tcl \
+  flow/lib/report_clock.tcl
+SLICE_GRT = flow/lib/port_diodes.tcl
+TOP_SYNTH = $(RTL) sdc/trk_top.sdc flow/trk_top/config.mk flow/lib/common.mk
+TOP_FLOORPLAN = $(FLOW_LIB) flow/trk_top/outline.tcl flow/trk_top/floorplan.tcl \
+  flow/trk_top/pdn.tcl flow/trk_top/taps.tcl
+TOP_GP = flow/trk_top/pins.tcl flow/trk_top/scan.tcl
+TOP_PLACE = flow/trk_top/release_guide.tcl
+TOP_CTS = flow/lib/post_cts.tcl flow/lib/sram_clock.tcl flow/lib/report_clock.tcl
+TOP_GRT = flow/trk_top/slice_diodes.tcl flow/lib/port_diodes.tcl
 
 .PHONY: all slice-synth slice-floorplan slice-gp slice-place slice-abstract \
   top-synth top-floorplan top-gp top-place check-slice check-top clean-flow \
@@ -28,15 +56,14 @@ slice-gp: $(SLICE)/3_3_place_gp.odb
 slice-place: $(SLICE)/3_place.odb
 slice-abstract: $(SLICE)/trk_slice.lef
 
-$(SLICE)/1_synth.odb: $(RTL) sdc/trk_slice.sdc flow/trk_slice/config.mk flow/lib/common.mk
+$(SLICE)/1_synth.odb: $(call STAMP,SLICE_SYNTH)
 	$(call ORFS,trk_slice) do-yosys-canonicalize do-yosys do-1_synth
 	$(PYTHON_EXE) scripts/count_cells.py $(BUILD)/trk_slice/reports/ihp-sg13g2/trk_slice/base/synth_stat.txt
 
-$(SLICE)/2_floorplan.odb: $(SLICE)/1_synth.odb $(FLOW_LIB) flow/trk_slice/outline.tcl \
-    flow/trk_slice/floorplan.tcl flow/trk_slice/pdn.tcl
+$(SLICE)/2_floorplan.odb: $(SLICE)/1_synth.odb $(call STAMP,SLICE_FLOORPLAN)
 	$(call ORFS,trk_slice) do-floorplan
 
-$(SLICE)/3_3_place_gp.odb: $(SLICE)/2_floorplan.odb flow/trk_slice/pins.tcl flow/trk_slice/scan.tcl
+$(SLICE)/3_3_place_gp.odb: $(SLICE)/2_floorplan.odb $(call STAMP,SLICE_GP)
 	$(call ORFS,trk_slice) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # the stock flow repairs setup only after the clock tree, so placement ends
@@ -46,14 +73,16 @@ $(SLICE)/3_place.odb: $(SLICE)/3_3_place_gp.odb
 	  do-3_6_place_repair_timing
 	cp $(SLICE)/3_6_place_repair_timing.odb $@
 
-# timing views, one corner a session: with several corners loaded the fast
-# view gets the slow clock-to-output. The views are written without the
-# port drivers, which write_timing_model would count into every arc.
-$(SLICE)/trk_slice.lef: $(SLICE)/3_place.odb
-	cp $(SLICE)/3_place.odb $(SLICE)/3_place_views.odb
-	sed '/^set_driving_cell/d' $(SLICE)/3_place.sdc > $(SLICE)/3_place_views.sdc
+# timing views of the routed slice, one corner a session: with several
+# corners loaded the fast view gets the slow clock-to-output. The views are
+# written without the port drivers, which write_timing_model would count
+# into every arc.
+$(SLICE)/trk_slice.lef: $(SLICE)/6_final.odb
+	cp $(SLICE)/6_final.odb $(SLICE)/6_views.odb
+	cp $(SLICE)/6_final.spef $(SLICE)/6_views.spef
+	sed '/^set_driving_cell/d' $(SLICE)/6_final.sdc > $(SLICE)/6_views.sdc
 	for corner in fast typ slow; do \
-	  $(call ORFS,trk_slice) ABSTRACT_SOURCE=3_place_views CORNERS=$$corner do-generate_abstract || exit 1; \
+	  $(call ORFS,trk_slice) ABSTRACT_SOURCE=6_views CORNERS=$$corner do-generate_abstract || exit 1; \
 	  test -s $(SLICE)/trk_slice_$$corner.lib || exit 1; \
 	done
 
@@ -63,18 +92,17 @@ top-floorplan: $(TOP)/2_floorplan.odb
 top-gp: $(TOP)/3_3_place_gp.odb
 top-place: $(TOP)/3_place.odb
 
-$(TOP)/1_synth.odb: $(RTL) $(SLICE)/trk_slice.lef sdc/trk_top.sdc flow/trk_top/config.mk flow/lib/common.mk
+$(TOP)/1_synth.odb: $(SLICE)/trk_slice.lef $(call STAMP,TOP_SYNTH)
 	$(call ORFS,trk_top) do-yosys-canonicalize do-yosys do-1_synth
 	$(PYTHON_EXE) scripts/count_cells.py $(BUILD)/trk_top/reports/ihp-sg13g2/trk_top/base/synth_stat.txt
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb $(FLOW_LIB) flow/trk_top/outline.tcl \
-    flow/trk_top/floorplan.tcl flow/trk_top/pdn.tcl flow/trk_top/taps.tcl
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb $(call STAMP,TOP_FLOORPLAN)
 	$(call ORFS,trk_top) do-floorplan
 
-$(TOP)/3_3_place_gp.odb: $(TOP)/2_floorplan.odb flow/trk_top/pins.tcl flow/trk_top/scan.tcl
+$(TOP)/3_3_place_gp.odb: $(TOP)/2_floorplan.odb $(call STAMP,TOP_GP)
 	$(call ORFS,trk_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(TOP)/3_place.odb: $(TOP)/3_3_place_gp.odb flow/trk_top/release_guide.tcl
+$(TOP)/3_place.odb: $(TOP)/3_3_place_gp.odb $(call STAMP,TOP_PLACE)
 	$(call ORFS,trk_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
 	  do-3_6_place_repair_timing
 	cp $(TOP)/3_6_place_repair_timing.odb $@
@@ -146,7 +174,7 @@ ci: test mutants check-slice early-slice early-top
 
 # clock tree and routing of trk_slice
 ROUTE_HOOKS = PRE_CTS_TCL=$(CURDIR)/flow/lib/pre_cts.tcl \
-  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/trk_slice/port_diodes.tcl \
+  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/lib/port_diodes.tcl \
   POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/lib/report_clock.tcl \
   FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
 
@@ -157,11 +185,10 @@ slice-grt: $(SLICE)/5_1_grt.odb
 slice-route: $(SLICE)/5_route.odb
 slice-final: $(SLICE)/6_final.odb
 
-$(SLICE)/4_cts.odb: $(SLICE)/3_place.odb flow/lib/pre_cts.tcl flow/lib/post_cts.tcl \
-    flow/lib/sram_clock.tcl flow/lib/report_clock.tcl
+$(SLICE)/4_cts.odb: $(SLICE)/3_place.odb $(call STAMP,SLICE_CTS)
 	$(call ORFS,trk_slice) $(ROUTE_HOOKS) do-4_1_cts do-4_cts
 
-$(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb flow/trk_slice/port_diodes.tcl
+$(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb $(call STAMP,SLICE_GRT)
 	$(call ORFS,trk_slice) $(ROUTE_HOOKS) do-5_1_grt
 
 $(SLICE)/5_route.odb: $(SLICE)/5_1_grt.odb
@@ -169,3 +196,28 @@ $(SLICE)/5_route.odb: $(SLICE)/5_1_grt.odb
 
 $(SLICE)/6_final.odb: $(SLICE)/5_route.odb
 	$(call ORFS,trk_slice) $(ROUTE_HOOKS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# clock tree and routing of trk_top; its snapshot srams stay on the tree,
+# whose registers are timed against them at both ports
+TOP_HOOKS = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/trk_top/slice_diodes.tcl \
+  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/lib/report_clock.tcl \
+  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
+
+.PHONY: top-cts top-grt top-route top-final
+
+top-cts: $(TOP)/4_cts.odb
+top-grt: $(TOP)/5_1_grt.odb
+top-route: $(TOP)/5_route.odb
+top-final: $(TOP)/6_final.odb
+
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(call STAMP,TOP_CTS)
+	$(call ORFS,trk_top) $(TOP_HOOKS) do-4_1_cts do-4_cts
+
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(call STAMP,TOP_GRT)
+	$(call ORFS,trk_top) $(TOP_HOOKS) do-5_1_grt
+
+$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
+	$(call ORFS,trk_top) $(TOP_HOOKS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP)/6_final.odb: $(TOP)/5_route.odb
+	$(call ORFS,trk_top) $(TOP_HOOKS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

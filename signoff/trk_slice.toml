@@ -29,6 +29,19 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "the core reset is asserted at once and released through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift", "mbist"]
+reason = "test_mode bypasses the reset synchronizer, so the tester drives the reset from the pin and holds it static while clocks run"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

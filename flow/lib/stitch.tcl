@@ -73,6 +73,39 @@ proc ::trk::serpentine {insts band} {
   return $ordered
 }
 
+# A synchronizer's first stage may feed only its second stage, so the two
+# stay next to each other in a chain and a chain never ends between them.
+proc ::trk::units {insts} {
+  set names {}
+  foreach inst $insts {
+    dict set names [$inst getName] $inst
+  }
+  set seconds {}
+  foreach inst $insts {
+    set name [$inst getName]
+    if {[string first stage1 $name] < 0} {
+      continue
+    }
+    set second [string map {stage1 stage2} $name]
+    if {[dict exists $names $second]} {
+      dict set seconds $name [dict get $names $second]
+    }
+  }
+  set followers [dict values $seconds]
+  set units {}
+  foreach inst $insts {
+    if {$inst in $followers} {
+      continue
+    }
+    set unit [list $inst]
+    if {[dict exists $seconds [$inst getName]]} {
+      lappend unit [dict get $seconds [$inst getName]]
+    }
+    lappend units $unit
+  }
+  return $units
+}
+
 # Each chain is {scan_in port, scan_out port, clock}, and the flops of one
 # clock are shared out in order along a serpentine through rows. Flops of
 # a clock that no chain names (the TAP) get their scan enable tied low.
@@ -98,7 +131,13 @@ proc ::trk::stitch {chains} {
     if {![info exists flops($clock)]} {
       error "trk: no scan flops on $clock"
     }
-    set ordered [::trk::serpentine $flops($clock) 50.0]
+    set units [::trk::units $flops($clock)]
+    set heads [lmap unit $units {lindex $unit 0}]
+    set unit_of {}
+    foreach unit $units {
+      dict set unit_of [lindex $unit 0] $unit
+    }
+    set ordered [lmap head [::trk::serpentine $heads 50.0] {dict get $unit_of $head}]
     set count [llength $ordered]
     set parts [llength $mine]
     for {set index 0} {$index < $parts} {incr index} {
@@ -106,13 +145,17 @@ proc ::trk::stitch {chains} {
       set first [expr {$index * $count / $parts}]
       set last [expr {($index + 1) * $count / $parts - 1}]
       set previous [::trk::net_of $scan_in]
-      foreach inst [lrange $ordered $first $last] {
-        [$inst findITerm SCD] connect $previous
-        [$inst findITerm SCE] connect $scan_enable
-        set previous [::trk::output_net $inst Q]
+      set length 0
+      foreach unit [lrange $ordered $first $last] {
+        foreach inst $unit {
+          [$inst findITerm SCD] connect $previous
+          [$inst findITerm SCE] connect $scan_enable
+          set previous [::trk::output_net $inst Q]
+          incr length
+        }
       }
       ::trk::redrive $scan_out $previous
-      puts "trk: chain $scan_in to $scan_out on $clock, [expr {$last - $first + 1}] flops"
+      puts "trk: chain $scan_in to $scan_out on $clock, $length flops"
     }
     lappend chained $clock
   }

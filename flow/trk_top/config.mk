@@ -11,6 +11,7 @@ export ADDITIONAL_LEFS += $(SLICE_VIEWS)/trk_slice.lef
 export ADDITIONAL_SLOW_LIBS += $(SLICE_VIEWS)/trk_slice_slow.lib
 export ADDITIONAL_FAST_LIBS += $(SLICE_VIEWS)/trk_slice_fast.lib
 export ADDITIONAL_TYP_LIBS += $(SLICE_VIEWS)/trk_slice_typ.lib
+export ADDITIONAL_GDS += $(SLICE_VIEWS)/6_final.gds
 
 # the slice's rtl stays in the file list, so synthesis must know its srams
 BLACKBOX_LIBS = $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)

@@ -1,6 +1,6 @@
-# The top sees the slice through an abstract without antenna figures, so
-# its wires into a slice input are never checked against the gates here.
-# A diode beside every input pin protects them.
+# The level above sees this block through an abstract without antenna
+# figures, so its wires into an input are never checked against the gates
+# here. A diode beside every input pin protects them.
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster sg13g2_antennanp]
 set count 0
