@@ -173,7 +173,10 @@ early-top: $(TOP)/1_synth.odb
 ci: test mutants check-slice early-slice early-top
 
 # clock tree and routing of trk_slice
-ROUTE_HOOKS = PRE_CTS_TCL=$(CURDIR)/flow/lib/pre_cts.tcl \
+# Repair at global route reads setup about 0.6 ns too pessimistic and takes
+# hours at this size, so repair waits for extracted parasitics after the
+# detailed route.
+ROUTE_HOOKS = PRE_CTS_TCL=$(CURDIR)/flow/lib/pre_cts.tcl SKIP_INCREMENTAL_REPAIR=1 \
   PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/lib/port_diodes.tcl \
   POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/lib/report_clock.tcl \
   FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
@@ -199,7 +202,7 @@ $(SLICE)/6_final.odb: $(SLICE)/5_route.odb
 
 # clock tree and routing of trk_top; its snapshot srams stay on the tree,
 # whose registers are timed against them at both ports
-TOP_HOOKS = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/trk_top/slice_diodes.tcl \
+TOP_HOOKS = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/trk_top/slice_diodes.tcl SKIP_INCREMENTAL_REPAIR=1 \
   POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/lib/report_clock.tcl \
   FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
 
@@ -221,3 +224,12 @@ $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
 
 $(TOP)/6_final.odb: $(TOP)/5_route.odb
 	$(call ORFS,trk_top) $(TOP_HOOKS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# sign-off of both levels and the own checks, each run even when an
+# earlier one fails; the target fails at the end if any did
+.PHONY: signoff
+signoff: $(SLICE)/trk_slice.lef $(TOP)/6_final.odb
+	status=0; \
+	$(SIGNOFF) signoff/trk_slice.toml || status=1; \
+	$(SIGNOFF) signoff/trk_top.toml || status=1; \
+	exit $$status

@@ -192,10 +192,13 @@ scan_in[8]       clk_core       top core domain
 scan_in[9]       clk_fab        top fabric domain
 ================ ============== ==================================
 
-No chain ends on the first stage of a synchronizer. That stage must drive
-only the second stage, so that its output net stays short for the settling
-time. Chains are balanced by the flow, and a shift simulation of every chain
-runs on the final netlist.
+The flow orders each clock's scan flops along a serpentine through 50 um
+bands of rows and cuts the order into chains of equal length. A
+synchronizer's first stage must drive only its second stage, so that its
+output net stays short for the settling time. The two stages are therefore
+kept next to each other in the order, the first stage's output reaching the
+second stage's scan input as well as its data input, and no chain ends
+between them. A shift simulation of every chain runs on the final netlist.
 
 MBIST
 -----

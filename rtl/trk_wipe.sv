@@ -34,6 +34,35 @@ module trk_wipe
   output logic                     wiped_bins_read
 );
 
+  // input stage, so that the channel state is indexed from a register
+  // rather than through the pilot queue's read mux
+  logic               held_valid;
+  logic               held_ready;
+  logic [3:0]         held_channel;
+  logic [1:0]         held_tap;
+  logic signed [23:0] held_i;
+  logic signed [23:0] held_q;
+
+  assign pilot_ready = !held_valid || held_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      held_channel <= '0;
+      held_tap <= '0;
+      held_i <= '0;
+      held_q <= '0;
+    end else if (pilot_ready) begin
+      held_valid <= pilot_valid;
+      if (pilot_valid) begin
+        held_channel <= pilot_channel;
+        held_tap <= pilot_tap;
+        held_i <= pilot_i;
+        held_q <= pilot_q;
+      end
+    end
+  end
+
   // channel state
   logic [15:0][1:0]  last_tap;
   logic [15:0][15:0] theta;
@@ -55,7 +84,7 @@ module trk_wipe
   logic        cur_epoch;
   logic [3:0]  cur_written;
 
-  assign channel = pilot_channel;
+  assign channel = held_channel;
   assign start = ch_l5_start[channel];
   assign cur_started = start ? 1'b0 : ch_started[channel];
   assign cur_last = last_tap[channel];
@@ -82,8 +111,8 @@ module trk_wipe
   logic        bins_read;
   logic        take;
 
-  assign duplicate = cur_started && (pilot_tap == cur_last);
-  assign new_period = cur_started && (pilot_tap < cur_last);
+  assign duplicate = cur_started && (held_tap == cur_last);
+  assign new_period = cur_started && (held_tap < cur_last);
 
   // int_len 0 stands for 256, which the 8-bit count reaches when it wraps
   assign period_step = cur_period + 8'd1;
@@ -108,10 +137,10 @@ module trk_wipe
 
   assign next_epoch = cur_epoch ^ epoch_end;
   assign kept_written = epoch_end ? 4'd0 : cur_written;
-  assign next_written = kept_written | (4'd1 << pilot_tap);
-  assign first = !kept_written[pilot_tap];
+  assign next_written = kept_written | (4'd1 << held_tap);
+  assign first = !kept_written[held_tap];
   assign bins_read = epoch_end && cur_written[TapPrompt];
-  assign take = pilot_valid && pilot_ready && ch_l5_enable[channel] && !duplicate;
+  assign take = held_valid && held_ready && ch_l5_enable[channel] && !duplicate;
 
   // state update
   always_ff @(posedge clk or negedge rst_n) begin
@@ -126,7 +155,7 @@ module trk_wipe
     end else begin
       for (int c = 0; c < 16; c++) begin
         if (take && (channel == 4'(c))) begin
-          last_tap[c] <= pilot_tap;
+          last_tap[c] <= held_tap;
           theta[c] <= next_theta;
           written[c] <= next_written;
           ch_period[c] <= next_period;
@@ -160,7 +189,7 @@ module trk_wipe
   logic               output_free;
 
   assign output_free = !wiped_valid || wiped_ready;
-  assign pilot_ready = !decided_valid || output_free;
+  assign held_ready = !decided_valid || output_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -174,13 +203,13 @@ module trk_wipe
       decided_epoch <= 1'b0;
       decided_first <= 1'b0;
       decided_bins_read <= 1'b0;
-    end else if (pilot_ready) begin
+    end else if (held_ready) begin
       decided_valid <= take;
       if (take) begin
         decided_channel <= channel;
-        decided_tap <= pilot_tap;
-        decided_i <= pilot_i;
-        decided_q <= pilot_q;
+        decided_tap <= held_tap;
+        decided_i <= held_i;
+        decided_q <= held_q;
         decided_negate <= SecondaryCode[next_k];
         decided_theta <= next_theta;
         decided_epoch <= next_epoch;

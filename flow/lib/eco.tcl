@@ -1,0 +1,69 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../base/6_final.odb ../base/6_final.sdc
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(TRK_SDC)
+
+# parasitics of the routed wires, one file a corner as sign-off extracted them
+foreach corner $::env(CORNERS) {
+  set spef $::env(TRK_SPEF_DIR)/$corner.spef
+  if {![file exists $spef]} {
+    error "trk: no parasitics $spef"
+  }
+  read_spef -corner $corner $spef
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# cells before the repair
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# repair
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing_helper -setup -sequence "unbuffer,sizeup,swap,buffer,clone"
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+
+# Every net of a new, resized or moved cell loses its wires and is routed
+# again, since the router keeps wires whose pins are no longer under them.
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "trk: [dict size $nets] nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+check_antennas
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
