@@ -11,7 +11,9 @@ RESULTS = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 RTL_FILES ?= $(CURDIR)/rtl/trk_pkg.sv $(filter-out %/trk_pkg.sv,$(sort $(wildcard $(CURDIR)/rtl/*.sv)))
 export RTL_FILES
 RTL := $(RTL_FILES)
-FLOW_LIB := $(filter-out %/pre_cts.tcl %/post_cts.tcl %/sram_clock.tcl %/report_clock.tcl %/port_diodes.tcl,$(wildcard flow/lib/*))
+# shared scripts that the floorplan and placement stages read
+FLOW_LIB := flow/lib/plan.tcl flow/lib/rows.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl \
+  flow/lib/scan_replace.tcl flow/lib/stitch.tcl flow/lib/connect.tcl
 SLICE := $(call RESULTS,trk_slice)
 TOP := $(call RESULTS,trk_top)
 
@@ -37,7 +39,8 @@ SLICE_CTS = flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/sram_clock.tcl \
 SLICE_GRT = flow/lib/port_diodes.tcl
 TOP_SYNTH = $(RTL) sdc/trk_top.sdc flow/trk_top/config.mk flow/lib/common.mk
 TOP_FLOORPLAN = $(FLOW_LIB) flow/trk_top/outline.tcl flow/trk_top/floorplan.tcl \
-  flow/trk_top/pdn.tcl flow/trk_top/taps.tcl
+  flow/trk_top/pdn.tcl flow/trk_top/taps.tcl flow/trk_top/fastroute.tcl flow/trk_top/plan.tcl \
+  flow/trk_top/margins.tcl
 TOP_GP = flow/trk_top/pins.tcl flow/trk_top/scan.tcl
 TOP_PLACE = flow/trk_top/release_guide.tcl
 TOP_CTS = flow/lib/post_cts.tcl flow/lib/sram_clock.tcl flow/lib/report_clock.tcl

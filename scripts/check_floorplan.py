@@ -8,7 +8,7 @@ from openroad import Design, Tech
 KEEPOUT = 400.0
 CHANNEL = 40.0
 ASPECT = 1.25
-RING = 30.0
+MARGIN = 120.0
 TAP_WIDTH = 10.0
 TOP_SIDES = {
     "west": ("dump_*", "nco_*", "clk_core", "rst_core_n"),
@@ -303,7 +303,7 @@ def centroid(check, prefix):
 
 
 def check_units(check, die, band):
-    east_band = (die[2] - RING - 400.0, die[2] - RING)
+    east_band = (die[2] - MARGIN - 400.0, die[2] - MARGIN)
     for prefix in ("u_dump_dist.", "u_nco_merge."):
         spot = centroid(check, prefix)
         check.expect(spot is not None and spot[0] < die[0] + (die[2] - die[0]) / 4 and band[0] <= spot[1] <= band[1],

@@ -85,7 +85,7 @@ driver = "sg13g2_buf_4"
 load_ff = 50.0
 
 # the ten supply taps of the chip ring, on TopMetal2 at the die's north and
-# south edges; x follows the die width of 3927.84 um
+# south edges; x follows the die of 4107.84 x 3288.60 um
 [power]
-sources.VDD = [["TopMetal2", 392.784, 3143.46], ["TopMetal2", 1963.92, 3143.46], ["TopMetal2", 3535.056, 3143.46], ["TopMetal2", 1058.352, 1.5], ["TopMetal2", 2469.488, 1.5]]
-sources.VSS = [["TopMetal2", 1178.352, 3143.46], ["TopMetal2", 2749.488, 3143.46], ["TopMetal2", 352.784, 1.5], ["TopMetal2", 1763.92, 1.5], ["TopMetal2", 3175.056, 1.5]]
+sources.VDD = [["TopMetal2", 410.784, 3287.1], ["TopMetal2", 2053.92, 3287.1], ["TopMetal2", 3697.056, 3287.1], ["TopMetal2", 1112.352, 1.5], ["TopMetal2", 2595.488, 1.5]]
+sources.VSS = [["TopMetal2", 1232.352, 3287.1], ["TopMetal2", 2875.488, 3287.1], ["TopMetal2", 370.784, 1.5], ["TopMetal2", 1853.92, 1.5], ["TopMetal2", 3337.056, 1.5]]

@@ -28,6 +28,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 export PRE_IO_PLACEMENT_TCL = $(TRK_ROOT)/flow/trk_top/pins.tcl
+export FASTROUTE_TCL = $(TRK_ROOT)/flow/trk_top/fastroute.tcl
 
 # The slices leave routing only in the bands and the channel, and
 # routability mode then reverts again and again without converging.

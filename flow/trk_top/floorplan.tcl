@@ -36,6 +36,13 @@ set snap_height [::trk::um [[$snap_1 getMaster] getHeight]]
 # area inside a fence, which left the AHB slave's fence below zero free
 # area and diverged (GPL-0302, GPL-0307).
 
+# The channel between the slice columns carries routing and two wide
+# supply straps, and its rows beside the slices would get no grid.
+set channel_x1 [expr {$west_x + $slice_width}]
+set channel_x2 [expr {$channel_x1 + $::trk::channel}]
+::trk::cut_rows_in $channel_x1 $core_y1 $channel_x2 $band_y1
+::trk::cut_rows_in $channel_x1 $band_y2 $channel_x2 $core_y2
+
 # channels beside the srams
 set channel $::trk::macro_channel
 foreach name {*u_snap_0* *u_snap_1*} {
@@ -149,6 +156,8 @@ set east_band_x1 [expr {$east_x + $slice_width}]
 ::trk::guide ahb_slave u_ahb_regs.* ahb_* [expr {$east_band_x1 + 80.0}] [expr {$core_y2 - 300.0}] \
   [expr {$core_x2 - 40.0}] [expr {$core_y2 - 60.0}]
 
-# dump distribution at the band's west end, beside the dump_ pins
+# Dump distribution sits at the band's west end, beside the dump_ pins.
+# Packed into 480 um it overflowed global route horizontally by up to 5 of
+# 22 tracks a tile, so it is given 800 um.
 ::trk::guide dump_distribution u_dump_dist.* dump_* [expr {$core_x1 + 20.0}] [expr {$band_y1 + 20.0}] \
-  [expr {$core_x1 + 500.0}] [expr {$band_y2 - 20.0}]
+  [expr {$core_x1 + 820.0}] [expr {$band_y2 - 20.0}]

@@ -1,4 +1,4 @@
-source $::env(TRK_ROOT)/flow/lib/plan.tcl
+source $::env(TRK_ROOT)/flow/trk_top/plan.tcl
 
 lassign [::trk::die_box] die_x1 die_y1 die_x2 die_y2
 set slice [[ord::get_db] findMaster trk_slice]
@@ -7,7 +7,7 @@ set slice_height [::trk::um [$slice getHeight]]
 set ring $::trk::ring
 set band_y1 [expr {$ring + $slice_height}]
 set band_y2 [expr {$die_y2 - $ring - $slice_height}]
-set channel_x1 [expr {$ring + $slice_width}]
+set channel_x1 [expr {$::trk::margin + $slice_width}]
 set channel_x2 [expr {$channel_x1 + $::trk::channel}]
 
 proc ::trk::ports {patterns} {
@@ -29,7 +29,7 @@ set_io_pin_constraint -pin_names [::trk::ports {dump_* nco_* clk_core rst_core_n
 
 # fabric bridge on the north edge, over the east band
 set_io_pin_constraint -pin_names [::trk::ports {ahb_* clk_fab rst_fab_n}] \
-  -region top:[expr {$die_x2 - $ring - $::trk::east_band + 10.0}]-[expr {$die_x2 - $ring - 10.0}]
+  -region top:[expr {$die_x2 - $::trk::margin - $::trk::east_band + 10.0}]-[expr {$die_x2 - $::trk::margin - 10.0}]
 
 # tester on the south edge, at the foot of the channel between the columns
 set_io_pin_constraint -pin_names [::trk::ports {scan_* test_mode tap_*}] \

@@ -1,9 +1,9 @@
-source $::env(TRK_ROOT)/flow/lib/plan.tcl
+source $::env(TRK_ROOT)/flow/trk_top/margins.tcl
 
 # Supply taps from the chip ring sit on TopMetal2 at the north and south
-# edges. A tap of the outer ring's net runs straight into that ring. A tap
-# of the inner ring's net drops to TopMetal1 under the outer ring and comes
-# up again into the inner ring, so VDD and VSS never cross on one layer.
+# edges. A tap of the outer rail's net runs straight into that rail. A tap
+# of the inner rail's net drops to TopMetal1 under the outer rail and comes
+# up again into the inner rail, so VDD and VSS never cross on one layer.
 set block [::trk::block]
 set tech [[ord::get_db] getTech]
 set top2 [$tech findLayer TopMetal2]
@@ -15,9 +15,12 @@ set tap_width 10.0
 set pad_depth 3.0
 set via_pitch 2.86
 
-# the ring's TopMetal2 side of a net beyond the core on one edge
+# a net's TopMetal2 rail beyond the core on one edge, the longest shape
+# there, since the taps drawn before add short ones
 proc ::trk::ring_side {net edge} {
   lassign [::trk::core_box] core_x1 core_y1 core_x2 core_y2
+  set found {}
+  set longest 0
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
       if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "TopMetal2"} {
@@ -25,24 +28,17 @@ proc ::trk::ring_side {net edge} {
       }
       set y1 [::trk::um [$sbox yMin]]
       set y2 [::trk::um [$sbox yMax]]
-      if {($edge eq "north" && $y1 >= $core_y2) || ($edge eq "south" && $y2 <= $core_y1)} {
-        return [list $y1 $y2]
+      set length [expr {[$sbox xMax] - [$sbox xMin]}]
+      if {(($edge eq "north" && $y1 >= $core_y2) || ($edge eq "south" && $y2 <= $core_y1)) && $length > $longest} {
+        set found [list $y1 $y2]
+        set longest $length
       }
     }
   }
-  error "trk: no TopMetal2 ring of [$net getName] on the $edge edge"
-}
-
-proc ::trk::vias {swire via x1 y1 x2 y2 pitch} {
-  for {set x [expr {$x1 + 1.0}]} {$x <= $x2 - 1.0} {set x [expr {$x + $pitch}]} {
-    for {set y [expr {$y1 + 1.0}]} {$y <= $y2 - 1.0} {set y [expr {$y + $pitch}]} {
-      odb::dbSBox_create $swire $via [::trk::dbu $x] [::trk::dbu $y] STRIPE
-    }
+  if {$found eq ""} {
+    error "trk: no TopMetal2 rail of [$net getName] on the $edge edge"
   }
-}
-
-proc ::trk::rect {swire layer x1 y1 x2 y2} {
-  odb::dbSBox_create $swire $layer [::trk::dbu $x1] [::trk::dbu $y1] [::trk::dbu $x2] [::trk::dbu $y2] STRIPE
+  return $found
 }
 
 # plan positions, north over the full width and south short of the keep-out
