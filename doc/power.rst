@@ -36,38 +36,43 @@ The positions move with W and are recomputed from the final die width.
 Top grid
 --------
 
-TopMetal2 straps run horizontally across the die, 10 um wide, VDD and VSS
-alternating every 20 um. Straps below y = 400 um stop at the keep-out. Over
-the slices these are the only top supply wires, and they meet every slice
-TopMetal1 strap of their own net with a TopVia2 array.
+TopMetal2 straps run horizontally across the core, 10 um wide, with a VDD
+and a VSS strap in every 60 um. Over the slices these are the only top supply
+wires, and they meet every slice TopMetal1 strap of their own net with a
+TopVia2 array.
 
-Each ring margin along the north and south edges holds two TopMetal2 rails,
-12 um each at the starting margin width. On the north edge the outer rail is VDD and the inner rail VSS. The
-outer rail is cut at each VSS tap, so each of its three pieces holds one VDD
-tap, and each VSS tap passes through its cut to the inner rail. The south
-edge is the same with the nets exchanged. Both south rails end at the
-keep-out. No tap connection crosses the other net on one layer.
+The north and south ring margins (30.24 um) hold two TopMetal2 rails each,
+10 um wide and 4 um apart, 4 um inside the die edge. On the north edge the
+outer rail is VDD and the inner rail VSS, and on the south edge the nets are
+exchanged. A tap of the outer rail's net runs into that rail. A tap of the
+inner rail's net drops to TopMetal1 under the outer rail and comes up into
+the inner rail. Both south rails end 4 um short of the keep-out.
 
-Vertical current runs in the top's own regions, on TopMetal1 and, in the
-east and west ring margins, also on TopMetal2:
+Vertical current runs in the top's own regions:
 
-================== ============================================ ============
+================== ============================================ ==============
 region             straps                                       extent
-================== ============================================ ============
-west ring margin   VDD on TopMetal1, VSS on TopMetal2, width    full height
-                   from section Vertical current in the top
-channel            one VDD and one VSS, 17 um each              full height
-east band, strip   one VDD and one VSS, 12 um each, in the      full height
-                   30 um west of the keep-out
-east band          VDD and VSS pairs, 20 um each, 100 um pitch  from y = 400
-east ring margin   as the west ring margin                      from y = 400
-middle band        VDD and VSS pairs, 10 um each, 100 um pitch  band height
-================== ============================================ ============
+================== ============================================ ==============
+west ring margin   VDD on TopMetal1, 112 um, and VSS on         full height
+                   TopMetal2, 95 um, over the same margin
+channel            one VDD and one VSS on TopMetal1, 17 um each full height
+middle band,       VDD and VSS on TopMetal1, 10 um each,        band height,
+east band          a pair every 100 um                          east band from
+                                                                y = 400 um
+east ring margin   as the west ring margin                      from y = 404 um
+================== ============================================ ==============
 
-Each TopMetal1 strap joins the TopMetal2 straps and rails of its own net with
-TopVia2 arrays, and feeds the top's own cells through stacked vias to the
-Metal1 rails. Over the snapshot SRAMs, Metal5 straps are added as in the
-slice.
+In the east and west margins the core's VSS straps run on into the margin's
+TopMetal2 strap, and its VDD straps stop 4 um short of it and drop onto the
+margin's TopMetal1 strap through TopVia2 arrays. The inner south VDD rail
+starts beside the west margin's VSS strap in the same way. No net crosses the
+other on one layer, so the margins, rails and channel straps are drawn after
+pdngen by the flow's own script, and the channel is kept free of pdngen's
+stripes until then. The channel has no rows beside the slices. Each
+TopMetal1 strap joins the TopMetal2 straps and rails of its own net with
+TopVia2 arrays, and the band straps feed the top's own cells through stacked
+vias to the Metal1 rails. Over the snapshot SRAMs, Metal5 straps are added as
+in the slice.
 
 Slice grid
 ----------
@@ -76,9 +81,9 @@ Slice grid
 layer             use
 ================= ========================================================
 Metal1            cell rails (0.44 um), on every row
-Metal5            straps over the SRAMs only, 1.5 um (section SRAM straps)
-TopMetal1         straps, 2.2 um, VDD and VSS alternating every 40 um, full
-                  height, which are the slice's supply pins
+Metal5            straps over the SRAMs only, 2.0 um at a 24 um pitch
+TopMetal1         straps, 2.2 um, a VDD and a VSS strap in every 75.6 um,
+                  full height, which are the slice's supply pins
 ================= ========================================================
 
 Over logic, each TopMetal1 strap drops to the Metal1 rails through a via
@@ -132,41 +137,37 @@ it draws 10.97 mW, or 9.14 mA. The fast-corner figure (108.3 uW/MHz at
 1.25 x 9.14 = 11.43 mA per bank. VSS! carries all of it. The split between
 VDD! and VDDARRAY! is not given, so each is sized for all of it.
 
-Over each 512x64 bank there are four Metal5 straps: a VDD strap across the
-interface rows (macro y below 38.8 um), where it crosses 64 short VDD! pins
-and the 4 full-height ones, a VDD strap across the array, where it crosses
-64 VDDARRAY! pins and the 4 full-height VDD! pins, and one VSS strap in each
-region, crossing the 68 VSS! pins. Each strap therefore has 64 to 68
-crossings.
+Over each SRAM the macro grid lays Metal5 straps 2.0 um wide at a 24 um
+pitch, VDD and VSS alternating every 12 um, which cross the macro's Metal4
+VDD!, VDDARRAY! and VSS! pins with Via4 arrays. Over a 512x64 bank (191.34 um
+high) this gives eight straps of each net, and the periphery band below
+38.8 um has at least one of each. The worst case for a strap is that it alone
+carries a feed pitch of the bank's current.
 
 ============================= ================================= ============
 quantity                      arithmetic                        value
 ============================= ================================= ============
 Via4 cuts needed per net      11.43 / 0.28                      41
-cuts per crossing, 1.5 x 2.81 3 across the strap x 6 along      18
-Via4 cuts per strap           18 x 64 (at least)                1,152
-Metal5 current, worst segment 11.43 x 80 / 784.48               1.17 mA
-Metal5 width needed           1.17 / 1.40                       0.83 um
-Metal5 width chosen           two TopVia1 rows per feed         1.5 um
-Metal5 load at 1.25x          1.17 / 1.5                        39% of LEF
-TopVia1 at a feed             2 x 2 cuts, worst feed 1.75 mA    31% of LEF
+Metal5 current, worst segment 11.43 x 75.6 / 784.48             1.10 mA
+Metal5 width needed           1.10 / 1.40                       0.79 um
+Metal5 width built                                              2.0 um
+Metal5 load at 1.25x          1.10 / 2.0                        28% of LEF
 ============================= ================================= ============
 
-The cut arrays use the Via4 pitch of 0.48 um (0.19 um cut, 0.29 um in arrays)
-and 0.05 um enclosure. Even one cut per crossing would meet the 41 cuts, so
-Via4 never limits. The Metal5 width is set by the current along the strap.
-Each strap is fed by TopVia1 from every slice TopMetal1 strap of its net, one
-every 80 um, and a segment beside a feed carries at most the current of one
-feed pitch of pins. The worst feed is the last one before a macro end, which
-serves up to 120 um of pins (1.75 mA). A strap of 0.83 um would meet the
-limit. The width of 1.5 um is the least that takes two rows of TopVia1 cuts,
-and the four straps take 6 um of the 191.34 um macro height, so Metal5 over
-the banks stays almost entirely free for signals.
+The cut arrays use the Via4 pitch of 0.48 um (0.19 um cut) and 0.05 um
+enclosure. Even one cut per crossing would meet the 41 cuts, so Via4 never
+limits. The Metal5 width is set by the current along the strap. Each strap is
+fed by TopVia1 from every slice TopMetal1 strap of its net, one every
+75.6 um, and a segment beside a feed carries at most the current of one feed
+pitch of pins. The straps take a sixth of Metal5 over the macro, and the rest
+stays free for signals.
 
 The same straps serve the state SRAM (37.7 uW/MHz, 4.72 mA sized) and the
 top's snapshot SRAMs (47.6 uW/MHz, sized with both ports at 120 MHz as
 11.9 mA, under TopMetal1 straps of the middle band every 100 um), with a
-worst Metal5 segment of 0.91 mA and 1.74 mA. Both are within the limit.
+worst Metal5 segment of 0.86 mA and 2.18 mA (11.9 x 100 / 547), counted
+for one strap alone. Both are within the 2.8 mA that a 2.0 um strap may
+carry.
 
 All SRAM figures are the datasheet's typical power. They are confirmed against
 signoff's per-instance power of the routed workload, which has not been run.
@@ -181,36 +182,44 @@ top's TopMetal1 alone.
 
 A slice that draws a current I evenly over its height L from one edge, through
 vertical TopMetal1 of total width w per net, drops I x 0.021 x L / (2 w). With
-L = 1,043.28 um this is 10.95 mV for 1 mA through 1 um. The 6.4 mV share then
-needs 1.71 um of vertical TopMetal1 per net for every mA of the slice.
+L = 1,282.52 um this is 13.47 mV for 1 mA through 1 um. The 6.4 mV share then
+needs 2.10 um of vertical TopMetal1 per net for every mA of the slice.
 
-A slice in the west column is fed through the west ring margin (12 um per
-net) and about half of the channel (8.5 um per net), which is 20.5 um, or
-12.0 mA at 6.4 mV. The SE slice is fed from the south through half of the
-channel and the strip west of the keep-out, which is also 20.5 um. The NE
-slice has the east band and is far better fed.
+A slice in the west column is fed through the west ring margin and about
+half of the channel (8.5 um per net). The SE slice is fed from the south
+through half of the channel and the east band's strip west of the keep-out.
+The NE slice has the east band and is far better fed. With the starting 30 um
+margins and one 8 um ring strap per net, a west slice had 16.5 um, which
+carries 7.8 mA at 6.4 mV. The two banks alone draw 18.3 mA per slice in the
+workload, so such margins cannot meet the top's 0.8% whatever the slice's
+logic draws.
 
-The two banks alone draw 18.3 mA per slice in the workload. Even with the
-whole 9.6 mV, 20.5 um carries 18.0 mA. Margins of 30 um with one TopMetal1
-strap per net therefore cannot meet the top's 0.8% for the west column and
-the SE slice, whatever the slice's logic draws. This is why the east and west
-ring margins are built as follows.
+The margins are therefore built with both layers and widened. TopMetal1
+carries VDD over the margin's width less 4 um at each side, and TopMetal2
+carries VSS over the margin's width less 25 um, which counts 1.45 times its
+width because of its lower sheet resistance. For a margin of width M a west
+slice gets M - 8 + 8.5 um of VDD and 1.45 (M - 25) + 8.5 um of VSS.
 
-* The ring margins carry both layers. In the west and east margins TopMetal1
-  carries VDD over the full width and TopMetal2 carries VSS, which counts 1.45
-  times its width because of its lower sheet resistance. VDD straps over the
-  slices stop short of the TopMetal2 strap and drop onto the TopMetal1 strap
-  beside it, and the south inner VDD rail does the same, so nothing crosses
-  on one layer. The north and south margins keep their two TopMetal2 rails.
-* The ring margins are widened. For a slice current I at the workload, a
-  west margin of width M gives M - 4 um of VDD and 1.45 (M - 17) um of VSS,
-  each plus the 8.5 um from the channel, and both must reach 1.71 I um. The
-  edge rails are sized the same way, for the tap current that flows along them
-  to the nearest vertical strap, within 2.4 mV.
+The margin is sized from an estimate of the slice's current, since the
+routed workload power was not yet available when the top floorplan was
+fixed. The placed slice (run 9), with ideal clocks and vectorless activity
+of 0.05, 0.1 and 0.2 at 120 MHz, reads 63.4, 74.0 and 95.4 mW at the typical
+corner. The middle figure, 74 mW or 62 mA at 1.2 V, gives the sizing:
 
-Every 10 um added to the east and west margins widens the die by 20 um and,
-for 1.25:1, heightens it by 16 um. The margin width is fixed from the slice's
-workload current before the top floorplan is fixed.
+============================ ======================== ==========
+quantity                     arithmetic               value
+============================ ======================== ==========
+VDD width needed, west slice 2.10 x 62                130 um
+margin chosen                                         120 um
+VDD width, west slice        120 - 8 + 8.5            120.5 um
+VSS width, west slice        1.45 x (120 - 25) + 8.5  146.3 um
+current at 6.4 mV (VDD)      120.5 / 2.10             57.4 mA
+============================ ======================== ==========
+
+The margin of 120 um meets the 6.4 mV share up to 57 mA per slice, and the
+whole 9.6 mV up to 86 mA. The signoff power of the routed slice confirms or
+corrects the estimate. Every 10 um added to the east and west margins widens
+the die by 20 um and, for 1.25:1, heightens it by 16 um.
 
 Through-current in the slices
 -----------------------------
@@ -220,10 +229,10 @@ in parallel with the top's. The current in a slice strap of width 2.2 um is
 bounded by the vertical voltage gradient of the top's own solution, which is
 steeper than the real one because the slice paths are left out. Near the
 feeding edge that gradient is I x 0.021 / w per um, so a slice strap carries
-at most I x 2.2 / w. With 20.5 um of vertical TopMetal1 that is 0.11 I per
-strap. With the slice's own current of I / 16 per strap added, the strap
-stays within the 23.1 mA that 2.2 um of TopMetal1 may carry at 1.25x as long
-as the slice draws less than about 100 mA.
+at most I x 2.2 / w. With 120.5 um of vertical TopMetal1 that is 0.018 I per
+strap. With the slice's own current of about I / 22 per strap added (22
+straps of each net), 1.25 times the sum stays within the 23.1 mA that 2.2 um
+of TopMetal1 may carry as long as the slice draws less than about 290 mA.
 
 The routed check takes the bound from the top's voltage file instead: for
 each slice strap, the largest voltage difference between two neighbouring
