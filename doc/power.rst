@@ -202,7 +202,7 @@ slice gets M - 8 + 8.5 um of VDD and 1.45 (M - 25) + 8.5 um of VSS.
 
 The margin is sized from an estimate of the slice's current, since the
 routed workload power was not yet available when the top floorplan was
-fixed. The placed slice (run 9), with ideal clocks and vectorless activity
+fixed. The placed slice of run 8, with ideal clocks and vectorless activity
 of 0.05, 0.1 and 0.2 at 120 MHz, reads 63.4, 74.0 and 95.4 mW at the typical
 corner. The middle figure, 74 mW or 62 mA at 1.2 V, gives the sizing:
 
