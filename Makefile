@@ -197,8 +197,14 @@ $(SLICE)/4_cts.odb: $(SLICE)/3_place.odb $(call STAMP,SLICE_CTS)
 $(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb $(call STAMP,SLICE_GRT)
 	$(call ORFS,trk_slice) $(ROUTE_HOOKS) do-5_1_grt
 
-$(SLICE)/5_route.odb: $(SLICE)/5_1_grt.odb
-	$(call ORFS,trk_slice) $(ROUTE_HOOKS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# timing is repaired once more on extracted parasitics of the routed
+# database, and the changed nets routed again (flow/lib/eco.tcl)
+$(SLICE)/5_route.odb: $(SLICE)/5_1_grt.odb flow/lib/eco.tcl
+	$(call ORFS,trk_slice) $(ROUTE_HOOKS) do-5_2_route do-5_3_fillcell
+	$(call ORFS,trk_slice) $(ROUTE_HOOKS) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl run \
+	  > $(BUILD)/trk_slice/eco.log
+	cp $(SLICE)/5_4_eco.odb $(SLICE)/5_route.odb
+	cp $(SLICE)/5_4_eco.sdc $(SLICE)/5_route.sdc
 
 $(SLICE)/6_final.odb: $(SLICE)/5_route.odb
 	$(call ORFS,trk_slice) $(ROUTE_HOOKS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
@@ -222,8 +228,12 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(call STAMP,TOP_CTS)
 $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(call STAMP,TOP_GRT)
 	$(call ORFS,trk_top) $(TOP_HOOKS) do-5_1_grt
 
-$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
-	$(call ORFS,trk_top) $(TOP_HOOKS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb flow/lib/eco.tcl
+	$(call ORFS,trk_top) $(TOP_HOOKS) do-5_2_route do-5_3_fillcell
+	$(call ORFS,trk_top) $(TOP_HOOKS) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl run \
+	  > $(BUILD)/trk_top/eco.log
+	cp $(TOP)/5_4_eco.odb $(TOP)/5_route.odb
+	cp $(TOP)/5_4_eco.sdc $(TOP)/5_route.sdc
 
 $(TOP)/6_final.odb: $(TOP)/5_route.odb
 	$(call ORFS,trk_top) $(TOP_HOOKS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

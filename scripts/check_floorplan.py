@@ -306,8 +306,8 @@ def check_units(check, die, band):
     east_band = (die[2] - MARGIN - 400.0, die[2] - MARGIN)
     for prefix in ("u_dump_dist.", "u_nco_merge."):
         spot = centroid(check, prefix)
-        check.expect(spot is not None and spot[0] < die[0] + (die[2] - die[0]) / 4 and band[0] <= spot[1] <= band[1],
-                     f"{prefix[:-1]} at the west end of the band ({spot})")
+        check.expect(spot is not None and spot[0] < die[0] + (die[2] - die[0]) / 3 and band[0] <= spot[1] <= band[1],
+                     f"{prefix[:-1]} in the west third of the band ({spot})")
     spot = centroid(check, "u_ahb_regs.")
     check.expect(spot is not None and east_band[0] <= spot[0] <= east_band[1],
                  f"u_ahb_regs in the east band ({spot})")

@@ -1,17 +1,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../base/6_final.odb ../base/6_final.sdc
+load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(TRK_SDC)
 
-# parasitics of the routed wires, one file a corner as sign-off extracted them
-foreach corner $::env(CORNERS) {
-  set spef $::env(TRK_SPEF_DIR)/$corner.spef
-  if {![file exists $spef]} {
-    error "trk: no parasitics $spef"
-  }
-  read_spef -corner $corner $spef
-}
+# parasitics of the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
@@ -25,9 +20,10 @@ foreach inst [$block getInsts] {
 
 # repair
 remove_fillers
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_design
-repair_timing_helper -setup -sequence "unbuffer,sizeup,swap,buffer,clone"
+repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
@@ -65,5 +61,5 @@ global_connect
 check_placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

@@ -161,3 +161,8 @@ set east_band_x1 [expr {$east_x + $slice_width}]
 # 22 tracks a tile, so it is given 800 um.
 ::trk::guide dump_distribution u_dump_dist.* dump_* [expr {$core_x1 + 20.0}] [expr {$band_y1 + 20.0}] \
   [expr {$core_x1 + 820.0}] [expr {$band_y2 - 20.0}]
+
+# the NCO merge beside it, toward the nco_ pins, which the slices' streams
+# would otherwise pull to the middle of the band
+::trk::guide nco_merge u_nco_merge.* nco_* [expr {$core_x1 + 840.0}] [expr {$band_y1 + 20.0}] \
+  [expr {$core_x1 + 1140.0}] [expr {$band_y2 - 20.0}]
