@@ -103,13 +103,19 @@ if {$mode eq "shift"} {
 }
 set outside [at_mean_arrival clk_core]
 if {$mode eq "flow"} {
-  # Both test controls are free in the flow, so that their fan-out, the
-  # reset bypass and the snapshot clock mux select get buffered, and
-  # constant in signoff. They get no outside delay here, because test_mode
-  # changes only with the clocks stopped and scan_en switches only in
-  # shift, at 40 ns, so an at-speed budget would chase paths of no mode.
+  # Both test controls are free in the flow, so that the paths they select
+  # between are all timed and repaired, and constant in signoff. They get
+  # no outside delay here, because test_mode changes only with the clocks
+  # stopped and scan_en switches only in shift, at 40 ns, so an at-speed
+  # budget would chase paths of no mode.
   set_input_delay {*}$outside -max 0.0 [get_ports {scan_en test_mode}]
   set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
+  # test_mode itself reaches the band through the 1,300 um channel, which
+  # has no rows, and then every reset bypass and port B gate. Timed at the
+  # core period it drove repair into the resets for nothing, since it is
+  # held in every mode, so the flow leaves its own paths out and buffers
+  # its fan-out for slew and load alone.
+  set_false_path -from [get_ports test_mode]
 } else {
   set_input_delay {*}$outside -max $scan_budget [get_ports scan_en]
   set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
