@@ -1,5 +1,7 @@
 include = "signoff/trk_slice.limits.toml"
 design = "designs/trk_slice.json"
+# the decks and proofs of about 62,000 placed cells and three SRAMs outlast the default time-outs
+patience = 3
 
 [files]
 synth = "build/flow/trk_slice/results/ihp-sg13g2/trk_slice/base/1_2_yosys.v"

@@ -1,5 +1,7 @@
 include = "signoff/trk_top.limits.toml"
 design = "design.json"
+# the decks and proofs of four 62,000-cell slices and 14 SRAMs in one GDS outlast the default time-outs
+patience = 6
 
 [files]
 synth = "build/flow/trk_top/results/ihp-sg13g2/trk_top/base/1_2_yosys.v"
