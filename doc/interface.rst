@@ -44,8 +44,9 @@ tap_tdo             out   1      tap_tck  TAP data out (falling edge)
 
 scan_in[7:0] and scan_out[7:0] carry two chains per slice (slice ``s`` on bits
 ``2s+1:2s``), scan_in[8] and scan_out[8] the top's core domain and scan_in[9]
-and scan_out[9] its fabric domain. The TAP is not scanned. In functional mode
-scan_out is low.
+and scan_out[9] its fabric domain. The TAP is not scanned. The chains are
+stitched by the layout flow, so the RTL ties scan_out low, and in the final
+netlist each scan_out follows the last flop of its chain in every mode.
 
 Ports of trk_slice
 ------------------
