@@ -213,7 +213,12 @@ $(SLICE)/6_final.odb: $(SLICE)/5_route.odb
 
 # clock tree and routing of trk_top; its snapshot srams stay on the tree,
 # whose registers are timed against them at both ports
+# The band overflowed global route in the early top runs. This pass routes
+# through the overflow, with fewer rounds, so that the top reaches a GDS;
+# the overflow and the router's violations are counted in the run record.
 TOP_HOOKS = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/trk_top/slice_diodes.tcl SKIP_INCREMENTAL_REPAIR=1 \
+  GLOBAL_ROUTE_ARGS="-congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose" \
+  DETAILED_ROUTE_END_ITERATION=20 \
   POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/lib/report_clock.tcl \
   FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
 

@@ -4,9 +4,14 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(TRK_SDC)
 
-# parasitics of the routed wires
+# Parasitics of the routed wires, from the kit's one extraction model, are
+# annotated at both corners. Extraction alone leaves the timer without them.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
