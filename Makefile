@@ -37,7 +37,7 @@ SLICE_GP = flow/trk_slice/pins.tcl flow/trk_slice/scan.tcl
 SLICE_CTS = flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/sram_clock.tcl \
   flow/lib/report_clock.tcl
 SLICE_GRT = flow/lib/port_diodes.tcl
-SLICE_ROUTE = flow/lib/eco.tcl
+SLICE_ROUTE = flow/lib/extract.tcl flow/lib/eco.tcl
 TOP_SYNTH = $(RTL) sdc/trk_top.sdc flow/trk_top/config.mk flow/lib/common.mk
 TOP_FLOORPLAN = $(FLOW_LIB) flow/trk_top/outline.tcl flow/trk_top/floorplan.tcl \
   flow/trk_top/pdn.tcl flow/trk_top/taps.tcl flow/trk_top/fastroute.tcl flow/trk_top/plan.tcl \
@@ -46,7 +46,7 @@ TOP_GP = flow/trk_top/pins.tcl flow/trk_top/scan.tcl
 TOP_PLACE = flow/trk_top/release_guide.tcl
 TOP_CTS = flow/lib/post_cts.tcl flow/lib/sram_clock.tcl flow/lib/report_clock.tcl
 TOP_GRT = flow/trk_top/slice_diodes.tcl flow/lib/port_diodes.tcl
-TOP_ROUTE = flow/lib/eco.tcl
+TOP_ROUTE = flow/lib/extract.tcl flow/lib/eco.tcl
 
 .PHONY: all slice-synth slice-floorplan slice-gp slice-place slice-abstract \
   top-synth top-floorplan top-gp top-place check-slice check-top clean-flow \
@@ -203,6 +203,8 @@ $(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb $(call STAMP,SLICE_GRT)
 # database, and the changed nets routed again (flow/lib/eco.tcl)
 $(SLICE)/5_route.odb: $(SLICE)/5_1_grt.odb $(call STAMP,SLICE_ROUTE)
 	$(call ORFS,trk_slice) $(ROUTE_HOOKS) do-5_2_route do-5_3_fillcell
+	$(call ORFS,trk_slice) $(ROUTE_HOOKS) RUN_SCRIPT=$(CURDIR)/flow/lib/extract.tcl run \
+	  > $(BUILD)/trk_slice/extract.log
 	$(call ORFS,trk_slice) $(ROUTE_HOOKS) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl run \
 	  > $(BUILD)/trk_slice/eco.log
 	cp $(SLICE)/5_4_eco.odb $(SLICE)/5_route.odb
@@ -237,6 +239,8 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(call STAMP,TOP_GRT)
 
 $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb $(call STAMP,TOP_ROUTE)
 	$(call ORFS,trk_top) $(TOP_HOOKS) do-5_2_route do-5_3_fillcell
+	$(call ORFS,trk_top) $(TOP_HOOKS) RUN_SCRIPT=$(CURDIR)/flow/lib/extract.tcl run \
+	  > $(BUILD)/trk_top/extract.log
 	$(call ORFS,trk_top) $(TOP_HOOKS) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl run \
 	  > $(BUILD)/trk_top/eco.log
 	cp $(TOP)/5_4_eco.odb $(TOP)/5_route.odb

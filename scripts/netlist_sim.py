@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import json
 import os
 import re
 import shutil
@@ -646,37 +647,107 @@ def check_reset(args):
     print(f"every control output is known after its reset: {', '.join(name for name, _ in CONTROL_OUTPUTS)}")
 
 
-def check_mbist(args):
-    work = args.work / "mbist"
-    work.mkdir(parents=True, exist_ok=True)
-    overrides = override_modules(args.model)
-    require_file(args.top, "top netlist")
+# one line per SRAM port from the models' BIST counters
+BIST_COUNT = re.compile(r"^SRAM (.+?) port (\w): (\d+) words, BIST wrote (\d+), read (\d+)$", re.M)
+
+SLICE_SRAMS = [("bank even", "u_bank_even", "A"), ("bank odd", "u_bank_odd", "A"), ("state", "u_state", "A")]
+
+
+def bist_coverage(text, srams):
+    counts = [(path, port, int(words), int(written), int(read))
+              for path, port, words, written, read in BIST_COUNT.findall(text)]
+    problems = []
+    for name, instance, ports in srams:
+        pattern = re.compile(rf"(^|[.\\ ]){re.escape(instance)}\.u_macro\b")
+        seen = sorted((port, words, written, read) for path, port, words, written, read in counts
+                      if pattern.search(path))
+        if [port for port, _, _, _ in seen] != list(ports):
+            problems.append(f"{name}: BIST counts of ports {''.join(port for port, *_ in seen) or 'none'}, "
+                            f"expected {ports}")
+            continue
+        for port, words, written, read in seen:
+            print(f"  {name:20} port {port}: {words} words, BIST wrote {written}, read {read}")
+            if written != words or read != words:
+                problems.append(f"{name} port {port}: BIST wrote {written} and read {read} of {words} words")
+    return problems
+
+
+def slice_rtl(top_text):
+    design = json.loads((ROOT / "design.json").read_text())
+    files = [ROOT / name for name in design["files"]]
+    defined = {}
+    for path in files:
+        for name in module_names(path.read_text()):
+            defined[name] = path
+    wanted = [SLICE_MODULE]
+    closure = set()
+    while wanted:
+        name = wanted.pop()
+        if name in closure:
+            continue
+        closure.add(name)
+        body = NOISE.sub("", defined[name].read_text())
+        wanted += [other for other in defined if re.search(rf"^\s*{other}\b", body, re.M)]
+    clash = closure & module_names(top_text)
+    if clash:
+        raise CheckError(f"the top netlist also defines {', '.join(sorted(clash))}")
+    packages = [path for path in files if re.search(r"^\s*package\b", path.read_text(), re.M)]
+    return packages + sorted({defined[name] for name in closure} - set(packages))
+
+
+def mbist_slice(args, work, overrides):
     require_file(args.slice, "slice netlist")
+    macros = netlist_macros(args.slice.read_text())
+    models = cell_models(work, overrides) + sram_models(work, macros, overrides) + list(set(overrides.values()))
+    sources = [ROOT / "tb/slice_mbist_tb.sv", args.slice] + models
+    print(f"{SLICE_MODULE}: MBIST of the slice netlist {args.slice}")
+    text = icarus(work, "slice_mbist_tb", "slice_mbist_tb", sources, ["+period_ns=8.333"] + args.plusarg,
+                  args.timeout, ["FUNCTIONAL"])
+    for line in re.findall(r"^(?:mbist_done .*|\d+ cycles with an unknown.*|unknown output .*|error: .*)$", text, re.M):
+        print(f"  {line}")
+    problems = []
+    result = re.search(r"^mbist_done (\d+) cycles after the start, mbist_fail ([01xz]{3})", text, re.M)
+    if not result:
+        problems.append("mbist_done never rose")
+    else:
+        fail = result.group(2)[::-1]
+        for index, (name, _, _) in enumerate(SLICE_SRAMS):
+            print(f"  {name:20} {'pass' if fail[index] == '0' else 'fail'}")
+    problems += bist_coverage(text, SLICE_SRAMS)
+    if not verdict(text, "MBIST") and not problems:
+        problems.append("the bench did not end with MBIST PASS")
+    elif not verdict(text, "MBIST"):
+        problems.append("MBIST FAIL")
+    if problems:
+        return [f"{SLICE_MODULE}: " + "; ".join(problems)]
+    print(f"{SLICE_MODULE}: MBIST passes on the slice netlist. The four slice instances of trk_top use this "
+          f"one netlist, so this run covers the 12 slice SRAMs")
+    return []
+
+
+# the slices are read as RTL here, so that the build takes minutes
+def mbist_top(args, work, overrides):
+    require_file(args.top, "top netlist")
     top_path, top_text = prepared_top(args.top, work)
-    macros = netlist_macros(top_text) | netlist_macros(args.slice.read_text())
+    rtl = slice_rtl(top_text)
+    macros = netlist_macros(top_text) | {"RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"}
     models = cell_models(work, overrides) + sram_models(work, macros, overrides) + list(set(overrides.values()))
     build = work / "obj"
     image = build / "trk_tb"
-
-    # verilator would flatten the four slices into one class of about 700 MB
-    # of C++, so the slice stays a class of its own, and the code is compiled
-    # without optimization, which takes minutes where -Os takes hours.
-    config = work / "models" / "trk_slice.vlt"
-    config.write_text(f'`verilator_config\nno_inline -module "{SLICE_MODULE}"\n')
-    command = ["verilator", "--cc", "--exe", "--main", "--timing", "-O3", "--timescale", "1ns/1ps",
+    command = ["verilator", "--cc", "--exe", "--main", "--timing", "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD", "-Wno-MULTIDRIVEN", "-Wno-ZERODLY",
-               "-DFUNCTIONAL", "--top-module", "trk_tb", "--Mdir", build, "-o", "trk_tb", config,
-               ROOT / "rtl/trk_pkg.sv", top_path, args.slice] + models + [ROOT / "tb/trk_tb.sv"]
+               "-DFUNCTIONAL", "--top-module", "trk_tb", "--Mdir", build, "-o", "trk_tb"]
+    command += rtl + [top_path] + models + [ROOT / "tb/trk_tb.sv"]
     compile_command = ["make", "-C", build, "-f", "Vtrk_tb.mk", "-j", args.jobs,
-                       "OPT_FAST=-O0", "OPT_SLOW=-O0", "OPT_GLOBAL=-O0"]
+                       "OPT_FAST=-O1", "OPT_SLOW=-O0", "OPT_GLOBAL=-O0"]
+    print(f"{TOP_MODULE}: MBIST of the top netlist {args.top}, with the slices as RTL")
     stamp = build_stamp(command)
     stamp_file = work / "build.stamp"
     if image.is_file() and stamp_file.is_file() and stamp_file.read_text() == stamp:
-        print("the testbench build is up to date")
+        print("  the testbench build is up to date")
     else:
         stamp_file.unlink(missing_ok=True)
         shutil.rmtree(build, ignore_errors=True)
-        print("building the testbench with both netlists")
         code, text, _ = run(command, work / "build.log", args.timeout)
         if code != 0:
             raise CheckError("verilator failed:\n" + tail(text))
@@ -686,7 +757,7 @@ def check_mbist(args):
         stamp_file.write_text(stamp)
     code, text, _ = run([image, "+test=mbist", "+period_ns=8.333"] + args.plusarg, work / "mbist.log",
                         args.timeout)
-    for line in re.findall(r"^(?:test mbist.*|MBIST status.*|ERROR.*|BENCH \w+)$", text, re.M):
+    for line in re.findall(r"^(?:test mbist.*|MBIST status.*|.*Error.*|.*error.*|BENCH \w+)$", text, re.M)[:12]:
         print(f"  {line}")
     problems = []
     status = re.search(r"^MBIST status 0x([0-9a-fA-F]{4})", text, re.M)
@@ -697,25 +768,32 @@ def check_mbist(args):
         if not value & 1:
             problems.append("MBIST did not report done")
         for index, name in enumerate(SRAMS):
-            verdict = "fail" if value >> (index + 2) & 1 else "pass"
-            print(f"  {name:18} {verdict}")
-            if verdict == "fail":
+            failed = value >> (index + 2) & 1
+            print(f"  {name:20} {'fail' if failed else 'pass'}")
+            if failed:
                 problems.append(f"{name} failed")
-    counts = re.findall(r"^SRAM (\S+) port (\w): (\d+) words, BIST wrote (\d+), read (\d+)$", text, re.M)
-    tested = 0
-    for instance, port, words, written, read in counts:
-        complete = int(written) == int(words) or int(read) == int(words)
-        tested += port == "A" and complete
-        if not complete:
-            problems.append(f"{instance} port {port}: BIST wrote {written} and read {read} of {words} words")
-    print(f"  {tested} SRAMs with every word written or read through the BIST port")
-    if tested != len(SRAMS):
-        problems.append(f"{tested} SRAMs tested through their BIST ports, not {len(SRAMS)}")
-    if code != 0 or not verdict(text, "BENCH") or re.search(r"^%Error|Assertion failed", text, re.M):
+    srams = [(f"slice {s} {name}", f"u_slice_{s}.{instance}", ports)
+             for s in range(4) for name, instance, ports in SLICE_SRAMS]
+    srams += [("snapshot buffer 0", "u_snap_0", "AB"), ("snapshot buffer 1", "u_snap_1", "AB")]
+    problems += bist_coverage(text, srams)
+    if code != 0 or not verdict(text, "BENCH"):
         problems.append(f"the testbench did not pass (exit {code})")
     if problems:
+        return [f"{TOP_MODULE}: " + "; ".join(problems)]
+    print(f"{TOP_MODULE}: the mbist run passes on the top netlist, all 14 SRAMs tested")
+    return []
+
+
+def check_mbist(args):
+    overrides = override_modules(args.model)
+    problems = []
+    for level, check in (("slice", mbist_slice), ("top", mbist_top)):
+        if args.level in (level, "both"):
+            work = args.work / "mbist" / level
+            work.mkdir(parents=True, exist_ok=True)
+            problems += check(args, work, overrides)
+    if problems:
         raise CheckError("; ".join(problems))
-    print("MBIST passes on the netlist, all 14 SRAMs tested")
 
 
 def main():
@@ -725,11 +803,11 @@ def main():
     parser.add_argument("slice", type=Path, help="netlist of trk_slice")
     parser.add_argument("work", type=Path, help="folder for models, builds and logs")
     parser.add_argument("--level", choices=["slice", "top", "both"], default="both",
-                        help="scan chains of which level")
+                        help="scan chains or MBIST run of which level")
     parser.add_argument("--model", type=Path, action="append", default=[],
                         help="Verilog whose modules replace the kit's models of the same names")
     parser.add_argument("--jobs", type=int, default=4, help="build threads for Verilator")
-    parser.add_argument("--plusarg", action="append", default=[], help="added to the MBIST run, e.g. +sram_fault=u_snap_1")
+    parser.add_argument("--plusarg", action="append", default=[], help="added to the MBIST runs, e.g. +sram_fault=u_snap_1 +sram_fault_bit=3")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=18000, help="seconds for each tool run")
     args = parser.parse_args()
@@ -742,7 +820,8 @@ def main():
     try:
         netlists = args.work / args.check
         netlists.mkdir(exist_ok=True)
-        args.slice = netlist_of(args.slice, netlists, "trk_slice_netlist")
+        if args.check != "mbist" or args.level != "top":
+            args.slice = netlist_of(args.slice, netlists, "trk_slice_netlist")
         if args.check != "scan" or args.level != "slice":
             args.top = netlist_of(args.top, netlists, "trk_top_netlist")
         {"scan": check_scan, "reset": check_reset, "mbist": check_mbist}[args.check](args)

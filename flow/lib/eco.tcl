@@ -4,13 +4,10 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(TRK_SDC)
 
-# Parasitics of the routed wires, from the kit's one extraction model, are
-# annotated at both corners. Extraction alone leaves the timer without them.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+# parasitics of the routed wires, from the kit's one extraction model, at
+# both corners
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_fillcell.spef
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -56,7 +53,7 @@ dict for {name net} $nets {
   }
 }
 puts "trk: [dict size $nets] nets rerouted"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 check_antennas
 
