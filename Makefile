@@ -3,9 +3,9 @@ NUM_CORES ?= 4
 export TMPDIR := /tmp
 export NUM_CORES
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(BUILD)/$(1) \
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(or $(2),$(BUILD))/$(1) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk NUM_CORES=$(NUM_CORES)
-RESULTS = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+RESULTS = $(or $(2),$(BUILD))/$(1)/results/ihp-sg13g2/$(1)/base
 
 # a frozen copy of the rtl can be named on the command line
 RTL_FILES ?= $(CURDIR)/rtl/trk_pkg.sv $(filter-out %/trk_pkg.sv,$(sort $(wildcard $(CURDIR)/rtl/*.sv)))
@@ -91,6 +91,25 @@ $(SLICE)/trk_slice.lef: $(SLICE)/6_final.odb
 	  test -s $(SLICE)/trk_slice_$$corner.lib || exit 1; \
 	done
 
+# Views of the globally placed slice, whose pins are final, let the top be
+# synthesized and checked without a routed slice. The top's own flow waits
+# for the routed slice's views.
+EARLY := $(BUILD)/early
+EARLY_SLICE := $(call RESULTS,trk_slice,$(EARLY))
+EARLY_TOP := $(call RESULTS,trk_top,$(EARLY))
+EARLY_ORFS = $(call ORFS,$(1),$(EARLY))
+
+$(EARLY_SLICE)/trk_slice.lef: $(SLICE)/3_3_place_gp.odb
+	mkdir -p $(EARLY_SLICE)
+	cp $< $(EARLY_SLICE)/3_3_place_gp.odb
+	sed '/^set_driving_cell/d' $(SLICE)/2_floorplan.sdc > $(EARLY_SLICE)/2_floorplan.sdc
+	for corner in fast typ slow; do \
+	  $(call EARLY_ORFS,trk_slice) ABSTRACT_SOURCE=3_3_place_gp CORNERS=$$corner do-generate_abstract || exit 1; \
+	done
+
+$(EARLY_TOP)/1_synth.odb: $(EARLY_SLICE)/trk_slice.lef $(call STAMP,TOP_SYNTH)
+	$(call EARLY_ORFS,trk_top) do-yosys-canonicalize do-yosys do-1_synth
+
 # trk_top
 top-synth: $(TOP)/1_synth.odb
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -172,8 +191,8 @@ mutants:
 early-slice: $(SLICE)/3_3_place_gp.odb
 	$(SIGNOFF) signoff/trk_slice.toml --early $<
 
-early-top: $(TOP)/1_synth.odb
-	$(SIGNOFF) signoff/trk_top.toml --early $(TOP)/1_2_yosys.v
+early-top: $(EARLY_TOP)/1_synth.odb
+	$(SIGNOFF) signoff/trk_top.toml --early $(EARLY_TOP)/1_2_yosys.v
 
 ci: test mutants check-slice early-slice early-top
 

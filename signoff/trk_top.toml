@@ -87,7 +87,7 @@ driver = "sg13g2_buf_4"
 load_ff = 50.0
 
 # the ten supply taps of the chip ring, on TopMetal2 at the die's north and
-# south edges; x follows the die of 4107.84 x 3288.60 um
+# south edges; x follows the die of 4117.44 x 3296.16 um (floorplan log)
 [power]
-sources.VDD = [["TopMetal2", 410.784, 3287.1], ["TopMetal2", 2053.92, 3287.1], ["TopMetal2", 3697.056, 3287.1], ["TopMetal2", 1112.352, 1.5], ["TopMetal2", 2595.488, 1.5]]
-sources.VSS = [["TopMetal2", 1232.352, 3287.1], ["TopMetal2", 2875.488, 3287.1], ["TopMetal2", 370.784, 1.5], ["TopMetal2", 1853.92, 1.5], ["TopMetal2", 3337.056, 1.5]]
+sources.VDD = [["TopMetal2", 411.7, 3294.66], ["TopMetal2", 2058.7, 3294.66], ["TopMetal2", 3705.7, 3294.66], ["TopMetal2", 1115.2, 1.5], ["TopMetal2", 2602.2, 1.5]]
+sources.VSS = [["TopMetal2", 1235.2, 3294.66], ["TopMetal2", 2882.2, 3294.66], ["TopMetal2", 371.7, 1.5], ["TopMetal2", 1858.7, 1.5], ["TopMetal2", 3345.7, 1.5]]

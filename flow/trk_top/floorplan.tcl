@@ -101,6 +101,20 @@ proc ::trk::fed_by {inst members ports} {
   return [expr {$inputs > 0}]
 }
 
+proc ::trk::is_gate {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 0
+  }
+  set name [$master getName]
+  foreach pattern {*df* *dl* *lgcp* *tie*} {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc ::trk::guide {name prefix ports x1 y1 x2 y2} {
   set block [::trk::block]
   set members [dict create]
@@ -140,6 +154,34 @@ proc ::trk::guide {name prefix ports x1 y1 x2 y2} {
     }
   }
 
+  set fed [expr {[dict size $members] - $registers}]
+
+  # The gates in the registers' input cones go in too. Left out, the queue
+  # and merge multiplexers of the early top spread along the whole band and
+  # overflowed its horizontal tracks (185,261 at global route).
+  set pending [dict values $members]
+  while {[llength $pending] > 0} {
+    set inst [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] in {CLK RESET_B SCD SCE GATE}} {
+        continue
+      }
+      foreach source [$net getITerms] {
+        set driver [$source getInst]
+        if {![$source isOutputSignal] || [dict exists $members [$driver getName]] || ![::trk::is_gate $driver]} {
+          continue
+        }
+        dict set members [$driver getName] $driver
+        lappend pending $driver
+      }
+    }
+  }
+
   set region [odb::dbRegion_create $block $name]
   $region setRegionType SUGGESTED
   odb::dbBox_create $region [::trk::dbu $x1] [::trk::dbu $y1] [::trk::dbu $x2] [::trk::dbu $y2]
@@ -147,8 +189,8 @@ proc ::trk::guide {name prefix ports x1 y1 x2 y2} {
   dict for {member inst} $members {
     $group addInst $inst
   }
-  puts [format "trk: guide %s at %.2f %.2f %.2f %.2f, %d registers and %d gates" \
-    $name $x1 $y1 $x2 $y2 $registers [expr {[dict size $members] - $registers}]]
+  puts [format "trk: guide %s at %.2f %.2f %.2f %.2f, %d registers, %d gates fed by them and %d in their input cones" \
+    $name $x1 $y1 $x2 $y2 $registers $fed [expr {[dict size $members] - $registers - $fed}]]
 }
 
 # AHB slave in the east band under the ahb_ pins
