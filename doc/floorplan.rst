@@ -5,187 +5,276 @@ The top level is a T-shaped region of its own logic with the four slices
 around it. Dumps enter and NCO words leave on the west edge, so dump
 distribution and the NCO merge sit at the west end of a horizontal band
 through the middle of the die, and every slice turns its port edge towards
-that band. The AHB-Lite slave sits in an east band under its pins on the
-north edge. Inside a slice, the rotators and accumulators sit between the two
-coherent-sum banks, next to their pins, and the loop and aiding logic sits
-next to the state SRAM.
+that band. The two snapshot SRAMs are stacked at the band's east end. The
+AHB-Lite slave sits in an east band under its pins on the north edge. Inside
+a slice, the coherent accumulators sit between the two coherent-sum banks,
+next to their pins, and the loop and aiding logic sits between the state
+SRAM and the ports.
 
-All sizes below come from the first estimate of 17,000 cells per slice at
-about 21 um2 per cell. They are estimates. The first synthesis replaces the
-cell count, and the slice outline is fixed at RTL freeze from it.
+The flow derives every size below from the synthesized netlist and the
+macro views, and finds every object by query. The slice figures come from
+the slice's floorplan and pin placement steps. The top figures come from the
+top's floorplan step, and they depend only on the slice's outline and the
+flow's scripts.
 
 Slice size
 ----------
 
-The SRAM sizes are those of the kit's datasheets.
+The SRAM sizes are those of the kit's views. The cell area is that of the
+synthesized netlist without the buffers that synthesis adds and the
+floorplan step removes. It is counted before scan replacement, so its 7,901
+flops are the plain ones.
 
 ============================ ====== =============== ==========
 item                         count  size (um)       area (um2)
 ============================ ====== =============== ==========
 RM_IHPSG13_1P_512x64 (banks) 2      784.48 x 191.34 300,204.8
 RM_IHPSG13_1P_256x32 (state) 1      416.64 x 118.78 49,488.5
-standard cells (estimate)    17,000 21 um2 each     357,000
-total                                               706,693.3
+standard cells, synthesized                         767,362.4
+total                                               1,117,055.7
 ============================ ====== =============== ==========
 
 At the starting utilization of 52%, counting cells and macros over the core,
-the slice needs 706,693 / 0.52 = 1,359,025 um2.
+the slice needs 1,117,055.7 / 0.52 = 2,148,184 um2 of core.
 
-The shape follows from the top outline. With the band height chosen below,
-the die is 1.25:1 exactly when each slice is 1.25:1 as well, which gives a
-width of the square root of 1.25 x 1,359,025, or 1,303.4 um. On the row grid
-(0.48 um sites, 3.78 um rows) the slice is 1,303.68 x 1,043.28 um, which is
-1,360,103 um2 and 51.96% utilization. The width also holds the outer edge's
-two macros and the channel between them (784.48 + 40 + 416.64 = 1,241.1 um).
+The shape is chosen so that the top comes out at 1.25:1. With a slice core
+of width w and height A / w, a slice margin m on every side, ring margins r,
+the channel c, the east band e and the middle band b, the top is
+2 (w + 2m) + 2r + c + e wide and 2 (A / w + 2m) + b + 2r tall. Setting the
+width to 1.25 times the height gives
+
+::
+
+   2 w^2 + (4m + 2r + c + e - 1.25 (4m + b + 2r)) w - 2.5 A = 0
+
+The outline is solved with m = 10, r = 30, c = 40, e = 400 and b = 520 um.
+The 520 um band holds the two stacked snapshot SRAMs (2 x 219.77 um) with
+80 um of rows between their pin edges. This gives 2 w^2 - 235 w - 5,370,460
+= 0 and w = 1,698.47 um.
+
+=============================== ============================== ==========
+dimension                       from                           um
+=============================== ============================== ==========
+core width                      1,698.47, up to 3,539 sites    1,698.72
+core height                     2,148,184 / 1,698.72, up to    1,266.30
+                                335 rows
+die                             core and 10 um on every side   1,718.72 x
+                                                               1,286.30
+=============================== ============================== ==========
+
+The 52% starting utilization thus gives a slice die of 1,718.72 x
+1,286.30 um, which is the slice outline fixed at RTL freeze. The width also
+holds the outer edge's two macros and the channel between them (784.48 + 40
++ 416.64 = 1,241.12 um), which the outline script checks.
+
+The floorplan step then snaps the core's corners onto the site and row grid.
+The core box is (10.08, 11.34) to (1,708.32, 1,273.86), or 3,538 sites by 334
+rows, 1,698.24 x 1,262.52 um and 2,144,062 um2, so the starting utilization
+is 52.1%. The floorplan check recomputes it from the cell area in the
+floorplan log and the core box, and holds it to 52% within 0.5 points.
+
+Scan replacement then adds 14.52 um2 to each of the 7,901 flops. With the
+tie cells, placement starts from 884,058 um2 of cells, or 57.5% of the core
+(design area 1,233,751 um2 in the pin placement log).
 
 Slice placement
 ---------------
 
-Coordinates are in the slice's own frame, with the port edge at the bottom
-(y = 0). Every macro has its signal pins along one long edge on Metal2, and
-every macro is oriented so that this edge faces the slice's logic.
+Coordinates are in the slice's own frame, from the die's lower left corner,
+with the port edge at the bottom. Every macro has its signal pins along its
+south edge on Metal2, and every macro is oriented so that this edge faces
+the slice's logic.
 
-============ ========== =============================== =============== ===========
-instance     macro      lower left (um)                 orientation     pins face
-============ ========== =============================== =============== ===========
-bank odd     512x64     (519.20, 0)                     MX              north
-bank even    512x64     (519.20, 851.94)                R0              south
-state        256x32     (0, 924.50)                     R0              south
-============ ========== =============================== =============== ===========
+=========== ========== ==================== =========== ===========
+instance    macro      lower left (um)      orientation pins face
+=========== ========== ==================== =========== ===========
+u_bank_odd  512x64     (923.84, 11.34)      MX          north
+u_bank_even 512x64     (923.84, 1,082.52)   R0          south
+u_state     256x32     (10.08, 1,155.08)    R0          south
+=========== ========== ==================== =========== ===========
 
-Bank odd lies along the port edge and bank even along the outer edge, both
-against the east side, with 660.6 um of logic between their pin edges. The
-state SRAM lies at the west end of the outer edge, with the loop and aiding
-logic below it and the ports below that.
+Both banks lie against the east edge of the core, bank odd on the port edge
+and bank even on the outer edge, with 879.84 um of rows between their pin
+edges. The state SRAM lies at the west end of the outer edge. Global
+placement puts the coherent accumulators between the banks and the loop
+filters and aiding scaler between the state SRAM and the ports, without any
+region to guide them.
 
-Channels free of cells are kept beside the macros. The 102.6 um between the
-state SRAM and bank even is one such channel, and a 40 um channel lies west
-of bank odd. The pin edges have no channel, so that the capture registers
-are placed within a few microns of DOUT. Macro edges on the slice boundary
-need no channel.
+A 40 um channel beside each macro is kept free of cells by a hard placement
+blockage.
 
-The slice ports sit on the port edge between x = 0 and x = 250 um. About 211
-pins are placed on Metal2 and Metal4. The span is kept short because the
-top's snapshot SRAMs cover the rest of the NE slice's port edge.
+=================== ==================== ====================
+channel             x (um)               y (um)
+=================== ==================== ====================
+west of bank even   883.84 to 923.84     1,082.52 to 1,273.86
+west of bank odd    883.84 to 923.84     11.34 to 202.68
+east of state       426.72 to 466.72     1,155.08 to 1,273.86
+=================== ==================== ====================
 
-Slice signals are routed on Metal1 to Metal5. Over an SRAM only Metal5 is
-free, and it is shared with the grid's straps over the macros. TopMetal1
-carries only the slice's supply straps, which are its supply pins.
+This leaves 417.12 um of rows between the state SRAM's channel and bank
+even's. The pin edges have no channel, so that the capture registers can be
+placed within a few microns of DOUT. Macro edges on the core boundary need no
+channel. Rows stop 1 um short of every macro.
 
 Top size
 --------
 
 The die width is the two slice columns, the 40 um channel between them, the
-400 um east band and two 30 um ring margins. The height is the two slice
-rows, the middle band and two ring margins. The band height is then set for
-an outline of exactly 1.25:1.
+400 um east band and the 120 um east and west ring margins. The ring margins
+carry the vertical supply current of the west and south east slices and are
+sized in Power grid, section Vertical current in the top. The height is set
+for 1.25:1 and rounded up to whole rows, and the middle band takes what is
+left of it.
 
-=============================== ========================================= ===========
-dimension                       sum                                       um
-=============================== ========================================= ===========
-die width                       30 + 2 x 1,303.68 + 40 + 400 + 30         3,107.36
-die height                      3,107.36 / 1.25                           2,485.89
-middle band height              2,485.89 - 60 - 2 x 1,043.28              339.33
-=============================== ========================================= ===========
+=============================== ========================================= ==========
+dimension                       from                                      um
+=============================== ========================================= ==========
+die width                       120 + 2 x 1,718.72 + 40 + 400 + 120       4,117.44
+die height                      4,117.44 / 1.25 = 3,293.95, up to 872     3,296.16
+                                rows
+north and south ring margins    8 rows                                    30.24
+middle band height              3,296.16 - 2 x 30.24 - 2 x 1,286.30       663.08
+outline ratio                   4,117.44 / 3,296.16                       1.2492
+=============================== ========================================= ==========
 
-The 30 um ring margins are a starting width. The power grid needs them wider
-(Power grid, section Vertical current in the top), and the die then grows to
-keep 1.25:1.
+The width is exactly 8,578 sites. The ratio lies within 0.07% of 1.25. The
+floorplan log prints a band of 663.56 um, which counts nominal 30 um north
+and south margins before the core snaps to the row grid. The band between
+the slice rows is 663.08 um.
 
-The top's own logic is about 11,000 cells (231,000 um2) and two 2P 512x32
-snapshot SRAMs (2 x 150,650 um2). The middle band and the east band outside
-the keep-out give about 1.7 mm2 for them, about 31% utilization. The space is
-set by the slices and the fixed east band, not by the top's logic.
+The slice outline was solved for 30 um margins on all four sides, which
+would give a die of 3,937.44 x 3,152.52 um with a 519.44 um band. The 120 um
+east and west margins widen the die by 180 um, and the 1.25:1 outline then
+adds 143.64 um of height, all of which goes to the middle band.
+
+The top's own logic has 187,985 um2 of synthesized cells, and the two 2P
+512x32 snapshot SRAMs take 2 x 150,650 um2. The top's rows cover
+3,155,013 um2, so its own cells start at about 6% of them. The space is set
+by the slices and the fixed east band, not by the top's logic.
 
 Top placement
 -------------
 
-Coordinates are from the die's lower left corner, with the starting ring
-margins.
+Coordinates are from the die's lower left corner.
 
-=================== ========================= ============== =================
-region              x (um)                    y (um)         contents
-=================== ========================= ============== =================
-SW slice            30 to 1,333.68            30 to 1,073.28 MX
-SE slice            1,373.68 to 2,677.36      30 to 1,073.28 MX
-middle band         30 to 3,077.36            1,073.28 to    dump distribution,
-                                              1,412.61       NCO merge, cfg
-                                                             fan-out, MBIST
-                                                             controller, TAP,
-                                                             snapshot SRAMs
-NW slice            30 to 1,333.68            1,412.61 to    R0
-                                              2,455.89
-NE slice            1,373.68 to 2,677.36      1,412.61 to    R0
-                                              2,455.89
-channel             1,333.68 to 1,373.68      30 to 1,073.28 no cells
-                                              and 1,412.61
-                                              to 2,455.89
-east band           2,677.36 to 3,077.36      30 to 2,455.89 AHB slave and
-                                                             register file
-                                                             (north part)
-keep-out            2,707.36 to 3,107.36      0 to 400       nothing
-=================== ========================= ============== =================
+=================== ===================== ===================== ===========
+region              x (um)                y (um)                orientation
+=================== ===================== ===================== ===========
+NW slice u_slice_0  120 to 1,838.72       1,979.62 to 3,265.92  R0
+NE slice u_slice_2  1,878.72 to 3,597.44  1,979.62 to 3,265.92  R0
+SW slice u_slice_1  120 to 1,838.72       30.24 to 1,316.54     MX
+SE slice u_slice_3  1,878.72 to 3,597.44  30.24 to 1,316.54     MX
+middle band         120 to 3,597.44       1,316.54 to 1,979.62
+u_snap_1            2,911.95 to 3,597.44  1,759.85 to 1,979.62  R0
+u_snap_0            2,911.95 to 3,597.44  1,316.54 to 1,536.31  MX
+channel             1,838.72 to 1,878.72  30.24 to 3,265.92
+east band           3,597.44 to 3,997.44  30.24 to 3,265.92
+keep-out            3,717.44 to 4,117.44  0 to 400
+=================== ===================== ===================== ===========
 
 The slices form a 2x2 array. The north row is placed R0 and the south row MX,
 so that every slice's port edge faces the middle band and the ports of all
-four slices lie at the west end of their slice. The only plain channel is the
-40 um gap between the columns. Its south half carries the scan and TAP wires
-from their pins to the band.
+four slices lie in the west half of their slice. The only plain channel is
+the 40 um gap between the columns. It has no rows beside the slices and
+carries routing and two supply straps. The scan and TAP pins sit at its
+south end, so that their wires reach the band through it.
 
-In the band, dump distribution and the NCO merge sit at the west end, beside
-the west edge pins and the NW and SW ports. The cfg fan-out, MBIST controller
-and TAP sit in the middle, near the channel. The two snapshot SRAMs lie R0
-along the band's north edge at its east end, side by side with a 40 um
-channel, from x = 1,666.38 to 3,077.36. Their pins face south, into the
-120 um of band below them that holds the snapshot writer and read port. Their
-west end clears the NE slice's port span by 42 um.
+Dump distribution and the NCO merge are guided to the west end of the band,
+beside the west edge pins and the NW and SW ports. The snapshot SRAMs are
+stacked at the band's east end, flush with the east slices' east edges. Port
+A is written from the core side and port B read from the fabric side, and
+the two macros' pin edges face each other across 223.54 um of rows. The
+SRAMs lie against the NE and SE slices' bank odd, where those slices have no
+pins, and their 40 um channels, which have no rows, begin 129.39 um east of
+the slices' port spans.
 
 Pins
 ----
 
-======================================= ====== =========================================
-pins                                    edge   span
-======================================= ====== =========================================
-clk_core, rst_core_n, dump\_, nco\_     west   the middle band's height
-clk_fab, rst_fab_n, ahb\_               north  the east band's width
-scan_en, test_mode, scan\_, tap\_       south  the channel's width
-======================================= ====== =========================================
+======================================= ===== =========== ====================== =========
+pins                                    count edge        span (um)              layer
+======================================= ===== =========== ====================== =========
+clk_core, rst_core_n, dump\_, nco\_     127   west        y 1,326.30 to 1,969.86 Metal3
+clk_fab, rst_fab_n, ahb\_               92    north       x 3,607.44 to 3,987.44 Metal4
+scan_en, test_mode, scan\_, tap\_       27    south       x 1,840.72 to 1,876.72 Metal4
+VDD and VSS taps                        10    north and   Power grid, section    TopMetal2
+                                              south       Supply taps
+======================================= ===== =========== ====================== =========
 
-The correlator bank abuts the west edge, and the fabric bridge is reached
-from the north edge.
+The west span is the middle band less about 10 um at each end, the north
+span the east band less 10 um at each end, and the south span the channel
+less 2 um at each side. The correlator bank abuts the west edge, and the
+fabric bridge is reached from the north edge.
+
+Every signal port of the slice is on Metal4 on its south edge, from 20 um
+inside the core's west edge to 20 um short of bank odd's channel. That is
+211 pins between x = 30.08 and 863.84 um in the slice's frame. The slice's
+supply pins are its TopMetal1 straps.
 
 Keep-out
 --------
 
 The southeast corner holds a keep-out of 400 x 400 um for the chip's process
-monitor and its sense lines. It contains no cells and no SRAMs. It has no
-rows, routing is blocked on Metal1 to TopMetal1, and the block draws no
-TopMetal2 there either, which leaves it to the chip. Cell-free areas at the
-top are made by cutting rows rather than by placement blockages, because the
-global placer counts every blockage as fixed area inside any region. The SE slice is
-separated from it by the 30 um strip of the east band west of the keep-out,
-which holds no cells and carries a pair of supply straps.
+monitor and its sense lines. It covers the east ring margin and the east
+280 um of the east band. It contains no cells and no SRAMs, and rows are cut
+from it up to one row height above it. Routing obstructions cover it on
+Metal1 to TopMetal1, and the grid draws no shape of any layer there, which
+leaves TopMetal2 to the chip.
+
+Cell-free areas at the top are made by cutting rows rather than by placement
+blockages, because the global placer counts every blockage of the die as
+fixed area inside a region. With blockages, the AHB slave's region has no
+free area left and placement diverges (GPL-0302, GPL-0307).
+
+The SE slice is separated from the keep-out by the 120 um strip of the east
+band west of it, which has rows.
 
 Placement guides
 ----------------
 
-Two regions guide global placement at the top: the AHB slave and register
-file under the ``ahb_`` pins in the east band, and dump distribution at the west
-end of the middle band. They are removed right after global placement, so
-that the buffers which repair inserts later are never fenced away from
-legal rows.
+Three regions guide global placement at the top. Each holds a group of the
+unit's own instances and every gate fed only by the unit's input ports and
+by members already taken, so that the unit's decode goes in with it.
+
+================= ============== ========================================= ========= =====
+guide             instances      box (um)                                  registers gates
+================= ============== ========================================= ========= =====
+ahb_slave         u_ahb_regs     (3,677.44, 2,965.92) to (3,957.44,        73        98
+                                 3,205.92)
+dump_distribution u_dump_dist    (140.00, 1,336.54) to (940.00, 1,959.62)  959       476
+nco_merge         u_nco_merge    (960.00, 1,336.54) to (1,260.00,          385       726
+                                 1,959.62)
+================= ============== ========================================= ========= =====
+
+The AHB slave's guide lies under the ahb\_ pins in the east band. Dump
+distribution is given 800 um of the band's length, because packed into
+480 um it overflowed global route horizontally by up to 5 of 22 tracks a
+tile. The NCO merge is guided beside it towards the nco\_ pins, because the
+slices' streams would otherwise pull it to the middle of the band. The other
+top units have no guide.
+
+The resizer stops on high-fanout nets that enter a region (RSZ-2008 on the
+fabric reset), and detailed placement keeps every other cell out of any
+region (DPL-0036). Global placement at the top therefore runs without its
+timing mode, and the guides are removed as soon as it is done. The
+floorplan check then holds the centroids of u_dump_dist and u_nco_merge to
+the west third of the die within the band, and that of u_ahb_regs to the
+east band.
 
 Layers
 ------
 
-========= =========================== ==============================
-level     signals                     supply
-========= =========================== ==============================
-trk_slice Metal1 to Metal5            Metal1 rails, Metal5 over the
-                                      SRAMs, TopMetal1 straps (pins)
-trk_top   Metal1 to TopMetal1,        Metal1 rails, Metal5 over the
-          outside the slices          SRAMs, TopMetal1, TopMetal2
-========= =========================== ==============================
+========= ====================== ======================== ==============================
+level     signal routing         signal pins              supply
+========= ====================== ======================== ==============================
+trk_slice Metal2 to Metal5       Metal4                   Metal1 rails, Metal5 over the
+                                                          SRAMs, TopMetal1 straps (pins)
+trk_top   Metal2 to TopMetal1    Metal3 west, Metal4      Metal1 rails, Metal5 over the
+                                 north and south          SRAMs, TopMetal1, TopMetal2
+========= ====================== ======================== ==============================
 
-TopMetal2 carries supply only. Over the slices the top draws nothing below
-TopMetal2.
+Metal1 holds the cell pins and rails. TopMetal2 carries supply only. The
+slice's abstract obstructs Metal1 to TopMetal1 over its whole core, so the
+top routes no signal over a slice, and only the top's TopMetal2 straps cross
+it. Over an SRAM inside a slice only Metal5 is free for signals, and it is
+shared with the grid's straps over the macros.

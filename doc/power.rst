@@ -14,24 +14,26 @@ Supply taps
 There are five VDD and five VSS taps on TopMetal2. The north edge has VDD,
 VSS, VDD, VSS, VDD from west to east at x = (i + 0.5) W / 5. The south edge
 has VSS, VDD, VSS, VDD, VSS at x = (i + 0.5) (W - 400) / 5, so that no tap
-falls in the keep-out. For the estimated die width W = 3,107.36 um:
+falls in the keep-out. For the die width W = 4,117.44 um of the top
+floorplan step:
 
 ===== ===== ============ =========================
 edge  net   x (um)       over
 ===== ===== ============ =========================
-north VDD   310.74       NW slice
-north VSS   932.21       NW slice
-north VDD   1,553.68     NE slice
-north VSS   2,175.15     NE slice
-north VDD   2,796.62     east band
-south VSS   270.74       SW slice
-south VDD   812.21       SW slice
-south VSS   1,353.68     channel
-south VDD   1,895.15     SE slice
-south VSS   2,436.62     SE slice
+north VDD   411.74       NW slice
+north VSS   1,235.23     NW slice
+north VDD   2,058.72     NE slice
+north VSS   2,882.21     NE slice
+north VDD   3,705.70     east band
+south VSS   371.74       SW slice
+south VDD   1,115.23     SW slice
+south VSS   1,858.72     channel
+south VDD   2,602.21     SE slice
+south VSS   3,345.70     SE slice
 ===== ===== ============ =========================
 
-The positions move with W and are recomputed from the final die width.
+The flow computes the positions from the die box, so they follow any change
+of W.
 
 Top grid
 --------
@@ -188,9 +190,9 @@ needs 2.10 um of vertical TopMetal1 per net for every mA of the slice.
 A slice in the west column is fed through the west ring margin and about
 half of the channel (8.5 um per net). The SE slice is fed from the south
 through half of the channel and the east band's strip west of the keep-out.
-The NE slice has the east band and is far better fed. With the starting 30 um
-margins and one 8 um ring strap per net, a west slice had 16.5 um, which
-carries 7.8 mA at 6.4 mV. The two banks alone draw 18.3 mA per slice in the
+The NE slice has the east band and is far better fed. With the first
+estimate's 30 um margins and one 8 um ring strap per net, a west slice had
+16.5 um, which carries 7.8 mA at 6.4 mV. The two banks alone draw 18.3 mA per slice in the
 workload, so such margins cannot meet the top's 0.8% whatever the slice's
 logic draws.
 
