@@ -24,9 +24,19 @@ after the first pass.
    7, clock tree and repair, trk_slice, -0.093, -0.410, 0.050, , not routed, "61,219 cells, 1,051,822 um2"
    7, global route and repair, trk_slice, -0.322, -6.914, 0.050, 0, not routed, "61,959 cells, 1,058,846 um2"
    7, "detailed route, stopped", trk_slice, , , , , "14,735 after pass 1", 
+   8, clock tree and repair, trk_slice, -0.401, , , , not routed, 
+   8, global route, trk_slice, -2.013, , , , not routed, "365 endpoints u_in to u_wipe"
+   9, clock tree and repair, trk_slice, -0.050, -0.050, 0.050, , not routed, 
+   9, global route (estimated), trk_slice, -0.934, -162, 0.013, 0, not routed, 
+   9, "detailed route, extracted", trk_slice, -0.079, -0.176, -0.015, , 0, 
+   9, route-stage ECO, trk_slice, 0.006, 0, 0.051, , 0, 319 nets rerouted
+   10, "global route, early top", trk_top, , , , "185,261 before, 0 after", not routed, 13.29 m to 2.34 m of wire
 
 The records beside this table are titled by their runs: "Run 1: first
 synthesis of both levels", "Run 2: first placement of both levels", "Runs 3
 and 4: testbench and mutants" (with run 6, the second mutant draw), "Run 5:
 placement with the reworked slice" (with the layout pictures of both placed
-levels) and "Run 7: clock tree and routing of the slice".
+levels), "Run 7: clock tree and routing of the slice", "Run 8: slice clock tree and
+global route, and the pilot input register", "Run 9: the slice routed, with a timing ECO on
+extracted parasitics" and "Run 10: top global route with the units' input
+cones guided". Overflow from run 7 on is global route's.
