@@ -8,6 +8,7 @@ import shutil
 import subprocess
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -22,10 +23,6 @@ CONTROL_OUTPUTS = [
     ("ahb_hresp", "clk_fab"),
     ("tap_tdo", "tap_tck"),
 ]
-
-# fail bits 2 to 15 of MBIST_STATUS, from bit 2 up
-SRAMS = [f"slice {s} {name}" for s in range(4) for name in ("bank even", "bank odd", "state")]
-SRAMS += ["snapshot buffer 0", "snapshot buffer 1"]
 
 BUFFER_CELL = re.compile(r"^sg13g2_(buf_\d+|dlygate4sd\d_1)$")
 INVERTER_CELL = re.compile(r"^sg13g2_inv_\d+$")
@@ -53,14 +50,32 @@ def require_file(path, what):
         raise CheckError(f"{what} {path} is missing or empty")
 
 
-# a database is written out without supply pins
+# a database is written out without supply pins, and without fill, decap,
+# tap and antenna cells, which have no signal pins or no function
+PHYSICAL_ONLY = """set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signal 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        set signal 1
+      }
+    }
+    if {!$signal || [regexp {^(CORE_SPACER|CORE_ANTENNACELL|CORE_WELLTAP|ENDCAP)} [$master getType]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+"""
+
+
 def netlist_of(path, work, name):
     if path.suffix != ".odb":
         return path
     require_file(path, "database")
     out = work / f"{name}.v"
     script = work / f"{name}_write.tcl"
-    script.write_text(f"read_db {{{path}}}\nwrite_verilog {{{out}}}\n")
+    script.write_text(f"read_db {{{path}}}\n{PHYSICAL_ONLY}write_verilog -remove_cells $physical {{{out}}}\n")
     code, text, _ = run(["openroad", "-no_init", "-no_splash", "-exit", script], work / f"{name}_write.log", 1800)
     if code != 0 or not out.is_file():
         raise CheckError(f"openroad could not write {out}:\n" + tail(text))
@@ -94,9 +109,9 @@ def cell_models(work, overrides):
 
 
 # the SRAMs' read data also comes 0.1 ns after the clock. Each port counts
-# the addresses that BIST wrote and read, and +sram_fault=PATH with
+# the addresses that BIST wrote and read, and +sram_fault=PATH,PATH with
 # +sram_fault_bit=N holds one read data bit at 1 in the instances whose path
-# contains PATH.
+# contains one of the paths.
 def sram_models(work, macros, overrides):
     files = []
     cores = {
@@ -126,15 +141,24 @@ def bist_counter(port):
     return f"""
 reg [P_DATA_WIDTH-1:0] fault_{port};
 initial begin : stuck_bit_{port}
+  string targets;
   string target;
   string path;
   int bit_index;
+  int first;
   fault_{port} = '0;
   path = $sformatf("%m");
-  if ($value$plusargs("sram_fault=%s", target) && $value$plusargs("sram_fault_bit=%d", bit_index))
-    for (int start = 0; start + target.len() <= path.len(); start++)
-      if (path.substr(start, start + target.len() - 1) == target)
-        fault_{port}[bit_index] = 1'b1;
+  if ($value$plusargs("sram_fault=%s", targets) && $value$plusargs("sram_fault_bit=%d", bit_index)) begin
+    first = 0;
+    for (int last = 0; last <= targets.len(); last++)
+      if (last == targets.len() || targets[last] == ",") begin
+        target = targets.substr(first, last - 1);
+        first = last + 1;
+        for (int start = 0; target.len() > 0 && start + target.len() <= path.len(); start++)
+          if (path.substr(start, start + target.len() - 1) == target)
+            fault_{port}[bit_index] = 1'b1;
+      end
+  end
 end
 reg [(1 << P_ADDR_WIDTH)-1:0] bist_written_{port};
 reg [(1 << P_ADDR_WIDTH)-1:0] bist_read_{port};
@@ -518,15 +542,26 @@ def run(command, log, timeout):
 
 
 def icarus(work, name, top, sources, plusargs, timeout, defines=()):
+    image = icarus_build(work, name, top, sources, timeout, defines)
+    code, text, _ = run(["vvp", "-n", image] + plusargs, work / f"{name}.log", timeout)
+    if code != 0:
+        raise CheckError(f"vvp exited with {code} on {name}:\n" + tail(text))
+    return text
+
+
+def icarus_build(work, name, top, sources, timeout, defines=()):
     image = work / f"{name}.vvp"
     command = ["iverilog", "-g2012", "-o", image, "-s", top] + [f"-D{item}" for item in defines] + sources
     code, text, _ = run(command, work / f"{name}_build.log", timeout)
     if code != 0 or not image.is_file():
         raise CheckError(f"iverilog failed on {name}:\n" + tail(text))
-    code, text, _ = run(["vvp", "-n", image] + plusargs, work / f"{name}.log", timeout)
-    if code != 0:
-        raise CheckError(f"vvp exited with {code} on {name}:\n" + tail(text))
-    return text
+    return image
+
+
+# simulations of one image, at most jobs at a time
+def run_parallel(runs, jobs, timeout):
+    with ThreadPoolExecutor(max_workers=max(1, jobs)) as pool:
+        return list(pool.map(lambda item: run(item[0], item[1], timeout), runs))
 
 
 def build_stamp(command):
@@ -652,6 +687,12 @@ BIST_COUNT = re.compile(r"^SRAM (.+?) port (\w): (\d+) words, BIST wrote (\d+), 
 
 SLICE_SRAMS = [("bank even", "u_bank_even", "A"), ("bank odd", "u_bank_odd", "A"), ("state", "u_state", "A")]
 
+# fail bits 2 to 15 of MBIST_STATUS, from bit 2 up
+TOP_SRAMS = [(f"slice {s} {name}", f"u_slice_{s}.{instance}", ports)
+             for s in range(4) for name, instance, ports in SLICE_SRAMS]
+TOP_SRAMS += [("snapshot buffer 0", "u_snap_0", "AB"), ("snapshot buffer 1", "u_snap_1", "AB")]
+TOP_STATUS = re.compile(r"^MBIST status 0x([0-9a-fA-F]{4})", re.M)
+
 
 def bist_coverage(text, srams):
     counts = [(path, port, int(words), int(written), int(read))
@@ -695,33 +736,84 @@ def slice_rtl(top_text):
     return packages + sorted({defined[name] for name in closure} - set(packages))
 
 
+# SRAM i gets a stuck read data bit in the fault runs named by the bits of
+# i + 1, so that a fail bit that is lost, stuck or crossed with another
+# SRAM's shows in at least one of them
+FAULT_BITS = (31, 0, 18, 7)
+
+
+def fault_runs(srams):
+    runs = []
+    while (1 << len(runs)) <= len(srams):
+        step = len(runs)
+        runs.append([index for index in range(len(srams)) if (index + 1) >> step & 1])
+    return runs
+
+
+def fault_plusargs(srams, indices, step):
+    paths = ",".join(f"{srams[index][1]}.u_macro" for index in indices)
+    return [f"+sram_fault={paths}", f"+sram_fault_bit={FAULT_BITS[step % len(FAULT_BITS)]}"]
+
+
+def fault_names(srams, indices):
+    return ", ".join(srams[index][0] for index in indices)
+
+
+SLICE_RESULT = re.compile(r"^mbist_done (\d+) cycles after the start, mbist_fail ([01xz]{3})", re.M)
+
+
 def mbist_slice(args, work, overrides):
     require_file(args.slice, "slice netlist")
     macros = netlist_macros(args.slice.read_text())
     models = cell_models(work, overrides) + sram_models(work, macros, overrides) + list(set(overrides.values()))
     sources = [ROOT / "tb/slice_mbist_tb.sv", args.slice] + models
     print(f"{SLICE_MODULE}: MBIST of the slice netlist {args.slice}")
-    text = icarus(work, "slice_mbist_tb", "slice_mbist_tb", sources, ["+period_ns=8.333"] + args.plusarg,
-                  args.timeout, ["FUNCTIONAL"])
+    image = icarus_build(work, "slice_mbist_tb", "slice_mbist_tb", sources, args.timeout, ["FUNCTIONAL"])
+    period = ["+period_ns=8.333"]
+    faults = fault_runs(SLICE_SRAMS)
+    runs = [(["vvp", "-n", image] + period + args.plusarg, work / "slice_mbist_tb.log")]
+    runs += [(["vvp", "-n", image] + period + fault_plusargs(SLICE_SRAMS, indices, step),
+              work / f"slice_mbist_fault{step}.log") for step, indices in enumerate(faults)]
+    results = run_parallel(runs, args.jobs, args.timeout)
+
+    # plain run
+    code, text, _ = results[0]
     for line in re.findall(r"^(?:mbist_done .*|\d+ cycles with an unknown.*|unknown output .*|error: .*)$", text, re.M):
         print(f"  {line}")
-    problems = []
-    result = re.search(r"^mbist_done (\d+) cycles after the start, mbist_fail ([01xz]{3})", text, re.M)
+    problems = [] if code == 0 else [f"vvp exited with {code}"]
+    result = SLICE_RESULT.search(text)
     if not result:
         problems.append("mbist_done never rose")
     else:
         fail = result.group(2)[::-1]
         for index, (name, _, _) in enumerate(SLICE_SRAMS):
             print(f"  {name:20} {'pass' if fail[index] == '0' else 'fail'}")
+            if fail[index] != "0":
+                problems.append(f"{name} failed")
     problems += bist_coverage(text, SLICE_SRAMS)
-    if not verdict(text, "MBIST") and not problems:
+    if not verdict(text, "MBIST"):
         problems.append("the bench did not end with MBIST PASS")
-    elif not verdict(text, "MBIST"):
-        problems.append("MBIST FAIL")
+
+    # fault runs
+    for step, ((code, text, _), indices) in enumerate(zip(results[1:], faults)):
+        names = fault_names(SLICE_SRAMS, indices)
+        expected = "".join("1" if index in indices else "0" for index in reversed(range(len(SLICE_SRAMS))))
+        result = SLICE_RESULT.search(text)
+        known = re.search(r"^0 cycles with an unknown control output$", text, re.M)
+        if not result:
+            print(f"  bit {FAULT_BITS[step % len(FAULT_BITS)]} stuck in {names}: mbist_done never rose")
+            problems.append(f"fault run {step} ({names}): mbist_done never rose")
+            continue
+        print(f"  bit {FAULT_BITS[step % len(FAULT_BITS)]} stuck in {names}: mbist_fail {result.group(2)}, "
+              f"expected {expected}")
+        if code != 0 or result.group(2) != expected or not known:
+            problems.append(f"fault run {step} ({names}): mbist_fail {result.group(2)}, expected {expected}"
+                            f"{'' if known else ', unknown control outputs'}")
+
     if problems:
         return [f"{SLICE_MODULE}: " + "; ".join(problems)]
-    print(f"{SLICE_MODULE}: MBIST passes on the slice netlist. The four slice instances of trk_top use this "
-          f"one netlist, so this run covers the 12 slice SRAMs")
+    print(f"{SLICE_MODULE}: MBIST passes on the slice netlist and reports each stuck bit against its own SRAM. "
+          f"The four slice instances of trk_top use this one netlist, so this run covers the 12 slice SRAMs")
     return []
 
 
@@ -730,13 +822,19 @@ def mbist_top(args, work, overrides):
     require_file(args.top, "top netlist")
     top_path, top_text = prepared_top(args.top, work)
     rtl = slice_rtl(top_text)
-    macros = netlist_macros(top_text) | {"RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"}
+    macros = netlist_macros(top_text)
+    for path in rtl:
+        macros |= netlist_macros(path.read_text())
     models = cell_models(work, overrides) + sram_models(work, macros, overrides) + list(set(overrides.values()))
     build = work / "obj"
     image = build / "trk_tb"
+
+    # flops get 10 ps here instead of 0.1 ns, because the testbench looks at
+    # the ports 0.1 ns after a reset pin falls, and a reset synchronizer and
+    # a port flop in series would take 0.2 ns
     command = ["verilator", "--cc", "--exe", "--main", "--timing", "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD", "-Wno-MULTIDRIVEN", "-Wno-ZERODLY",
-               "-DFUNCTIONAL", "--top-module", "trk_tb", "--Mdir", build, "-o", "trk_tb"]
+               "-DFUNCTIONAL", "-DTRK_Q_DELAY=#(0.01)", "--top-module", "trk_tb", "--Mdir", build, "-o", "trk_tb"]
     command += rtl + [top_path] + models + [ROOT / "tb/trk_tb.sv"]
     compile_command = ["make", "-C", build, "-f", "Vtrk_tb.mk", "-j", args.jobs,
                        "OPT_FAST=-O1", "OPT_SLOW=-O0", "OPT_GLOBAL=-O0"]
@@ -755,32 +853,49 @@ def mbist_top(args, work, overrides):
         if code != 0 or not image.is_file():
             raise CheckError("the C++ build failed:\n" + tail(text))
         stamp_file.write_text(stamp)
-    code, text, _ = run([image, "+test=mbist", "+period_ns=8.333"] + args.plusarg, work / "mbist.log",
-                        args.timeout)
-    for line in re.findall(r"^(?:test mbist.*|MBIST status.*|.*Error.*|.*error.*|BENCH \w+)$", text, re.M)[:12]:
+    test = [image, "+test=mbist", "+period_ns=8.333"]
+    faults = fault_runs(TOP_SRAMS)
+    runs = [(test + args.plusarg, work / "mbist.log")]
+    runs += [(test + fault_plusargs(TOP_SRAMS, indices, step), work / f"mbist_fault{step}.log")
+             for step, indices in enumerate(faults)]
+    results = run_parallel(runs, args.jobs, args.timeout)
+
+    # plain run
+    code, text, _ = results[0]
+    for line in re.findall(r"^(?:test mbist.*|MBIST status.*|ERROR .*|.*%Error.*|BENCH \w+)$", text, re.M)[:16]:
         print(f"  {line}")
     problems = []
-    status = re.search(r"^MBIST status 0x([0-9a-fA-F]{4})", text, re.M)
+    status = TOP_STATUS.search(text)
     if not status:
         problems.append("no MBIST status line")
     else:
         value = int(status.group(1), 16)
         if not value & 1:
             problems.append("MBIST did not report done")
-        for index, name in enumerate(SRAMS):
+        for index, (name, _, _) in enumerate(TOP_SRAMS):
             failed = value >> (index + 2) & 1
             print(f"  {name:20} {'fail' if failed else 'pass'}")
             if failed:
                 problems.append(f"{name} failed")
-    srams = [(f"slice {s} {name}", f"u_slice_{s}.{instance}", ports)
-             for s in range(4) for name, instance, ports in SLICE_SRAMS]
-    srams += [("snapshot buffer 0", "u_snap_0", "AB"), ("snapshot buffer 1", "u_snap_1", "AB")]
-    problems += bist_coverage(text, srams)
-    if code != 0 or not verdict(text, "BENCH"):
+    problems += bist_coverage(text, TOP_SRAMS)
+    if code != 0 or not verdict(text, "BENCH") or re.search(r"%Error|Assertion failed", text):
         problems.append(f"the testbench did not pass (exit {code})")
+
+    # fault runs; the rest of the test fails on the stuck bits and is not judged
+    for step, ((code, text, _), indices) in enumerate(zip(results[1:], faults)):
+        expected = 1 | sum(1 << (index + 2) for index in indices)
+        status = TOP_STATUS.search(text)
+        found = f"0x{int(status.group(1), 16):04x}" if status else "no status line"
+        print(f"  bit {FAULT_BITS[step % len(FAULT_BITS)]} stuck in {len(indices)} SRAMs: MBIST status {found}, "
+              f"expected 0x{expected:04x}")
+        if not status or int(status.group(1), 16) != expected:
+            problems.append(f"fault run {step} ({fault_names(TOP_SRAMS, indices)}): MBIST status {found}, "
+                            f"expected 0x{expected:04x}")
+
     if problems:
         return [f"{TOP_MODULE}: " + "; ".join(problems)]
-    print(f"{TOP_MODULE}: the mbist run passes on the top netlist, all 14 SRAMs tested")
+    print(f"{TOP_MODULE}: the mbist run passes on the top netlist, all 14 SRAMs tested, and each status bit "
+          f"reports its own SRAM")
     return []
 
 
@@ -799,15 +914,16 @@ def check_mbist(args):
 def main():
     parser = argparse.ArgumentParser(description="Scan shift, reset and MBIST simulations of the netlists.")
     parser.add_argument("check", choices=["scan", "reset", "mbist"])
-    parser.add_argument("top", type=Path, help="netlist of trk_top")
-    parser.add_argument("slice", type=Path, help="netlist of trk_slice")
+    parser.add_argument("top", type=Path, help="netlist or database of trk_top, unused by mbist --level slice")
+    parser.add_argument("slice", type=Path, help="netlist or database of trk_slice, unused by mbist --level top")
     parser.add_argument("work", type=Path, help="folder for models, builds and logs")
     parser.add_argument("--level", choices=["slice", "top", "both"], default="both",
                         help="scan chains or MBIST run of which level")
     parser.add_argument("--model", type=Path, action="append", default=[],
                         help="Verilog whose modules replace the kit's models of the same names")
-    parser.add_argument("--jobs", type=int, default=4, help="build threads for Verilator")
-    parser.add_argument("--plusarg", action="append", default=[], help="added to the MBIST runs, e.g. +sram_fault=u_snap_1 +sram_fault_bit=3")
+    parser.add_argument("--jobs", type=int, default=4, help="build threads for Verilator, and simulations at once")
+    parser.add_argument("--plusarg", action="append", default=[],
+                        help="added to the plain MBIST run, e.g. +sram_fault=u_snap_1 +sram_fault_bit=3")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=18000, help="seconds for each tool run")
     args = parser.parse_args()
@@ -822,7 +938,7 @@ def main():
         netlists.mkdir(exist_ok=True)
         if args.check != "mbist" or args.level != "top":
             args.slice = netlist_of(args.slice, netlists, "trk_slice_netlist")
-        if args.check != "scan" or args.level != "slice":
+        if args.check == "reset" or args.level != "slice":
             args.top = netlist_of(args.top, netlists, "trk_top_netlist")
         {"scan": check_scan, "reset": check_reset, "mbist": check_mbist}[args.check](args)
     except CheckError as error:
