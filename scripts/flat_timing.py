@@ -46,7 +46,13 @@ def project_path(text):
 
 
 def corner_path(pattern, corner):
-    return project_path(str(pattern).replace("{corner}", corner))
+    exact = project_path(str(pattern).replace("{corner}", corner))
+    if Path(exact).exists():
+        return exact
+
+    # signoff names its SPEF by the corner's library, as in slow_1p08V_125C.spef
+    matches = sorted(Path(exact).parent.glob(Path(str(pattern).replace("{corner}", f"{corner}_*")).name))
+    return matches[0] if len(matches) == 1 else exact
 
 
 def missing_inputs(named):

@@ -44,6 +44,11 @@ from = ["rst_core_n"]
 modes = ["shift", "mbist"]
 reason = "test_mode bypasses the reset synchronizer, so the tester drives the reset from the pin and holds it static while clocks run"
 
+[[allow]]
+what = "constant_output"
+names = ["nco_data[56]"]
+reason = "bit 2 of the NCO word's kind field; only kinds 0 to 3 are defined and sent"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -35,6 +35,11 @@ lef = "build/flow/trk_slice/results/ihp-sg13g2/trk_slice/base/trk_slice.lef"
 gds = "build/flow/trk_slice/results/ihp-sg13g2/trk_slice/base/6_final.gds"
 lib = { slow = "build/flow/trk_slice/results/ihp-sg13g2/trk_slice/base/trk_slice_slow.lib", typical = "build/flow/trk_slice/results/ihp-sg13g2/trk_slice/base/trk_slice_typ.lib", fast = "build/flow/trk_slice/results/ihp-sg13g2/trk_slice/base/trk_slice_fast.lib" }
 
+[[allow]]
+what = "constant_output"
+names = ["nco_data[56]"]
+reason = "bit 2 of the NCO word's kind field; only kinds 0 to 3 are defined and sent"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
