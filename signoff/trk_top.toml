@@ -40,6 +40,56 @@ what = "constant_output"
 names = ["nco_data[56]"]
 reason = "bit 2 of the NCO word's kind field; only kinds 0 to 3 are defined and sent"
 
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fab_n"]
+modes = ["func"]
+reason = "each domain's reset is asserted at once and released through its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["tap_trst_n"]
+reason = "the TAP reset is released through the TAP's own two-flop synchronizer in every mode"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fab_n"]
+modes = ["shift", "mbist"]
+reason = "test_mode bypasses the core and fabric reset synchronizers, so the tester drives the resets from the pins and holds them static while clocks run"
+
+# handshakes between clk_fab, clk_core and tap_tck
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.req", "u_cfg_bridge.ack", "u_snapshot.handed", "u_snapshot.released", "u_snapshot.core_alive", "u_snapshot.waiting_core", "u_mbist_ctrl.running", "u_mbist_ctrl.done", "u_mbist_ctrl.slice_start[0]", "u_tap.mbist_start"]
+reason = "request, acknowledge, buffer ownership and MBIST start and status levels, each through a two-flop synchronizer (trk_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.held_addr", "u_cfg_bridge.reg_wdata", "u_cfg_bridge.reg_we"]
+reason = "register access: address, write data and direction are held in the fabric domain until the synchronized request has been taken"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.resp_rdata", "u_cfg_bridge.resp_error"]
+reason = "access done: read data and error are held in the core domain until the synchronized acknowledge has been taken"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_ctrl.fail"]
+reason = "MBIST fail bits are stable once MBIST status shows done through its synchronizer, and the TAP captures them only then"
+
+[[crossing]]
+scheme = "static"
+from = ["u_mbist_ctrl.u_snap0_b.*", "u_mbist_ctrl.u_snap1_b.*"]
+modes = ["func"]
+reason = "port B's BIST inputs act only with B_BIST_EN high, which mbist mode alone sets, and then the clock mux gives port B clk_core; in functional mode the engine holds them idle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_slice_*.nco_data"]
+reason = "the slice's timing view gives its registered NCO outputs a clear arc from rst_core_n; the word itself is launched by clk_core inside the slice, whose own run checks its reset synchronizer"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

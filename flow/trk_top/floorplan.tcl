@@ -21,6 +21,12 @@ set band_y1 [expr {$south_y + $slice_height}]
 set band_y2 $north_y
 set band_x2 [expr {$east_x + $slice_width}]
 
+# The grid leaves no rail within its 4 um halo of a slice, so the band's row
+# next to each slice row would have no VDD rail (PSM-0069) and is removed.
+set halo 4.0
+::trk::cut_rows_in $west_x $band_y1 $band_x2 [expr {$band_y1 + $halo}]
+::trk::cut_rows_in $west_x [expr {$band_y2 - $halo}] $band_x2 $band_y2
+
 # The snapshot srams stack at the band's east end beside the ahb slave,
 # under the slices' bank odd, where the slices have no pins. Port A is
 # written from the core side and port B read from the fabric side, and
