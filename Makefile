@@ -270,9 +270,31 @@ $(TOP)/6_final.odb: $(TOP)/5_route.odb
 
 # sign-off of both levels and the own checks, each run even when an
 # earlier one fails; the target fails at the end if any did
-.PHONY: signoff
+.PHONY: signoff own-checks
 signoff: $(SLICE)/trk_slice.lef $(TOP)/6_final.odb
 	status=0; \
 	$(SIGNOFF) signoff/trk_slice.toml || status=1; \
 	$(SIGNOFF) signoff/trk_top.toml || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# the project's own checks on both levels' final netlists, layouts and
+# signoff's outputs, each run even when an earlier one fails
+OWN := build/own
+NETLISTS = $(TOP)/6_final.v $(SLICE)/6_final.v
+own-checks:
+	mkdir -p $(OWN); status=0; \
+	python3 scripts/netlist_sim.py scan $(NETLISTS) $(OWN)/scan --level both || status=1; \
+	python3 scripts/netlist_sim.py reset $(NETLISTS) $(OWN)/reset || status=1; \
+	python3 scripts/netlist_sim.py mbist $(NETLISTS) $(OWN)/mbist --level both --jobs 3 || status=1; \
+	python3 scripts/flat_timing.py --top-run build/signoff/trk_top --slice-run build/signoff/trk_slice \
+	  --out $(OWN)/flat_timing --jobs $(NUM_CORES) || status=1; \
+	python3 scripts/clock_report.py --top-run build/signoff/trk_top --slice-run build/signoff/trk_slice \
+	  --out $(OWN)/clocks --jobs $(NUM_CORES) || status=1; \
+	$(CHECK) scripts/current_density.py trk_slice $(SLICE)/6_final.odb build/signoff/trk_slice/ir || status=1; \
+	$(CHECK) scripts/current_density.py trk_top $(TOP)/6_final.odb build/signoff/trk_top/ir \
+	  $(SLICE)/6_final.odb build/signoff/trk_slice/ir || status=1; \
+	TRK_ROUTED=1 TRK_START_CELLS=$(call START_CELLS,trk_slice) \
+	  $(CHECK) scripts/check_floorplan.py trk_slice $(SLICE)/6_final.odb || status=1; \
+	TRK_ROUTED=1 $(CHECK) scripts/check_floorplan.py trk_top $(TOP)/6_final.odb || status=1; \
 	exit $$status

@@ -24,6 +24,7 @@ class Checker:
         self.block = block
         self.legalized = legalized
         self.placed = any(i.isPlaced() for i in block.getInsts() if not i.getMaster().isBlock())
+        self.routed = os.environ.get("TRK_ROUTED") == "1"
         self.scale = block.getDbUnitsPerMicron()
         self.problems = 0
 
@@ -138,15 +139,37 @@ class Checker:
                         high.add(bterm.getName())
         self.expect(not high, f"signal pins no higher than {signal_top} ({len(high)} above)")
         used = set()
+        above = {}
         for net in self.block.getNets():
             for swire in net.getSWires():
                 for sbox in swire.getWires():
                     if not sbox.isVia():
                         used.add(sbox.getTechLayer().getName())
-            if net.getSigType() not in ("POWER", "GROUND") and net.getWire() is not None:
+            if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+                continue
+            if not self.routed:
                 self.expect(False, f"no signal wiring yet on {net.getName()}")
+                continue
+            for name in wire_layers(net.getWire()):
+                if order.get(name, 0) > order[signal_top]:
+                    above.setdefault(name, []).append(net.getName())
         self.expect(used and max(order[name] for name in used) <= order[supply_top],
                     f"grid no higher than {supply_top} ({sorted(used)})")
+        if self.routed:
+            for name, nets in sorted(above.items()):
+                self.expect(False, f"signal wires on {name} ({len(nets)} nets, first {nets[0]})")
+            self.expect(not above, f"signal wires no higher than {signal_top}")
+
+
+def wire_layers(wire):
+    layers = set()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    while decoder.next() != odb.dbWireDecoder.END_DECODE:
+        layer = decoder.getLayer()
+        if layer is not None:
+            layers.add(layer.getName())
+    return layers
 
 
 def check_slice(check):

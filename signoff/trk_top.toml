@@ -36,9 +36,9 @@ gds = "build/flow/trk_slice/results/ihp-sg13g2/trk_slice/base/6_final.gds"
 lib = { slow = "build/flow/trk_slice/results/ihp-sg13g2/trk_slice/base/trk_slice_slow.lib", typical = "build/flow/trk_slice/results/ihp-sg13g2/trk_slice/base/trk_slice_typ.lib", fast = "build/flow/trk_slice/results/ihp-sg13g2/trk_slice/base/trk_slice_fast.lib" }
 
 [[allow]]
-what = "constant_output"
-names = ["nco_data[56]"]
-reason = "bit 2 of the NCO word's kind field; only kinds 0 to 3 are defined and sent"
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[0] only tells a sequential beat from a non-sequential one, and the slave treats both as single transfers"
 
 # resets
 [[crossing]]
