@@ -155,7 +155,12 @@ def region(pin, slices):
 def crossing_paths(json_path, slices, count):
     try:
         with open(json_path) as report:
-            checks = json.load(report)["checks"]
+            lines = report.read().splitlines(keepends=True)
+
+        # sta writes its own warnings into the same file ahead of the json
+        while lines and lines[0].startswith("Warning "):
+            lines.pop(0)
+        checks = json.loads("".join(lines))["checks"]
         paths = [(check["slack"] * 1e9, check["path_group"], check["startpoint"], check["endpoint"]) for check in checks]
     except (OSError, ValueError, KeyError, TypeError) as error:
         raise Failure(f"cannot read paths from {json_path}: {error}")
