@@ -9,10 +9,9 @@ interface specification before any RTL was written.
 
 The last column names the testbench run or the signoff run that shows the
 fix. Every testbench run named here passes on the RTL (commit 22e9ad3 and
-later). Of the physical runs, ``signoff run --early`` has passed at both
-levels in all three modes, and placement has run. Routing, the grid checks
-and the whole signoff run have not, so R6, R10 and the mbist-mode timing of
-R7 are still open.
+later). Both levels have been routed and taken through one whole signoff run
+each (run 11), and the physical rows name its figures and those of the
+project's own checks on the same databases.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +88,12 @@ R7 are still open.
        connections never cross the other net on one layer. The slices'
        TopMetal1 is not counted in the top's IR, and its through-current is
        bounded for the slices' current density.
-     - grid plan and routed current-density check (not run yet)
+     - run 11: the top's static drop fed at the ten taps is 0.96% on VDD
+       and 0.93% on VSS against the top's 0.8%, which is a miss. The own
+       current-density check on the routed top bounds the through-current
+       in the slices' TopMetal1 at 0.60 mA a strap and finds no strap or
+       TopVia2 array over 0.17 of its limit with it, but it could not yet
+       match every segment of the top's current file, so it does not pass.
    * - R7
      - B_DOUT of the 2P 512x32 is timed only from B_CLK, so a core-speed
        BIST read of port B on a fabric-clocked B_CLK is never timed and shows
@@ -101,16 +105,19 @@ R7 are still open.
        A_CLK shares a net with its A_BIST_CLK. The engines change a BIST
        enable only with both memory enables low. Snapshot reads are refused
        during MBIST, and the core and fabric resets follow it.
-     - mbist (all 14 SRAMs on the RTL); on the final netlist and in signoff
-       timing of mode mbist not run yet
+     - mbist (all 14 SRAMs on the RTL); run 11: mode mbist at the slow
+       corner times port B of u_snap_1 from B_CLK through B_DOUT to the
+       MBIST capture register at +0.048 ns; the own MBIST runs pass on the
+       final slice netlist and on the final top netlist with the slices as
+       RTL
    * - R8
      - The shift mode had no TAP clock, so every TAP register was unclocked
        and tap_tms, tap_tdi and tap_tdo had no delays in shift.
      - serious
      - tap_tck is defined at 40 ns in every mode, and the tap port budgets
        apply in every mode. The locked limits carry both.
-     - signoff run --early at both levels: constrained, sdc and exceptions
-       pass in mode shift
+     - signoff run --early at both levels, and run 11 at both levels:
+       constrained, sdc and exceptions pass in mode shift
    * - R9
      - With the slice chosen by channel[5:4], a channel-ordered stream sends
        128 records in a row to slice 0, so the workload measures 32 cycles per
@@ -127,8 +134,11 @@ R7 are still open.
      - minor
      - The SRAM grid is sized from 9.14 mA per bank times 1.25, then
        confirmed with signoff's per-instance power.
-     - grid plan and routed current-density check at the SRAM pins (not run
-       yet)
+     - run 11: the own current-density check on the routed slice puts the
+       worst SRAM supply pin segment at 0.010 and the worst Via4 array on a
+       pin at 0.003 of 70% of the limit at 1.25 times the workload's
+       current. The workload draws 1.08 mA in a bank, so at the datasheet's
+       9.14 mA the pins would stand near 0.085
    * - R11
      - The meaning of the L5 carrier frequency word was undefined. If the
        block sent the total and the correlator bank added the aid, L5 would

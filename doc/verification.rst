@@ -315,6 +315,138 @@ trk_mbist_engine, step of   Single-operation March elements take two cycles
 one-operation elements      for each address. Only the run length changes.
 =========================== ===================================================
 
+Netlist and layout checks
+-------------------------
+
+Besides signoff, the project runs checks of its own on each level's final
+netlist and routed database. ``make own-checks`` runs them all, and ``make
+signoff`` runs them after both signoff runs. The figures below are from the
+databases of run 11 and from its signoff output folders.
+
+=================== ======================================== ====================================
+check               result on run 11                         shown to fail on
+=================== ======================================== ====================================
+scan shift          slice: both chains (3,951 and 3,950      an SCD moved to another chain, SCE
+                    flops) shift a pattern unchanged, 639 s  tied low
+reset, four-state   every control output known after its     a flop without reset on a control
+                    reset, dump_ready 262 cycles after the   output
+                    pin, 70 s
+MBIST               slice netlist 51 s, top netlist with     a tied BIST write enable, a tied
+                    slices as RTL 528 s, all 14 SRAMs        fail flag, crossed fail wires
+                    written and read on every BIST port
+floorplan           pass at both levels, signal wires no     a TopMetal1 signal wire added to
+                    higher than Metal5 (slice) and           the slice
+                    TopMetal1 (top)
+clock report        pass, see below                          a missing SPEF, an unparsed report
+flat timing         FAIL, see below                          a missing SPEF, an unlinkable slice
+current density     slice pass, top FAIL (82,510 segments    an overdriven Metal5 segment, an
+                    not matched to a shape)                  unknown layer, an unmatched segment
+=================== ======================================== ====================================
+
+The scan shift of the top's ten chains on its final netlist had not ended
+when this was written, and is not counted as run.
+
+Clock arrival at the slow corner, from the clock report (mean, in ns):
+
+====================================== ======== ======== ==========
+sinks                                  mean     spread   SRAM lead
+====================================== ======== ======== ==========
+slice registers, slice alone           1.891    0.457    0.480 to 0.499
+top registers, top alone               3.960    0.485
+top snapshot SRAM A_CLK                4.143             -0.252 and -0.111
+clk_core registers, flat               3.451    1.159
+====================================== ======== ======== ==========
+
+Flat, the top's registers are clocked about 0.5 ns later than the slices',
+because the top's tree was balanced to the latency of the slice's timing
+view, and the snapshot SRAMs' A_CLK lags their capture registers.
+
+Flat timing links both final netlists with signoff's parasitics. At the
+slow corner in func and mbist the flat setup slack is -1.178 ns (the slice's
+own miss, once in every slice) and the worst path across a slice boundary is
+-0.290 ns, from ``u_nco_merge.last_grant`` through nco_ready into
+``u_slice_3``'s output register. Hold is -0.083 ns at the slow corner and
+-0.067 ns at the fast corner (34 endpoints) in every mode.
+
+MBIST on the netlists
+~~~~~~~~~~~~~~~~~~~~~
+
+The gate-level MBIST run is split by level, because the top testbench on
+all netlists took about four hours in Verilator. The slice's own engine is
+run on the slice netlist by ``tb/slice_mbist_tb.sv`` in Icarus, which drives
+the slice's ports as ``trk_mbist_ctrl`` does in mbist mode. One netlist
+serves all four slice instances. The testbench's mbist run is then built in
+Verilator from the top netlist with the slices as RTL. This covers the two
+snapshot SRAMs and the MBIST wiring of the four slices.
+
+The SRAM models count the addresses that are written and read through each
+BIST port, and every word of every port must be both written and read. Each
+level also runs the same image again with one read data bit of the models
+held at 1 (``+sram_fault`` and ``+sram_fault_bit``). SRAM i is faulted in
+the runs given by the bits of i + 1, which is two runs for the slice and
+four for the top. Every run must report exactly the SRAMs that it faulted,
+so a fail bit that is lost, stuck or crossed with another SRAM's fails at
+least one run. The runs of one level share three cores.
+
+.. code-block:: sh
+
+   python3 scripts/netlist_sim.py mbist none \
+     build/flow/trk_slice/results/ihp-sg13g2/trk_slice/base/6_final.v WORK --level slice --jobs 3
+   python3 scripts/netlist_sim.py mbist TOP_NETLIST none WORK --level top --jobs 3
+
+The first positional argument is the top netlist and the second the slice
+netlist. A level's run leaves the other one unused. A database (``.odb``)
+can be given instead and is written out without supply pins and without
+fill, decap and antenna cells.
+
+============================== ====== ========= ==================================
+netlist                        result wall time result lines
+============================== ====== ========= ==================================
+trk_slice 6_final.v            pass   51 s      mbist_done 10257 cycles after the
+                                                start, mbist_fail 000. Each SRAM's
+                                                BIST port wrote and read every
+                                                word (512, 512, 256). Stuck bit in
+                                                bank even and state: mbist_fail
+                                                101. Stuck bit in bank odd and
+                                                state: mbist_fail 110.
+trk_top 1_2_yosys.v, slice     pass   356 s     MBIST status 0x0001, running seen
+views from global placement                     from 485 to 21502 cycles after the
+                                                start, BENCH PASS. All 14 SRAMs
+                                                wrote and read every word on each
+                                                BIST port. Fault runs gave status
+                                                0x5555, 0x9999, 0xe1e1 and 0xfe01,
+                                                as expected.
+============================== ====== ========= ==================================
+
+The top's wall time includes 179 s of Verilator and C++ build, and each
+simulation takes about 85 s. The slice also passed on its synthesized
+netlist (29 s), on the placed netlist (29 s) and after global route (53 s),
+with the same results.
+
+Each check was made to fail on a copy of the netlist with one edit. The
+slice edits were made to 6_final.v and the top edits to the same
+1_2_yosys.v.
+
+=================================== =============================================
+bad input                           first failure reported
+=================================== =============================================
+slice, A_BIST_WEN of bank odd       bank odd failed; bank odd port A: BIST wrote
+tied low                            0 and read 512 of 512 words (84 s)
+slice, D of the state engine's      plain run passes; fault run 0 (bank even,
+fail flop tied low                  state): mbist_fail 001, expected 101 (85 s)
+top, B_BIST_WEN of snapshot buffer  snapshot buffer 1 failed; snapshot buffer 1
+1 tied low                          port B: BIST wrote 0 and read 512 of 512 words
+                                    (334 s)
+top, mbist_fail of slices 1 and 2   plain run passes; fault run 0: MBIST status
+crossed                             0x52b5, expected 0x5555 (339 s)
+=================================== =============================================
+
+The final top netlist of run 11 passed the same run in 528 s, with the four
+stuck-bit runs as expected. The simulations have no delays, so the timing of the core-speed BIST reads is left to mbist-mode
+static timing. The fault model is a data bit held at 1 on the read data,
+which shows that the compare and the reporting work. It does not exercise
+March C- against address or coupling faults.
+
 Not covered
 -----------
 

@@ -1,0 +1,60 @@
+Run 11: first whole sign-off run of both levels
+================================================
+
+Both levels were rebuilt from a clean build folder by ``make slice-final``
+(ten cores, the slice at commit 0b5165a) and ``make top-final`` (the top at
+commit 57cd5cb), and each final database went through one whole ``signoff
+run`` (the slice's configuration of commit 0b5165a, the top's of 57cd5cb). The slice's route
+stage and timing ECO repeated run 9 exactly (setup +0.006 ns and hold
++0.051 ns after the ECO by the flow's own timing). The top reached a GDS only
+on its second attempt, after the band's rows beside the slices were removed.
+
+trk_slice
+---------
+
+::
+
+   SIGNOFF FAIL trk_slice (not signed off): 23 passed; failed: mutants, structure, drc, slack, electrical, record
+
+======================== ========================================================
+check                    result
+======================== ========================================================
+bench, gatesim           pass (the top's testbench, and the slice's netlists)
+coverage                 92.1% of lines, 92.7% of branches
+equiv, rtl, crossings    pass
+placement, routing, lvs  pass, no router violation
+antenna, grid            pass
+power                    57.6 mW on the workload (clock tree 29.7 mW)
+ir                       0.21% (2.58 mV) on VDD
+drc                      2 of NW.b1 (p-well width 1.8 um between n-wells)
+slack                    setup -1.178 ns in func and mbist at the slow corner,
+                         71 endpoints; hold +0.043 ns
+electrical               capacitance of 84.7 fF at two state SRAM outputs
+                         (limit 64 fF)
+structure                nco_data[56] a constant output
+mutants                  18 of 30 caught (85% needed), control 24 of 30 (80%)
+record                   no row in runs/signoff.csv yet
+======================== ========================================================
+
+The setup miss runs through one buffer::
+
+   2.5770 ^ place23303/X (sg13g2_buf_4)
+   3.7217 ^ fanout25870/X (sg13g2_buf_1)      222.2 fF, slew 1.402 ns
+   10.6973 v u_disc.divide_remainder[34]$_DFFE_PN0P_/D
+   -1.1779 slack (VIOLATED)
+
+fanout25870 was added by the route-stage ECO's design repair, which sized it
+on an estimate of its new wire. Routed, the net carries 180 fF. The flow
+printed its last slack before that net was extracted, so the miss showed
+only at sign-off. The two state SRAM outputs drive wire buffers 300 um away
+on 72 fF of routed wire, which the ECO's repair, working on the estimate,
+took for 63 fF. Both call for the same fix: the ECO now runs two rounds, each
+on a fresh extraction, and repairs with a 20% margin on capacitance and slew.
+
+The two NW.b1 markers sit where the rows below bank even and above bank odd
+end 1.44 um from the SRAM, whose n-well reaches its edge at x = 1315.4 um.
+Rows now keep 2.5 um from an SRAM's long edges.
+
+nco_data[56] is bit 2 of the NCO word's kind field, which is zero by the
+interface specification, and is now listed with that reason. The mutant
+survivors are listed in the pending rows; they need better tests.

@@ -10,36 +10,52 @@ of the hardened slice `trk_slice` (16 channels each), and holds dump
 distribution, the NCO merge, an AHB-Lite register file, a double-buffered
 measurement snapshot, MBIST and a TAP. There are 14 SRAMs.
 
-<img src="runs/trk_top_place.png" width="480" alt="trk_top after placement">
+<img src="runs/trk_top_route.png" width="480" alt="trk_top after routing">
 
-The placed top (run 5): four slice abstracts around the middle band, the
+The routed top (run 11): four slice abstracts around the middle band, the
 40 um channel, the east band and the southeast keep-out.
+
+## RTL freeze
+
+The RTL is frozen at commit 0b5165a. The slice outline that 52% starting
+utilization gives is a die of 1718.72 x 1286.30 um (core 1698.24 x
+1262.52 um), and the top die is 4117.44 x 3296.16 um. From here on an RTL
+change needs a reason from a report, a review or a failing test. The first
+such reason is already open: the gate-level runs from random starts fail
+(see below).
 
 ## Targets and results
 
-The design is not signed off. This is the trial netlist: both levels are
-placed, and the slice has been through its clock tree and global route
-(run 7, setup -0.322 ns and hold +0.050 ns with estimated parasitics, no
-overflow). Nothing is routed in detail yet.
+The design is not signed off. Both levels have been taken from the RTL to a
+routed, filled database and a GDS by `make`, and each has been through one
+whole `signoff run` (run 11, slice at commit 0b5165a, top at 57cd5cb). Both
+runs end in SIGNOFF FAIL, and every miss stands in signoff/pending with its
+figure. The misses of the own checks stand there under keys without a colon.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | aid latency, L1 prompt to L5 aid words | at most 19 cycles | 17 (code aid; carrier aid 16) | testbench latency run, run 3, 22e9ad3 |
-| pilot dump at saturation | 16 / NumBinRot cycles | 15.996 cycles | testbench workload run, run 3, 22e9ad3 |
+| pilot dump at saturation | 16 / NumBinRot cycles | 15.989 cycles | signoff bench, run 11, 0b5165a |
 | bin rotators per slice (NumBinRot) | 1 to 2 | 1 | run 1, 9509da1 |
-| placed setup WNS, trk_slice, slow corner | no worse than -0.42 ns | -0.048 ns | run 5, f3952f9 |
-| placed setup WNS, trk_top, slow corner | no worse than -0.42 ns | clk_core -0.242 ns, clk_fab +0.264 ns | run 5, f3952f9 |
-| placed hold WNS, fast corner | not negative | slice +0.001 ns, top +0.024 ns | run 5, f3952f9 |
-| cells, trk_slice | about 17,000 (ceiling 34,000) | 49,934 logic cells at synthesis, 58,379 placed | run 5, c536ae4 |
-| cells, trk_top own | about 11,000 (ceiling 22,000) | 10,761 logic cells at synthesis, 14,113 placed | runs 1 and 5 |
-| placed cells in all | about 79,000 | 247,629 | run 5, f3952f9 |
-| top outline | 1.25:1 | 3927.8 x 3145.0 um (1.249) | run 5, f3952f9 |
-| slice starting utilization | 52% | 52%, core 1693.4 x 1258.7 um | run 5, f3952f9 |
+| setup, trk_slice, slow corner | not negative | -1.178 ns (71 endpoints), func and mbist | run 11, 0b5165a |
+| hold, trk_slice | not negative | +0.043 ns (fast corner) | run 11, 0b5165a |
+| setup, trk_top alone, slow corner | not negative | -0.110 ns (one endpoint) | run 11, 57cd5cb |
+| flat timing, both levels linked | not negative | setup -1.178 ns, hold -0.083 ns; across the slice boundary -0.290 ns | own flat timing on run 11 |
+| DRC, trk_slice | clean | 2 NW.b1 markers | run 11, 0b5165a |
+| LVS, antenna, routing, trk_slice | clean | clean | run 11, 0b5165a |
+| static IR drop, trk_slice | 0.8% | 0.21% (2.58 mV) | run 11, 0b5165a |
+| static IR drop, trk_top | 0.8% | 0.96% VDD, 0.93% VSS | run 11, 57cd5cb |
+| current density | 70% of the LEF limit at 1.25x | slice: worst 0.31 of it (a Metal1 rail), SRAM pins 0.010; top: not all segments matched | own check on run 11 |
+| power, trk_slice workload | | 57.6 mW | run 11, 0b5165a |
+| cells, trk_slice | about 17,000 (ceiling 34,000) | 50,050 logic cells at synthesis, 61,565 placed | run 11, 0b5165a |
+| cells, trk_top own | about 11,000 (ceiling 22,000) | 10,761 logic cells at synthesis | run 1 |
+| top outline | 1.25:1 | 4117.44 x 3296.16 um (1.249) | run 11, 57cd5cb |
+| slice starting utilization | 52% | 52.1%, core 1698.24 x 1262.52 um | run 11, 0b5165a |
 | testbench | every run passes, under 15 s together | 11 of 11 pass, 16.3 s together | run 6, f45c6d3 |
-| coverage | 90% of lines and branches | 98.0% lines, 97.5% branches | sign-off coverage check, 22e9ad3 |
-| mutants | 26 of 30, 14 of 20 in control | 24 of 30, control 18 of 20; six survivors listed as pending | run 6, f45c6d3 |
-| static IR drop, current density | 2%, 70% of the LEF limit | not run | |
-| DRC, LVS, routed timing | clean | not run | |
+| gate-level testbench | passes from random starts | trk_slice passes; trk_top fails from two of three random starts | run 11 |
+| coverage | 90% of lines and branches | slice modules 92.1% lines, 92.7% branches | run 11, 0b5165a |
+| mutants | 26 of 30, 14 of 20 in control | top 24 of 30; slice draw 18 of 30, control 24 of 30 | runs 6 and 11 |
+| scan, reset, MBIST on the final netlists | pass | all pass | own checks on run 11 |
 
 The slice is about three times its estimate. Its arithmetic (the rotator's
 four products, the arctangent, the 48-bit loop filters and the aiding
@@ -76,9 +92,18 @@ Python and Debian packages.
 make test        # model tests, and the testbench under signoff at both levels
 make ci          # test, mutants, the slice flow through global placement with
                  # its checks, and signoff --early at both levels
-make top-place   # both levels from RTL through placement
+make top-final   # both levels from RTL to a routed database and GDS
+make signoff     # both levels to GDS, signoff at each level, then the own checks
 make slice-report top-report   # placed timing by group
 ```
+
+`make signoff` takes a few hours on 15 cores. Its own checks are the scan
+shift, reset and MBIST simulations of the final netlists
+(scripts/netlist_sim.py), flat timing of both levels linked
+(scripts/flat_timing.py), the clock report (scripts/clock_report.py), the
+current-density check on signoff's current files
+(scripts/current_density.py) and the floorplan check on the routed databases
+(scripts/check_floorplan.py).
 
 The test command is `make ci`, which `.ci/run` calls. `build/` holds all
 results and is not committed.
