@@ -83,7 +83,9 @@ def via_cuts(via):
     cuts = [box.getTechLayer().getName() for box in via.getBoxes() if box.getTechLayer().getType() == "CUT"]
     if not cuts or len(set(cuts)) != 1:
         raise CheckError(f"via {via.getName()} has no single cut layer")
-    return cuts[0], len(cuts)
+    metals = [(box.getTechLayer().getName(), *corners(box)) for box in via.getBoxes()
+              if box.getTechLayer().getType() == "ROUTING"]
+    return cuts[0], len(cuts), metals
 
 
 class Bins:
@@ -100,6 +102,15 @@ class Bins:
         return [item for item in self.bins.get((x // BIN, y // BIN), ())
                 if item[0] <= x <= item[2] and item[1] <= y <= item[3]]
 
+    def touching(self, x1, y1, x2, y2):
+        seen = {}
+        for bx in range(x1 // BIN, x2 // BIN + 1):
+            for by in range(y1 // BIN, y2 // BIN + 1):
+                for item in self.bins.get((bx, by), ()):
+                    if item[0] <= x2 and x1 <= item[2] and item[1] <= y2 and y1 <= item[3]:
+                        seen[item[4]] = item
+        return list(seen.values())
+
 
 class Grid:
     def __init__(self, block, rules):
@@ -109,6 +120,7 @@ class Grid:
         self.rules = rules
         self.nets = [net for net in block.getNets() if net.getSigType() in SUPPLY and net.getSWires()]
         self.shapes = defaultdict(Bins)
+        self.pads = defaultdict(Bins)
         self.vias = defaultdict(Bins)
         self.via_list = []
         self.cut_cache = {}
@@ -116,14 +128,18 @@ class Grid:
             self.add_wires(net)
             self.add_pins(net)
 
-    def add_via(self, name, via, x1, y1, x2, y2, center, kind, owner):
+    def add_via(self, name, via, x1, y1, x2, y2, center, kind, owner, place):
         key = via.getName()
         if key not in self.cut_cache:
             self.cut_cache[key] = via_cuts(via)
-        cut, cuts = self.cut_cache[key]
+        cut, cuts, metals = self.cut_cache[key]
         item = (x1, y1, x2, y2, len(self.via_list), center, cut, cuts, kind, owner)
         self.via_list.append(item)
         self.vias[(name, cut)].add(item)
+
+        # metal of via stacks
+        for layer, *rect in metals:
+            self.pads[(name, layer)].add((*place(*rect), kind.replace(" via", ""), owner))
 
     def add_wires(self, net):
         name = net.getName()
@@ -132,7 +148,11 @@ class Grid:
                 if box.isVia():
                     via = box.getBlockVia() or box.getTechVia()
                     center = tuple(box.getViaXY())
-                    self.add_via(name, via, *corners(box), center, "grid", "")
+
+                    def place(x1, y1, x2, y2, dx=center[0], dy=center[1]):
+                        return x1 + dx, y1 + dy, x2 + dx, y2 + dy
+
+                    self.add_via(name, via, *corners(box), center, "grid", "", place)
                 else:
                     layer = box.getTechLayer().getName()
                     self.shapes[(name, layer)].add((*corners(box), "grid", ""))
@@ -164,7 +184,13 @@ class Grid:
                     if box.isVia():
                         via = box.getTechVia() or box.getBlockVia()
                         x1, y1, x2, y2 = placed_rect(transform, *corners(box))
-                        self.add_via(name, via, x1, y1, x2, y2, ((x1 + x2) // 2, (y1 + y2) // 2), kind + " via", owner)
+                        dx, dy = box.getViaXY()
+
+                        def place(x1, y1, x2, y2, dx=dx, dy=dy, transform=transform):
+                            return placed_rect(transform, x1 + dx, y1 + dy, x2 + dx, y2 + dy)
+
+                        self.add_via(name, via, x1, y1, x2, y2, ((x1 + x2) // 2, (y1 + y2) // 2), kind + " via", owner,
+                                     place)
 
     def layer(self, name):
         layer = self.tech.findLayer(name)
@@ -179,9 +205,22 @@ class Grid:
             return None
         return cut.getName()
 
+    # the metal of a via stack counts only where no wire or pin holds the segment, so a strap
+    # keeps its own width where a via lands on it
     def wire(self, net, layer, start, end):
-        bins = self.shapes.get((net, layer))
-        if bins is None:
+        shapes = [bins for bins in [self.shapes.get((net, layer))] if bins]
+        found = self.hold(shapes, start, end)
+        if found is None and (net, layer) in self.pads:
+            found = self.hold([*shapes, self.pads[(net, layer)]], start, end)
+        return found
+
+    def lands(self, net, layer, point, via):
+        return any(shape[0] <= via[2] and via[0] <= shape[2] and shape[1] <= via[3] and via[1] <= shape[3]
+                   for bins in (self.shapes.get((net, layer)), self.pads.get((net, layer))) if bins
+                   for shape in bins.at(*point))
+
+    def hold(self, shapes, start, end):
+        if not shapes:
             return None
         horizontal = start[1] == end[1] and start[0] != end[0]
         vertical = start[0] == end[0] and start[1] != end[1]
@@ -204,8 +243,8 @@ class Grid:
                 return max(across(shape) for shape in along)
             return min(across(shape) for shape in shapes)
 
-        first = bins.at(*start)
-        second = bins.at(*end)
+        first = [shape for bins in shapes for shape in bins.at(*start)]
+        second = [shape for bins in shapes for shape in bins.at(*end)]
         holders = [shape for shape in first if shape in second]
         if holders:
             return width(holders) / self.scale, pick(holders)
@@ -218,7 +257,7 @@ class Grid:
         narrowest = min(width([a for a, b in touching]), width([b for a, b in touching]))
         return narrowest / self.scale, pick([shape for pair in touching for shape in pair])
 
-    def via(self, net, cut, start, end):
+    def via(self, net, cut, start_layer, start, end_layer, end):
         bins = self.vias.get((net, cut))
         if bins is None:
             return None
@@ -226,6 +265,13 @@ class Grid:
         second = bins.at(*end)
         both = [via for via in first if via in second]
         found = both or first + second
+
+        # the solver joins a via to the nearest node on the metal it lands on, which can lie off
+        # the via, so a via between the nodes is taken when each node lies on metal under or over it
+        if not found:
+            found = [via for via in bins.touching(min(start[0], end[0]), min(start[1], end[1]),
+                                                  max(start[0], end[0]), max(start[1], end[1]))
+                     if self.lands(net, start_layer, start, via) and self.lands(net, end_layer, end, via)]
         if not found:
             return None
         middle = ((start[0] + end[0]) / 2, (start[1] + end[1]) / 2)
@@ -371,7 +417,7 @@ class Check:
         if cut is None:
             self.problem(f"{where}: {layer_a.getName()} and {layer_b.getName()} are not joined by one cut layer")
             return 0
-        found = self.grid.via(net, cut, start, end)
+        found = self.grid.via(net, cut, layer_a.getName(), start, layer_b.getName(), end)
         limit = self.limit(cut)
         if found is None or limit is None:
             reason = "no limit for the layer" if limit is None else "no via of the net at that point"
