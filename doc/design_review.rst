@@ -90,10 +90,12 @@ project's own checks on the same databases.
        bounded for the slices' current density.
      - run 11: the top's static drop fed at the ten taps is 0.96% on VDD
        and 0.93% on VSS against the top's 0.8%, which is a miss. The own
-       current-density check on the routed top bounds the through-current
-       in the slices' TopMetal1 at 0.60 mA a strap and finds no strap or
-       TopVia2 array over 0.17 of its limit with it, but it could not yet
-       match every segment of the top's current file, so it does not pass.
+       current-density check on the routed top passes: it bounds the
+       through-current in the slices' TopMetal1 at 0.60 mA a strap, and with
+       it no slice strap stands over 0.172 and no TopVia2 array on a slice
+       over 0.038 of 70% of the limit at 1.25 times the workload's current.
+       The worst of the top's own grid is a single-cut TopVia2 of a tap
+       feed at 0.657.
    * - R7
      - B_DOUT of the 2P 512x32 is timed only from B_CLK, so a core-speed
        BIST read of port B on a fabric-clocked B_CLK is never timed and shows

@@ -339,8 +339,8 @@ floorplan           pass at both levels, signal wires no     a TopMetal1 signal 
                     TopMetal1 (top)
 clock report        pass, see below                          a missing SPEF, an unparsed report
 flat timing         FAIL, see below                          a missing SPEF, an unlinkable slice
-current density     slice pass, top FAIL (82,510 segments    an overdriven Metal5 segment, an
-                    not matched to a shape)                  unknown layer, an unmatched segment
+current density     pass at both levels, worst 0.309 (slice  an overdriven Metal5 segment, an
+                    Metal1 rail) and 0.657 (top TopVia2)     unknown layer, an unmatched segment
 =================== ======================================== ====================================
 
 The scan shift of the top's ten chains on its final netlist had not ended

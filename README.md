@@ -45,7 +45,7 @@ figure. The misses of the own checks stand there under keys without a colon.
 | LVS, antenna, routing, trk_slice | clean | clean | run 11, 0b5165a |
 | static IR drop, trk_slice | 0.8% | 0.21% (2.58 mV) | run 11, 0b5165a |
 | static IR drop, trk_top | 0.8% | 0.96% VDD, 0.93% VSS | run 11, 57cd5cb |
-| current density | 70% of the LEF limit at 1.25x | slice: worst 0.31 of it (a Metal1 rail), SRAM pins 0.010; top: not all segments matched | own check on run 11 |
+| current density | 70% of the LEF limit at 1.25x | slice: worst 0.31 of it (a Metal1 rail), SRAM pins 0.010; top: worst 0.66 (a single-cut TopVia2), slice straps with their through-current 0.17 | own check on run 11 |
 | power, trk_slice workload | | 57.6 mW | run 11, 0b5165a |
 | cells, trk_slice | about 17,000 (ceiling 34,000) | 50,050 logic cells at synthesis, 61,565 placed | run 11, 0b5165a |
 | cells, trk_top own | about 11,000 (ceiling 22,000) | 10,761 logic cells at synthesis | run 1 |
