@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+set stem $::env(TRK_ROUTED)
+load_design $stem.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(TRK_SDC)
@@ -7,7 +8,7 @@ read_sdc $::env(TRK_SDC)
 # parasitics of the routed wires, from the kit's one extraction model, at
 # both corners
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_fillcell.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$stem.spef
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -24,7 +25,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_design
+# Routed wires came out up to 15% over the repair's estimate of new and
+# changed nets (the state sram's read data at 72 fF against 64), so the
+# repair keeps a margin on capacitance and slew.
+repair_design -cap_margin 20 -slew_margin 20
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement
@@ -63,5 +67,5 @@ global_connect
 check_placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
-write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+write_db $::env(RESULTS_DIR)/$::env(TRK_ECO).odb
+write_sdc $::env(RESULTS_DIR)/$::env(TRK_ECO).sdc

@@ -41,6 +41,41 @@ proc ::trk::ring_side {net edge} {
   return $found
 }
 
+# The other net's TopMetal1 feeds from the slices' straps to its outer rail
+# would short a stub that drops under that rail, so any feed or TopVia2
+# beyond the core within spacing of the stub is taken out. The slice strap
+# keeps its TopMetal2 straps.
+proc ::trk::clear_top1 {net x1 y1 x2 y2} {
+  lassign [::trk::core_box] core_x1 core_y1 core_x2 core_y2
+  set gap 2.0
+  set removed 0
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL" || ![string match TopVia2* [$via getName]]} {
+          continue
+        }
+      } elseif {[[$sbox getTechLayer] getName] ne "TopMetal1"} {
+        continue
+      }
+      set box_x1 [::trk::um [$sbox xMin]]
+      set box_y1 [::trk::um [$sbox yMin]]
+      set box_x2 [::trk::um [$sbox xMax]]
+      set box_y2 [::trk::um [$sbox yMax]]
+      if {$box_x2 <= $x1 - $gap || $box_x1 >= $x2 + $gap || $box_y2 <= $y1 - $gap || $box_y1 >= $y2 + $gap} {
+        continue
+      }
+      if {$box_y2 <= $core_y2 && $box_y1 >= $core_y1} {
+        continue
+      }
+      odb::dbSBox_destroy $sbox
+      incr removed
+    }
+  }
+  return $removed
+}
+
 # plan positions, north over the full width and south short of the keep-out
 set width [expr {$die_x2 - $die_x1}]
 set taps {}
@@ -79,6 +114,10 @@ foreach {edge index name x} $taps {
       set stub [list $ring_y1 [lindex $pad 1]]
     } else {
       set stub [list [lindex $pad 0] $ring_y2]
+    }
+    set removed [::trk::clear_top1 $other $x1 [lindex $stub 0] $x2 [lindex $stub 1]]
+    if {$removed > 0} {
+      puts [format "trk: %d shapes of %s cleared from the %s tap at %.1f um" $removed [$other getName] $name $x]
     }
     ::trk::rect $swire $top1 $x1 [lindex $stub 0] $x2 [lindex $stub 1]
     ::trk::vias $swire $via $x1 [lindex $pad 0] $x2 [lindex $pad 1] $via_pitch
