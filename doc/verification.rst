@@ -327,7 +327,9 @@ databases of run 11 and from its signoff output folders.
 check               result on run 11                         shown to fail on
 =================== ======================================== ====================================
 scan shift          slice: both chains (3,951 and 3,950      an SCD moved to another chain, SCE
-                    flops) shift a pattern unchanged, 639 s  tied low
+                    flops) shift a pattern unchanged, 639 s; tied low
+                    top: all ten chains through the four
+                    slices (up to 3,951 flops), 3,497 s
 reset, four-state   every control output known after its     a flop without reset on a control
                     reset, dump_ready 262 cycles after the   output
                     pin, 70 s
@@ -342,9 +344,6 @@ flat timing         FAIL, see below                          a missing SPEF, an 
 current density     pass at both levels, worst 0.309 (slice  an overdriven Metal5 segment, an
                     Metal1 rail) and 0.657 (top TopVia2)     unknown layer, an unmatched segment
 =================== ======================================== ====================================
-
-The scan shift of the top's ten chains on its final netlist had not ended
-when this was written, and is not counted as run.
 
 Clock arrival at the slow corner, from the clock report (mean, in ns):
 
