@@ -223,13 +223,13 @@ $(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb $(call STAMP,SLICE_GRT)
 $(SLICE)/5_route.odb: $(SLICE)/5_1_grt.odb $(call STAMP,SLICE_ROUTE)
 	$(call ORFS,trk_slice) $(ROUTE_HOOKS) do-5_2_route do-5_3_fillcell
 	$(call ECO_ROUND,trk_slice,$(ROUTE_HOOKS),5_3_fillcell,5_4_eco)
-	$(call ECO_ROUND,trk_slice,$(ROUTE_HOOKS),5_4_eco,5_5_eco)
-	cp $(SLICE)/5_5_eco.odb $(SLICE)/5_route.odb
-	cp $(SLICE)/5_5_eco.sdc $(SLICE)/5_route.sdc
+	cp $(SLICE)/5_4_eco.odb $(SLICE)/5_route.odb
+	cp $(SLICE)/5_4_eco.sdc $(SLICE)/5_route.sdc
 
-# One ECO round: extraction of the routed database in a session of its own,
-# then repair on those parasitics and routing of the changed nets. The
-# second round repairs what the first round's new wires brought.
+# The ECO round: extraction of the routed database in a session of its own,
+# then repair on those parasitics and routing of the changed nets. A second
+# round on the slice stopped in repair_timing (RSZ-0074, no global route
+# tree for a net that the first round had routed), so there is one.
 ECO_ROUND = $(call ORFS,$(1)) $(2) TRK_ROUTED=$(3) RUN_SCRIPT=$(CURDIR)/flow/lib/extract.tcl run \
 	  > $(BUILD)/$(1)/extract_$(3).log && \
 	$(call ORFS,$(1)) $(2) TRK_ROUTED=$(3) TRK_ECO=$(4) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl run \
@@ -265,9 +265,8 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(call STAMP,TOP_GRT)
 $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb $(call STAMP,TOP_ROUTE)
 	$(call ORFS,trk_top) $(TOP_HOOKS) do-5_2_route do-5_3_fillcell
 	$(call ECO_ROUND,trk_top,$(TOP_HOOKS),5_3_fillcell,5_4_eco)
-	$(call ECO_ROUND,trk_top,$(TOP_HOOKS),5_4_eco,5_5_eco)
-	cp $(TOP)/5_5_eco.odb $(TOP)/5_route.odb
-	cp $(TOP)/5_5_eco.sdc $(TOP)/5_route.sdc
+	cp $(TOP)/5_4_eco.odb $(TOP)/5_route.odb
+	cp $(TOP)/5_4_eco.sdc $(TOP)/5_route.sdc
 
 $(TOP)/6_final.odb: $(TOP)/5_route.odb
 	$(call ORFS,trk_top) $(TOP_HOOKS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
