@@ -33,6 +33,8 @@ after the first pass.
    10, "global route, early top", trk_top, , , , "185,261 before, 0 after", not routed, 13.29 m to 2.34 m of wire
    11, "whole sign-off", trk_slice, -1.178, -11.92, 0.043, 0, 2 (NW.b1), "61,565 cells, 1,060,388 um2"
    11, "whole sign-off", trk_top, -0.110, -0.110, , 0, see record, 4117.44 x 3296.16 um die
+   12, "whole sign-off", trk_slice, -1.221, -26.93, , 0, see record, rows 2.5 um from SRAM edges
+   12, "layout and timing groups", trk_top, -0.359, -0.451, , 0, not run, short cleared
 
 The records beside this table are titled by their runs: "Run 1: first
 synthesis of both levels", "Run 2: first placement of both levels", "Runs 3
@@ -41,4 +43,5 @@ placement with the reworked slice" (with the layout pictures of both placed
 levels), "Run 7: clock tree and routing of the slice", "Run 8: slice clock tree and
 global route, and the pilot input register", "Run 9: the slice routed, with a timing ECO on
 extracted parasitics" and "Run 10: top global route with the units' input
-cones guided" and "Run 11: first whole sign-off run of both levels". Overflow from run 7 on is global route's.
+cones guided" "Run 11: first whole sign-off run of both levels" and "Run 12: second pass
+with the fixes of run 11". Overflow from run 7 on is global route's.

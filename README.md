@@ -57,6 +57,14 @@ figure. The misses of the own checks stand there under keys without a colon.
 | mutants | 26 of 30, 14 of 20 in control | top 24 of 30; slice draw 18 of 30, control 24 of 30 | runs 6 and 11 |
 | scan, reset, MBIST on the final netlists | pass | all pass | own checks on run 11 |
 
+A second pass with the fixes that run 11 called for (run 12, commits
+d008d33 and f905cc0) cleared the top's supply short and the slice's SRAM
+output capacitance, and cut the top's slew and capacitance misses from 69
+and 46 pins to 4 and 17. The slice's setup miss stayed (-1.221 ns), since
+it lies in the logic of the DLL divider step, and the top's antenna misses
+grew to 74 nets. The slice had a whole signoff run in that pass, the top
+only its layout and timing groups.
+
 The slice is about three times its estimate. Its arithmetic (the rotator's
 four products, the arctangent, the 48-bit loop filters and the aiding
 scaler's constant multiplies) is larger than the plan assumed, and the
