@@ -58,3 +58,49 @@ Rows now keep 2.5 um from an SRAM's long edges.
 nco_data[56] is bit 2 of the NCO word's kind field, which is zero by the
 interface specification, and is now listed with that reason. The mutant
 survivors are listed in the pending rows; they need better tests.
+
+trk_top
+-------
+
+The top's first attempt stopped at its final report, since the band's rows
+beside the slices had no VDD rail::
+
+   [WARNING PSM-0039] Unconnected instance FILLER_514_982/VDD at location (591.840um, 1976.940um).
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The grid's 4 um halo round each slice removed the rail 2.68 um from the
+slice. A smaller halo left the rails unconnected to TopMetal1 (PDN-0179), so
+those rows are now removed instead. Before its whole run the top's crossings
+were listed by scheme from the drafts of a crossings-only run, which then
+passed in every mode.
+
+======================== ========================================================
+check                    result
+======================== ========================================================
+bench, equiv, crossings  pass
+coverage                 pass
+placement, grid, power   pass
+macros, sdc, constrained pass, and exceptions pass
+structure                HTRANS[0] unread (now listed with its reason)
+gatesim                  BENCH FAIL from random starts 2 and 3, synthesized and
+                         final netlists
+antenna                  14 nets, worst slice_dump_data[200] at 447.84
+routing                  a VDD to VSS short on TopMetal1 at (2881.1, 3280.2) um
+electrical               slew 3.118 ns at 69 pins, 433.2 fF at 46 pins
+slack                    setup -0.110 ns (nco_ready to u_nco_merge), one endpoint
+clocks                   clock slew 231 ps at the typical corner, 17 pins
+ir                       0.96% on VDD, 0.93% on VSS (0.8% allowed)
+======================== ========================================================
+
+The short is the VSS tap stub at x = 2882.2 um, which drops to TopMetal1
+under the outer VDD rail exactly where the NE slice's VDD strap is carried
+up to that rail. The tap now clears the other net's feed under its stub.
+The gate-level failures come from clock-gated registers in the slice that
+keep their start value when a slice sees no falling reset edge (the pending
+row gives the cause and the fix that passed on the RTL). The electrical
+misses are on the long nets from dump distribution to the east slices, which
+the ECO's repair had estimated short. The IR drop is worst in the band's
+west end, the farthest point from the taps on both edges.
+
+DRC, LVS, the RTL proof, the mutant draw and the level check of the top were
+still running when these results were taken, and are not counted as run.
