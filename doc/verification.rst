@@ -446,6 +446,42 @@ static timing. The fault model is a data bit held at 1 on the read data,
 which shows that the compare and the reporting work. It does not exercise
 March C- against address or coupling faults.
 
+The slice's own sign-off run draws 30 mutants of the slice's modules and 20
+in its control logic, and runs the top's testbench against each. Runs 11 and
+12 drew the same set. The testbench caught 18 of the 30 (2 more were proved
+equivalent), short of the 26 needed, and 16 of the 20 in control logic. The
+survivors are not yet answered by better tests:
+
+=============================================== ================= =======
+mutant                                          module            draw
+=============================================== ================= =======
+address bit 5 stuck at 0 in the last-address    trk_mbist_engine  all
+compare (bank even)
+the arm of ``if (!step_done)`` never taken      trk_mbist_engine  all
+(state SRAM)
+background stuck at 0 (bank even)               trk_mbist_engine  all
+background inverted (bank even)                 trk_mbist_engine  control
+launched inverted                               trk_slice_bist    all
+A_BIST_EN of the state SRAM stuck at 0          trk_sram_256x32   all
+BIST data bit 1 of bank odd stuck at 0          trk_sram_512x64   all
+bit 1 of the pilot read pointer's increment     trk_slice_in      all
+inverted
+decided_first inverted                          trk_wipe          all
+a bit of ch_period inverted at an L5 start      trk_wipe          all
+cfg_ack never reset                             trk_slice_cfg     all
+bins_channel bit 3 stuck at 0                   trk_cohacc        all
+ops[63] stuck at 0                              trk_cohacc        control
+dll_pending_late[14] stuck at 0                 trk_disc          all
+bit 9 of the dll_pending_late update condition  trk_disc          control
+inverted
+``l5_valid && l5_ready`` stuck at 1 in          trk_disc          control
+result_taken
+=============================================== ================= =======
+
+The MBIST survivors show that the testbench's mbist run checks the pass
+result and the run length, but not that every BIST port carried its
+patterns, which the own netlist MBIST run does count.
+
 Not covered
 -----------
 

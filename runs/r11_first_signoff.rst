@@ -32,7 +32,7 @@ slack                    setup -1.178 ns in func and mbist at the slow corner,
 electrical               capacitance of 84.7 fF at two state SRAM outputs
                          (limit 64 fF)
 structure                nco_data[56] a constant output
-mutants                  18 of 30 caught (85% needed), control 24 of 30 (80%)
+mutants                  18 of 30 caught (85% needed), control 16 of 20 (80%)
 record                   no row in runs/signoff.csv yet
 ======================== ========================================================
 

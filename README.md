@@ -54,7 +54,7 @@ figure. The misses of the own checks stand there under keys without a colon.
 | testbench | every run passes, under 15 s together | 11 of 11 pass, 16.3 s together | run 6, f45c6d3 |
 | gate-level testbench | passes from random starts | trk_slice passes; trk_top fails from two of three random starts | run 11 |
 | coverage | 90% of lines and branches | slice modules 92.1% lines, 92.7% branches | run 11, 0b5165a |
-| mutants | 26 of 30, 14 of 20 in control | top 24 of 30; slice draw 18 of 30, control 24 of 30 | runs 6 and 11 |
+| mutants | 26 of 30, 14 of 20 in control | top 24 of 30; slice draw 18 of 30, control 16 of 20 | runs 6, 11 and 12 |
 | scan, reset, MBIST on the final netlists | pass | all pass | own checks on run 11 |
 
 A second pass with the fixes that run 11 called for (run 12, commits
