@@ -1,7 +1,9 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Timing is
+Each run that decided something has a record beside this table.
+runs/signoff.csv holds the main figures of the last recorded sign-off run of
+each level, as ``signoff run --record`` writes them (run 12 for the slice). Timing is
 at the slow corner with 5% derate and 3% setup uncertainty, and hold at the
 fast corner. Placed runs have ideal clocks and estimated parasitics, and no
 setup repair before the clock tree. Overflow is the global placer's final
