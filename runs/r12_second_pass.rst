@@ -29,6 +29,10 @@ fanout violations, and setup repair ended at -0.734 ns on its estimate::
    [WARNING RSZ-0062] Unable to repair all setup violations.
    worst slack max -1.012         (extracted, after the ECO)
 
+::
+
+   SIGNOFF FAIL trk_slice (not signed off): 24 passed; failed: electrical, record; open: mutants, drc, slack
+
 ================================ ======================= =======================
 check                            run 11                  run 12
 ================================ ======================= =======================
@@ -36,8 +40,19 @@ setup, slow corner               -1.178 ns, 71 endpoints -1.221 ns, 147 endpoint
 capacitance                      84.7 fF at A_DOUT       clean
 fanout                           clean                   16 at a clock buffer of
                                                          u_disc.g_stage[2]
+drc                              2 NW.b1 under the banks 2 NW.b1 at the banks'
+                                 (x = 1315.4 um)         west corners
+                                                         (x = 923.32 um)
 routing, antenna, grid, lvs      clean                   clean
+power                            57.6 mW                 58.0 mW
+mutants                          18 of 30                18 of 30
 ================================ ======================= =======================
+
+The record check failed only on a pending row that no longer had anything
+under it, and the run wrote runs/signoff.csv. The rows' 2.5 um keep-off
+in y cleared the NW.b1 markers under the banks, but the keep-off of 1 um in x
+leaves the end of the row below each bank 1.44 um from the SRAM's corner.
+The keep-off is now 2.5 um in x as well, which has not been run.
 
 The worst path is still in u_disc, now from noise_channel to the DLL pair's
 denominator. The DLL normalization and its divider step take about 6 ns of
