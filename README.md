@@ -27,10 +27,15 @@ such reason is already open: the gate-level runs from random starts fail
 ## Targets and results
 
 The design is not signed off. Both levels have been taken from the RTL to a
-routed, filled database and a GDS by `make`, and each has been through one
-whole `signoff run` (run 11, slice at commit 0b5165a, top at 57cd5cb). Both
-runs end in SIGNOFF FAIL, and every miss stands in signoff/pending with its
-figure. The misses of the own checks stand there under keys without a colon.
+routed, filled database and a GDS by `make`, and each was put through a
+whole `signoff run` (run 11, slice at commit 0b5165a, top at 57cd5cb). The
+slice's run ended in SIGNOFF FAIL. The top's run was still in DRC three hours
+on, so its DRC, LVS, RTL proof, mutant draw and level check are not counted;
+every other check of it has its result below. Every miss stands in
+signoff/pending with its figure, and the misses of the own checks stand there
+under keys without a colon. `make signoff` has not yet been run as one
+command. Its parts (`make top-final`, both signoff runs and the own checks)
+were run one by one.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
