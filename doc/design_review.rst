@@ -9,9 +9,10 @@ interface specification before any RTL was written.
 
 The last column names the testbench run or the signoff run that shows the
 fix. Every testbench run named here passes on the RTL (commit 22e9ad3 and
-later). Both levels have been routed and taken through one whole signoff run
-each (run 11), and the physical rows name its figures and those of the
-project's own checks on the same databases.
+later). Both levels have been routed and put through a whole signoff run (run 11,
+whose top DRC, LVS and RTL proof had not ended when it was recorded), and
+the physical rows name its figures and those of the project's own checks on
+the same databases.
 
 .. list-table::
    :header-rows: 1
