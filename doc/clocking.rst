@@ -177,6 +177,11 @@ Register groups that share a load enable are clocked through
 tied to ``scan_en``, so every gated register shifts in shift mode. No gate is
 placed on the SRAM clock pins or on the synchronizers.
 
+The gates of the channel control registers and of the prompt and noise
+averages are also open while the slice's reset is asserted. These registers
+are read before their first write, and a two-state simulation that starts
+with the reset already low gives a gated register no reset edge.
+
 Scan
 ----
 

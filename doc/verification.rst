@@ -485,6 +485,13 @@ patterns, which the own netlist MBIST run does count.
 Not covered
 -----------
 
+From random starts other than signoff's (seeds 5, 7 and 10 of Verilator's
+random initial state), the testbench's reset checks 0.1 ns after a reset
+pin falls fail on dump_ready, nco_valid or ahb_hreadyout. The top's port
+registers then keep their start value until the first clock edge, because
+their reset synchronizer started at 0 and gives no reset edge in a
+two-state simulation. In silicon the asynchronous clear acts on the level.
+
 Scan is not exercised, since scan_en and scan_in stay low. The unknown-value
 assertions only act in a four-state simulator, because Verilator has none.
 The snapshots taken while traffic runs are only held to the words that the

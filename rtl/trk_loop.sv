@@ -252,6 +252,8 @@ module trk_loop
   assign noise_changed = noise_valid && (noise_step[17:4] != '0);
 
   // one clock gate per channel and average
+  // the gates are also open in reset, because a two-state simulation that
+  // starts with rst_n low gives a gated register no reset edge
   for (genvar c = 0; c < 16; c++) begin : g_average
     logic        prompt_clk;
     logic        noise_clk;
@@ -260,14 +262,14 @@ module trk_loop
 
     trk_clock_gate u_prompt_gate (
       .clk         (clk),
-      .enable      (prompt_changed && (prompt_channel_1 == 4'(c))),
+      .enable      ((prompt_changed && (prompt_channel_1 == 4'(c))) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (prompt_clk)
     );
 
     trk_clock_gate u_noise_gate (
       .clk         (clk),
-      .enable      (noise_changed && (noise_channel == 4'(c))),
+      .enable      ((noise_changed && (noise_channel == 4'(c))) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (noise_clk)
     );

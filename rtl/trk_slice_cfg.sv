@@ -106,9 +106,11 @@ module trk_slice_cfg (
 
     assign control_write[c] = start && request_we && is_control && (request_channel == 4'(c));
 
+    // the gate is also open in reset, because a two-state simulation that
+    // starts with rst_n low gives a gated register no reset edge
     trk_clock_gate u_gate (
       .clk         (clk),
-      .enable      (control_write[c]),
+      .enable      (control_write[c] || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );

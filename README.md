@@ -20,9 +20,11 @@ The routed top (run 11): four slice abstracts around the middle band, the
 The RTL is frozen at commit 0b5165a. The slice outline that 52% starting
 utilization gives is a die of 1718.72 x 1286.30 um (core 1698.24 x
 1262.52 um), and the top die is 4117.44 x 3296.16 um. From here on an RTL
-change needs a reason from a report, a review or a failing test. The first
-such reason is already open: the gate-level runs from random starts fail
-(see below).
+change needs a reason from a report, a review or a failing test.
+
+| change after freeze | reason | commit |
+|---|---|---|
+| the clock gates of the channel control registers and of the prompt and noise averages are open while the slice reset is asserted | signoff gatesim of run 11: BENCH FAIL from random starts 2 and 3, since gated registers saw no reset edge; the RTL testbench now passes all eleven runs from those starts | this change, not yet through the flow |
 
 ## Targets and results
 
