@@ -24,7 +24,7 @@ change needs a reason from a report, a review or a failing test.
 
 | change after freeze | reason | commit |
 |---|---|---|
-| the clock gates of the channel control registers and of the prompt and noise averages are open while the slice reset is asserted | signoff gatesim of run 11: BENCH FAIL from random starts 2 and 3, since gated registers saw no reset edge; the RTL testbench now passes all eleven runs from those starts | this change, not yet through the flow |
+| the clock gates of the channel control registers and of the prompt and noise averages are open while the slice reset is asserted | signoff gatesim of run 11: BENCH FAIL from random starts 2 and 3, since gated registers saw no reset edge; the RTL testbench now passes all eleven runs from those starts | b8e6614, not yet through the flow |
 
 ## Targets and results
 
