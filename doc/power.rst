@@ -245,20 +245,28 @@ to the TopVia2 arrays at both crossings.
 Figures and runs
 ----------------
 
-============================ ============================================ ========
-figure                       from                                         status
-============================ ============================================ ========
-SRAM currents                kit datasheets, this chapter                 derived
-slice workload current       signoff power of trk_slice, workload run     not run
-ring margin and rail widths  this chapter's rules, from that current      open
-slice IR drop (0.8%)         signoff ir of the routed trk_slice           not run
-top IR drop (0.8%)           signoff ir of the routed trk_top             not run
-current density, both levels routed current-density check on each         not run
-                             level's current file, with the
-                             through-current bound
-per-instance SRAM power      signoff power, instance table                not run
-============================ ============================================ ========
+================================ ============================================ ==============================
+figure                           from                                         run 11
+================================ ============================================ ==============================
+SRAM currents                    kit datasheets, this chapter                 derived
+slice workload power             signoff power of trk_slice, workload run     57.6 mW (clock tree 29.7 mW)
+slice IR drop (0.8%)             signoff ir of the routed trk_slice           0.21% (2.58 mV), met
+top IR drop (0.8%)               signoff ir of the routed trk_top, fed at     0.96% VDD, 0.93% VSS, missed
+                                 the ten taps
+current density, slice           own check on the slice's current files       worst 0.309 (Metal1 rail),
+                                                                              SRAM pins 0.010, met
+current density, top             own check on the top's current files, with   worst 0.657 (a single-cut
+                                 the through-current bound                    TopVia2), met
+through-current, slice straps    own check, bound from the top's straps       at most 0.60 mA a strap
+SRAM bank current                signoff power, as the own check reads it     1.08 mA on VSS! a bank
+================================ ============================================ ==============================
 
-No power, IR or current-density run has been made yet. The figures above
-that are marked derived come from the kit's typical-corner datasheets, and
-are estimates until the routed runs confirm them.
+The slice's workload draws about 48 mA a net through its TopMetal1 straps,
+and an SRAM bank about 1.1 mA, far below the datasheet's 9.14 mA that the
+SRAM straps were sized for, so the SRAM grid keeps its margin either way.
+The top's drop is worst in the band's west end (x 547 to 778 um), the point
+farthest from the taps on both edges, where dump distribution and the clock
+tree's root buffers draw. The vertical TopMetal1 in the ring margins and the
+channel reaches the band only from the north and south, so the band needs
+straps of its own toward the west margin before the top can meet 0.8%.
+Run 12 read 0.97% and 0.94% on the rebuilt top.
