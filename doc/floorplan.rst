@@ -114,7 +114,10 @@ east of state       426.72 to 466.72     1,155.08 to 1,273.86
 This leaves 417.12 um of rows between the state SRAM's channel and bank
 even's. The pin edges have no channel, so that the capture registers can be
 placed within a few microns of DOUT. Macro edges on the core boundary need no
-channel. Rows stop 1 um short of every macro.
+channel. Rows stop 2.5 um short of every SRAM edge, which keeps the cells'
+n-well 1.8 um from the SRAM's (NW.b1). Runs 11 and 12 were built with less
+(1 um, then 2.5 um across the long edges only) and each had two such
+markers.
 
 Top size
 --------
@@ -176,7 +179,9 @@ The slices form a 2x2 array. The north row is placed R0 and the south row MX,
 so that every slice's port edge faces the middle band and the ports of all
 four slices lie in the west half of their slice. The only plain channel is
 the 40 um gap between the columns. It has no rows beside the slices and
-carries routing and two supply straps. The scan and TAP pins sit at its
+carries routing and two supply straps. The band's row next to each slice row
+is removed as well, because the grid leaves no rail within its 4 um halo of
+a slice, and the cells of that row would have no VDD. The scan and TAP pins sit at its
 south end, so that their wires reach the band through it.
 
 Dump distribution and the NCO merge are guided to the west end of the band,
