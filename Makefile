@@ -35,18 +35,19 @@ SLICE_FLOORPLAN = $(FLOW_LIB) flow/trk_slice/outline.tcl flow/trk_slice/floorpla
   flow/trk_slice/pdn.tcl
 SLICE_GP = flow/trk_slice/pins.tcl flow/trk_slice/scan.tcl
 SLICE_CTS = flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/sram_clock.tcl \
-  flow/lib/report_clock.tcl
+  flow/lib/report_clock.tcl flow/lib/balance_gates.tcl flow/lib/rebuffer_chains.tcl
 SLICE_GRT = flow/lib/port_diodes.tcl
-SLICE_ROUTE = flow/lib/extract.tcl flow/lib/eco.tcl
+SLICE_ROUTE = flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/rebuffer_chains.tcl
 TOP_SYNTH = $(RTL) sdc/trk_top.sdc flow/trk_top/config.mk flow/lib/common.mk
 TOP_FLOORPLAN = $(FLOW_LIB) flow/trk_top/outline.tcl flow/trk_top/floorplan.tcl \
   flow/trk_top/pdn.tcl flow/trk_top/taps.tcl flow/trk_top/fastroute.tcl flow/trk_top/plan.tcl \
   flow/trk_top/margins.tcl
 TOP_GP = flow/trk_top/pins.tcl flow/trk_top/scan.tcl
 TOP_PLACE = flow/trk_top/release_guide.tcl
-TOP_CTS = flow/lib/post_cts.tcl flow/lib/sram_clock.tcl flow/lib/report_clock.tcl
+TOP_CTS = flow/trk_top/post_cts.tcl flow/lib/post_cts.tcl flow/lib/sram_clock.tcl flow/lib/report_clock.tcl \
+  flow/lib/balance_gates.tcl flow/lib/rebuffer_chains.tcl
 TOP_GRT = flow/trk_top/slice_diodes.tcl flow/lib/port_diodes.tcl
-TOP_ROUTE = flow/lib/extract.tcl flow/lib/eco.tcl
+TOP_ROUTE = flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/rebuffer_chains.tcl
 
 .PHONY: all slice-synth slice-floorplan slice-gp slice-place slice-abstract \
   top-synth top-floorplan top-gp top-place check-slice check-top clean-flow \
@@ -82,10 +83,15 @@ $(SLICE)/3_place.odb: $(SLICE)/3_3_place_gp.odb
 # corners loaded the fast view gets the slow clock-to-output. The views are
 # written without the port drivers, which write_timing_model would count
 # into every arc.
+# They are also written with test_mode low. Its only use in the slice is the
+# reset synchronizer's bypass, whose path from rst_core_n to every register
+# (3.15 ns of setup in run 12's view) is static in the test modes, where the
+# tester holds the reset while clocks run.
+VIEW_SDC = sed '/^set_driving_cell/d' $(1) && echo 'set_case_analysis 0 [get_ports test_mode]'
 $(SLICE)/trk_slice.lef: $(SLICE)/6_final.odb
 	cp $(SLICE)/6_final.odb $(SLICE)/6_views.odb
 	cp $(SLICE)/6_final.spef $(SLICE)/6_views.spef
-	sed '/^set_driving_cell/d' $(SLICE)/6_final.sdc > $(SLICE)/6_views.sdc
+	$(call VIEW_SDC,$(SLICE)/6_final.sdc) > $(SLICE)/6_views.sdc
 	for corner in fast typ slow; do \
 	  $(call ORFS,trk_slice) ABSTRACT_SOURCE=6_views CORNERS=$$corner do-generate_abstract || exit 1; \
 	  test -s $(SLICE)/trk_slice_$$corner.lib || exit 1; \
@@ -102,7 +108,7 @@ EARLY_ORFS = $(call ORFS,$(1),$(EARLY))
 $(EARLY_SLICE)/trk_slice.lef: $(SLICE)/3_3_place_gp.odb
 	mkdir -p $(EARLY_SLICE)
 	cp $< $(EARLY_SLICE)/3_3_place_gp.odb
-	sed '/^set_driving_cell/d' $(SLICE)/2_floorplan.sdc > $(EARLY_SLICE)/2_floorplan.sdc
+	$(call VIEW_SDC,$(SLICE)/2_floorplan.sdc) > $(EARLY_SLICE)/2_floorplan.sdc
 	for corner in fast typ slow; do \
 	  $(call EARLY_ORFS,trk_slice) ABSTRACT_SOURCE=3_3_place_gp CORNERS=$$corner do-generate_abstract || exit 1; \
 	done
@@ -200,7 +206,12 @@ ci: test mutants check-slice early-slice early-top
 # Repair at global route reads setup about 0.6 ns too pessimistic and takes
 # hours at this size, so repair waits for extracted parasitics after the
 # detailed route.
+# The tree builder's dummy loads count against the kit's fanout limit of 8
+# (16 loads on a gated net of u_disc in run 12), so none are inserted.
+CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+  -sink_clustering_size 8 -dont_use_dummy_load
 ROUTE_HOOKS = PRE_CTS_TCL=$(CURDIR)/flow/lib/pre_cts.tcl SKIP_INCREMENTAL_REPAIR=1 \
+  CTS_ARGS="$(CTS_ARGS)" \
   PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/lib/port_diodes.tcl \
   POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/lib/report_clock.tcl \
   FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
@@ -244,6 +255,7 @@ $(SLICE)/6_final.odb: $(SLICE)/5_route.odb
 # through the overflow, with fewer rounds, so that the top reaches a GDS;
 # the overflow and the router's violations are counted in the run record.
 TOP_HOOKS = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/trk_top/slice_diodes.tcl SKIP_INCREMENTAL_REPAIR=1 \
+  CTS_ARGS="$(CTS_ARGS)" \
   GLOBAL_ROUTE_ARGS="-congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose" \
   DETAILED_ROUTE_END_ITERATION=20 \
   POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/lib/report_clock.tcl \

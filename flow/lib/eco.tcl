@@ -14,11 +14,124 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
+namespace eval ::trk {
+  variable load_buffers 0
+}
+
+# pins over their slew or capacitance limit at any corner
+proc ::trk::overloaded_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# the next larger cell of the same function, by the kit's drive suffix
+proc ::trk::larger_master {name} {
+  if {![regexp {^(.*)_(\d+)$} $name -> stem drive]} {
+    return ""
+  }
+  foreach next {2 4 8 16} {
+    if {$next <= $drive} {
+      continue
+    }
+    set master [[ord::get_db] findMaster "${stem}_$next"]
+    if {$master ne "NULL"} {
+      return $master
+    }
+  }
+  return ""
+}
+
+# Drivers of overloaded pins are upsized on the extracted parasitics, a
+# step at a time, for the given number of rounds.
+proc ::trk::upsize_overloaded {rounds} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set drivers [dict create]
+    foreach name [::trk::overloaded_pins] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      if {[get_property $pin direction] ne "output"} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+          continue
+        }
+        set pin [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $pin] != 1} {
+          continue
+        }
+      }
+      dict set drivers [get_full_name $pin] 1
+    }
+    set changed 0
+    foreach pin_name [dict keys $drivers] {
+      set name [file dirname $pin_name]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\[ \\[ \] \\]} $name]]
+      }
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+        puts "trk: $pin_name left as it is"
+        continue
+      }
+      set master ""
+      if {![[$inst getMaster] isBlock]} {
+        set master [::trk::larger_master [[$inst getMaster] getName]]
+      }
+      if {$master ne ""} {
+        puts "trk: $name [[$inst getMaster] getName] to [$master getName]"
+        $inst swapMaster $master
+      } else {
+        # a macro's or the largest cell's output gets a buffer at its pin
+        set iterm [$inst findITerm [file tail $pin_name]]
+        set net [$iterm getNet]
+        set box [$iterm getBBox]
+        set index [incr ::trk::load_buffers]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] trk_load_buffer_$index]
+        set loads [odb::dbNet_create $block trk_load_buffer_${index}_net]
+        foreach other [$net getITerms] {
+          if {[$other isInputSignal]} {
+            $other disconnect
+            $other connect $loads
+          }
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $loads
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+        puts "trk: $pin_name buffered by [$buffer getName]"
+      }
+      incr changed
+    }
+    puts "trk: round $round upsized $changed drivers of overloaded pins"
+    if {!$changed} {
+      break
+    }
+  }
+}
+
 # cells before the repair
 set block [ord::get_db_block]
 set before [dict create]
+proc ::trk::cell_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] $nets]
+}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [::trk::cell_state $inst]
 }
 
 # repair
@@ -29,8 +142,18 @@ global_route -start_incremental
 # changed nets (the state sram's read data at 72 fF against 64), so the
 # repair keeps a margin on capacitance and slew.
 repair_design -cap_margin 20 -slew_margin 20
+source $::env(TRK_ROOT)/flow/lib/rebuffer_chains.tcl
 repair_timing_helper -setup
+if {[llength [::trk::remove_rebuffer_chains 3]]} {
+  repair_timing_helper -setup -skip_buffering
+}
 repair_timing_helper -hold
+
+# Routed nets that detour round the macros can exceed the capacitance or
+# slew limit while repair_design's placement estimate passes them (408 fF
+# against 300 at a top wire buffer in run 12). Their drivers are upsized on
+# the extracted parasitics.
+::trk::upsize_overloaded 3
 detailed_placement
 check_placement -verbose
 
@@ -38,7 +161,7 @@ check_placement -verbose
 # again, since the router keeps wires whose pins are no longer under them.
 set nets [dict create]
 foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set now [::trk::cell_state $inst]
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     continue
@@ -59,7 +182,13 @@ dict for {name net} $nets {
 puts "trk: [dict size $nets] nets rerouted"
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
-check_antennas
+
+# rerouted long nets break antenna rules again
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)

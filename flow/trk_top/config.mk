@@ -42,3 +42,6 @@ export POST_GLOBAL_PLACE_TCL = $(TRK_ROOT)/flow/trk_top/release_guide.tcl
 
 # scan chains, stitched by location after the first placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TRK_ROOT)/flow/trk_top/scan.tcl
+
+# clock tree
+export POST_CTS_TCL = $(TRK_ROOT)/flow/trk_top/post_cts.tcl

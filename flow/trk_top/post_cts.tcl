@@ -1,0 +1,7 @@
+# The fabric clock's registers lie up to a millimetre apart, and the tree
+# left leaf wires of 800 um (304 ps of clock slew at the typical corner in
+# run 12), so long clock wires are buffered before the common steps.
+repair_clock_nets -max_wire_length 250
+estimate_parasitics -placement
+
+source $::env(TRK_ROOT)/flow/lib/post_cts.tcl
