@@ -55,7 +55,17 @@
     "seconds": 15,
     "instance": "dut.u_slice_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=invariant",
+      "+test=backpressure",
+      "+test=taps",
+      "+test=epochs",
+      "+test=presets",
+      "+test=ahb",
+      "+test=snapshot",
+      "+test=resets",
+      "+test=mbist"
     ]
   },
   "spec": "doc/specification.rst",

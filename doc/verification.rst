@@ -94,7 +94,16 @@ aid latency                  Cycles from the handshake of an L1 prompt to the
 pilot dump rate              For each slice, the cycles between the 17th and
                              the last accepted pilot record, divided by the
                              records between them.
+channel status               After the drain, the channel status (0x101+2c)
+                             of all 64 channels equals status.hex, which the
+                             reference model writes beside the case files.
 ============================ =================================================
+
+A case can also be moved to other local channels. The testbench then swaps
+local channels 0 to 3 of every slice with four others in the setup writes,
+the records, the expected words, meas.hex and status.hex. This is valid
+because every channel of a slice follows the same rules, and it reaches
+local channels that only the workload uses otherwise.
 
 Assertions
 ~~~~~~~~~~
@@ -143,7 +152,17 @@ invariant    invariant    The aiding invariant, and direct 48-bit reads and     
                           bits 31, 32 and 47.
 backpressure backpressure Random nco_ready stalls (up to 48 cycles) and extra
                           random dump gaps. All words and the final snapshot.
-taps         taps         Shuffled, duplicated and dropped taps.                R5
+                          Then stalled traffic on local channels 8 to 11 of
+                          every slice, unused by the case: 21 code periods of
+                          early and late records of equal magnitude and pilot
+                          records of zero, in the workload order, while
+                          nco_ready is low for 400 cycles in every 440. DLL
+                          and L5 results then wait behind full output queues.
+                          Every error is zero, so each code word and the L5
+                          correction at the epoch end are zero with the next
+                          sequence number, and every one must arrive.
+taps         taps         Shuffled, duplicated and dropped taps, then the case  R5
+                          again from reset, moved to local channels 9 and 14.
 epochs       epochs       Integration lengths from 20 to 256 and epoch flips.   R11
 presets      presets      Every state word written before traffic, idle
                           channels, partial tap sets, gains per slice.
@@ -181,32 +200,33 @@ mbist        short        IDCODE, BYPASS and other IR values, a start in        
                           resets and the case against the model.
 ============ ============ ===================================================== ==========
 
-The slice is tested where it stands, as ``dut.u_slice_0`` of the workload
-run. Findings R6, R8 and R10 concern the power grid and the shift-mode
-constraints and have no testbench run.
+The slice is tested where it stands. Its own sign-off run builds this
+testbench with the top's RTL, runs all eleven runs, and takes power from
+``dut.u_slice_0`` of the workload run. Findings R6, R8 and R10 concern the
+power grid and the shift-mode constraints and have no testbench run.
 
 Results
 -------
 
 These results are from the RTL with NumBinRot = 1 and Verilator 5.046. Wall
-time is for one run, without the build.
+time is for one run, without the build, on a machine shared with layout runs.
 
 ============ ======== ============= =========== =========================
 run          result   simulated     wall time   figure
 ============ ======== ============= =========== =========================
-workload     pass     356 us        2.1 s       pilot_dump_cycles 15.996,
+workload     pass     370 us        2.9 s       pilot_dump_cycles 15.989,
                                                 bin_rotators 1
-latency      pass     370 us        2.1 s       aid_latency_cycles 17
-invariant    pass     269 us        1.8 s
-backpressure pass     185 us        1.3 s
-taps         pass     112 us        0.6 s
-epochs       pass     346 us        1.9 s
-presets      pass     141 us        1.1 s
-ahb          pass     103 us        0.5 s
-snapshot     pass     448 us        2.6 s
-resets       pass     91 us         0.5 s
-mbist        pass     315 us        1.9 s
-total                               16.3 s
+latency      pass     397 us        3.1 s       aid_latency_cycles 17
+invariant    pass     283 us        2.3 s
+backpressure pass     245 us        1.8 s
+taps         pass     252 us        2.2 s
+epochs       pass     360 us        1.9 s
+presets      pass     155 us        1.0 s
+ahb          pass     103 us        0.7 s
+snapshot     pass     448 us        2.5 s
+resets       pass     105 us        0.9 s
+mbist        pass     328 us        1.9 s
+total                               21.0 s
 ============ ======== ============= =========== =========================
 
 The pilot dump rate of 16 cycles per record matches 16/NumBinRot. The worst
@@ -447,40 +467,112 @@ which shows that the compare and the reporting work. It does not exercise
 March C- against address or coupling faults.
 
 The slice's own sign-off run draws 30 mutants of the slice's modules and 20
-in its control logic, and runs the top's testbench against each. Runs 11 and
-12 drew the same set. The testbench caught 18 of the 30 (2 more were proved
-equivalent), short of the 26 needed, and 16 of the 20 in control logic. The
-survivors are not yet answered by better tests:
+in its control logic, and runs the testbench against each, with the mutant in
+all four slices. Runs 11 and 12 drew the same set. The slice's bench then
+listed the workload run alone, so no mutant met the mbist, taps, resets or
+backpressure runs. The testbench caught 18 of the 30 (2 more were proved
+equivalent), short of the 26 needed, and 16 of the 20 in control logic.
 
-=============================================== ================= =======
-mutant                                          module            draw
-=============================================== ================= =======
-address bit 5 stuck at 0 in the last-address    trk_mbist_engine  all
-compare (bank even)
-the arm of ``if (!step_done)`` never taken      trk_mbist_engine  all
-(state SRAM)
-background stuck at 0 (bank even)               trk_mbist_engine  all
-background inverted (bank even)                 trk_mbist_engine  control
-launched inverted                               trk_slice_bist    all
-A_BIST_EN of the state SRAM stuck at 0          trk_sram_256x32   all
-BIST data bit 1 of bank odd stuck at 0          trk_sram_512x64   all
-bit 1 of the pilot read pointer's increment     trk_slice_in      all
-inverted
-decided_first inverted                          trk_wipe          all
-a bit of ch_period inverted at an L5 start      trk_wipe          all
-cfg_ack never reset                             trk_slice_cfg     all
-bins_channel bit 3 stuck at 0                   trk_cohacc        all
-ops[63] stuck at 0                              trk_cohacc        control
-dll_pending_late[14] stuck at 0                 trk_disc          all
-bit 9 of the dll_pending_late update condition  trk_disc          control
-inverted
-``l5_valid && l5_ready`` stuck at 1 in          trk_disc          control
-result_taken
-=============================================== ================= =======
+The slice's bench now lists all eleven runs, and three checks were added: the
+channel status after every case, the taps case again on local channels 9 and
+14, and the stalled traffic at the end of the backpressure run. Each survivor
+was applied by hand to a scratch copy of the RTL, and every run was made
+against it. The table gives the runs that failed and what they reported.
+Every run passes on the RTL.
 
-The MBIST survivors show that the testbench's mbist run checks the pass
-result and the run length, but not that every BIST port carried its
-patterns, which the own netlist MBIST run does count.
+=============================== ================ ======= ==================================
+mutant                          module           draw    answered by
+=============================== ================ ======= ==================================
+address bit 5 stuck at 0 in the trk_mbist_engine all     mbist: MBIST not done after 400
+last-address compare (bank                               status polls, since the ascending
+even)                                                    elements of bank even never end
+the arm of ``if (!step_done)``  trk_mbist_engine all     mbist: the state SRAM of every
+never taken (state SRAM)                                 slice fails (status 0x2491)
+background stuck at 0 (bank     trk_mbist_engine all     no check, see below
+even)
+background inverted (bank even) trk_mbist_engine control mbist: bank even of every slice
+                                                         fails (status 0x0925)
+launched inverted               trk_slice_bist   all     no check, see below
+A_BIST_EN of the state SRAM     trk_sram_256x32  all     mbist: status 0x2491
+stuck at 0
+BIST data bit 1 of bank odd     trk_sram_512x64  all     mbist: bank odd of every slice
+stuck at 0                                               fails (status 0x1249)
+bit 1 of the pilot read         trk_slice_in     all     latency, backpressure, taps,
+pointer's next value inverted                            epochs, presets, snapshot, resets
+                                                         and mbist: L5 corrections differ
+                                                         or never arrive
+decided_first inverted          trk_wipe         all     workload, backpressure, taps,
+                                                         epochs, presets, snapshot, resets
+                                                         and mbist: L5 corrections differ
+a bit of ch_period inverted at  trk_wipe         all     taps, second pass: the L5
+an L5 start (local channel 9)                            correction of channel 39
+cfg_ack never reset             trk_slice_cfg    all     no check, see below
+bins_channel bit 3 stuck at 0   trk_cohacc       all     backpressure, stalled traffic: an
+                                                         L5 correction of channel 36
+                                                         arrives as one of channel 4
+ops[63] stuck at 0              trk_cohacc       control no check, see below
+dll_pending_late[14] stuck at 0 trk_disc         all     taps, second pass: the code word
+                                                         of channel 59
+bit 9 of the dll_pending_late   trk_disc         control presets and taps, second pass:
+update condition inverted                                channel status bit 2 of channel
+                                                         39 (presets) and 36 (taps)
+``l5_valid && l5_ready`` stuck  trk_disc         control backpressure, stalled traffic:
+at 1 in result_taken                                     88 words never arrive
+=============================== ================ ======= ==================================
+
+The slice draw of the fourth pass (output folder
+``build/signoff/h_mut_slice``) caught 28 of the 30 over all modules, 2 of
+them by a hang, and 19 of the 20 in control logic, 1 by a hang. Five were
+proved equivalent and redrawn, and one (background stuck at 0) was set aside
+as a change of a RAM's idle pins and redrawn. Both bars are met. The
+mutant check itself still fails, only because the pending row for the
+slice's mutants no longer covers a failure and must be removed. The
+survivors change nothing that the specification lets a test see at the
+ports:
+
+=============================== ===========================================
+mutant                          reason
+=============================== ===========================================
+launched inverted               Each slice's engines start again whenever
+                                they finish, until the core reset that must
+                                follow MBIST. mbist_done and the fail flags
+                                hold from the first run, and the top starts
+                                no second run before that reset.
+cfg_ack never reset             cfg_ack can stay high from the assertion of
+                                the core reset to the next clk_core edge,
+                                which clears it. Its readers, the top's cfg
+                                bridge and snapshot writer, are in reset by
+                                the same reset over that time.
+ops[63] stuck at 0              ops[63] is the prompt-read flag of pipeline
+                                stage 5 with one rotator. Stuck at 0, the
+                                prompt reads of a finished epoch also write
+                                that epoch's prompt words of bins 0, 2, 4 and
+                                6 in bank even. The next integration in that
+                                epoch overwrites them with its first write
+                                before any read. The writes share no cycle
+                                with a bank read that the record needs,
+                                because the record that ends an epoch is the
+                                first of its tap and writes its bins without
+                                reading them.
+=============================== ===========================================
+
+The background stuck at 0 acts only in the lead, open, close and tail phases
+of bank even's engine. A start clears the background before the run, and in
+those phases it reaches only the BIST data pins while A_BIST_MEN is low.
+
+The mbist run sees each SRAM only through MBIST_STATUS (done, running and one
+fail bit per SRAM) and the run time. The bench may not reach inside dut, and
+the kit's SRAM model has no fault to inject, so the run cannot show that each
+BIST port carried all its patterns. A change that drops or repeats patterns,
+as a lost background or a second run would, passes it. Only the own netlist
+MBIST run counts the words on each BIST port.
+
+The channel status is read once after each case, so a period count that
+toggles every cycle passes or fails that check by the parity of the read's
+cycle. The ch_period mutant, applied by hand, passes it in the workload, and
+the taps run catches it through the L5 corrections. Local channels 4 to 7,
+12, 13 and 15 carry traffic only in the workload, with its taps in order and
+no back-pressure.
 
 Not covered
 -----------

@@ -137,6 +137,7 @@ module trk_tb;
   logic [63:0] dump_words [0:32767];
   logic [63:0] expect_words [0:65535];
   logic [31:0] meas_words [0:447];
+  logic [31:0] status_words [0:63];
   bit l1_enabled [64];
   bit channel_active [64];
 
@@ -164,6 +165,60 @@ module trk_tb;
       fail($sformatf("case file %s has %0d lines, counts.hex gives %0d", path, lines, expected_lines));
     return 1'b0;
   endfunction
+
+  // a case can be moved to other local channels of each slice, since every channel of a
+  // slice follows the same rules
+  int local_map [16];
+
+  function automatic void use_channel_map(int first, int second, int third, int fourth);
+    foreach (local_map[c])
+      local_map[c] = c;
+    local_map[0] = first;
+    local_map[first] = 0;
+    local_map[1] = second;
+    local_map[second] = 1;
+    local_map[2] = third;
+    local_map[third] = 2;
+    local_map[3] = fourth;
+    local_map[fourth] = 3;
+  endfunction
+
+  function automatic logic [5:0] moved(logic [5:0] channel);
+    return {4'(local_map[channel[5:2]]), channel[1:0]};
+  endfunction
+
+  function automatic logic [15:0] moved_address(logic [15:0] address);
+    logic [9:0] cfg_address;
+    if (address[15:14] != 2'b01)
+      return address;
+    cfg_address = address[11:2];
+    if (cfg_address[9:8] == 2'b00)
+      cfg_address[7:4] = 4'(local_map[cfg_address[7:4]]);
+    else if (cfg_address[9:5] == 5'b01000)
+      cfg_address[4:1] = 4'(local_map[cfg_address[4:1]]);
+    else if (cfg_address[9:4] == 6'h14)
+      cfg_address[3:0] = 4'(local_map[cfg_address[3:0]]);
+    return {address[15:12], cfg_address, address[1:0]};
+  endfunction
+
+  task automatic move_channels();
+    logic [31:0] meas_moved [0:447];
+    logic [31:0] status_moved [0:63];
+    for (int i = 0; i < setup_count; i++)
+      setup_words[i][47:32] = moved_address(setup_words[i][47:32]);
+    for (int i = 0; i < dump_count; i++)
+      dump_words[i][56:51] = moved(dump_words[i][56:51]);
+    for (int i = 0; i < expect_count; i++)
+      expect_words[i][63:58] = moved(expect_words[i][63:58]);
+    for (int channel = 0; channel < channel_count; channel++) begin
+      status_moved[moved(6'(channel))] = status_words[channel];
+      for (int word = 0; word < measurement_count; word++)
+        meas_moved[7 * int'(moved(6'(channel))) + word] = meas_words[7 * channel + word];
+    end
+    status_words = status_moved;
+    if (meas_count > 0)
+      meas_words = meas_moved;
+  endtask
 
   task automatic load_case(input string name);
     string folder;
@@ -194,7 +249,8 @@ module trk_tb;
     end
     if (setup_count > 0 && !file_ready({folder, "setup.hex"}, setup_count)
         || !file_ready({folder, "dumps.hex"}, dump_count) || !file_ready({folder, "expect.hex"}, expect_count)
-        || meas_count > 0 && !file_ready({folder, "meas.hex"}, meas_count)) begin
+        || meas_count > 0 && !file_ready({folder, "meas.hex"}, meas_count)
+        || !file_ready({folder, "status.hex"}, 64)) begin
       abort_requested = 1'b1;
       return;
     end
@@ -204,6 +260,8 @@ module trk_tb;
     $readmemh({folder, "expect.hex"}, expect_words, 0, expect_count - 1);
     if (meas_count > 0)
       $readmemh({folder, "meas.hex"}, meas_words);
+    $readmemh({folder, "status.hex"}, status_words);
+    move_channels();
 
     // channels enabled by the setup
     foreach (l1_enabled[index])
@@ -222,8 +280,10 @@ module trk_tb;
       channel_active[index] = 1'b0;
     for (int i = 0; i < dump_count; i++)
       channel_active[dump_words[i][56:51]] = 1'b1;
-    $display("case %s: %0d setup writes, %0d dumps, %0d expected words, %0d measurement words",
-             name, setup_count, dump_count, expect_count, meas_count);
+    $display("case %s: %0d setup writes, %0d dumps, %0d expected words, %0d measurement words%s",
+             name, setup_count, dump_count, expect_count, meas_count,
+             local_map[0] == 0 ? "" : $sformatf(", local channels 0 to 3 moved to %0d, %0d, %0d and %0d",
+                                                local_map[0], local_map[1], local_map[2], local_map[3]));
     load_expected();
   endtask
 
@@ -917,6 +977,23 @@ module trk_tb;
     check_buffer(buffer, -1, meas_count > 0 ? 1 : 2, {"snapshot after the ", case_name, " traffic"});
     release_buffer(buffer);
     check_observed();
+    check_channel_status();
+  endtask
+
+  task automatic check_channel_status();
+    logic [31:0] value;
+    int wrong;
+    wrong = 0;
+    for (int channel = 0; channel < channel_count; channel++) begin
+      ahb_read(status_address(channel), value);
+      if (value !== status_words[channel]) begin
+        wrong++;
+        if (wrong == 1)
+          fail($sformatf("channel %0d status after the %s traffic is 0x%08h, status.hex gives 0x%08h",
+                         channel, case_name, value, status_words[channel]));
+      end
+    end
+    $display("channel status of %0d channels read, %0d differ from status.hex", channel_count, wrong);
   endtask
 
   // background AHB traffic while dumps flow
@@ -1311,12 +1388,86 @@ module trk_tb;
     join
     check_totals();
     final_snapshot();
+    long_stalls();
+  endtask
+
+  // local channels 8 to 11 of every slice, unused by the case, take early and late records of
+  // equal magnitude and pilot records of zero while nco_ready is held low for long stretches, so
+  // that DLL and L5 results wait behind a full output queue. every error is zero, so each word
+  // is zero with the next sequence number
+  localparam int StallChannels = 16;
+  localparam int StallFirst = 32;
+  localparam int StallPeriods = 21;
+  localparam int StallLow = 400;
+  localparam int StallHigh = 40;
+
+  task automatic long_stalls();
+    logic [63:0] word;
+    int first_record;
+    bit traffic_done;
+    first_record = dump_count;
+    for (int c = StallFirst; c < StallFirst + StallChannels; c++) begin
+      ahb_write(control_address(c), 32'hC014_0123);
+      for (int period = 0; period < StallPeriods; period++) begin
+        word = {6'(c), 1'b0, 3'd1, 6'(period + 1), 48'h0};
+        expect_words[expect_count] = word;
+        expected_queue[key_of(word)].push_back(expect_count);
+        expect_count++;
+      end
+      word = {6'(c), 1'b1, 3'd0, 6'd1, 48'h0};
+      expect_words[expect_count] = word;
+      expected_queue[key_of(word)].push_back(expect_count);
+      expect_count++;
+    end
+    for (int period = 0; period < StallPeriods; period++) begin
+      for (int tap = 0; tap < 4; tap++) begin
+        for (int channel = StallFirst; channel < StallFirst + StallChannels; channel++) begin
+          if (tap == 0 || tap == 2) begin
+            dump_words[dump_count] = {7'd0, 6'(channel), 1'b0, 2'(tap), 24'sd4096, -24'sd2048};
+            dump_count++;
+          end
+          dump_words[dump_count] = {7'd0, 6'(channel), 1'b1, 2'(tap), 48'h0};
+          dump_count++;
+        end
+      end
+    end
+    traffic_done = 1'b0;
+    fork
+      begin
+        @(posedge clk_core);
+        for (int i = first_record; i < dump_count; i++) begin
+          #DriveDelay;
+          present_record(i);
+        end
+        #DriveDelay;
+        dump_valid = 1'b0;
+        traffic_done = 1'b1;
+      end
+      while (!traffic_done) begin
+        #DriveDelay;
+        nco_ready = 1'b0;
+        repeat (StallLow) @(posedge clk_core);
+        #DriveDelay;
+        nco_ready = 1'b1;
+        repeat (StallHigh) @(posedge clk_core);
+      end
+    join
+    wait_drained();
+    check_totals();
   endtask
 
   task automatic test_plain(input string name);
     start_all();
     run_traffic(name, 0);
     final_snapshot();
+  endtask
+
+  // the case uses local channels 0 and 1 of each slice, and runs again on 9 and 14, whose
+  // numbers have bit 3 set
+  task automatic test_taps();
+    test_plain("taps");
+    use_channel_map(9, 14, 6, 11);
+    test_plain("taps");
   endtask
 
   // Channel 4 keeps slice 0's pilot path busy with records that never include a prompt, so its
@@ -2059,13 +2210,14 @@ module trk_tb;
       fail("no +test=NAME given");
       abort_requested = 1'b1;
     end
+    use_channel_map(0, 1, 2, 3);
     $display("test %s, clk_core period %.3f ns, %0d bin rotators", test_name, core_period_ns, NumBinRot);
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
       "invariant": test_invariant();
       "backpressure": test_backpressure();
-      "taps": test_plain("taps");
+      "taps": test_taps();
       "epochs": test_plain("epochs");
       "presets": test_plain("presets");
       "ahb": test_ahb();
