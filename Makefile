@@ -283,25 +283,37 @@ $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb $(call STAMP,TOP_ROUTE)
 $(TOP)/6_final.odb: $(TOP)/5_route.odb
 	$(call ORFS,trk_top) $(TOP_HOOKS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-# sign-off of both levels and the own checks, each run even when an
-# earlier one fails; the target fails at the end if any did
-.PHONY: signoff own-checks
-signoff: $(SLICE)/trk_slice.lef $(TOP)/6_final.odb
-	status=0; \
-	$(SIGNOFF) signoff/trk_slice.toml || status=1; \
-	$(SIGNOFF) signoff/trk_top.toml || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+# Sign-off of both levels and the own checks, each run even when an earlier
+# one fails; the target fails at the end if any did. The slice's run goes
+# alongside the top's flow, and the netlist simulations alongside the top's
+# run, which needs the slice's.
+.PHONY: signoff own-checks own-sims own-post
+signoff: $(SLICE)/trk_slice.lef
+	mkdir -p $(OWN); status=0; \
+	$(SIGNOFF) signoff/trk_slice.toml --record > $(OWN)/signoff_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) --no-print-directory top-final || status=1; \
+	$(MAKE) --no-print-directory own-sims > $(OWN)/sims.log 2>&1 & sims=$$!; \
+	wait $$slice || status=1; cat $(OWN)/signoff_slice.log; \
+	$(SIGNOFF) signoff/trk_top.toml --record || status=1; \
+	$(MAKE) --no-print-directory own-post || status=1; \
+	wait $$sims || status=1; cat $(OWN)/sims.log; \
 	exit $$status
 
 # the project's own checks on both levels' final netlists, layouts and
 # signoff's outputs, each run even when an earlier one fails
 OWN := build/own
 NETLISTS = $(TOP)/6_final.v $(SLICE)/6_final.v
-own-checks:
+own-checks: own-sims own-post
+
+own-sims:
 	mkdir -p $(OWN); status=0; \
 	python3 scripts/netlist_sim.py scan $(NETLISTS) $(OWN)/scan --level both || status=1; \
 	python3 scripts/netlist_sim.py reset $(NETLISTS) $(OWN)/reset || status=1; \
 	python3 scripts/netlist_sim.py mbist $(NETLISTS) $(OWN)/mbist --level both --jobs 3 || status=1; \
+	exit $$status
+
+own-post:
+	mkdir -p $(OWN); status=0; \
 	python3 scripts/flat_timing.py --top-run build/signoff/trk_top --slice-run build/signoff/trk_slice \
 	  --out $(OWN)/flat_timing --jobs $(NUM_CORES) || status=1; \
 	python3 scripts/clock_report.py --top-run build/signoff/trk_top --slice-run build/signoff/trk_slice \

@@ -8,7 +8,7 @@ from openroad import Design, Tech
 KEEPOUT = 400.0
 CHANNEL = 40.0
 ASPECT = 1.25
-MARGIN = 120.0
+MARGIN = 200.0
 TAP_WIDTH = 10.0
 TOP_SIDES = {
     "west": ("dump_*", "nco_*", "clk_core", "rst_core_n"),

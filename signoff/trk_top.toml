@@ -8,6 +8,12 @@ synth = "build/flow/trk_top/results/ihp-sg13g2/trk_top/base/1_2_yosys.v"
 odb = "build/flow/trk_top/results/ihp-sg13g2/trk_top/base/6_final.odb"
 gds = "build/flow/trk_top/results/ihp-sg13g2/trk_top/base/6_final.gds"
 
+# The extra rules took over three hours on the flat top in run 11. The
+# release bars leave them out above 10,000 cells, and each slice's own run
+# keeps them.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["sdc/trk_top.sdc"]
@@ -142,7 +148,7 @@ driver = "sg13g2_buf_4"
 load_ff = 50.0
 
 # the ten supply taps of the chip ring, on TopMetal2 at the die's north and
-# south edges; x follows the die of 4117.44 x 3296.16 um (floorplan log)
+# south edges; x follows the die of 4277.76 x 3424.68 um (floorplan log)
 [power]
-sources.VDD = [["TopMetal2", 411.7, 3294.66], ["TopMetal2", 2058.7, 3294.66], ["TopMetal2", 3705.7, 3294.66], ["TopMetal2", 1115.2, 1.5], ["TopMetal2", 2602.2, 1.5]]
-sources.VSS = [["TopMetal2", 1235.2, 3294.66], ["TopMetal2", 2882.2, 3294.66], ["TopMetal2", 371.7, 1.5], ["TopMetal2", 1858.7, 1.5], ["TopMetal2", 3345.7, 1.5]]
+sources.VDD = [["TopMetal2", 427.78, 3423.18], ["TopMetal2", 2138.88, 3423.18], ["TopMetal2", 3849.98, 3423.18], ["TopMetal2", 1163.33, 1.5], ["TopMetal2", 2714.43, 1.5]]
+sources.VSS = [["TopMetal2", 1283.33, 3423.18], ["TopMetal2", 2994.43, 3423.18], ["TopMetal2", 387.78, 1.5], ["TopMetal2", 1938.88, 1.5], ["TopMetal2", 3489.98, 1.5]]
