@@ -87,7 +87,7 @@ $(SLICE)/3_place.odb: $(SLICE)/3_3_place_gp.odb
 # reset synchronizer's bypass, whose path from rst_core_n to every register
 # (3.15 ns of setup in run 12's view) is static in the test modes, where the
 # tester holds the reset while clocks run.
-VIEW_SDC = sed '/^set_driving_cell/d' $(1) && echo 'set_case_analysis 0 [get_ports test_mode]'
+VIEW_SDC = { sed '/^set_driving_cell/d' $(1) && echo 'set_case_analysis 0 [get_ports test_mode]'; }
 $(SLICE)/trk_slice.lef: $(SLICE)/6_final.odb
 	cp $(SLICE)/6_final.odb $(SLICE)/6_views.odb
 	cp $(SLICE)/6_final.spef $(SLICE)/6_views.spef
