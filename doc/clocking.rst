@@ -89,6 +89,12 @@ so they are released through the synchronizers as in normal operation.
 ``test_mode`` changes only while the clocks are stopped, because it also
 switches the snapshot SRAMs' port B clock.
 
+The slice's timing views, which the top is placed and timed with, are
+written with ``test_mode`` low. In them the reset pin then reaches only the
+synchronizer's asynchronous clears. The bypass from ``rst_core_n`` to every
+register, which run 12's view gave as 3.15 ns of setup, is static in the
+test modes, where the tester holds the reset while the clocks run.
+
 What a reset of one domain alone does at the ports is given in the interface
 specification, section Resets.
 
@@ -176,6 +182,16 @@ Register groups that share a load enable are clocked through
 ``trk_clock_gate``, which wraps ``sg13g2_slgcp_1``. Its test enable (SCE) is
 tied to ``scan_en``, so every gated register shifts in shift mode. No gate is
 placed on the SRAM clock pins or on the synchronizers.
+
+The tree builder puts the gates on a coarse tree of their own and balances
+it against the free registers' tree only roughly. In run 12 the registers
+behind the slice's noise average gates were clocked about 0.45 ns before the
+free registers at the slow corner, which cost the path from
+``u_disc.noise_channel`` into the averages that much. After the tree is
+built, every gate whose registers arrive more than 60 ps before the free
+registers' mean gets clock buffers ahead of its clock pin, about 0.1 ns
+each, in up to three passes. The tree is also built without dummy loads,
+which had put 16 loads on one gated net against the kit's fanout limit of 8.
 
 The gates of the channel control registers and of the prompt and noise
 averages are also open while the slice's reset is asserted. These registers

@@ -35,7 +35,7 @@ total                                               1,117,055.7
 ============================ ====== =============== ==========
 
 At the starting utilization of 52%, counting cells and macros over the core,
-the slice needs 1,117,055.7 / 0.52 = 2,148,184 um2 of core.
+the slice needs 1,118,422 / 0.52 = 2,150,811 um2 of core.
 
 The shape is chosen so that the top comes out at 1.25:1. With a slice core
 of width w and height A / w, a slice margin m on every side, ring margins r,
@@ -49,33 +49,36 @@ width to 1.25 times the height gives
 
 The outline is solved with m = 10, r = 30, c = 40, e = 400 and b = 520 um.
 The 520 um band holds the two stacked snapshot SRAMs (2 x 219.77 um) with
-80 um of rows between their pin edges. This gives 2 w^2 - 235 w - 5,370,460
-= 0 and w = 1,698.47 um.
+80 um of rows between their pin edges. This gives 2 w^2 - 235 w - 5,377,028
+= 0 and w = 1,699.47 um.
 
 =============================== ============================== ==========
 dimension                       from                           um
 =============================== ============================== ==========
-core width                      1,698.47, up to 3,539 sites    1,698.72
-core height                     2,148,184 / 1,698.72, up to    1,266.30
+core width                      1,699.47, up to 3,541 sites    1,699.68
+core height                     2,150,811 / 1,699.68, up to    1,266.30
                                 335 rows
-die                             core and 10 um on every side   1,718.72 x
+die                             core and 10 um on every side   1,719.68 x
                                                                1,286.30
 =============================== ============================== ==========
 
-The 52% starting utilization thus gives a slice die of 1,718.72 x
-1,286.30 um, which is the slice outline fixed at RTL freeze. The width also
+The 52% starting utilization thus gives a slice die of 1,719.68 x
+1,286.30 um. The outline fixed at RTL freeze was 1,718.72 x 1,286.30 um. The
+one RTL change after freeze, which holds the gates of the channel control
+registers and of the averages open in reset, added 1,367 um2 of cells and
+two sites of width. The width also
 holds the outer edge's two macros and the channel between them (784.48 + 40
 + 416.64 = 1,241.12 um), which the outline script checks.
 
 The floorplan step then snaps the core's corners onto the site and row grid.
-The core box is (10.08, 11.34) to (1,708.32, 1,273.86), or 3,538 sites by 334
-rows, 1,698.24 x 1,262.52 um and 2,144,062 um2, so the starting utilization
+The core box is (10.08, 11.34) to (1,709.28, 1,273.86), or 3,540 sites by 334
+rows, 1,699.20 x 1,262.52 um and 2,145,274 um2, so the starting utilization
 is 52.1%. The floorplan check recomputes it from the cell area in the
 floorplan log and the core box, and holds it to 52% within 0.5 points.
 
 Scan replacement then adds 14.52 um2 to each of the 7,901 flops. With the
-tie cells, placement starts from 884,058 um2 of cells, or 57.5% of the core
-(design area 1,233,751 um2 in the pin placement log).
+tie cells, placement starts from 885,642 um2 of cells, or 57.6% of the core
+(design area 1,235,335 um2 in the pin placement log).
 
 Slice placement
 ---------------
@@ -123,32 +126,36 @@ Top size
 --------
 
 The die width is the two slice columns, the 40 um channel between them, the
-400 um east band and the 120 um east and west ring margins. The ring margins
-carry the vertical supply current of the west and south east slices and are
-sized in Power grid, section Vertical current in the top. The height is set
-for 1.25:1 and rounded up to whole rows, and the middle band takes what is
-left of it.
+400 um east band and the 200 um east and west ring margins. The ring margins
+carry the vertical supply current of the slices and of the middle band and
+are sized in Power grid, section Vertical current in the top. The height is
+set for 1.25:1 and rounded up to whole rows, and the middle band takes what
+is left of it.
 
 =============================== ========================================= ==========
 dimension                       from                                      um
 =============================== ========================================= ==========
-die width                       120 + 2 x 1,718.72 + 40 + 400 + 120       4,117.44
-die height                      4,117.44 / 1.25 = 3,293.95, up to 872     3,296.16
+die width                       200 + 2 x 1,719.68 + 40 + 400 + 200,      4,279.68
+                                up to 8,916 sites
+die height                      4,279.68 / 1.25 = 3,423.74, up to 906     3,424.68
                                 rows
 north and south ring margins    8 rows                                    30.24
-middle band height              3,296.16 - 2 x 30.24 - 2 x 1,286.30       663.08
-outline ratio                   4,117.44 / 3,296.16                       1.2492
+middle band height              3,424.68 - 2 x 30.24 - 2 x 1,286.30       791.60
+outline ratio                   4,279.68 / 3,424.68                       1.2497
 =============================== ========================================= ==========
 
-The width is exactly 8,578 sites. The ratio lies within 0.07% of 1.25. The
-floorplan log prints a band of 663.56 um, which counts nominal 30 um north
-and south margins before the core snaps to the row grid. The band between
-the slice rows is 663.08 um.
+The ratio lies within 0.03% of 1.25. The floorplan log prints a band of
+792.08 um, which counts nominal 30 um north and south margins before the
+core snaps to the row grid. The band between the slice rows is
+791.60 um.
 
 The slice outline was solved for 30 um margins on all four sides, which
-would give a die of 3,937.44 x 3,152.52 um with a 519.44 um band. The 120 um
-east and west margins widen the die by 180 um, and the 1.25:1 outline then
-adds 143.64 um of height, all of which goes to the middle band.
+would give a die of 3,937.44 x 3,152.52 um with a 519.44 um band. Runs 10 to
+12 were built with 120 um east and west margins, a die of 4,117.44 x
+3,296.16 um and a 663.08 um band, and their top IR drop stayed above its
+share. The 200 um margins and the slice's two added sites widen the die to
+4,279.68 um, and the 1.25:1 outline heightens it to 3,424.68 um, all of
+which goes to the middle band.
 
 The top's own logic has 187,985 um2 of synthesized cells, and the two 2P
 512x32 snapshot SRAMs take 2 x 150,650 um2. The top's rows cover
@@ -163,16 +170,16 @@ Coordinates are from the die's lower left corner.
 =================== ===================== ===================== ===========
 region              x (um)                y (um)                orientation
 =================== ===================== ===================== ===========
-NW slice u_slice_0  120 to 1,838.72       1,979.62 to 3,265.92  R0
-NE slice u_slice_2  1,878.72 to 3,597.44  1,979.62 to 3,265.92  R0
-SW slice u_slice_1  120 to 1,838.72       30.24 to 1,316.54     MX
-SE slice u_slice_3  1,878.72 to 3,597.44  30.24 to 1,316.54     MX
-middle band         120 to 3,597.44       1,316.54 to 1,979.62
-u_snap_1            2,911.95 to 3,597.44  1,759.85 to 1,979.62  R0
-u_snap_0            2,911.95 to 3,597.44  1,316.54 to 1,536.31  MX
-channel             1,838.72 to 1,878.72  30.24 to 3,265.92
-east band           3,597.44 to 3,997.44  30.24 to 3,265.92
-keep-out            3,717.44 to 4,117.44  0 to 400
+NW slice u_slice_0  200 to 1,919.68       2,108.14 to 3,394.44  R0
+NE slice u_slice_2  1,959.68 to 3,679.36  2,108.14 to 3,394.44  R0
+SW slice u_slice_1  200 to 1,919.68       30.24 to 1,316.54     MX
+SE slice u_slice_3  1,959.68 to 3,679.36  30.24 to 1,316.54     MX
+middle band         200 to 3,679.36       1,316.54 to 2,108.14
+u_snap_1            2,993.87 to 3,679.36  1,888.37 to 2,108.14  R0
+u_snap_0            2,993.87 to 3,679.36  1,316.54 to 1,536.31  MX
+channel             1,919.68 to 1,959.68  30.24 to 3,394.44
+east band           3,679.36 to 4,079.36  30.24 to 3,394.44
+keep-out            3,879.68 to 4,279.68  0 to 400
 =================== ===================== ===================== ===========
 
 The slices form a 2x2 array. The north row is placed R0 and the south row MX,
@@ -188,7 +195,7 @@ Dump distribution and the NCO merge are guided to the west end of the band,
 beside the west edge pins and the NW and SW ports. The snapshot SRAMs are
 stacked at the band's east end, flush with the east slices' east edges. Port
 A is written from the core side and port B read from the fabric side, and
-the two macros' pin edges face each other across 223.54 um of rows. The
+the two macros' pin edges face each other across 352.06 um of rows. The
 SRAMs lie against the NE and SE slices' bank odd, where those slices have no
 pins, and their 40 um channels, which have no rows, begin 129.39 um east of
 the slices' port spans.

@@ -14,22 +14,22 @@ Supply taps
 There are five VDD and five VSS taps on TopMetal2. The north edge has VDD,
 VSS, VDD, VSS, VDD from west to east at x = (i + 0.5) W / 5. The south edge
 has VSS, VDD, VSS, VDD, VSS at x = (i + 0.5) (W - 400) / 5, so that no tap
-falls in the keep-out. For the die width W = 4,117.44 um of the top
+falls in the keep-out. For the die width W = 4,279.68 um of the top
 floorplan step:
 
 ===== ===== ============ =========================
 edge  net   x (um)       over
 ===== ===== ============ =========================
-north VDD   411.74       NW slice
-north VSS   1,235.23     NW slice
-north VDD   2,058.72     NE slice
-north VSS   2,882.21     NE slice
-north VDD   3,705.70     east band
-south VSS   371.74       SW slice
-south VDD   1,115.23     SW slice
-south VSS   1,858.72     channel
-south VDD   2,602.21     SE slice
-south VSS   3,345.70     SE slice
+north VDD   427.97       NW slice
+north VSS   1,283.90     NW slice
+north VDD   2,139.84     NE slice
+north VSS   2,995.78     NE slice
+north VDD   3,851.71     east band
+south VSS   387.97       SW slice
+south VDD   1,163.90     SW slice
+south VSS   1,939.84     channel
+south VDD   2,715.78     SE slice
+south VSS   3,491.71     SE slice
 ===== ===== ============ =========================
 
 The flow computes the positions from the die box, so they follow any change
@@ -55,8 +55,8 @@ Vertical current runs in the top's own regions:
 ================== ============================================ ==============
 region             straps                                       extent
 ================== ============================================ ==============
-west ring margin   VDD on TopMetal1, 112 um, and VSS on         full height
-                   TopMetal2, 95 um, over the same margin
+west ring margin   VDD on TopMetal1, 192 um, and VSS on         full height
+                   TopMetal2, 175 um, over the same margin
 channel            one VDD and one VSS on TopMetal1, 17 um each full height
 middle band,       VDD and VSS on TopMetal1, 10 um each,        band height,
 east band          a pair every 100 um                          east band from
@@ -212,16 +212,22 @@ corner. The middle figure, 74 mW or 62 mA at 1.2 V, gives the sizing:
 quantity                     arithmetic               value
 ============================ ======================== ==========
 VDD width needed, west slice 2.10 x 62                130 um
-margin chosen                                         120 um
-VDD width, west slice        120 - 8 + 8.5            120.5 um
-VSS width, west slice        1.45 x (120 - 25) + 8.5  146.3 um
-current at 6.4 mV (VDD)      120.5 / 2.10             57.4 mA
+margin chosen                                         200 um
+VDD width, west slice        200 - 8 + 8.5            200.5 um
+VSS width, west slice        1.45 x (200 - 25) + 8.5  262.3 um
+current at 6.4 mV (VDD)      200.5 / 2.10             95.5 mA
 ============================ ======================== ==========
 
-The margin of 120 um meets the 6.4 mV share up to 57 mA per slice, and the
-whole 9.6 mV up to 86 mA. The signoff power of the routed slice confirms or
-corrects the estimate. Every 10 um added to the east and west margins widens
-the die by 20 um and, for 1.25:1, heightens it by 16 um.
+Runs 10 to 12 were built with 120 um margins, which meet the 6.4 mV share
+up to 57 mA per slice. The slices drew less than that (57.6 mW, or 48 mA, in
+run 11), but the top read 0.96% and 0.97%, worst in the middle band's west
+end, 1,650 um from the taps on either edge. The band is fed from the north
+and the south through the same margins and channel straps that carry the
+slices' current, so the slice estimate above leaves out the band's own share
+of the vertical path. The margins are therefore 200 um from run 13, which
+meets the 6.4 mV share up to 95 mA per slice. Every 10 um added to the east
+and west margins widens the die by 20 um and, for 1.25:1, heightens it by
+16 um.
 
 Through-current in the slices
 -----------------------------
@@ -231,7 +237,7 @@ in parallel with the top's. The current in a slice strap of width 2.2 um is
 bounded by the vertical voltage gradient of the top's own solution, which is
 steeper than the real one because the slice paths are left out. Near the
 feeding edge that gradient is I x 0.021 / w per um, so a slice strap carries
-at most I x 2.2 / w. With 120.5 um of vertical TopMetal1 that is 0.018 I per
+at most I x 2.2 / w. With 200.5 um of vertical TopMetal1 that is 0.011 I per
 strap. With the slice's own current of about I / 22 per strap added (22
 straps of each net), 1.25 times the sum stays within the 23.1 mA that 2.2 um
 of TopMetal1 may carry as long as the slice draws less than about 290 mA.

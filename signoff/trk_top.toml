@@ -148,7 +148,7 @@ driver = "sg13g2_buf_4"
 load_ff = 50.0
 
 # the ten supply taps of the chip ring, on TopMetal2 at the die's north and
-# south edges; x follows the die of 4277.76 x 3424.68 um (floorplan log)
+# south edges; x follows the die of 4279.68 x 3424.68 um (floorplan log)
 [power]
-sources.VDD = [["TopMetal2", 427.78, 3423.18], ["TopMetal2", 2138.88, 3423.18], ["TopMetal2", 3849.98, 3423.18], ["TopMetal2", 1163.33, 1.5], ["TopMetal2", 2714.43, 1.5]]
-sources.VSS = [["TopMetal2", 1283.33, 3423.18], ["TopMetal2", 2994.43, 3423.18], ["TopMetal2", 387.78, 1.5], ["TopMetal2", 1938.88, 1.5], ["TopMetal2", 3489.98, 1.5]]
+sources.VDD = [["TopMetal2", 427.97, 3423.18], ["TopMetal2", 2139.84, 3423.18], ["TopMetal2", 3851.71, 3423.18], ["TopMetal2", 1163.90, 1.5], ["TopMetal2", 2715.78, 1.5]]
+sources.VSS = [["TopMetal2", 1283.90, 3423.18], ["TopMetal2", 2995.78, 3423.18], ["TopMetal2", 387.97, 1.5], ["TopMetal2", 1939.84, 1.5], ["TopMetal2", 3491.71, 1.5]]
