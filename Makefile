@@ -44,7 +44,7 @@ TOP_FLOORPLAN = $(FLOW_LIB) flow/trk_top/outline.tcl flow/trk_top/floorplan.tcl 
   flow/trk_top/margins.tcl
 TOP_GP = flow/trk_top/pins.tcl flow/trk_top/scan.tcl
 TOP_PLACE = flow/trk_top/release_guide.tcl
-TOP_CTS = flow/trk_top/post_cts.tcl flow/lib/post_cts.tcl flow/lib/sram_clock.tcl flow/lib/report_clock.tcl \
+TOP_CTS = flow/trk_top/post_cts.tcl flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/sram_clock.tcl flow/lib/report_clock.tcl \
   flow/lib/balance_gates.tcl flow/lib/rebuffer_chains.tcl
 TOP_GRT = flow/trk_top/slice_diodes.tcl flow/lib/port_diodes.tcl
 TOP_ROUTE = flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/rebuffer_chains.tcl
@@ -88,11 +88,14 @@ $(SLICE)/3_place.odb: $(SLICE)/3_3_place_gp.odb
 # (3.15 ns of setup in run 12's view) is static in the test modes, where the
 # tester holds the reset while clocks run.
 VIEW_SDC = { sed '/^set_driving_cell/d' $(1) && echo 'set_case_analysis 0 [get_ports test_mode]'; }
+# Each corner's view is written from that corner's parasitics.
 $(SLICE)/trk_slice.lef: $(SLICE)/6_final.odb
 	cp $(SLICE)/6_final.odb $(SLICE)/6_views.odb
-	cp $(SLICE)/6_final.spef $(SLICE)/6_views.spef
+	$(call ORFS,trk_slice) TRK_ROUTED=6_final RUN_SCRIPT=$(CURDIR)/flow/lib/extract.tcl run \
+	  > $(BUILD)/trk_slice/extract_6_final.log
 	$(call VIEW_SDC,$(SLICE)/6_final.sdc) > $(SLICE)/6_views.sdc
 	for corner in fast typ slow; do \
+	  cp $(SLICE)/6_final.$$corner.spef $(SLICE)/6_views.spef; \
 	  $(call ORFS,trk_slice) ABSTRACT_SOURCE=6_views CORNERS=$$corner do-generate_abstract || exit 1; \
 	  test -s $(SLICE)/trk_slice_$$corner.lib || exit 1; \
 	done
@@ -241,20 +244,27 @@ $(SLICE)/5_route.odb: $(SLICE)/5_1_grt.odb $(call STAMP,SLICE_ROUTE)
 # then repair on those parasitics and routing of the changed nets. A second
 # round on the slice stopped in repair_timing (RSZ-0074, no global route
 # tree for a net that the first round had routed), so there is one.
+# The slice read 0.24 ns worse at signoff than on the flow's extraction in
+# run 13. The extraction now keeps the kit's via resistances and scales the
+# corners as signoff does, and the ECO repairs setup to a small margin for
+# the nets it routes again without new parasitics.
+ECO_MARGIN = SETUP_SLACK_MARGIN=0.1
 ECO_ROUND = $(call ORFS,$(1)) $(2) TRK_ROUTED=$(3) RUN_SCRIPT=$(CURDIR)/flow/lib/extract.tcl run \
 	  > $(BUILD)/$(1)/extract_$(3).log && \
-	$(call ORFS,$(1)) $(2) TRK_ROUTED=$(3) TRK_ECO=$(4) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl run \
+	$(call ORFS,$(1)) $(2) $(ECO_MARGIN) TRK_ROUTED=$(3) TRK_ECO=$(4) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl run \
 	  > $(BUILD)/$(1)/eco_$(4).log
 
 $(SLICE)/6_final.odb: $(SLICE)/5_route.odb
 	$(call ORFS,trk_slice) $(ROUTE_HOOKS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-# clock tree and routing of trk_top; its snapshot srams stay on the tree,
-# whose registers are timed against them at both ports
+# clock tree and routing of trk_top; the snapshot srams' port A clock is held
+# off the tree and tapped ahead of its capture registers as in the slice,
+# since the tree left it 0.73 to 0.94 ns behind them in run 13
 # The band overflowed global route in the early top runs. This pass routes
 # through the overflow, with fewer rounds, so that the top reaches a GDS;
 # the overflow and the router's violations are counted in the run record.
 TOP_HOOKS = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/trk_top/slice_diodes.tcl SKIP_INCREMENTAL_REPAIR=1 \
+  PRE_CTS_TCL=$(CURDIR)/flow/lib/pre_cts.tcl \
   CTS_ARGS="$(CTS_ARGS)" \
   GLOBAL_ROUTE_ARGS="-congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose" \
   DETAILED_ROUTE_END_ITERATION=20 \

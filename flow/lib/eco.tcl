@@ -5,10 +5,10 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(TRK_SDC)
 
-# parasitics of the routed wires, from the kit's one extraction model, at
-# both corners
+# parasitics of the routed wires, from the kit's one extraction model,
+# scaled for each corner
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/$stem.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$stem.$corner.spef
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
