@@ -237,13 +237,16 @@ $(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb $(call STAMP,SLICE_GRT)
 $(SLICE)/5_route.odb: $(SLICE)/5_1_grt.odb $(call STAMP,SLICE_ROUTE)
 	$(call ORFS,trk_slice) $(ROUTE_HOOKS) do-5_2_route do-5_3_fillcell
 	$(call ECO_ROUND,trk_slice,$(ROUTE_HOOKS),5_3_fillcell,5_4_eco)
-	cp $(SLICE)/5_4_eco.odb $(SLICE)/5_route.odb
-	cp $(SLICE)/5_4_eco.sdc $(SLICE)/5_route.sdc
+	$(call ECO_ROUND,trk_slice,$(ROUTE_HOOKS) TRK_ECO_RESIZE_ONLY=1,5_4_eco,5_5_resize)
+	cp $(SLICE)/5_5_resize.odb $(SLICE)/5_route.odb
+	cp $(SLICE)/5_5_resize.sdc $(SLICE)/5_route.sdc
 
 # The ECO round: extraction of the routed database in a session of its own,
 # then repair on those parasitics and routing of the changed nets. A second
-# round on the slice stopped in repair_timing (RSZ-0074, no global route
-# tree for a net that the first round had routed), so there is one.
+# round only resizes drivers over their capacitance or slew limit on the
+# first round's parasitics; a second timing repair stopped the slice in run
+# 12 (RSZ-0074, no global route tree for a net that the first round had
+# routed).
 # The slice read 0.24 ns worse at signoff than on the flow's extraction in
 # run 13. The extraction now keeps the kit's via resistances and scales the
 # corners as signoff does, and the ECO repairs setup to a small margin for
@@ -287,8 +290,9 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(call STAMP,TOP_GRT)
 $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb $(call STAMP,TOP_ROUTE)
 	$(call ORFS,trk_top) $(TOP_HOOKS) do-5_2_route do-5_3_fillcell
 	$(call ECO_ROUND,trk_top,$(TOP_HOOKS),5_3_fillcell,5_4_eco)
-	cp $(TOP)/5_4_eco.odb $(TOP)/5_route.odb
-	cp $(TOP)/5_4_eco.sdc $(TOP)/5_route.sdc
+	$(call ECO_ROUND,trk_top,$(TOP_HOOKS) TRK_ECO_RESIZE_ONLY=1,5_4_eco,5_5_resize)
+	cp $(TOP)/5_5_resize.odb $(TOP)/5_route.odb
+	cp $(TOP)/5_5_resize.sdc $(TOP)/5_route.sdc
 
 $(TOP)/6_final.odb: $(TOP)/5_route.odb
 	$(call ORFS,trk_top) $(TOP_HOOKS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

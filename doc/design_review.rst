@@ -96,7 +96,10 @@ the same databases.
        it no slice strap stands over 0.172 and no TopVia2 array on a slice
        over 0.038 of 70% of the limit at 1.25 times the workload's current.
        The worst of the top's own grid is a single-cut TopVia2 of a tap
-       feed at 0.657.
+       feed at 0.657. Runs 11 and 12 drew no current at the slices, and run
+       13, the first with each slice's 54.98 mW, reads 7.92% on VDD and
+       5.22% on VSS, with 138 mA in the channel's VDD strap. The grid must be
+       redesigned (Power grid, section Vertical current in the top).
    * - R7
      - B_DOUT of the 2P 512x32 is timed only from B_CLK, so a core-speed
        BIST read of port B on a fabric-clocked B_CLK is never timed and shows

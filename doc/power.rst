@@ -219,13 +219,25 @@ current at 6.4 mV (VDD)      200.5 / 2.10             95.5 mA
 ============================ ======================== ==========
 
 Runs 10 to 12 were built with 120 um margins, which meet the 6.4 mV share
-up to 57 mA per slice. The slices drew less than that (57.6 mW, or 48 mA, in
-run 11), but the top read 0.96% and 0.97%, worst in the middle band's west
-end, 1,650 um from the taps on either edge. The band is fed from the north
-and the south through the same margins and channel straps that carry the
-slices' current, so the slice estimate above leaves out the band's own share
-of the vertical path. The margins are therefore 200 um from run 13, which
-meets the 6.4 mV share up to 95 mA per slice. Every 10 um added to the east
+up to 57 mA per slice. Their top IR runs read 0.96% and 0.97%, worst in the
+middle band's west end, 1,650 um from the taps on either edge, but they
+counted the top's own 29 mW only: no slice had a sign-off run with its power
+on the same GDS, and the solver drew nothing at the slices. The margins were
+widened to 200 um for run 13 on that reading, which meets the estimate's
+6.4 mV share up to 95 mA per slice.
+
+Run 13 is the first top IR run that counts each slice with the 54.98 mW of
+its own run (250 mW on VDD in all). It reads 7.92% on VDD (95.1 mV at the SW
+slice) and 5.22% on VSS (62.6 mV at the NW slice), against 0.8%. The whole
+grid sits 79 to 95 mV below the taps, so the loss lies between the taps and
+the vertical straps rather than in the slices' own regions. The largest
+currents are 138 mA in the channel's VDD strap just below the north rail and
+121 mA along the north rail from the NE slice's tap to it. The estimate
+above assumed that each slice is fed from its own margin, but the solver
+takes most of the vertical current through the 17 um channel straps, and the
+10 um rails carry each tap's current to them. The grid needs to be
+redesigned for about 210 mA a net, with wider rails and channel straps, and
+has not been. Every 10 um added to the east
 and west margins widens the die by 20 um and, for 1.25:1, heightens it by
 16 um.
 
@@ -257,8 +269,10 @@ figure                           from                                         ru
 SRAM currents                    kit datasheets, this chapter                 derived
 slice workload power             signoff power of trk_slice, workload run     57.6 mW (clock tree 29.7 mW)
 slice IR drop (0.8%)             signoff ir of the routed trk_slice           0.21% (2.58 mV), met
-top IR drop (0.8%)               signoff ir of the routed trk_top, fed at     0.96% VDD, 0.93% VSS, missed
-                                 the ten taps
+top IR drop (0.8%)               signoff ir of the routed trk_top, fed at     0.96% VDD, 0.93% VSS, missed,
+                                 the ten taps                                 without the slices' current;
+                                                                              run 13 with it: 7.92% VDD,
+                                                                              5.22% VSS
 current density, slice           own check on the slice's current files       worst 0.309 (Metal1 rail),
                                                                               SRAM pins 0.010, met
 current density, top             own check on the top's current files, with   worst 0.657 (a single-cut
@@ -270,9 +284,7 @@ SRAM bank current                signoff power, as the own check reads it     1.
 The slice's workload draws about 48 mA a net through its TopMetal1 straps,
 and an SRAM bank about 1.1 mA, far below the datasheet's 9.14 mA that the
 SRAM straps were sized for, so the SRAM grid keeps its margin either way.
-The top's drop is worst in the band's west end (x 547 to 778 um), the point
-farthest from the taps on both edges, where dump distribution and the clock
-tree's root buffers draw. The vertical TopMetal1 in the ring margins and the
-channel reaches the band only from the north and south, so the band needs
-straps of its own toward the west margin before the top can meet 0.8%.
-Run 12 read 0.97% and 0.94% on the rebuilt top.
+Runs 11 and 12 put the top's worst drop in the band's west end, but
+without the slices' current. With it (run 13) the drop is worst at the
+slices themselves and lies within 16 mV across the whole die, as Vertical
+current in the top describes.

@@ -520,14 +520,12 @@ update condition inverted                                channel status bit 2 of
 at 1 in result_taken                                     88 words never arrive
 =============================== ================ ======= ==================================
 
-The slice draw of the fourth pass (output folder
-``build/signoff/h_mut_slice``) caught 28 of the 30 over all modules, 2 of
-them by a hang, and 19 of the 20 in control logic, 1 by a hang. Five were
-proved equivalent and redrawn, and one (background stuck at 0) was set aside
-as a change of a RAM's idle pins and redrawn. Both bars are met. The
-mutant check itself still fails, only because the pending row for the
-slice's mutants no longer covers a failure and must be removed. The
-survivors change nothing that the specification lets a test see at the
+The slice draw with these tests (a mutants-only run before run 13) caught
+28 of the 30 over all modules, 2 of them by a hang, and 19 of the 20 in
+control logic, 1 by a hang. Five were proved equivalent and redrawn, and one
+(background stuck at 0) was set aside as a change of a RAM's idle pins and
+redrawn. Both bars are met, and the whole sign-off run of the slice in run
+13 passed its mutant check. The survivors change nothing that the specification lets a test see at the
 ports:
 
 =============================== ===========================================

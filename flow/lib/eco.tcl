@@ -16,6 +16,7 @@ report_tns -digits 3
 
 namespace eval ::trk {
   variable load_buffers 0
+  variable buffered [dict create]
 }
 
 # pins over their slew or capacitance limit at any corner
@@ -50,7 +51,8 @@ proc ::trk::larger_master {name} {
 }
 
 # Drivers of overloaded pins are upsized on the extracted parasitics, a
-# step at a time, for the given number of rounds.
+# step at a time, for the given number of rounds. A buffered net keeps its
+# old parasitics, so its pin is buffered once only.
 proc ::trk::upsize_overloaded {rounds} {
   set block [ord::get_db_block]
   for {set round 0} {$round < $rounds} {incr round} {
@@ -74,6 +76,9 @@ proc ::trk::upsize_overloaded {rounds} {
     }
     set changed 0
     foreach pin_name [dict keys $drivers] {
+      if {[dict exists $::trk::buffered $pin_name]} {
+        continue
+      }
       set name [file dirname $pin_name]
       set inst [$block findInst $name]
       if {$inst eq "NULL"} {
@@ -108,6 +113,7 @@ proc ::trk::upsize_overloaded {rounds} {
         [$buffer findITerm X] connect $loads
         $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
         $buffer setPlacementStatus PLACED
+        dict set ::trk::buffered $pin_name 1
         puts "trk: $pin_name buffered by [$buffer getName]"
       }
       incr changed
@@ -141,13 +147,17 @@ global_route -start_incremental
 # Routed wires came out up to 15% over the repair's estimate of new and
 # changed nets (the state sram's read data at 72 fF against 64), so the
 # repair keeps a margin on capacitance and slew.
-repair_design -cap_margin 20 -slew_margin 20
-source $::env(TRK_ROOT)/flow/lib/rebuffer_chains.tcl
-repair_timing_helper -setup
-if {[llength [::trk::remove_rebuffer_chains 3]]} {
-  repair_timing_helper -setup -skip_buffering
+# The second round only resizes, since a second timing repair stopped the
+# slice of run 12 (RSZ-0074).
+if {![info exists ::env(TRK_ECO_RESIZE_ONLY)]} {
+  repair_design -cap_margin 20 -slew_margin 20
+  source $::env(TRK_ROOT)/flow/lib/rebuffer_chains.tcl
+  repair_timing_helper -setup
+  if {[llength [::trk::remove_rebuffer_chains 3]]} {
+    repair_timing_helper -setup -skip_buffering
+  }
+  repair_timing_helper -hold
 }
-repair_timing_helper -hold
 
 # Routed nets that detour round the macros can exceed the capacitance or
 # slew limit while repair_design's placement estimate passes them (408 fF
