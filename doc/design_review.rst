@@ -115,15 +115,16 @@ the same databases.
        corner times port B of u_snap_1 from B_CLK through B_DOUT to the
        MBIST capture register at +0.048 ns; the own MBIST runs pass on the
        final slice netlist and on the final top netlist with the slices as
-       RTL
+       RTL. Run 13: the same path misses by 0.775 ns in mode mbist, and the
+       own MBIST run passes again on both final netlists (489 s)
    * - R8
      - The shift mode had no TAP clock, so every TAP register was unclocked
        and tap_tms, tap_tdi and tap_tdo had no delays in shift.
      - serious
      - tap_tck is defined at 40 ns in every mode, and the tap port budgets
        apply in every mode. The locked limits carry both.
-     - signoff run --early at both levels, and run 11 at both levels:
-       constrained, sdc and exceptions pass in mode shift
+     - signoff run --early at both levels, and runs 11 and 13 at both
+       levels: constrained, sdc and exceptions pass in mode shift
    * - R9
      - With the slice chosen by channel[5:4], a channel-ordered stream sends
        128 records in a row to slice 0, so the workload measures 32 cycles per
@@ -144,7 +145,8 @@ the same databases.
        worst SRAM supply pin segment at 0.010 and the worst Via4 array on a
        pin at 0.003 of 70% of the limit at 1.25 times the workload's
        current. The workload draws 1.08 mA in a bank, so at the datasheet's
-       9.14 mA the pins would stand near 0.085
+       9.14 mA the pins would stand near 0.085. Run 13: worst SRAM pin
+       segment 0.009, worst slice strap or via 0.238 (a Metal1 rail)
    * - R11
      - The meaning of the L5 carrier frequency word was undefined. If the
        block sent the total and the correlator bank added the aid, L5 would

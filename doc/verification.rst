@@ -341,28 +341,28 @@ Netlist and layout checks
 Besides signoff, the project runs checks of its own on each level's final
 netlist and routed database. ``make own-checks`` runs them all, and ``make
 signoff`` runs them after both signoff runs. The figures below are from the
-databases of run 11 and from its signoff output folders.
+databases of run 13 and from its signoff output folders.
 
 =================== ======================================== ====================================
-check               result on run 11                         shown to fail on
+check               result on run 13                         shown to fail on
 =================== ======================================== ====================================
 scan shift          slice: both chains (3,951 and 3,950      an SCD moved to another chain, SCE
-                    flops) shift a pattern unchanged, 639 s; tied low
+                    flops) shift a pattern unchanged, 460 s; tied low
                     top: all ten chains through the four
-                    slices (up to 3,951 flops), 3,497 s
+                    slices (up to 3,951 flops), 3,543 s
 reset, four-state   every control output known after its     a flop without reset on a control
-                    reset, dump_ready 262 cycles after the   output
-                    pin, 70 s
-MBIST               slice netlist 51 s, top netlist with     a tied BIST write enable, a tied
-                    slices as RTL 528 s, all 14 SRAMs        fail flag, crossed fail wires
-                    written and read on every BIST port
+                    reset, 79 s                              output
+MBIST               slice netlist 60 s, top netlist with     a tied BIST write enable, a tied
+                    slices as RTL, all 14 SRAMs written and  fail flag, crossed fail wires
+                    read on every BIST port, 489 s in all
 floorplan           pass at both levels, signal wires no     a TopMetal1 signal wire added to
                     higher than Metal5 (slice) and           the slice
                     TopMetal1 (top)
 clock report        pass, see below                          a missing SPEF, an unparsed report
 flat timing         FAIL, see below                          a missing SPEF, an unlinkable slice
-current density     pass at both levels, worst 0.309 (slice  an overdriven Metal5 segment, an
-                    Metal1 rail) and 0.657 (top TopVia2)     unknown layer, an unmatched segment
+current density     slice pass, worst 0.238 (Metal1 rail);   an overdriven Metal5 segment, an
+                    top FAIL, 73 segments over, worst 6.34   unknown layer, an unmatched segment
+                    (a single-cut TopVia2)
 =================== ======================================== ====================================
 
 Clock arrival at the slow corner, from the clock report (mean, in ns):
@@ -370,22 +370,28 @@ Clock arrival at the slow corner, from the clock report (mean, in ns):
 ====================================== ======== ======== ==========
 sinks                                  mean     spread   SRAM lead
 ====================================== ======== ======== ==========
-slice registers, slice alone           1.891    0.457    0.480 to 0.499
-top registers, top alone               3.960    0.485
-top snapshot SRAM A_CLK                4.143             -0.252 and -0.111
-clk_core registers, flat               3.451    1.159
+slice registers, slice alone           1.932    0.337
+top registers, top alone               4.453    0.883
+top snapshot SRAM clock pins           5.218             behind
+clk_core registers, flat               4.761    0.883
 ====================================== ======== ======== ==========
 
-Flat, the top's registers are clocked about 0.5 ns later than the slices',
-because the top's tree was balanced to the latency of the slice's timing
-view, and the snapshot SRAMs' A_CLK lags their capture registers.
+Flat, the slices' registers arrive at 4.659 to 4.850 ns, so the top's are
+now clocked 0.2 to 0.4 ns before them (0.5 ns after them in run 11). The
+snapshot SRAMs' clock pins lag their capture registers, which the tap of
+port A has since addressed (Runs 14 and 15).
 
 Flat timing links both final netlists with signoff's parasitics. At the
-slow corner in func and mbist the flat setup slack is -1.178 ns (the slice's
-own miss, once in every slice) and the worst path across a slice boundary is
--0.290 ns, from ``u_nco_merge.last_grant`` through nco_ready into
-``u_slice_3``'s output register. Hold is -0.083 ns at the slow corner and
--0.067 ns at the fast corner (34 endpoints) in every mode.
+slow corner in func the flat setup slack is -0.585 ns, the top's snapshot
+SRAM read path, and the worst path across a slice boundary is -0.244 ns,
+from ``u_nco_merge.last_grant`` into ``u_slice_1``'s output registers. Hold
+is -0.090 ns at one endpoint of the top. In shift and mbist the 8.333 ns
+bound on rst_core_n misses by 2.904 ns. With test_mode high the reset runs
+from the pin through the top and each slice's synchronizer bypass to every
+register, a path that the slice views, written with test_mode low, leave out
+of the top's own run. The first run of the check came before the top's
+sign-off report was written, so its comparison with that report was not
+made.
 
 MBIST on the netlists
 ~~~~~~~~~~~~~~~~~~~~~
@@ -460,7 +466,7 @@ top, mbist_fail of slices 1 and 2   plain run passes; fault run 0: MBIST status
 crossed                             0x52b5, expected 0x5555 (339 s)
 =================================== =============================================
 
-The final top netlist of run 11 passed the same run in 528 s, with the four
+The final top netlist of run 13 passed the same run, with the four
 stuck-bit runs as expected. The simulations have no delays, so the timing of the core-speed BIST reads is left to mbist-mode
 static timing. The fault model is a data bit held at 1 on the read data,
 which shows that the compare and the reporting work. It does not exercise
