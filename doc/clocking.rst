@@ -169,7 +169,11 @@ their capture registers. Each SRAM's A_CLK and A_BIST_CLK are moved to a net
 of their own before the tree is built, and after it that net is fed through
 one buffer from the tree net that arrives nearest to 0.4 ns ahead of the
 capture registers. In run 7 the lead is 0.35 to 0.41 ns at the slow corner
-and about 0.15 ns at the fast corner. This moves 0.4 ns of margin from the SRAM input
+and about 0.15 ns at the fast corner. The top's snapshot SRAMs have their
+port A clock tapped the same way since run 14 (0.43 ns at the slow corner).
+In run 13 they were still on the tree, which put A_CLK 0.73 to 0.94 ns
+behind their capture registers. Port B is clocked through the clock mux and
+is not tapped. This moves 0.4 ns of margin from the SRAM input
 paths, which are short, to the read path. The earlier SRAM clock also covers
 part of the SRAM input hold time, which reaches about 1.2 ns at the slow
 corner, and placed hold buffers cover the rest. The cell budget allows about
@@ -192,6 +196,13 @@ built, every gate whose registers arrive more than 60 ps before the free
 registers' mean gets clock buffers ahead of its clock pin, about 0.1 ns
 each, in up to three passes. The tree is also built without dummy loads,
 which had put 16 loads on one gated net against the kit's fanout limit of 8.
+
+At the top, clock wires longer than 250 um are buffered after the tree,
+since the fabric clock's registers lie up to a millimetre apart and a leaf
+wire of 800 um broke the 150 ps clock slew limit at the typical corner in
+run 12. The extra levels cleared the slew but spread the fabric clock's
+registers by 1.08 ns at the slow corner in run 13, beyond the 0.5 ns port
+skew bound.
 
 The gates of the channel control registers and of the prompt and noise
 averages are also open while the slice's reset is asserted. These registers

@@ -208,8 +208,10 @@ def signoff_figures(report_path, modes, corners):
         found = {}
         for mode in modes:
             for corner in corners:
-                setup = figures[f"setup_slack_{mode}_{corner}_ns"]
-                hold = figures.get(f"hold_slack_{mode}_{corner}_ns")
+                # signoff names its corners by the cells' library
+                name = CELL_VIEWS[corner].removeprefix("sg13g2_stdcell_")
+                setup = figures[f"setup_slack_{mode}_{name}_ns"]
+                hold = figures[f"hold_slack_{mode}_{name}_ns"]
                 found[mode, corner] = (float(setup), None if hold is None else float(hold))
     except (OSError, ValueError, KeyError, TypeError) as error:
         raise Failure(f"cannot read the top's slack figures from {report_path}: {error!r}")
