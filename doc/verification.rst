@@ -389,9 +389,10 @@ is -0.090 ns at one endpoint of the top. In shift and mbist the 8.333 ns
 bound on rst_core_n misses by 2.904 ns. With test_mode high the reset runs
 from the pin through the top and each slice's synchronizer bypass to every
 register, a path that the slice views, written with test_mode low, leave out
-of the top's own run. The first run of the check came before the top's
-sign-off report was written, so its comparison with that report was not
-made.
+of the top's own run. Signoff's own top run reads the same -0.585 ns in
+func, and -0.775 ns in mbist, where the flat run's worst is the reset bound.
+The check's first run in make signoff stopped on the names of those figures
+in the report, and the rerun after the fix gave the figures above.
 
 MBIST on the netlists
 ~~~~~~~~~~~~~~~~~~~~~

@@ -3,7 +3,7 @@ Runs
 
 Each run that decided something has a record beside this table.
 runs/signoff.csv holds the main figures of the last recorded sign-off run of
-each level, as ``signoff run --record`` writes them (run 12 for the slice). Timing is
+each level, as ``signoff run --record`` writes them (run 15 for the slice, run 13 for the top). Timing is
 at the slow corner with 5% derate and 3% setup uncertainty, and hold at the
 fast corner. Placed runs have ideal clocks and estimated parasitics, and no
 setup repair before the clock tree. Overflow is the global placer's final
@@ -37,6 +37,10 @@ after the first pass.
    11, "whole sign-off", trk_top, -0.110, -0.110, , 0, see record, 4117.44 x 3296.16 um die
    12, "whole sign-off", trk_slice, -1.221, -26.93, , 0, see record, rows 2.5 um from SRAM edges
    12, "layout and timing groups", trk_top, -0.359, -0.451, , 0, not run, short cleared
+   13, "whole sign-off, make signoff", trk_slice, -0.187, -2.076, 0.054, 0, clean, "60,914 cells, 54.98 mW"
+   13, "whole sign-off, make signoff", trk_top, -0.775, -31.46, -0.090, 0, "not finished, out of memory", "4279.68 x 3424.68 um die, IR 7.92%"
+   14, "timing groups, stopped in DRC", trk_slice, 0.054, 0, 0.054, 0, not run, corner parasitics in the ECO
+   15, "whole sign-off, SIGNOFF PASS", trk_slice, 0.054, 0, 0.054, 0, clean, second ECO round resizes one driver
 
 The records beside this table are titled by their runs: "Run 1: first
 synthesis of both levels", "Run 2: first placement of both levels", "Runs 3
@@ -45,5 +49,7 @@ placement with the reworked slice" (with the layout pictures of both placed
 levels), "Run 7: clock tree and routing of the slice", "Run 8: slice clock tree and
 global route, and the pilot input register", "Run 9: the slice routed, with a timing ECO on
 extracted parasitics" and "Run 10: top global route with the units' input
-cones guided" "Run 11: first whole sign-off run of both levels" and "Run 12: second pass
-with the fixes of run 11". Overflow from run 7 on is global route's.
+cones guided", "Run 11: first whole sign-off run of both levels", "Run 12:
+second pass with the fixes of run 11", "Run 13: third pass, make signoff as
+one command" and "Runs 14 and 15: slice timing on corner parasitics".
+Overflow from run 7 on is global route's.

@@ -1,16 +1,34 @@
 name,figure,value
+trk_slice,bench_aid_latency_cycles,17
 trk_slice,bench_bin_rotators,1
 trk_slice,bench_pilot_dump_cycles,15.989
-trk_slice,cell_area_um2,1.06713e+06
-trk_slice,core_area_um2,2.14406e+06
-trk_slice,die_area_um2,2.21079e+06
-trk_slice,excepted_endpoints,31632
+trk_slice,cell_area_um2,1.04961e+06
+trk_slice,core_area_um2,2.14527e+06
+trk_slice,die_area_um2,2.21202e+06
+trk_slice,excepted_endpoints,31820
 trk_slice,exceptions,6
-trk_slice,hold_slack_ns,0.04061
+trk_slice,hold_slack_ns,0.053513
 trk_slice,max_delays_ns,8.333
 trk_slice,period_ns,8.333
-trk_slice,power_mw,58.0377
-trk_slice,setup_slack_ns,-1.22106
-trk_slice,synth_cells,104416
-trk_slice,timed_endpoints,72849
-trk_slice,wire_length_um,3.05483e+06
+trk_slice,power_mw,54.9847
+trk_slice,setup_slack_ns,0.054446
+trk_slice,synth_cells,104704
+trk_slice,timed_endpoints,72847
+trk_slice,wire_length_um,3.09024e+06
+trk_top,bench_aid_latency_cycles,17
+trk_top,bench_bin_rotators,1
+trk_top,bench_pilot_dump_cycles,15.989
+trk_top,cell_area_um2,309404
+trk_top,core_area_um2,1.30509e+07
+trk_top,die_area_um2,1.46565e+07
+trk_top,excepted_endpoints,10790
+trk_top,exceptions,14
+trk_top,hold_slack_ns,-0.09042
+trk_top,max_delays_ns,8.333
+trk_top,period_ns,8.333
+trk_top,pilot_throughput,15.989
+trk_top,power_mw,250.076
+trk_top,setup_slack_ns,-0.774692
+trk_top,synth_cells,11937
+trk_top,timed_endpoints,23736
+trk_top,wire_length_um,2.25752e+06
