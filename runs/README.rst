@@ -41,6 +41,7 @@ after the first pass.
    13, "whole sign-off, make signoff", trk_top, -0.775, -31.46, -0.090, 0, "not finished, out of memory", "4279.68 x 3424.68 um die, IR 7.92%"
    14, "timing groups, stopped in DRC", trk_slice, 0.054, 0, 0.054, 0, not run, corner parasitics in the ECO
    15, "whole sign-off, SIGNOFF PASS", trk_slice, 0.054, 0, 0.054, 0, clean, second ECO round resizes one driver
+   16, "LVS, levels, macros", trk_top, , , , , not run, run 13 top with run 15 slice GDS: clean
 
 The records beside this table are titled by their runs: "Run 1: first
 synthesis of both levels", "Run 2: first placement of both levels", "Runs 3
@@ -51,5 +52,5 @@ global route, and the pilot input register", "Run 9: the slice routed, with a ti
 extracted parasitics" and "Run 10: top global route with the units' input
 cones guided", "Run 11: first whole sign-off run of both levels", "Run 12:
 second pass with the fixes of run 11", "Run 13: third pass, make signoff as
-one command" and "Runs 14 and 15: slice timing on corner parasitics".
+one command" and "Runs 14 to 16: slice timing on corner parasitics".
 Overflow from run 7 on is global route's.

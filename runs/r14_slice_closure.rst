@@ -1,5 +1,5 @@
-Runs 14 and 15: slice timing on corner parasitics
-=================================================
+Runs 14 to 16: slice timing on corner parasitics
+================================================
 
 Run 13's slice read +0.057 ns on the flow's extraction and -0.187 ns at
 signoff. The flow's SPEF was nominal, and signoff reads the slow corner with
@@ -60,3 +60,16 @@ capture registers, as in the slice. The lead came out at 0.43 ns at the slow
 corner (0.73 to 0.94 ns behind in run 13). That top has no sign-off run. The
 flow's last repair ended at -0.362 ns on port B's MBIST capture registers,
 which the mbist mode times from clk_core through the port B clock mux.
+
+Run 16 merged run 15's slice GDS into run 13's top layout (the slice's
+abstract is the same file in both runs) and ran the top's LVS, level and
+macro checks on it (``--only``, with the slice's run 15 report named). All
+passed, and each check failed only on the run 13 pending row that no longer
+had anything under it; those rows have been removed::
+
+   PASS  macros       11 of 11 items passed
+   FAIL  lvs          11 of 12 items passed
+           fail pending/inside/trk_slice: nothing fails under the pending row ...
+   FAIL  levels       1 of 2 items passed
+           fail pending/trk_slice: nothing fails under the pending row ...
+

@@ -62,7 +62,7 @@ stand there under keys without a colon.
 | flat timing, both levels linked | not negative | setup -0.585 ns (the top's snapshot SRAM path), -0.244 ns across the slice boundary, hold -0.090 ns; -2.904 ns on rst_core_n's bound in shift and mbist | own flat timing on run 13, 33233a8 |
 | DRC, trk_top (main rules) | clean | not judged: the back-end deck ran out of memory, and no earlier run finished the top's DRC | run 13, 73d85c3 |
 | routing, antenna, trk_top | clean | clean | run 13, 73d85c3 |
-| LVS, trk_top | clean | not judged inside the slices, whose run 13 verdict was FAIL | run 13, 73d85c3 |
+| LVS and level check, trk_top | clean | clean on run 13's top with run 15's slice GDS merged in (run 16); run 13 alone did not accept the slices, whose run 13 verdict was FAIL | run 16, 07e5bee |
 | static IR drop, trk_top | 0.8% | 7.92% VDD, 5.22% VSS, the first run that draws the slices' current (0.96% and 0.97% in runs 11 and 12 without it) | run 13, 73d85c3 |
 | current density | 70% of the LEF limit at 1.25x | slice: worst 0.238 of it, SRAM pins 0.009; top: 73 segments over, worst 6.34 times (a single-cut TopVia2 at the channel strap) | own check on run 13, 73d85c3 |
 | power, trk_slice workload | | 54.98 mW | runs 13 (73d85c3) and 15 (93b826a) |
@@ -83,7 +83,9 @@ run by hand in build folders of their own from run 13's filled route, and
 the final stage, the views and the sign-off run from make and signoff; the
 Makefile now holds both rounds. The top was rebuilt from its clock tree on
 run 14's slice views with the snapshot SRAMs' port A clock tapped ahead of
-its capture registers, and has no sign-off run.
+its capture registers, and has no sign-off run. Run 16 merged run 15's slice
+GDS into run 13's top layout and passed the top's LVS, level and macro
+checks.
 
 The slice is about three times its estimate. Its arithmetic (the rotator's
 four products, the arctangent, the 48-bit loop filters and the aiding
