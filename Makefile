@@ -30,7 +30,12 @@ $(STAMPS)/%.sha1: FORCE
 	@{ echo $(patsubst $(CURDIR)/%,%,$(sort $($*))); cat $(sort $($*)); } | sha1sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-SLICE_SYNTH = $(RTL) sdc/trk_slice.sdc flow/trk_slice/config.mk flow/lib/common.mk
+# the slice's own modules; the top's do not change the slice
+SLICE_MODULES = trk_pkg trk_slice trk_slice_in trk_wipe trk_binrot trk_cohacc trk_disc trk_loop \
+  trk_aid trk_slice_out trk_slice_cfg trk_slice_bist trk_mbist_engine trk_reset_sync \
+  trk_clock_gate trk_sram_512x64 trk_sram_256x32
+SLICE_RTL = $(filter $(addprefix %/,$(addsuffix .sv,$(SLICE_MODULES))),$(RTL))
+SLICE_SYNTH = $(SLICE_RTL) sdc/trk_slice.sdc flow/trk_slice/config.mk flow/lib/common.mk
 SLICE_FLOORPLAN = $(FLOW_LIB) flow/trk_slice/outline.tcl flow/trk_slice/floorplan.tcl \
   flow/trk_slice/pdn.tcl
 SLICE_GP = flow/trk_slice/pins.tcl flow/trk_slice/scan.tcl
@@ -40,8 +45,7 @@ SLICE_GRT = flow/lib/port_diodes.tcl
 SLICE_ROUTE = flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/rebuffer_chains.tcl
 TOP_SYNTH = $(RTL) sdc/trk_top.sdc flow/trk_top/config.mk flow/lib/common.mk
 TOP_FLOORPLAN = $(FLOW_LIB) flow/trk_top/outline.tcl flow/trk_top/floorplan.tcl \
-  flow/trk_top/pdn.tcl flow/trk_top/taps.tcl flow/trk_top/fastroute.tcl flow/trk_top/plan.tcl \
-  flow/trk_top/margins.tcl
+  flow/trk_top/pdn.tcl flow/trk_top/grid.tcl flow/trk_top/fastroute.tcl flow/trk_top/plan.tcl
 TOP_GP = flow/trk_top/pins.tcl flow/trk_top/scan.tcl
 TOP_PLACE = flow/trk_top/release_guide.tcl
 TOP_CTS = flow/trk_top/post_cts.tcl flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/sram_clock.tcl flow/lib/report_clock.tcl \
@@ -82,12 +86,10 @@ $(SLICE)/3_place.odb: $(SLICE)/3_3_place_gp.odb
 # timing views of the routed slice, one corner a session: with several
 # corners loaded the fast view gets the slow clock-to-output. The views are
 # written without the port drivers, which write_timing_model would count
-# into every arc.
-# They are also written with test_mode low. Its only use in the slice is the
-# reset synchronizer's bypass, whose path from rst_core_n to every register
-# (3.15 ns of setup in run 12's view) is static in the test modes, where the
-# tester holds the reset while clocks run.
-VIEW_SDC = { sed '/^set_driving_cell/d' $(1) && echo 'set_case_analysis 0 [get_ports test_mode]'; }
+# into every arc. test_mode is left free, so that the views carry the arcs
+# of the reset synchronizer's test-mode bypass from rst_core_n to every
+# register, which the top times in shift and mbist.
+VIEW_SDC = sed '/^set_driving_cell/d' $(1)
 # Each corner's view is written from that corner's parasitics.
 $(SLICE)/trk_slice.lef: $(SLICE)/6_final.odb
 	cp $(SLICE)/6_final.odb $(SLICE)/6_views.odb

@@ -16,6 +16,8 @@ module trk_nco_merge
 
   logic [NumSlices-1:0]                            merge_valid;
   logic [NumSlices-1:0][SliceNcoWidth-1:0]         merge_data;
+  logic [NumSlices-1:0]                            spare_valid;
+  logic [NumSlices-1:0][SliceNcoWidth-1:0]         spare_data;
   logic [NumSlices-1:0]                            request;
   logic [NumSlices-1:0]                            grant;
   logic [1:0]                                      grant_index;
@@ -66,28 +68,38 @@ module trk_nco_merge
     end
   end
 
-  // merge registers
+  // Merge registers, two a slice. Ready to a slice comes from the spare
+  // register's valid alone, so that no merge decision reaches the slice's
+  // output register in the same cycle.
   for (genvar s = 0; s < NumSlices; s++) begin : g_merge
     logic load;
+    logic drain;
 
-    assign slice_nco_ready[s] = enable_q && (!merge_valid[s] || (grant[s] && take));
+    assign slice_nco_ready[s] = enable_q && !spare_valid[s];
     assign load = slice_nco_valid[s] && slice_nco_ready[s];
+    assign drain = grant[s] && take;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         merge_valid[s] <= 1'b0;
-      end else if (load) begin
-        merge_valid[s] <= 1'b1;
-      end else if (grant[s] && take) begin
-        merge_valid[s] <= 1'b0;
+        spare_valid[s] <= 1'b0;
+      end else begin
+        merge_valid[s] <= spare_valid[s] || load || (merge_valid[s] && !drain);
+        spare_valid[s] <= merge_valid[s] && (drain ? spare_valid[s] && load : spare_valid[s] || load);
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         merge_data[s] <= '0;
-      end else if (load) begin
-        merge_data[s] <= slice_nco_data[s];
+        spare_data[s] <= '0;
+      end else begin
+        if (drain || !merge_valid[s]) begin
+          merge_data[s] <= spare_valid[s] ? spare_data[s] : slice_nco_data[s];
+        end
+        if (load && merge_valid[s] && !(drain && !spare_valid[s])) begin
+          spare_data[s] <= slice_nco_data[s];
+        end
       end
     end
   end

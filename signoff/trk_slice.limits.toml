@@ -1,7 +1,8 @@
 # trk_slice: the tracker slice partition, placed four times in trk_top
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 34000                    # ceiling: twice the 17,000-cell estimate
+cells = 100000                   # ceiling: twice the corrected estimate of 50,000 logic cells
+                                 # (first estimate 17,000; area-mapped synthesis with NumBinRot = 1)
 
 [limits]
 ir_drop_pct = 0.8                # slice share of 2% at 1.25x peak power (1.6% at 1x), fed at its pins
@@ -24,3 +25,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0                 # scan shift, 25 MHz
 uncertainty_ns = [0.05, 1.2]
+
+# slice outline, fixed at RTL freeze: 1719.68 x 1286.30 um (52% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 2212100

@@ -1,7 +1,5 @@
 # outline rules shared by both levels, in um
 namespace eval ::trk {
-  variable ring 30.0
-  variable channel 40.0
   variable east_band 400.0
   variable keepout 400.0
   variable aspect 1.25

@@ -4,11 +4,10 @@ SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 include $(dir $(lastword $(MAKEFILE_LIST)))../lib/common.mk
 export SDC_FILE = $(TRK_ROOT)/sdc/trk_slice.sdc
 
-# floorplan, with the outline derived from the synthesized area
+# floorplan, with the outline fixed at RTL freeze
 export PRE_FLOORPLAN_TCL = $(TRK_ROOT)/flow/trk_slice/outline.tcl
 export POST_FLOORPLAN_TCL = $(TRK_ROOT)/flow/trk_slice/floorplan.tcl
 export PDN_TCL = $(TRK_ROOT)/flow/trk_slice/pdn.tcl
-export TRK_UTILIZATION = 0.52
 export TRK_MARGIN = 10
 
 # signals stay on Metal1 to Metal5, pins on Metal3 and Metal4

@@ -20,7 +20,7 @@ BLACKBOX_LIBS = $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32
 export PRE_FLOORPLAN_TCL = $(TRK_ROOT)/flow/trk_top/outline.tcl
 export POST_FLOORPLAN_TCL = $(TRK_ROOT)/flow/trk_top/floorplan.tcl
 export PDN_TCL = $(TRK_ROOT)/flow/trk_top/pdn.tcl
-export POST_PDN_TCL = $(TRK_ROOT)/flow/trk_top/taps.tcl
+export POST_PDN_TCL = $(TRK_ROOT)/flow/trk_top/grid.tcl
 
 # signals up to TopMetal1; TopMetal2 carries only the grid
 export MIN_ROUTING_LAYER = Metal2

@@ -1,4 +1,4 @@
-source $::env(TRK_ROOT)/flow/lib/plan.tcl
+source $::env(TRK_ROOT)/flow/trk_top/plan.tcl
 source $::env(TRK_ROOT)/flow/lib/scan_replace.tcl
 
 lassign [::trk::die_box] die_x1 die_y1 die_x2 die_y2

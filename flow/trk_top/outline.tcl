@@ -13,9 +13,9 @@ set width [::trk::snap $width $::trk::site_width]
 set height [::trk::snap [expr {$width / $::trk::aspect}] $::trk::row_height]
 set band [expr {$height - 2.0 * $slice_height - 2.0 * $ring}]
 set snap [[ord::get_db] findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
-set needed [expr {2.0 * [::trk::um [$snap getHeight]] + $::trk::macro_channel}]
+set needed [expr {max($::trk::band, 2.0 * [::trk::um [$snap getHeight]] + $::trk::macro_channel)}]
 if {$band < $needed} {
-  error "trk: middle band $band um cannot hold the snapshot srams ($needed um)"
+  error "trk: middle band $band um is below the $needed um that it needs"
 }
 
 set ::env(DIE_AREA) "0 0 $width $height"

@@ -1,7 +1,21 @@
 source $::env(TRK_ROOT)/flow/lib/plan.tcl
 
-# The east and west ring margins carry the vertical supply current of the
-# west slices and of the south east slice, and are sized in the grid plan.
+# Sizes of the top's outline and grid, derived in the grid plan. The
+# channel puts the east column's supply straps on the west column's pitch.
+# With the north and south margins and the band chosen, the 1.25:1 outline
+# gives the east and west margins.
 namespace eval ::trk {
-  variable margin 200.0
+  variable ring 100.0
+  variable margin 203.52
+  variable channel 19.12
+  variable strap_width 20.0
+  variable band_strap_width 4.0
+  variable outer_rail 50.0
+  variable landing 20.0
+  variable rail_gap 5.0
+  variable edge 4.0
+  variable tap_width 40.0
+  variable tap_depth 30.0
+  variable strap_cut_step 5.88
+  variable cut_pitch 1.96
 }
