@@ -48,7 +48,7 @@ TOP_FLOORPLAN = $(FLOW_LIB) flow/trk_top/outline.tcl flow/trk_top/floorplan.tcl 
   flow/trk_top/pdn.tcl flow/trk_top/grid.tcl flow/trk_top/fastroute.tcl flow/trk_top/plan.tcl
 TOP_GP = flow/trk_top/pins.tcl flow/trk_top/scan.tcl
 TOP_PLACE = flow/trk_top/release_guide.tcl
-TOP_CTS = flow/trk_top/post_cts.tcl flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/sram_clock.tcl flow/lib/report_clock.tcl \
+TOP_CTS = flow/trk_top/post_cts.tcl flow/trk_top/pre_cts.tcl flow/trk_top/reset_tree.tcl flow/trk_top/port_b_clock.tcl flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/sram_clock.tcl flow/lib/report_clock.tcl \
   flow/lib/balance_gates.tcl flow/lib/rebuffer_chains.tcl
 TOP_GRT = flow/trk_top/slice_diodes.tcl flow/lib/port_diodes.tcl
 TOP_ROUTE = flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/rebuffer_chains.tcl
@@ -205,7 +205,64 @@ early-slice: $(SLICE)/3_3_place_gp.odb
 early-top: $(EARLY_TOP)/1_synth.odb
 	$(SIGNOFF) signoff/trk_top.toml --early $(EARLY_TOP)/1_2_yosys.v
 
-ci: test mutants check-slice early-slice early-top
+# continuous integration
+# The parts run side by side and each runs to its end, even when another
+# fails. Their thread counts add up to the 15 cores of the CI machine. The
+# mutants take 8 throughout and the slice's flow 4, which its early run,
+# the top's early run and the flow checks then share as 4, 2 and 1. A part
+# writes all that it prints to its own log under build/ci, and the log is
+# printed when the part fails.
+CI_BUILD := build/ci
+CI_PARTS := ci-pytest ci-bench-slice ci-bench-top ci-mutants ci-flow ci-check-slice \
+  ci-early-slice ci-early-top
+
+.PHONY: $(CI_PARTS)
+
+ci:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -O -j $(words $(CI_PARTS)) $(CI_PARTS); status=$$?; \
+	echo "ci $$( [ $$status = 0 ] && echo passed || echo FAILED ) after $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+$(CI_PARTS):
+	@mkdir -p $(CI_BUILD); start=$$(date +%s); \
+	if ( $(CI_COMMAND) ) > $(CI_BUILD)/$@.log 2>&1; then \
+	  echo "$@ passed after $$(( $$(date +%s) - start )) s"; tail -n 1 $(CI_BUILD)/$@.log | sed 's/^/  /'; \
+	else \
+	  status=$$?; cat $(CI_BUILD)/$@.log; \
+	  echo "$@ FAILED with exit $$status after $$(( $$(date +%s) - start )) s, log in $(CI_BUILD)/$@.log"; \
+	  exit 1; \
+	fi
+
+ci-pytest: private CI_COMMAND = python3 -m pytest -q tests
+
+ci-bench-slice: private CI_COMMAND = signoff run -j 1 signoff/trk_slice.toml --only lock,design,bench \
+  --out $(CI_BUILD)/bench_slice
+
+ci-bench-top: private CI_COMMAND = signoff run -j 1 signoff/trk_top.toml --only lock,design,bench \
+  --out $(CI_BUILD)/bench_top
+
+ci-mutants: private CI_COMMAND = signoff run -j 8 signoff/trk_top.toml --only mutants \
+  --out $(CI_BUILD)/mutants_top
+
+# The flow's stage targets have no order among themselves, so its makes run
+# with -j1, and with -S so that a failed stage stops the rest. After the
+# slice's global placement the stamps are given as old files (-o), so that
+# two makes never rewrite one stamp at the same time.
+CI_FLOW = $(MAKE) --no-print-directory -S -j1 NUM_CORES=$(1)
+CI_PLACED = $(call CI_FLOW,$(1)) $(foreach stamp,SLICE_SYNTH SLICE_FLOORPLAN SLICE_GP,-o $(call STAMP,$(stamp)))
+
+ci-flow: private CI_COMMAND = $(call CI_FLOW,4) slice-gp
+
+ci-check-slice ci-early-slice ci-early-top: ci-flow
+
+ci-check-slice: private CI_COMMAND = $(call CI_PLACED,1) check-slice
+
+ci-early-slice: private CI_COMMAND = signoff run -j 4 signoff/trk_slice.toml \
+  --early $(SLICE)/3_3_place_gp.odb --out $(CI_BUILD)/early_slice
+
+ci-early-top: private CI_COMMAND = $(call CI_PLACED,2) $(EARLY_TOP)/1_synth.odb && \
+  signoff run -j 2 signoff/trk_top.toml --early $(EARLY_TOP)/1_2_yosys.v --out $(CI_BUILD)/early_top
 
 # clock tree and routing of trk_slice
 # Repair at global route reads setup about 0.6 ns too pessimistic and takes
@@ -269,7 +326,7 @@ $(SLICE)/6_final.odb: $(SLICE)/5_route.odb
 # through the overflow, with fewer rounds, so that the top reaches a GDS;
 # the overflow and the router's violations are counted in the run record.
 TOP_HOOKS = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/trk_top/slice_diodes.tcl SKIP_INCREMENTAL_REPAIR=1 \
-  PRE_CTS_TCL=$(CURDIR)/flow/lib/pre_cts.tcl \
+  PRE_CTS_TCL=$(CURDIR)/flow/trk_top/pre_cts.tcl \
   CTS_ARGS="$(CTS_ARGS)" \
   GLOBAL_ROUTE_ARGS="-congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose" \
   DETAILED_ROUTE_END_ITERATION=20 \
@@ -301,8 +358,10 @@ $(TOP)/6_final.odb: $(TOP)/5_route.odb
 
 # Sign-off of both levels and the own checks, each run even when an earlier
 # one fails; the target fails at the end if any did. The slice's run goes
-# alongside the top's flow, and the netlist simulations alongside the top's
-# run, which needs the slice's.
+# alongside the top's flow, and the netlist simulations alongside the
+# slice's run once the top is built. The top's run comes last and alone,
+# because each of its DRC decks' KLayout takes about 15 GB (run 13's was
+# stopped by the out-of-memory killer beside other runs).
 .PHONY: signoff own-checks own-sims own-post
 signoff: $(SLICE)/trk_slice.lef
 	mkdir -p $(OWN); status=0; \
@@ -310,9 +369,9 @@ signoff: $(SLICE)/trk_slice.lef
 	$(MAKE) --no-print-directory top-final || status=1; \
 	$(MAKE) --no-print-directory own-sims > $(OWN)/sims.log 2>&1 & sims=$$!; \
 	wait $$slice || status=1; cat $(OWN)/signoff_slice.log; \
+	wait $$sims || status=1; cat $(OWN)/sims.log; \
 	$(SIGNOFF) signoff/trk_top.toml --record || status=1; \
 	$(MAKE) --no-print-directory own-post || status=1; \
-	wait $$sims || status=1; cat $(OWN)/sims.log; \
 	exit $$status
 
 # the project's own checks on both levels' final netlists, layouts and
@@ -341,3 +400,5 @@ own-post:
 	  $(CHECK) scripts/check_floorplan.py trk_slice $(SLICE)/6_final.odb || status=1; \
 	TRK_ROUTED=1 $(CHECK) scripts/check_floorplan.py trk_top $(TOP)/6_final.odb || status=1; \
 	exit $$status
+
+include flow/handoff.mk

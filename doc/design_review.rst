@@ -5,14 +5,18 @@ The plan was reviewed before design work by reading it against the
 requirements and recomputing its budgets. Each finding below was shown with a
 concrete failing case. Findings R1 to R10 came from the first reading. R11 to
 R14 came from a second reading and were settled in the specification and the
-interface specification before any RTL was written.
+interface specification before any RTL was written. R15 to R19 came from the
+review of the revised top grid, which recomputed its budgets and solved a
+resistor network of its straps, rails and taps from the plan's figures.
 
 The last column names the testbench run or the signoff run that shows the
 fix. Every testbench run named here passes on the RTL (commit 22e9ad3 and
 later). Both levels have been routed and put through a whole signoff run (run 11,
 whose top DRC, LVS and RTL proof had not ended when it was recorded), and
 the physical rows name its figures and those of the project's own checks on
-the same databases.
+the same databases. The rows of the revised top grid (R6, R15 to R19) name
+the grid network at run 17's geometry, and run 17's routed figures are
+still to come.
 
 .. list-table::
    :header-rows: 1
@@ -81,25 +85,27 @@ the same databases.
    * - R6
      - A vertical VDD strap on TopMetal2 from a north tap crosses about 14
        horizontal VSS straps over the NW slice. With taps of both nets on
-       both edges, one layer cannot join all taps of a net.
+       both edges, one layer cannot join all taps of a net. The first fix
+       ran TopMetal2 horizontally over the slices and all vertical current
+       on TopMetal1 in the top's own regions, so each tap's current ran
+       sideways along a 10 um edge rail to a few straps. Run 13, the first
+       with the slices' current, read 7.92% on VDD and 5.22% on VSS against
+       0.8%.
      - serious
-     - Over the slices TopMetal2 runs horizontally only, nets alternating.
-       Vertical current runs in the top's own regions, on TopMetal1 and, in
-       the east and west ring margins, on TopMetal2 for one net. Tap
-       connections never cross the other net on one layer. The slices'
-       TopMetal1 is not counted in the top's IR, and its through-current is
-       bounded for the slices' current density.
-     - run 11: the top's static drop fed at the ten taps is 0.96% on VDD
-       and 0.93% on VSS against the top's 0.8%, which is a miss. The own
-       current-density check on the routed top passes: it bounds the
-       through-current in the slices' TopMetal1 at 0.60 mA a strap, and with
-       it no slice strap stands over 0.172 and no TopVia2 array on a slice
-       over 0.038 of 70% of the limit at 1.25 times the workload's current.
-       The worst of the top's own grid is a single-cut TopVia2 of a tap
-       feed at 0.657. Runs 11 and 12 drew no current at the slices, and run
-       13, the first with each slice's 54.98 mW, reads 7.92% on VDD and
-       5.22% on VSS, with 138 mA in the channel's VDD strap. The grid must be
-       redesigned (Power grid, section Vertical current in the top).
+     - TopMetal2 runs vertically only, over the whole die, with 56 straps of
+       each net on the slices' 75.6 um pin pitch. Each strap joins the slice
+       or band TopMetal1 strap of its own net under it, and the 19.12 um
+       channel puts both slice columns on the one pattern. Sideways current
+       runs only in the north and south rails, one net's on TopMetal2 at the
+       die edge and the other's on TopMetal1 under it, and the inner net's
+       taps sit in notches of the outer rail. VDD and VSS never cross on one
+       layer (Power grid, section Top grid).
+     - grid network at run 17's geometry: 4.52 mV (0.377%) on VDD and
+       4.04 mV (0.336%) on VSS against the top's 9.6 mV (Power grid,
+       section Top grid network). Signoff's ir and the own current-density
+       check with the through-current bound, on run 17's routed top, are
+       still to come. On the first grid, run 11 read 0.96% and 0.93%
+       without the slices' current and run 13 7.92% and 5.22% with it
    * - R7
      - B_DOUT of the 2P 512x32 is timed only from B_CLK, so a core-speed
        BIST read of port B on a fabric-clocked B_CLK is never timed and shows
@@ -187,3 +193,69 @@ the same databases.
      - ahb_hreadyout is low from the assertion of rst_fab_n until the cycle
        after its synchronizer releases.
      - ahb (accesses timed from the reset pin)
+   * - R15
+     - The plan's 52 mA a tap at 1.25 times assumed five equal taps. Each
+       net has three taps on one edge and two on the other, and a tap on the
+       two-tap edge carries about 65 mA at 1.25 times, which puts a 4.7 um
+       TopMetal2 stub at 86% of the LEF limit and eight TopVia2 cuts at 81%.
+     - serious
+     - Every tap pad and drop is checked at the current of the busiest tap
+       of a solved network, not at an equal fifth. The pads are 40 x 30 um,
+       and each inner-net tap drops through 260 TopVia2 cuts. The busiest
+       tap (N3) carries 61.9 mA at 1.25 times.
+     - grid network: worst pad 10.6% and worst tap drop 2.2% of the LEF
+       limit at 1.25 times, with the table of tap currents (Power grid,
+       section Top grid network). The own current-density check on run
+       17's routed top is still to come.
+   * - R16
+     - A tap of the inner rail's net drops to TopMetal1 under the outer
+       rail, so its whole current spreads on TopMetal1, which the plan held
+       to TopMetal2's limit. At 52 mA a 4.7 um stub carries 11.06 mA/um
+       against TopMetal1's 10.5.
+     - serious
+     - The TopMetal1 under an inner-net tap is the 75 um inner rail, and it
+       is held to TopMetal1's own limit of 15 mA/um (10.5 mA/um at 70%).
+     - as R15: TopMetal1 under a tap at 1.69 mA/um at 1.25 times (11.3% of
+       the LEF limit, under S4)
+   * - R17
+     - The plan's rail drop took taps 430 um apart, but one net's taps on an
+       edge are 1,552 to 1,712 um apart and the south rails run 1,164 um
+       past their outer taps. That end run alone drops 7.6 mV on a 50 um
+       TopMetal1 rail, an 18 um stub of 4.7 um TopMetal1 drops 3.35 mV more,
+       and a solved network with a 10 um outer rail read 10.5 mV against
+       9.6 mV.
+     - serious
+     - The rails, drops and tap pads are sized from a solved network that
+       includes them. The outer rail is 50 um of TopMetal2 and the inner
+       rail 75 um of TopMetal1 under it, the outer one notched around the
+       other net's taps.
+     - grid network: 4.52 mV on VDD, 2.37 mV of it in the rails, and
+       11.69 mV with a 10 um outer rail, which fails. Signoff's ir on run
+       17's routed top with each slice's workload current, at most 0.8% a
+       net, is still to come.
+   * - R18
+     - The plan let the east and west margins shrink while the north and
+       south margins grew. With the slices and a band of at least 520 um
+       fixed, the 1.25:1 outline ties the east and west margin to about 1.25
+       times the north and south margin less 7 um (with a 40 um channel),
+       so 30 um east and west margins would leave under 30 um for the
+       rails.
+     - minor
+     - The margins are derived from the outline (Floorplan, section Top
+       size). The north and south margins are 100 um (102.06 um on the
+       rows) for 79 um of rails, the band is about 640 um, and the east and
+       west margins come out at 203.52 um. The die is 4,265.76 x 3,413.34 um.
+     - run 17's floorplan (1.2497, channel 19.12 um), and the floorplan
+       check on run 17's top, still to come
+   * - R19
+     - The plan fed the straps over the keep-out from the south TopMetal2
+       rail and from the north. The south TopMetal2 rail carries one net
+       only, and the other net's TopMetal1 rail stops at the keep-out, so
+       that net's straps there are fed from the north alone over about
+       3 mm.
+     - minor
+     - The five VDD straps east of the south VDD rail's end have no south
+       drop, and the grid network models them fed from the north alone.
+       Their load is the east band north of the keep-out. The worst VDD
+       node lies west of the keep-out.
+     - as R17

@@ -125,42 +125,78 @@ markers.
 Top size
 --------
 
-The die width is the two slice columns, the 40 um channel between them, the
-400 um east band and the 200 um east and west ring margins. The ring margins
-carry the vertical supply current of the slices and of the middle band and
-are sized in Power grid, section Vertical current in the top. The height is
-set for 1.25:1 and rounded up to whole rows, and the middle band takes what
-is left of it.
+The die width is the two slice columns, the channel between them, the
+400 um east band and the east and west ring margins. Its height is the two
+slice rows, the middle band and the north and south ring margins, and the
+outline is 1.25:1.
+
+The channel is 19.12 um. The east column then starts 1,738.80 um east of
+the west column, which is 23 times the slices' 75.6 um strap pitch, so one
+set of TopMetal2 straps lands on the supply pins of both columns (Power
+grid, section Top grid). The next width that does so is 94.72 um, over the
+40 um that a plain channel may have.
+
+The north and south ring margins hold the grid's edge rails, which reach
+79 um in from the die edge, and the grid network keeps 5 um more to the
+core, so they need at least 84 um. They are set to 100 um. The middle band
+needs at least 520 um for the two stacked snapshot SRAMs and the 80 um of
+rows between their pin edges. With the slice die s_w x s_h
+(1,719.68 x 1,286.30 um), the channel c, the east band e, the band b, the
+north and south margin r_ns and the east and west margin r_ew, the outline
+gives
+
+::
+
+   2 s_w + c + e + 2 r_ew = 1.25 (2 s_h + b + 2 r_ns)
+
+   r_ew = 1.25 r_ns + 0.625 b + 1.25 s_h - s_w - (c + e) / 2
+        = 1.25 r_ns + 0.625 b - 321.365 um
+
+With the slices, the channel and the east band fixed, the east and west
+margins follow from the other two. The band is set to about 640 um rather
+than its 520 um minimum. The top routes no signal over a slice, so the
+band's height is the horizontal routing capacity between dump distribution,
+the NCO merge and the four slices, which limited global route at the band's
+west end in the early top runs. Runs 10 to 12 routed the top without
+overflow on a 663.08 um band. With r_ns = 100 um and b = 640 um the relation
+gives r_ew = 203.64 um, which is taken down to 424 sites, 203.52 um. At the
+520 um minimum it would give 128.64 um.
+
+The floorplan step builds the outline from the east and west margins and
+rounds each size to the site and row grid:
 
 =============================== ========================================= ==========
 dimension                       from                                      um
 =============================== ========================================= ==========
-die width                       200 + 2 x 1,719.68 + 40 + 400 + 200,      4,279.68
-                                up to 8,916 sites
-die height                      4,279.68 / 1.25 = 3,423.74, up to 906     3,424.68
+die width                       2 x 1,719.68 + 19.12 + 400 + 2 x 203.52   4,265.76
+                                = 4,265.52, up to 8,887 sites
+die height                      4,265.76 / 1.25 = 3,412.61, up to 903     3,413.34
                                 rows
-north and south ring margins    8 rows                                    30.24
-middle band height              3,424.68 - 2 x 30.24 - 2 x 1,286.30       791.60
-outline ratio                   4,279.68 / 3,424.68                       1.2497
+north and south ring margins    100, the core's edges snapped to rows     102.06
+middle band height              3,413.34 - 2 x 102.06 - 2 x 1,286.30      636.62
+east band width                 400 and the width's 0.24 of rounding      400.24
+outline ratio                   4,265.76 / 3,413.34                       1.2497
 =============================== ========================================= ==========
 
-The ratio lies within 0.03% of 1.25. The floorplan log prints a band of
-792.08 um, which counts nominal 30 um north and south margins before the
-core snaps to the row grid. The band between the slice rows is
-791.60 um.
+The ratio lies within 0.03% of 1.25. The floorplan log of run 17 prints a
+band of 640.74 um, which counts the nominal 100 um margins before the core
+snaps to the row grid.
 
-The slice outline was solved for 30 um margins on all four sides, which
+The slice outline was solved for 30 um margins and a 40 um channel, which
 would give a die of 3,937.44 x 3,152.52 um with a 519.44 um band. Runs 10 to
 12 were built with 120 um east and west margins, a die of 4,117.44 x
-3,296.16 um and a 663.08 um band, and their top IR drop stayed above its
-share. The 200 um margins and the slice's two added sites widen the die to
-4,279.68 um, and the 1.25:1 outline heightens it to 3,424.68 um, all of
-which goes to the middle band.
+3,296.16 um and a 663.08 um band, and run 13 with 200 um margins, a die of
+4,279.68 x 3,424.68 um and a 791.60 um band. In those runs the east and west
+margins carried the vertical supply current, and the top's IR drop stayed
+above its share (Power grid, section Top grid network). The revised grid
+carries it on TopMetal2 over the whole die, and run 17 is the first built
+with it.
 
-The top's own logic has 187,985 um2 of synthesized cells, and the two 2P
-512x32 snapshot SRAMs take 2 x 150,650 um2. The top's rows cover
-3,155,013 um2, so its own cells start at about 6% of them. The space is set
-by the slices and the fixed east band, not by the top's logic.
+The top's own logic has 210,449 um2 of synthesized cells in run 17's
+floorplan log, and the two 2P 512x32 snapshot SRAMs take 2 x 150,650 um2.
+The top's rows cover 3,055,506 um2, so its own cells start at about 7% of
+them. The space is set by the slices and the fixed east band, not by the
+top's logic.
 
 Top placement
 -------------
@@ -170,34 +206,35 @@ Coordinates are from the die's lower left corner.
 =================== ===================== ===================== ===========
 region              x (um)                y (um)                orientation
 =================== ===================== ===================== ===========
-NW slice u_slice_0  200 to 1,919.68       2,108.14 to 3,394.44  R0
-NE slice u_slice_2  1,959.68 to 3,679.36  2,108.14 to 3,394.44  R0
-SW slice u_slice_1  200 to 1,919.68       30.24 to 1,316.54     MX
-SE slice u_slice_3  1,959.68 to 3,679.36  30.24 to 1,316.54     MX
-middle band         200 to 3,679.36       1,316.54 to 2,108.14
-u_snap_1            2,993.87 to 3,679.36  1,888.37 to 2,108.14  R0
-u_snap_0            2,993.87 to 3,679.36  1,316.54 to 1,536.31  MX
-channel             1,919.68 to 1,959.68  30.24 to 3,394.44
-east band           3,679.36 to 4,079.36  30.24 to 3,394.44
-keep-out            3,879.68 to 4,279.68  0 to 400
+NW slice u_slice_0  203.52 to 1,923.20    2,024.98 to 3,311.28  R0
+NE slice u_slice_2  1,942.32 to 3,662.00  2,024.98 to 3,311.28  R0
+SW slice u_slice_1  203.52 to 1,923.20    102.06 to 1,388.36    MX
+SE slice u_slice_3  1,942.32 to 3,662.00  102.06 to 1,388.36    MX
+middle band         203.52 to 3,662.00    1,388.36 to 2,024.98
+u_snap_1            2,976.51 to 3,662.00  1,805.21 to 2,024.98  R0
+u_snap_0            2,976.51 to 3,662.00  1,388.36 to 1,608.13  MX
+channel             1,923.20 to 1,942.32  102.06 to 3,311.28
+east band           3,662.00 to 4,062.24  102.06 to 3,311.28
+keep-out            3,865.76 to 4,265.76  0 to 400
 =================== ===================== ===================== ===========
 
 The slices form a 2x2 array. The north row is placed R0 and the south row MX,
 so that every slice's port edge faces the middle band and the ports of all
 four slices lie in the west half of their slice. The only plain channel is
-the 40 um gap between the columns. It has no rows beside the slices and
-carries routing and two supply straps. The band's row next to each slice row
-is removed as well, because the grid leaves no rail within its 4 um halo of
-a slice, and the cells of that row would have no VDD. The scan and TAP pins sit at its
-south end, so that their wires reach the band through it.
+the 19.12 um gap between the columns. It has no rows beside the slices and
+carries routing, and the VDD TopMetal2 strap at x = 1,928.20 um runs over
+it. The band's rows within 4 um of a slice row are removed as well. In run
+11 the row beside each slice had no Metal1 rail, and its cells no VDD
+(PSM-0069). The scan and TAP pins sit at the channel's foot on the south
+edge, so that their wires reach the band through it.
 
 Dump distribution and the NCO merge are guided to the west end of the band,
 beside the west edge pins and the NW and SW ports. The snapshot SRAMs are
 stacked at the band's east end, flush with the east slices' east edges. Port
 A is written from the core side and port B read from the fabric side, and
-the two macros' pin edges face each other across 352.06 um of rows. The
+the two macros' pin edges face each other across 197.08 um of rows. The
 SRAMs lie against the NE and SE slices' bank odd, where those slices have no
-pins, and their 40 um channels, which have no rows, begin 129.39 um east of
+pins, and their 40 um channels, which have no rows, begin 130.35 um east of
 the slices' port spans.
 
 Pins
@@ -206,17 +243,22 @@ Pins
 ======================================= ===== =========== ====================== =========
 pins                                    count edge        span (um)              layer
 ======================================= ===== =========== ====================== =========
-clk_core, rst_core_n, dump\_, nco\_     127   west        y 1,326.30 to 1,969.86 Metal3
-clk_fab, rst_fab_n, ahb\_               92    north       x 3,607.44 to 3,987.44 Metal4
-scan_en, test_mode, scan\_, tap\_       27    south       x 1,840.72 to 1,876.72 Metal4
+clk_core, rst_core_n, dump\_, nco\_     127   west        y 1,396.30 to 2,017.04 Metal3
+clk_fab, rst_fab_n, ahb\_               92    north       x 3,672.24 to 4,052.24 Metal4
+scan_en, test_mode, scan\_, tap\_       27    south       x 1,872.76 to 1,992.76 Metal4
 VDD and VSS taps                        10    north and   Power grid, section    TopMetal2
                                               south       Supply taps
 ======================================= ===== =========== ====================== =========
 
-The west span is the middle band less about 10 um at each end, the north
-span the east band less 10 um at each end, and the south span the channel
-less 2 um at each side. The correlator bank abuts the west edge, and the
-fabric bridge is reached from the north edge.
+The west span is the middle band less about 8 um at each end, and the north
+span the east band less about 10 um at each end. The correlator bank abuts
+the west edge, and the fabric bridge is reached from the north edge.
+
+The south span reaches 60 um to each side of the channel's centre line
+(x = 1,932.76 um). The channel alone has 16 pin slots for the 27 pins
+(PPL-0110 in run 17's first pin placement), so the pins spread under the
+south slices, and their wires reach the channel's foot through the ring
+margin, under the grid's rails.
 
 Every signal port of the slice is on Metal4 on its south edge, from 20 um
 inside the core's west edge to 20 um short of bank odd's channel. That is
@@ -228,35 +270,48 @@ Keep-out
 
 The southeast corner holds a keep-out of 400 x 400 um for the chip's process
 monitor and its sense lines. It covers the east ring margin and the east
-280 um of the east band. It contains no cells and no SRAMs, and rows are cut
-from it up to one row height above it. Routing obstructions cover it on
-Metal1 to TopMetal1, and the grid draws no shape of any layer there, which
-leaves TopMetal2 to the chip.
+196.48 um of the east band. It contains no cells and no SRAMs, and rows are
+cut from it up to one row height above it. Routing obstructions cover it on
+Metal1 to TopMetal1. The grid draws only TopMetal2 over it, where the
+straps and the south VSS rail pass, and no TopVia2 or lower shape (Power
+grid, section Top grid).
 
 Cell-free areas at the top are made by cutting rows rather than by placement
 blockages, because the global placer counts every blockage of the die as
 fixed area inside a region. With blockages, the AHB slave's region has no
 free area left and placement diverges (GPL-0302, GPL-0307).
 
-The SE slice is separated from the keep-out by the 120 um strip of the east
-band west of it, which has rows.
+The SE slice is separated from the keep-out by the 203.76 um strip of the
+east band west of it, which has rows.
 
 Placement guides
 ----------------
 
 Three regions guide global placement at the top. Each holds a group of the
 unit's own instances and every gate fed only by the unit's input ports and
-by members already taken, so that the unit's decode goes in with it.
+by members already taken, so that the unit's decode goes in with it. The
+group also takes every gate in the input cones of those instances, back to
+other registers, macros and ports (run 10). The counts below are from run
+17's floorplan log.
 
-================= ============== ========================================= ========= =====
-guide             instances      box (um)                                  registers gates
-================= ============== ========================================= ========= =====
-ahb_slave         u_ahb_regs     (3,677.44, 2,965.92) to (3,957.44,        73        98
-                                 3,205.92)
-dump_distribution u_dump_dist    (140.00, 1,336.54) to (940.00, 1,959.62)  959       476
-nco_merge         u_nco_merge    (960.00, 1,336.54) to (1,260.00,          385       726
-                                 1,959.62)
-================= ============== ========================================= ========= =====
+================= ============== ==================== ========= ========= ==========
+guide             instances      box (um)             registers gates fed cone gates
+================= ============== ==================== ========= ========= ==========
+ahb_slave         u_ahb_regs     (3,742.00, 3,011.28) 73        96        305
+                                 to (4,022.24,
+                                 3,251.28)
+dump_distribution u_dump_dist    (223.52, 1,408.36)   959       643       2,805
+                                 to (1,023.52,
+                                 2,004.98)
+nco_merge         u_nco_merge    (1,043.52, 1,408.36) 637       1,177     1,432
+                                 to (1,343.52,
+                                 2,004.98)
+================= ============== ==================== ========= ========= ==========
+
+The AHB slave's group also takes the 32 registers of the cfg bridge that
+capture AHB address and write data. They are port registers of clk_fab too,
+and placed with the bridge in the band they were clocked 0.85 ns after the
+AHB slave's registers in run 13.
 
 The AHB slave's guide lies under the ahb\_ pins in the east band. Dump
 distribution is given 800 um of the band's length, because packed into

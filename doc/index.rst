@@ -16,5 +16,6 @@ tracking 16 channels.
    clocking
    floorplan
    power
+   integration
    verification
    design_review

@@ -3,10 +3,11 @@ Power grid
 
 The block has one supply net pair, VDD and VSS, fed from the chip's ring at
 ten taps on TopMetal2. Each slice is a hardened macro whose supply pins are
-its TopMetal1 straps. The top connects to those pins from TopMetal2 straps
-that run only horizontally over the slices, and it carries all vertical
-current on TopMetal1 in its own regions. The SRAMs' supply pins are Metal4
-stripes, which are crossed by Metal5 straps.
+vertical TopMetal1 straps. The top runs vertical TopMetal2 straps over the
+whole die, each joined to the slice and band TopMetal1 straps of its own net
+under it, and carries sideways current only in rails along the north and
+south edges. The SRAMs' supply pins are Metal4 stripes, which are crossed by
+Metal5 straps.
 
 Supply taps
 -----------
@@ -14,67 +15,115 @@ Supply taps
 There are five VDD and five VSS taps on TopMetal2. The north edge has VDD,
 VSS, VDD, VSS, VDD from west to east at x = (i + 0.5) W / 5. The south edge
 has VSS, VDD, VSS, VDD, VSS at x = (i + 0.5) (W - 400) / 5, so that no tap
-falls in the keep-out. For the die width W = 4,279.68 um of the top
-floorplan step:
+falls in the keep-out. For the die width W = 4,265.76 um:
 
-===== ===== ============ =========================
-edge  net   x (um)       over
-===== ===== ============ =========================
-north VDD   427.97       NW slice
-north VSS   1,283.90     NW slice
-north VDD   2,139.84     NE slice
-north VSS   2,995.78     NE slice
-north VDD   3,851.71     east band
-south VSS   387.97       SW slice
-south VDD   1,163.90     SW slice
-south VSS   1,939.84     channel
-south VDD   2,715.78     SE slice
-south VSS   3,491.71     SE slice
-===== ===== ============ =========================
+==== ===== ===== ============ =========================
+tap  edge  net   x (um)       over
+==== ===== ===== ============ =========================
+N1   north VDD   426.58       NW slice
+N2   north VSS   1,279.73     NW slice
+N3   north VDD   2,132.88     NE slice
+N4   north VSS   2,986.03     NE slice
+N5   north VDD   3,839.18     east band
+S1   south VSS   386.58       SW slice
+S2   south VDD   1,159.73     SW slice
+S3   south VSS   1,932.88     channel
+S4   south VDD   2,706.03     SE slice
+S5   south VSS   3,479.18     SE slice
+==== ===== ===== ============ =========================
 
 The flow computes the positions from the die box, so they follow any change
-of W.
+of W. On each edge the net of the outer rail has three taps and the other
+net two. Each tap is a supply pin of the top, named by net, edge and index
+from the west (VDD_north_0 is N1, VSS_south_4 is S5).
 
 Top grid
 --------
 
-TopMetal2 straps run horizontally across the core, 10 um wide, with a VDD
-and a VSS strap in every 60 um. Over the slices these are the only top supply
-wires, and they meet every slice TopMetal1 strap of their own net with a
-TopVia2 array.
+The die is 4,265.76 x 3,413.34 um (Floorplan, section Top size).
+Coordinates below are from the die's lower left corner. The core spans
+x = 203.52 to 4,062.24 um and y = 102.06 to 3,311.28 um.
 
-The north and south ring margins (30.24 um) hold two TopMetal2 rails each,
-10 um wide and 4 um apart, 4 um inside the die edge. On the north edge the
-outer rail is VDD and the inner rail VSS, and on the south edge the nets are
-exchanged. A tap of the outer rail's net runs into that rail. A tap of the
-inner rail's net drops to TopMetal1 under the outer rail and comes up into
-the inner rail. Both south rails end 4 um short of the keep-out.
+The TopMetal2 straps run vertically from the south ring margin to the north
+one, 20 um wide. There are 56 of each net, a VDD strap at
+x = 38.20 + 75.6 k and a VSS strap at x = 76.00 + 75.6 k (k = 0 to 55),
+37.8 um from centre to centre, over the slices, the bands, the channel, the
+margins and the keep-out alike. This is the slices' own pin pattern
+continued over the die. The 19.12 um channel makes the columns 1,738.80 um,
+or 23 pitches, apart, so the pins of both slice columns lie on it. The flow
+reads the pattern from the slices' pin shapes and stops with an error if a
+pin of either column lies off it.
 
-Vertical current runs in the top's own regions:
+============================== ============================================
+where                          under the TopMetal2 strap
+============================== ============================================
+slice                          the slice's TopMetal1 strap of the same net
+                               (2.2 um), one TopVia2 cut every 5.88 um over
+                               the whole pin
+middle band, east band         a TopMetal1 strap of 4 um, two columns of
+                               TopVia2 every 5.88 um, stacked vias down to
+                               the Metal1 rails
+elsewhere                      nothing
+============================== ============================================
 
-================== ============================================ ==============
-region             straps                                       extent
-================== ============================================ ==============
-west ring margin   VDD on TopMetal1, 192 um, and VSS on         full height
-                   TopMetal2, 175 um, over the same margin
-channel            one VDD and one VSS on TopMetal1, 17 um each full height
-middle band,       VDD and VSS on TopMetal1, 10 um each,        band height,
-east band          a pair every 100 um                          east band from
-                                                                y = 400 um
-east ring margin   as the west ring margin                      from y = 404 um
-================== ============================================ ==============
+The middle band spans y = 1,388.36 to 2,024.98 um from x = 203.52 to
+3,662.00 um, and the east band x = 3,662.00 to 4,062.24 um over the full
+core height. The band straps are pdngen's, on the same pitch, and stop at
+the slices and at the keep-out (x = 3,865.76 to 4,265.76 um, y = 0 to
+400 um). The channel beside the slices, the ring margins and the keep-out
+have nothing under the straps. The VDD strap at x = 1,928.20 um lies over
+the channel. Run 17's grid step placed 69,266 TopVia2 cuts on the joins.
 
-In the east and west margins the core's VSS straps run on into the margin's
-TopMetal2 strap, and its VDD straps stop 4 um short of it and drop onto the
-margin's TopMetal1 strap through TopVia2 arrays. The inner south VDD rail
-starts beside the west margin's VSS strap in the same way. No net crosses the
-other on one layer, so the margins, rails and channel straps are drawn after
-pdngen by the flow's own script, and the channel is kept free of pdngen's
-stripes until then. The channel has no rows beside the slices. Each
-TopMetal1 strap joins the TopMetal2 straps and rails of its own net with
-TopVia2 arrays, and the band straps feed the top's own cells through stacked
-vias to the Metal1 rails. Over the snapshot SRAMs, Metal5 straps are added as
-in the slice.
+Each edge carries two rails, one per net, on two layers:
+
+=========== ========= ========= ====================== ======================
+rail        net       layer     y (um)                 x (um)
+=========== ========= ========= ====================== ======================
+north outer VDD       TopMetal2 3,359.34 to 3,409.34   4 to 4,261.76
+north inner VSS       TopMetal1 3,334.34 to 3,409.34   4 to 4,261.76
+south outer VSS       TopMetal2 4 to 54                4 to 4,261.76
+south inner VDD       TopMetal1 4 to 79                4 to 3,860.76
+=========== ========= ========= ====================== ======================
+
+The outer rail is 50 um of TopMetal2, 4 um inside the die edge. The inner
+rail lies under it and reaches a 20 um landing beyond it, after a 5 um gap,
+so it is 75 um wide. The straps of the outer rail's net run 5 um into that
+rail on TopMetal2. The straps of the other net stop 5 um short of the outer
+rail and drop onto the landing through a TopVia2 array over their last
+20 um, 10 x 10 cuts at 1.96 um pitch. The VDD straps thus run from
+y = 59 to 3,364.34 um and the VSS straps from y = 49 to 3,354.34 um. The
+rails take 79 um of each 102.06 um margin, which leaves 23.06 um to the
+core. VDD and VSS never cross on one layer.
+
+The south inner rail stops 5 um short of the keep-out, so the five VDD
+straps east of it (x = 3,893.80 to 4,196.20 um) end in the margin without a
+drop and are fed from the north alone. Their load is the east band north of
+the keep-out. The VSS straps and the south outer rail cross the keep-out on
+TopMetal2, and the grid has no TopVia2 or lower shape inside it. Run 17's
+grid step placed 10,700 cuts of rail drops, on all 56 VSS straps and on the
+51 VDD straps west of the keep-out.
+
+A tap of the outer rail's net is a TopMetal2 pad 40 um wide and 30 um deep
+at the die edge, which is part of that rail. A tap of the inner rail's net
+is a pad of the same size in a notch cut into the outer rail with 5 um
+clearance. The notch is 50 um wide and reaches 35 um in from the die edge,
+so the outer rail keeps a neck of 19 um beside it. Where the pad lies over
+the inner rail (40 x 26 um) it drops onto it through a TopVia2 array at
+1.96 um pitch with 0.55 um enclosure, 20 x 13 = 260 cuts.
+
+The five sizes are set in flow/trk_top/plan.tcl. The grid network's
+defaults are the least round values that work (Top grid network), and the
+flow draws larger ones for margin:
+
+============================ ====== ======= ================================
+size                         flow   default set by
+============================ ====== ======= ================================
+strap width                  20 um  20 um   drop along the straps
+outer rail width             50 um  30 um   drop along the rails
+landing                      20 um  15 um   inner rail width, rail drop cuts
+tap pad width                40 um  30 um   tap drop
+tap pad depth                30 um  20 um   tap drop cuts, outer rail neck
+============================ ====== ======= ================================
 
 Slice grid
 ----------
@@ -92,8 +141,8 @@ Over logic, each TopMetal1 strap drops to the Metal1 rails through a via
 stack at every crossing. Over an SRAM it drops to the Metal5 straps through
 TopVia1, and the Metal5 straps cross the macro's Metal4 VDD!, VDDARRAY! and
 VSS! pins with Via4 arrays. A 2.2 um TopMetal1 strap takes one column of
-TopVia2 cuts (0.9 um cut, 0.5 um enclosure), so a crossing with a 10 um
-TopMetal2 strap holds five cuts.
+TopVia2 cuts (0.9 um cut, 0.55 um enclosure), so the top's TopMetal2 strap
+above it joins it with one cut every 5.88 um along its whole length.
 
 Budgets
 -------
@@ -105,9 +154,9 @@ of the two levels add, the 1.6% is shared out as 0.8% for the slice, fed at
 its TopMetal1 pins, and 0.8% for the top, fed at the ten taps. At the IR
 check's 1.2 V this is 9.6 mV per rail and level.
 
-The top's 9.6 mV is split further for sizing: 6.4 mV for the vertical
-TopMetal1, 2.4 mV for the edge rails and 0.8 mV for the TopMetal2 straps
-over the slices.
+The top's 9.6 mV is shared out for sizing: about 6 mV for the straps, rails
+and taps as the grid network models them, and 3.6 mV held back for what the
+network leaves out (Top grid network).
 
 Current density is held in every strap and via to 70% of the technology
 LEF's DCCURRENTDENSITY AVERAGE at 1.25 times the workload's currents, at both
@@ -166,93 +215,144 @@ stays free for signals.
 
 The same straps serve the state SRAM (37.7 uW/MHz, 4.72 mA sized) and the
 top's snapshot SRAMs (47.6 uW/MHz, sized with both ports at 120 MHz as
-11.9 mA, under TopMetal1 straps of the middle band every 100 um), with a
-worst Metal5 segment of 0.86 mA and 2.18 mA (11.9 x 100 / 547), counted
-for one strap alone. Both are within the 2.8 mA that a 2.0 um strap may
+11.9 mA, under the middle band's TopMetal1 straps of each net every
+75.6 um), with a worst Metal5 segment of 0.86 mA and 1.64 mA
+(11.9 x 75.6 / 547), counted for one strap alone. Both are within the 2.8 mA that a 2.0 um strap may
 carry.
 
 All SRAM figures are the datasheet's typical power. They are confirmed against
 signoff's per-instance power of the routed workload, which has not been run.
 
-Vertical current in the top
----------------------------
+Top grid network
+----------------
 
-The top's IR analysis sees each slice as a macro and draws the slice's
-current at its pins. It does not count current through the slices' own
-TopMetal1, so the top's share must be met by the TopMetal2 straps and the
-top's TopMetal1 alone.
+The top grid is sized from a solved resistor network of the geometry above
+(scripts/grid_network.py), with the five sizes as its parameters. The
+figures in this section are the network's, at run 17's geometry and at the
+flow's sizes (--outer-rail 50 --landing 20 --tap-width 40 --tap-depth 30)
+unless a size is named. Run 17 is building the top with this grid on run
+15's slice. Its routed figures, signoff's ir and the own current-density
+check, follow from that run.
 
-A slice that draws a current I evenly over its height L from one edge, through
-vertical TopMetal1 of total width w per net, drops I x 0.021 x L / (2 w). With
-L = 1,282.52 um this is 13.47 mV for 1 mA through 1 um. The 6.4 mV share then
-needs 2.10 um of vertical TopMetal1 per net for every mA of the slice.
+The network holds, for each net alone, every TopMetal2 strap, every slice
+TopMetal1 strap and band TopMetal1 strap under it with its TopVia2 joins,
+both rails of its own net with their drop arrays, and its five taps with
+their pads and tap drops. Straps are cut every 25 um and rails every
+9.45 um, and halving both moves no drop by more than 0.01 mV. The inner
+rail is modelled as two rows, one under the outer rail and the landing. Each
+tap is held at the ring's voltage along its pad's die edge. The loads are
+those of the workload at trk_top (250.08 mW in signoff power of run 13), at
+1.2 V. Each slice draws its 54.98 mW (run 15) evenly over its TopMetal1 pins
+of each net, and the top's own 30.16 mW is spread by area over the middle
+band and the east band outside the keep-out. Each net carries 208.4 mA.
 
-A slice in the west column is fed through the west ring margin and about
-half of the channel (8.5 um per net). The SE slice is fed from the south
-through half of the channel and the east band's strip west of the keep-out.
-The NE slice has the east band and is far better fed. With the first
-estimate's 30 um margins and one 8 um ring strap per net, a west slice had
-16.5 um, which carries 7.8 mA at 6.4 mV. The two banks alone draw 18.3 mA per slice in the
-workload, so such margins cannot meet the top's 0.8% whatever the slice's
-logic draws.
+The worst drop at 1 times the workload, with its division between the parts
+of the grid, is found from the branch currents of the solution and of a unit
+current drawn at the worst node, so the three parts add up to the total:
 
-The margins are therefore built with both layers and widened. TopMetal1
-carries VDD over the margin's width less 4 um at each side, and TopMetal2
-carries VSS over the margin's width less 25 um, which counts 1.45 times its
-width because of its lower sheet resistance. For a margin of width M a west
-slice gets M - 8 + 8.5 um of VDD and 1.45 (M - 25) + 8.5 um of VSS.
+===== ========== ======= ========== ====== ====== =====
+net   worst at   mV      % of 1.2 V straps rails  taps
+===== ========== ======= ========== ====== ====== =====
+VDD   slice pins 4.52    0.377      1.48   2.37   0.68
+VDD   band cells 4.50    0.375      1.46   2.37   0.67
+VSS   slice pins 4.04    0.336      1.30   2.03   0.70
+VSS   band cells 4.02    0.335      1.29   2.03   0.69
+===== ========== ======= ========== ====== ====== =====
 
-The margin is sized from an estimate of the slice's current, since the
-routed workload power was not yet available when the top floorplan was
-fixed. The placed slice of run 8, with ideal clocks and vectorless activity
-of 0.05, 0.1 and 0.2 at 120 MHz, reads 63.4, 74.0 and 95.4 mW at the typical
-corner. The middle figure, 74 mW or 62 mA at 1.2 V, gives the sizing:
+The worst VDD node is at the SE slice's north edge (x = 3,289 um), west of
+the keep-out, where the south VDD rail ends. The worst VSS node is at the NE
+slice's south edge (x = 2,420 um), far from the taps of both edges. Both are
+within the top's 9.6 mV. The straps count the slice and band TopMetal1 and
+their joins, the rails count both rails and the strap drops onto the inner
+rail, and the taps count the pads and their TopVia2 arrays.
 
-============================ ======================== ==========
-quantity                     arithmetic               value
-============================ ======================== ==========
-VDD width needed, west slice 2.10 x 62                130 um
-margin chosen                                         200 um
-VDD width, west slice        200 - 8 + 8.5            200.5 um
-VSS width, west slice        1.45 x (200 - 25) + 8.5  262.3 um
-current at 6.4 mV (VDD)      200.5 / 2.10             95.5 mA
-============================ ======================== ==========
+The taps do not share a net's current equally. The busiest tap of each net
+is the middle one of its three-tap edge:
 
-Runs 10 to 12 were built with 120 um margins, which meet the 6.4 mV share
-up to 57 mA per slice. Their top IR runs read 0.96% and 0.97%, worst in the
-middle band's west end, 1,650 um from the taps on either edge, but they
-counted the top's own 29 mW only: no slice had a sign-off run with its power
-on the same GDS, and the solver drew nothing at the slices. The margins were
-widened to 200 um for run 13 on that reading, which meets the estimate's
-6.4 mV share up to 95 mA per slice.
+==== ===== === ======== ======== ===========
+tap  edge  net x (um)   mA at 1x mA at 1.25x
+==== ===== === ======== ======== ===========
+N1   north VDD 426.58   37.1     46.3
+N3   north VDD 2,132.88 49.5     61.9
+N5   north VDD 3,839.18 31.0     38.8
+S2   south VDD 1,159.73 44.3     55.4
+S4   south VDD 2,706.03 46.5     58.1
+N2   north VSS 1,279.73 44.7     55.8
+N4   north VSS 2,986.03 41.1     51.3
+S1   south VSS 386.58   36.4     45.5
+S3   south VSS 1,932.88 48.4     60.5
+S5   south VSS 3,479.18 37.9     47.4
+==== ===== === ======== ======== ===========
 
-Run 13 is the first top IR run that counts each slice with the 54.98 mW of
-its own run (250 mW on VDD in all). It reads 7.92% on VDD (95.1 mV at the SW
-slice) and 5.22% on VSS (62.6 mV at the NW slice), against 0.8%. The whole
-grid sits 79 to 95 mV below the taps, so the loss lies between the taps and
-the vertical straps rather than in the slices' own regions. The largest
-currents are 138 mA in the channel's VDD strap just below the north rail and
-121 mA along the north rail from the NE slice's tap to it. The estimate
-above assumed that each slice is fed from its own margin, but the solver
-takes most of the vertical current through the 17 um channel straps, and the
-10 um rails carry each tap's current to them. The grid needs to be
-redesigned for about 210 mA a net, with wider rails and channel straps, and
-has not been. Every 10 um added to the east
-and west margins widens the die by 20 um and, for 1.25:1, heightens it by
-16 um.
+Current density at 1.25 times the workload, the worst element of each class
+over both nets, against 70% of the LEF limit:
+
+===================== ============ =================== =========
+element               mA at 1.25x  per um or cut       of LEF
+===================== ============ =================== =========
+TopMetal2 strap       4.38         0.22 mA/um          1.4%
+TopMetal2 rail        33.25        0.66 mA/um          4.2%
+TopMetal1 rail        26.48        0.48 mA/um          3.2%
+TopMetal1 band strap  0.35         0.09 mA/um          0.6%
+slice TopMetal1 strap 0.28         0.13 mA/um          0.9%
+TopVia2 slice join    0.12         0.06 mA a cut       0.6%
+TopVia2 band join     0.07         0.03 mA a cut       0.3%
+TopVia2 rail drop     3.89         0.04 mA a cut       0.4%
+TopMetal2 tap pad     5.66         1.70 mA/um          10.6%
+TopMetal1 under tap   5.65         1.69 mA/um          11.3%
+TopVia2 tap drop      58.11        0.22 mA a cut       2.2%
+===================== ============ =================== =========
+
+The pad and TopMetal1 figures are per column of the rail model, across the
+part of the pad over that column. The TopMetal1 under an inner net's tap is
+held to TopMetal1's own limit of 15 mA/um. Current density is far from its
+limit in every class, so the drop alone sets the sizes.
+
+Each default size in Top grid is the smallest round value at which both
+nets stay at about 6 mV. One step smaller in any of them, the others held at
+the defaults, puts VDD further above it. The flow uses larger rails, landing
+and tap pads to keep margin for what the network leaves out:
+
+============================ ============== ==============
+sizes                        VDD worst (mV) VSS worst (mV)
+============================ ============== ==============
+flow                         4.52           4.04
+defaults                     6.05           5.35
+strap width 15 um            6.56           5.80
+outer rail 25 um             6.57           5.77
+landing 10 um                6.21           5.51
+tap pad width 25 um          6.24           5.55
+tap pad depth 15 um          6.26           5.56
+============================ ============== ==============
+
+The network leaves out the band's Metal1 rails and via stacks down to the
+cells, the spreading in the rails and pads, which are modelled as lines,
+and signoff's ir, which feeds each tap at one point rather than along its
+pad's edge. At the flow's sizes 5.08 mV of the top's 9.6 mV is left for
+them. The outer rail also feeds the sideways current of three taps through
+the 19 um necks beside the other net's taps, which the network includes.
+
+With a 10 um outer rail, an 8 um deep tap pad to fit its notch, and the
+other sizes at their defaults, the network reads 11.69 mV on VDD and
+10.17 mV on VSS, over the top's share, and the script exits with status 1. The first routed top with the slices'
+current (run 13) read 7.92% on VDD and 5.22% on VSS. That grid ran TopMetal2
+horizontally over the slices and carried all vertical current on TopMetal1
+in the margins, the channel and the bands, so each tap's current ran
+sideways along a 10 um rail to a few straps, and the whole die sat 79 to
+95 mV below the taps. The revised grid puts the vertical current on
+TopMetal2 right beside the taps.
 
 Through-current in the slices
 -----------------------------
 
 In silicon, the slices' TopMetal1 straps carry part of the vertical current
-in parallel with the top's. The current in a slice strap of width 2.2 um is
-bounded by the vertical voltage gradient of the top's own solution, which is
-steeper than the real one because the slice paths are left out. Near the
-feeding edge that gradient is I x 0.021 / w per um, so a slice strap carries
-at most I x 2.2 / w. With 200.5 um of vertical TopMetal1 that is 0.011 I per
-strap. With the slice's own current of about I / 22 per strap added (22
-straps of each net), 1.25 times the sum stays within the 23.1 mA that 2.2 um
-of TopMetal1 may carry as long as the slice draws less than about 290 mA.
+in parallel with the TopMetal2 strap above them. Per um of length, 2.2 um
+of TopMetal1 conducts 7.6% as much as 20 um of TopMetal2, so the slice strap
+carries about 7% of the pair's vertical current besides the slice's own. The
+grid network includes every slice strap and its joins. At 1.25 times the
+workload, the worst slice strap carries 0.28 mA, the slice's own current
+included, against the 23.1 mA that 2.2 um of TopMetal1 may carry, and the
+worst TopVia2 join 0.06 mA a cut.
 
 The routed check takes the bound from the top's voltage file instead: for
 each slice strap, the largest voltage difference between two neighbouring
@@ -264,27 +364,37 @@ Figures and runs
 ----------------
 
 ================================ ============================================ ==============================
-figure                           from                                         run 11
+figure                           from                                         result
 ================================ ============================================ ==============================
 SRAM currents                    kit datasheets, this chapter                 derived
-slice workload power             signoff power of trk_slice, workload run     57.6 mW (clock tree 29.7 mW)
-slice IR drop (0.8%)             signoff ir of the routed trk_slice           0.21% (2.58 mV), met
-top IR drop (0.8%)               signoff ir of the routed trk_top, fed at     0.96% VDD, 0.93% VSS, missed,
-                                 the ten taps                                 without the slices' current;
-                                                                              run 13 with it: 7.92% VDD,
-                                                                              5.22% VSS
+slice workload power             signoff power of trk_slice, workload run     57.6 mW (run 11), 54.98 mW
+                                                                              (runs 13 and 15)
+slice IR drop (0.8%)             signoff ir of the routed trk_slice           0.21% (2.58 mV) in run 11,
+                                                                              0.084% (1.0 mV) in run 15, met
+top IR drop (0.8%), revised grid grid network at run 17's geometry, Top grid  0.377% VDD, 0.336% VSS, not a
+                                 network                                      routed run
+top IR drop (0.8%), first grid   signoff ir of the routed trk_top, fed at     0.96% VDD, 0.93% VSS in run
+                                 the ten taps                                 11 without the slices'
+                                                                              current; 7.92% VDD, 5.22% VSS
+                                                                              in run 13 with it
 current density, slice           own check on the slice's current files       worst 0.309 (Metal1 rail),
-                                                                              SRAM pins 0.010, met
-current density, top             own check on the top's current files, with   worst 0.657 (a single-cut
-                                 the through-current bound                    TopVia2), met
-through-current, slice straps    own check, bound from the top's straps       at most 0.60 mA a strap
-SRAM bank current                signoff power, as the own check reads it     1.08 mA on VSS! a bank
+                                                                              SRAM pins 0.010 in run 11,
+                                                                              met
+current density, revised grid    grid network at run 17's geometry, Top grid  worst 11.3% of the LEF
+                                 network                                      (TopMetal1 under a tap), not a
+                                                                              routed run
+current density, first grid      own check on the top's current files, with   worst 0.657 in run 11 (a
+                                 the through-current bound                    single-cut TopVia2); run 13:
+                                                                              73 segments over
+through-current, slice straps    own check, bound from the top's straps       at most 0.60 mA a strap (run
+                                                                              11); network: 0.28 mA at 1.25x
+SRAM bank current                signoff power, as the own check reads it     1.08 mA on VSS! a bank (run
+                                                                              11)
 ================================ ============================================ ==============================
 
 The slice's workload draws about 48 mA a net through its TopMetal1 straps,
 and an SRAM bank about 1.1 mA, far below the datasheet's 9.14 mA that the
 SRAM straps were sized for, so the SRAM grid keeps its margin either way.
-Runs 11 and 12 put the top's worst drop in the band's west end, but
-without the slices' current. With it (run 13) the drop is worst at the
-slices themselves and lies within 16 mV across the whole die, as Vertical
-current in the top describes.
+The revised top grid is drawn in run 17, which has not yet been routed. Its
+IR drop from signoff and its current density from the own check follow from
+that run.

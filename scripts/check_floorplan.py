@@ -2,13 +2,13 @@ import os
 import re
 import sys
 
-import odb
 from openroad import Design, Tech
 
 KEEPOUT = 400.0
 CHANNEL = 40.0
+PLAN_CHANNEL = 19.12
 ASPECT = 1.25
-MARGIN = 200.0
+MARGIN = 203.52
 TAP_WIDTH = 10.0
 TOP_SIDES = {
     "west": ("dump_*", "nco_*", "clk_core", "rst_core_n"),
@@ -229,7 +229,7 @@ def check_top(check):
     check.expect(abs(width / height - ASPECT) < 0.005 and width > height,
                  f"outline {width:.1f} x {height:.1f} um is 1.25:1, wide side horizontal")
 
-    # slices: 2x2, port edges facing the band, a 40 um channel between columns
+    # slices: 2x2, port edges facing the band, the plan's channel between columns
     slices = [i for i in check.block.getInsts() if i.getMaster().getName() == "trk_slice"]
     check.expect(len(slices) == 4, f"four slices ({len(slices)})")
     if len(slices) == 4:
@@ -240,7 +240,8 @@ def check_top(check):
         if len(xs) == 2 and len(ys) == 2:
             west = [b for b in boxes.values() if round(b[0], 2) == xs[0]][0]
             gap = xs[1] - west[2]
-            check.expect(abs(gap - CHANNEL) < 0.01, f"channel between the columns is {gap:.2f} um")
+            check.expect(abs(gap - PLAN_CHANNEL) < 0.01 and gap <= CHANNEL,
+                         f"channel between the columns is {gap:.2f} um (plan {PLAN_CHANNEL}, at most {CHANNEL:.0f})")
             for inst in slices:
                 box = boxes[inst.getName()]
                 want = "R0" if round(box[1], 2) == ys[1] else "MX"
@@ -300,6 +301,36 @@ def check_top(check):
         check.expect(len(hits) == 1, f"{net} tap on TopMetal2 at x {x:.1f} on the {side} edge")
     check.expect(len(taps) == 10, f"ten supply taps ({len(taps)})")
     check.expect(all(t[2] < keepout[0] or t[4] > keepout[3] for t in taps), "no tap in the keep-out")
+
+    # every slice supply pin under a TopMetal2 strap of its own net
+    straps = {"VDD": [], "VSS": []}
+    for name in straps:
+        for swire in check.block.findNet(name).getSWires():
+            for sbox in swire.getWires():
+                if not sbox.isVia() and sbox.getTechLayer().getName() == "TopMetal2":
+                    straps[name].append(check.box(sbox))
+    uncovered = 0
+    pins = 0
+    for inst in slices:
+        placed = check.box(inst.getBBox())
+        height = check.um(inst.getMaster().getHeight())
+        mirrored = inst.getOrient() == "MX"
+        for mterm in inst.getMaster().getMTerms():
+            if mterm.getName() not in straps:
+                continue
+            for mpin in mterm.getMPins():
+                for geometry in mpin.getGeometry():
+                    if geometry.getTechLayer().getName() != "TopMetal1":
+                        continue
+                    a, b, c, d = check.box(geometry)
+                    if mirrored:
+                        b, d = height - d, height - b
+                    a, b, c, d = a + placed[0], b + placed[1], c + placed[0], d + placed[1]
+                    pins += 1
+                    if not any(s[0] <= a and c <= s[2] and s[1] <= b and d <= s[3] for s in straps[mterm.getName()]):
+                        uncovered += 1
+    check.expect(pins > 0 and uncovered == 0,
+                 f"slice supply pins under a TopMetal2 strap of their net ({uncovered} of {pins} not)")
 
     # snapshot srams at the east end of the middle band
     for name in ("u_snap_0", "u_snap_1"):

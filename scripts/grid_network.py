@@ -21,16 +21,16 @@ CUT_PITCH = 1.96
 CUT_ENCLOSURE = 0.55
 JOIN_STEP = 5.88
 
-DIE_WIDTH = 4116.00
-DIE_HEIGHT = 3296.16
-CORE_Y1 = 100.00
-CORE_Y2 = 3196.16
+DIE_WIDTH = 4265.76
+DIE_HEIGHT = 3413.34
+CORE_Y1 = 102.06
+CORE_Y2 = 3311.28
 EDGE = 4.0
 RAIL_GAP = 5.0
 NOTCH_GAP = 5.0
 CORE_CLEARANCE = 5.0
-KEEPOUT = (3716.00, 0.0, 4116.00, 400.0)
-SOUTH_RAIL_END = 3711.0
+KEEPOUT = (3865.76, 0.0, 4265.76, 400.0)
+SOUTH_RAIL_END = 3860.76
 
 STRAP_PITCH = 75.6
 BAND_STRAP_WIDTH = 4.0
@@ -38,30 +38,30 @@ PIN_WIDTH = 2.2
 PIN_OFFSET = {"VDD": 60.38 + 1.1, "VSS": 22.58 + 1.1}
 PIN_COUNT = {"VDD": 22, "VSS": 23}
 PIN_SPAN = {False: (11.12, 1274.08), True: (12.22, 1275.18)}
-STRAP_FIRST = {"VDD": (190.12, -2, 51), "VSS": (152.32, -1, 52)}
+STRAP_FIRST = {"VDD": (265.00, -3, 52), "VSS": (227.20, -2, 53)}
 
 SLICES = {
-    "NW": (128.64, 1909.86, False),
-    "SW": (128.64, 100.00, True),
-    "NE": (1867.44, 1909.86, False),
-    "SE": (1867.44, 100.00, True),
+    "NW": (203.52, 2024.98, False),
+    "SW": (203.52, 102.06, True),
+    "NE": (1942.32, 2024.98, False),
+    "SE": (1942.32, 102.06, True),
 }
 BANDS = {
-    "middle": (128.64, 1386.30, 3587.12, 1909.86),
-    "east": (3587.12, 100.00, 3987.36, 3196.16),
+    "middle": (203.52, 1388.36, 3662.00, 2024.98),
+    "east": (3662.00, 102.06, 4062.24, 3311.28),
 }
 
 TAPS = [
-    ("N1", "north", "VDD", 411.6),
-    ("N2", "north", "VSS", 1234.8),
-    ("N3", "north", "VDD", 2058.0),
-    ("N4", "north", "VSS", 2881.2),
-    ("N5", "north", "VDD", 3704.4),
-    ("S1", "south", "VSS", 371.6),
-    ("S2", "south", "VDD", 1114.8),
-    ("S3", "south", "VSS", 1858.0),
-    ("S4", "south", "VDD", 2601.2),
-    ("S5", "south", "VSS", 3344.4),
+    ("N1", "north", "VDD", 426.58),
+    ("N2", "north", "VSS", 1279.73),
+    ("N3", "north", "VDD", 2132.88),
+    ("N4", "north", "VSS", 2986.03),
+    ("N5", "north", "VDD", 3839.18),
+    ("S1", "south", "VSS", 386.58),
+    ("S2", "south", "VDD", 1159.73),
+    ("S3", "south", "VSS", 1932.88),
+    ("S4", "south", "VDD", 2706.03),
+    ("S5", "south", "VSS", 3479.18),
 ]
 OUTER = {"north": "VDD", "south": "VSS"}
 
@@ -298,6 +298,8 @@ def build(net, args):
                 node = rail[index[round(x, 4)]]
                 network.branch(strap_top[x] if edge == "north" else strap_bottom[x], node,
                                strap_width / (TOP2_OHMS * outer_rail / 2), "rail2", strap_width)
+            # The ring holds a pad's whole die edge at the supply, whereas
+            # signoff feeds it at one point, which the drop limit leaves room for.
             for name, _, _, x in edge_taps:
                 for i, width in span_shares(xs, x - half, x + half):
                     network.branch(rail[i], -1, width / (TOP2_OHMS * (EDGE + outer_rail / 2)),
@@ -400,6 +402,8 @@ def analyse(net, args):
     solver = BlockSolver(network)
     load = np.array(network.load)
     volts = solver.solve(load)[:, 0]
+    if not np.all(np.isfinite(volts)):
+        raise GeometryError(f"{net} network has no finite solution")
 
     a = np.array(network.a)
     b = np.array(network.b)
@@ -414,13 +418,15 @@ def analyse(net, args):
     if abs(balance) > 1e-6 * load.sum():
         raise GeometryError(f"{net} network does not balance ({balance * 1e3:.3f} mA)")
 
-    # node classes by the branches that load them
+    # worst slice pin and band node
     pin_nodes = set(a[kinds == "pin"]) | set(b[kinds == "pin"])
     band_nodes = set(a[kinds == "band"]) | set(b[kinds == "band"])
     worst = {}
     for label, nodes in (("slice pins", pin_nodes), ("band cells", band_nodes)):
         nodes = np.array(sorted(nodes))
         node = int(nodes[np.argmax(volts[nodes])])
+        # A unit current drawn at the worst node weights each branch's share
+        # of its drop, so the shares of all branches add up to the drop.
         unit = np.zeros(len(volts))
         unit[node] = 1.0
         adjoint = solver.solve(unit)[:, 0]

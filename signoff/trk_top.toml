@@ -148,7 +148,7 @@ driver = "sg13g2_buf_4"
 load_ff = 50.0
 
 # the ten supply taps of the chip ring, on TopMetal2 at the die's north and
-# south edges; x follows the die of 4279.68 x 3424.68 um (floorplan log)
+# south edges; x follows the die of 4265.76 x 3413.34 um (floorplan log of run 17)
 [power]
-sources.VDD = [["TopMetal2", 427.97, 3423.18], ["TopMetal2", 2139.84, 3423.18], ["TopMetal2", 3851.71, 3423.18], ["TopMetal2", 1163.90, 1.5], ["TopMetal2", 2715.78, 1.5]]
-sources.VSS = [["TopMetal2", 1283.90, 3423.18], ["TopMetal2", 2995.78, 3423.18], ["TopMetal2", 387.97, 1.5], ["TopMetal2", 1939.84, 1.5], ["TopMetal2", 3491.71, 1.5]]
+sources.VDD = [["TopMetal2", 426.58, 3411.84], ["TopMetal2", 2132.88, 3411.84], ["TopMetal2", 3839.18, 3411.84], ["TopMetal2", 1159.73, 1.50], ["TopMetal2", 2706.03, 1.50]]
+sources.VSS = [["TopMetal2", 1279.73, 3411.84], ["TopMetal2", 2986.03, 3411.84], ["TopMetal2", 386.58, 1.50], ["TopMetal2", 1932.88, 1.50], ["TopMetal2", 3479.18, 1.50]]

@@ -153,7 +153,14 @@ if {![info exists ::env(TRK_ECO_RESIZE_ONLY)]} {
   repair_design -cap_margin 20 -slew_margin 20
   source $::env(TRK_ROOT)/flow/lib/rebuffer_chains.tcl
   repair_timing_helper -setup
-  if {[llength [::trk::remove_rebuffer_chains 3]]} {
+
+  # Buffers removed inside the incremental route leave the merged net with
+  # segments that miss its pins (GRT-0703 at the top in run 17), so the
+  # changed nets are routed first and a new incremental route is opened.
+  if {[llength [::trk::remove_rebuffer_chains 3 1]]} {
+    global_route -end_incremental
+    global_route -start_incremental
+    ::trk::remove_rebuffer_chains 3
     repair_timing_helper -setup -skip_buffering
   }
   repair_timing_helper -hold

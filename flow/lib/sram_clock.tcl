@@ -103,7 +103,6 @@ proc ::trk::load_count {net} {
 # Hang an sram's own clock net on a buffer fed from the tree net that puts
 # its clock pins closest to sram_lead ahead of the capture registers.
 proc ::trk::tap_sram {inst} {
-  variable sram_lead
   set block [ord::get_db_block]
   set name [$inst getName]
   set sram_net [$block findNet "${name}_clock"]
@@ -143,7 +142,17 @@ proc ::trk::tap_sram {inst} {
   [$buffer findITerm X] connect $sram_net
   set sram_pin [::trk::clock_pin $inst A_CLK]
 
-  # walk up the tree until the lead is reached
+  lassign [::trk::tap_ahead $buffer $nearest $capture [list ::trk::mean_arrival [list $sram_pin]] $name] \
+    chosen chosen_lead
+  puts [format "trk: %s clock from %s, %.3f ns ahead of %d capture registers" \
+    $name [$chosen getName] [expr {$chosen_lead * 1e9}] [llength $captures]]
+}
+
+# Feed a tap buffer from the tree net above a capture register, walking up
+# the tree until the tapped pins, whose arrival the command gives, are
+# sram_lead ahead of the capture mean, or as near as the tree allows.
+proc ::trk::tap_ahead {buffer nearest capture arrival name} {
+  variable sram_lead
   set chosen ""
   set chosen_lead ""
   foreach net [::trk::tree_nets $nearest] {
@@ -152,7 +161,7 @@ proc ::trk::tap_sram {inst} {
     }
     [$buffer findITerm A] connect $net
     estimate_parasitics -placement
-    set lead [expr {$capture - [::trk::mean_arrival [list $sram_pin]]}]
+    set lead [expr {$capture - [{*}$arrival]}]
     [$buffer findITerm A] disconnect
     if {$chosen eq "" || abs($lead - $sram_lead) < abs($chosen_lead - $sram_lead)} {
       set chosen $net
@@ -166,8 +175,7 @@ proc ::trk::tap_sram {inst} {
     error "trk: no tree net with a free load for $name"
   }
   [$buffer findITerm A] connect $chosen
-  puts [format "trk: %s clock from %s, %.3f ns ahead of %d capture registers" \
-    $name [$chosen getName] [expr {$chosen_lead * 1e9}] [llength $captures]]
+  return [list $chosen $chosen_lead]
 }
 
 # lead of an sram clock pin over the mean of its capture registers

@@ -45,3 +45,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TRK_ROOT)/flow/trk_top/scan.tcl
 
 # clock tree
 export POST_CTS_TCL = $(TRK_ROOT)/flow/trk_top/post_cts.tcl
+
+# The dump distribution's nets to the slices run a millimetre and more, and
+# their slew and load grew past the limits on extracted parasitics at the
+# slow corner (run 13), so placement repair keeps a margin on both.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20

@@ -204,6 +204,45 @@ set east_band_x1 [expr {$east_x + $slice_width}]
 ::trk::guide ahb_slave u_ahb_regs.* ahb_* [expr {$east_band_x1 + 80.0}] [expr {$core_y2 - 300.0}] \
   [expr {$core_x2 - 40.0}] [expr {$core_y2 - 60.0}]
 
+# The cfg bridge's registers that take AHB write data and address are port
+# registers of clk_fab too. Placed with the bridge in the band they were
+# clocked 0.85 ns after the AHB slave's (run 13), so they join its guide.
+proc ::trk::port_fed {inst ports depth} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match $ports [$bterm getName]]} {
+        return 1
+      }
+    }
+    if {$depth == 0} {
+      continue
+    }
+    foreach source [$net getITerms] {
+      if {[$source isOutputSignal] && [::trk::is_gate [$source getInst]] && \
+          [::trk::port_fed [$source getInst] $ports [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set ahb_group [[::trk::block] findGroup ahb_slave]
+set bridge_registers 0
+foreach inst [[::trk::block] getInsts] {
+  if {![string match u_cfg_bridge.* [$inst getName]] || [::trk::is_gate $inst] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[::trk::port_fed $inst ahb_* 2]} {
+    $ahb_group addInst $inst
+    incr bridge_registers
+  }
+}
+puts "trk: $bridge_registers cfg bridge registers fed by ahb_ ports join the AHB slave's guide"
+
 # Dump distribution sits at the band's west end, beside the dump_ pins.
 # Packed into 480 um it overflowed global route horizontally by up to 5 of
 # 22 tracks a tile, so it is given 800 um.

@@ -37,9 +37,6 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $::trk::band_strap_width -pitc
   -offset $offset -starts_with GROUND
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# keeps the band's stripes clear of the slices
-define_pdn_grid -name slices -macro -cells trk_slice -voltage_domains CORE -halo 4.0
-
 # snapshot srams, as in the slice
 define_pdn_grid -name sram -macro -cells RM_IHPSG13_2P_512x32_c2_bm_bist \
   -voltage_domains CORE -halo 1.0

@@ -31,6 +31,10 @@ set_io_pin_constraint -pin_names [::trk::ports {dump_* nco_* clk_core rst_core_n
 set_io_pin_constraint -pin_names [::trk::ports {ahb_* clk_fab rst_fab_n}] \
   -region top:[expr {$die_x2 - $::trk::margin - $::trk::east_band + 10.0}]-[expr {$die_x2 - $::trk::margin - 10.0}]
 
-# tester on the south edge, at the foot of the channel between the columns
+# Tester on the south edge, at the foot of the channel between the
+# columns. The 19 um channel has too few pin slots for the 27 pins, so they
+# spread 60 um to each side under the south slices and reach the channel
+# through the ring margin.
+set channel_middle [expr {($channel_x1 + $channel_x2) / 2.0}]
 set_io_pin_constraint -pin_names [::trk::ports {scan_* test_mode tap_*}] \
-  -region bottom:[expr {$channel_x1 + 2.0}]-[expr {$channel_x2 - 2.0}]
+  -region bottom:[expr {$channel_middle - 60.0}]-[expr {$channel_middle + 60.0}]

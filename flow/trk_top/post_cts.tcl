@@ -5,3 +5,12 @@ repair_clock_nets -max_wire_length 250
 estimate_parasitics -placement
 
 source $::env(TRK_ROOT)/flow/lib/post_cts.tcl
+
+# snapshot port B ahead of its clk_core capture registers, then repair
+# again around it
+::trk::tap_port_b
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect

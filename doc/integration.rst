@@ -1,0 +1,364 @@
+Chip integration
+================
+
+``trk_top`` is delivered to the chip as one hard block. Its layout contains
+the top's own logic, the two snapshot SRAMs and four copies of the hardened
+slice ``trk_slice``, merged from the slice's final layout. The
+correlator bank abuts the west edge, the fabric bridge reaches the AHB-Lite
+pins on the north edge, and the tester reaches the scan and TAP pins on the
+south edge. The chip's ring feeds the block at ten supply taps on
+TopMetal2, and a keep-out at the south east corner is left to the chip's
+process monitor. The block has one supply pair, VDD and VSS at 1.2 V
+nominal, and three asynchronous clocks with a reset each.
+
+Outline
+-------
+
+The outline is that of the revised top grid (Power grid). Coordinates are
+from the die's lower left corner.
+
+================================ ==========================================
+item                             size or position (um)
+================================ ==========================================
+die                              4,116.00 x 3,296.16
+core                             x 128.64 to 3,987.36, y 100.00 to 3,196.16
+ring margins                     128.64 east and west, 100.00 north and south
+channel between slice columns    19.12 wide, x 1,848.32 to 1,867.44
+middle band                      523.56 tall, y 1,386.30 to 1,909.86
+keep-out                         x 3,716.00 to 4,116.00, y 0 to 400.00
+================================ ==========================================
+
+The die is 1.2487 times as wide as it is tall. The four slices
+(1,719.68 x 1,286.30 um each) form a 2x2 array above and below the middle
+band, and the east band with the AHB-Lite slave lies east of the slices
+(Floorplan). No database of this outline has been placed or routed yet.
+
+Pins
+----
+
+=============================== ===== =============== ========= ======================
+pins                            count edge            layer     span (um)
+=============================== ===== =============== ========= ======================
+clk_core, rst_core_n, dump\_,   127   west            Metal3    y 1,396.30 to 1,899.86
+nco\_
+clk_fab, rst_fab_n, ahb\_       92    north           Metal4    x 3,597.36 to 3,977.36
+scan_en, test_mode, scan\_,     27    south           Metal4    x 1,797.88 to 1,917.88
+tap\_
+supply taps                     10    north and south TopMetal2 see Supply taps
+=============================== ===== =============== ========= ======================
+
+The span is the range that the pin placer is given: the middle band less
+10 um at each end on the west edge, the east band less 10 um at each end on
+the north edge, and 60 um to each side of the channel's centre line on the
+south edge. The channel alone has too few pin slots for the 27 south pins,
+whose wires reach it through the south ring margin.
+Within a span the pin placer orders the pins after the placed logic. The
+order is therefore not fixed and can change with each placement. The LEF
+abstract of the hand-off views gives each pin's position.
+
+In run 13's placed database the order was as follows. On the west edge,
+from south to north, rst_core_n came first and clk_core last. Between them
+the dump and NCO bits and their valid and ready signals were interleaved,
+and the 35 positions below clk_core were all nco_data. On the north edge,
+from west to east, the write data came first, with rst_fab_n and one
+address bit among them, then the other address and control inputs, then the
+read data with ahb_hreadyout, ahb_hresp and clk_fab among them, and
+ahb_htrans[0] at the east end. On the south edge, from west to east, the
+scan pins of chains 0 to 3 and scan_in[8] came first, then scan_en,
+test_mode and scan_in[4], then the five tap\_ pins, and scan_out[4] to
+scan_out[9] and scan_in[5] to scan_in[9] last.
+
+Each supply tap is a separate pin in the LEF abstract and the layout,
+named after its net, edge and index from the west (VDD_north_0 to
+VSS_south_4). The ten pins belong to two nets. The hand-off netlist
+therefore has two supply ports, VDD and VSS, and the chip must join all
+VDD\_ pins to VDD and all VSS\_ pins to VSS.
+
+Supply taps
+-----------
+
+=========== ===== ====== ========== =================
+pin         net   edge   x (um)     over
+=========== ===== ====== ========== =================
+VDD_north_0 VDD   north  411.60     NW slice
+VSS_north_1 VSS   north  1,234.80   NW slice
+VDD_north_2 VDD   north  2,058.00   NE slice
+VSS_north_3 VSS   north  2,881.20   NE slice
+VDD_north_4 VDD   north  3,704.40   east band
+VSS_south_0 VSS   south  371.60     SW slice
+VDD_south_1 VDD   south  1,114.80   SW slice
+VSS_south_2 VSS   south  1,858.00   channel
+VDD_south_3 VDD   south  2,601.20   SE slice
+VSS_south_4 VSS   south  3,344.40   SE slice
+=========== ===== ====== ========== =================
+
+Every tap is a TopMetal2 pad at the die edge, centred on the x given. The
+north taps lie at (i + 0.5) W / 5 and the south taps at
+(i + 0.5) (W - 400) / 5, with W the die width, so that none falls in the
+keep-out. The pads and the rails behind them are described in Power grid,
+section Top grid.
+
+The block's static IR budget starts at the taps. The top's drop is
+counted from the taps to the slices' TopMetal1 pins and to the top's cells,
+and each slice's drop from its pins to its cells comes on top of it. Each
+level is held to 0.8%, so that the sum stays within 1.6% of the supply at
+the peak workload's power, which is 2% at 1.25 times that power. At 1.2 V
+this is 9.6 mV a level and 19.2 mV in all, on VDD and on VSS alike. The
+chip's ring must therefore hold each tap at the chip's supply voltage, and
+any drop in the ring up to a tap is part of the chip's budget, not the
+block's. All ten taps must be connected, because the grid is sized with
+each tap feeding the straps beside it.
+
+Keep-out
+--------
+
+The south east corner holds a keep-out of 400 x 400 um for the chip's
+process monitor and its sense lines. The block places no cell, SRAM or pin
+in it and draws nothing below TopMetal2 there, which leaves Metal1 to
+TopMetal1 to the chip. Only the top's TopMetal2 crosses it, as vertical
+supply straps and the south VSS rail, and no supply tap lies in it.
+
+The LEF abstract of ``trk_top`` obstructs Metal1 to TopMetal1 over the die
+less the keep-out, and TopMetal2 over the whole die, so the chip can place
+the monitor there and route its sense lines on Metal1 to TopMetal1. Before
+the abstract is written, the hand-off step checks that no supply shape
+below TopMetal2 lies in the keep-out.
+
+Clocks and resets
+-----------------
+
+======== ====== ==================== ========= =========================================
+clock    edge   period               in shift  logic
+======== ====== ==================== ========= =========================================
+clk_core west   8.333 ns (120 MHz)   40 ns     slices, dump distribution, NCO merge,
+                                               snapshot writer, MBIST
+clk_fab  north  16.667 ns (60 MHz)   40 ns     AHB-Lite slave, fabric side of the
+                                               register bridge and of the snapshot
+tap_tck  south  40 ns (25 MHz)       40 ns     TAP
+======== ====== ==================== ========= =========================================
+
+The three clocks are asynchronous to each other, and each crossing between
+them is a synchronized handshake. The chip may drive them from unrelated
+sources. The constraints take 3% of each period as setup uncertainty, 50 ps
+as hold uncertainty and 5% early and late derates (Clocks, resets and test).
+
+Each reset is active low, asserted asynchronously and released through a
+two-flop synchronizer in its domain. With test_mode high the
+synchronizers are bypassed, and each reset acts straight from its pin.
+
+=========== ======== ==========================================================
+reset       clock    what it does alone
+=========== ======== ==========================================================
+rst_core_n  clk_core dump_ready and nco_valid stay low, and an AHB access to a
+                     core-domain address, or one in flight, ends with ERROR.
+                     After the release the slices clear their state SRAMs,
+                     which takes 256 cycles after the slice's
+                     synchronizer releases, and only then does dump_ready
+                     rise. All channels are disabled and the gains are 0.
+                     Snapshot reads end with ERROR until the core hands a
+                     buffer over again.
+rst_fab_n   clk_fab  ahb_hreadyout stays low until the cycle after the
+                     synchronizer releases, so no transfer is accepted. The
+                     core keeps tracking. A core-domain access that the core
+                     has started is completed and its response dropped. After
+                     the release, snapshot reads end with ERROR until the
+                     fabric has read the core's hand-over state again.
+tap_trst_n  tap_tck  The TAP is held in Test-Logic-Reset with IDCODE selected.
+                     An MBIST run in progress continues.
+=========== ======== ==========================================================
+
+Note that ahb_hreadyout is low during the fabric reset, which departs from
+the usual AHB rule. In a system with several slaves the bus's hready must
+follow this slave while rst_fab_n is asserted. The full rules are in the
+interface specification, section Resets.
+
+Port budgets
+------------
+
+Each figure is the outside delay in ns, the same for inputs and outputs,
+with a minimum of 0. It counts from the mean clock arrival at the block's
+registers, and the hand-off constraints name the register that stands for
+that arrival at each port. The chip's clock tree must therefore count the
+block's insertion delay, which the timing models contain, as part of its
+path to the block's registers.
+
+=================================== ======== ===== ===== =====
+ports                               clock    func  shift mbist
+=================================== ======== ===== ===== =====
+dump_valid, dump_data, nco_ready,   clk_core 3.3   3.3   3.3
+dump_ready, nco_valid, nco_data
+ahb\_                               clk_fab  9.0   9.0   9.0
+scan_in[8:0], scan_out[8:0]         clk_core 3.3   10.0  3.3
+scan_in[9], scan_out[9]             clk_fab  3.3   10.0  3.3
+tap_tms, tap_tdi, tap_tdo           tap_tck  10.0  10.0  10.0
+=================================== ======== ===== ===== =====
+
+tap_tdo leaves on the falling edge of tap_tck. The resets are bounded to
+8.333 ns from the pin, with no hold check. scan_en and test_mode are held
+constant in each mode, and test_mode changes only while clk_core and clk_fab
+are stopped, because it also switches the snapshot SRAMs' port B clock. The
+budgets assume sg13g2_buf_8 driving the clocks, sg13g2_buf_4 the ahb\_
+inputs and sg13g2_buf_2 all other inputs, and loads of 15 fF on dump_ready,
+nco_valid and nco_data, 50 fF on the ahb\_ outputs and 20 fF on scan_out and
+tap_tdo.
+
+Scan chains
+-----------
+
+The design has full scan. In shift mode (test_mode 1, scan_en 1) clk_core
+and clk_fab are separate tester clocks at 40 ns, and no chain crosses
+between them. Every clock gate passes its clock while scan_en is high. The
+TAP is not scanned, because it must keep working while the chains shift.
+Each scan_out follows the last flop of its chain in all modes.
+
+============= ============== =========================== ==============
+chains        clock in shift contents                    flops (run 13)
+============= ============== =========================== ==============
+0 and 1       clk_core       slice 0 (u_slice_0, NW)     3,951 and 3,950
+2 and 3       clk_core       slice 1 (u_slice_1, SW)     3,951 and 3,950
+4 and 5       clk_core       slice 2 (u_slice_2, NE)     3,951 and 3,950
+6 and 7       clk_core       slice 3 (u_slice_3, SE)     3,951 and 3,950
+8             clk_core       top, core domain            2,165
+9             clk_fab        top, fabric domain          175
+============= ============== =========================== ==============
+
+Chain n runs from scan_in[n] to scan_out[n]. The lengths are those of run
+13's final netlists, as the scan shift simulation of those netlists traced
+them. Chain 8 changes with the next build of the top, whose NCO merge holds
+more registers.
+
+TAP and MBIST
+-------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Instructions
+other than those below select BYPASS.
+
+====== ============= ======= ==============================================
+IR     name          DR bits contents
+====== ============= ======= ==============================================
+0x1    IDCODE        32      0x17A1D001
+0x8    MBIST_CTRL    1       1 starts MBIST on Update-DR
+0x9    MBIST_STATUS  16      [0] done, [1] running, [15:2] fail of each SRAM
+0xF    BYPASS        1       bypass
+====== ============= ======= ==============================================
+
+MBIST tests all 14 SRAMs at core speed, each through its BIST port, with a
+March C- algorithm on a solid and a checkerboard background. It is run as
+follows.
+
+1. Stop clk_core and clk_fab, set test_mode to 1 and scan_en to 0, and
+   start both clocks again at their functional periods.
+2. Load IR 0x8 and shift a 1 into MBIST_CTRL. The run starts at that
+   Update-DR, and only once per core reset. A 1 written while test_mode is
+   low is ignored.
+3. Read MBIST_STATUS (IR 0x9) until bit 0 is set. A run takes about 21,600
+   core cycles, or 180 us at 120 MHz.
+4. Read the fail bits. From bit 2 up they are bank even, bank odd and state
+   of slice 0, the same three of slices 1, 2 and 3, then snapshot buffer 0
+   and snapshot buffer 1. A bit of 1 marks a failing SRAM. The fail bits
+   read 0 until done has reached the TAP's clock domain, two tap_tck edges
+   after it is set.
+5. Stop the clocks, set test_mode to 0, and assert rst_core_n and
+   rst_fab_n, because the SRAMs then hold test patterns.
+
+From the start of the run until the next core reset, dump_ready and
+nco_valid are low, and AHB accesses to core-domain addresses and snapshot
+reads end with ERROR.
+
+NCO words
+---------
+
+Each NCO word carries a 48-bit two's complement value in bits 47:0, with the
+channel, band, kind and a sequence number above it (interface
+specification, section Streams). The correlator bank must set each
+channel's NCOs from the words as follows.
+
+========== =============================================================
+NCO        set to
+========== =============================================================
+L1 carrier the latest word of band 0, kind 0
+L1 code    the latest word of band 0, kind 1
+L5 carrier the latest carrier aid (band 1, kind 2) plus the latest L5
+           carrier correction (band 1, kind 0)
+L5 code    the latest code aid (band 1, kind 3)
+========== =============================================================
+
+The word of band 1, kind 0 is the L5 FLL's correction alone, not the
+total, and it must not be loaded into the L5 carrier NCO by itself. The
+aid words come with each L1 prompt and the correction once for each L5
+epoch, and the L5 carrier NCO is set again whenever either arrives. The
+sequence number (bits 53:48) counts each channel's updates per loop,
+modulo 64, and the two aid words carry the number of the carrier update
+that they come from. The carrier aid is the L1 carrier Doppler times
+115/154 and the code aid the Doppler divided by 154, each within one LSB.
+
+From the transfer of an L1 prompt record at dump_data to the transfer of
+that channel's carrier aid and code aid at nco_data, at most 19 cycles pass
+without contention, and the L5 loops are designed for that delay. The
+testbench of run 13 measured 17.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into the handoff folder of the build
+folder (build/flow/handoff, or BUILD/handoff when BUILD is given). It reads
+the final databases of both levels and reaches them through the flow's
+rules, and it starts no stage of the flow while they are current. Nothing of
+it is committed.
+
+=================== ============================= ===================================================
+view                files in handoff              built from
+=================== ============================= ===================================================
+layout              trk_top.gds                   the top's final layout, with trk_slice replaced by
+                                                  the slice's final layout
+abstracts           trk_top.lef                   the top's final database, with the keep-out open
+                                                  below TopMetal2
+                    trk_slice.lef                 the slice abstract that the top was placed with
+timing models       trk_top_slow.lib,             the top's final database and that corner's
+                    trk_top_typ.lib,              parasitics, in func mode without the port drivers,
+                    trk_top_fast.lib              one openroad session for each corner
+netlists            trk_top.v, trk_slice.v        the final databases, with the scan chains stitched
+                                                  and the supply ports VDD and VSS
+parasitics          trk_top_CORNER.spef,          the flow's extraction of the final databases
+                    trk_slice_CORNER.spef
+constraints         trk_top_MODE.sdc,             the committed constraints of each mode, read on the
+                    trk_slice_MODE.sdc            final database with the parasitics of all three
+                                                  corners and written out
+=================== ============================= ===================================================
+
+CORNER is slow (1.08 V, 125 C), typ (1.20 V, 25 C) or fast (1.32 V, -40 C,
+and -55 C for the SRAMs). MODE is func, shift or mbist. The extraction uses
+the kit's nominal rules for typ, and takes the capacitance times 1.12 for
+slow and 0.88 for fast.
+
+The timing models describe the func mode, and list the ten supply pins as
+inputs without arcs, as the slice's own views do. Shift and mbist are timed
+on the netlists and parasitics with the constraints of their mode, whose
+clocks are propagated and whose port delays name the reference register
+found on the final layout. The netlists contain all cells that hold devices,
+antenna diodes and ties included, and leave out the fill cells, which hold
+none. The top's netlist instantiates ``trk_slice`` four times, and the
+slice's netlist defines it. Each step of ``make handoff`` fails on a missing
+or inconsistent input, for example a cell that differs between the two
+layouts, an unstitched scan output or a keep-out with supply shapes in it.
+The logs of the openroad sessions are kept in handoff/logs.
+
+Open items
+----------
+
+The revised die and grid of this chapter have not been built. ``make
+handoff`` has been run only on run 13's databases, which have the earlier
+die, so its views differ from this chapter in outline, tap positions and
+pin positions, and none of them is for release.
+
+The current of each tap at the workload, the block's IR drop and the
+current density on the revised grid will come from the final routed top,
+which does not exist yet.
+
+The top has not been signed off. In run 13 it missed setup on the snapshot
+SRAMs' read paths in func and mbist, hold at one endpoint, the clock skew
+at the port registers of clk_fab and clk_core, and slew and capacitance at
+the outputs of dump distribution. Flat timing of both levels missed across
+the slice boundary and on the bound of rst_core_n in shift and mbist. The
+top's DRC has not been judged in any run, and its mutant score is below
+its target.
