@@ -89,11 +89,21 @@ so they are released through the synchronizers as in normal operation.
 ``test_mode`` changes only while the clocks are stopped, because it also
 switches the snapshot SRAMs' port B clock.
 
-The slice's timing views, which the top is placed and timed with, are
-written with ``test_mode`` low. In them the reset pin then reaches only the
-synchronizer's asynchronous clears. The bypass from ``rst_core_n`` to every
-register, which run 12's view gave as 3.15 ns of setup, is static in the
-test modes, where the tester holds the reset while the clocks run.
+In shift and mbist the core reset therefore runs from the pin through the
+top's bypass and each slice's own to every register of the block, and it is
+bounded by one core period (8.333 ns) at the slow corner. The slice's timing
+views are written with ``test_mode`` free, so they carry that path as a setup
+arc from ``rst_core_n`` to ``clk_core`` (4.19 ns rising at the slow corner in
+run 17's views), and the top's own sign-off run times the whole path in every
+mode. In func the same arc applies to the top's synchronized copy, which
+reaches the slices well inside it. The top's part must then stay under about
+4 ns. The resizer's fanout tree of single-strength buffers took 6.8 ns to the
+top's registers alone in run 13 (the flat path read 11.2 ns), so the top
+rebuilds the distribution before the clock tree. Its buffers are taken out,
+and the loads are split at the median of their positions into groups of at
+most eight, each driven by an ``sg13g2_buf_8`` at the group's centre, level
+by level, under one ``sg13g2_buf_16`` beside the synchronizer's multiplexer
+(run 17: 2,419 loads, 584 buffers in three levels).
 
 What a reset of one domain alone does at the ports is given in the interface
 specification, section Resets.
@@ -172,8 +182,13 @@ capture registers. In run 7 the lead is 0.35 to 0.41 ns at the slow corner
 and about 0.15 ns at the fast corner. The top's snapshot SRAMs have their
 port A clock tapped the same way since run 14 (0.43 ns at the slow corner).
 In run 13 they were still on the tree, which put A_CLK 0.73 to 0.94 ns
-behind their capture registers. Port B is clocked through the clock mux and
-is not tapped. This moves 0.4 ns of margin from the SRAM input
+behind their capture registers. Port B is clocked through the clock mux,
+whose delay put B_CLK behind the MBIST engine's capture registers in mbist
+(run 13: -0.775 ns on B_DOUT). The mux's ``clk_core`` input is held off the
+tree in the same way and fed after it from the tree net that puts B_CLK
+about 0.4 ns ahead of the ``clk_core`` capture registers of B_DOUT (run 17:
+0.363 ns at the slow corner). Its ``clk_fab`` input stays on the fabric tree,
+where the read path has a whole fabric period. This moves 0.4 ns of margin from the SRAM input
 paths, which are short, to the read path. The earlier SRAM clock also covers
 part of the SRAM input hold time, which reaches about 1.2 ns at the slow
 corner, and placed hold buffers cover the rest. The cell budget allows about

@@ -251,7 +251,7 @@ follows.
 2. Load IR 0x8 and shift a 1 into MBIST_CTRL. The run starts at that
    Update-DR, and only once per core reset. A 1 written while test_mode is
    low is ignored.
-3. Read MBIST_STATUS (IR 0x9) until bit 0 is set. A run takes about 21,600
+3. Read MBIST_STATUS (IR 0x9) until bit 0 is set. A run takes 21,583
    core cycles, or 180 us at 120 MHz.
 4. Read the fail bits. From bit 2 up they are bank even, bank odd and state
    of slice 0, the same three of slices 1, 2 and 3, then snapshot buffer 0

@@ -302,18 +302,38 @@ MBIST and TAP
 MBIST runs only with test_mode high and scan_en low. It is started through
 the TAP and tests all 14 SRAMs with a March C- algorithm at core speed, each
 through its BIST port, on a solid and a checkerboard background. A run starts
-when the MBIST_CTRL bit changes from 0 to 1, at most once per core reset, and
-takes about 21,600 core cycles. An Update-DR of MBIST_CTRL while test_mode is
-low loads 0, so a start written in functional mode is ignored and a later one
-in mbist mode still starts the run. From the start until the next core reset,
-dump_ready and nco_valid are low, no cfg access is acknowledged, and AHB
-accesses to core-domain addresses and snapshot reads end with ERROR. The core
-and fabric resets are then required, because the SRAMs hold test patterns.
+when the MBIST_CTRL bit changes from 0 to 1, at most once per core reset. An
+Update-DR of MBIST_CTRL while test_mode is low loads 0, so a start written in
+functional mode is ignored and a later one in mbist mode still starts the run.
+From the start until the next core reset, dump_ready and nco_valid are low,
+no cfg access is acknowledged, and AHB accesses to core-domain addresses and
+snapshot reads end with ERROR. The core and fabric resets are then required,
+because the SRAMs hold test patterns.
+
+The start crosses to clk_core through a two-flop synchronizer and an edge
+detector, so it is taken at the third rising edge of clk_core after the
+tap_tck edge that leaves Update-DR. Done is set exactly 21,583 cycles after
+that edge. The snapshot buffers set this length, with 21,504 cycles of
+operations, one address a cycle, in three steps: March C- through port A
+(10,240), a check of port A's data and March C- through port B (10,752), and
+a check of port B's data through port A (512). The lead, tail and hand-over
+of the steps take the other 79 cycles. The slice engines run at the same
+time and finish earlier, because each slice SRAM has one port and is tested
+in one step.
 
 While test_mode is high the reset synchronizers are bypassed, so each reset
 acts straight from its pin. test_mode changes only while the clocks are
 stopped, and the resets that follow MBIST are applied after test_mode has
 returned to 0.
+
+A core reset in test mode is also applied and released with the clocks
+stopped, since nothing synchronizes it. It clears the top's core domain and
+all four slices at once, and its release reaches every one of them at the
+same clk_core edge. Counting the first rising edge of clk_core after the
+clocks start again as edge 1, the slices write their 256 clearing words at
+edges 1 to 256 together, dump_ready is low at every edge up to 259, and a
+record that waits at the release is accepted at edge 260. In functional mode
+the top's and the slice's synchronizers add two edges each.
 
 TAP instructions (4-bit IR)
 

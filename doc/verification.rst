@@ -97,6 +97,19 @@ pilot dump rate              For each slice, the cycles between the 17th and
 channel status               After the drain, the channel status (0x101+2c)
                              of all 64 channels equals status.hex, which the
                              reference model writes beside the case files.
+test-mode reset              After a core reset applied with the clocks
+                             stopped in test mode, dump_ready is first high
+                             at rising edge 260 of clk_core, counted from the
+                             restart of the clocks.
+MBIST run length             The end of the run is due 21,586 clk_core cycles
+                             after the tap_tck edge that leaves Update-DR
+                             (three edges to take the start, then 21,583).
+                             An MBIST_STATUS capture 25 to 30 cycles before
+                             that end must show running, and one 16 to 21
+                             cycles after it must show done. The status
+                             synchronizer takes 9 to 15 cycles, so a run that
+                             ends 13 or more cycles late, or 46 or more early,
+                             fails.
 ============================ =================================================
 
 A case can also be moved to other local channels. The testbench then swaps
@@ -162,7 +175,8 @@ backpressure backpressure Random nco_ready stalls (up to 48 cycles) and extra
                           correction at the epoch end are zero with the next
                           sequence number, and every one must arrive.
 taps         taps         Shuffled, duplicated and dropped taps, then the case  R5
-                          again from reset, moved to local channels 9 and 14.
+                          again from reset, moved to local channels 9 and 14,
+                          and once more on 6 and 4.
 epochs       epochs       Integration lengths from 20 to 256 and epoch flips.   R11
 presets      presets      Every state word written before traffic, idle
                           channels, partial tap sets, gains per slice.
@@ -193,10 +207,12 @@ resets       short        A core reset in mid-traffic with a read at the pin    
                           a TAP reset in mid-traffic. All words and the
                           snapshot.
 mbist        short        IDCODE, BYPASS and other IR values, a start in        R7, R13
-                          functional mode ignored, MBIST of all 14 SRAMs in
-                          mbist mode with snapshot reads and slice accesses
-                          (state words, gains, channel control) ending with
-                          ERROR and a TAP reset during the run, then both
+                          functional mode ignored, a core reset in test mode
+                          (dump_ready counted, a state word of each slice
+                          cleared), MBIST of all 14 SRAMs in mbist mode with
+                          snapshot reads and slice accesses (state words,
+                          gains, channel control) ending with ERROR and a TAP
+                          reset during the run, the run length, then both
                           resets and the case against the model.
 ============ ============ ===================================================== ==========
 
@@ -208,32 +224,37 @@ power grid and the shift-mode constraints and have no testbench run.
 Results
 -------
 
-These results are from the RTL with NumBinRot = 1 and Verilator 5.046. Wall
-time is for one run, without the build, on a machine shared with layout runs.
+These results are from the RTL with NumBinRot = 1 and Verilator 5.046, in
+the bench check (``signoff run --only lock,design,bench``) after run 16, with
+two merge registers per slice. Wall time is for one run, without the build,
+with six runs at a time on a machine shared with layout runs.
 
 ============ ======== ============= =========== =========================
 run          result   simulated     wall time   figure
 ============ ======== ============= =========== =========================
-workload     pass     370 us        2.9 s       pilot_dump_cycles 15.989,
+workload     pass     370 us        1.5 s       pilot_dump_cycles 15.989,
                                                 bin_rotators 1
-latency      pass     397 us        3.1 s       aid_latency_cycles 17
-invariant    pass     283 us        2.3 s
-backpressure pass     245 us        1.8 s
-taps         pass     252 us        2.2 s
-epochs       pass     360 us        1.9 s
-presets      pass     155 us        1.0 s
+latency      pass     397 us        1.6 s       aid_latency_cycles 17
+invariant    pass     283 us        1.5 s
+backpressure pass     245 us        1.3 s
+taps         pass     379 us        1.9 s
+epochs       pass     360 us        1.4 s
+presets      pass     155 us        0.5 s
 ahb          pass     103 us        0.7 s
-snapshot     pass     448 us        2.5 s
-resets       pass     105 us        0.9 s
-mbist        pass     328 us        1.9 s
-total                               21.0 s
+snapshot     pass     448 us        2.3 s
+resets       pass     105 us        0.4 s
+mbist        pass     333 us        1.1 s
+total                 3,178 us      14.3 s
 ============ ======== ============= =========== =========================
 
 The pilot dump rate of 16 cycles per record matches 16/NumBinRot. The worst
 aid latency of 17 cycles is the code aid, one cycle after the carrier aid,
-within the limit of 19, in both passes of the latency run. The MBIST run
-reported no failing SRAM and showed MBIST running from 485 to 21,502 cycles
-after the start.
+within the limit of 19, in both passes of the latency run. After the core
+reset in test mode, dump_ready was first high at edge 260. The MBIST run
+reported no failing SRAM, and MBIST_STATUS showed running 26 cycles before
+the end of the run that the interface specification gives and done 17 cycles
+after it. The third taps pass and the test-mode checks added 132 us to the
+3,046 us that the eleven runs simulated before.
 
 Two runs failed on an earlier RTL and passed after its fixes: ahb, on a
 state word 15 read that never completed, and mbist, on a run that did not
@@ -271,6 +292,13 @@ start phase 23 taken as 1 when  status of channel 0 after the start
 a record meets the start
 pair read restart lost          latency, a carrier word of channel 0 that
                                 was never sent
+slice 0 out of a test-mode      dump_ready first high at edge 262 against
+reset two edges late            260
+MBIST tail of snapshot buffer   MBIST_STATUS still shows running 17 cycles
+0's port A at 32 cycles         after the end of the run
+MBIST lead and tail of the      MBIST_STATUS shows done 26 cycles before
+snapshot engines cut, 54 cycles the end of the run
+shorter
 =============================== ===========================================
 
 Mutants
@@ -301,9 +329,40 @@ With these checks the draw caught 24 of 30 over all modules (3 more were
 proved equivalent), two short of the bar, and 18 of 20 in control logic (3 of
 them by a hang). The RTL had changed since the first draw, so two of its
 survivors (trk_disc over all modules and trk_ahb_regs in control logic) were
-no longer drawn, and two new ones over all modules were. The remaining
-survivors have no effect that the specification lets a test see at the
-ports.
+no longer drawn, and two new ones over all modules were.
+
+Run 13 and a mutants-only run on the RTL with two merge registers per slice
+drew the same mutants, with the same counts. In these draws the pilot queue
+entry of trk_slice_in that is never reset is set aside by rule, as a change
+of reads that no output uses, and a clock gate of trk_disc takes its place.
+Three of the six survivors over all modules change what a port sequence can
+show: two once the interface specification gives the behaviour (section MBIST
+and TAP), and one in ordinary traffic on two channels of a slice whose numbers
+differ in bit 1 alone. The checks below were added for them. Each mutant was
+applied by hand to a scratch copy of the RTL, in the named instance alone,
+and failed the run given. Every run passes on the RTL.
+
+=========================== ============================== ====================
+mutant                      effect at the ports            answered by
+=========================== ============================== ====================
+trk_reset_sync, bypass      In test mode slice 0 leaves a  mbist: dump_ready
+inverted in slice 0         core reset two edges after the first high at edge
+                            other slices.                  262 against 260
+trk_mbist_engine, close     The tail of port A's engine of mbist: MBIST_STATUS
+wait count (port A of       buffer 0 takes 32 cycles in    still shows running
+snapshot buffer 0)          place of 4, in both port A     17 cycles after the
+                            steps, and the run ends 56     end of the run
+                            cycles late.
+trk_disc, channel bit 1     A pending early or late        taps, third pass:
+stuck at 1 in the pending   magnitude of channel 27 is     code words of
+magnitude gate of local     overwritten by one of channel  channel 27 differ
+channel 6 (slice 3)         19 before its pair completes.
+=========================== ============================== ====================
+
+With these checks a second mutants-only run on the same RTL caught 27 of 30
+over all modules (90%, where 85% is needed) and 18 of 20 in control logic, one
+of them by a hang, in 779 s on six cores. The remaining survivors change
+nothing that a port sequence can show.
 
 =========================== ===================================================
 mutant                      reason
@@ -311,28 +370,27 @@ mutant                      reason
 trk_cfg_bridge, register    The fabric side refuses every core-domain access
 strobe not blocked in       once it sees MBIST running, so the strobe can only
 MBIST                       act on an access that meets the start in the
-                            synchronizers. It writes a snapshot register that
-                            the core reset after MBIST clears before any read.
-trk_slice_in, pilot queue   The entry is read only while the queue holds a
-entry 0 not reset           record, and the reset empties the queue.
-trk_reset_sync, bypass      Slice 0 leaves reset two cycles before the others.
-inverted in slice 0         dump_ready waits for every slice, and no cycle
-                            count of a slice's own synchronizer is specified.
+                            synchronizers. It reaches only the snapshot
+                            control, period and overrun bit, none of which acts
+                            while MBIST runs, and the core reset that must
+                            follow MBIST clears them before any read.
 trk_sram_2p_512x32, port B  The BIST engine drives the expected word on the
 BIST write enable of        data pins during reads, and the macro returns the
 buffer 0 stuck at 1         written word when write and read enables are both
                             high. Every read that becomes a write therefore
                             returns the expected word and leaves the word that
                             was there, so MBIST still passes.
-trk_mbist_engine, close     The snapshot buffer steps of MBIST take a few dozen
-wait count                  cycles longer. The run length is specified as
-                            about 21,600 cycles.
-trk_cohacc, first write     The bank is also read on a first write, and the
-reads the bank              data is discarded.
+trk_cohacc, first write     The bank is also read on a first write, in a cycle
+reads the bank              that the record holds the bank anyway, and the data
+                            is discarded.
 trk_slice, slice 3 MBIST    The top holds mbist_start high until the next core
 stop without bist_active    reset, so the stop holds without it.
+(control)
 trk_mbist_engine, step of   Single-operation March elements take two cycles
-one-operation elements      for each address. Only the run length changes.
+one-operation elements      for each address. The state SRAM's engine then
+(control, state SRAM of     takes 1,024 cycles more but still ends before the
+slice 3)                    engines of the two banks, so neither the slice's
+                            done nor the run length changes.
 =========================== ===================================================
 
 Netlist and layout checks
@@ -566,16 +624,18 @@ of bank even's engine. A start clears the background before the run, and in
 those phases it reaches only the BIST data pins while A_BIST_MEN is low.
 
 The mbist run sees each SRAM only through MBIST_STATUS (done, running and one
-fail bit per SRAM) and the run time. The bench may not reach inside dut, and
-the kit's SRAM model has no fault to inject, so the run cannot show that each
-BIST port carried all its patterns. A change that drops or repeats patterns,
-as a lost background or a second run would, passes it. Only the own netlist
-MBIST run counts the words on each BIST port.
+fail bit per SRAM) and the length of the run, which the snapshot buffers set.
+The bench may not reach inside dut, and the kit's SRAM model has no fault to
+inject, so the run cannot show that each BIST port carried all its patterns.
+A change that drops or repeats patterns of a slice SRAM, as a lost background
+or a second run would, passes it, because the slice engines end before the
+snapshot buffers' steps. Only the own netlist MBIST run counts the words on
+each BIST port.
 
 The channel status is read once after each case, so a period count that
 toggles every cycle passes or fails that check by the parity of the read's
 cycle. The ch_period mutant, applied by hand, passes it in the workload, and
-the taps run catches it through the L5 corrections. Local channels 4 to 7,
+the taps run catches it through the L5 corrections. Local channels 5, 7,
 12, 13 and 15 carry traffic only in the workload, with its taps in order and
 no back-pressure.
 

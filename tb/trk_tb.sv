@@ -1047,6 +1047,7 @@ module trk_tb;
 
   // JTAG driver, one process that serves every scan, cut short by a TAP reset
   longint tap_capture_cycle = 0;
+  longint tap_update_cycle = 0;
   int tap_requested = 0;
   int tap_served = 0;
   int tap_request_kind = 0;
@@ -1076,6 +1077,8 @@ module trk_tb;
         tap_capture_cycle = core_cycle;
         -> tap_capture;
       end
+      if (tap_request_kind == 2 && step == steps - 1)
+        tap_update_cycle = core_cycle;
     end
     tap_served++;
   end
@@ -1463,10 +1466,12 @@ module trk_tb;
   endtask
 
   // the case uses local channels 0 and 1 of each slice, and runs again on 9 and 14, whose
-  // numbers have bit 3 set
+  // numbers have bit 3 set, and on 6 and 4, which differ in bit 1 alone
   task automatic test_taps();
     test_plain("taps");
     use_channel_map(9, 14, 6, 11);
+    test_plain("taps");
+    use_channel_map(6, 4, 2, 3);
     test_plain("taps");
   endtask
 
@@ -2037,7 +2042,9 @@ module trk_tb;
       mbist_window = 1'b1;
   endtask
 
-  task automatic poll_mbist(output logic [15:0] result, output longint first_running, output longint last_running);
+  // polls until done, or until the run is within 300 cycles of its specified end
+  task automatic poll_mbist(input longint end_cycle, output logic [15:0] result, output longint first_running,
+                            output longint last_running);
     logic [31:0] value;
     int polls;
     polls = 0;
@@ -2059,7 +2066,20 @@ module trk_tb;
         fail($sformatf("MBIST not done after %0d polls, status 0x%04h", polls, result));
         return;
       end
-    end while (!result[0]);
+    end while (!result[0] && core_cycle < end_cycle - 300);
+  endtask
+
+  // Capture-DR comes at the third rising tap_tck edge after a scan is issued, so the scan is
+  // issued at the edge that puts the capture at the first edge at or after the target cycle.
+  task automatic capture_status_at(input longint target, output logic [1:0] status, output longint capture_cycle);
+    logic [31:0] value;
+    do @(posedge tap_tck);
+    while (real'(core_cycle) + 120.0 / core_period_ns < real'(target));
+    tap_shift_dr(2, 32'h0, value);
+    status = value[1:0];
+    capture_cycle = tap_capture_cycle;
+    if (status[1])
+      mbist_window = 1'b1;
   endtask
 
   // test_mode changes only with clk_core and clk_fab stopped low
@@ -2070,6 +2090,36 @@ module trk_tb;
     scan_en = 1'b0;
     #40.0;
     clocks_held = 1'b0;
+  endtask
+
+  // MBIST run length, counted from the clk_core edge that takes the start, the third after the
+  // Update-DR edge
+  localparam int MbistStartEdges = 3;
+  localparam int MbistCycles = 21583;
+  localparam int TestResetReadyEdge = 260;
+
+  // in test mode the core reset bypasses the synchronizers, so it changes only with the clocks stopped
+  task automatic test_mode_core_reset();
+    longint edges;
+    clocks_held = 1'b1;
+    #40.0;
+    rst_core_n = 1'b0;
+    dump_abort = 1'b1;
+    #40.0;
+    rst_core_n = 1'b1;
+    core_release_cycle = core_cycle;
+    ready_seen = 1'b0;
+    foreach (l1_enabled[channel])
+      l1_enabled[channel] = 1'b0;
+    #40.0;
+    clocks_held = 1'b0;
+    while (!ready_seen)
+      @(posedge clk_core);
+    edges = ready_cycle - core_release_cycle + 1;
+    $display("dump_ready high at rising edge %0d of clk_core after a core reset in test mode", edges);
+    if (edges != TestResetReadyEdge)
+      fail($sformatf("dump_ready was first high at rising edge %0d of clk_core after a core reset in test mode, expected %0d",
+                     edges, TestResetReadyEdge));
   endtask
 
   task automatic tap_release_reset();
@@ -2085,6 +2135,11 @@ module trk_tb;
     longint first_running;
     longint last_running;
     longint start_cycle;
+    longint end_cycle;
+    logic [1:0] status_early;
+    logic [1:0] status_late;
+    longint capture_early;
+    longint capture_late;
     int buffer;
     start_all();
 
@@ -2110,12 +2165,21 @@ module trk_tb;
     if (value[1] || !dump_ready)
       fail($sformatf("MBIST started with test_mode low, status 0x%04h", value[15:0]));
 
-    // mbist mode
+    // mbist mode, and a core reset in it
     set_test_mode(1'b1);
+    for (int slice = 0; slice < 4; slice++)
+      ahb_write(state_address(8 + slice, 9), 32'h7E57_0000 | 32'(slice));
+    test_mode_core_reset();
+    wait_ready();
+    for (int slice = 0; slice < 4; slice++)
+      expect_read(state_address(8 + slice, 9), 32'h0, $sformatf("state word of slice %0d after a core reset in test mode", slice));
+
+    // MBIST
     tap_instruction(4'h8);
     mbist_watch = 1'b1;
     tap_shift_dr(1, 32'h1, value);
-    start_cycle = core_cycle;
+    start_cycle = tap_update_cycle;
+    end_cycle = start_cycle + MbistStartEdges + MbistCycles;
     poll_mbist_once(value);
     if (!value[1])
       fail($sformatf("MBIST_STATUS 0x%04h does not show MBIST running after the start", value[15:0]));
@@ -2135,7 +2199,28 @@ module trk_tb;
     #4.0;
     tap_release_reset();
     check_idcode("first scan after a TAP reset during MBIST");
-    poll_mbist(result, first_running, last_running);
+    poll_mbist(end_cycle, result, first_running, last_running);
+
+    // run length, from one capture ahead of the specified end and one after it
+    if (!result[0]) begin
+      capture_status_at(end_cycle - 30, status_early, capture_early);
+      capture_status_at(end_cycle + 16, status_late, capture_late);
+      $display("MBIST_STATUS 0b%02b at %0d cycles and 0b%02b at %0d cycles from the specified end, %0d cycles after the start",
+               status_early, capture_early - end_cycle, status_late, capture_late - end_cycle, end_cycle - start_cycle);
+      if (status_early != 2'b10)
+        fail($sformatf("MBIST_STATUS is 0b%02b %0d cycles before the specified end of the run, expected running",
+                       status_early, end_cycle - capture_early));
+      else
+        last_running = capture_early;
+      if (status_late != 2'b01)
+        fail($sformatf("MBIST_STATUS is 0b%02b %0d cycles after the specified end of the run, expected done",
+                       status_late, capture_late - end_cycle));
+      tap_shift_dr(16, 32'h0, value);
+      result = value[15:0];
+    end else begin
+      fail($sformatf("MBIST_STATUS shows done %0d cycles after the start, before the specified end",
+                     tap_capture_cycle - start_cycle));
+    end
     mbist_watch = 1'b0;
     mbist_window = 1'b0;
     if (port_active)
@@ -2144,8 +2229,10 @@ module trk_tb;
              result, first_running - start_cycle, last_running - start_cycle);
     if (result[15:2] != 0)
       fail($sformatf("MBIST reports failing SRAMs, status 0x%04h", result));
-    if (result[1] || first_running == 0)
-      fail($sformatf("MBIST status 0x%04h, running was seen %0s", result, first_running == 0 ? "never" : "with done"));
+    if (first_running == 0)
+      fail($sformatf("MBIST status 0x%04h, running was never seen", result));
+    else if (!result[0] || result[1])
+      fail($sformatf("MBIST status 0x%04h after the run, expected done alone", result));
     foreach (active_from[i])
       assert (active_to[i] <= first_running || active_from[i] > last_running)
         else $error("dump_ready or nco_valid was high %0d to %0d cycles after the MBIST start, while MBIST ran",
