@@ -20,18 +20,20 @@ from the die's lower left corner.
 ================================ ==========================================
 item                             size or position (um)
 ================================ ==========================================
-die                              4,116.00 x 3,296.16
-core                             x 128.64 to 3,987.36, y 100.00 to 3,196.16
-ring margins                     128.64 east and west, 100.00 north and south
-channel between slice columns    19.12 wide, x 1,848.32 to 1,867.44
-middle band                      523.56 tall, y 1,386.30 to 1,909.86
-keep-out                         x 3,716.00 to 4,116.00, y 0 to 400.00
+die                              4,265.76 x 3,413.34
+core                             x 203.52 to 4,062.24, y 100.00 to 3,313.34
+ring margins                     203.52 east and west, 100.00 north and south
+channel between slice columns    19.12 wide, x 1,923.20 to 1,942.32
+middle band                      636.62 tall, y 1,388.36 to 2,024.98
+east band                        400.24 wide, x 3,662.00 to 4,062.24
+keep-out                         x 3,865.76 to 4,265.76, y 0 to 400.00
 ================================ ==========================================
 
-The die is 1.2487 times as wide as it is tall. The four slices
+The die is 1.2497 times as wide as it is tall. The four slices
 (1,719.68 x 1,286.30 um each) form a 2x2 array above and below the middle
 band, and the east band with the AHB-Lite slave lies east of the slices
-(Floorplan). No database of this outline has been placed or routed yet.
+(Floorplan). The sizes follow from the slices, the channel, the 400 um east
+band and the 1.25:1 outline, as derived in Floorplan, section Outline.
 
 Pins
 ----
@@ -39,16 +41,17 @@ Pins
 =============================== ===== =============== ========= ======================
 pins                            count edge            layer     span (um)
 =============================== ===== =============== ========= ======================
-clk_core, rst_core_n, dump\_,   127   west            Metal3    y 1,396.30 to 1,899.86
+clk_core, rst_core_n, dump\_,   127   west            Metal3    y 1,396.30 to 2,017.04
 nco\_
-clk_fab, rst_fab_n, ahb\_       92    north           Metal4    x 3,597.36 to 3,977.36
-scan_en, test_mode, scan\_,     27    south           Metal4    x 1,797.88 to 1,917.88
+clk_fab, rst_fab_n, ahb\_       92    north           Metal4    x 3,672.24 to 4,052.24
+scan_en, test_mode, scan\_,     27    south           Metal4    x 1,872.76 to 1,992.76
 tap\_
 supply taps                     10    north and south TopMetal2 see Supply taps
 =============================== ===== =============== ========= ======================
 
-The span is the range that the pin placer is given: the middle band less
-10 um at each end on the west edge, the east band less 10 um at each end on
+The span is the range that the pin placer is given: the middle band at its
+nominal height (the 100 um margins and the slices' height) less 10 um at
+each end on the west edge, the east band less 10 um at each end on
 the north edge, and 60 um to each side of the channel's centre line on the
 south edge. The channel alone has too few pin slots for the 27 south pins,
 whose wires reach it through the south ring margin.
@@ -80,23 +83,25 @@ Supply taps
 =========== ===== ====== ========== =================
 pin         net   edge   x (um)     over
 =========== ===== ====== ========== =================
-VDD_north_0 VDD   north  411.60     NW slice
-VSS_north_1 VSS   north  1,234.80   NW slice
-VDD_north_2 VDD   north  2,058.00   NE slice
-VSS_north_3 VSS   north  2,881.20   NE slice
-VDD_north_4 VDD   north  3,704.40   east band
-VSS_south_0 VSS   south  371.60     SW slice
-VDD_south_1 VDD   south  1,114.80   SW slice
-VSS_south_2 VSS   south  1,858.00   channel
-VDD_south_3 VDD   south  2,601.20   SE slice
-VSS_south_4 VSS   south  3,344.40   SE slice
+VDD_north_0 VDD   north  426.58     NW slice
+VSS_north_1 VSS   north  1,279.73   NW slice
+VDD_north_2 VDD   north  2,132.88   NE slice
+VSS_north_3 VSS   north  2,986.03   NE slice
+VDD_north_4 VDD   north  3,839.18   east band
+VSS_south_0 VSS   south  386.58     SW slice
+VDD_south_1 VDD   south  1,159.73   SW slice
+VSS_south_2 VSS   south  1,932.88   channel
+VDD_south_3 VDD   south  2,706.03   SE slice
+VSS_south_4 VSS   south  3,479.18   SE slice
 =========== ===== ====== ========== =================
 
-Every tap is a TopMetal2 pad at the die edge, centred on the x given. The
-north taps lie at (i + 0.5) W / 5 and the south taps at
-(i + 0.5) (W - 400) / 5, with W the die width, so that none falls in the
-keep-out. The pads and the rails behind them are described in Power grid,
-section Top grid.
+Every tap is a TopMetal2 pad 40 um wide and 30 um deep at the die edge,
+centred on the x given. The north taps lie at (i + 0.5) W / 5 and the south
+taps at (i + 0.5) (W - 400) / 5, with W the die width, so that none falls in
+the keep-out. On each edge the net of the outer TopMetal2 rail has three
+taps, which are part of that rail, and the other net two, which sit in
+notches of the outer rail and drop onto the inner TopMetal1 rail. The pads
+and the rails behind them are described in Power grid, section Top grid.
 
 The block's static IR budget starts at the taps. The top's drop is
 counted from the taps to the slices' TopMetal1 pins and to the top's cells,
@@ -115,8 +120,10 @@ Keep-out
 The south east corner holds a keep-out of 400 x 400 um for the chip's
 process monitor and its sense lines. The block places no cell, SRAM or pin
 in it and draws nothing below TopMetal2 there, which leaves Metal1 to
-TopMetal1 to the chip. Only the top's TopMetal2 crosses it, as vertical
-supply straps and the south VSS rail, and no supply tap lies in it.
+TopMetal1 to the chip. Only the top's TopMetal2 crosses it, as the vertical
+VSS straps and the south outer VSS rail, and no supply tap lies in it. The
+south inner VDD rail on TopMetal1 stops 5 um short of the keep-out, and the
+VDD straps over it are fed from the north alone.
 
 The LEF abstract of ``trk_top`` obstructs Metal1 to TopMetal1 over the die
 less the keep-out, and TopMetal2 over the whole die, so the chip can place
