@@ -11,6 +11,14 @@ source $::env(TRK_ROOT)/flow/lib/post_cts.tcl
 ::trk::tap_port_b
 estimate_parasitics -placement
 repair_timing_helper
+# This repair can leave a chain of repair buffers too (three in run 18),
+# and the route-stage ECO cannot take one out under incremental global
+# routing (GRT-0703), so chains go here, before routing.
+if {[llength [::trk::remove_rebuffer_chains 3]]} {
+  estimate_parasitics -placement
+  repair_timing_helper -setup -skip_buffering
+  repair_timing_helper -hold
+}
 detailed_placement
 check_placement -verbose
 global_connect
