@@ -171,6 +171,16 @@ if {![info exists ::env(TRK_ECO_RESIZE_ONLY)]} {
 # against 300 at a top wire buffer in run 12). Their drivers are upsized on
 # the extracted parasitics.
 ::trk::upsize_overloaded 3
+
+# At the top, the first round's rerouted nets came out slower than its
+# estimate (run 18: +0.075 ns estimated, -0.499 ns on the next extraction,
+# weak drivers on long wires between the cfg bridge and the snapshot
+# unit), so the top's second round also resizes gates on setup paths, on
+# that extraction. It neither adds nor removes a buffer, so every net keeps
+# its extracted parasitics.
+if {[info exists ::env(TRK_ECO_RESIZE_ONLY)] && [info exists ::env(TRK_ECO_SIZE_SETUP)]} {
+  repair_timing_helper -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning
+}
 detailed_placement
 check_placement -verbose
 

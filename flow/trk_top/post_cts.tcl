@@ -19,6 +19,12 @@ if {[llength [::trk::remove_rebuffer_chains 3]]} {
   repair_timing_helper -setup -skip_buffering
   repair_timing_helper -hold
 }
+
+# port registers near their clock's mean arrival (clocking reference)
+source $::env(TRK_ROOT)/flow/trk_top/port_registers.tcl
+::trk::balance_port_registers
+estimate_parasitics -placement
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 global_connect
