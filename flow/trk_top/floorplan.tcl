@@ -253,12 +253,3 @@ puts "trk: $bridge_registers cfg bridge registers fed by ahb_ ports join the AHB
 # would otherwise pull to the middle of the band
 ::trk::guide nco_merge u_nco_merge.* nco_* [expr {$core_x1 + 840.0}] [expr {$band_y1 + 20.0}] \
   [expr {$core_x1 + 1140.0}] [expr {$band_y2 - 20.0}]
-
-# Port B's MBIST capture registers at the snapshot srams' read data pins,
-# in the gap between the two srams, whose pins face each other across it.
-# Left free, they were placed up to a millimetre off, behind three wire
-# buffers, and missed setup in mbist by up to 0.233 ns (run 18).
-lassign [::trk::inst_box [::trk::find_macro *u_snap_0*]] snap_x1 snap_y1 snap_x2 snap_gap_y1
-lassign [::trk::inst_box [::trk::find_macro *u_snap_1*]] snap_x1 snap_gap_y2 snap_x2 snap_y2
-::trk::guide snap_port_b {u_mbist_ctrl.u_snap[01]_b.captured*} no_port $snap_x1 \
-  [expr {$snap_gap_y1 + 10.0}] $snap_x2 [expr {$snap_gap_y2 - 10.0}]
