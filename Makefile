@@ -401,4 +401,13 @@ own-post:
 	TRK_ROUTED=1 $(CHECK) scripts/check_floorplan.py trk_top $(TOP)/6_final.odb || status=1; \
 	exit $$status
 
+# the pictures under runs/: the routed top with its slices and snapshot
+# SRAMs outlined and TopMetal2 left out, and the top's IR drop map from
+# signoff's voltage files
+.PHONY: pictures
+pictures:
+	$(PYTHON_EXE) scripts/layout_png.py --hide=TopMetal2,TopVia2 --frame=trk_slice,RM_IHPSG13_2P_512x32_c2_bm_bist \
+	  $(TOP)/6_final.def runs/trk_top_route.png $(SLICE)/trk_slice.lef
+	python3 scripts/ir_map.py build/signoff/trk_top/ir runs/trk_top_ir.png --width 360
+
 include flow/handoff.mk

@@ -2,6 +2,7 @@ import os
 import re
 import sys
 
+import odb
 from openroad import Design, Tech
 
 KEEPOUT = 400.0
