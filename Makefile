@@ -52,6 +52,7 @@ TOP_CTS = flow/trk_top/post_cts.tcl flow/trk_top/pre_cts.tcl flow/trk_top/port_r
   flow/lib/balance_gates.tcl flow/lib/rebuffer_chains.tcl
 TOP_GRT = flow/trk_top/slice_diodes.tcl flow/lib/port_diodes.tcl
 TOP_ROUTE = flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/rebuffer_chains.tcl
+TOP_FINAL = flow/trk_top/grid_snap.py
 
 .PHONY: all slice-synth slice-floorplan slice-gp slice-place slice-abstract \
   top-synth top-floorplan top-gp top-place check-slice check-top clean-flow \
@@ -353,8 +354,14 @@ $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb $(call STAMP,TOP_ROUTE)
 	cp $(TOP)/5_5_resize.odb $(TOP)/5_route.odb
 	cp $(TOP)/5_5_resize.sdc $(TOP)/5_route.sdc
 
-$(TOP)/6_final.odb: $(TOP)/5_route.odb
-	$(call ORFS,trk_top) $(TOP_HOOKS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+# The grid ECO moves any supply shape or pin that lies off the
+# manufacturing grid onto it before the final stage (run 19's tap pads;
+# grid.tcl now draws them on the grid, and the step changes nothing then).
+$(TOP)/6_final.odb: $(TOP)/5_route.odb $(call STAMP,TOP_FINAL)
+	$(call ORFS,trk_top) $(TOP_HOOKS) do-6_1_fill do-6_1_fill.sdc
+	cp $(TOP)/6_1_fill.odb $(TOP)/6_1_fill.pre_snap.odb
+	$(CHECK) flow/trk_top/grid_snap.py $(TOP)/6_1_fill.pre_snap.odb $(TOP)/6_1_fill.odb
+	$(call ORFS,trk_top) $(TOP_HOOKS) do-6_final.sdc do-6_report do-gds
 
 # Sign-off of both levels and the own checks, each run even when an earlier
 # one fails; the target fails at the end if any did. The slice's run goes

@@ -140,14 +140,22 @@ foreach name {VDD VSS} {
     $::trk::strap_width $pitch $first]
 }
 
-# tap positions, north over the full width and south short of the keep-out
+# Tap positions, north over the full width and south short of the
+# keep-out, on the kit's manufacturing grid: at the computed fifths the pad
+# and notch edges fell between grid points (run 19: 48 TopMetal2 and 32 pin
+# edges off the grid in the back-end deck).
 set width [expr {$die_x2 - $die_x1}]
+set grid_um [expr {double([[ord::get_db_tech] getManufacturingGrid]) / [[::trk::block] getDbUnitsPerMicron]}]
+proc ::trk::on_grid {microns step} {
+  return [expr {round($microns / $step) * $step}]
+}
 set taps {}
 foreach {index name} {0 VDD 1 VSS 2 VDD 3 VSS 4 VDD} {
-  lappend taps north $index $name [expr {$die_x1 + ($index + 0.5) * $width / 5.0}]
+  lappend taps north $index $name [::trk::on_grid [expr {$die_x1 + ($index + 0.5) * $width / 5.0}] $grid_um]
 }
 foreach {index name} {0 VSS 1 VDD 2 VSS 3 VDD 4 VSS} {
-  lappend taps south $index $name [expr {$die_x1 + ($index + 0.5) * ($width - $::trk::keepout) / 5.0}]
+  lappend taps south $index $name \
+    [::trk::on_grid [expr {$die_x1 + ($index + 0.5) * ($width - $::trk::keepout) / 5.0}] $grid_um]
 }
 set north_notches {}
 set south_notches {}
