@@ -224,6 +224,27 @@ averages are also open while the slice's reset is asserted. These registers
 are read before their first write, and a two-state simulation that starts
 with the reset already low gives a gated register no reset edge.
 
+Port registers
+--------------
+
+Signoff holds each clock's registers on port paths within 0.5 ns of their
+mean arrival at every corner (3% of the period or 0.5 ns, with macros). Two
+steps keep them together. The registers of each interface are placed at
+their pins: the AHB slave's guide in the east band holds the AHB-Lite port
+registers and the 32 cfg bridge registers that the AHB ports feed, and the
+dump distribution and NCO merge guides hold the correlator bank's port
+registers at the west end of the middle band. After the tree is built, and
+after the port B tap and its repair, each port register of clk_core (ports
+dump\_ and nco\_) and of clk_fab (ports ahb\_) that arrives more than
+0.2 ns after the mean of its clock's port registers at the slow corner is
+moved from its leaf to the net that drives the leaf's buffer, one level up
+the tree, where that net has fewer than eight loads; a move that would put
+it more than 0.2 ns before the mean is taken back. The flow's estimate at
+that stage runs about 0.2 ns short of signoff's extraction on these
+registers: in run 18 the flow put the NCO merge's latest output registers
+0.31 ns after the mean, and signoff found 0.509 ns on
+``u_nco_merge.skid_data[35]``. A hold repair follows the moves.
+
 Scan
 ----
 

@@ -15,8 +15,8 @@ later). Both levels have been routed and put through a whole signoff run (run 11
 whose top DRC, LVS and RTL proof had not ended when it was recorded), and
 the physical rows name its figures and those of the project's own checks on
 the same databases. The rows of the revised top grid (R6, R15 to R19) name
-the grid network at run 17's geometry, and run 17's routed figures are
-still to come.
+the grid network at run 17's geometry and the first routed top on that
+grid, run 19.
 
 .. list-table::
    :header-rows: 1
@@ -102,10 +102,12 @@ still to come.
        layer (Power grid, section Top grid).
      - grid network at run 17's geometry: 4.52 mV (0.377%) on VDD and
        4.04 mV (0.336%) on VSS against the top's 9.6 mV (Power grid,
-       section Top grid network). Signoff's ir and the own current-density
-       check with the through-current bound, on run 17's routed top, are
-       still to come. On the first grid, run 11 read 0.96% and 0.93%
-       without the slices' current and run 13 7.92% and 5.22% with it
+       section Top grid network). Run 19, routed, with each slice's
+       current: signoff's ir reads 0.57% on VSS and 0.94% on VDD, open as
+       a tool row, since its network joins the straps' south ends through
+       one 1.4 to 2.4 ohm resistor (Power grid, section Routed top, run
+       19). On the first grid, run 11 read 0.96% and 0.93% without the
+       slices' current and run 13 7.92% and 5.22% with it
    * - R7
      - B_DOUT of the 2P 512x32 is timed only from B_CLK, so a core-speed
        BIST read of port B on a fabric-clocked B_CLK is never timed and shows
@@ -121,8 +123,12 @@ still to come.
        corner times port B of u_snap_1 from B_CLK through B_DOUT to the
        MBIST capture register at +0.048 ns; the own MBIST runs pass on the
        final slice netlist and on the final top netlist with the slices as
-       RTL. Run 13: the same path misses by 0.775 ns in mode mbist, and the
-       own MBIST run passes again on both final netlists (489 s)
+       RTL. Run 13: the same path misses by 0.775 ns in mode mbist. Run 18,
+       with port B's clk_core input tapped 0.363 ns ahead of its capture
+       registers: -0.233 ns on two read data bits behind long wires. Run
+       19, after the second ECO round resized on extracted parasitics:
+       signoff's slack passes in mbist at every corner, and the own MBIST
+       run of all 14 SRAMs passes on run 19's netlists (545 s)
    * - R8
      - The shift mode had no TAP clock, so every TAP register was unclocked
        and tap_tms, tap_tdi and tap_tdo had no delays in shift.
@@ -205,8 +211,9 @@ still to come.
        tap (N3) carries 61.9 mA at 1.25 times.
      - grid network: worst pad 10.6% and worst tap drop 2.2% of the LEF
        limit at 1.25 times, with the table of tap currents (Power grid,
-       section Top grid network). The own current-density check on run
-       17's routed top is still to come.
+       section Top grid network). Run 19's own current-density check: tap
+       pads at 0.153 and tap drops at 0.452 of the 70% bound, on signoff's
+       current files
    * - R16
      - A tap of the inner rail's net drops to TopMetal1 under the outer
        rail, so its whole current spreads on TopMetal1, which the plan held
@@ -216,7 +223,8 @@ still to come.
      - The TopMetal1 under an inner-net tap is the 75 um inner rail, and it
        is held to TopMetal1's own limit of 15 mA/um (10.5 mA/um at 70%).
      - as R15: TopMetal1 under a tap at 1.69 mA/um at 1.25 times (11.3% of
-       the LEF limit, under S4)
+       the LEF limit, under S4); run 19's own check: the TopMetal1 inner
+       rails at 0.065 of the bound, 40.8 mA under tap S2
    * - R17
      - The plan's rail drop took taps 430 um apart, but one net's taps on an
        edge are 1,552 to 1,712 um apart and the south rails run 1,164 um
@@ -231,8 +239,10 @@ still to come.
        other net's taps.
      - grid network: 4.52 mV on VDD, 2.37 mV of it in the rails, and
        11.69 mV with a 10 um outer rail, which fails. Signoff's ir on run
-       17's routed top with each slice's workload current, at most 0.8% a
-       net, is still to come.
+       19: 0.57% on VSS; 0.94% on VDD, where its network leaves the south
+       rails joined to the straps through one resistor each, so that the
+       north rails carry nearly all of both nets' current (open, tool
+       row)
    * - R18
      - The plan let the east and west margins shrink while the north and
        south margins grew. With the slices and a band of at least 520 um
@@ -245,8 +255,9 @@ still to come.
        size). The north and south margins are 100 um (102.06 um on the
        rows) for 79 um of rails, the band is about 640 um, and the east and
        west margins come out at 203.52 um. The die is 4,265.76 x 3,413.34 um.
-     - run 17's floorplan (1.2497, channel 19.12 um), and the floorplan
-       check on run 17's top, still to come
+     - run 17's floorplan (1.2497, channel 19.12 um); the floorplan check
+       passes on run 19's routed top (outline, keep-out, ten taps, every
+       slice supply pin under a TopMetal2 strap of its net)
    * - R19
      - The plan fed the straps over the keep-out from the south TopMetal2
        rail and from the north. The south TopMetal2 rail carries one net

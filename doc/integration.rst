@@ -80,20 +80,26 @@ VDD\_ pins to VDD and all VSS\_ pins to VSS.
 Supply taps
 -----------
 
-=========== ===== ====== ========== =================
-pin         net   edge   x (um)     over
-=========== ===== ====== ========== =================
-VDD_north_0 VDD   north  426.58     NW slice
-VSS_north_1 VSS   north  1,279.73   NW slice
-VDD_north_2 VDD   north  2,132.88   NE slice
-VSS_north_3 VSS   north  2,986.03   NE slice
-VDD_north_4 VDD   north  3,839.18   east band
-VSS_south_0 VSS   south  386.58     SW slice
-VDD_south_1 VDD   south  1,159.73   SW slice
-VSS_south_2 VSS   south  1,932.88   channel
-VDD_south_3 VDD   south  2,706.03   SE slice
-VSS_south_4 VSS   south  3,479.18   SE slice
-=========== ===== ====== ========== =================
+=========== ===== ====== ========== ============ =========== ===========
+pin         net   edge   x (um)     over         mA at 1x    mA at 1.25x
+=========== ===== ====== ========== ============ =========== ===========
+VDD_north_0 VDD   north  426.58     NW slice     37.1        46.3
+VSS_north_1 VSS   north  1,279.73   NW slice     44.7        55.8
+VDD_north_2 VDD   north  2,132.88   NE slice     49.5        61.9
+VSS_north_3 VSS   north  2,986.03   NE slice     41.1        51.3
+VDD_north_4 VDD   north  3,839.18   east band    31.0        38.8
+VSS_south_0 VSS   south  386.58     SW slice     36.4        45.5
+VDD_south_1 VDD   south  1,159.73   SW slice     44.3        55.4
+VSS_south_2 VSS   south  1,932.88   channel      48.4        60.5
+VDD_south_3 VDD   south  2,706.03   SE slice     46.5        58.1
+VSS_south_4 VSS   south  3,479.18   SE slice     37.9        47.4
+=========== ===== ====== ========== ============ =========== ===========
+
+The currents are those of the grid network (Power grid, section Top grid
+network) at the workload's 250 mW, about 208 mA a net. Signoff's ir of run
+19 feeds nearly all current from the north taps (see Open items), so until
+that is settled the ring should allow each north tap up to twice its figure
+here. The x positions are rounded to the kit's 5 nm grid.
 
 Every tap is a TopMetal2 pad 40 um wide and 30 um deep at the die edge,
 centred on the x given. The north taps lie at (i + 0.5) W / 5 and the south
@@ -219,20 +225,20 @@ TAP is not scanned, because it must keep working while the chains shift.
 Each scan_out follows the last flop of its chain in all modes.
 
 ============= ============== =========================== ==============
-chains        clock in shift contents                    flops (run 13)
+chains        clock in shift contents                    flops (run 19)
 ============= ============== =========================== ==============
 0 and 1       clk_core       slice 0 (u_slice_0, NW)     3,951 and 3,950
 2 and 3       clk_core       slice 1 (u_slice_1, SW)     3,951 and 3,950
 4 and 5       clk_core       slice 2 (u_slice_2, NE)     3,951 and 3,950
 6 and 7       clk_core       slice 3 (u_slice_3, SE)     3,951 and 3,950
-8             clk_core       top, core domain            2,165
+8             clk_core       top, core domain            2,417
 9             clk_fab        top, fabric domain          175
 ============= ============== =========================== ==============
 
-Chain n runs from scan_in[n] to scan_out[n]. The lengths are those of run
-13's final netlists, as the scan shift simulation of those netlists traced
-them. Chain 8 changes with the next build of the top, whose NCO merge holds
-more registers.
+Chain n runs from scan_in[n] to scan_out[n]. The lengths are those that
+the flow's scan stitching reported for run 18's placement, which runs 19
+and 21 keep; the scan shift simulation of run 19's netlists shifts a
+pattern through each of them.
 
 TAP and MBIST
 -------------
@@ -353,19 +359,23 @@ The logs of the openroad sessions are kept in handoff/logs.
 Open items
 ----------
 
-The revised die and grid of this chapter have not been built. ``make
-handoff`` has been run only on run 13's databases, which have the earlier
-die, so its views differ from this chapter in outline, tap positions and
-pin positions, and none of them is for release.
+The figures of this chapter are those of runs 19 and 21, the first routed
+top on the revised grid and the same database with its tap pads moved onto
+the manufacturing grid, on run 18's signed-off slice. The top is not signed off:
 
-The current of each tap at the workload, the block's IR drop and the
-current density on the revised grid will come from the final routed top,
-which does not exist yet.
-
-The top has not been signed off. In run 13 it missed setup on the snapshot
-SRAMs' read paths in func and mbist, hold at one endpoint, the clock skew
-at the port registers of clk_fab and clk_core, and slew and capacitance at
-the outputs of dump distribution. Flat timing of both levels missed across
-the slice boundary and on the bound of rst_core_n in shift and mbist. The
-top's DRC has not been judged in any run, and its mutant score is below
-its target.
+- Signoff's static IR drop reads 0.94% on VDD against the top's 0.8%
+  (0.57% on VSS). In the network that signoff solves, the south end of each
+  TopMetal2 strap joins the rest of the strap only through one resistor, so
+  the south taps deliver little current; this is open as a tool row, and the
+  grid network of Power grid stands in (0.38% on VDD). Until it is settled,
+  the chip's ring should treat the north taps as carrying up to all of each
+  net's 208 mA at the workload.
+- Flat timing of both netlists misses rst_core_n's 8.333 ns bound by
+  0.501 ns in shift and mbist, inside u_slice_3. The tester should hold
+  rst_core_n for a second test clock period after changing it in test mode.
+- The own current-density check finds 48 Metal1 rail segments and cell
+  pins over 70% of the limit at 1.25 times the workload at the middle band's
+  east end, on the current files of the same ir run.
+- ``make handoff`` built every view of the table above from run 21's
+  databases (run 19 with the grid ECO) in 6 minutes on 2 cores. Since the
+  top is not signed off, none of them is for release.

@@ -371,8 +371,10 @@ slice workload power             signoff power of trk_slice, workload run     57
                                                                               (runs 13 and 15)
 slice IR drop (0.8%)             signoff ir of the routed trk_slice           0.21% (2.58 mV) in run 11,
                                                                               0.084% (1.0 mV) in run 15, met
-top IR drop (0.8%), revised grid grid network at run 17's geometry, Top grid  0.377% VDD, 0.336% VSS, not a
-                                 network                                      routed run
+top IR drop (0.8%), revised grid grid network at run 17's geometry, Top grid  0.377% VDD, 0.336% VSS
+                                 network
+top IR drop (0.8%), revised grid signoff ir of the routed trk_top, run 19     0.94% VDD (open, tool row),
+                                                                              0.57% VSS
 top IR drop (0.8%), first grid   signoff ir of the routed trk_top, fed at     0.96% VDD, 0.93% VSS in run
                                  the ten taps                                 11 without the slices'
                                                                               current; 7.92% VDD, 5.22% VSS
@@ -381,8 +383,10 @@ current density, slice           own check on the slice's current files       wo
                                                                               SRAM pins 0.010 in run 11,
                                                                               met
 current density, revised grid    grid network at run 17's geometry, Top grid  worst 11.3% of the LEF
-                                 network                                      (TopMetal1 under a tap), not a
-                                                                              routed run
+                                 network                                      (TopMetal1 under a tap)
+current density, revised grid    own check on run 19's current files          48 VDD Metal1 segments and pins
+                                                                              over (worst 1.813), 3,280
+                                                                              TopVia2 joins unmatched
 current density, first grid      own check on the top's current files, with   worst 0.657 in run 11 (a
                                  the through-current bound                    single-cut TopVia2); run 13:
                                                                               73 segments over
@@ -395,6 +399,77 @@ SRAM bank current                signoff power, as the own check reads it     1.
 The slice's workload draws about 48 mA a net through its TopMetal1 straps,
 and an SRAM bank about 1.1 mA, far below the datasheet's 9.14 mA that the
 SRAM straps were sized for, so the SRAM grid keeps its margin either way.
-The revised top grid is drawn in run 17, which has not yet been routed. Its
-IR drop from signoff and its current density from the own check follow from
-that run.
+
+Routed top, run 19
+------------------
+
+Run 19 (commit eea2401) is the first routed top on the revised grid, which
+has not changed since run 17. Signoff's ir at the workload (250 mW, each
+slice with the 54.98 mW of its own run, fed at the ten tap pads) reads:
+
+======== ========== ============ =========================================
+net      worst      average      where
+======== ========== ============ =========================================
+VSS      6.84 mV    4.67 mV      0.57%, met
+VDD      11.30 mV   7.80 mV      0.94%, over 0.8%, at u_slice_3's node
+======== ========== ============ =========================================
+
+Run 21, the same database with its tap pads moved onto the manufacturing
+grid, reads 0.940% (11.27 mV) on VDD and 0.570% (6.84 mV) on VSS.
+
+The drop grows from the rails toward the middle of the die. On VDD the
+east band's cells read 1.2 to 3 mV by the north rail and about 4.5 mV by
+the south rail, and the middle band's 8 to 11 mV. Nearly all of each net's
+current comes in from the north: 205.5 mA of VDD's 208 mA crosses
+y = 3,320 um in the TopMetal2 straps and 12.2 mA rises from the south
+landing, and 83 mA of VDD crosses the middle of the die from north to
+south. On VSS the north brings 175 mA and the south 31 mA. The south
+rails feed mainly the straps at their own taps, up to 57 mA through one
+strap's drop cuts and 1 to 3 mA at the others.
+
+The grid network of this chapter has both edges share the load and reads
+4.52 mV on VDD. The network that signoff's ir solves (its resistor list,
+written by the same session) joins the bottom 45 um of every strap, the
+part that holds the south drop cuts or lies on the south TopMetal2 rail,
+to the rest of that strap only through one resistor of 1.4 to 2.4 ohm. The
+drawn strap is one 20 um TopMetal2 rectangle from the south rail to the
+north rail, 0.02 ohm over those 45 um. The north ends have no such break.
+Extending the VSS straps through the whole south rail and the VDD straps
+through the whole north rail, on a copy of run 19's database, moved
+neither figure (11.3 and 6.73 mV). The VDD item is therefore open in
+signoff/pending as a tool row, and the grid network stands in for it
+until signoff's network joins the straps' south ends. runs/trk_top_ir.png
+is the map of run 21's two voltage files (``make pictures``,
+scripts/ir_map.py), VDD on the left and VSS on the right, white at no drop
+and black at 9.6 mV, blue above it; the files hold the cells' supply pins,
+so the map shows the bands and the slices' centre points.
+
+.. image:: ../runs/trk_top_ir.png
+   :width: 360
+
+The own current-density check on run 19's current files, at 1.25 times
+the workload against 70% of the LEF's limits:
+
+====================================== ======================================
+element                                worst, as a fraction of the bound
+====================================== ======================================
+TopMetal2 straps, rails and tap pads   0.153 (VDD tap N1, 41.1 mA)
+TopMetal1 inner rails                  0.065 (VDD tap S2, 40.8 mA)
+TopVia2                                0.341 VDD, 0.452 VSS (one cut at a tap)
+slice straps with the through-current  0.294 (u_slice_3), joins 0.308
+SRAM supply pins and their vias        0.023
+Metal1 rails, VDD                      1.515, 36 segments over
+standard-cell supply pins, VDD         1.813, 12 pins over
+Metal1 rails, VSS                      0.553
+====================================== ======================================
+
+The 48 segments over the bound lie at the middle band's east end, at x =
+3,600 to 3,665 um beside the snapshot SRAMs, where the east band's
+full-height TopMetal1 strap feeds the middle band's Metal1 rails sideways.
+They follow from the same current files, in which the middle band's
+straps sit 8 to 11 mV below the taps and the east band's strap 3 to 4 mV,
+so that part of the band's current runs through Metal1. The check also
+could not match 3,280 TopVia2 segments on the band straps' joins to a via
+of the database, since the solver puts their nodes at the strap's edge,
+and counts them as failed. The slice's own check passes (worst 0.317 of
+the bound, run 18). Both items are open in signoff/pending.

@@ -399,58 +399,73 @@ Netlist and layout checks
 Besides signoff, the project runs checks of its own on each level's final
 netlist and routed database. ``make own-checks`` runs them all, and ``make
 signoff`` runs them after both signoff runs. The figures below are from the
-databases of run 13 and from its signoff output folders.
+databases of run 19 (the top) and run 18 (the slice) and from their signoff
+output folders; the simulations ran on run 19's netlists, whose slice
+netlist is run 18's. Run 13's figures follow them where they differ.
 
 =================== ======================================== ====================================
-check               result on run 13                         shown to fail on
+check               result on runs 18 and 19                 shown to fail on
 =================== ======================================== ====================================
 scan shift          slice: both chains (3,951 and 3,950      an SCD moved to another chain, SCE
-                    flops) shift a pattern unchanged, 460 s; tied low
-                    top: all ten chains through the four
-                    slices (up to 3,951 flops), 3,543 s
+                    flops) shift a pattern unchanged; top:   tied low
+                    all ten chains through the four slices
+                    (up to 3,951 flops), 3,847 s in all
 reset, four-state   every control output known after its     a flop without reset on a control
-                    reset, 79 s                              output
-MBIST               slice netlist 60 s, top netlist with     a tied BIST write enable, a tied
-                    slices as RTL, all 14 SRAMs written and  fail flag, crossed fail wires
-                    read on every BIST port, 489 s in all
-floorplan           pass at both levels, signal wires no     a TopMetal1 signal wire added to
-                    higher than Metal5 (slice) and           the slice
-                    TopMetal1 (top)
+                    reset; dump_ready rises 262 core cycles  output
+                    after the pin releases, 73 s
+MBIST               all 14 SRAMs written and read on every   a tied BIST write enable, a tied
+                    BIST port, and each stuck-bit run names  fail flag, crossed fail wires
+                    exactly its SRAMs, on the top netlist
+                    with the slice netlists, 545 s
+floorplan           pass at both levels (outline 1.25:1,     a TopMetal1 signal wire added to
+                    keep-out empty below TopMetal2, ten      the slice
+                    taps, every slice supply pin under a
+                    TopMetal2 strap of its net)
 clock report        pass, see below                          a missing SPEF, an unparsed report
-flat timing         FAIL, see below                          a missing SPEF, an unlinkable slice
-current density     slice pass, worst 0.238 (Metal1 rail);   an overdriven Metal5 segment, an
-                    top FAIL, 73 segments over, worst 6.34   unknown layer, an unmatched segment
-                    (a single-cut TopVia2)
+flat timing         FAIL: func passes; shift and mbist miss  a missing SPEF, an unlinkable slice
+                    rst_core_n's bound by 0.501 ns
+current density     slice pass, worst 0.317 (Metal1 rail);   an overdriven Metal5 segment, an
+                    top FAIL, 48 VDD Metal1 segments and     unknown layer, an unmatched segment
+                    pins over (worst 1.813), 3,280 TopVia2
+                    segments unmatched
 =================== ======================================== ====================================
 
-Clock arrival at the slow corner, from the clock report (mean, in ns):
+The floorplan check's routed mode stopped on its first routed database in
+run 19 (a module left unimported), which counted as a failure, and passes at
+both levels since the fix.
+
+Clock arrival at the slow corner in run 19, from the clock report (mean, in
+ns):
 
 ====================================== ======== ======== ==========
 sinks                                  mean     spread   SRAM lead
 ====================================== ======== ======== ==========
-slice registers, slice alone           1.932    0.337
-top registers, top alone               4.453    0.883
-top snapshot SRAM clock pins           5.218             behind
-clk_core registers, flat               4.761    0.883
+slice registers, slice alone           1.930    0.345
+top registers, top alone               3.593    0.835
+top snapshot SRAM port A clock pins    3.105             0.37, 0.40
+clk_core registers, flat               3.591    0.835
 ====================================== ======== ======== ==========
 
-Flat, the slices' registers arrive at 4.659 to 4.850 ns, so the top's are
-now clocked 0.2 to 0.4 ns before them (0.5 ns after them in run 11). The
-snapshot SRAMs' clock pins lag their capture registers, which the tap of
-port A has since addressed (Runs 14 and 15).
+Flat, the slices' registers arrive at 3.335 to 3.833 ns, around the top's
+mean of 3.593 ns, and the slice SRAMs' clock pins lead their capture
+registers by 0.47 to 0.50 ns at the slow corner and 0.21 to 0.22 ns at the
+fast corner. In run 13 the top's registers came 0.2 to 0.4 ns before the
+slices' and the snapshot SRAMs' clock pins lagged their capture registers.
 
-Flat timing links both final netlists with signoff's parasitics. At the
-slow corner in func the flat setup slack is -0.585 ns, the top's snapshot
-SRAM read path, and the worst path across a slice boundary is -0.244 ns,
-from ``u_nco_merge.last_grant`` into ``u_slice_1``'s output registers. Hold
-is -0.090 ns at one endpoint of the top. In shift and mbist the 8.333 ns
-bound on rst_core_n misses by 2.904 ns. With test_mode high the reset runs
-from the pin through the top and each slice's synchronizer bypass to every
-register, a path that the slice views, written with test_mode low, leave out
-of the top's own run. Signoff's own top run reads the same -0.585 ns in
-func, and -0.775 ns in mbist, where the flat run's worst is the reset bound.
-The check's first run in make signoff stopped on the names of those figures
-in the report, and the rerun after the fix gave the figures above.
+Flat timing links both final netlists with signoff's parasitics. In run 19
+func meets setup and hold at both corners: +0.054 ns of setup at the slow
+corner, and the worst path across a slice boundary is +0.107 ns from
+``u_slice_2``'s dump_ready to dump distribution (-0.244 ns from the NCO
+merge into ``u_slice_1`` in run 13, before the merge registers). In shift
+and mbist the 8.333 ns bound on rst_core_n misses by 0.501 ns at 134
+registers of ``u_slice_3``'s output unit (-2.904 ns in run 13): the top's
+reset tree brings the pin to ``u_slice_3``'s rst_core_n in 2.4 ns, and the
+slice's own distribution behind its test-mode bypass takes about 6.4 ns
+more. The slice views
+carry that arc since run 18, with the slice's clock latency credited, so
+the top's own run meets it. The check compares its figures with signoff's
+top run, and failed that comparison once in run 19 because it ran before
+the top's report had been written.
 
 MBIST on the netlists
 ~~~~~~~~~~~~~~~~~~~~~

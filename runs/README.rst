@@ -3,7 +3,7 @@ Runs
 
 Each run that decided something has a record beside this table.
 runs/signoff.csv holds the main figures of the last recorded sign-off run of
-each level, as ``signoff run --record`` writes them (run 15 for the slice, run 13 for the top). Timing is
+each level, as ``signoff run --record`` writes them (run 18 for the slice, run 21 for the top). Timing is
 at the slow corner with 5% derate and 3% setup uncertainty, and hold at the
 fast corner. Placed runs have ideal clocks and estimated parasitics, and no
 setup repair before the clock tree. Overflow is the global placer's final
@@ -42,6 +42,12 @@ after the first pass.
    14, "timing groups, stopped in DRC", trk_slice, 0.054, 0, 0.054, 0, not run, corner parasitics in the ECO
    15, "whole sign-off, SIGNOFF PASS", trk_slice, 0.054, 0, 0.054, 0, clean, second ECO round resizes one driver
    16, "LVS, levels, macros", trk_top, , , , , not run, run 13 top with run 15 slice GDS: clean
+   17, "detailed route, revised grid", trk_top, , , , 0, not run, "ECO stopped (GRT-0703), build lost"
+   18, "make signoff, whole sign-off, SIGNOFF PASS", trk_slice, 0.054, 0, 0.054, 0, clean, "from an empty build, 60,922 cells"
+   18, "timing and layout groups", trk_top, -0.499, -1.063, 0.054, 0, not run, "port skew 0.509 ns, port B -0.233 ns"
+   19, "whole sign-off", trk_top, 0.121, 0, 0.046, 0, "80 off-grid edges", "IR 0.94% VDD (tool row), 0.57% VSS"
+   20, "detailed route, stopped in its ECO", trk_top, , , , 0, not run, port B guide withdrawn
+   21, "whole sign-off, SIGNOFF OPEN", trk_top, 0.121, 0, 0.046, 0, clean, "run 19 with the grid ECO; open: ir (tool row)"
 
 The records beside this table are titled by their runs: "Run 1: first
 synthesis of both levels", "Run 2: first placement of both levels", "Runs 3
@@ -52,5 +58,7 @@ global route, and the pilot input register", "Run 9: the slice routed, with a ti
 extracted parasitics" and "Run 10: top global route with the units' input
 cones guided", "Run 11: first whole sign-off run of both levels", "Run 12:
 second pass with the fixes of run 11", "Run 13: third pass, make signoff as
-one command" and "Runs 14 to 16: slice timing on corner parasitics".
+one command", "Runs 14 to 16: slice timing on corner parasitics" and "Runs
+17 to 19: the revised top grid, make signoff from an empty build" (with run
+20).
 Overflow from run 7 on is global route's.

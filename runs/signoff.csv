@@ -10,7 +10,7 @@ trk_slice,exceptions,6
 trk_slice,hold_slack_ns,0.053513
 trk_slice,max_delays_ns,8.333
 trk_slice,period_ns,8.333
-trk_slice,power_mw,54.9847
+trk_slice,power_mw,54.9841
 trk_slice,setup_slack_ns,0.054446
 trk_slice,synth_cells,104704
 trk_slice,timed_endpoints,72847
@@ -18,17 +18,17 @@ trk_slice,wire_length_um,3.09024e+06
 trk_top,bench_aid_latency_cycles,17
 trk_top,bench_bin_rotators,1
 trk_top,bench_pilot_dump_cycles,15.989
-trk_top,cell_area_um2,309404
-trk_top,core_area_um2,1.30509e+07
-trk_top,die_area_um2,1.46565e+07
-trk_top,excepted_endpoints,10790
+trk_top,cell_area_um2,340848
+trk_top,core_area_um2,1.23835e+07
+trk_top,die_area_um2,1.45605e+07
+trk_top,excepted_endpoints,11758
 trk_top,exceptions,14
-trk_top,hold_slack_ns,-0.09042
+trk_top,hold_slack_ns,0.046089
 trk_top,max_delays_ns,8.333
 trk_top,period_ns,8.333
 trk_top,pilot_throughput,15.989
-trk_top,power_mw,250.076
-trk_top,setup_slack_ns,-0.774692
-trk_top,synth_cells,11937
-trk_top,timed_endpoints,23736
-trk_top,wire_length_um,2.25752e+06
+trk_top,power_mw,249.902
+trk_top,setup_slack_ns,0.120576
+trk_top,synth_cells,13698
+trk_top,timed_endpoints,25984
+trk_top,wire_length_um,2.21302e+06

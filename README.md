@@ -10,88 +10,109 @@ of the hardened slice `trk_slice` (16 channels each), and holds dump
 distribution, the NCO merge, an AHB-Lite register file, a double-buffered
 measurement snapshot, MBIST and a TAP. There are 14 SRAMs.
 
-<img src="runs/trk_top_route.png" width="480" alt="trk_top after routing">
+<img src="runs/trk_top_route.png" width="480" alt="trk_top after routing, run 21">
 
-The routed top (run 13): four slice abstracts around the middle band, the
-40 um channel, the east band and the southeast keep-out, with the 200 um
-east and west ring margins.
+The routed top of run 21 (commits eea2401 and 378d571), TopMetal2 left out: the four
+slices outlined in their 2x2 array, the middle band with dump distribution
+and the NCO merge at its west end and the two snapshot SRAMs (outlined) at
+its east end, the 19.12 um channel between the slice columns with the test
+pins at its foot, the east band with the AHB-Lite slave under its pins, and
+the empty keep-out at the south east corner. `make pictures` draws it.
+
+## Status
+
+The hardened slice `trk_slice` is signed off. `make signoff` from an empty
+build (run 18) built it from RTL through both route-stage ECO rounds, and
+its whole `signoff run` ended in SIGNOFF PASS; its `signoff run --release`
+also gave SIGNOFF PASS.
+
+The top `trk_top` is not signed off. The whole `signoff run` of run 21
+ended in SIGNOFF OPEN: 29 checks pass, DRC and LVS among them, timing in
+all three modes at every corner, clocks and port skew, slew and
+capacitance, the RTL and equivalence proofs, the crossings, the gate-level
+bench and the mutant draw, and one item is open. Signoff's `ir` reads
+0.940% on VDD against 0.8% (0.570% on VSS). In the network that it solves,
+the south end of every TopMetal2 strap joins the rest of the strap through
+one resistor of 1.4 to 2.4 ohm where the drawn strap is one 20 um
+rectangle, so the south rails carry almost none of the current; this
+stands as a `tool:` row in signoff/pending, and the grid network of the
+grid plan stands in for it (0.38% on VDD, 0.34% on VSS). Two of the
+project's own checks fail: flat timing misses rst_core_n's 8.333 ns bound
+by 0.501 ns in shift and mbist inside u_slice_3, and the current-density
+check finds 48 Metal1 rail segments and cell pins over its bound at the
+middle band's east end, on the same current files. Each stands in
+signoff/pending with its figure and cause.
+
+The top of run 21 is run 19's routed database with its tap pads moved onto
+the manufacturing grid by the flow's new grid ECO stage; run 19 was built
+by `make top-final` on run 18's slice, in a build folder of its own, after
+the top's clock-tree stage and route-stage ECO were changed for run 18's
+misses. `make signoff` as one command from an empty build has not yet
+been run at the commit of these figures.
+
+## Targets and results
+
+Slice figures are from run 18 (`make signoff` from an empty build at
+f08f9c7; the slice's stages have the same inputs at every later commit),
+top figures from run 21 (run 19's database, commit eea2401, with the grid
+ECO of commit 378d571), timing at the slow corner with 5% derate and 3%
+setup uncertainty, hold at the fast corner. The run records
+are in [runs/](runs/README.rst).
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| aid latency, L1 prompt to L5 aid words | at most 19 cycles | 17 | signoff bench, run 21, 378d571 |
+| pilot dump at saturation | 16 / NumBinRot cycles | 15.989 cycles | signoff bench, run 21, 378d571 |
+| bin rotators per slice (NumBinRot) | 1 to 2 | 1 | run 1, 9509da1 |
+| setup, trk_slice | not negative | +0.054 ns | run 18, f08f9c7 |
+| hold, trk_slice | not negative | +0.054 ns | run 18, f08f9c7 |
+| DRC (with the extra rules), LVS, antenna, routing, trk_slice | clean | clean | run 18, f08f9c7 |
+| static IR drop, trk_slice | 0.8% | 0.084% (1.01 mV) | run 18, f08f9c7 |
+| setup, trk_top with the slice views, func, shift, mbist | not negative | +0.121 ns (the same in func, shift and mbist) | run 21, 378d571 |
+| hold, trk_top | not negative | +0.046 ns | run 21, 378d571 |
+| snapshot SRAM port B in mbist (review R7) | not negative | met (-0.775 ns in run 13, -0.233 ns in run 18) | run 21, 378d571 |
+| clock port skew, trk_top | 0.5 ns | 0.484 ns on clk_core, 0.263 ns on clk_fab (0.603 and 0.846 ns in run 13) | run 21, 378d571 |
+| slew, capacitance, fanout, trk_top | Liberty's limits | no pin over | run 21, 378d571 |
+| flat timing, both levels linked, func | not negative | setup +0.054 ns, hold +0.046 ns | own flat timing on run 21 |
+| flat timing, shift and mbist | rst_core_n within 8.333 ns | -0.501 ns at 134 registers of u_slice_3 (-2.904 ns in run 13) | own flat timing on run 21 |
+| DRC (main rules), trk_top | clean | clean (590 rules); run 19 had 80 TopMetal2 edges of the tap pads off the 5 nm grid | run 21, 378d571 |
+| LVS, routing, antenna, trk_top | clean | clean | run 21, 378d571 |
+| static IR drop, trk_top | 0.8% a net | VDD 0.940% (tool row), VSS 0.570%; grid network 0.38% and 0.34% | run 21, 378d571 |
+| current density | 70% of the LEF limit at 1.25x | slice: worst 0.317 of it; top: 48 VDD Metal1 segments and pins over (worst 1.813), 3,280 TopVia2 segments of the band straps unmatched and so unchecked, every other TopMetal and TopVia element within (worst 0.452) | own check on runs 18 and 21 |
+| power, trk_top workload | | 249.9 mW, each slice at 54.98 mW | run 21, 378d571 |
+| cells, trk_slice | about 17,000 (ceiling 34,000) | 50,203 logic cells at synthesis, 60,922 placed | run 18, f08f9c7 |
+| cells, trk_top own | about 11,000 (ceiling 22,000) | 12,530 logic cells at synthesis (13,698 with buffers), 18,697 placed | run 21, 378d571 |
+| top outline | 1.25:1 | 4265.76 x 3413.34 um (1.2497) | run 21, 378d571 |
+| slice outline | 1719.68 x 1286.30 um at freeze | 1719.68 x 1286.30 um, core 1699.68 x 1266.30 um, 52.0% starting utilization | run 18, f08f9c7 |
+| testbench | every run passes, under 15 s together | all eleven runs pass at both levels; their time together was not measured in these runs (17.5 s in run 15) | runs 18 and 21 |
+| gate-level testbench | passes from random starts | both levels, both netlists, all runs | runs 18 and 21 |
+| coverage | 90% of lines and branches | slice 99.5% lines, 99.4% branches; top 98.4% lines, 97.7% branches | runs 18 and 21 |
+| mutants | 85% of 30, 70% of 20 in control | slice 28 of 30, control 19 of 20; top 27 of 30 (90%), control 18 of 20 | runs 18 and 21 |
+| scan, reset, MBIST on the final netlists | pass | reset pass (73 s), MBIST of all 14 SRAMs with the stuck-bit runs pass (545 s), scan through all ten chains pass (3,847 s) | own checks on run 19's netlists, which are run 21's |
+
+## Release 1.0
+
+Release 1.0 is not signed off. The slice's `signoff run --release` gave
+SIGNOFF PASS (30 checks passed; a release leaves out the extra rules above
+10,000 cells, and the slice's whole run of run 18 passed them). The top's
+was not run, since a release allows no open item and the top's `ir` is
+open (a `tool:` row); the project's own flat-timing and current-density
+checks fail; and `make signoff` from an empty build has not yet run at the
+commit of these figures. No commit is tagged v1.0.
 
 ## RTL freeze
 
 The RTL is frozen at commit 0b5165a. The slice outline that 52% starting
-utilization gave then is a die of 1718.72 x 1286.30 um (core 1698.24 x
-1262.52 um). From here on an RTL change needs a reason from a report, a
-review or a failing test. The one change after freeze added 1,367 um2 of
-cells, so the slice outline is now 1719.68 x 1286.30 um (core 1699.20 x
-1262.52 um). The top die is 4279.68 x 3424.68 um since its ring margins were
-widened to 200 um in run 13.
+utilization gave then is a die of 1718.72 x 1286.30 um. From here on an RTL
+change needs a reason from a report, a review or a failing test. The first
+change after freeze added 1,367 um2 of cells, so the slice outline was fixed
+at 1719.68 x 1286.30 um (core 1699.68 x 1266.30 um) and is now a locked goal.
+The top die is 4265.76 x 3413.34 um since the revised grid (run 17).
 
 | change after freeze | reason | commit |
 |---|---|---|
 | the clock gates of the channel control registers and of the prompt and noise averages are open while the slice reset is asserted | signoff gatesim of run 11: BENCH FAIL from random starts 2 and 3, since gated registers saw no reset edge; gatesim passes at both levels in run 13 | b8e6614 |
-
-## Targets and results
-
-The design is not signed off. The hardened slice `trk_slice` is: its whole
-`signoff run` of run 15 ended in SIGNOFF PASS (28 checks passed, the rest
-not applicable), on the slice of run 13 after two ECO rounds on corner
-parasitics. The top has not been signed off.
-
-`make signoff` ran as one command in run 13 (flow at commits fb2ba42 to
-73d85c3): the slice's whole sign-off run alongside the top's flow, the top's
-whole run, and the own checks. The slice's run of run 13 ended in SIGNOFF
-FAIL on its one setup miss of -0.187 ns and two pending rows with nothing
-left under them. The top's run ended in SIGNOFF FAIL, and its DRC did not finish: its
-back-end deck was stopped by the out-of-memory killer while other runs
-shared the machine. Every miss of the top stands in signoff/pending with its figure, and the misses of the own checks
-stand there under keys without a colon.
-
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| aid latency, L1 prompt to L5 aid words | at most 19 cycles | 17 | signoff bench, run 13, 73d85c3 |
-| pilot dump at saturation | 16 / NumBinRot cycles | 15.989 cycles | signoff bench, run 13, 73d85c3 |
-| bin rotators per slice (NumBinRot) | 1 to 2 | 1 | run 1, 9509da1 |
-| setup, trk_slice, slow corner | not negative | +0.054 ns (-0.187 ns in run 13, -1.221 ns in run 12) | run 15, 93b826a |
-| hold, trk_slice | not negative | +0.054 ns (fast corner) | run 15, 93b826a |
-| DRC (with the extra rules), LVS, antenna, routing, trk_slice | clean | clean | run 15, 93b826a |
-| static IR drop, trk_slice | 0.8% | 0.084% (1.0 mV) | run 15, 93b826a |
-| setup, trk_top alone, slow corner | not negative | -0.585 ns in func (snapshot SRAM port A to the MBIST capture registers), -0.775 ns in mbist (port B) | run 13, 73d85c3 |
-| hold, trk_top alone | not negative | -0.090 ns (one endpoint) | run 13, 73d85c3 |
-| clock port skew, trk_top | 0.5 ns | 0.846 ns on clk_fab, 0.603 ns on clk_core | run 13, 73d85c3 |
-| slew and capacitance, trk_top | Liberty's limits | 29 pins over slew, 8 over capacitance | run 13, 73d85c3 |
-| flat timing, both levels linked | not negative | setup -0.585 ns (the top's snapshot SRAM path), -0.244 ns across the slice boundary, hold -0.090 ns; -2.904 ns on rst_core_n's bound in shift and mbist | own flat timing on run 13, 33233a8 |
-| DRC, trk_top (main rules) | clean | not judged: the back-end deck ran out of memory, and no earlier run finished the top's DRC | run 13, 73d85c3 |
-| routing, antenna, trk_top | clean | clean | run 13, 73d85c3 |
-| LVS and level check, trk_top | clean | clean on run 13's top with run 15's slice GDS merged in (run 16); run 13 alone did not accept the slices, whose run 13 verdict was FAIL | run 16, 07e5bee |
-| static IR drop, trk_top | 0.8% | 7.92% VDD, 5.22% VSS, the first run that draws the slices' current (0.96% and 0.97% in runs 11 and 12 without it) | run 13, 73d85c3 |
-| current density | 70% of the LEF limit at 1.25x | slice: worst 0.238 of it, SRAM pins 0.009; top: 73 segments over, worst 6.34 times (a single-cut TopVia2 at the channel strap) | own check on run 13, 73d85c3 |
-| power, trk_slice workload | | 54.98 mW | runs 13 (73d85c3) and 15 (93b826a) |
-| cells, trk_slice | about 17,000 (ceiling 34,000) | 50,194 logic cells at synthesis, 60,922 placed | run 15, 93b826a |
-| cells, trk_top own | about 11,000 (ceiling 22,000) | 10,921 logic cells at synthesis, 17,056 placed | run 13, 73d85c3 |
-| top outline | 1.25:1 | 4279.68 x 3424.68 um (1.2497) | run 13, 73d85c3 |
-| slice starting utilization | 52% | 52.1%, core 1699.20 x 1262.52 um | run 13, 73d85c3 |
-| testbench | every run passes, under 15 s together | 11 of 11 pass, 17.5 s together in the slice's run | run 15, 93b826a |
-| gate-level testbench | passes from random starts | both levels pass all eleven runs on both netlists | run 13, 73d85c3 |
-| coverage | 90% of lines and branches | slice modules 99.5% lines, 99.4% branches; top 98.4% and 97.7% | runs 13 (73d85c3) and 15 (93b826a) |
-| mutants | 85% of 30, 70% of 20 in control | slice 28 of 30, control 19 of 20; top 24 of 30 (80%) | runs 13 (73d85c3) and 15 (93b826a) |
-| scan, reset, MBIST on the final netlists | pass | all pass (scan 4,027 s, reset 79 s, MBIST of all 14 SRAMs 489 s) | own checks on run 13, 73d85c3 |
-
-Runs 14 and 15 took run 13's routed slice through the route-stage ECO with
-parasitics scaled per corner as signoff reads them, and then through a
-second round that only resizes drivers over their limits. These rounds were
-run by hand in build folders of their own from run 13's filled route, and
-the final stage, the views and the sign-off run from make and signoff; the
-Makefile now holds both rounds. The top was rebuilt from its clock tree on
-run 14's slice views with the snapshot SRAMs' port A clock tapped ahead of
-its capture registers, and has no sign-off run. Run 16 merged run 15's slice
-GDS into run 13's top layout and passed the top's LVS, level and macro
-checks.
-
-The slice is about three times its estimate. Its arithmetic (the rotator's
-four products, the arctangent, the 48-bit loop filters and the aiding
-scaler's constant multiplies) is larger than the plan assumed, and the
-specification's size section gives the figures. The runs are recorded in
-[runs/](runs/README.rst).
+| the NCO merge registers each slice's stream in two merge registers and drives the slice's nco_ready from a register | own flat timing of run 13: -0.244 ns from u_nco_merge.last_grant into u_slice_1's output registers, where the plan registers every slice port; flat func setup +0.054 ns in run 19 | fe44b5b |
 
 ## Layout of the repository
 
@@ -104,7 +125,7 @@ specification's size section gives the figures. The runs are recorded in
 | tests/ | model tests and the generated test cases |
 | sdc/ | constraints of both levels for the modes func, shift and mbist |
 | flow/ | flow settings, floorplan, grid and scan scripts per level |
-| scripts/ | case generator, sine table generator, flow checks, cell count, layout picture |
+| scripts/ | case generator, sine table generator, flow and floorplan checks, cell count, netlist simulations, flat timing, clock report, current density, grid network, hand-off views, layout picture, IR map |
 | signoff/ | sign-off configurations and the locked limits |
 | runs/ | run table, run records and layout pictures |
 
@@ -124,10 +145,14 @@ make ci          # test, mutants, the slice flow through global placement with
                  # its checks, and signoff --early at both levels
 make top-final   # both levels from RTL to a routed database and GDS
 make signoff     # both levels to GDS, signoff at each level, then the own checks
+make handoff     # the hand-off views from the final databases (doc/integration.rst)
+make pictures    # runs/trk_top_route.png and runs/trk_top_ir.png from the last run
 make slice-report top-report   # placed timing by group
 ```
 
-`make signoff` takes a few hours on 15 cores. Its own checks are the scan
+`make signoff` took about two hours to both levels' GDS on 15 cores
+in run 18 (`NUM_CORES=12`, the signoff runs at `-j 6`), and each level's
+whole signoff run about an hour more. Its own checks are the scan
 shift, reset and MBIST simulations of the final netlists
 (scripts/netlist_sim.py), flat timing of both levels linked
 (scripts/flat_timing.py), the clock report (scripts/clock_report.py), the
