@@ -384,9 +384,9 @@ current density, slice           own check on the slice's current files       wo
                                                                               met
 current density, revised grid    grid network at run 17's geometry, Top grid  worst 11.3% of the LEF
                                  network                                      (TopMetal1 under a tap)
-current density, revised grid    own check on run 19's current files          48 VDD Metal1 segments and pins
-                                                                              over (worst 1.813), 3,280
-                                                                              TopVia2 joins unmatched
+current density, revised grid    own check on run 21's current files          48 VDD Metal1 segments and pins
+                                                                              over (worst 1.811), 107
+                                                                              solver links unchecked
 current density, first grid      own check on the top's current files, with   worst 0.657 in run 11 (a
                                  the through-current bound                    single-cut TopVia2); run 13:
                                                                               73 segments over
@@ -469,7 +469,10 @@ full-height TopMetal1 strap feeds the middle band's Metal1 rails sideways.
 They follow from the same current files, in which the middle band's
 straps sit 8 to 11 mV below the taps and the east band's strap 3 to 4 mV,
 so that part of the band's current runs through Metal1. The check also
-could not match 3,280 TopVia2 segments on the band straps' joins to a via
-of the database, since the solver puts their nodes at the strap's edge,
-and counts them as failed. The slice's own check passes (worst 0.317 of
-the bound, run 18). Both items are open in signoff/pending.
+cannot place 107 TopMetal2 segments of the current files on any supply
+shape: each is one of the solver's links of over 1 mm from the south part
+of a strap to its north part, the break described above. It counts them as
+failed. Its first run on run 19 also left 3,280 TopVia2 joins of the band
+straps unmatched, since the solver puts an array's node between its cuts;
+it now takes a via within one cut pitch of such a node, with that via's own
+cut count. The slice's own check passes (worst 0.317 of the bound, run 18). Both items are open in signoff/pending.

@@ -426,8 +426,8 @@ flat timing         FAIL: func passes; shift and mbist miss  a missing SPEF, an 
                     rst_core_n's bound by 0.501 ns
 current density     slice pass, worst 0.317 (Metal1 rail);   an overdriven Metal5 segment, an
                     top FAIL, 48 VDD Metal1 segments and     unknown layer, an unmatched segment
-                    pins over (worst 1.813), 3,280 TopVia2
-                    segments unmatched
+                    pins over (worst 1.813), 107 segments
+                    of signoff's network unchecked
 =================== ======================================== ====================================
 
 The floorplan check's routed mode stopped on its first routed database in

@@ -15,6 +15,7 @@ SRAM_PREFIX = "RM_IHPSG13_"
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 BIN = 10000
+VIA_ARRAY_MARGIN = 2.0
 THROUGH_LAYERS = ("TopMetal1", "TopVia2", "TopMetal2")
 COLUMNS = ["segments", "worst", "at (um)", "I (mA)"]
 WIDTH = [*COLUMNS, "width", "over"]
@@ -271,6 +272,15 @@ class Grid:
         if not found:
             found = [via for via in bins.touching(min(start[0], end[0]), min(start[1], end[1]),
                                                   max(start[0], end[0]), max(start[1], end[1]))
+                     if self.lands(net, start_layer, start, via) and self.lands(net, end_layer, end, via)]
+        # The solver also merges an array of single-cut vias into one node at the array's
+        # centre, which can lie in the space between the cuts (the top's band strap joins, a
+        # 2 x n array of TopVia2 at 1.96 um, run 19). A via within one cut pitch of the segment
+        # is then taken, and its own cut count keeps the figure on the safe side.
+        if not found:
+            margin = round(VIA_ARRAY_MARGIN * self.scale)
+            found = [via for via in bins.touching(min(start[0], end[0]) - margin, min(start[1], end[1]) - margin,
+                                                  max(start[0], end[0]) + margin, max(start[1], end[1]) + margin)
                      if self.lands(net, start_layer, start, via) and self.lands(net, end_layer, end, via)]
         if not found:
             return None

@@ -78,7 +78,7 @@ are in [runs/](runs/README.rst).
 | DRC (main rules), trk_top | clean | clean (590 rules); run 19 had 80 TopMetal2 edges of the tap pads off the 5 nm grid | run 21, 378d571 |
 | LVS, routing, antenna, trk_top | clean | clean | run 21, 378d571 |
 | static IR drop, trk_top | 0.8% a net | VDD 0.940% (tool row), VSS 0.570%; grid network 0.38% and 0.34% | run 21, 378d571 |
-| current density | 70% of the LEF limit at 1.25x | slice: worst 0.317 of it; top: 48 VDD Metal1 segments and pins over (worst 1.813), 3,280 TopVia2 segments of the band straps unmatched and so unchecked, every other TopMetal and TopVia element within (worst 0.452) | own check on runs 18 and 21 |
+| current density | 70% of the LEF limit at 1.25x | slice: worst 0.317 of it; top: 48 VDD Metal1 segments and pins over (worst 1.813), 107 segments of signoff's network unchecked (its links of over 1 mm along the straps, see the ir tool row), every TopMetal and TopVia element within (worst 0.452) | own check on runs 18 and 21 |
 | power, trk_top workload | | 249.9 mW, each slice at 54.98 mW | run 21, 378d571 |
 | cells, trk_slice | about 17,000 (ceiling 34,000) | 50,203 logic cells at synthesis, 60,922 placed | run 18, f08f9c7 |
 | cells, trk_top own | about 11,000 (ceiling 22,000) | 12,530 logic cells at synthesis (13,698 with buffers), 18,697 placed | run 21, 378d571 |
