@@ -43,7 +43,10 @@ The top's ECO met a chain of three repair buffers left by the clock-tree
 stage's second repair, after the port B tap, and stopped on GRT-0703 again
 when it removed them in a new incremental route. The chains are now taken
 out in the clock-tree stage, before routing (commit 2e4d016), and make
-signoff was started again on the same build. It went on from the top's
+signoff was started again on the same build. The ECO's own removal of a
+chain under incremental global routing is unchanged: it is now reached only
+if the ECO's repair leaves a chain itself, which it did not in runs 18 and 19,
+and it would stop the run there again. make signoff went on from the top's
 clock tree, since no slice input had changed:
 
 ================================ ============ ========================================
