@@ -182,7 +182,7 @@ def build(net, args):
         raise GeometryError(f"the tap notch ({tap_depth} + {NOTCH_GAP} um) cuts through the {outer_rail} um outer rail")
     if cuts_across(tap_depth - EDGE) == 0 or cuts_across(tap_width) == 0:
         raise GeometryError("the tap pad holds no TopVia2 cut over the TopMetal1 rail")
-    if cuts_across(landing) == 0 or cuts_across(strap_width) == 0:
+    if cuts_across(landing) == 0 or cuts_across(min(args.drop_width, strap_width)) == 0:
         raise GeometryError("the rail drop holds no TopVia2 cut")
     margin = EDGE + outer_rail + RAIL_GAP + landing + CORE_CLEARANCE
     if margin > CORE_Y1 + 1e-9:
@@ -320,7 +320,7 @@ def build(net, args):
             network.branch(rows[0][i], rows[1][i], length / (TOP1_OHMS * rise), "rail1", length)
 
         index = {round(x, 4): i for i, x in enumerate(xs)}
-        drop_cuts = cuts_across(strap_width) * cuts_across(landing)
+        drop_cuts = cuts_across(min(args.drop_width, strap_width)) * cuts_across(landing)
         for x in straps:
             if round(x, 4) not in index:
                 continue
@@ -469,7 +469,7 @@ def report(results, args):
     share = TOP_SHARE * SUPPLY * 1e3
     failed = []
     print(f"grid network: strap {args.strap_width:g} um, outer rail {args.outer_rail:g} um, "
-          f"landing {args.landing:g} um, tap {args.tap_width:g} x {args.tap_depth:g} um")
+          f"landing {args.landing:g} um, drop {args.drop_width:g} um, tap {args.tap_width:g} x {args.tap_depth:g} um")
     print(f"workload {args.top_power:g} mW ({args.slice_power:g} mW a slice), {SUPPLY:g} V, "
           f"limits {share:.1f} mV and {DERATE:.0%} of the LEF at {LOAD:g} times")
     print()
@@ -528,6 +528,8 @@ def main():
     parser.add_argument("--strap-width", type=float, default=20.0, help="TopMetal2 strap width (um)")
     parser.add_argument("--outer-rail", type=float, default=30.0, help="TopMetal2 edge rail width (um)")
     parser.add_argument("--landing", type=float, default=15.0, help="TopMetal1 rail beyond the outer rail (um)")
+    parser.add_argument("--drop-width", type=float, default=12.0,
+                        help="width of a strap's cuts onto its TopMetal1 rail, on the strap's centre line (um)")
     parser.add_argument("--tap-width", type=float, default=30.0, help="tap pad width (um)")
     parser.add_argument("--tap-depth", type=float, default=20.0, help="inner tap pad depth (um)")
     parser.add_argument("--slice-power", type=float, default=54.98, help="workload power of a slice (mW)")

@@ -24,6 +24,28 @@ proc ::trk::mean_arrival {pins} {
   return [expr {$total / $count}]
 }
 
+# The input pins that nets reach, breadth first, through any buffers on
+# them; the buffers' own inputs are left out.
+proc ::trk::loads_through_buffers {nets} {
+  set loads {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set other [$load getInst]
+      if {[string match sg13g2_buf* [[$other getMaster] getName]]} {
+        lappend nets [[$other findITerm X] getNet]
+      } else {
+        lappend loads $load
+      }
+    }
+  }
+  return $loads
+}
+
 # Registers that take an sram's read data. Placement repair may have put
 # buffers on the read data nets, and they are followed.
 proc ::trk::capture_registers {inst} {
@@ -34,20 +56,9 @@ proc ::trk::capture_registers {inst} {
       lappend nets [$iterm getNet]
     }
   }
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} {
-        continue
-      }
-      set other [$load getInst]
-      set master [[$other getMaster] getName]
-      if {[string match sg13g2_sdf* $master]} {
-        lappend registers $other
-      } elseif {[string match sg13g2_buf* $master]} {
-        lappend nets [[$other findITerm X] getNet]
-      }
+  foreach load [::trk::loads_through_buffers $nets] {
+    if {[string match sg13g2_sdf* [[[$load getInst] getMaster] getName]]} {
+      lappend registers [$load getInst]
     }
   }
   return [lsort -unique $registers]

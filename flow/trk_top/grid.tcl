@@ -52,6 +52,13 @@ proc ::trk::cuts {swire via x1 y1 x2 y2 step} {
   return [expr {$columns * $rows}]
 }
 
+# a strap's drop: drop_width wide on the strap's centre line
+proc ::trk::drop_span {x1 x2} {
+  set centre [expr {($x1 + $x2) / 2.0}]
+  set half [expr {min($::trk::drop_width, $x2 - $x1) / 2.0}]
+  return [list [expr {$centre - $half}] [expr {$centre + $half}]]
+}
+
 # x ranges left of, between and right of the notches
 proc ::trk::between {x1 x2 notches} {
   set pieces {}
@@ -198,7 +205,8 @@ foreach {x1 x2} [::trk::between $rail_x1 $rail_x2 $south_notches] {
 
 # Straps. A strap of the outer rail's net runs 5 um into that rail, short
 # of the notches. A strap of the inner rail's net ends a gap short of the
-# outer rail and drops onto its own TopMetal1 rail over the landing.
+# outer rail and drops onto its own TopMetal1 rail over the landing, with
+# cuts on its centre line (drop_width).
 set straps {}
 set rail_cuts 0
 foreach x [dict get $strap_x VDD] {
@@ -210,7 +218,8 @@ foreach x [dict get $strap_x VDD] {
   lappend straps [list VDD $x1 $y1 $x2 $y2]
   set drop_x2 [expr {min($x2, $south_inner_x2)}]
   if {$drop_x2 > $x1} {
-    incr rail_cuts [::trk::cuts $vdd_wire $via $x1 $y1 $drop_x2 $south_inner_y2 $::trk::cut_pitch]
+    lassign [::trk::drop_span $x1 $drop_x2] cut_x1 cut_x2
+    incr rail_cuts [::trk::cuts $vdd_wire $via $cut_x1 $y1 $cut_x2 $south_inner_y2 $::trk::cut_pitch]
   }
 }
 foreach x [dict get $strap_x VSS] {
@@ -220,7 +229,8 @@ foreach x [dict get $strap_x VSS] {
   set y2 [expr {$north_outer_y1 - $gap}]
   ::trk::rect $vss_wire $top2 $x1 $y1 $x2 $y2
   lappend straps [list VSS $x1 $y1 $x2 $y2]
-  incr rail_cuts [::trk::cuts $vss_wire $via $x1 $north_inner_y1 $x2 $y2 $::trk::cut_pitch]
+  lassign [::trk::drop_span $x1 $x2] cut_x1 cut_x2
+  incr rail_cuts [::trk::cuts $vss_wire $via $cut_x1 $north_inner_y1 $cut_x2 $y2 $::trk::cut_pitch]
 }
 
 # joins to the TopMetal1 straps of the same net under each strap: the

@@ -18,4 +18,10 @@ namespace eval ::trk {
   variable tap_depth 30.0
   variable strap_cut_step 5.88
   variable cut_pitch 1.96
+  # A strap's drop onto its TopMetal1 rail holds six columns of cuts on the
+  # strap's centre line, not ten across its width: the drop carries a few
+  # mA a strap (0.7% of the cuts' limit), and with the cuts out to the
+  # strap's edges signoff's ir network split the strap's end from the rest
+  # (the grid plan, signoff's network).
+  variable drop_width 12.0
 }

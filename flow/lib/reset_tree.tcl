@@ -1,10 +1,12 @@
 # In shift and mbist the core reset runs from the pin through the reset
 # synchronizer's bypass to every register of the top and, through each
-# slice's own bypass, of the slices, within one core period. The slices'
-# views give their part (4.19 ns of setup at the slow corner). The
-# resizer's fanout tree of single-strength buffers took 6.8 ns to the top's
-# registers in run 13, so its buffers are taken out and the net is rebuilt
-# as a tree of strong buffers, clustered by place, at most 8 loads each.
+# slice's own bypass, of the slices, within one core period. The resizer's
+# fanout tree of single-strength buffers took 6.8 ns to the top's registers
+# in run 13, and 5.8 ns behind the slice's bypass in run 21 (flat timing
+# -0.501 ns at u_slice_3), so at both levels its buffers are taken out and
+# the net behind the bypass is rebuilt as a tree of strong buffers,
+# clustered by place, at most 8 loads each.
+source $::env(TRK_ROOT)/flow/lib/sram_clock.tcl
 set block [ord::get_db_block]
 set tree_fanout 8
 set tree_prefix trk_reset_tree
@@ -99,17 +101,43 @@ proc ::trk::drive_loads {net master name loads x y} {
   return $buffer
 }
 
-proc ::trk::build_reset_tree {net_name master_name fanout prefix} {
+# the net behind a reset synchronizer's test-mode bypass: the output of the
+# first multiplexer that the synchronizer's second stage reaches through
+# buffers (the slice's net has no name of its own after synthesis)
+proc ::trk::bypass_net {stage_pattern} {
+  set block [ord::get_db_block]
+  set stages {}
+  foreach inst [$block getInsts] {
+    if {[string match $stage_pattern [$inst getName]]} {
+      lappend stages $inst
+    }
+  }
+  if {[llength $stages] != 1} {
+    error "trk: [llength $stages] instances match $stage_pattern"
+  }
+  foreach load [::trk::loads_through_buffers [list [[[lindex $stages 0] findITerm Q] getNet]]] {
+    set inst [$load getInst]
+    if {[string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm X] getNet]
+    }
+  }
+  error "trk: no bypass multiplexer behind $stage_pattern"
+}
+
+# leaves on master_name; the levels above on upper_name where given, since
+# they drive wires across the block
+proc ::trk::build_reset_tree {net_name master_name fanout prefix {upper_name ""}} {
   set block [ord::get_db_block]
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
     error "trk: no reset net $net_name"
   }
+  set driver [::trk::reset_driver $net]
   set buffers [::trk::tree_buffers $net]
   if {[llength $buffers]} {
     remove_buffers {*}$buffers
   }
-  set driver [::trk::reset_driver $net]
+  set net [$driver getNet]
   set loads {}
   foreach iterm [$net getITerms] {
     if {$iterm ne $driver} {
@@ -118,6 +146,11 @@ proc ::trk::build_reset_tree {net_name master_name fanout prefix} {
   }
   set count [llength $loads]
   set master [[ord::get_db] findMaster $master_name]
+  if {$upper_name eq ""} {
+    set upper $master
+  } else {
+    set upper [[ord::get_db] findMaster $upper_name]
+  }
   set level 0
   set added 0
   while {[llength $loads] > $fanout} {
@@ -125,7 +158,8 @@ proc ::trk::build_reset_tree {net_name master_name fanout prefix} {
     set index 0
     foreach group [::trk::clusters $loads $fanout] {
       lassign [::trk::centre $group] x y
-      set buffer [::trk::drive_loads $net $master "${prefix}_${level}_$index" $group $x $y]
+      set buffer [::trk::drive_loads $net [expr {$level ? $upper : $master}] \
+        "${prefix}_${level}_$index" $group $x $y]
       lappend next [$buffer findITerm A]
       incr index
       incr added
@@ -135,6 +169,6 @@ proc ::trk::build_reset_tree {net_name master_name fanout prefix} {
   }
   lassign [[$driver getInst] getLocation] x y
   ::trk::drive_loads $net [[ord::get_db] findMaster sg13g2_buf_16] "${prefix}_root" $loads $x $y
-  puts [format "trk: %s rebuilt: %d resizer buffers out, %d loads, %d %s in %d levels" \
-    $net_name [llength $buffers] $count $added $master_name $level]
+  puts [format "trk: %s rebuilt: %d resizer buffers out, %d loads, %d buffers in %d levels (%s leaves, %s above)" \
+    $net_name [llength $buffers] $count $added $level $master_name [$upper getName]]
 }
