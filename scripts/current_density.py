@@ -253,10 +253,60 @@ class Grid:
         # a segment from a rail into a cell pin, or across the joint of two shapes
         touching = [(a, b) for a in first for b in second
                     if a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]]
-        if not touching:
+        if touching:
+            narrowest = min(width([a for a, b in touching]), width([b for a, b in touching]))
+            return narrowest / self.scale, pick([shape for pair in touching for shape in pair])
+
+        # a link of the solver's network between two shapes that join only through others (a
+        # strap's end, one part of a rail and the rail's next part): held where the chain of
+        # touching shapes covers the whole link, at the narrowest of them
+        chain = self.chain(shapes, first, second, start, end)
+        if chain is None:
             return None
-        narrowest = min(width([a for a, b in touching]), width([b for a, b in touching]))
-        return narrowest / self.scale, pick([shape for pair in touching for shape in pair])
+        return min(width([shape]) for shape in chain) / self.scale, pick(chain)
+
+    def chain(self, shapes, first, second, start, end, hops=4):
+        low = (min(start[0], end[0]), min(start[1], end[1]))
+        high = (max(start[0], end[0]), max(start[1], end[1]))
+
+        def near(shape):
+            return shape[0] <= high[0] and low[0] <= shape[2] and shape[1] <= high[1] and low[1] <= shape[3]
+
+        def joined(a, b):
+            return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+        candidates = []
+        for bins in shapes:
+            for key in {(bx, by) for bx in range(low[0] // BIN, high[0] // BIN + 1)
+                        for by in range(low[1] // BIN, high[1] // BIN + 1)}:
+                for shape in bins.bins.get(key, ()):
+                    if near(shape) and shape not in candidates:
+                        candidates.append(shape)
+        if len(candidates) > 200:
+            return None
+        paths = [[shape] for shape in first if near(shape)]
+        for _ in range(hops):
+            grown = []
+            for path in paths:
+                for shape in candidates:
+                    if shape in path or not joined(path[-1], shape):
+                        continue
+                    if shape in second:
+                        if self.covers(path + [shape], start, end):
+                            return path + [shape]
+                        continue
+                    grown.append(path + [shape])
+            paths = grown
+        return None
+
+    @staticmethod
+    def covers(chain, start, end, samples=400):
+        for step in range(samples + 1):
+            x = start[0] + (end[0] - start[0]) * step / samples
+            y = start[1] + (end[1] - start[1]) * step / samples
+            if not any(shape[0] <= x <= shape[2] and shape[1] <= y <= shape[3] for shape in chain):
+                return False
+        return True
 
     def via(self, net, cut, start_layer, start, end_layer, end):
         bins = self.vias.get((net, cut))
