@@ -303,10 +303,10 @@ $(SLICE)/5_route.odb: $(SLICE)/5_1_grt.odb $(call STAMP,SLICE_ROUTE)
 
 # The ECO round: extraction of the routed database in a session of its own,
 # then repair on those parasitics and routing of the changed nets. A second
-# round only resizes drivers over their capacitance or slew limit on the
-# first round's parasitics; a second timing repair stopped the slice in run
-# 12 (RSZ-0074, no global route tree for a net that the first round had
-# routed).
+# round, on the first round's parasitics, only resizes: drivers over their
+# capacitance or slew limit, and gates on setup paths (flow/lib/eco.tcl); a
+# second timing repair with buffering stopped the slice in run 12 (RSZ-0074,
+# no global route tree for a net that the first round had routed).
 # The slice read 0.24 ns worse at signoff than on the flow's extraction in
 # run 13. The extraction now keeps the kit's via resistances and scales the
 # corners as signoff does, and the ECO repairs setup to a small margin for
@@ -350,7 +350,7 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(call STAMP,TOP_GRT)
 $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb $(call STAMP,TOP_ROUTE)
 	$(call ORFS,trk_top) $(TOP_HOOKS) do-5_2_route do-5_3_fillcell
 	$(call ECO_ROUND,trk_top,$(TOP_HOOKS),5_3_fillcell,5_4_eco)
-	$(call ECO_ROUND,trk_top,$(TOP_HOOKS) TRK_ECO_RESIZE_ONLY=1 TRK_ECO_SIZE_SETUP=1,5_4_eco,5_5_resize)
+	$(call ECO_ROUND,trk_top,$(TOP_HOOKS) TRK_ECO_RESIZE_ONLY=1,5_4_eco,5_5_resize)
 	cp $(TOP)/5_5_resize.odb $(TOP)/5_route.odb
 	cp $(TOP)/5_5_resize.sdc $(TOP)/5_route.sdc
 

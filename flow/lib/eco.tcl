@@ -172,13 +172,14 @@ if {![info exists ::env(TRK_ECO_RESIZE_ONLY)]} {
 # the extracted parasitics.
 ::trk::upsize_overloaded 3
 
-# At the top, the first round's rerouted nets came out slower than its
-# estimate (run 18: +0.075 ns estimated, -0.499 ns on the next extraction,
-# weak drivers on long wires between the cfg bridge and the snapshot
-# unit), so the top's second round also resizes gates on setup paths, on
-# that extraction. It neither adds nor removes a buffer, so every net keeps
-# its extracted parasitics.
-if {[info exists ::env(TRK_ECO_RESIZE_ONLY)] && [info exists ::env(TRK_ECO_SIZE_SETUP)]} {
+# The first round's rerouted nets can come out slower than its estimate,
+# since it times the nets that it creates or changes without parasitics
+# (top, run 18: +0.075 ns estimated, -0.499 ns on the next extraction;
+# slice, run 22: +0.092 and -0.487 ns, a single-strength fanout buffer on
+# the input unit's select tree), so the second round at both levels also
+# resizes gates on setup paths, on that extraction. It neither adds nor
+# removes a buffer, so every net keeps its extracted parasitics.
+if {[info exists ::env(TRK_ECO_RESIZE_ONLY)]} {
   repair_timing_helper -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning
 }
 detailed_placement
