@@ -105,6 +105,17 @@ most eight, each driven by an ``sg13g2_buf_8`` at the group's centre, level
 by level, under one ``sg13g2_buf_16`` beside the synchronizer's multiplexer
 (run 17: 2,419 loads, 584 buffers in three levels).
 
+The slice's own part took about 6 ns behind its bypass in runs 18 to 21,
+through the resizer's tree of 1,303 buffers, and flat timing missed the
+bound by 0.501 ns at ``u_slice_3``. Since run 22 the slice rebuilds its net
+the same way before its clock tree (flow/trk_slice/pre_cts.tcl, with the
+top's procedure in flow/lib/reset_tree.tcl): the net is the output of the
+first multiplexer behind the synchronizer's second stage, since it has no
+name of its own after synthesis, and the leaves are ``sg13g2_buf_4`` under
+``sg13g2_buf_8`` levels (7,947 loads, 1,170 buffers in four levels). At the
+slow corner, on the placement estimate after the tree, the slice's pin
+reaches its last register in 2.76 ns.
+
 What a reset of one domain alone does at the ports is given in the interface
 specification, section Resets.
 
@@ -227,23 +238,32 @@ with the reset already low gives a gated register no reset edge.
 Port registers
 --------------
 
-Signoff holds each clock's registers on port paths within 0.5 ns of their
-mean arrival at every corner (3% of the period or 0.5 ns, with macros). Two
-steps keep them together. The registers of each interface are placed at
-their pins: the AHB slave's guide in the east band holds the AHB-Lite port
+Signoff holds each clock's registers on port paths within 0.5 ns of the
+clock's mean arrival at every corner (3% of the period or 0.5 ns, with
+macros). The mean is taken over all the clock's registers, the same mean
+from which the port budgets count (section Modes above). Two steps keep the port
+registers near it. The registers of each interface are placed at their
+pins: the AHB slave's guide in the east band holds the AHB-Lite port
 registers and the 32 cfg bridge registers that the AHB ports feed, and the
 dump distribution and NCO merge guides hold the correlator bank's port
 registers at the west end of the middle band. After the tree is built, and
 after the port B tap and its repair, each port register of clk_core (ports
 dump\_ and nco\_) and of clk_fab (ports ahb\_) that arrives more than
-0.2 ns after the mean of its clock's port registers at the slow corner is
-moved from its leaf to the net that drives the leaf's buffer, one level up
-the tree, where that net has fewer than eight loads; a move that would put
-it more than 0.2 ns before the mean is taken back. The flow's estimate at
+0.2 ns after the clock's mean at the slow corner is moved from its leaf to
+a net higher up the tree, one level at a time up to three levels, until a
+level whose net has fewer than eight loads puts it within 0.2 ns of the
+mean. The register stays on the level that puts it nearest the mean, and
+no move puts it more than 0.4 ns before the mean. A hold repair follows
+the moves.
+
+Up to run 22 the step compared each register with the mean of its clock's
+port registers alone and moved it one level only. The flow's estimate at
 that stage runs about 0.2 ns short of signoff's extraction on these
 registers: in run 18 the flow put the NCO merge's latest output registers
-0.31 ns after the mean, and signoff found 0.509 ns on
-``u_nco_merge.skid_data[35]``. A hold repair follows the moves.
+0.31 ns after the port registers' mean, and signoff found 0.509 ns on
+``u_nco_merge.skid_data[35]``; in run 22 signoff found 0.582 ns on
+``u_nco_merge.skid_data[7]``, with 27 of clk_core's 196 port registers
+over 0.5 ns.
 
 Scan
 ----

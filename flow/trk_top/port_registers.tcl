@@ -1,14 +1,18 @@
 # Port registers near their clock's mean arrival.
 #
-# Signoff holds each clock's registers on port paths within 0.5 ns of
-# their mean arrival at every corner (with macros). In run 18 four NCO merge
-# output registers arrived 0.509 ns after the mean of clk_core's 196 port
-# registers at the slow corner, at the far end of the merge's leaves. After
-# the tree, each port register that arrives more than the margin after the
-# mean of its clock's port registers is moved from its leaf to the net that
-# drives the leaf's buffer, one level up the tree, where that net has a
-# free load. A move that would put the register more than the margin before
-# the mean is taken back.
+# Signoff holds each clock's registers on port paths within 0.5 ns of the
+# clock's mean arrival at every corner (with macros), the mean over all the
+# clock's registers from which the port budgets count (the signoff helper's
+# mean_clock_arrival). In run 18 four NCO merge output registers arrived
+# 0.509 ns after that mean at the slow corner, at the far end of the
+# merge's leaves, and in run 22 27 of them up to 0.582 ns after it; the
+# flow then balanced them against the mean of the port registers alone,
+# one level up at most. After the tree, each port register
+# that arrives more than the margin after the clock's mean is moved from
+# its leaf to a net higher up the tree, one level at a time up to
+# port_levels levels, until a level with a free load puts it within the
+# margin of the mean. It stays on the level that puts it nearest the mean,
+# and no move puts it more than twice the margin before the mean.
 
 source $::env(TRK_ROOT)/flow/lib/sram_clock.tcl
 
@@ -19,6 +23,39 @@ namespace eval ::trk {
     clk_fab {ahb_*}
   }
   variable port_margin 0.2
+  variable port_levels 3
+}
+
+if {[info commands ::clock_arrival::measure] eq ""} {
+  source /opt/signoff/sdc.tcl
+}
+
+# the clock's mean arrival over all its registers at the slow corner, in
+# seconds, as signoff's port budgets take it
+proc ::trk::clock_mean {clock_name} {
+  lassign [::clock_arrival::measure $clock_name] name pins means
+  dict for {corner time} $means {
+    if {[string match slow* $corner]} {
+      return $time
+    }
+  }
+  error "trk: no mean arrival of $clock_name at the slow corner"
+}
+
+# the buffer that drives a clock net and the net at its input, or "" at
+# the root or at a gate
+proc ::trk::net_above {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {![::trk::is_buffer $driver]} {
+        return ""
+      }
+      set parent [[$driver findITerm A] getNet]
+      return [expr {$parent eq "NULL" ? "" : $parent}]
+    }
+  }
+  return ""
 }
 
 # registers whose data comes from, or goes to, the ports of the patterns
@@ -85,6 +122,7 @@ proc ::trk::port_arrivals {registers clock_name} {
 proc ::trk::balance_port_registers {} {
   variable port_groups
   variable port_margin
+  variable port_levels
   set block [ord::get_db_block]
   set margin [expr {$port_margin * 1e-9}]
   dict for {clock_name patterns} $port_groups {
@@ -94,7 +132,10 @@ proc ::trk::balance_port_registers {} {
     if {![dict size $arrivals]} {
       error "trk: no port registers of $clock_name found"
     }
-    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set mean [::trk::clock_mean $clock_name]
+    set port_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    puts [format "trk: %s mean arrival %.3f ns, its %d port registers' %.3f ns" $clock_name \
+      [expr {$mean * 1e9}] [dict size $arrivals] [expr {$port_mean * 1e9}]]
     set moved 0
     set kept 0
     dict for {name time} $arrivals {
@@ -103,41 +144,55 @@ proc ::trk::balance_port_registers {} {
       }
       set clk [[$block findInst $name] findITerm CLK]
       set leaf [$clk getNet]
-      set driver ""
-      foreach iterm [$leaf getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
+      set best $leaf
+      set best_time $time
+      set net $leaf
+      set tried 0
+      for {set level 1} {$level <= $port_levels} {incr level} {
+        set net [::trk::net_above $net]
+        if {$net eq "" || [llength [$net getBTerms]]} {
+          break
+        }
+        if {[::trk::load_count $net] >= 8} {
+          continue
+        }
+        $clk disconnect
+        $clk connect $net
+        set tried 1
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set now [::trk::slow_arrival [$block findInst $name] $clock_name]
+        $clk disconnect
+        $clk connect $best
+        if {$now eq "" || $mean - $now > 2 * $margin} {
+          break
+        }
+        if {abs($now - $mean) < abs($best_time - $mean)} {
+          set best $net
+          set best_time $now
+          $clk disconnect
+          $clk connect $best
+        }
+        if {$now - $mean <= $margin} {
+          break
         }
       }
-      if {$driver eq "" || ![::trk::is_buffer $driver]} {
+      if {$tried} {
+        estimate_parasitics -placement
+      }
+      if {$best eq $leaf} {
         incr kept
         continue
       }
-      set parent [[$driver findITerm A] getNet]
-      if {$parent eq "NULL" || [::trk::load_count $parent] >= 8} {
-        incr kept
-        continue
-      }
-      $clk disconnect
-      $clk connect $parent
-      estimate_parasitics -placement
-      sta::worst_slack_cmd max
-      set now [::trk::slow_arrival [$block findInst $name] $clock_name]
-      if {$now eq "" || $mean - $now > $margin} {
-        $clk disconnect
-        $clk connect $leaf
-        incr kept
-        continue
-      }
-      puts [format "trk: %s %s from %.3f to %.3f ns after the port mean" $clock_name $name \
-        [expr {($time - $mean) * 1e9}] [expr {($now - $mean) * 1e9}]]
+      puts [format "trk: %s %s from %.3f to %.3f ns after the mean, on %s" $clock_name $name \
+        [expr {($time - $mean) * 1e9}] [expr {($best_time - $mean) * 1e9}] [$best getName]]
       incr moved
     }
     estimate_parasitics -placement
     set arrivals [::trk::port_arrivals $registers $clock_name]
     set times [dict values $arrivals]
-    puts [format "trk: %s %d port registers, mean %.3f ns, %.3f to %.3f ns from it; %d moved up a level, %d left" \
-      $clock_name [dict size $arrivals] [expr {$mean * 1e9}] \
+    puts [format "trk: %s %d port registers, %.3f to %.3f ns from the mean; %d moved up the tree, %d left" \
+      $clock_name [dict size $arrivals] \
       [expr {([tcl::mathfunc::min {*}$times] - $mean) * 1e9}] \
       [expr {([tcl::mathfunc::max {*}$times] - $mean) * 1e9}] $moved $kept]
   }
