@@ -247,14 +247,29 @@ pins: the AHB slave's guide in the east band holds the AHB-Lite port
 registers and the 32 cfg bridge registers that the AHB ports feed, and the
 dump distribution and NCO merge guides hold the correlator bank's port
 registers at the west end of the middle band. After the tree is built, and
-after the port B tap and its repair, each port register of clk_core (ports
-dump\_ and nco\_) and of clk_fab (ports ahb\_) that arrives more than
-0.2 ns after the clock's mean at the slow corner is moved from its leaf to
-a net higher up the tree, one level at a time up to three levels, until a
-level whose net has fewer than eight loads puts it within 0.2 ns of the
-mean. The register stays on the level that puts it nearest the mean, and
-no move puts it more than 0.4 ns before the mean. A hold repair follows
-the moves.
+after the port B tap and its repair, the port registers of clk_core (ports
+dump\_ and nco\_) and of clk_fab (ports ahb\_) are brought to the clock's
+mean arrival at the slow corner. First every wire buffer that the
+buffering of long clock wires put on a port register's clock path becomes
+an ``sg13g2_buf_16``. Then each port register that arrives more than
+0.15 ns after the mean is moved from its leaf to a net higher up the tree,
+one level at a time up to three levels, until a level whose net has fewer
+than eight loads puts it within 0.15 ns of the mean. The register stays on
+the level that puts it nearest the mean, and no move puts it more than
+0.3 ns before the mean. The moves are made in three passes, each from new
+arrivals, since a move loads the net above. A hold repair follows.
+
+The NCO merge's leaves lie 800 to 900 um west of their tree buffer, and in
+run 23 the buffering of long clock wires had put four wire buffers on that
+wire, a ``sg13g2_buf_2`` and two ``sg13g2_buf_8`` among them, 0.83 ns from
+the tree buffer to the leaves. Moving registers onto those nets loaded the
+weak buffers and made the leaves below them later still, so that run 23's
+tree stage, which moved 104 of clk_core's 194 port registers without the
+upsizing, ended with registers 0.695 ns after the mean on its own
+estimate. Made ``sg13g2_buf_16`` on that database, the 36 wire buffers on
+port registers' clock paths moved the clock's mean from 4.350 to 3.978 ns,
+and the registers then lay from -0.151 to +0.566 ns about it; two passes
+of moves with a 0.2 ns margin brought them to -0.153 to +0.310 ns.
 
 Up to run 22 the step compared each register with the mean of its clock's
 port registers alone and moved it one level only. The flow's estimate at
