@@ -52,6 +52,8 @@ TOP_CTS = flow/trk_top/post_cts.tcl flow/trk_top/pre_cts.tcl flow/trk_top/port_r
   flow/lib/balance_gates.tcl flow/lib/rebuffer_chains.tcl
 TOP_GRT = flow/trk_top/slice_diodes.tcl flow/lib/port_diodes.tcl
 TOP_ROUTE = flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/rebuffer_chains.tcl
+TOP_PORTS = flow/lib/extract.tcl flow/trk_top/port_eco.tcl flow/trk_top/port_registers.tcl \
+  flow/lib/sram_clock.tcl flow/lib/plan.tcl flow/lib/rebuffer_chains.tcl
 TOP_FINAL = flow/trk_top/grid_snap.py
 
 .PHONY: all slice-synth slice-floorplan slice-gp slice-place slice-abstract \
@@ -347,12 +349,21 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(call STAMP,TOP_CTS)
 $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(call STAMP,TOP_GRT)
 	$(call ORFS,trk_top) $(TOP_HOOKS) do-5_1_grt
 
-$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb $(call STAMP,TOP_ROUTE)
+$(TOP)/5_5_resize.odb: $(TOP)/5_1_grt.odb $(call STAMP,TOP_ROUTE)
 	$(call ORFS,trk_top) $(TOP_HOOKS) do-5_2_route do-5_3_fillcell
 	$(call ECO_ROUND,trk_top,$(TOP_HOOKS),5_3_fillcell,5_4_eco)
 	$(call ECO_ROUND,trk_top,$(TOP_HOOKS) TRK_ECO_RESIZE_ONLY=1,5_4_eco,5_5_resize)
-	cp $(TOP)/5_5_resize.odb $(TOP)/5_route.odb
-	cp $(TOP)/5_5_resize.sdc $(TOP)/5_route.sdc
+
+# A last round on the second round's extraction moves any port register
+# that arrives late, by signoff's count of port registers, up a level
+# (flow/trk_top/port_eco.tcl).
+$(TOP)/5_route.odb: $(TOP)/5_5_resize.odb $(call STAMP,TOP_PORTS)
+	$(call ORFS,trk_top) $(TOP_HOOKS) TRK_ROUTED=5_5_resize RUN_SCRIPT=$(CURDIR)/flow/lib/extract.tcl run \
+	  > $(BUILD)/trk_top/extract_5_5_resize.log
+	$(call ORFS,trk_top) $(TOP_HOOKS) TRK_ROUTED=5_5_resize TRK_ECO=5_6_ports \
+	  RUN_SCRIPT=$(CURDIR)/flow/trk_top/port_eco.tcl run > $(BUILD)/trk_top/eco_5_6_ports.log
+	cp $(TOP)/5_6_ports.odb $(TOP)/5_route.odb
+	cp $(TOP)/5_6_ports.sdc $(TOP)/5_route.sdc
 
 # The grid ECO moves any supply shape or pin that lies off the
 # manufacturing grid onto it before the final stage (run 19's tap pads;

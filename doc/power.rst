@@ -99,9 +99,14 @@ The south inner rail stops 5 um short of the keep-out, so the five VDD
 straps east of it (x = 3,893.80 to 4,196.20 um) end in the margin without a
 drop and are fed from the north alone. Their load is the east band north of
 the keep-out. The VSS straps and the south outer rail cross the keep-out on
-TopMetal2, and the grid has no TopVia2 or lower shape inside it. Run 17's
-grid step placed 10,700 cuts of rail drops, on all 56 VSS straps and on the
-51 VDD straps west of the keep-out.
+TopMetal2, and the grid has no TopVia2 or lower shape inside it. A strap of
+the inner rail's net drops onto that rail through six columns of TopVia2 on
+its centre line, 12 um of its 20 um width, ten rows deep over the landing:
+60 cuts a strap and 6,420 in all, on all 56 VSS straps and on the 51 VDD
+straps west of the keep-out. Runs 17 to 21 had ten columns across the whole
+strap (10,700 cuts); signoff's ir network split those straps' ends from
+the rest (Routed top, run 22), and at the workload a drop carries about
+4 mA at 1.25 times, 0.6% of its cuts' limit, either way.
 
 A tap of the outer rail's net is a TopMetal2 pad 40 um wide and 30 um deep
 at the die edge, which is part of that rail. A tap of the inner rail's net
@@ -228,11 +233,13 @@ Top grid network
 
 The top grid is sized from a solved resistor network of the geometry above
 (scripts/grid_network.py), with the five sizes as its parameters. The
-figures in this section are the network's, at run 17's geometry and at the
-flow's sizes (--outer-rail 50 --landing 20 --tap-width 40 --tap-depth 30)
-unless a size is named. Run 17 is building the top with this grid on run
-15's slice. Its routed figures, signoff's ir and the own current-density
-check, follow from that run.
+figures in this section are the network's, at run 22's geometry (the
+rail drops six cuts wide, --drop-width 12) and at the flow's sizes
+(--outer-rail 50 --landing 20 --tap-width 40 --tap-depth 30) unless a size
+is named. With drops across the whole strap, as in runs 17 to 21, each
+figure was at most 0.02 mV lower (4.52 mV on VDD, 4.04 mV on VSS). The
+routed figures, signoff's ir and the own current-density check, are those
+of the routed tops below.
 
 The network holds, for each net alone, every TopMetal2 strap, every slice
 TopMetal1 strap and band TopMetal1 strap under it with its TopVia2 joins,
@@ -253,10 +260,10 @@ current drawn at the worst node, so the three parts add up to the total:
 ===== ========== ======= ========== ====== ====== =====
 net   worst at   mV      % of 1.2 V straps rails  taps
 ===== ========== ======= ========== ====== ====== =====
-VDD   slice pins 4.52    0.377      1.48   2.37   0.68
-VDD   band cells 4.50    0.375      1.46   2.37   0.67
-VSS   slice pins 4.04    0.336      1.30   2.03   0.70
-VSS   band cells 4.02    0.335      1.29   2.03   0.69
+VDD   slice pins 4.54    0.378      1.48   2.39   0.67
+VDD   band cells 4.52    0.377      1.46   2.39   0.67
+VSS   slice pins 4.05    0.338      1.30   2.05   0.70
+VSS   band cells 4.03    0.336      1.29   2.05   0.69
 ===== ========== ======= ========== ====== ====== =====
 
 The worst VDD node is at the SE slice's north edge (x = 3,289 um), west of
@@ -272,16 +279,16 @@ is the middle one of its three-tap edge:
 ==== ===== === ======== ======== ===========
 tap  edge  net x (um)   mA at 1x mA at 1.25x
 ==== ===== === ======== ======== ===========
-N1   north VDD 426.58   37.1     46.3
-N3   north VDD 2,132.88 49.5     61.9
-N5   north VDD 3,839.18 31.0     38.8
-S2   south VDD 1,159.73 44.3     55.4
-S4   south VDD 2,706.03 46.5     58.1
-N2   north VSS 1,279.73 44.7     55.8
-N4   north VSS 2,986.03 41.1     51.3
-S1   south VSS 386.58   36.4     45.5
-S3   south VSS 1,932.88 48.4     60.5
-S5   south VSS 3,479.18 37.9     47.4
+N1   north VDD 426.58   37.1     46.4
+N3   north VDD 2,132.88 49.7     62.1
+N5   north VDD 3,839.18 31.1     38.8
+S2   south VDD 1,159.73 44.2     55.2
+S4   south VDD 2,706.03 46.3     57.9
+N2   north VSS 1,279.73 44.5     55.6
+N4   north VSS 2,986.03 40.9     51.2
+S1   south VSS 386.58   36.5     45.6
+S3   south VSS 1,932.88 48.5     60.6
+S5   south VSS 3,479.18 38.0     47.5
 ==== ===== === ======== ======== ===========
 
 Current density at 1.25 times the workload, the worst element of each class
@@ -291,13 +298,13 @@ over both nets, against 70% of the LEF limit:
 element               mA at 1.25x  per um or cut       of LEF
 ===================== ============ =================== =========
 TopMetal2 strap       4.38         0.22 mA/um          1.4%
-TopMetal2 rail        33.25        0.66 mA/um          4.2%
-TopMetal1 rail        26.48        0.48 mA/um          3.2%
+TopMetal2 rail        33.30        0.67 mA/um          4.2%
+TopMetal1 rail        26.41        0.48 mA/um          3.2%
 TopMetal1 band strap  0.35         0.09 mA/um          0.6%
 slice TopMetal1 strap 0.28         0.13 mA/um          0.9%
 TopVia2 slice join    0.12         0.06 mA a cut       0.6%
 TopVia2 band join     0.07         0.03 mA a cut       0.3%
-TopVia2 rail drop     3.89         0.04 mA a cut       0.4%
+TopVia2 rail drop     3.87         0.06 mA a cut       0.6%
 TopMetal2 tap pad     5.66         1.70 mA/um          10.6%
 TopMetal1 under tap   5.65         1.69 mA/um          11.3%
 TopVia2 tap drop      58.11        0.22 mA a cut       2.2%
@@ -316,25 +323,25 @@ and tap pads to keep margin for what the network leaves out:
 ============================ ============== ==============
 sizes                        VDD worst (mV) VSS worst (mV)
 ============================ ============== ==============
-flow                         4.52           4.04
-defaults                     6.05           5.35
-strap width 15 um            6.56           5.80
-outer rail 25 um             6.57           5.77
-landing 10 um                6.21           5.51
-tap pad width 25 um          6.24           5.55
-tap pad depth 15 um          6.26           5.56
+flow                         4.54           4.05
+defaults                     6.07           5.37
+strap width 15 um            6.57           5.81
+outer rail 25 um             6.60           5.79
+landing 10 um                6.25           5.54
+tap pad width 25 um          6.27           5.57
+tap pad depth 15 um          6.29           5.58
 ============================ ============== ==============
 
 The network leaves out the band's Metal1 rails and via stacks down to the
 cells, the spreading in the rails and pads, which are modelled as lines,
 and signoff's ir, which feeds each tap at one point rather than along its
-pad's edge. At the flow's sizes 5.08 mV of the top's 9.6 mV is left for
+pad's edge. At the flow's sizes 5.06 mV of the top's 9.6 mV is left for
 them. The outer rail also feeds the sideways current of three taps through
 the 19 um necks beside the other net's taps, which the network includes.
 
 With a 10 um outer rail, an 8 um deep tap pad to fit its notch, and the
-other sizes at their defaults, the network reads 11.69 mV on VDD and
-10.17 mV on VSS, over the top's share, and the script exits with status 1. The first routed top with the slices'
+other sizes at their defaults, the network reads 11.73 mV on VDD and
+10.21 mV on VSS, over the top's share, and the script exits with status 1. The first routed top with the slices'
 current (run 13) read 7.92% on VDD and 5.22% on VSS. That grid ran TopMetal2
 horizontally over the slices and carried all vertical current on TopMetal1
 in the margins, the channel and the bands, so each tap's current ran
@@ -475,4 +482,63 @@ of a strap to its north part, the break described above. It counts them as
 failed. Its first run on run 19 also left 3,280 TopVia2 joins of the band
 straps unmatched, since the solver puts an array's node between its cuts;
 it now takes a via within one cut pitch of such a node, with that via's own
-cut count. The slice's own check passes (worst 0.317 of the bound, run 18). Both items are open in signoff/pending.
+cut count. The slice's own check passed (worst 0.317 of the bound, run 18).
+The cause of the break, and the grid change that removed it, follow in
+the next section.
+
+Routed top, run 22
+------------------
+
+The break of run 19 came from the rail drops. There, each strap of the
+inner rail's net dropped onto the TopMetal1 rail through ten columns of
+TopVia2 across its full 20 um width. In signoff's network such an array
+gets nodes of its own at the cut columns' x positions, offset from the
+strap's centre line, and the strap's chain of nodes then had no link
+across the drop: at the VDD strap at x = 491.8 um the network held no
+link between y = 84 and 94 um, and the south part reached the north only
+through a 2.4 ohm link from the south drop's node. The same drops redrawn
+in memory on run 19's database, with fewer columns on the strap's centre
+line, read on VDD (worst node):
+
+======= ======= ======= ======= ======= ======= ======= =========
+columns 3       4       5       6       7       8       10 (as built)
+======= ======= ======= ======= ======= ======= ======= =========
+VDD mV  10.6    9.15    9.06    8.36    12.5    12.2    12.0    11.3
+======= ======= ======= ======= ======= ======= ======= =========
+
+The last column is run 19's own figure. With seven columns and more the
+array again reaches the strap's edges. Six columns, 12 um of the strap,
+were taken (commit f7601be); at the workload a drop's cuts carry about 0.06 mA a
+cut at 1.25 times, 0.6% of their limit, so the drops need no more than
+that. On run 21's database the six-column drops read 8.36 mV on VDD and
+6.97 mV on VSS, and the band's Metal1 rail currents at the east end, which
+had failed the current-density check, fell from 0.373 to at most 0.172 mA.
+
+Run 22 (commit e04846c) is the top built with those drops. Signoff's ir,
+run alone on its routed top with each slice's power from the slice's
+whole run of the same make:
+
+======== ========== ============ =========================================
+net      worst      average      limit
+======== ========== ============ =========================================
+VDD      6.22 mV    4.20 mV      0.52%, met (0.8%)
+VSS      6.89 mV    4.70 mV      0.57%, met (0.8%)
+======== ========== ============ =========================================
+
+With the slice's own 0.084% the sum is 0.60% on VDD and 0.66% on VSS,
+against 1.6% at the workload's power. The own current-density check on run
+22's current files, at 1.25 times the workload against 70% of the LEF's
+limits, passed with every segment placed:
+
+====================================== ======================================
+element                                worst, as a fraction of the bound
+====================================== ======================================
+standard-cell supply pins, VDD         0.861
+Metal1 rails                           0.591
+TopVia2                                0.480 (one cut at a tap)
+TopMetal2 straps, rails and tap pads   0.095
+slice straps with the through-current  0.170 (at most 1.046 mA a strap)
+====================================== ======================================
+
+The slice's own check on run 22 passed (worst 0.222 of the bound, a Metal1
+rail). The routed figures of the signed-off top follow from run 23.

@@ -48,6 +48,10 @@ after the first pass.
    19, "whole sign-off", trk_top, 0.121, 0, 0.046, 0, "80 off-grid edges", "IR 0.94% VDD (tool row), 0.57% VSS"
    20, "detailed route, stopped in its ECO", trk_top, , , , 0, not run, port B guide withdrawn
    21, "whole sign-off, SIGNOFF OPEN", trk_top, 0.121, 0, 0.046, 0, clean, "run 19 with the grid ECO; open: ir (tool row)"
+   22, "make signoff, whole sign-off, SIGNOFF PASS", trk_slice, 0.018, 0, 0.056, 0, clean, "slice reset tree, 60,757 cells"
+   22, "timing, clocks and ir groups", trk_top, 0.122, 0, 0.053, 0, not run, "port skew 0.582 ns; IR 0.52% VDD, 0.57% VSS"
+   23, "make signoff, whole sign-off, SIGNOFF PASS", trk_slice, 0.018, 0, 0.056, 0, clean, "from an empty build, the same as run 22"
+   23, "clock tree, stopped in detailed route", trk_top, , , , , not run, "port registers up to 0.70 ns after the mean"
 
 The records beside this table are titled by their runs: "Run 1: first
 synthesis of both levels", "Run 2: first placement of both levels", "Runs 3
@@ -59,6 +63,7 @@ extracted parasitics" and "Run 10: top global route with the units' input
 cones guided", "Run 11: first whole sign-off run of both levels", "Run 12:
 second pass with the fixes of run 11", "Run 13: third pass, make signoff as
 one command", "Runs 14 to 16: slice timing on corner parasitics" and "Runs
-17 to 19: the revised top grid, make signoff from an empty build" (with run
-20).
+17 to 19: the revised top grid, make signoff from an empty build" (with
+runs 20 and 21) and "Runs 22 to 24: make signoff with the slice reset tree,
+the centred strap drops and the port registers".
 Overflow from run 7 on is global route's.

@@ -1,5 +1,5 @@
-Runs 22 and 23: make signoff with the slice reset tree and the centred strap drops
-==================================================================================
+Runs 22 to 24: make signoff with the slice reset tree, the centred strap drops and the port registers
+=====================================================================================================
 
 Run 22
 ------
@@ -72,3 +72,87 @@ registers arrive at 4.534 ns on average and its 2,417 registers at
 4.345 ns, so the old step let the port registers sit about 0.19 ns late
 before any routing. The step now takes the clock's mean and climbs up to
 three levels (commit c340c08).
+
+Run 23
+------
+
+``make NUM_CORES=12 SIGNOFF="signoff run -j 6" signoff`` from an empty
+build, on a new machine whose build folder was empty, started at commit
+e04846c. The top's clock-tree stage ran at commit c340c08 (port registers
+against the clock's mean, up to three levels), which was taken into the
+checkout before the top's flow began; no slice input differs between the
+two commits. Times are wall-clock; a trial of the port register step on
+the slice's clock-tree database shared the machine during the slice's
+detailed route.
+
+================================ ============ ========================================
+stage                            time         result
+================================ ============ ========================================
+slice synthesis to placement     11 min       50,194 logic cells
+slice clock tree                 6 min
+slice global route               4 min
+slice detailed route             39 min       no violation
+slice ECO round 1                17 min       -0.268 ns extracted, +0.092 ns estimated,
+                                              956 nets rerouted
+slice ECO round 2                13 min       -0.487 ns extracted, 9 gates resized,
+                                              73 nets rerouted
+slice final stage and views      7 min        three corner views, each its own run
+top synthesis to placement       9 min
+top clock tree                   37 min       104 of clk_core's 194 port registers
+                                              moved; -0.160 to +0.700 ns from the mean
+top global route                 3 min
+top detailed route               stopped
+slice whole signoff run          106 min      SIGNOFF PASS, 29 checks passed
+================================ ============ ========================================
+
+Every slice stage repeated run 22's: the slice's whole run (``--record``)
+passed with the same figures, setup +0.018 ns, hold +0.056 ns, 54.98 mW,
+IR drop 0.084% (1.007 mV), 60,757 placed cells, mutants 90% and 95% in
+control, DRC with the extra rules clean (the run's DRC ended after
+6,334 s). The MBIST of the slice netlist (scripts/netlist_sim.py, level
+slice) passed in 81 s, with each stuck-bit run naming its own SRAMs.
+
+On the flow's estimate after the tree, clk_core's 194 port registers
+arrived at 4.534 ns on average and its 2,417 registers at 4.345 ns. The
+moves against the clock's mean went up to 0.70 ns after it: the NCO
+merge's leaves hang 800 to 900 um west of their tree buffer, behind four
+wire buffers that the buffering of long clock wires had put on that wire
+(a ``sg13g2_buf_2`` and two ``sg13g2_buf_8`` among them, 0.83 ns from the
+tree buffer to the leaves), and registers moved onto those nets loaded
+them and made the leaves below later still. The top's flow was stopped in
+its detailed route, since its port skew could only fail, and the make was
+stopped once the slice's whole run had ended. The port register step then
+got its upsizing of wire buffers and its three passes (commit d5820fd,
+Clocking, section Port registers).
+
+Run 24
+------
+
+The top again from its clock tree at commit d5820fd, on run 23's slice and
+run 23's top placement, by ``make NUM_CORES=12 top-final`` in a build
+folder of its own with the top's placement marked old (``-o``); every
+stage before the clock tree had the same inputs at both commits. The
+slice's signoff output of run 23 stands beside it for the top's run.
+
+================================ ============ ========================================
+stage                            time         result
+================================ ============ ========================================
+top clock tree                   36 min       37 wire buffers made sg13g2_buf_16;
+                                              188 moves of clk_core port registers in
+                                              three passes; -0.201 to +0.308 ns from
+                                              the mean (before: -0.150 to +0.464)
+top global route                 2 min        -0.776 ns estimated, hold -0.021 ns
+top detailed route               26 min       no violation
+top ECO round 1                  10 min       -1.230 ns extracted, -0.144 ns after;
+                                              287 nets rerouted
+top ECO round 2                  5 min        -0.144 ns extracted, one gate resized,
+                                              8 nets rerouted
+top final stage and GDS          4 min
+================================ ============ ========================================
+
+The clk_fab port registers lay within 0.034 ns of their clock's mean and
+none moved. On the second round's extraction the flow's worst setup paths
+are u_slice_2/scan_en (-0.144 ns) and u_slice_0/scan_en (-0.028 ns), which
+the flow times at the core clock's period and signoff only in shift, and
+``u_mbist_ctrl.u_snap1_b.captured[15]``, the capture of snapshot port B in
+mbist (-0.088 ns after the first round), which the second round resized.

@@ -1,0 +1,143 @@
+# Port registers on the routed top, on extracted parasitics.
+#
+# Signoff counts as port registers of a clock every register on a path to
+# or from a port with a budget on that clock, and the constraints give the
+# scan ports the dump ports' budget outside shift, so the last register of
+# each top chain is one of them. The clock-tree stage balances the
+# interface ports' registers only (port_registers.tcl). In run 24 signoff
+# found chain 8's last register, u_snapshot.u_to_core.q[2], 0.507 ns
+# after clk_core's mean at the slow corner, against 0.5, with every
+# interface register within it.
+#
+# This stage reads the routed database with the parasitics of its own
+# extraction, takes every port register of each clock as signoff does,
+# and moves each one that arrives more than eco_port_margin after the
+# clock's mean at the slow corner from its leaf to the net that drives the
+# leaf's buffer, where that net has a free load and the move brings the
+# register nearer the mean, the new arrival taken as the upper net's
+# arrival plus the register's own leaf wire. Both nets lose their wires
+# and are routed again. No other net or cell changes.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set stem $::env(TRK_ROUTED)
+load_design $stem.odb $stem.sdc
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(TRK_SDC)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$stem.$corner.spef
+}
+
+source $::env(TRK_ROOT)/flow/lib/rebuffer_chains.tcl
+source $::env(TRK_ROOT)/flow/trk_top/port_registers.tcl
+
+namespace eval ::trk {
+  # every port with a budget on the clock, the scan ports included
+  variable eco_port_groups {
+    clk_core {dump_* nco_* scan_in* scan_out*}
+    clk_fab {ahb_* scan_in* scan_out*}
+  }
+  variable eco_port_margin 0.4
+}
+
+# arrival of the clock at a tree pin at the slow corner, in seconds; a
+# pin of the clock tree carries its one clock
+proc ::trk::pin_arrival {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "trk: no pin $name"
+  }
+  return [::trk::mean_arrival [list $pin]]
+}
+
+# the output pin name of the buffer that drives a net, or ""
+proc ::trk::driver_output {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return ""
+}
+
+proc ::trk::port_eco {} {
+  variable eco_port_groups
+  variable eco_port_margin
+  set block [ord::get_db_block]
+  set margin [expr {$eco_port_margin * 1e-9}]
+  set nets [dict create]
+  dict for {clock_name patterns} $eco_port_groups {
+    set registers [::trk::port_registers $patterns]
+    set arrivals [::trk::port_arrivals $registers $clock_name]
+    if {![dict size $arrivals]} {
+      error "trk: no port registers of $clock_name found"
+    }
+    set mean [::trk::clock_mean $clock_name]
+    set times [dict values $arrivals]
+    puts [format "trk: %s %d port registers, %.3f to %.3f ns from the mean of %.3f ns" \
+      $clock_name [dict size $arrivals] \
+      [expr {([tcl::mathfunc::min {*}$times] - $mean) * 1e9}] \
+      [expr {([tcl::mathfunc::max {*}$times] - $mean) * 1e9}] [expr {$mean * 1e9}]]
+    # moves are decided on the routed arrivals before any of them
+    set moves {}
+    dict for {name time} $arrivals {
+      if {$time - $mean <= $margin} {
+        continue
+      }
+      set clk [[$block findInst $name] findITerm CLK]
+      set leaf [$clk getNet]
+      set parent [::trk::net_above $leaf]
+      if {$parent eq "" || [llength [$parent getBTerms]] || [::trk::load_count $parent] >= 8} {
+        puts [format "trk: %s %s %.3f ns after the mean, left: no free net above" $clock_name $name \
+          [expr {($time - $mean) * 1e9}]]
+        continue
+      }
+      set leaf_out [::trk::pin_arrival [::trk::driver_output $leaf]]
+      set parent_out [::trk::pin_arrival [::trk::driver_output $parent]]
+      if {$leaf_out eq "" || $parent_out eq ""} {
+        error "trk: no arrival on the tree above $name"
+      }
+      set now [expr {$parent_out + $time - $leaf_out}]
+      if {abs($now - $mean) >= abs($time - $mean) || $mean - $now > $margin} {
+        puts [format "trk: %s %s %.3f ns after the mean, left: %.3f ns a level up" $clock_name $name \
+          [expr {($time - $mean) * 1e9}] [expr {($now - $mean) * 1e9}]]
+        continue
+      }
+      lappend moves [list $clk $leaf $parent]
+      puts [format "trk: %s %s from %.3f to about %.3f ns after the mean, on %s" $clock_name $name \
+        [expr {($time - $mean) * 1e9}] [expr {($now - $mean) * 1e9}] [$parent getName]]
+    }
+    foreach move $moves {
+      lassign $move clk leaf parent
+      $clk disconnect
+      $clk connect $parent
+      dict set nets [$leaf getName] $leaf
+      dict set nets [$parent getName] $parent
+    }
+  }
+  return [dict values $nets]
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set nets [::trk::port_eco]
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "trk: [llength $nets] clock nets rerouted"
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/port_eco_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(RESULTS_DIR)/$::env(TRK_ECO).odb
+write_sdc $::env(RESULTS_DIR)/$::env(TRK_ECO).sdc
