@@ -271,6 +271,21 @@ port registers' clock paths moved the clock's mean from 4.350 to 3.978 ns,
 and the registers then lay from -0.151 to +0.566 ns about it; two passes
 of moves with a 0.2 ns margin brought them to -0.153 to +0.310 ns.
 
+The last stage of the top's routing checks the same on its own extraction
+(flow/trk_top/port_eco.tcl), with the port registers counted as signoff
+counts them: every register on a path to or from a port that has a budget
+on the clock, which takes in the scan ports, since the constraints give
+them the dump ports' budget outside shift, and so the first and last
+register of each top chain. Each one that arrives more than 0.4 ns after
+the clock's mean at the slow corner moves from its leaf to the net above,
+where that net has a free load and the move brings it nearer the mean,
+and both nets are routed again. In run 24 signoff found chain 8's last
+register, ``u_snapshot.u_to_core.q[2]``, 0.507 ns after clk_core's mean of
+3.671 ns, with every interface register within 0.5 ns; the stage, run on
+that database as run 25, read the same 0.507 ns and 3.671 ns on its
+extraction, and moved that register alone, to about 0.35 ns after the
+mean.
+
 Up to run 22 the step compared each register with the mean of its clock's
 port registers alone and moved it one level only. The flow's estimate at
 that stage runs about 0.2 ns short of signoff's extraction on these

@@ -15,8 +15,9 @@ later). Both levels have been routed and put through a whole signoff run (run 11
 whose top DRC, LVS and RTL proof had not ended when it was recorded), and
 the physical rows name its figures and those of the project's own checks on
 the same databases. The rows of the revised top grid (R6, R15 to R19) name
-the grid network at run 17's geometry and the first routed top on that
-grid, run 19.
+the grid network and the routed tops on that grid: run 19, the first, and
+run 25, the top of the last closure runs, with its rail drops on the
+straps' centre lines since run 22.
 
 .. list-table::
    :header-rows: 1
@@ -106,8 +107,12 @@ grid, run 19.
        current: signoff's ir reads 0.57% on VSS and 0.94% on VDD, open as
        a tool row, since its network joins the straps' south ends through
        one 1.4 to 2.4 ohm resistor (Power grid, section Routed top, run
-       19). On the first grid, run 11 read 0.96% and 0.93% without the
-       slices' current and run 13 7.92% and 5.22% with it
+       19). Since run 22 each strap's drop onto the inner rail is six cut
+       columns on its centre line, which signoff's network joins to the
+       strap; run 25's whole signoff run, with each slice's current:
+       0.52% (6.23 mV) on VDD and 0.58% (6.92 mV) on VSS, met. On the
+       first grid, run 11 read 0.96% and 0.93% without the slices' current
+       and run 13 7.92% and 5.22% with it
    * - R7
      - B_DOUT of the 2P 512x32 is timed only from B_CLK, so a core-speed
        BIST read of port B on a fabric-clocked B_CLK is never timed and shows
@@ -213,7 +218,9 @@ grid, run 19.
        limit at 1.25 times, with the table of tap currents (Power grid,
        section Top grid network). Run 19's own current-density check: tap
        pads at 0.153 and tap drops at 0.452 of the 70% bound, on signoff's
-       current files
+       current files; run 25's: TopMetal2 rails and tap pads at 0.096
+       (25.7 mA at tap N1) and TopVia2 at 0.481 (one cut at tap S4),
+       nothing over
    * - R16
      - A tap of the inner rail's net drops to TopMetal1 under the outer
        rail, so its whole current spreads on TopMetal1, which the plan held
@@ -224,7 +231,8 @@ grid, run 19.
        is held to TopMetal1's own limit of 15 mA/um (10.5 mA/um at 70%).
      - as R15: TopMetal1 under a tap at 1.69 mA/um at 1.25 times (11.3% of
        the LEF limit, under S4); run 19's own check: the TopMetal1 inner
-       rails at 0.065 of the bound, 40.8 mA under tap S2
+       rails at 0.065 of the bound, 40.8 mA under tap S2; run 25's: 0.057,
+       35.8 mA under tap S4
    * - R17
      - The plan's rail drop took taps 430 um apart, but one net's taps on an
        edge are 1,552 to 1,712 um apart and the south rails run 1,164 um
@@ -242,7 +250,8 @@ grid, run 19.
        19: 0.57% on VSS; 0.94% on VDD, where its network leaves the south
        rails joined to the straps through one resistor each, so that the
        north rails carry nearly all of both nets' current (open, tool
-       row)
+       row); run 25, with the drops on the straps' centre lines: 0.52% on
+       VDD and 0.58% on VSS, met
    * - R18
      - The plan let the east and west margins shrink while the north and
        south margins grew. With the slices and a band of at least 520 um
@@ -256,8 +265,8 @@ grid, run 19.
        rows) for 79 um of rails, the band is about 640 um, and the east and
        west margins come out at 203.52 um. The die is 4,265.76 x 3,413.34 um.
      - run 17's floorplan (1.2497, channel 19.12 um); the floorplan check
-       passes on run 19's routed top (outline, keep-out, ten taps, every
-       slice supply pin under a TopMetal2 strap of its net)
+       passes on the routed tops of runs 19 and 25 (outline, keep-out, ten
+       taps, every slice supply pin under a TopMetal2 strap of its net)
    * - R19
      - The plan fed the straps over the keep-out from the south TopMetal2
        rail and from the north. The south TopMetal2 rail carries one net

@@ -96,10 +96,12 @@ VSS_south_4 VSS   south  3,479.18   SE slice     37.9        47.4
 =========== ===== ====== ========== ============ =========== ===========
 
 The currents are those of the grid network (Power grid, section Top grid
-network) at the workload's 250 mW, about 208 mA a net. Signoff's ir of run
-19 feeds nearly all current from the north taps (see Open items), so until
-that is settled the ring should allow each north tap up to twice its figure
-here. The x positions are rounded to the kit's 5 nm grid.
+network) at the workload's 250 mW, about 208 mA a net. Signoff's ir of the
+routed top (run 25) meets the top's 0.8% on both nets, fed at these ten
+points, and its busiest elements at the taps are tap N1's TopMetal2 pad
+(25.7 mA in one segment) and the TopMetal1 under tap S4 (35.8 mA), far
+within their limits (Power grid, section Routed top, runs 22 and 25). The
+x positions are rounded to the kit's 5 nm grid.
 
 Every tap is a TopMetal2 pad 40 um wide and 30 um deep at the die edge,
 centred on the x given. The north taps lie at (i + 0.5) W / 5 and the south
@@ -359,23 +361,16 @@ The logs of the openroad sessions are kept in handoff/logs.
 Open items
 ----------
 
-The figures of this chapter are those of runs 19 and 21, the first routed
-top on the revised grid and the same database with its tap pads moved onto
-the manufacturing grid, on run 18's signed-off slice. The top is not signed off:
+The items below stand at run 25, the top of the last closure runs, on run
+23's slice (run record "Runs 22 to 25" in runs/). Each level's signoff
+verdict and the figures of its whole run are in the README with the run
+and its commit, and the project's own checks on those databases are in the
+test plan, section Netlist and layout checks.
 
-- Signoff's static IR drop reads 0.94% on VDD against the top's 0.8%
-  (0.57% on VSS). In the network that signoff solves, the south end of each
-  TopMetal2 strap joins the rest of the strap only through one resistor, so
-  the south taps deliver little current; this is open as a tool row, and the
-  grid network of Power grid stands in (0.38% on VDD). Until it is settled,
-  the chip's ring should treat the north taps as carrying up to all of each
-  net's 208 mA at the workload.
-- Flat timing of both netlists misses rst_core_n's 8.333 ns bound by
-  0.501 ns in shift and mbist, inside u_slice_3. The tester should hold
-  rst_core_n for a second test clock period after changing it in test mode.
-- The own current-density check finds 48 Metal1 rail segments and cell
-  pins over 70% of the limit at 1.25 times the workload at the middle band's
-  east end, on the current files of the same ir run.
-- ``make handoff`` built every view of the table above from run 21's
-  databases (run 19 with the grid ECO) in 6 minutes on 2 cores. Since the
-  top is not signed off, none of them is for release.
+- The top's flow times scan_en at the core clock's period, since it
+  leaves the enable free; its last setup figure (-0.144 ns on
+  u_slice_2/scan_en in runs 24 and 25) is that artifact, while signoff
+  times scan_en only in shift, where it meets.
+- ``make handoff`` built the views of the table above from run 25's
+  databases; they are for release only with release 1.0 as the README
+  records it.

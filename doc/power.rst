@@ -377,11 +377,15 @@ SRAM currents                    kit datasheets, this chapter                 de
 slice workload power             signoff power of trk_slice, workload run     57.6 mW (run 11), 54.98 mW
                                                                               (runs 13 and 15)
 slice IR drop (0.8%)             signoff ir of the routed trk_slice           0.21% (2.58 mV) in run 11,
-                                                                              0.084% (1.0 mV) in run 15, met
+                                                                              0.084% (1.0 mV) in runs 15
+                                                                              and 23, met
 top IR drop (0.8%), revised grid grid network at run 17's geometry, Top grid  0.377% VDD, 0.336% VSS
                                  network
 top IR drop (0.8%), revised grid signoff ir of the routed trk_top, run 19     0.94% VDD (open, tool row),
                                                                               0.57% VSS
+top IR drop (0.8%), centred      signoff ir of the routed trk_top, runs 22    0.52% VDD, 0.57% VSS (run
+drops                            and 25                                       22); 0.52% VDD, 0.58% VSS
+                                                                              (run 25), met
 top IR drop (0.8%), first grid   signoff ir of the routed trk_top, fed at     0.96% VDD, 0.93% VSS in run
                                  the ten taps                                 11 without the slices'
                                                                               current; 7.92% VDD, 5.22% VSS
@@ -394,6 +398,9 @@ current density, revised grid    grid network at run 17's geometry, Top grid  wo
 current density, revised grid    own check on run 21's current files          48 VDD Metal1 segments and pins
                                                                               over (worst 1.811), 107
                                                                               solver links unchecked
+current density, centred drops   own check on runs 22 and 25's current files  none over, none unchecked;
+                                                                              worst 0.861 (a VDD cell pin)
+                                                                              in both, met
 current density, first grid      own check on the top's current files, with   worst 0.657 in run 11 (a
                                  the through-current bound                    single-cut TopVia2); run 13:
                                                                               73 segments over
@@ -486,8 +493,8 @@ cut count. The slice's own check passed (worst 0.317 of the bound, run 18).
 The cause of the break, and the grid change that removed it, follow in
 the next section.
 
-Routed top, run 22
-------------------
+Routed top, runs 22 and 25
+--------------------------
 
 The break of run 19 came from the rail drops. There, each strap of the
 inner rail's net dropped onto the TopMetal1 rail through ten columns of
@@ -541,4 +548,39 @@ slice straps with the through-current  0.170 (at most 1.046 mA a strap)
 ====================================== ======================================
 
 The slice's own check on run 22 passed (worst 0.222 of the bound, a Metal1
-rail). The routed figures of the signed-off top follow from run 23.
+rail).
+
+Run 25 (commit 84a698c) is the top of the last closure runs, on run 23's
+slice, which equals run 22's; its grid is run 22's. Signoff's ir in its
+whole run, with each slice's power from run 23's slice run (54.98 mW):
+
+======== ========== ============ =========================================
+net      worst      average      limit
+======== ========== ============ =========================================
+VDD      6.23 mV    4.21 mV      0.52%, met (0.8%)
+VSS      6.92 mV    4.72 mV      0.58%, met (0.8%)
+======== ========== ============ =========================================
+
+With the slice's own 0.084% (1.007 mV, run 23) the sum is 0.60% on VDD and
+0.66% on VSS, against 1.6% at the workload's power. The own
+current-density check on run 25's current files, at 1.25 times the
+workload against 70% of the LEF's limits, with every segment placed (none
+over, none unchecked):
+
+====================================== ======================================
+element                                worst, as a fraction of the bound
+====================================== ======================================
+standard-cell supply pins              0.861 VDD, 0.806 VSS
+Metal1 rails                           0.576 VDD, 0.591 VSS
+TopVia2                                0.481 (one cut beside tap S4)
+Via1 to Via4, TopVia1                  0.052
+TopMetal2 straps, rails and tap pads   0.096 (25.7 mA at tap N1's pad)
+TopMetal1 inner rails                  0.057 (35.8 mA under tap S4)
+slice TopMetal1 pins                   0.283
+slice straps with the through-current  0.170 (through-current at most
+                                       1.050 mA a strap)
+SRAM supply pins and their vias        0.020
+====================================== ======================================
+
+The slice's own check on run 23's slice passes: worst 0.343 (a VDD cell
+supply pin), Metal1 rails 0.238, vias 0.043, SRAM pins 0.009.

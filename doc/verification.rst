@@ -399,9 +399,10 @@ Netlist and layout checks
 Besides signoff, the project runs checks of its own on each level's final
 netlist and routed database. ``make own-checks`` runs them all, and ``make
 signoff`` runs them after both signoff runs. The figures below are from the
-databases of run 19 (the top) and run 18 (the slice) and from their signoff
-output folders; the simulations ran on run 19's netlists, whose slice
-netlist is run 18's. Run 13's figures follow them where they differ.
+databases of run 25 (the top) and run 23 (the slice) and from their signoff
+output folders, where the table names them; the rest are from run 19 (the
+top) and run 18 (the slice), whose netlists the simulations of that time
+ran on. Run 13's figures follow them where they differ.
 
 =================== ======================================== ====================================
 check               result on runs 18 and 19                 shown to fail on
@@ -420,14 +421,16 @@ MBIST               all 14 SRAMs written and read on every   a tied BIST write e
 floorplan           pass at both levels (outline 1.25:1,     a TopMetal1 signal wire added to
                     keep-out empty below TopMetal2, ten      the slice
                     taps, every slice supply pin under a
-                    TopMetal2 strap of its net)
+                    TopMetal2 strap of its net); runs 23
+                    and 25 pass
 clock report        pass, see below                          a missing SPEF, an unparsed report
 flat timing         FAIL: func passes; shift and mbist miss  a missing SPEF, an unlinkable slice
                     rst_core_n's bound by 0.501 ns
-current density     slice pass, worst 0.317 (Metal1 rail);   an overdriven Metal5 segment, an
-                    top FAIL, 48 VDD Metal1 segments and     unknown layer, an unmatched segment
-                    pins over (worst 1.813), 107 segments
-                    of signoff's network unchecked
+current density     runs 23 and 25: pass at both levels,     an overdriven Metal5 segment, an
+                    none over, none unchecked; slice worst   unknown layer, an unmatched segment,
+                    0.343, top worst 0.861 (VDD cell pins);  a link between two straps with no
+                    run 19's top failed (48 VDD Metal1       shape between them
+                    segments and pins over, worst 1.813)
 =================== ======================================== ====================================
 
 The floorplan check's routed mode stopped on its first routed database in

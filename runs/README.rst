@@ -3,7 +3,7 @@ Runs
 
 Each run that decided something has a record beside this table.
 runs/signoff.csv holds the main figures of the last recorded sign-off run of
-each level, as ``signoff run --record`` writes them (run 18 for the slice, run 21 for the top). Timing is
+each level, as ``signoff run --record`` writes them (run 23 for the slice, run 25 for the top). Timing is
 at the slow corner with 5% derate and 3% setup uncertainty, and hold at the
 fast corner. Placed runs have ideal clocks and estimated parasitics, and no
 setup repair before the clock tree. Overflow is the global placer's final
@@ -52,6 +52,8 @@ after the first pass.
    22, "timing, clocks and ir groups", trk_top, 0.122, 0, 0.053, 0, not run, "port skew 0.582 ns; IR 0.52% VDD, 0.57% VSS"
    23, "make signoff, whole sign-off, SIGNOFF PASS", trk_slice, 0.018, 0, 0.056, 0, clean, "from an empty build, the same as run 22"
    23, "clock tree, stopped in detailed route", trk_top, , , , , not run, "port registers up to 0.70 ns after the mean"
+   24, "timing, clocks and ir groups, stopped in DRC", trk_top, , , , 0, not run, "port skew 0.507 ns on chain 8's last register"
+   25, "whole sign-off, SIGNOFF PASS", trk_top, 0.019, 0, 0.038, 0, clean, "port skew 0.364 ns; IR 0.52% VDD, 0.58% VSS"
 
 The records beside this table are titled by their runs: "Run 1: first
 synthesis of both levels", "Run 2: first placement of both levels", "Runs 3
@@ -64,6 +66,6 @@ cones guided", "Run 11: first whole sign-off run of both levels", "Run 12:
 second pass with the fixes of run 11", "Run 13: third pass, make signoff as
 one command", "Runs 14 to 16: slice timing on corner parasitics" and "Runs
 17 to 19: the revised top grid, make signoff from an empty build" (with
-runs 20 and 21) and "Runs 22 to 24: make signoff with the slice reset tree,
+runs 20 and 21) and "Runs 22 to 25: make signoff with the slice reset tree,
 the centred strap drops and the port registers".
 Overflow from run 7 on is global route's.

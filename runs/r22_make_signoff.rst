@@ -1,4 +1,4 @@
-Runs 22 to 24: make signoff with the slice reset tree, the centred strap drops and the port registers
+Runs 22 to 25: make signoff with the slice reset tree, the centred strap drops and the port registers
 =====================================================================================================
 
 Run 22
@@ -106,10 +106,11 @@ slice whole signoff run          106 min      SIGNOFF PASS, 29 checks passed
 ================================ ============ ========================================
 
 Every slice stage repeated run 22's: the slice's whole run (``--record``)
-passed with the same figures, setup +0.018 ns, hold +0.056 ns, 54.98 mW,
-IR drop 0.084% (1.007 mV), 60,757 placed cells, mutants 90% and 95% in
-control, DRC with the extra rules clean (the run's DRC ended after
-6,334 s). The MBIST of the slice netlist (scripts/netlist_sim.py, level
+passed with the same timing, power, IR and cell figures, setup +0.018 ns,
+hold +0.056 ns, 54.98 mW, IR drop 0.084% (1.007 mV), 60,757 placed cells,
+with mutants 27 of 30 (90%) and 19 of 20 in control, and DRC with the
+extra rules clean (the run's DRC ended after 6,334 s). Its ``signoff run
+--release``, in a folder of its own, gave SIGNOFF PASS with 30 checks. The MBIST of the slice netlist (scripts/netlist_sim.py, level
 slice) passed in 81 s, with each stuck-bit run naming its own SRAMs.
 
 On the flow's estimate after the tree, clk_core's 194 port registers
@@ -156,3 +157,62 @@ are u_slice_2/scan_en (-0.144 ns) and u_slice_0/scan_en (-0.028 ns), which
 the flow times at the core clock's period and signoff only in shift, and
 ``u_mbist_ctrl.u_snap1_b.captured[15]``, the capture of snapshot port B in
 mbist (-0.088 ns after the first round), which the second round resized.
+
+Run 24's whole signoff run (``--record``, in run 24's own folder, with
+run 23's slice output beside it) was started once the top's GDS was
+written. Its first groups passed, the slack among them (setup and hold at
+every corner in func, shift and mbist), and ir passed, while clocks
+failed on one register::
+
+   FAIL  clocks  port_skew/func/slow_1p08V_125C/clk_core: 0.50703 ns (at most 0.5),
+                 u_snapshot.u_to_core.q[2]$_DFF_PN0_/CLK at 4.179, mean 3.671;
+                 1 of 196 port registers over (the same in mbist)
+
+That register is the last of scan chain 8 and drives scan_out[8], which
+the constraints give the dump ports' budget outside shift, so signoff
+counts it as a port register of clk_core; the clock-tree stage had counted
+only the 194 registers of the dump and NCO ports, and every one of them
+was within 0.5 ns. The run was stopped in its DRC, since its verdict
+could only be a fail, and so was its netlist simulation.
+
+Run 25
+------
+
+Run 24's database through the port register round that now ends the
+top's route stage (commit 84a698c, Clocking, section Port registers), by
+``make NUM_CORES=12 top-final`` in a build folder of its own with run 24's
+second ECO round marked old (``-o``): the stage extracted run 24's routed
+database, counted 196 port registers of clk_core from -0.264 to +0.507 ns
+about a mean of 3.671 ns, the figures of signoff's run, and 102 of clk_fab
+within 0.254 ns; it moved ``u_snapshot.u_to_core.q[2]`` one level up, to
+about +0.350 ns, and routed its two clock nets again with no violation.
+The stage took 10 minutes and the final stage and GDS 2 minutes.
+
+Run 25's whole signoff run (``--record``, with run 23's slice output
+beside it), started at 17:36 and ended at 18:32::
+
+   SIGNOFF PASS trk_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+================================ ============================================
+figure                           run 25
+================================ ============================================
+setup, slow corner               +0.019 ns in func and mbist, +2.942 ns in
+                                 shift
+hold, fast corner                +0.038 ns
+clock port skew                  0.364 ns (at most 0.5); clock slew 144.8 ps
+                                 at typical (at most 150)
+electrical                       no pin over slew, capacitance or fanout
+power at the workload            250.7 mW, each slice at 54.98 mW
+IR drop                          VDD 0.52% (6.23 mV), VSS 0.58% (6.92 mV)
+cells                            12,530 logic cells at synthesis (13,698
+                                 with buffers), 18,736 placed
+coverage                         98.4% of lines, 97.7% of branches
+mutants                          27 of 30, 18 of 20 in control
+DRC (main rules), LVS, routing,  clean
+antenna, levels
+================================ ============================================
+
+The own checks on run 25's databases with run 23's slice: the floorplan
+check and the current-density check pass at both levels (Power grid,
+section Routed top, runs 22 and 25); the netlist simulations, flat timing
+and the clock report were started after the top's run.

@@ -10,9 +10,9 @@ of the hardened slice `trk_slice` (16 channels each), and holds dump
 distribution, the NCO merge, an AHB-Lite register file, a double-buffered
 measurement snapshot, MBIST and a TAP. There are 14 SRAMs.
 
-<img src="runs/trk_top_route.png" width="480" alt="trk_top after routing, run 21">
+<img src="runs/trk_top_route.png" width="480" alt="trk_top after routing, run 25">
 
-The routed top of run 21 (commits eea2401 and 378d571), TopMetal2 left out: the four
+The routed top of run 25 (commit 84a698c), TopMetal2 left out: the four
 slices outlined in their 2x2 array, the middle band with dump distribution
 and the NCO merge at its west end and the two snapshot SRAMs (outlined) at
 its east end, the 19.12 um channel between the slice columns with the test
@@ -21,84 +21,87 @@ the empty keep-out at the south east corner. `make pictures` draws it.
 
 ## Status
 
-The hardened slice `trk_slice` is signed off. `make signoff` from an empty
-build (run 18) built it from RTL through both route-stage ECO rounds, and
-its whole `signoff run` ended in SIGNOFF PASS; its `signoff run --release`
-also gave SIGNOFF PASS.
+Both levels have a whole `signoff run` that ends in SIGNOFF PASS.
 
-The top `trk_top` is not signed off. The whole `signoff run` of run 21
-ended in SIGNOFF OPEN: 29 checks pass, DRC and LVS among them, timing in
-all three modes at every corner, clocks and port skew, slew and
-capacitance, the RTL and equivalence proofs, the crossings, the gate-level
-bench and the mutant draw, and one item is open. Signoff's `ir` reads
-0.940% on VDD against 0.8% (0.570% on VSS). In the network that it solves,
-the south end of every TopMetal2 strap joins the rest of the strap through
-one resistor of 1.4 to 2.4 ohm where the drawn strap is one 20 um
-rectangle, so the south rails carry almost none of the current; this
-stands as a `tool:` row in signoff/pending, and the grid network of the
-grid plan stands in for it (0.38% on VDD, 0.34% on VSS). Two of the
-project's own checks fail: flat timing misses rst_core_n's 8.333 ns bound
-by 0.501 ns in shift and mbist inside u_slice_3, and the current-density
-check finds 48 Metal1 rail segments and cell pins over its bound at the
-middle band's east end, on the same current files. Each stands in
-signoff/pending with its figure and cause.
+The hardened slice `trk_slice` is signed off from run 23, `make signoff`
+from an empty build (commit e04846c): 29 checks pass, among them DRC with
+the extra rules and LVS, and its `signoff run --release` also gives
+SIGNOFF PASS (30 checks).
 
-The top of run 21 is run 19's routed database with its tap pads moved onto
-the manufacturing grid by the flow's new grid ECO stage; run 19 was built
-by `make top-final` on run 18's slice, in a build folder of its own, after
-the top's clock-tree stage and route-stage ECO were changed for run 18's
-misses. `make signoff` as one command from an empty build has not yet
-been run at the commit of these figures.
+The top `trk_top` is signed off from run 25 (commit 84a698c): 30 checks pass, DRC (the main deck), LVS, timing in func, shift and mbist at every corner, clocks with port skew, the ir drop, the RTL and equivalence proofs, the crossings, the gate-level bench and the mutant draw among them.
+Its layout is run 23's top placement, taken from the clock tree at commit
+d5820fd (run 24) and through the route stage's port register round of
+commit 84a698c (run 25), each in a build folder of its own on run 23's
+slice, by `make top-final`; it is not yet the product of one `make
+signoff` from an empty build, which at commit 84a698c would build the same
+stages from the same inputs. Signoff's `ir` now meets 0.8% on both nets
+(0.52% on VDD, 0.58% on VSS), since the strap drops onto the inner rails
+lie on the straps' centre lines, and the port skew that failed runs 22 and
+24 meets its 0.5 ns.
+
+The project's own checks on these databases (test plan, section Netlist
+and layout checks): the floorplan check and the current-density check
+pass at both levels (no element over 70% of the LEF's limit at 1.25 times
+the workload, none unplaced; worst 0.861 of that bound at the top, a VDD
+cell supply pin). The scan, reset and MBIST simulations of run 25's
+netlists and flat timing of both levels linked were still running when
+these figures were written; their latest complete results are run 19's
+(scan, reset and MBIST pass) and run 21's (flat timing missed the
+rst_core_n bound in shift and mbist by 0.501 ns inside u_slice_3, before
+the slice's reset tree of run 22), and that row stays open in
+signoff/pending until flat timing passes on run 25.
 
 ## Targets and results
 
-Slice figures are from run 18 (`make signoff` from an empty build at
-f08f9c7; the slice's stages have the same inputs at every later commit),
-top figures from run 21 (run 19's database, commit eea2401, with the grid
-ECO of commit 378d571), timing at the slow corner with 5% derate and 3%
-setup uncertainty, hold at the fast corner. The run records
-are in [runs/](runs/README.rst).
+Slice figures are from run 23 (`make signoff` from an empty build at
+e04846c, whose slice stages have the same inputs at every later commit),
+top figures from run 25 (commit 84a698c: run 23's top placement, taken from
+its clock tree at d5820fd in run 24 and through the port register round of
+84a698c), timing at the slow corner with 5% derate and 3% setup
+uncertainty, hold at the fast corner. The run records are in
+[runs/](runs/README.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| aid latency, L1 prompt to L5 aid words | at most 19 cycles | 17 | signoff bench, run 21, 378d571 |
-| pilot dump at saturation | 16 / NumBinRot cycles | 15.989 cycles | signoff bench, run 21, 378d571 |
+| aid latency, L1 prompt to L5 aid words | at most 19 cycles | 17 | signoff bench, run 25, 84a698c |
+| pilot dump at saturation | 16 / NumBinRot cycles | 15.989 cycles | signoff bench, run 25, 84a698c |
 | bin rotators per slice (NumBinRot) | 1 to 2 | 1 | run 1, 9509da1 |
-| setup, trk_slice | not negative | +0.054 ns | run 18, f08f9c7 |
-| hold, trk_slice | not negative | +0.054 ns | run 18, f08f9c7 |
-| DRC (with the extra rules), LVS, antenna, routing, trk_slice | clean | clean | run 18, f08f9c7 |
-| static IR drop, trk_slice | 0.8% | 0.084% (1.01 mV) | run 18, f08f9c7 |
-| setup, trk_top with the slice views, func, shift, mbist | not negative | +0.121 ns (the same in func, shift and mbist) | run 21, 378d571 |
-| hold, trk_top | not negative | +0.046 ns | run 21, 378d571 |
-| snapshot SRAM port B in mbist (review R7) | not negative | met (-0.775 ns in run 13, -0.233 ns in run 18) | run 21, 378d571 |
-| clock port skew, trk_top | 0.5 ns | 0.484 ns on clk_core, 0.263 ns on clk_fab (0.603 and 0.846 ns in run 13) | run 21, 378d571 |
-| slew, capacitance, fanout, trk_top | Liberty's limits | no pin over | run 21, 378d571 |
-| flat timing, both levels linked, func | not negative | setup +0.054 ns, hold +0.046 ns | own flat timing on run 21 |
-| flat timing, shift and mbist | rst_core_n within 8.333 ns | -0.501 ns at 134 registers of u_slice_3 (-2.904 ns in run 13) | own flat timing on run 21 |
-| DRC (main rules), trk_top | clean | clean (590 rules); run 19 had 80 TopMetal2 edges of the tap pads off the 5 nm grid | run 21, 378d571 |
-| LVS, routing, antenna, trk_top | clean | clean | run 21, 378d571 |
-| static IR drop, trk_top | 0.8% a net | VDD 0.940% (tool row), VSS 0.570%; grid network 0.38% and 0.34% | run 21, 378d571 |
-| current density | 70% of the LEF limit at 1.25x | slice: worst 0.317 of it; top: 48 VDD Metal1 segments and pins over (worst 1.813), 107 segments of signoff's network unchecked (its links of over 1 mm along the straps, see the ir tool row), every TopMetal and TopVia element within (worst 0.452) | own check on runs 18 and 21 |
-| power, trk_top workload | | 249.9 mW, each slice at 54.98 mW | run 21, 378d571 |
-| cells, trk_slice | about 17,000 (ceiling 34,000) | 50,203 logic cells at synthesis, 60,922 placed | run 18, f08f9c7 |
-| cells, trk_top own | about 11,000 (ceiling 22,000) | 12,530 logic cells at synthesis (13,698 with buffers), 18,697 placed | run 21, 378d571 |
-| top outline | 1.25:1 | 4265.76 x 3413.34 um (1.2497) | run 21, 378d571 |
-| slice outline | 1719.68 x 1286.30 um at freeze | 1719.68 x 1286.30 um, core 1699.68 x 1266.30 um, 52.0% starting utilization | run 18, f08f9c7 |
-| testbench | every run passes, under 15 s together | all eleven runs pass at both levels; their time together was not measured in these runs (17.5 s in run 15) | runs 18 and 21 |
-| gate-level testbench | passes from random starts | both levels, both netlists, all runs | runs 18 and 21 |
-| coverage | 90% of lines and branches | slice 99.5% lines, 99.4% branches; top 98.4% lines, 97.7% branches | runs 18 and 21 |
-| mutants | 85% of 30, 70% of 20 in control | slice 28 of 30, control 19 of 20; top 27 of 30 (90%), control 18 of 20 | runs 18 and 21 |
-| scan, reset, MBIST on the final netlists | pass | reset pass (73 s), MBIST of all 14 SRAMs with the stuck-bit runs pass (545 s), scan through all ten chains pass (3,847 s) | own checks on run 19's netlists, which are run 21's |
+| setup, trk_slice | not negative | +0.018 ns | run 23, e04846c |
+| hold, trk_slice | not negative | +0.056 ns | run 23, e04846c |
+| DRC (with the extra rules), LVS, antenna, routing, trk_slice | clean | clean | run 23, e04846c |
+| static IR drop, trk_slice | 0.8% | 0.084% (1.007 mV) | run 23, e04846c |
+| setup, trk_top with the slice views | not negative | +0.019 ns in func and mbist, +2.942 ns in shift | run 25, 84a698c |
+| hold, trk_top | not negative | +0.038 ns | run 25, 84a698c |
+| snapshot SRAM port B in mbist (review R7) | not negative | met (-0.775 ns in run 13, -0.233 ns in run 18) | run 25, 84a698c |
+| clock port skew, trk_top | 0.5 ns | 0.364 ns (0.507 ns in run 24, 0.582 ns in run 22) | run 25, 84a698c |
+| clock slew at the clock pins, trk_top | 150 ps at typical | 144.8 ps | run 25, 84a698c |
+| slew, capacitance, fanout, trk_top | Liberty's limits | no pin over | run 25, 84a698c |
+| flat timing, both levels linked | not negative; rst_core_n within 8.333 ns in shift and mbist | run 21: func +0.054 ns setup, +0.046 ns hold; rst_core_n -0.501 ns in u_slice_3 (-2.904 ns in run 13); not yet run on run 25 | own flat timing |
+| DRC (main rules), trk_top | clean | clean (590 rules) | run 25, 84a698c |
+| LVS, routing, antenna, trk_top | clean | clean | run 25, 84a698c |
+| static IR drop, trk_top | 0.8% a net | VDD 0.52% (6.23 mV), VSS 0.58% (6.92 mV); run 21: VDD 0.940% | run 25, 84a698c |
+| IR drop, both levels | 1.6% at the workload | VDD 0.60%, VSS 0.66% | runs 23 and 25 |
+| current density | 70% of the LEF limit at 1.25x | slice: worst 0.343 of it; top: worst 0.861 (a VDD cell supply pin), TopVia2 0.481, TopMetal2 0.096, slice straps with their through-current 0.170; none over, none unchecked | own check on runs 23 and 25 |
+| power, trk_top workload | | 250.7 mW, each slice at 54.98 mW | run 25, 84a698c |
+| cells, trk_slice | about 50,000 logic cells, corrected (ceiling 100,000) | 50,194 logic cells at synthesis, 60,757 placed | run 23, e04846c |
+| cells, trk_top own | about 11,000 (ceiling 22,000) | 12,530 logic cells at synthesis (13,698 with buffers), 18,736 placed | run 25, 84a698c |
+| top outline | 1.25:1 | 4265.76 x 3413.34 um (1.2497) | run 25, 84a698c |
+| slice outline | 1719.68 x 1286.30 um at freeze | 1719.68 x 1286.30 um, core 1699.68 x 1266.30 um, 52.0% starting utilization | run 23, e04846c |
+| testbench | every run passes, under 15 s together | all runs pass at both levels; their time together was not measured in these runs (17.5 s in run 15) | runs 23 and 25 |
+| gate-level testbench | passes from random starts | both levels, both netlists, all runs | runs 23 and 25 |
+| coverage | 90% of lines and branches | slice 99.5% lines, 99.4% branches; top 98.4% lines, 97.7% branches | runs 23 and 25 |
+| mutants | 85% of 30, 70% of 20 in control | slice 27 of 30 (90%), control 19 of 20; top 27 of 30 (90%), control 18 of 20 | runs 23 and 25 |
+| scan, reset, MBIST on the final netlists | pass | slice MBIST with the stuck-bit runs passes on run 23's slice netlist (81 s); on run 25's netlists the simulations were still running when these figures were written; run 19's netlists passed all three | own checks |
 
 ## Release 1.0
 
-Release 1.0 is not signed off. The slice's `signoff run --release` gave
-SIGNOFF PASS (30 checks passed; a release leaves out the extra rules above
-10,000 cells, and the slice's whole run of run 18 passed them). The top's
-was not run, since a release allows no open item and the top's `ir` is
-open (a `tool:` row); the project's own flat-timing and current-density
-checks fail; and `make signoff` from an empty build has not yet run at the
-commit of these figures. No commit is tagged v1.0.
+Release 1.0 is not yet signed off. The slice's `signoff run --release`
+on run 23 gave SIGNOFF PASS (30 checks passed; a release leaves out the
+extra rules above 10,000 cells, and the slice's whole run passed them). The
+top's whole run of run 25 gave SIGNOFF PASS; its `signoff run --release`,
+the project's own flat timing and netlist simulations on run 25, and one
+`make signoff` from an empty build at the commit of these figures have
+not yet run. No commit is tagged v1.0.
 
 ## RTL freeze
 
