@@ -450,16 +450,9 @@ drawn strap is one 20 um TopMetal2 rectangle from the south rail to the
 north rail, 0.02 ohm over those 45 um. The north ends have no such break.
 Extending the VSS straps through the whole south rail and the VDD straps
 through the whole north rail, on a copy of run 19's database, moved
-neither figure (11.3 and 6.73 mV). The VDD item is therefore open in
-signoff/pending as a tool row, and the grid network stands in for it
-until signoff's network joins the straps' south ends. runs/trk_top_ir.png
-is the map of run 21's two voltage files (``make pictures``,
-scripts/ir_map.py), VDD on the left and VSS on the right, white at no drop
-and black at 9.6 mV, blue above it; the files hold the cells' supply pins,
-so the map shows the bands and the slices' centre points.
-
-.. image:: ../runs/trk_top_ir.png
-   :width: 360
+neither figure (11.3 and 6.73 mV). The VDD item was therefore open in
+signoff/pending as a tool row, with the grid network standing in, until
+its cause was found in the drops themselves (next section).
 
 The own current-density check on run 19's current files, at 1.25 times
 the workload against 70% of the LEF's limits:
@@ -584,3 +577,13 @@ SRAM supply pins and their vias        0.020
 
 The slice's own check on run 23's slice passes: worst 0.343 (a VDD cell
 supply pin), Metal1 rails 0.238, vias 0.043, SRAM pins 0.009.
+
+runs/trk_top_ir.png is the map of run 25's two voltage files (``make
+pictures``, scripts/ir_map.py), VDD on the left and VSS on the right, white
+at no drop and black at 9.6 mV, blue above it; the files hold the cells'
+supply pins, so the map shows the bands and the slices' centre points. The
+middle band's west half is the deepest on both nets, 6.2 mV on VDD and
+6.9 mV on VSS.
+
+.. image:: ../runs/trk_top_ir.png
+   :width: 360
