@@ -582,8 +582,8 @@ runs/trk_top_ir.png is the map of run 25's two voltage files (``make
 pictures``, scripts/ir_map.py), VDD on the left and VSS on the right, white
 at no drop and black at 9.6 mV, blue above it; the files hold the cells'
 supply pins, so the map shows the bands and the slices' centre points. The
-middle band's west half is the deepest on both nets, 6.2 mV on VDD and
-6.9 mV on VSS.
+deepest drop on both nets lies in the middle band, 6.23 mV on VDD and
+6.92 mV on VSS; the east band stays near the taps' voltage.
 
 .. image:: ../runs/trk_top_ir.png
    :width: 360
