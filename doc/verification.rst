@@ -424,8 +424,12 @@ floorplan           pass at both levels (outline 1.25:1,     a TopMetal1 signal 
                     TopMetal2 strap of its net); runs 23
                     and 25 pass
 clock report        pass, see below                          a missing SPEF, an unparsed report
-flat timing         FAIL: func passes; shift and mbist miss  a missing SPEF, an unlinkable slice
-                    rst_core_n's bound by 0.501 ns
+flat timing         FAIL, run 25: rst_core_n's bound met     a missing SPEF, an unlinkable slice
+                    in shift and mbist (+2.19 ns), hold
+                    met; func and mbist setup -0.033 ns at
+                    one endpoint (u_slice_1 cfg_ack into
+                    the cfg bridge); run 19: rst_core_n
+                    -0.501 ns
 current density     runs 23 and 25: pass at both levels,     an overdriven Metal5 segment, an
                     none over, none unchecked; slice worst   unknown layer, an unmatched segment,
                     0.343, top worst 0.861 (VDD cell pins);  a link between two straps with no

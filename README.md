@@ -43,13 +43,14 @@ The project's own checks on these databases (test plan, section Netlist
 and layout checks): the floorplan check and the current-density check
 pass at both levels (no element over 70% of the LEF's limit at 1.25 times
 the workload, none unplaced; worst 0.861 of that bound at the top, a VDD
-cell supply pin). The scan, reset and MBIST simulations of run 25's
-netlists and flat timing of both levels linked were still running when
-these figures were written; their latest complete results are run 19's
-(scan, reset and MBIST pass) and run 21's (flat timing missed the
-rst_core_n bound in shift and mbist by 0.501 ns inside u_slice_3, before
-the slice's reset tree of run 22), and that row stays open in
-signoff/pending until flat timing passes on run 25.
+cell supply pin). Flat timing of both levels linked, on run 25 with run 23's slice, meets
+rst_core_n's bound in shift and mbist (+2.19 ns; -0.501 ns in run 21) and
+hold everywhere, but misses setup at the slow corner in func and mbist by
+0.033 ns at one endpoint, from u_slice_1's cfg_ack into the cfg bridge,
+which the top's own run with the slice views meets; it stands in
+signoff/pending. The scan, reset and MBIST simulations of run 25's
+netlists were still running when these figures were written; run 19's
+netlists passed all three.
 
 ## Targets and results
 
@@ -76,7 +77,7 @@ uncertainty, hold at the fast corner. The run records are in
 | clock port skew, trk_top | 0.5 ns | 0.364 ns (0.507 ns in run 24, 0.582 ns in run 22) | run 25, 84a698c |
 | clock slew at the clock pins, trk_top | 150 ps at typical | 144.8 ps | run 25, 84a698c |
 | slew, capacitance, fanout, trk_top | Liberty's limits | no pin over | run 25, 84a698c |
-| flat timing, both levels linked | not negative; rst_core_n within 8.333 ns in shift and mbist | run 21: func +0.054 ns setup, +0.046 ns hold; rst_core_n -0.501 ns in u_slice_3 (-2.904 ns in run 13); not yet run on run 25 | own flat timing |
+| flat timing, both levels linked | not negative; rst_core_n within 8.333 ns in shift and mbist | func and mbist setup -0.033 ns at one endpoint (u_slice_1/u_cfg.cfg_ack to u_cfg_bridge.resp_rdata[25]), hold +0.035 ns; rst_core_n met, +2.19 ns (-0.501 ns in run 21, -2.904 ns in run 13) | own flat timing on runs 23 and 25 |
 | DRC (main rules), trk_top | clean | clean (590 rules) | run 25, 84a698c |
 | LVS, routing, antenna, trk_top | clean | clean | run 25, 84a698c |
 | static IR drop, trk_top | 0.8% a net | VDD 0.52% (6.23 mV), VSS 0.58% (6.92 mV); run 21: VDD 0.940% | run 25, 84a698c |
@@ -95,13 +96,14 @@ uncertainty, hold at the fast corner. The run records are in
 
 ## Release 1.0
 
-Release 1.0 is not yet signed off. The slice's `signoff run --release`
-on run 23 gave SIGNOFF PASS (30 checks passed; a release leaves out the
-extra rules above 10,000 cells, and the slice's whole run passed them). The
-top's whole run of run 25 gave SIGNOFF PASS; its `signoff run --release`,
-the project's own flat timing and netlist simulations on run 25, and one
-`make signoff` from an empty build at the commit of these figures have
-not yet run. No commit is tagged v1.0.
+Release 1.0 is not signed off. The slice's `signoff run --release` on run
+23 gave SIGNOFF PASS (30 checks passed; a release leaves out the extra
+rules above 10,000 cells, and the slice's whole run passed them). The top's
+whole run of run 25 gave SIGNOFF PASS, but the project's own flat timing
+fails by 0.033 ns (above), the top's `signoff run --release` had not ended
+when these figures were written, and no single `make signoff` from an
+empty build has yet run at commit 84a698c, whose top was built in two
+steps on run 23's slice. No commit is tagged v1.0.
 
 ## RTL freeze
 
