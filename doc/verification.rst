@@ -441,34 +441,43 @@ The floorplan check's routed mode stopped on its first routed database in
 run 19 (a module left unimported), which counted as a failure, and passes at
 both levels since the fix.
 
-Clock arrival at the slow corner in run 19, from the clock report (mean, in
-ns):
+Clock arrival at the slow corner in run 25 with run 23's slice, from the
+clock report, which passes (mean and spread, in ns):
 
 ====================================== ======== ======== ==========
 sinks                                  mean     spread   SRAM lead
 ====================================== ======== ======== ==========
-slice registers, slice alone           1.930    0.345
-top registers, top alone               3.593    0.835
-top snapshot SRAM port A clock pins    3.105             0.37, 0.40
-clk_core registers, flat               3.591    0.835
+slice registers, slice alone           1.951    0.324
+slice SRAM clock pins, slice alone     1.474             0.47, 0.48,
+                                                         0.49
+top registers, top alone               3.671    0.912
+top snapshot SRAM port A clock pins    3.238             0.45, 0.34
+clk_core registers, flat               3.526    1.010
 ====================================== ======== ======== ==========
 
-Flat, the slices' registers arrive at 3.335 to 3.833 ns, around the top's
-mean of 3.593 ns, and the slice SRAMs' clock pins lead their capture
-registers by 0.47 to 0.50 ns at the slow corner and 0.21 to 0.22 ns at the
-fast corner. In run 13 the top's registers came 0.2 to 0.4 ns before the
-slices' and the snapshot SRAMs' clock pins lagged their capture registers.
+Flat, the slices' registers arrive at 3.283 to 3.738 ns, around the top's
+mean of 3.671 ns, and the slice SRAMs' clock pins lead their capture
+registers as in the slice alone. In run 19 the top's mean was 3.593 ns
+with a spread of 0.835 ns; in run 13 the top's registers came 0.2 to
+0.4 ns before the slices' and the snapshot SRAMs' clock pins lagged their
+capture registers.
 
-Flat timing links both final netlists with signoff's parasitics. In run 19
-func meets setup and hold at both corners: +0.054 ns of setup at the slow
+Flat timing links both final netlists with signoff's parasitics. In run 25
+with run 23's slice, hold is met in every mode at both corners (+0.035 ns
+at fast), shift meets setup (+2.192 ns at slow, within rst_core_n's bound,
+now that the slice rebuilds its reset net as a tree), and func and mbist
+miss setup at the slow corner by 0.033 ns at one endpoint, from
+``u_slice_1``'s cfg_ack register into ``u_cfg_bridge.resp_rdata[25]``,
+where the top's own run with the slice views reads +0.019 ns or more. In
+run 19 func met setup and hold at both corners: +0.054 ns of setup at the slow
 corner, and the worst path across a slice boundary is +0.107 ns from
 ``u_slice_2``'s dump_ready to dump distribution (-0.244 ns from the NCO
 merge into ``u_slice_1`` in run 13, before the merge registers). In shift
-and mbist the 8.333 ns bound on rst_core_n misses by 0.501 ns at 134
+and mbist the 8.333 ns bound on rst_core_n missed by 0.501 ns at 134
 registers of ``u_slice_3``'s output unit (-2.904 ns in run 13): the top's
 reset tree brings the pin to ``u_slice_3``'s rst_core_n in 2.4 ns, and the
-slice's own distribution behind its test-mode bypass takes about 6.4 ns
-more. The slice views
+slice's own distribution behind its test-mode bypass took about 6.4 ns
+more (Clocks, resets and test, section Resets). The slice views
 carry that arc since run 18, with the slice's clock latency credited, so
 the top's own run meets it. The check compares its figures with signoff's
 top run, and failed that comparison once in run 19 because it ran before
