@@ -133,7 +133,9 @@ straps' centre lines since run 22.
        registers: -0.233 ns on two read data bits behind long wires. Run
        19, after the second ECO round resized on extracted parasitics:
        signoff's slack passes in mbist at every corner, and the own MBIST
-       run of all 14 SRAMs passes on run 19's netlists (545 s)
+       run of all 14 SRAMs passes on run 19's netlists (545 s). Run 25:
+       slack passes in mbist at every corner (+0.019 ns at slow), and the
+       own MBIST run passes on its netlists (643 s)
    * - R8
      - The shift mode had no TAP clock, so every TAP register was unclocked
        and tap_tms, tap_tdi and tap_tdo had no delays in shift.

@@ -227,7 +227,7 @@ TAP is not scanned, because it must keep working while the chains shift.
 Each scan_out follows the last flop of its chain in all modes.
 
 ============= ============== =========================== ==============
-chains        clock in shift contents                    flops (run 19)
+chains        clock in shift contents                    flops (run 25)
 ============= ============== =========================== ==============
 0 and 1       clk_core       slice 0 (u_slice_0, NW)     3,951 and 3,950
 2 and 3       clk_core       slice 1 (u_slice_1, SW)     3,951 and 3,950
@@ -238,9 +238,13 @@ chains        clock in shift contents                    flops (run 19)
 ============= ============== =========================== ==============
 
 Chain n runs from scan_in[n] to scan_out[n]. The lengths are those that
-the flow's scan stitching reported for run 18's placement, which runs 19
-and 21 keep; the scan shift simulation of run 19's netlists shifts a
-pattern through each of them.
+the scan shift simulation traced in run 25's netlists (with run 23's
+slice), the same as the flow's stitching gave since run 18, and the
+simulation shifts a pattern through each of them unchanged. The last flop
+of chain 8 is ``u_snapshot.u_to_core.q[2]``, and since the constraints
+give the scan ports the dump ports' budget outside shift, signoff counts
+it among clk_core's port registers (Clocks, resets and test, section
+Port registers).
 
 TAP and MBIST
 -------------

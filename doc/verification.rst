@@ -400,9 +400,9 @@ Besides signoff, the project runs checks of its own on each level's final
 netlist and routed database. ``make own-checks`` runs them all, and ``make
 signoff`` runs them after both signoff runs. The figures below are from the
 databases of run 25 (the top) and run 23 (the slice) and from their signoff
-output folders, where the table names them; the rest are from run 19 (the
-top) and run 18 (the slice), whose netlists the simulations of that time
-ran on. Run 13's figures follow them where they differ.
+output folders; the simulations ran on run 25's top netlist and run 23's
+slice netlist. Earlier runs' figures (run 19 for the top, run 18 for the
+slice, run 13) follow them where they differ.
 
 =================== ======================================== ====================================
 check               result on runs 18 and 19                 shown to fail on
@@ -410,14 +410,17 @@ check               result on runs 18 and 19                 shown to fail on
 scan shift          slice: both chains (3,951 and 3,950      an SCD moved to another chain, SCE
                     flops) shift a pattern unchanged; top:   tied low
                     all ten chains through the four slices
-                    (up to 3,951 flops), 3,847 s in all
+                    (up to 3,951 flops); run 25: pass,
+                    4,262 s (run 19: 3,847 s)
 reset, four-state   every control output known after its     a flop without reset on a control
                     reset; dump_ready rises 262 core cycles  output
-                    after the pin releases, 73 s
+                    after the pin releases; run 25: pass,
+                    71 s
 MBIST               all 14 SRAMs written and read on every   a tied BIST write enable, a tied
                     BIST port, and each stuck-bit run names  fail flag, crossed fail wires
                     exactly its SRAMs, on the top netlist
-                    with the slice netlists, 545 s
+                    with the slice netlists; run 25: pass,
+                    643 s (run 19: 545 s)
 floorplan           pass at both levels (outline 1.25:1,     a TopMetal1 signal wire added to
                     keep-out empty below TopMetal2, ten      the slice
                     taps, every slice supply pin under a

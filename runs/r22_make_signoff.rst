@@ -212,7 +212,24 @@ DRC (main rules), LVS, routing,  clean
 antenna, levels
 ================================ ============================================
 
-The own checks on run 25's databases with run 23's slice: the floorplan
-check and the current-density check pass at both levels (Power grid,
-section Routed top, runs 22 and 25); the netlist simulations, flat timing
-and the clock report were started after the top's run.
+The own checks on run 25's databases with run 23's slice (``make
+own-sims`` and ``make own-post`` in run 25's folder):
+
+==================== =====================================================
+check                result
+==================== =====================================================
+floorplan            pass at both levels
+current density      pass at both levels, none over, none unchecked; top
+                     worst 0.861 (a VDD cell pin), slice worst 0.343
+scan shift           pass, all ten chains, 4,262 s
+reset, four-state    pass, 71 s
+MBIST                pass, all 14 SRAMs with the stuck-bit runs, 643 s
+clock report         pass
+flat timing          FAIL: func and mbist setup -0.033 ns at the slow
+                     corner at one endpoint, u_slice_1/u_cfg.cfg_ack to
+                     u_cfg_bridge.resp_rdata[25]; hold met everywhere;
+                     shift meets rst_core_n's bound (+2.192 ns)
+==================== =====================================================
+
+The top's ``signoff run --release`` was started after the whole run in a
+folder of its own.

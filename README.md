@@ -48,9 +48,9 @@ rst_core_n's bound in shift and mbist (+2.19 ns; -0.501 ns in run 21) and
 hold everywhere, but misses setup at the slow corner in func and mbist by
 0.033 ns at one endpoint, from u_slice_1's cfg_ack into the cfg bridge,
 which the top's own run with the slice views meets; it stands in
-signoff/pending. The scan, reset and MBIST simulations of run 25's
-netlists were still running when these figures were written; run 19's
-netlists passed all three.
+signoff/pending. The scan shift simulation through all ten chains, the
+four-state reset check and the MBIST of all 14 SRAMs with the stuck-bit
+runs pass on run 25's netlists, as does the clock report.
 
 ## Targets and results
 
@@ -92,7 +92,7 @@ uncertainty, hold at the fast corner. The run records are in
 | gate-level testbench | passes from random starts | both levels, both netlists, all runs | runs 23 and 25 |
 | coverage | 90% of lines and branches | slice 99.5% lines, 99.4% branches; top 98.4% lines, 97.7% branches | runs 23 and 25 |
 | mutants | 85% of 30, 70% of 20 in control | slice 27 of 30 (90%), control 19 of 20; top 27 of 30 (90%), control 18 of 20 | runs 23 and 25 |
-| scan, reset, MBIST on the final netlists | pass | slice MBIST with the stuck-bit runs passes on run 23's slice netlist (81 s); on run 25's netlists the simulations were still running when these figures were written; run 19's netlists passed all three | own checks |
+| scan, reset, MBIST on the final netlists | pass | scan through all ten chains pass (4,262 s), reset pass (71 s), MBIST of all 14 SRAMs with the stuck-bit runs pass (643 s) | own checks on run 25's netlists with run 23's slice |
 
 ## Release 1.0
 
