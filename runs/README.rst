@@ -54,6 +54,7 @@ after the first pass.
    23, "clock tree, stopped in detailed route", trk_top, , , , , not run, "port registers up to 0.70 ns after the mean"
    24, "timing, clocks and ir groups, stopped in DRC", trk_top, , , , 0, not run, "port skew 0.507 ns on chain 8's last register"
    25, "whole sign-off, SIGNOFF PASS", trk_top, 0.019, 0, 0.038, 0, clean, "port skew 0.364 ns; IR 0.52% VDD, 0.58% VSS"
+   25, "release run, SIGNOFF PASS", trk_top, 0.019, 0, 0.038, 0, clean, "31 checks; slice release on run 23 also PASS"
 
 The records beside this table are titled by their runs: "Run 1: first
 synthesis of both levels", "Run 2: first placement of both levels", "Runs 3

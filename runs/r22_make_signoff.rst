@@ -231,5 +231,11 @@ flat timing          FAIL: func and mbist setup -0.033 ns at the slow
                      shift meets rst_core_n's bound (+2.192 ns)
 ==================== =====================================================
 
-The top's ``signoff run --release`` was started after the whole run in a
-folder of its own.
+The top's ``signoff run --release``, in a folder of its own after the
+whole run::
+
+   SIGNOFF PASS trk_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Release 1.0 still waits on the flat-timing miss and on one ``make
+signoff`` from an empty build at commit 84a698c, which would build the
+same stages from the same inputs in one command.

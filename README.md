@@ -96,14 +96,21 @@ uncertainty, hold at the fast corner. The run records are in
 
 ## Release 1.0
 
-Release 1.0 is not signed off. The slice's `signoff run --release` on run
-23 gave SIGNOFF PASS (30 checks passed; a release leaves out the extra
-rules above 10,000 cells, and the slice's whole run passed them). The top's
-whole run of run 25 gave SIGNOFF PASS, but the project's own flat timing
-fails by 0.033 ns (above), the top's `signoff run --release` had not ended
-when these figures were written, and no single `make signoff` from an
-empty build has yet run at commit 84a698c, whose top was built in two
-steps on run 23's slice. No commit is tagged v1.0.
+Release 1.0 is not signed off. `signoff run --release` gave SIGNOFF PASS
+at both levels: the slice on run 23 (30 checks passed; a release leaves
+out the extra rules above 10,000 cells, and the slice's whole run passed
+them) and the top on run 25 (31 checks passed, commit 84a698c). Two things
+keep the release open: the project's own flat timing of both levels linked
+misses setup by 0.033 ns at one endpoint in func and mbist (above, and in
+signoff/pending), and no single `make signoff` from an empty build has yet
+run at commit 84a698c, whose top was built in two steps on run 23's slice
+(runs 24 and 25). The figures of this page are those of commits e04846c
+(slice) and 84a698c (top). No commit is tagged v1.0.
+
+`.ci/run` passed at commit 030362a in 836 s in a fresh clone with an empty
+home (test, bench at both levels, mutants, the slice flow through global
+placement with its checks, and signoff --early at both levels, side by
+side).
 
 ## RTL freeze
 
