@@ -28,8 +28,11 @@ from an empty build (commit e04846c): 29 checks pass, among them DRC with
 the extra rules and LVS, and its `signoff run --release` also gives
 SIGNOFF PASS (30 checks).
 
-The top `trk_top` is signed off from run 25 (commit 84a698c): 30 checks pass, DRC (the main deck), LVS, timing in func, shift and mbist at every corner, clocks with port skew, the ir drop, the RTL and equivalence proofs, the crossings, the gate-level bench and the mutant draw among them.
-Its layout is run 23's top placement, taken from the clock tree at commit
+The top `trk_top` is signed off from run 25 (commit 84a698c): 30 checks
+pass, DRC (the main deck), LVS, timing in func, shift and mbist at every
+corner, clocks with port skew, the ir drop, the RTL and equivalence
+proofs, the crossings, the gate-level bench and the mutant draw among
+them. Its layout is run 23's top placement, taken from the clock tree at commit
 d5820fd (run 24) and through the route stage's port register round of
 commit 84a698c (run 25), each in a build folder of its own on run 23's
 slice, by `make top-final`; it is not yet the product of one `make
@@ -43,8 +46,8 @@ The project's own checks on these databases (test plan, section Netlist
 and layout checks): the floorplan check and the current-density check
 pass at both levels (no element over 70% of the LEF's limit at 1.25 times
 the workload, none unplaced; worst 0.861 of that bound at the top, a VDD
-cell supply pin). Flat timing of both levels linked, on run 25 with run 23's slice, meets
-rst_core_n's bound in shift and mbist (+2.19 ns; -0.501 ns in run 21) and
+cell supply pin). Flat timing of both levels linked, on run 25 with run
+23's slice, meets rst_core_n's bound in shift and mbist (+2.19 ns; -0.501 ns in run 21) and
 hold everywhere, but misses setup at the slow corner in func and mbist by
 0.033 ns at one endpoint, from u_slice_1's cfg_ack into the cfg bridge,
 which the top's own run with the slice views meets; it stands in
