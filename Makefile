@@ -47,7 +47,7 @@ TOP_SYNTH = $(RTL) sdc/trk_top.sdc flow/trk_top/config.mk flow/lib/common.mk
 TOP_FLOORPLAN = $(FLOW_LIB) flow/trk_top/outline.tcl flow/trk_top/floorplan.tcl \
   flow/trk_top/pdn.tcl flow/trk_top/grid.tcl flow/trk_top/fastroute.tcl flow/trk_top/plan.tcl
 TOP_GP = flow/trk_top/pins.tcl flow/trk_top/scan.tcl
-TOP_PLACE = flow/trk_top/release_guide.tcl
+TOP_PLACE = flow/trk_top/release_guide.tcl flow/trk_top/slice_outputs.tcl
 TOP_CTS = flow/trk_top/post_cts.tcl flow/trk_top/pre_cts.tcl flow/trk_top/port_registers.tcl flow/lib/reset_tree.tcl flow/trk_top/port_b_clock.tcl flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/sram_clock.tcl flow/lib/report_clock.tcl \
   flow/lib/balance_gates.tcl flow/lib/rebuffer_chains.tcl
 TOP_GRT = flow/trk_top/slice_diodes.tcl flow/lib/port_diodes.tcl
@@ -141,7 +141,7 @@ $(TOP)/3_3_place_gp.odb: $(TOP)/2_floorplan.odb $(call STAMP,TOP_GP)
 	$(call ORFS,trk_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(TOP)/3_place.odb: $(TOP)/3_3_place_gp.odb $(call STAMP,TOP_PLACE)
-	$(call ORFS,trk_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
+	$(call ORFS,trk_top) PRE_RESIZE_TCL=$(CURDIR)/flow/trk_top/slice_outputs.tcl do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
 	  do-3_6_place_repair_timing
 	cp $(TOP)/3_6_place_repair_timing.odb $@
 
