@@ -328,6 +328,24 @@ floorplan check then holds the centroids of u_dump_dist and u_nco_merge to
 the west third of the die within the band, and that of u_ahb_regs to the
 east band.
 
+Slice output repeaters
+----------------------
+
+Each slice drives its outputs through a buf_1 sized for the load that the
+slice's constraints give its ports, and the slice's view counts the slice's
+own wire to the pin as the pin's capacitance (0.129 pF on cfg_ack).
+Placement repair cannot buffer a net whose driver is a block's pin
+(RSZ-0075). In run 25 u_slice_1's cfg_ack therefore drove 0.268 pF to a
+repeater some 0.125 ns away, with a 1.69 ns slew and 1.31 ns of delay at the
+slow corner, and flat timing missed setup by 0.033 ns into the cfg bridge,
+where the top's run with the view met it. Since run 26 the top's placement
+puts a buf_8 beside each of the 412 slice output pins that drive a net,
+ahead of placement repair (flow/trk_top/slice_outputs.tcl), and detailed
+placement legalises them 8 to 43 um from the pins (median 22 um, run 25's
+placement). On run 25's global placement this raised the placed slack of
+that path from 0.75 to 1.14 ns, and that of the worst path from any slice
+pin from -0.02 to +0.19 ns.
+
 Layers
 ------
 

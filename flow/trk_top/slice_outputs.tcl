@@ -12,7 +12,7 @@
 # beside the pin leaves the slice's driver the shortest top net, and gives
 # the resizer a driver that it may size and buffer; at placement that
 # path gained 0.39 ns. Detailed placement legalises the buffers next to
-# the pins (within 40 um).
+# the pins (8 to 43 um away on run 25's placement).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set count 0
