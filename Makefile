@@ -355,8 +355,9 @@ $(TOP)/5_5_resize.odb: $(TOP)/5_1_grt.odb $(call STAMP,TOP_ROUTE)
 	$(call ECO_ROUND,trk_top,$(TOP_HOOKS) TRK_ECO_RESIZE_ONLY=1,5_4_eco,5_5_resize)
 
 # A last round on the second round's extraction moves any port register
-# that arrives late, by signoff's count of port registers, up a level
-# (flow/trk_top/port_eco.tcl).
+# that arrives late, by signoff's count of port registers, up a level, and
+# puts a clock buffer before the registers of any clock net whose slew at
+# their pins is over the bound (flow/trk_top/port_eco.tcl).
 $(TOP)/5_route.odb: $(TOP)/5_5_resize.odb $(call STAMP,TOP_PORTS)
 	$(call ORFS,trk_top) $(TOP_HOOKS) TRK_ROUTED=5_5_resize RUN_SCRIPT=$(CURDIR)/flow/lib/extract.tcl run \
 	  > $(BUILD)/trk_top/extract_5_5_resize.log

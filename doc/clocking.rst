@@ -286,6 +286,24 @@ that database as run 25, read the same 0.507 ns and 3.671 ns on its
 extraction, and moved that register alone, to about 0.35 ns after the
 mean.
 
+Moves up the tree can leave a port register on a long net. In run 26 the
+tree stage had hung seven of the NCO merge's port registers on
+``clknet_6_39_0_clk_core_regs``, whose ``sg13g2_buf_16`` stands some
+850 um east of them, and signoff's clocks check read 156.08 ps at the
+typical corner against 150 ps on six of their clock pins (191.4 ps at the
+slow corner). The same route stage therefore also reads every register's
+clock slew at the slow corner, the one that it loads, against 0.165 ns,
+which is 1.1 times the 150 ps bound and, at the ratio of 1.23 between the
+corners that run 26 showed, about 134 ps at typical. Each net whose
+registers read over it gets an ``sg13g2_buf_16`` at the centroid of those
+registers, fed from the net, with the registers moved to its output and
+the net's other loads left; detailed placement legalises the new buffer
+alone and both nets are routed again. On run 26's databases as run 27
+the stage split two nets, the seven registers above (181.0 to 191.4 ps)
+and three NCO output registers at 165.2 to 165.6 ps on a wire buffer's
+net; the buffer adds its delay to those registers only, which the port
+skew and the hold of signoff's run judge.
+
 Up to run 22 the step compared each register with the mean of its clock's
 port registers alone and moved it one level only. The flow's estimate at
 that stage runs about 0.2 ns short of signoff's extraction on these

@@ -16,7 +16,9 @@
 # leaf's buffer, where that net has a free load and the move brings the
 # register nearer the mean, the new arrival taken as the upper net's
 # arrival plus the register's own leaf wire. Both nets lose their wires
-# and are routed again. No other net or cell changes.
+# and are routed again. The stage then puts a clock buffer before the
+# registers of any clock net whose slew at their pins is over its bound
+# (::trk::split_slow_clock_nets below). No other net or cell changes.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set stem $::env(TRK_ROUTED)
@@ -38,6 +40,101 @@ namespace eval ::trk {
     clk_fab {ahb_* scan_in* scan_out*}
   }
   variable eco_port_margin 0.4
+}
+
+# A clock net that the clock-tree stage's moves left long can fail
+# signoff's clock slew, 150 ps at the typical corner: in run 26 seven NCO
+# merge port registers hung on clknet_6_39_0_clk_core_regs, whose
+# sg13g2_buf_16 stood some 850 um east of them, and read 156.1 ps at
+# typical and 191.4 ps at slow. The slow corner is the one loaded here, so
+# the bound is taken there at 1.1 times 150 ps, and the ratio of 1.23
+# between the corners leaves some 134 ps at typical. Each net whose
+# register clock pins read over it gets a sg13g2_buf_16 at the centroid of
+# those registers, fed from the net, and the registers move to its output;
+# the net's other loads stay. The new buffer adds its delay to those
+# registers only, which the port skew and the hold of signoff's run judge.
+namespace eval ::trk {
+  variable eco_clock_slew 0.165
+}
+
+proc ::trk::split_slow_clock_nets {} {
+  variable eco_clock_slew
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set slow [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set clk [$inst findITerm CLK]
+    if {$clk eq "NULL" || [$clk getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/CLK"]
+    if {$pin eq ""} {
+      error "trk: no clock pin on [$inst getName]"
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} {
+      continue
+    }
+    if {$slew > $eco_clock_slew} {
+      dict lappend slow [[$clk getNet] getName] $clk
+      puts [format "trk: %s clock slew %.1f ps at slow" [$inst getName] [expr {$slew * 1000}]]
+    }
+  }
+  set nets {}
+  set count 0
+  dict for {name clks} $slow {
+    set net [$block findNet $name]
+    if {[::trk::driver_output $net] eq ""} {
+      puts "trk: $name has no buffer driving it, left"
+      continue
+    }
+    set x 0
+    set y 0
+    foreach clk $clks {
+      lassign [[$clk getInst] getLocation] ix iy
+      incr x $ix
+      incr y $iy
+    }
+    set n [llength $clks]
+    set buffer [odb::dbInst_create $block $master trk_clock_split_$count]
+    set split [odb::dbNet_create $block trk_clock_split_${count}_net]
+    $split setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $split setNonDefaultRule [$net getNonDefaultRule]
+    }
+    foreach clk $clks {
+      $clk disconnect
+      $clk connect $split
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $split
+    $buffer setLocation [expr {$x / $n}] [expr {$y / $n}]
+    $buffer setPlacementStatus PLACED
+    puts "trk: $n registers of $name moved behind [$buffer getName]"
+    lappend nets $net $split
+    incr count
+  }
+  if {$count} {
+    # only the new buffers move
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[string match trk_clock_split_* [$inst getName]]} {
+        continue
+      }
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  return $nets
 }
 
 # arrival of the clock at a tree pin at the slow corner, in seconds; a
@@ -122,6 +219,7 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set nets [::trk::port_eco]
+lappend nets {*}[::trk::split_slow_clock_nets]
 foreach net $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
