@@ -16,7 +16,7 @@ whose top DRC, LVS and RTL proof had not ended when it was recorded), and
 the physical rows name its figures and those of the project's own checks on
 the same databases. The rows of the revised top grid (R6, R15 to R19) name
 the grid network and the routed tops on that grid: run 19, the first, and
-run 25, the top of the last closure runs, with its rail drops on the
+run 27, the top of the last closure runs, with its rail drops on the
 straps' centre lines since run 22.
 
 .. list-table::
@@ -109,8 +109,9 @@ straps' centre lines since run 22.
        one 1.4 to 2.4 ohm resistor (Power grid, section Routed top, run
        19). Since run 22 each strap's drop onto the inner rail is six cut
        columns on its centre line, which signoff's network joins to the
-       strap; run 25's whole signoff run, with each slice's current:
-       0.52% (6.23 mV) on VDD and 0.58% (6.92 mV) on VSS, met. On the
+       strap; run 27's whole signoff run, with each slice's current:
+       0.52% (6.20 mV) on VDD and 0.58% (6.92 mV) on VSS, met (run 25:
+       6.23 and 6.92 mV). On the
        first grid, run 11 read 0.96% and 0.93% without the slices' current
        and run 13 7.92% and 5.22% with it
    * - R7
@@ -135,7 +136,9 @@ straps' centre lines since run 22.
        signoff's slack passes in mbist at every corner, and the own MBIST
        run of all 14 SRAMs passes on run 19's netlists (545 s). Run 25:
        slack passes in mbist at every corner (+0.019 ns at slow), and the
-       own MBIST run passes on its netlists (643 s)
+       own MBIST run passes on its netlists (643 s). Run 27: slack passes
+       in mbist at every corner (+0.173 ns at slow); the own MBIST run on
+       its netlists had not ended when this row was written
    * - R8
      - The shift mode had no TAP clock, so every TAP register was unclocked
        and tap_tms, tap_tdi and tap_tdo had no delays in shift.
@@ -220,9 +223,9 @@ straps' centre lines since run 22.
        limit at 1.25 times, with the table of tap currents (Power grid,
        section Top grid network). Run 19's own current-density check: tap
        pads at 0.153 and tap drops at 0.452 of the 70% bound, on signoff's
-       current files; run 25's: TopMetal2 rails and tap pads at 0.096
-       (25.7 mA at tap N1) and TopVia2 at 0.481 (one cut at tap S4),
-       nothing over
+       current files; runs 25's and 27's: TopMetal2 rails and tap pads at
+       0.096 (25.7 mA at tap N1) and TopVia2 at 0.481 (one cut at tap
+       S4), nothing over
    * - R16
      - A tap of the inner rail's net drops to TopMetal1 under the outer
        rail, so its whole current spreads on TopMetal1, which the plan held
@@ -233,8 +236,8 @@ straps' centre lines since run 22.
        is held to TopMetal1's own limit of 15 mA/um (10.5 mA/um at 70%).
      - as R15: TopMetal1 under a tap at 1.69 mA/um at 1.25 times (11.3% of
        the LEF limit, under S4); run 19's own check: the TopMetal1 inner
-       rails at 0.065 of the bound, 40.8 mA under tap S2; run 25's: 0.057,
-       35.8 mA under tap S4
+       rails at 0.065 of the bound, 40.8 mA under tap S2; runs 25's and
+       27's: 0.057, 35.8 mA under tap S4
    * - R17
      - The plan's rail drop took taps 430 um apart, but one net's taps on an
        edge are 1,552 to 1,712 um apart and the south rails run 1,164 um
@@ -252,8 +255,8 @@ straps' centre lines since run 22.
        19: 0.57% on VSS; 0.94% on VDD, where its network leaves the south
        rails joined to the straps through one resistor each, so that the
        north rails carry nearly all of both nets' current (open, tool
-       row); run 25, with the drops on the straps' centre lines: 0.52% on
-       VDD and 0.58% on VSS, met
+       row); runs 25 and 27, with the drops on the straps' centre lines:
+       0.52% on VDD and 0.58% on VSS, met
    * - R18
      - The plan let the east and west margins shrink while the north and
        south margins grew. With the slices and a band of at least 520 um

@@ -383,9 +383,9 @@ top IR drop (0.8%), revised grid grid network at run 17's geometry, Top grid  0.
                                  network
 top IR drop (0.8%), revised grid signoff ir of the routed trk_top, run 19     0.94% VDD (open, tool row),
                                                                               0.57% VSS
-top IR drop (0.8%), centred      signoff ir of the routed trk_top, runs 22    0.52% VDD, 0.57% VSS (run
-drops                            and 25                                       22); 0.52% VDD, 0.58% VSS
-                                                                              (run 25), met
+top IR drop (0.8%), centred      signoff ir of the routed trk_top, runs 22,   0.52% VDD, 0.57% VSS (run
+drops                            25 and 27                                    22); 0.52% VDD, 0.58% VSS
+                                                                              (runs 25 and 27), met
 top IR drop (0.8%), first grid   signoff ir of the routed trk_top, fed at     0.96% VDD, 0.93% VSS in run
                                  the ten taps                                 11 without the slices'
                                                                               current; 7.92% VDD, 5.22% VSS
@@ -486,8 +486,8 @@ cut count. The slice's own check passed (worst 0.317 of the bound, run 18).
 The cause of the break, and the grid change that removed it, follow in
 the next section.
 
-Routed top, runs 22 and 25
---------------------------
+Routed top, runs 22, 25 and 27
+------------------------------
 
 The break of run 19 came from the rail drops. There, each strap of the
 inner rail's net dropped onto the TopMetal1 rail through ten columns of
@@ -543,30 +543,31 @@ slice straps with the through-current  0.170 (at most 1.046 mA a strap)
 The slice's own check on run 22 passed (worst 0.222 of the bound, a Metal1
 rail).
 
-Run 25 (commit 84a698c) is the top of the last closure runs, on run 23's
-slice, which equals run 22's; its grid is run 22's. Signoff's ir in its
-whole run, with each slice's power from run 23's slice run (54.98 mW):
+Run 27 (commit d6a36ad) is the top of the last closure runs, on run 26's
+slice, whose databases equal run 23's; its grid is run 22's. Signoff's ir
+in its whole run, with each slice's power from run 26's slice run
+(54.98 mW); run 25's figures were 6.23 and 6.92 mV:
 
 ======== ========== ============ =========================================
 net      worst      average      limit
 ======== ========== ============ =========================================
-VDD      6.23 mV    4.21 mV      0.52%, met (0.8%)
-VSS      6.92 mV    4.72 mV      0.58%, met (0.8%)
+VDD      6.20 mV    4.22 mV      0.52%, met (0.8%)
+VSS      6.92 mV    4.73 mV      0.58%, met (0.8%)
 ======== ========== ============ =========================================
 
-With the slice's own 0.084% (1.007 mV, run 23) the sum is 0.60% on VDD and
+With the slice's own 0.084% (1.007 mV, run 26) the sum is 0.60% on VDD and
 0.66% on VSS, against 1.6% at the workload's power. The own
-current-density check on run 25's current files, at 1.25 times the
+current-density check on run 27's current files, at 1.25 times the
 workload against 70% of the LEF's limits, with every segment placed (none
-over, none unchecked):
+over, none unchecked; run 25's worst in brackets where it differs):
 
 ====================================== ======================================
 element                                worst, as a fraction of the bound
 ====================================== ======================================
-standard-cell supply pins              0.861 VDD, 0.806 VSS
-Metal1 rails                           0.576 VDD, 0.591 VSS
+standard-cell supply pins              0.722 VDD, 0.537 VSS (0.861, 0.806)
+Metal1 rails                           0.529 VDD, 0.592 VSS (0.576, 0.591)
 TopVia2                                0.481 (one cut beside tap S4)
-Via1 to Via4, TopVia1                  0.052
+Via1 to Via4, TopVia1                  0.051 (0.052)
 TopMetal2 straps, rails and tap pads   0.096 (25.7 mA at tap N1's pad)
 TopMetal1 inner rails                  0.057 (35.8 mA under tap S4)
 slice TopMetal1 pins                   0.283
@@ -575,15 +576,16 @@ slice straps with the through-current  0.170 (through-current at most
 SRAM supply pins and their vias        0.020
 ====================================== ======================================
 
-The slice's own check on run 23's slice passes: worst 0.343 (a VDD cell
+The slice's own check on run 26's slice passes: worst 0.343 (a VDD cell
 supply pin), Metal1 rails 0.238, vias 0.043, SRAM pins 0.009.
 
-runs/trk_top_ir.png is the map of run 25's two voltage files (``make
+runs/trk_top_ir.png is the map of run 27's two voltage files (``make
 pictures``, scripts/ir_map.py), VDD on the left and VSS on the right, white
 at no drop and black at 9.6 mV, blue above it; the files hold the cells'
 supply pins, so the map shows the bands and the slices' centre points. The
-deepest drop on both nets lies in the middle band, 6.23 mV on VDD and
-6.92 mV on VSS; the east band stays near the taps' voltage.
+deepest drop on VDD lies in the middle band (6.20 mV, at a clock buffer
+near the snapshot SRAMs) and on VSS at u_slice_1 (6.92 mV); the east band
+stays near the taps' voltage.
 
 .. image:: ../runs/trk_top_ir.png
    :width: 360

@@ -399,10 +399,12 @@ Netlist and layout checks
 Besides signoff, the project runs checks of its own on each level's final
 netlist and routed database. ``make own-checks`` runs them all, and ``make
 signoff`` runs them after both signoff runs. The figures below are from the
-databases of run 25 (the top) and run 23 (the slice) and from their signoff
-output folders; the simulations ran on run 25's top netlist and run 23's
-slice netlist. Earlier runs' figures (run 19 for the top, run 18 for the
-slice, run 13) follow them where they differ.
+databases of run 27 (the top) and run 26 (the slice, the same databases as
+run 23's) and from their signoff output folders, by ``make own-sims`` and
+``make own-post`` in run 27's build folder; the simulations ran on run
+27's top netlist and run 26's slice netlist. Earlier runs' figures (run 25
+and run 19 for the top, run 18 for the slice, run 13) follow them where
+they differ.
 
 =================== ======================================== ====================================
 check               result on runs 18 and 19                 shown to fail on
@@ -410,41 +412,46 @@ check               result on runs 18 and 19                 shown to fail on
 scan shift          slice: both chains (3,951 and 3,950      an SCD moved to another chain, SCE
                     flops) shift a pattern unchanged; top:   tied low
                     all ten chains through the four slices
-                    (up to 3,951 flops); run 25: pass,
-                    4,262 s (run 19: 3,847 s)
+                    (up to 3,951 flops); run 27: slice
+                    pass, top not ended at this writing
+                    (run 25: 4,262 s, run 19: 3,847 s)
 reset, four-state   every control output known after its     a flop without reset on a control
                     reset; dump_ready rises 262 core cycles  output
-                    after the pin releases; run 25: pass,
-                    71 s
+                    after the pin releases; run 27: not
+                    run at this writing (run 25: pass,
+                    71 s)
 MBIST               all 14 SRAMs written and read on every   a tied BIST write enable, a tied
                     BIST port, and each stuck-bit run names  fail flag, crossed fail wires
                     exactly its SRAMs, on the top netlist
-                    with the slice netlists; run 25: pass,
-                    643 s (run 19: 545 s)
+                    with the slice netlists; run 27: not
+                    run at this writing (run 25: pass,
+                    643 s)
 floorplan           pass at both levels (outline 1.25:1,     a TopMetal1 signal wire added to
                     keep-out empty below TopMetal2, ten      the slice
                     taps, every slice supply pin under a
-                    TopMetal2 strap of its net); runs 23
-                    and 25 pass
+                    TopMetal2 strap of its net); runs 23,
+                    25, 26 and 27 pass
 clock report        pass, see below                          a missing SPEF, an unparsed report
-flat timing         FAIL, run 25: rst_core_n's bound met     a missing SPEF, an unlinkable slice
-                    in shift and mbist (+2.19 ns), hold
-                    met; func and mbist setup -0.033 ns at
-                    one endpoint (u_slice_1 cfg_ack into
-                    the cfg bridge); run 19: rst_core_n
-                    -0.501 ns
-current density     runs 23 and 25: pass at both levels,     an overdriven Metal5 segment, an
+flat timing         pass, run 27: every mode at both         a missing SPEF, an unlinkable slice
+                    corners, setup +0.023 ns at slow,
+                    hold +0.055 ns at fast, rst_core_n's
+                    bound met in shift and mbist
+                    (+2.335 ns); run 25: setup -0.033 ns
+                    at u_slice_1's cfg_ack into the cfg
+                    bridge; run 19: rst_core_n -0.501 ns
+current density     runs 26 and 27: pass at both levels,     an overdriven Metal5 segment, an
                     none over, none unchecked; slice worst   unknown layer, an unmatched segment,
-                    0.343, top worst 0.861 (VDD cell pins);  a link between two straps with no
-                    run 19's top failed (48 VDD Metal1       shape between them
-                    segments and pins over, worst 1.813)
+                    0.343, top worst 0.722 (VDD cell pins;   a link between two straps with no
+                    0.861 in run 25); run 19's top failed    shape between them
+                    (48 VDD Metal1 segments and pins over,
+                    worst 1.813)
 =================== ======================================== ====================================
 
 The floorplan check's routed mode stopped on its first routed database in
 run 19 (a module left unimported), which counted as a failure, and passes at
 both levels since the fix.
 
-Clock arrival at the slow corner in run 25 with run 23's slice, from the
+Clock arrival at the slow corner in run 27 with run 26's slice, from the
 clock report, which passes (mean and spread, in ns):
 
 ====================================== ======== ======== ==========
@@ -453,26 +460,30 @@ sinks                                  mean     spread   SRAM lead
 slice registers, slice alone           1.951    0.324
 slice SRAM clock pins, slice alone     1.474             0.47, 0.48,
                                                          0.49
-top registers, top alone               3.671    0.912
-top snapshot SRAM port A clock pins    3.238             0.45, 0.34
-clk_core registers, flat               3.526    1.010
+top registers, top alone               3.649    0.820
+top snapshot SRAM port A clock pins    3.178             0.36, 0.41
+clk_core registers, flat               3.501    0.931
 ====================================== ======== ======== ==========
 
-Flat, the slices' registers arrive at 3.283 to 3.738 ns, around the top's
-mean of 3.671 ns, and the slice SRAMs' clock pins lead their capture
-registers as in the slice alone. In run 19 the top's mean was 3.593 ns
+Flat, the slices' registers arrive at 3.261 to 3.708 ns, around the top's
+mean of 3.649 ns, and the slice SRAMs' clock pins lead their capture
+registers as in the slice alone. In run 25 the top's mean was 3.671 ns
+with a spread of 0.912 ns. In run 19 the top's mean was 3.593 ns
 with a spread of 0.835 ns; in run 13 the top's registers came 0.2 to
 0.4 ns before the slices' and the snapshot SRAMs' clock pins lagged their
 capture registers.
 
-Flat timing links both final netlists with signoff's parasitics. In run 25
-with run 23's slice, hold is met in every mode at both corners (+0.035 ns
-at fast), shift meets setup (+2.192 ns at slow, within rst_core_n's bound,
-now that the slice rebuilds its reset net as a tree), and func and mbist
-miss setup at the slow corner by 0.033 ns at one endpoint, from
-``u_slice_1``'s cfg_ack register into ``u_cfg_bridge.resp_rdata[25]``,
-where the top's own run with the slice views reads +0.019 ns or more. In
-run 19 func met setup and hold at both corners: +0.054 ns of setup at the slow
+Flat timing links both final netlists with signoff's parasitics. In run 27
+with run 26's slice it passes: setup is met in every mode at both corners
+(+0.023 ns at slow in func and mbist, on a path inside a slice), hold too
+(+0.055 ns at fast), and shift meets rst_core_n's bound (+2.335 ns at
+slow). The worst path across a slice boundary is now +0.390 ns, from
+``u_slice_3``'s cfg_ack register into ``u_cfg_bridge.resp_rdata[25]``. In
+run 25 the same path from ``u_slice_1`` missed by 0.033 ns, where the top's
+own run with the slice views read +0.019 ns: the slice's ``sg13g2_buf_1``
+output driver saw 0.268 pF of the top's net, and the top's placement now
+puts a repeater beside each slice output pin (Floorplan, section Slice
+output repeaters). In run 19 func met setup and hold at both corners: +0.054 ns of setup at the slow
 corner, and the worst path across a slice boundary is +0.107 ns from
 ``u_slice_2``'s dump_ready to dump distribution (-0.244 ns from the NCO
 merge into ``u_slice_1`` in run 13, before the merge registers). In shift

@@ -3,7 +3,7 @@ Runs
 
 Each run that decided something has a record beside this table.
 runs/signoff.csv holds the main figures of the last recorded sign-off run of
-each level, as ``signoff run --record`` writes them (run 23 for the slice, run 25 for the top). Timing is
+each level, as ``signoff run --record`` writes them (run 26 for the slice, run 27 for the top). Timing is
 at the slow corner with 5% derate and 3% setup uncertainty, and hold at the
 fast corner. Placed runs have ideal clocks and estimated parasitics, and no
 setup repair before the clock tree. Overflow is the global placer's final
@@ -55,6 +55,9 @@ after the first pass.
    24, "timing, clocks and ir groups, stopped in DRC", trk_top, , , , 0, not run, "port skew 0.507 ns on chain 8's last register"
    25, "whole sign-off, SIGNOFF PASS", trk_top, 0.019, 0, 0.038, 0, clean, "port skew 0.364 ns; IR 0.52% VDD, 0.58% VSS"
    25, "release run, SIGNOFF PASS", trk_top, 0.019, 0, 0.038, 0, clean, "31 checks; slice release on run 23 also PASS"
+   26, "make signoff, whole sign-off, SIGNOFF PASS", trk_slice, 0.018, 0, 0.056, 0, clean, "from an empty build, the same as run 23; release PASS"
+   26, "release run, stopped before DRC", trk_top, 0.173, 0, 0.060, 0, not run, "clock slew 156.08 ps; flat timing met"
+   27, "whole sign-off, SIGNOFF PASS", trk_top, 0.173, 0, 0.060, 0, clean, "clock slew 116 ps; port skew 0.286 ns"
 
 The records beside this table are titled by their runs: "Run 1: first
 synthesis of both levels", "Run 2: first placement of both levels", "Runs 3
@@ -67,6 +70,7 @@ cones guided", "Run 11: first whole sign-off run of both levels", "Run 12:
 second pass with the fixes of run 11", "Run 13: third pass, make signoff as
 one command", "Runs 14 to 16: slice timing on corner parasitics" and "Runs
 17 to 19: the revised top grid, make signoff from an empty build" (with
-runs 20 and 21) and "Runs 22 to 25: make signoff with the slice reset tree,
-the centred strap drops and the port registers".
+runs 20 and 21), "Runs 22 to 25: make signoff with the slice reset tree,
+the centred strap drops and the port registers" and "Runs 26 and 27: make
+signoff with the slice output repeaters, and the clock slew split".
 Overflow from run 7 on is global route's.

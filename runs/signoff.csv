@@ -18,17 +18,17 @@ trk_slice,wire_length_um,3.10285e+06
 trk_top,bench_aid_latency_cycles,17
 trk_top,bench_bin_rotators,1
 trk_top,bench_pilot_dump_cycles,15.989
-trk_top,cell_area_um2,343159
+trk_top,cell_area_um2,347715
 trk_top,core_area_um2,1.23835e+07
 trk_top,die_area_um2,1.45605e+07
-trk_top,excepted_endpoints,11762
+trk_top,excepted_endpoints,11758
 trk_top,exceptions,14
-trk_top,hold_slack_ns,0.03767
+trk_top,hold_slack_ns,0.059877
 trk_top,max_delays_ns,8.333
 trk_top,period_ns,8.333
 trk_top,pilot_throughput,15.989
-trk_top,power_mw,250.7
-trk_top,setup_slack_ns,0.019123
+trk_top,power_mw,250.638
+trk_top,setup_slack_ns,0.173004
 trk_top,synth_cells,13698
-trk_top,timed_endpoints,25986
-trk_top,wire_length_um,2.22037e+06
+trk_top,timed_endpoints,25984
+trk_top,wire_length_um,2.22507e+06
