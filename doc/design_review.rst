@@ -137,8 +137,9 @@ straps' centre lines since run 22.
        run of all 14 SRAMs passes on run 19's netlists (545 s). Run 25:
        slack passes in mbist at every corner (+0.019 ns at slow), and the
        own MBIST run passes on its netlists (643 s). Run 27: slack passes
-       in mbist at every corner (+0.173 ns at slow); the own MBIST run on
-       its netlists had not ended when this row was written
+       in mbist at every corner (+0.173 ns at slow), and the own MBIST run
+       of all 14 SRAMs with the stuck-bit runs passes on its netlists
+       (669 s)
    * - R8
      - The shift mode had no TAP clock, so every TAP register was unclocked
        and tap_tms, tap_tdi and tap_tdo had no delays in shift.

@@ -412,20 +412,18 @@ check               result on runs 18 and 19                 shown to fail on
 scan shift          slice: both chains (3,951 and 3,950      an SCD moved to another chain, SCE
                     flops) shift a pattern unchanged; top:   tied low
                     all ten chains through the four slices
-                    (up to 3,951 flops); run 27: slice
-                    pass, top not ended at this writing
-                    (run 25: 4,262 s, run 19: 3,847 s)
+                    (up to 3,951 flops); run 27: pass,
+                    4,659 s (run 25: 4,262 s, run 19:
+                    3,847 s)
 reset, four-state   every control output known after its     a flop without reset on a control
                     reset; dump_ready rises 262 core cycles  output
-                    after the pin releases; run 27: not
-                    run at this writing (run 25: pass,
-                    71 s)
+                    after the pin releases; run 27: pass,
+                    70 s
 MBIST               all 14 SRAMs written and read on every   a tied BIST write enable, a tied
                     BIST port, and each stuck-bit run names  fail flag, crossed fail wires
                     exactly its SRAMs, on the top netlist
-                    with the slice netlists; run 27: not
-                    run at this writing (run 25: pass,
-                    643 s)
+                    with the slice netlists; run 27: pass,
+                    669 s (run 25: 643 s)
 floorplan           pass at both levels (outline 1.25:1,     a TopMetal1 signal wire added to
                     keep-out empty below TopMetal2, ten      the slice
                     taps, every slice supply pin under a

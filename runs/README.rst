@@ -58,6 +58,7 @@ after the first pass.
    26, "make signoff, whole sign-off, SIGNOFF PASS", trk_slice, 0.018, 0, 0.056, 0, clean, "from an empty build, the same as run 23; release PASS"
    26, "release run, stopped before DRC", trk_top, 0.173, 0, 0.060, 0, not run, "clock slew 156.08 ps; flat timing met"
    27, "whole sign-off, SIGNOFF PASS", trk_top, 0.173, 0, 0.060, 0, clean, "clock slew 116 ps; port skew 0.286 ns"
+   27, "release run, SIGNOFF PASS", trk_top, 0.173, 0, 0.060, 0, clean, "31 checks; own checks all pass"
 
 The records beside this table are titled by their runs: "Run 1: first
 synthesis of both levels", "Run 2: first placement of both levels", "Runs 3

@@ -145,8 +145,20 @@ flat timing          pass: setup +0.023 ns at slow in func and mbist (a
                      +0.390 ns
 ==================== =====================================================
 
-The netlist simulations of run 27's netlists (``make own-sims``, started
-with the whole run) and the top's ``signoff run --release`` on run 27,
-started after the whole run, had not ended when this record was written;
-in the simulations the slice's two chains had shifted their patterns
-unchanged.
+The netlist simulations of run 27's netlists with run 26's slice
+(``make own-sims``, started with the whole run) passed: the scan shift
+through all ten chains (3,951, 3,950, ..., 2,417 and 175 flops) in
+4,659 s, the four-state reset check in 70 s, and the MBIST of all 14
+SRAMs with the stuck-bit runs, each naming exactly its SRAMs, in 669 s.
+
+The top's ``signoff run --release`` on run 27, in a folder of its own
+after the whole run, alongside the simulations and the own checks::
+
+   SIGNOFF PASS trk_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+With the slice's release run on run 26 (SIGNOFF PASS, 30 checks), both
+levels' release runs pass on these databases, and every own script
+passes. Release 1.0 still is not signed off: the one ``make signoff``
+from an empty build, run 26, gave its top a clock slew miss, and run 27
+took that top through the repaired last route stage in a build folder of
+its own.

@@ -22,8 +22,9 @@ the empty keep-out at the south east corner. `make pictures` draws it.
 ## Status
 
 Both levels have a whole `signoff run` that ends in SIGNOFF PASS, and the
-project's own flat timing, clock report, current-density and floorplan
-checks pass on those databases.
+project's own checks pass on those databases: the scan shift, reset and
+MBIST simulations of the final netlists, flat timing, the clock report,
+the current-density and the floorplan checks.
 
 The hardened slice `trk_slice` is signed off from run 26: `make signoff`
 on a build folder that make had filled from empty (commits af35959 and
@@ -91,19 +92,22 @@ hold at the fast corner. The run records are in
 | gate-level testbench | passes from random starts | both levels, both netlists, all runs | runs 26 and 27 |
 | coverage | 90% of lines and branches | slice 99.5% lines, 99.4% branches; top 98.4% lines, 97.7% branches | runs 26 and 27 |
 | mutants | 85% of 30, 70% of 20 in control | slice 27 of 30 (90%), control 19 of 20; top 27 of 30 (90%), control 18 of 20 | runs 26 and 27 |
-| scan, reset, MBIST on the final netlists | pass | run 25's netlists: scan through all ten chains pass (4,262 s), reset pass (71 s), MBIST of all 14 SRAMs with the stuck-bit runs pass (643 s); run 27's netlists: the slice's two chains pass, the rest was running at this commit | own checks on run 27's netlists with run 26's slice |
+| scan, reset, MBIST on the final netlists | pass | scan through all ten chains pass (4,659 s), reset pass (70 s), MBIST of all 14 SRAMs with the stuck-bit runs pass (669 s) | own checks on run 27's netlists with run 26's slice |
 
 ## Release 1.0
 
-Release 1.0 is not signed off, and no commit is tagged v1.0. The
-slice's `signoff run --release` on run 26 gave SIGNOFF PASS (30 checks).
-The top's release run on run 27 and the netlist simulations of run 27's
-netlists were running at this commit. What keeps the release open in any
-case is that no single `make signoff` from an empty build has given
-SIGNOFF PASS at both levels: run 26's top failed signoff's clock slew,
-and run 27 is that top taken through the repaired last route stage in a
-build folder of its own. The figures of this page are those of commits
-c8923f8 (slice, run 26) and d6a36ad (top, run 27).
+Release 1.0 is not signed off, and no commit is tagged v1.0. `signoff run
+--release` gave SIGNOFF PASS at both levels: the slice on run 26 (30
+checks; a release leaves out the extra rules above 10,000 cells, and the
+slice's whole run passed them) and the top on run 27 (31 checks), and
+every own script passes on those databases. What keeps the release open is
+that no single `make signoff` from an empty build has given SIGNOFF PASS
+at both levels: run 26's top failed signoff's clock slew, and run 27 is
+that top taken through the repaired last route stage in a build folder of
+its own. A `make signoff` from an empty build at commit d6a36ad or later
+would run the stages of runs 26 and 27 from the same inputs in one
+command, but has not been run. The figures of this page are those of
+commits c8923f8 (slice, run 26) and d6a36ad (top, run 27).
 
 `.ci/run` passed at commit 030362a in 836 s in a fresh clone with an empty
 home (test, bench at both levels, mutants, the slice flow through global
