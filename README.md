@@ -35,24 +35,24 @@ of run 23's.
 
 The top `trk_top` is signed off from run 27: run 26's top, which `make
 signoff` built in the same command, taken through the top's last route
-stage again at commit d6a36ad by `make top-final` in a build folder of
-its own. 30 checks pass, DRC (the main deck), LVS, timing in func, shift
-and mbist at every corner, clocks with port skew and clock slew, the ir
-drop, the RTL and equivalence proofs, the crossings, the gate-level bench
-and the mutant draw among them. Run 26's own top, from the one `make
-signoff`, failed signoff's clock slew (156.08 ps at typical against 150 ps
-on six NCO merge port registers that the clock-tree stage had hung on a
-distant buffer); the last route stage now splits such nets, which is what
-run 27 ran. So no single `make signoff` from an empty build has yet given
-SIGNOFF PASS at both levels: that is what stays open.
+stage again at commit d6a36ad by `make top-final` in a build folder of its
+own. 30 checks pass, DRC (the main deck), LVS, timing in func, shift and
+mbist at every corner, clocks with port skew and clock slew, the ir drop,
+the RTL and equivalence proofs, the crossings, the gate-level bench and
+the mutant draw among them. Run 26's own top, from the one `make signoff`,
+failed signoff's clock slew in its release run (156.08 ps at typical
+against 150 ps on six NCO merge port registers that the clock-tree stage
+had hung on a distant buffer); the last route stage now splits such nets,
+which is what run 27 ran. So no single `make signoff` from an empty build
+has yet given SIGNOFF PASS at both levels: that is what stays open.
 
 Since run 26 the top's placement puts a repeater beside each of the 412
-slice output pins (doc/floorplan.rst, section Slice output repeaters), and
-flat timing of both levels linked, which missed setup by 0.033 ns at one
-endpoint in run 25, now meets every bound: setup +0.023 ns at the slow corner in func and
-mbist, hold +0.055 ns at the fast corner, rst_core_n within its bound in
-shift and mbist (+2.335 ns), and +0.390 ns on the worst path across a
-slice boundary (runs 26 and 27).
+slice output pins (Floorplan, section Slice output repeaters), and flat
+timing of both levels linked, which missed setup by 0.033 ns at one
+endpoint in run 25, now meets every bound: setup +0.023 ns at the slow
+corner in func and mbist, hold +0.055 ns at the fast corner, rst_core_n
+within its bound in shift and mbist (+2.335 ns), and +0.390 ns on the
+worst path across a slice boundary (runs 26 and 27).
 
 ## Targets and results
 
