@@ -59,6 +59,9 @@ after the first pass.
    26, "release run, stopped before DRC", trk_top, 0.173, 0, 0.060, 0, not run, "clock slew 156.08 ps; flat timing met"
    27, "whole sign-off, SIGNOFF PASS", trk_top, 0.173, 0, 0.060, 0, clean, "clock slew 116 ps; port skew 0.286 ns"
    27, "release run, SIGNOFF PASS", trk_top, 0.173, 0, 0.060, 0, clean, "31 checks; own checks all pass"
+   28, "make signoff, whole sign-off, SIGNOFF PASS", trk_slice, 0.018, 0, 0.056, 0, clean, "from an empty build at 7c560bb, the same as run 26"
+   28, "release runs, SIGNOFF PASS", both, 0.173, 0, 0.060, 0, clean, "top 31 checks, slice 30; simulations pass"
+   28, "whole sign-off, cut off", trk_top, , , , , not finished, "the machine stopped; build folder lost"
 
 The records beside this table are titled by their runs: "Run 1: first
 synthesis of both levels", "Run 2: first placement of both levels", "Runs 3
@@ -73,5 +76,6 @@ one command", "Runs 14 to 16: slice timing on corner parasitics" and "Runs
 17 to 19: the revised top grid, make signoff from an empty build" (with
 runs 20 and 21), "Runs 22 to 25: make signoff with the slice reset tree,
 the centred strap drops and the port registers" and "Runs 26 and 27: make
-signoff with the slice output repeaters, and the clock slew split".
+signoff with the slice output repeaters, and the clock slew split" and
+"Runs 28 and 29: make signoff from an empty build, and the release runs".
 Overflow from run 7 on is global route's.
