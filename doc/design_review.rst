@@ -16,8 +16,9 @@ whose top DRC, LVS and RTL proof had not ended when it was recorded), and
 the physical rows name its figures and those of the project's own checks on
 the same databases. The rows of the revised top grid (R6, R15 to R19) name
 the grid network and the routed tops on that grid: run 19, the first, and
-run 27, the top of the last closure runs, with its rail drops on the
-straps' centre lines since run 22.
+run 29, one ``make signoff`` from an empty build at commit 7c560bb, whose
+top is that of run 27, with its rail drops on the straps' centre lines
+since run 22.
 
 .. list-table::
    :header-rows: 1
@@ -109,9 +110,9 @@ straps' centre lines since run 22.
        one 1.4 to 2.4 ohm resistor (Power grid, section Routed top, run
        19). Since run 22 each strap's drop onto the inner rail is six cut
        columns on its centre line, which signoff's network joins to the
-       strap; run 27's whole signoff run, with each slice's current:
-       0.52% (6.20 mV) on VDD and 0.58% (6.92 mV) on VSS, met (run 25:
-       6.23 and 6.92 mV). On the
+       strap; run 29's whole signoff run, with each slice's current:
+       0.52% (6.20 mV) on VDD and 0.58% (6.92 mV) on VSS, met (run 27
+       the same, run 25: 6.23 and 6.92 mV). On the
        first grid, run 11 read 0.96% and 0.93% without the slices' current
        and run 13 7.92% and 5.22% with it
    * - R7
@@ -139,7 +140,8 @@ straps' centre lines since run 22.
        own MBIST run passes on its netlists (643 s). Run 27: slack passes
        in mbist at every corner (+0.173 ns at slow), and the own MBIST run
        of all 14 SRAMs with the stuck-bit runs passes on its netlists
-       (669 s)
+       (669 s). Run 29, one make signoff from an empty build: the same
+       slack, and the own MBIST run passes on its netlists (748 s)
    * - R8
      - The shift mode had no TAP clock, so every TAP register was unclocked
        and tap_tms, tap_tdi and tap_tdo had no delays in shift.
@@ -224,7 +226,7 @@ straps' centre lines since run 22.
        limit at 1.25 times, with the table of tap currents (Power grid,
        section Top grid network). Run 19's own current-density check: tap
        pads at 0.153 and tap drops at 0.452 of the 70% bound, on signoff's
-       current files; runs 25's and 27's: TopMetal2 rails and tap pads at
+       current files; runs 25's, 27's and 29's: TopMetal2 rails and tap pads at
        0.096 (25.7 mA at tap N1) and TopVia2 at 0.481 (one cut at tap
        S4), nothing over
    * - R16
@@ -237,8 +239,8 @@ straps' centre lines since run 22.
        is held to TopMetal1's own limit of 15 mA/um (10.5 mA/um at 70%).
      - as R15: TopMetal1 under a tap at 1.69 mA/um at 1.25 times (11.3% of
        the LEF limit, under S4); run 19's own check: the TopMetal1 inner
-       rails at 0.065 of the bound, 40.8 mA under tap S2; runs 25's and
-       27's: 0.057, 35.8 mA under tap S4
+       rails at 0.065 of the bound, 40.8 mA under tap S2; runs 25's, 27's
+       and 29's: 0.057, 35.8 mA under tap S4
    * - R17
      - The plan's rail drop took taps 430 um apart, but one net's taps on an
        edge are 1,552 to 1,712 um apart and the south rails run 1,164 um
@@ -256,7 +258,7 @@ straps' centre lines since run 22.
        19: 0.57% on VSS; 0.94% on VDD, where its network leaves the south
        rails joined to the straps through one resistor each, so that the
        north rails carry nearly all of both nets' current (open, tool
-       row); runs 25 and 27, with the drops on the straps' centre lines:
+       row); runs 25, 27 and 29, with the drops on the straps' centre lines:
        0.52% on VDD and 0.58% on VSS, met
    * - R18
      - The plan let the east and west margins shrink while the north and
@@ -271,7 +273,7 @@ straps' centre lines since run 22.
        rows) for 79 um of rails, the band is about 640 um, and the east and
        west margins come out at 203.52 um. The die is 4,265.76 x 3,413.34 um.
      - run 17's floorplan (1.2497, channel 19.12 um); the floorplan check
-       passes on the routed tops of runs 19 and 25 (outline, keep-out, ten
+       passes on the routed tops of runs 19, 25 and 29 (outline, keep-out, ten
        taps, every slice supply pin under a TopMetal2 strap of its net)
    * - R19
      - The plan fed the straps over the keep-out from the south TopMetal2

@@ -97,10 +97,10 @@ VSS_south_4 VSS   south  3,479.18   SE slice     37.9        47.4
 
 The currents are those of the grid network (Power grid, section Top grid
 network) at the workload's 250 mW, about 208 mA a net. Signoff's ir of the
-routed top (run 27) meets the top's 0.8% on both nets, fed at these ten
+routed top (run 29) meets the top's 0.8% on both nets, fed at these ten
 points, and its busiest elements at the taps are tap N1's TopMetal2 pad
 (25.7 mA in one segment) and the TopMetal1 under tap S4 (35.8 mA), far
-within their limits (Power grid, section Routed top, runs 22, 25 and 27). The
+within their limits (Power grid, section Routed top, runs 22, 25, 27 and 29). The
 x positions are rounded to the kit's 5 nm grid.
 
 Every tap is a TopMetal2 pad 40 um wide and 30 um deep at the die edge,
@@ -227,7 +227,7 @@ TAP is not scanned, because it must keep working while the chains shift.
 Each scan_out follows the last flop of its chain in all modes.
 
 ============= ============== =========================== ==============
-chains        clock in shift contents                    flops (run 27)
+chains        clock in shift contents                    flops (run 29)
 ============= ============== =========================== ==============
 0 and 1       clk_core       slice 0 (u_slice_0, NW)     3,951 and 3,950
 2 and 3       clk_core       slice 1 (u_slice_1, SW)     3,951 and 3,950
@@ -238,13 +238,13 @@ chains        clock in shift contents                    flops (run 27)
 ============= ============== =========================== ==============
 
 Chain n runs from scan_in[n] to scan_out[n]. The lengths are those that
-the scan shift simulation traced in run 27's netlists (with run 26's
-slice), the same as the flow's stitching gave since run 18, and the
-simulation shifts a pattern through each of them unchanged. The last flop
-of chain 8 is ``u_snapshot.u_to_core.q[2]``, and since the constraints
-give the scan ports the dump ports' budget outside shift, signoff counts
-it among clk_core's port registers (Clocks, resets and test, section
-Port registers).
+the scan shift simulation traced in run 29's netlists, the same as the
+flow's stitching gave since run 18, and the simulation shifts a pattern
+through each of them unchanged. The last flop of chain 8 is
+``u_snapshot.u_to_core.q[2]``, and since the constraints give the scan
+ports the dump ports' budget outside shift, signoff counts it among
+clk_core's port registers (Clocks, resets and test, section Port
+registers).
 
 TAP and MBIST
 -------------
@@ -365,18 +365,12 @@ The logs of the openroad sessions are kept in handoff/logs.
 Open items
 ----------
 
-The items below stand at run 27, the top of the last closure runs, on run
-26's slice (run record "Runs 26 and 27" in runs/). Each level's signoff
+The items below stand at run 29, one ``make signoff`` from an empty build
+at commit 7c560bb (run record "Runs 28 and 29" in runs/). Each level's signoff
 verdict and the figures of its whole run are in the README with the run
 and its commit, and the project's own checks on those databases are in the
 test plan, section Netlist and layout checks.
 
-- No single ``make signoff`` from an empty build has yet given SIGNOFF
-  PASS at both levels. Run 26 did so for the slice; its top failed
-  signoff's clock slew (156.08 ps at typical against 150 ps), which the
-  top's last route stage now repairs, and run 27 is run 26's top taken
-  through that stage again in a build folder of its own. Release 1.0 is
-  recorded in the README accordingly.
 - The top's flow times scan_en at the core clock's period, since it
   leaves the enable free; its last setup figure (-0.075 ns on
   u_slice_0/scan_en in run 26) is that artifact, while signoff times
@@ -389,7 +383,7 @@ test plan, section Netlist and layout checks.
   drivers.
 - The clock slew split of the top's last route stage adds a buffer's
   delay to the registers that it moves, after the flow's last hold
-  repair; signoff's hold in run 27 is +0.060 ns at the fast corner.
-- ``make handoff`` built the views of the table above from run 27's
-  databases; they are for release only with release 1.0 as the README
-  records it.
+  repair; signoff's hold in run 29 is +0.060 ns at the fast corner.
+- ``make handoff`` built the views of the table above from run 29's
+  databases beside its simulations; they are release 1.0's views as the
+  README records it.

@@ -543,10 +543,12 @@ slice straps with the through-current  0.170 (at most 1.046 mA a strap)
 The slice's own check on run 22 passed (worst 0.222 of the bound, a Metal1
 rail).
 
-Run 27 (commit d6a36ad) is the top of the last closure runs, on run 26's
-slice, whose databases equal run 23's; its grid is run 22's. Signoff's ir
-in its whole run, with each slice's power from run 26's slice run
-(54.98 mW); run 25's figures were 6.23 and 6.92 mV:
+Run 29 is one ``make signoff`` from an empty build at commit 7c560bb. Its
+databases of both levels have the checksums of the last closure runs (the
+top's final database that of run 27, the slice's those of runs 23 and 26),
+and its grid is run 22's. Signoff's ir in its whole top run, with each
+slice's power from its whole slice run (54.98 mW); run 25's figures were
+6.23 and 6.92 mV:
 
 ======== ========== ============ =========================================
 net      worst      average      limit
@@ -555,9 +557,9 @@ VDD      6.20 mV    4.22 mV      0.52%, met (0.8%)
 VSS      6.92 mV    4.73 mV      0.58%, met (0.8%)
 ======== ========== ============ =========================================
 
-With the slice's own 0.084% (1.007 mV, run 26) the sum is 0.60% on VDD and
+With the slice's own 0.084% (1.007 mV, run 29) the sum is 0.60% on VDD and
 0.66% on VSS, against 1.6% at the workload's power. The own
-current-density check on run 27's current files, at 1.25 times the
+current-density check on run 29's current files, at 1.25 times the
 workload against 70% of the LEF's limits, with every segment placed (none
 over, none unchecked; run 25's worst in brackets where it differs):
 
@@ -576,10 +578,10 @@ slice straps with the through-current  0.170 (through-current at most
 SRAM supply pins and their vias        0.020
 ====================================== ======================================
 
-The slice's own check on run 26's slice passes: worst 0.343 (a VDD cell
+The slice's own check on run 29's slice passes: worst 0.343 (a VDD cell
 supply pin), Metal1 rails 0.238, vias 0.043, SRAM pins 0.009.
 
-runs/trk_top_ir.png is the map of run 27's two voltage files (``make
+runs/trk_top_ir.png is the map of run 29's two voltage files (``make
 pictures``, scripts/ir_map.py), VDD on the left and VSS on the right, white
 at no drop and black at 9.6 mV, blue above it; the files hold the cells'
 supply pins, so the map shows the bands and the slices' centre points. The

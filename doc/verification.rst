@@ -398,46 +398,49 @@ Netlist and layout checks
 
 Besides signoff, the project runs checks of its own on each level's final
 netlist and routed database. ``make own-checks`` runs them all, and ``make
-signoff`` runs them after both signoff runs. The figures below are from the
-databases of run 27 (the top) and run 26 (the slice, the same databases as
-run 23's) and from their signoff output folders, by ``make own-sims`` and
-``make own-post`` in run 27's build folder; the simulations ran on run
-27's top netlist and run 26's slice netlist. Earlier runs' figures (run 25
-and run 19 for the top, run 18 for the slice, run 13) follow them where
+signoff`` runs them after both signoff runs. The figures below are from
+run 29, one ``make signoff`` from an empty build at commit 7c560bb: the
+simulations ran on its final netlists of both levels, and the layout checks
+on its final databases and its two signoff output folders. Run 28, the same
+command on the same commit, built the same databases and passed the three
+simulations before the machine stopped in its top's whole run; its times
+follow. Earlier runs' figures (run 27 for the top with run 26's slice, run
+25 and run 19 for the top, run 18 for the slice, run 13) follow them where
 they differ.
 
 =================== ======================================== ====================================
-check               result on runs 18 and 19                 shown to fail on
+check               result                                   shown to fail on
 =================== ======================================== ====================================
 scan shift          slice: both chains (3,951 and 3,950      an SCD moved to another chain, SCE
                     flops) shift a pattern unchanged; top:   tied low
                     all ten chains through the four slices
-                    (up to 3,951 flops); run 27: pass,
-                    4,659 s (run 25: 4,262 s, run 19:
-                    3,847 s)
+                    (up to 3,951 flops); run 29: pass,
+                    4,476 s (run 28: 4,342 s, run 27:
+                    4,659 s, run 19: 3,847 s)
 reset, four-state   every control output known after its     a flop without reset on a control
                     reset; dump_ready rises 262 core cycles  output
-                    after the pin releases; run 27: pass,
-                    70 s
+                    after the pin releases; run 29: pass,
+                    88 s (run 28: 118 s)
 MBIST               all 14 SRAMs written and read on every   a tied BIST write enable, a tied
                     BIST port, and each stuck-bit run names  fail flag, crossed fail wires
                     exactly its SRAMs, on the top netlist
-                    with the slice netlists; run 27: pass,
-                    669 s (run 25: 643 s)
+                    with the slice netlists; run 29: pass,
+                    748 s (run 28: 1,107 s, run 27:
+                    669 s)
 floorplan           pass at both levels (outline 1.25:1,     a TopMetal1 signal wire added to
                     keep-out empty below TopMetal2, ten      the slice
                     taps, every slice supply pin under a
                     TopMetal2 strap of its net); runs 23,
-                    25, 26 and 27 pass
+                    25, 26, 27 and 29 pass
 clock report        pass, see below                          a missing SPEF, an unparsed report
-flat timing         pass, run 27: every mode at both         a missing SPEF, an unlinkable slice
+flat timing         pass, run 29: every mode at both         a missing SPEF, an unlinkable slice
                     corners, setup +0.023 ns at slow,
                     hold +0.055 ns at fast, rst_core_n's
                     bound met in shift and mbist
                     (+2.335 ns); run 25: setup -0.033 ns
                     at u_slice_1's cfg_ack into the cfg
                     bridge; run 19: rst_core_n -0.501 ns
-current density     runs 26 and 27: pass at both levels,     an overdriven Metal5 segment, an
+current density     run 29: pass at both levels,             an overdriven Metal5 segment, an
                     none over, none unchecked; slice worst   unknown layer, an unmatched segment,
                     0.343, top worst 0.722 (VDD cell pins;   a link between two straps with no
                     0.861 in run 25); run 19's top failed    shape between them
@@ -449,7 +452,7 @@ The floorplan check's routed mode stopped on its first routed database in
 run 19 (a module left unimported), which counted as a failure, and passes at
 both levels since the fix.
 
-Clock arrival at the slow corner in run 27 with run 26's slice, from the
+Clock arrival at the slow corner in run 29, from the
 clock report, which passes (mean and spread, in ns):
 
 ====================================== ======== ======== ==========
@@ -471,8 +474,8 @@ with a spread of 0.835 ns; in run 13 the top's registers came 0.2 to
 0.4 ns before the slices' and the snapshot SRAMs' clock pins lagged their
 capture registers.
 
-Flat timing links both final netlists with signoff's parasitics. In run 27
-with run 26's slice it passes: setup is met in every mode at both corners
+Flat timing links both final netlists with signoff's parasitics. In run 29
+it passes: setup is met in every mode at both corners
 (+0.023 ns at slow in func and mbist, on a path inside a slice), hold too
 (+0.055 ns at fast), and shift meets rst_core_n's bound (+2.335 ns at
 slow). The worst path across a slice boundary is now +0.390 ns, from

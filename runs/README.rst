@@ -3,12 +3,13 @@ Runs
 
 Each run that decided something has a record beside this table.
 runs/signoff.csv holds the main figures of the last recorded sign-off run of
-each level, as ``signoff run --record`` writes them (run 26 for the slice, run 27 for the top). Timing is
-at the slow corner with 5% derate and 3% setup uncertainty, and hold at the
-fast corner. Placed runs have ideal clocks and estimated parasitics, and no
-setup repair before the clock tree. Overflow is the global placer's final
-overflow. Run 7 is the first to reach routing, and its detailed route was stopped
-after the first pass.
+each level, as ``signoff run --record`` writes them (run 29 for both levels,
+the same figures as run 26's slice and run 27's top). Timing is at the slow
+corner with 5% derate and 3% setup uncertainty, and hold at the fast corner.
+Placed runs have ideal clocks and estimated parasitics, and no setup repair
+before the clock tree. Overflow is the global placer's final overflow. Run 7
+is the first to reach routing, and its detailed route was stopped after the
+first pass.
 
 .. csv-table::
    :header: run, stage, level, WNS (ns), TNS (ns), hold (ns), overflow, DRC, area
@@ -62,6 +63,9 @@ after the first pass.
    28, "make signoff, whole sign-off, SIGNOFF PASS", trk_slice, 0.018, 0, 0.056, 0, clean, "from an empty build at 7c560bb, the same as run 26"
    28, "release runs, SIGNOFF PASS", both, 0.173, 0, 0.060, 0, clean, "top 31 checks, slice 30; simulations pass"
    28, "whole sign-off, cut off", trk_top, , , , , not finished, "the machine stopped; build folder lost"
+   29, "make signoff, whole sign-off, SIGNOFF PASS", trk_slice, 0.018, 0, 0.056, 0, clean, "from an empty build at 7c560bb, the same as run 28"
+   29, "make signoff, whole sign-off, SIGNOFF PASS", trk_top, 0.173, 0, 0.060, 0, clean, "own checks all pass; the same as run 27"
+   29, "release runs, SIGNOFF PASS", both, 0.173, 0, 0.060, 0, clean, "release 1.0: top 31 checks, slice 30"
 
 The records beside this table are titled by their runs: "Run 1: first
 synthesis of both levels", "Run 2: first placement of both levels", "Runs 3

@@ -73,5 +73,70 @@ exactly its faulted SRAMs.
 Run 29
 ------
 
-Run 29 repeats the command from an empty build folder, started at 08:29;
-its figures are added here when it ends.
+Run 29 repeated the command from an empty build folder, started at 08:29.
+
+================================ ============ ========================================
+stage                            time         result
+================================ ============ ========================================
+slice synthesis to detailed      62 min       detailed route ended at 09:31
+route
+slice ECO rounds and final       37 min       three corner views, each its own run
+stage, views
+slice whole signoff run          97 min       SIGNOFF PASS, 29 checks passed; DRC
+                                              with the extra rules 5,812 s
+top synthesis to GDS             93 min       final database 1163b6d7, as runs 27
+                                              and 28
+netlist simulations              89 min       scan pass (4,476 s), reset pass
+                                              (88 s), MBIST pass (748 s)
+top whole signoff run            55 min       SIGNOFF PASS, 30 checks passed; DRC
+                                              3,251 s, with nothing else running
+own checks                       18 min       flat timing, clock report, current
+                                              density and floorplan pass at both
+                                              levels
+top release run                  53 min       SIGNOFF PASS, 31 checks; DRC 3,139 s
+slice release run                71 min       SIGNOFF PASS, 30 checks; DRC 1,943 s
+hand-off views                   10 min       every view built, no error
+================================ ============ ========================================
+
+Both GDS existed 3 h 12 min after the start (11:41), and the command
+ended at 14:22 with exit status 0. The release runs and ``make handoff``
+ran beside the simulations, from 11:43. The top's final database had
+the checksum of runs 27 and 28, and runs/signoff.csv, which both whole
+runs rewrote, came out unchanged; the slice's database checksums were not
+compared with run 28's, whose build folder was lost. The two whole runs read::
+
+   SIGNOFF PASS trk_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS trk_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+with the figures of runs 26 and 27: at the slice setup +0.018 ns, hold
++0.056 ns, 54.98 mW, IR drop 0.084%; at the top setup +0.173 ns (mbist),
++0.382 ns (func) and +2.778 ns (shift), hold +0.060 ns, 250.64 mW, IR drop
+0.52% on VDD and 0.58% on VSS, 25,984 timed endpoints, 14 exceptions. The
+release runs read::
+
+   SIGNOFF PASS trk_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS trk_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The simulations traced the same chains as run 28 (3,951 and 3,950 flops
+in each slice's two, 2,417 in chain 8, 175 in chain 9) and shifted a
+pattern through each unchanged; every control output was known after its
+reset; the MBIST of all 14 SRAMs passed and each stuck-bit run named
+exactly its faulted SRAMs. Flat timing of both levels linked passed in
+every mode at both corners: setup +0.023 ns at slow in func and mbist,
+hold +0.055 ns at fast, shift +2.335 ns against rst_core_n's bound, and
++0.390 ns on the worst path across a slice boundary (u_slice_3's cfg_ack
+into u_cfg_bridge.resp_rdata[25]).
+
+The clock report passed with the arrivals of the test plan (top registers
+at slow: mean 3.649 ns, spread 0.820 ns). The current-density check passed
+at both levels with nothing over the bound and nothing unchecked (the
+top's worst a VDD cell supply pin at 0.722 of it, TopVia2 0.481 and
+TopMetal2 0.096; the slice's worst 0.343), and the floorplan check passed
+on both routed databases (outline 1.25:1, channel 19.12 um, nothing below
+TopMetal2 in the keep-out, ten taps, each of the 180 slice supply pins
+under a TopMetal2 strap of its net). ``make pictures`` on this run drew
+both pictures under runs/ byte for byte as committed.
+
+Run 29 is the release run of release 1.0: one ``make signoff`` from an
+empty build at commit 7c560bb with SIGNOFF PASS at both levels and every
+own check passing, followed by SIGNOFF PASS in both release runs.

@@ -10,9 +10,9 @@ of the hardened slice `trk_slice` (16 channels each), and holds dump
 distribution, the NCO merge, an AHB-Lite register file, a double-buffered
 measurement snapshot, MBIST and a TAP. There are 14 SRAMs.
 
-<img src="runs/trk_top_route.png" width="480" alt="trk_top after routing, run 27">
+<img src="runs/trk_top_route.png" width="480" alt="trk_top after routing, run 29">
 
-The routed top of run 27 (commit d6a36ad), TopMetal2 left out: the four
+The routed top of run 29 (commit 7c560bb), TopMetal2 left out: the four
 slices outlined in their 2x2 array, the middle band with dump distribution
 and the NCO merge at its west end and the two snapshot SRAMs (outlined) at
 its east end, the 19.12 um channel between the slice columns with the test
@@ -21,95 +21,83 @@ the empty keep-out at the south east corner. `make pictures` draws it.
 
 ## Status
 
-Both levels have a whole `signoff run` that ends in SIGNOFF PASS, and the
-project's own checks pass on those databases: the scan shift, reset and
-MBIST simulations of the final netlists, flat timing, the clock report,
-the current-density and the floorplan checks.
+Release 1.0 is signed off at commit 7c560bb, tagged v1.0. One `make
+signoff` from a clean checkout of that commit with an empty build folder
+(run 29) built both levels from RTL to GDS, and its whole `signoff run` at
+each level ended in SIGNOFF PASS: the hardened slice `trk_slice` with 29
+checks passed, among them DRC with the extra rules and LVS, and the top
+`trk_top` with 30, among them DRC, LVS, timing in func, shift and mbist at
+every corner, clocks with port skew and clock slew, the ir drop, the RTL
+and equivalence proofs, the crossings, the gate-level bench and the mutant
+draw. Every own check of that command passed: the scan shift, reset and
+MBIST simulations of the final netlists, flat timing of both levels
+linked, the clock report, the current-density and the floorplan checks.
+`signoff run --release` then gave SIGNOFF PASS at both levels on the same
+databases (slice 30 checks, top 31).
 
-The hardened slice `trk_slice` is signed off from run 26: `make signoff`
-on a build folder that make had filled from empty (commits af35959 and
-c8923f8, whose slice inputs are the same), 29 checks passed, among them
-DRC with the extra rules and LVS, and its `signoff run --release` gave
-SIGNOFF PASS (30 checks). Every slice database of run 26 has the checksum
-of run 23's.
-
-The top `trk_top` is signed off from run 27: run 26's top, which `make
-signoff` built in the same command, taken through the top's last route
-stage again at commit d6a36ad by `make top-final` in a build folder of its
-own. 30 checks pass, DRC (the main deck), LVS, timing in func, shift and
-mbist at every corner, clocks with port skew and clock slew, the ir drop,
-the RTL and equivalence proofs, the crossings, the gate-level bench and
-the mutant draw among them. Run 26's own top, from the one `make signoff`,
-failed signoff's clock slew in its release run (156.08 ps at typical
-against 150 ps on six NCO merge port registers that the clock-tree stage
-had hung on a distant buffer); the last route stage now splits such nets,
-which is what run 27 ran. So no single `make signoff` from an empty build
-has yet given SIGNOFF PASS at both levels: that is what stays open.
-
-Since run 26 the top's placement puts a repeater beside each of the 412
-slice output pins (Floorplan, section Slice output repeaters), and flat
-timing of both levels linked, which missed setup by 0.033 ns at one
-endpoint in run 25, now meets every bound: setup +0.023 ns at the slow
-corner in func and mbist, hold +0.055 ns at the fast corner, rst_core_n
-within its bound in shift and mbist (+2.335 ns), and +0.390 ns on the
-worst path across a slice boundary (runs 26 and 27).
+Run 29 repeated earlier runs: the top's final database has the checksum
+of runs 27 and 28 (run 27 had taken run 26's top through the current last
+route stage in a build folder of its own), and both levels' recorded
+figures in runs/signoff.csv came out unchanged. Run 28, the same command on
+the same commit, built the same databases, and its release runs at both
+levels and its netlist simulations passed, but the machine stopped during
+its top's whole run, so it is not the run of record. What stays open is
+listed under Open items in doc/integration.rst: known weaknesses of the
+flow and the slice's weak output drivers, none of which fails a check.
 
 ## Targets and results
 
-Slice figures are from run 26 (`make signoff`, commits af35959 and
-c8923f8), top figures from run 27 (commit d6a36ad, on run 26's top and
-slice), timing at the slow corner with 5% derate and 3% setup uncertainty,
-hold at the fast corner. The run records are in
+All figures are from run 29 (`make signoff` from an empty build, commit
+7c560bb) and its release runs, timing at the slow corner with 5% derate and
+3% setup uncertainty, hold at the fast corner. Figures in brackets are
+earlier runs'. The run records are in
 [runs/](runs/README.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| aid latency, L1 prompt to L5 aid words | at most 19 cycles | 17 | signoff bench, run 27, d6a36ad |
-| pilot dump at saturation | 16 / NumBinRot cycles | 15.989 cycles | signoff bench, run 27, d6a36ad |
+| aid latency, L1 prompt to L5 aid words | at most 19 cycles | 17 | signoff bench, run 29, 7c560bb |
+| pilot dump at saturation | 16 / NumBinRot cycles | 15.989 cycles | signoff bench, run 29, 7c560bb |
 | bin rotators per slice (NumBinRot) | 1 to 2 | 1 | run 1, 9509da1 |
-| setup, trk_slice | not negative | +0.018 ns | run 26, c8923f8 |
-| hold, trk_slice | not negative | +0.056 ns | run 26, c8923f8 |
-| DRC (with the extra rules), LVS, antenna, routing, trk_slice | clean | clean | run 26, c8923f8 |
-| static IR drop, trk_slice | 0.8% | 0.084% (1.007 mV) | run 26, c8923f8 |
-| setup, trk_top with the slice views | not negative | +0.173 ns in mbist, +0.382 ns in func, +2.778 ns in shift (+0.019 ns in run 25) | run 27, d6a36ad |
-| hold, trk_top | not negative | +0.060 ns | run 27, d6a36ad |
-| snapshot SRAM port B in mbist (review R7) | not negative | met (-0.775 ns in run 13, -0.233 ns in run 18) | run 27, d6a36ad |
-| clock port skew, trk_top | 0.5 ns | 0.286 ns on clk_core, 0.242 ns on clk_fab | run 27, d6a36ad |
-| clock slew at the clock pins, trk_top | 150 ps at typical | 115.97 ps (156.08 ps in run 26, 144.8 ps in run 25) | run 27, d6a36ad |
-| slew, capacitance, fanout, trk_top | Liberty's limits | no pin over | run 27, d6a36ad |
-| flat timing, both levels linked | not negative; rst_core_n within 8.333 ns in shift and mbist | met in every mode at both corners: setup +0.023 ns, hold +0.055 ns; rst_core_n +2.335 ns (run 25: setup -0.033 ns at u_slice_1's cfg_ack; run 13: rst_core_n -2.904 ns) | own flat timing on runs 26 and 27 |
-| DRC (main rules), trk_top | clean | clean | run 27, d6a36ad |
-| LVS, routing, antenna, trk_top | clean | clean | run 27, d6a36ad |
-| static IR drop, trk_top | 0.8% a net | VDD 0.52% (6.20 mV), VSS 0.58% (6.92 mV); run 21: VDD 0.940% | run 27, d6a36ad |
-| IR drop, both levels | 1.6% at the workload | VDD 0.60%, VSS 0.66% | runs 26 and 27 |
-| current density | 70% of the LEF limit at 1.25x | slice: worst 0.343 of it; top: worst 0.722 (a VDD cell supply pin; 0.861 in run 25), TopVia2 0.481, TopMetal2 0.096, slice straps with their through-current 0.170; none over, none unchecked | own check on runs 26 and 27 |
-| power, trk_top workload | | 250.6 mW, each slice at 54.98 mW | run 27, d6a36ad |
-| cells, trk_slice | about 50,000 logic cells, corrected (ceiling 100,000) | 50,194 logic cells at synthesis, 60,757 placed | run 26, c8923f8 |
-| cells, trk_top own | about 11,000 (ceiling 22,000) | 12,530 logic cells at synthesis (13,698 with buffers), 18,875 placed | run 27, d6a36ad |
-| top outline | 1.25:1 | 4265.76 x 3413.34 um (1.2497) | run 27, d6a36ad |
-| slice outline | 1719.68 x 1286.30 um at freeze | 1719.68 x 1286.30 um, core 1699.68 x 1266.30 um, 52.0% starting utilization | run 26, c8923f8 |
-| testbench | every run passes, under 15 s together | all runs pass at both levels; their time together was not measured in these runs (17.5 s in run 15) | runs 26 and 27 |
-| gate-level testbench | passes from random starts | both levels, both netlists, all runs | runs 26 and 27 |
-| coverage | 90% of lines and branches | slice 99.5% lines, 99.4% branches; top 98.4% lines, 97.7% branches | runs 26 and 27 |
-| mutants | 85% of 30, 70% of 20 in control | slice 27 of 30 (90%), control 19 of 20; top 27 of 30 (90%), control 18 of 20 | runs 26 and 27 |
-| scan, reset, MBIST on the final netlists | pass | scan through all ten chains pass (4,659 s), reset pass (70 s), MBIST of all 14 SRAMs with the stuck-bit runs pass (669 s) | own checks on run 27's netlists with run 26's slice |
+| setup, trk_slice | not negative | +0.018 ns | run 29, 7c560bb |
+| hold, trk_slice | not negative | +0.056 ns | run 29, 7c560bb |
+| DRC (with the extra rules), LVS, antenna, routing, trk_slice | clean | clean | run 29, 7c560bb |
+| static IR drop, trk_slice | 0.8% | 0.084% (1.007 mV) | run 29, 7c560bb |
+| setup, trk_top with the slice views | not negative | +0.173 ns in mbist, +0.382 ns in func, +2.778 ns in shift (+0.019 ns in run 25) | run 29, 7c560bb |
+| hold, trk_top | not negative | +0.060 ns | run 29, 7c560bb |
+| snapshot SRAM port B in mbist (review R7) | not negative | met (-0.775 ns in run 13, -0.233 ns in run 18) | run 29, 7c560bb |
+| clock port skew, trk_top | 0.5 ns | 0.286 ns on clk_core, 0.242 ns on clk_fab | run 29, 7c560bb |
+| clock slew at the clock pins, trk_top | 150 ps at typical | 115.97 ps (156.08 ps in run 26, 144.8 ps in run 25) | run 29, 7c560bb |
+| slew, capacitance, fanout, trk_top | Liberty's limits | no pin over | run 29, 7c560bb |
+| flat timing, both levels linked | not negative; rst_core_n within 8.333 ns in shift and mbist | met in every mode at both corners: setup +0.023 ns, hold +0.055 ns; rst_core_n +2.335 ns (run 25: setup -0.033 ns at u_slice_1's cfg_ack; run 13: rst_core_n -2.904 ns) | own flat timing on run 29 |
+| DRC (main rules), trk_top | clean | clean | run 29, 7c560bb |
+| LVS, routing, antenna, trk_top | clean | clean | run 29, 7c560bb |
+| static IR drop, trk_top | 0.8% a net | VDD 0.52% (6.20 mV), VSS 0.58% (6.92 mV); run 21: VDD 0.940% | run 29, 7c560bb |
+| IR drop, both levels | 1.6% at the workload | VDD 0.60%, VSS 0.66% | run 29 |
+| current density | 70% of the LEF limit at 1.25x | slice: worst 0.343 of it; top: worst 0.722 (a VDD cell supply pin; 0.861 in run 25), TopVia2 0.481, TopMetal2 0.096, slice straps with their through-current 0.170; none over, none unchecked | own check on run 29 |
+| power, trk_top workload | | 250.6 mW, each slice at 54.98 mW | run 29, 7c560bb |
+| cells, trk_slice | about 50,000 logic cells, corrected (ceiling 100,000) | 50,194 logic cells at synthesis, 60,757 placed | run 29, 7c560bb |
+| cells, trk_top own | about 11,000 (ceiling 22,000) | 12,530 logic cells at synthesis (13,698 with buffers), 18,875 placed | run 29, 7c560bb |
+| top outline | 1.25:1 | 4265.76 x 3413.34 um (1.2497) | run 29, 7c560bb |
+| slice outline | 1719.68 x 1286.30 um at freeze | 1719.68 x 1286.30 um, core 1699.68 x 1266.30 um, 52.0% starting utilization | run 29, 7c560bb |
+| testbench | every run passes, under 15 s together | all runs pass at both levels; their time together was not measured in these runs (17.5 s in run 15) | run 29 |
+| gate-level testbench | passes from random starts | both levels, both netlists, all runs | run 29 |
+| coverage | 90% of lines and branches | slice 99.5% lines, 99.4% branches; top 98.4% lines, 97.7% branches | run 29 |
+| mutants | 85% of 30, 70% of 20 in control | slice 27 of 30 (90%), control 19 of 20; top 27 of 30 (90%), control 18 of 20 | run 29 |
+| scan, reset, MBIST on the final netlists | pass | scan through all ten chains pass (4,476 s), reset pass (88 s), MBIST of all 14 SRAMs with the stuck-bit runs pass (748 s) | own checks on run 29's netlists |
 
 ## Release 1.0
 
-Release 1.0 is not signed off, and no commit is tagged v1.0. `signoff run
---release` gave SIGNOFF PASS at both levels: the slice on run 26 (30
-checks; a release leaves out the extra rules above 10,000 cells, and the
-slice's whole run passed them) and the top on run 27 (31 checks), and
-every own script passes on those databases. What keeps the release open is
-that no single `make signoff` from an empty build has given SIGNOFF PASS
-at both levels: run 26's top failed signoff's clock slew, and run 27 is
-that top taken through the repaired last route stage in a build folder of
-its own. A `make signoff` from an empty build at commit d6a36ad or later
-would run the stages of runs 26 and 27 from the same inputs in one
-command, but has not been run. The figures of this page are those of
-commits c8923f8 (slice, run 26) and d6a36ad (top, run 27).
+Release 1.0 is signed off, with the figures of commit 7c560bb, which is
+tagged v1.0. From a clean checkout of that commit with an empty build
+folder, `make signoff` (run 29) gave SIGNOFF PASS at both levels and every
+own script passed, and `signoff run --release` then gave SIGNOFF PASS at
+trk_slice (30 checks; a release leaves out the extra DRC rules above
+10,000 cells, which the slice's whole run passed) and at trk_top (31
+checks), each in an output folder of its own. The hand-off views of
+doc/integration.rst were built from run 29's final databases by `make
+handoff`.
 
-`.ci/run` passed at commit 030362a in 836 s in a fresh clone with an empty
+`.ci/run` passed at commit 7c560bb in 712 s in a fresh clone with an empty
 home (test, bench at both levels, mutants, the slice flow through global
 placement with its checks, and signoff --early at both levels, side by
 side).
@@ -165,10 +153,11 @@ make pictures    # runs/trk_top_route.png and runs/trk_top_ir.png from the last 
 make slice-report top-report   # placed timing by group
 ```
 
-`make signoff` took 3 h 15 min to both levels' GDS on 15 cores in run
-26 (`NUM_CORES=12`, the signoff runs at `-j 6`; the slice 99 minutes, the
-top 95), and the slice's whole signoff run 101 minutes beside the top's
-flow, the top's about an hour. Its own checks are the scan
+`make signoff` took 3 h 12 min to both levels' GDS on 15 cores in run
+29 (`NUM_CORES=12`, the signoff runs at `-j 6`; the slice 99 minutes, the
+top 93), the slice's whole signoff run 97 minutes beside the top's flow,
+the netlist simulations 89 minutes, the top's whole run 55 minutes alone,
+and the own checks after it 18 minutes: 5 h 53 min in all. Its own checks are the scan
 shift, reset and MBIST simulations of the final netlists
 (scripts/netlist_sim.py), flat timing of both levels linked
 (scripts/flat_timing.py), the clock report (scripts/clock_report.py), the
