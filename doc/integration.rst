@@ -384,6 +384,14 @@ test plan, section Netlist and layout checks.
 - The clock slew split of the top's last route stage adds a buffer's
   delay to the registers that it moves, after the flow's last hold
   repair; signoff's hold in run 29 is +0.060 ns at the fast corner.
+- Eight gates inside the SRAMs exceed the kit's cumulative antenna ratio
+  of 200 once the SRAM's own metal on the input's net is counted, which
+  signoff's antenna check, OpenROAD's check and the kit's deck do not
+  show. The worst are A_ADDR[7] of each slice's state SRAM (252.1) and
+  A_ADDR[8] of u_snap_0 (250.9), the others lie between 201.7 and 219.6
+  (run record "Run 30" in runs/). The fix, a diode beside each SRAM input
+  whose net exceeds the ratio with the SRAM's metal added, needs a new
+  route and sign-off of both levels.
 - ``make handoff`` built the views of the table above from run 29's
   databases beside its simulations; they are release 1.0's views as the
   README records it.

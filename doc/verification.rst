@@ -706,3 +706,12 @@ pass, a carrier update falls between the reads of a pair at one step of the
 record of the ahb run meets the L5 start at one step of the 32, at present
 step 15. A change of the RTL that moves either by more than 11 or 15 cycles
 needs another lead for the reads or the restarts.
+
+Signoff's antenna check passes both levels. Run 30 read the merged top
+GDS with a stricter form of the kit's antenna deck, which takes only diodes
+as protection (run record "Run 30: the release databases rebuilt, the
+slice's corner views, and a stricter antenna deck"). It marks eight gates
+over the cumulative ratio of 200, all inside SRAMs, the worst 252.1 on
+A_ADDR[7] of each slice's state SRAM and 250.9 on A_ADDR[8] of u_snap_0.
+The flow's antenna repair follows OpenROAD's check, which leaves the
+SRAM's own Metal2 on an input's net out of the ratio, and the item is open.

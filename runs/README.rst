@@ -66,6 +66,7 @@ first pass.
    29, "make signoff, whole sign-off, SIGNOFF PASS", trk_slice, 0.018, 0, 0.056, 0, clean, "from an empty build at 7c560bb, the same as run 28"
    29, "make signoff, whole sign-off, SIGNOFF PASS", trk_top, 0.173, 0, 0.060, 0, clean, "own checks all pass; the same as run 27"
    29, "release runs, SIGNOFF PASS", both, 0.173, 0, 0.060, 0, clean, "release 1.0: top 31 checks, slice 30"
+   30, "GDS, views and a stricter antenna deck", both, , , , , "8 gates over 200, none in signoff", "release 1.0 databases rebuilt; SRAM inputs up to 252.1"
 
 The records beside this table are titled by their runs: "Run 1: first
 synthesis of both levels", "Run 2: first placement of both levels", "Runs 3
@@ -80,6 +81,8 @@ one command", "Runs 14 to 16: slice timing on corner parasitics" and "Runs
 17 to 19: the revised top grid, make signoff from an empty build" (with
 runs 20 and 21), "Runs 22 to 25: make signoff with the slice reset tree,
 the centred strap drops and the port registers" and "Runs 26 and 27: make
-signoff with the slice output repeaters, and the clock slew split" and
-"Runs 28 and 29: make signoff from an empty build, and the release runs".
+signoff with the slice output repeaters, and the clock slew split",
+"Runs 28 and 29: make signoff from an empty build, and the release runs"
+and "Run 30: the release databases rebuilt, the slice's corner views, and
+a stricter antenna deck".
 Overflow from run 7 on is global route's.

@@ -42,8 +42,15 @@ figures in runs/signoff.csv came out unchanged. Run 28, the same command on
 the same commit, built the same databases, and its release runs at both
 levels and its netlist simulations passed, but the machine stopped during
 its top's whole run, so it is not the run of record. What stays open is
-listed under Open items in doc/integration.rst: known weaknesses of the
-flow and the slice's weak output drivers, none of which fails a check.
+listed in the integration notes, section Open items: known weaknesses of
+the flow and the slice's weak output drivers, none of which fails a check,
+and an antenna finding of run 30. Run 30 rebuilt release 1.0's databases
+on a new machine (the top's with the checksum of run 29) and read the
+merged GDS with a stricter form of the kit's antenna deck. Two SRAM
+address inputs exceed the cumulative antenna ratio of 200 once the SRAM's
+own metal on the net is counted (252.1 on the state SRAM of each slice,
+250.9 on a snapshot SRAM). Signoff's antenna check passes them, and the
+flow's antenna repair does not yet count that metal.
 
 ## Targets and results
 
@@ -71,6 +78,7 @@ earlier runs'. The run records are in
 | flat timing, both levels linked | not negative; rst_core_n within 8.333 ns in shift and mbist | met in every mode at both corners: setup +0.023 ns, hold +0.055 ns; rst_core_n +2.335 ns (run 25: setup -0.033 ns at u_slice_1's cfg_ack; run 13: rst_core_n -2.904 ns) | own flat timing on run 29 |
 | DRC (main rules), trk_top | clean | clean | run 29, 7c560bb |
 | LVS, routing, antenna, trk_top | clean | clean | run 29, 7c560bb |
+| antenna with the SRAMs' own metal, stricter deck (not a signoff check) | ratio 200 | 252.1 at each slice's state SRAM A_ADDR[7], 250.9 at u_snap_0 A_ADDR[8], six more gates from 201.7 to 219.6, all inside SRAMs; open | run 30, release 1.0 databases |
 | static IR drop, trk_top | 0.8% a net | VDD 0.52% (6.20 mV), VSS 0.58% (6.92 mV); run 21: VDD 0.940% | run 29, 7c560bb |
 | IR drop, both levels | 1.6% at the workload | VDD 0.60%, VSS 0.66% | run 29 |
 | current density | 70% of the LEF limit at 1.25x | slice: worst 0.343 of it; top: worst 0.722 (a VDD cell supply pin; 0.861 in run 25), TopVia2 0.481, TopMetal2 0.096, slice straps with their through-current 0.170; none over, none unchecked | own check on run 29 |
@@ -93,8 +101,8 @@ folder, `make signoff` (run 29) gave SIGNOFF PASS at both levels and every
 own script passed, and `signoff run --release` then gave SIGNOFF PASS at
 trk_slice (30 checks; a release leaves out the extra DRC rules above
 10,000 cells, which the slice's whole run passed) and at trk_top (31
-checks), each in an output folder of its own. The hand-off views of
-doc/integration.rst were built from run 29's final databases by `make
+checks), each in an output folder of its own. The hand-off views of the
+integration notes were built from run 29's final databases by `make
 handoff`.
 
 `.ci/run` passed at commit 7c560bb in 712 s in a fresh clone with an empty
@@ -148,7 +156,7 @@ make ci          # test, mutants, the slice flow through global placement with
                  # its checks, and signoff --early at both levels
 make top-final   # both levels from RTL to a routed database and GDS
 make signoff     # both levels to GDS, signoff at each level, then the own checks
-make handoff     # the hand-off views from the final databases (doc/integration.rst)
+make handoff     # the hand-off views from the final databases (integration notes)
 make pictures    # runs/trk_top_route.png and runs/trk_top_ir.png from the last run
 make slice-report top-report   # placed timing by group
 ```
