@@ -708,8 +708,8 @@ step 15. A change of the RTL that moves either by more than 11 or 15 cycles
 needs another lead for the reads or the restarts.
 
 Signoff's antenna check passes both levels. Run 30 read the merged top
-GDS with a stricter form of the kit's antenna deck, which takes only diodes
-as protection (run record "Run 30: the release databases rebuilt, the
+GDS with a stricter form of the kit's antenna deck, in which a driver that
+only a higher metal joins gives no protection (run record "Run 30: the release databases rebuilt, the
 slice's corner views, and a stricter antenna deck"). It marks eight gates
 over the cumulative ratio of 200, all inside SRAMs, the worst 252.1 on
 A_ADDR[7] of each slice's state SRAM and 250.9 on A_ADDR[8] of u_snap_0.

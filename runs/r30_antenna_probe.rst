@@ -38,14 +38,15 @@ on these views (+0.060 ns).
 Antenna rule with the SRAMs' own metal
 --------------------------------------
 
-Signoff's antenna check passes both levels (run 29). The signoff
-command's help, topic closing, section ihp-sg13g2, gives a stricter form of the kit's deck, in which only a diode counts as
-protection and no driver that a higher metal joins. It was run with
-KLayout on the slice's GDS (14 min, 3.3 GB, 3 threads) and on the top's
-GDS with the four slices merged (44 min, 6.0 GB, 12 threads). OpenROAD's
-``check_antennas -verbose`` was run on both final databases beside it,
-and the kit's own deck on the merged top GDS (50 min, 9.9 GB). The kit's
-deck marks no gate, and OpenROAD reads at both levels::
+Signoff's antenna check passes both levels (run 29). The signoff command's
+help, topic closing, section ihp-sg13g2, gives a stricter form of the
+kit's deck, in which a driver that only a higher metal joins gives the
+gate no protection. It was run with KLayout on the slice's GDS (14 min,
+3.3 GB, 3 threads) and on the top's GDS with the four slices merged (44
+min, 6.0 GB, 12 threads). OpenROAD's ``check_antennas -verbose`` was run
+on both final databases beside it, and the kit's own deck on the merged
+top GDS (50 min, 9.9 GB). The kit's deck marks no gate, and OpenROAD reads
+at both levels::
 
    [INFO ANT-0002] Found 0 net violations.
    [INFO ANT-0001] Found 0 pin violations.
