@@ -17,6 +17,15 @@ FLOW_LIB := flow/lib/plan.tcl flow/lib/rows.tcl flow/lib/tracks.tcl flow/lib/fas
 SLICE := $(call RESULTS,trk_slice)
 TOP := $(call RESULTS,trk_top)
 
+# run-time copies of the SRAMs' LEFs, whose input pins' gate areas count
+# the metal inside the SRAM for OpenROAD's antenna repair; every stage of
+# both levels reads them (flow/lib/common.mk)
+SRAM_NAMES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+export TRK_SRAM_LEF := $(BUILD)/sram_lef
+SRAM_LEFS = $(foreach m,$(SRAM_NAMES),$(TRK_SRAM_LEF)/$(m).lef)
+$(SRAM_LEFS) &: scripts/sram_antenna_lef.py
+	python3 scripts/sram_antenna_lef.py $(TRK_SRAM_LEF) $(SRAM_NAMES)
+
 # Stages are redone when the content of their inputs changes, not their
 # dates, so that a fresh checkout goes on from a kept build folder.
 STAMPS := $(BUILD)/stamps
@@ -35,7 +44,8 @@ SLICE_MODULES = trk_pkg trk_slice trk_slice_in trk_wipe trk_binrot trk_cohacc tr
   trk_aid trk_slice_out trk_slice_cfg trk_slice_bist trk_mbist_engine trk_reset_sync \
   trk_clock_gate trk_sram_512x64 trk_sram_256x32
 SLICE_RTL = $(filter $(addprefix %/,$(addsuffix .sv,$(SLICE_MODULES))),$(RTL))
-SLICE_SYNTH = $(SLICE_RTL) sdc/trk_slice.sdc flow/trk_slice/config.mk flow/lib/common.mk
+SLICE_SYNTH = $(SLICE_RTL) sdc/trk_slice.sdc flow/trk_slice/config.mk flow/lib/common.mk \
+  scripts/sram_antenna_lef.py
 SLICE_FLOORPLAN = $(FLOW_LIB) flow/trk_slice/outline.tcl flow/trk_slice/floorplan.tcl \
   flow/trk_slice/pdn.tcl
 SLICE_GP = flow/trk_slice/pins.tcl flow/trk_slice/scan.tcl
@@ -43,7 +53,7 @@ SLICE_CTS = flow/trk_slice/pre_cts.tcl flow/lib/pre_cts.tcl flow/lib/reset_tree.
   flow/lib/report_clock.tcl flow/lib/balance_gates.tcl flow/lib/rebuffer_chains.tcl
 SLICE_GRT = flow/lib/port_diodes.tcl
 SLICE_ROUTE = flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/rebuffer_chains.tcl
-TOP_SYNTH = $(RTL) sdc/trk_top.sdc flow/trk_top/config.mk flow/lib/common.mk
+TOP_SYNTH = $(RTL) sdc/trk_top.sdc flow/trk_top/config.mk flow/lib/common.mk scripts/sram_antenna_lef.py
 TOP_FLOORPLAN = $(FLOW_LIB) flow/trk_top/outline.tcl flow/trk_top/floorplan.tcl \
   flow/trk_top/pdn.tcl flow/trk_top/grid.tcl flow/trk_top/fastroute.tcl flow/trk_top/plan.tcl
 TOP_GP = flow/trk_top/pins.tcl flow/trk_top/scan.tcl
@@ -69,7 +79,7 @@ slice-gp: $(SLICE)/3_3_place_gp.odb
 slice-place: $(SLICE)/3_place.odb
 slice-abstract: $(SLICE)/trk_slice.lef
 
-$(SLICE)/1_synth.odb: $(call STAMP,SLICE_SYNTH)
+$(SLICE)/1_synth.odb: $(call STAMP,SLICE_SYNTH) | $(SRAM_LEFS)
 	$(call ORFS,trk_slice) do-yosys-canonicalize do-yosys do-1_synth
 	$(PYTHON_EXE) scripts/count_cells.py $(BUILD)/trk_slice/reports/ihp-sg13g2/trk_slice/base/synth_stat.txt
 
@@ -121,7 +131,7 @@ $(EARLY_SLICE)/trk_slice.lef: $(SLICE)/3_3_place_gp.odb
 	  $(call EARLY_ORFS,trk_slice) ABSTRACT_SOURCE=3_3_place_gp CORNERS=$$corner do-generate_abstract || exit 1; \
 	done
 
-$(EARLY_TOP)/1_synth.odb: $(EARLY_SLICE)/trk_slice.lef $(call STAMP,TOP_SYNTH)
+$(EARLY_TOP)/1_synth.odb: $(EARLY_SLICE)/trk_slice.lef $(call STAMP,TOP_SYNTH) | $(SRAM_LEFS)
 	$(call EARLY_ORFS,trk_top) do-yosys-canonicalize do-yosys do-1_synth
 
 # trk_top
@@ -130,7 +140,7 @@ top-floorplan: $(TOP)/2_floorplan.odb
 top-gp: $(TOP)/3_3_place_gp.odb
 top-place: $(TOP)/3_place.odb
 
-$(TOP)/1_synth.odb: $(SLICE)/trk_slice.lef $(call STAMP,TOP_SYNTH)
+$(TOP)/1_synth.odb: $(SLICE)/trk_slice.lef $(call STAMP,TOP_SYNTH) | $(SRAM_LEFS)
 	$(call ORFS,trk_top) do-yosys-canonicalize do-yosys do-1_synth
 	$(PYTHON_EXE) scripts/count_cells.py $(BUILD)/trk_top/reports/ihp-sg13g2/trk_top/base/synth_stat.txt
 
@@ -376,19 +386,24 @@ $(TOP)/6_final.odb: $(TOP)/5_route.odb $(call STAMP,TOP_FINAL)
 	$(call ORFS,trk_top) $(TOP_HOOKS) do-6_final.sdc do-6_report do-gds
 
 # Sign-off of both levels and the own checks, each run even when an earlier
-# one fails; the target fails at the end if any did. The slice's run goes
-# alongside the top's flow, and the netlist simulations alongside the
-# slice's run once the top is built. The top's run comes last and alone,
+# one fails; the target fails at the end if any did. The slice's run and
+# its antenna check go alongside the top's flow, and the netlist
+# simulations and the top's antenna check alongside the slice's run once
+# the top is built. The top's run comes last and alone,
 # because each of its DRC decks' KLayout takes about 15 GB (run 13's was
 # stopped by the out-of-memory killer beside other runs).
-.PHONY: signoff own-checks own-sims own-post
+.PHONY: signoff own-checks own-sims own-post own-antenna own-antenna-slice own-antenna-top
 signoff: $(SLICE)/trk_slice.lef
 	mkdir -p $(OWN); status=0; \
 	$(SIGNOFF) signoff/trk_slice.toml --record > $(OWN)/signoff_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) --no-print-directory own-antenna-slice > $(OWN)/antenna_slice.log 2>&1 & antenna_slice=$$!; \
 	$(MAKE) --no-print-directory top-final || status=1; \
 	$(MAKE) --no-print-directory own-sims > $(OWN)/sims.log 2>&1 & sims=$$!; \
+	$(MAKE) --no-print-directory own-antenna-top > $(OWN)/antenna_top.log 2>&1 & antenna_top=$$!; \
 	wait $$slice || status=1; cat $(OWN)/signoff_slice.log; \
+	wait $$antenna_slice || status=1; cat $(OWN)/antenna_slice.log; \
 	wait $$sims || status=1; cat $(OWN)/sims.log; \
+	wait $$antenna_top || status=1; cat $(OWN)/antenna_top.log; \
 	$(SIGNOFF) signoff/trk_top.toml --record || status=1; \
 	$(MAKE) --no-print-directory own-post || status=1; \
 	exit $$status
@@ -397,7 +412,22 @@ signoff: $(SLICE)/trk_slice.lef
 # signoff's outputs, each run even when an earlier one fails
 OWN := build/own
 NETLISTS = $(TOP)/6_final.v $(SLICE)/6_final.v
-own-checks: own-sims own-post
+own-checks: own-sims own-post own-antenna
+
+# The kit's antenna rules in the stricter form of the signoff command's
+# help (topic closing, section ihp-sg13g2), on the slice's GDS and on the
+# top's GDS with the four slices merged in: a diffusion protects a gate
+# only from the layer at which it joins the gate's net. Run 30 took 14 min
+# and 3.3 GB on the slice and 44 min and 6.0 GB on the top, at 3 and 12
+# threads; no gate may stand over the kit's ratio of 200.
+ANTENNA_CHECK = python3 scripts/antenna_check.py
+own-antenna: own-antenna-slice own-antenna-top
+
+own-antenna-slice:
+	$(ANTENNA_CHECK) $(SLICE)/6_final.gds trk_slice $(OWN)/antenna_slice --threads 3 --timeout 5400
+
+own-antenna-top:
+	$(ANTENNA_CHECK) $(TOP)/6_final.gds trk_top $(OWN)/antenna_top --threads 6 --timeout 10800
 
 own-sims:
 	mkdir -p $(OWN); status=0; \

@@ -8,7 +8,14 @@ export VERILOG_FILES = $(RTL_FILES)
 
 # kit srams; note that their fast corner is -55 C and the cells' -40 C
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-export ADDITIONAL_LEFS += $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+# The flow reads run-time copies of the SRAMs' LEFs, whose input pins'
+# gate areas make OpenROAD's antenna check and repair count the metal that
+# each pin carries inside the SRAM (scripts/sram_antenna_lef.py). The
+# project's Makefile writes them into TRK_SRAM_LEF before synthesis.
+ifeq ($(TRK_SRAM_LEF),)
+$(error TRK_SRAM_LEF is not set: run the flow through the project's Makefile)
+endif
+export ADDITIONAL_LEFS += $(foreach m,$(SRAMS),$(TRK_SRAM_LEF)/$(m).lef)
 export ADDITIONAL_GDS += $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 export ADDITIONAL_SLOW_LIBS += $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS += $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
