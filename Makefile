@@ -450,6 +450,15 @@ own-post:
 	TRK_ROUTED=1 $(CHECK) scripts/check_floorplan.py trk_top $(TOP)/6_final.odb || status=1; \
 	exit $$status
 
+# each SRAM input's antenna ratio with the SRAM's own metal, as OpenROAD
+# reads the routed wires of both levels (a report; the check is
+# own-antenna)
+.PHONY: antenna-report
+antenna-report:
+	mkdir -p $(OWN)
+	python3 scripts/sram_antenna_report.py $(SLICE)/6_final.odb $(OWN)/sram_antenna_slice.txt --scaled
+	python3 scripts/sram_antenna_report.py $(TOP)/6_final.odb $(OWN)/sram_antenna_top.txt --scaled
+
 # the pictures under runs/: the routed top with its slices and snapshot
 # SRAMs outlined and TopMetal2 left out, and the top's IR drop map from
 # signoff's voltage files

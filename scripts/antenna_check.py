@@ -173,6 +173,8 @@ def main():
     parser.add_argument("--allow")
     parser.add_argument("--report", help="read this report and run nothing")
     args = parser.parse_args()
+    # KLayout opens a relative report path from the GDS's folder
+    args.gds, args.outdir = os.path.abspath(args.gds), os.path.abspath(args.outdir)
     os.makedirs(args.outdir, exist_ok=True)
     summary = os.path.join(args.outdir, "antenna.txt")
     lines = []

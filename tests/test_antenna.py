@@ -100,6 +100,16 @@ def test_allowed_gate_stands_only_up_to_220(tmp_path):
     assert code == 1
 
 
+def test_relative_paths(tmp_path):
+    # KLayout reads a relative report path from the GDS's folder
+    (tmp_path / "gds").mkdir()
+    draw(tmp_path / "gds" / "a.gds", 60.0)
+    result = subprocess.run([sys.executable, CHECK, "gds/a.gds", "TOP", "out", "--threads", "1"],
+                            capture_output=True, text=True, cwd=tmp_path)
+    assert result.returncode == 1 and "cumulative ratio 300.0" in result.stdout
+    assert (tmp_path / "out" / "antenna.lyrdb").is_file()
+
+
 def test_missing_gds_fails(tmp_path):
     code, out = run(tmp_path, tmp_path / "none.gds")
     assert code == 1 and "no GDS" in out
