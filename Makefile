@@ -52,7 +52,7 @@ SLICE_GP = flow/trk_slice/pins.tcl flow/trk_slice/scan.tcl
 SLICE_CTS = flow/trk_slice/pre_cts.tcl flow/lib/pre_cts.tcl flow/lib/reset_tree.tcl flow/lib/post_cts.tcl flow/lib/sram_clock.tcl \
   flow/lib/report_clock.tcl flow/lib/balance_gates.tcl flow/lib/rebuffer_chains.tcl
 SLICE_GRT = flow/lib/port_diodes.tcl
-SLICE_ROUTE = flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/rebuffer_chains.tcl
+SLICE_ROUTE = flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/rebuffer_chains.tcl flow/lib/pin_buffer.tcl
 TOP_SYNTH = $(RTL) sdc/trk_top.sdc flow/trk_top/config.mk flow/lib/common.mk scripts/sram_antenna_lef.py
 TOP_FLOORPLAN = $(FLOW_LIB) flow/trk_top/outline.tcl flow/trk_top/floorplan.tcl \
   flow/trk_top/pdn.tcl flow/trk_top/grid.tcl flow/trk_top/fastroute.tcl flow/trk_top/plan.tcl
@@ -61,9 +61,9 @@ TOP_PLACE = flow/trk_top/release_guide.tcl flow/trk_top/slice_outputs.tcl
 TOP_CTS = flow/trk_top/post_cts.tcl flow/trk_top/pre_cts.tcl flow/trk_top/port_registers.tcl flow/lib/reset_tree.tcl flow/trk_top/port_b_clock.tcl flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/sram_clock.tcl flow/lib/report_clock.tcl \
   flow/lib/balance_gates.tcl flow/lib/rebuffer_chains.tcl
 TOP_GRT = flow/trk_top/slice_diodes.tcl flow/lib/port_diodes.tcl
-TOP_ROUTE = flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/rebuffer_chains.tcl
+TOP_ROUTE = flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/rebuffer_chains.tcl flow/lib/pin_buffer.tcl
 TOP_PORTS = flow/lib/extract.tcl flow/trk_top/port_eco.tcl flow/trk_top/port_registers.tcl \
-  flow/lib/sram_clock.tcl flow/lib/plan.tcl flow/lib/rebuffer_chains.tcl
+  flow/lib/sram_clock.tcl flow/lib/plan.tcl flow/lib/rebuffer_chains.tcl flow/lib/pin_buffer.tcl
 TOP_FINAL = flow/trk_top/grid_snap.py
 
 .PHONY: all slice-synth slice-floorplan slice-gp slice-place slice-abstract \

@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(TRK_ROOT)/flow/lib/pin_buffer.tcl
 set stem $::env(TRK_ROUTED)
 load_design $stem.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -97,22 +98,8 @@ proc ::trk::upsize_overloaded {rounds} {
         $inst swapMaster $master
       } else {
         # a macro's or the largest cell's output gets a buffer at its pin
-        set iterm [$inst findITerm [file tail $pin_name]]
-        set net [$iterm getNet]
-        set box [$iterm getBBox]
         set index [incr ::trk::load_buffers]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] trk_load_buffer_$index]
-        set loads [odb::dbNet_create $block trk_load_buffer_${index}_net]
-        foreach other [$net getITerms] {
-          if {[$other isInputSignal]} {
-            $other disconnect
-            $other connect $loads
-          }
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $loads
-        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-        $buffer setPlacementStatus PLACED
+        set buffer [::trk::buffer_at_pin [$inst findITerm [file tail $pin_name]] trk_load_buffer_$index]
         dict set ::trk::buffered $pin_name 1
         puts "trk: $pin_name buffered by [$buffer getName]"
       }

@@ -18,7 +18,9 @@
 # arrival plus the register's own leaf wire. Both nets lose their wires
 # and are routed again. The stage then puts a clock buffer before the
 # registers of any clock net whose slew at their pins is over its bound
-# (::trk::split_slow_clock_nets below). No other net or cell changes.
+# (::trk::split_slow_clock_nets below), and a buffer at each SRAM output
+# whose load is near its limit (::trk::buffer_loaded_sram_outputs). No
+# other net or cell changes.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set stem $::env(TRK_ROUTED)
@@ -32,6 +34,7 @@ foreach corner $::env(CORNERS) {
 
 source $::env(TRK_ROOT)/flow/lib/rebuffer_chains.tcl
 source $::env(TRK_ROOT)/flow/trk_top/port_registers.tcl
+source $::env(TRK_ROOT)/flow/lib/pin_buffer.tcl
 
 namespace eval ::trk {
   # every port with a budget on the clock, the scan ports included
@@ -55,6 +58,26 @@ namespace eval ::trk {
 # registers only, which the port skew and the hold of signoff's run judge.
 namespace eval ::trk {
   variable eco_clock_slew 0.165
+}
+
+# detailed placement of the new cells whose names match the pattern, with
+# every other placed cell held where it stands
+proc ::trk::legalize_new {pattern} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 proc ::trk::split_slow_clock_nets {} {
@@ -118,21 +141,59 @@ proc ::trk::split_slow_clock_nets {} {
     incr count
   }
   if {$count} {
-    # only the new buffers move
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[string match trk_clock_split_* [$inst getName]]} {
+    ::trk::legalize_new trk_clock_split_*
+  }
+  return $nets
+}
+
+# The second ECO round resizes gates on setup paths on the first round's
+# extraction and checks no driver's load after it. In run 31 the load of
+# u_snap_0's B_DOUT[12], a 200 um wire to a repeater that the round had
+# grown, read 64.67 fF at signoff against the SRAM's Liberty limit of 64
+# fF, and the flow's extraction read it just at the limit, where
+# report_check_types -violators does not list it. This stage reads each
+# SRAM output's load on its own extraction at the slow corner and puts a
+# sg13g2_buf_8 at every output whose load is over eco_sram_cap of the
+# limit, as the ECO rounds do for a macro output over it.
+namespace eval ::trk {
+  variable eco_sram_cap_limit 0.064
+  variable eco_sram_cap 0.95
+}
+
+proc ::trk::buffer_loaded_sram_outputs {} {
+  variable eco_sram_cap_limit
+  variable eco_sram_cap
+  set block [ord::get_db_block]
+  set nets {}
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
         continue
       }
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+      sta::redirect_string_begin
+      report_net -corner slow -digits 5 [$net getName]
+      set text [sta::redirect_string_end]
+      if {![regexp {Total capacitance: (?:[-0-9.e]+-)?([-0-9.e]+)} $text -> load]} {
+        error "trk: no load read for [$net getName]"
       }
+      if {$load <= $eco_sram_cap * $eco_sram_cap_limit} {
+        continue
+      }
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set buffer [::trk::buffer_at_pin $iterm trk_sram_out_buffer_$count]
+      puts [format "trk: %s drives %.2f fF, buffered by %s" $name [expr {$load * 1000}] [$buffer getName]]
+      lappend nets $net [$block findNet trk_sram_out_buffer_${count}_net]
+      incr count
     }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
+  }
+  puts "trk: $count SRAM outputs over [expr {$eco_sram_cap * 100}]% of their load limit buffered"
+  if {$count} {
+    ::trk::legalize_new trk_sram_out_buffer_*
   }
   return $nets
 }
@@ -220,13 +281,14 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set nets [::trk::port_eco]
 lappend nets {*}[::trk::split_slow_clock_nets]
+lappend nets {*}[::trk::buffer_loaded_sram_outputs]
 foreach net $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "trk: [llength $nets] clock nets rerouted"
+puts "trk: [llength $nets] nets rerouted"
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
