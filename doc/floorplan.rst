@@ -346,6 +346,74 @@ placement). On run 25's global placement this raised the placed slack of
 that path from 0.75 to 1.14 ns, and that of the worst path from any slice
 pin from -0.02 to +0.19 ns.
 
+Antenna protection of the SRAM inputs
+-------------------------------------
+
+Each SRAM input carries metal of its own inside the macro, which the
+kit's LEF declares (ANTENNAPARTIALMETALAREA) together with the cumulative
+ratio that this metal already gives the pin's gate (ANTENNAMAXAREACAR):
+62.7 on A_ADDR[7] of the 256x32 SRAM, up to 82.4 on the address inputs of
+the 512x32 two-port SRAM, 9.8 on a data input. OpenROAD's antenna check,
+and so the flow's repair, reads the pin's gate area but leaves that ratio
+out. Release 1.0's repair therefore stopped at 189.0 on the net of the
+state SRAM's A_ADDR[7], whose gate reads 252.1 in the layout (run 30).
+
+The flow now reads run-time copies of the three SRAMs' LEFs
+(scripts/sram_antenna_lef.py, written into the build folder before
+synthesis). In each copy every input pin's gate area is multiplied by
+(190 - c) / 200, where c is the pin's own cumulative ratio. OpenROAD then
+reads a ratio over the kit's 200 on exactly those nets whose routed metal
+would bring the gate, with the SRAM's own metal, over 190, and its repair
+at global route, after detailed route and in each ECO round adds its
+diodes there. The scale is exact at the limit: a net that OpenROAD passes
+has a ratio of at most 190 with the SRAM's metal counted, and the 10 below
+the kit's limit allow for the difference between OpenROAD's reading and
+the deck's (0.3 on the two worst inputs of release 1.0). Nothing else in
+the LEF changes, and the kit's files are read, not changed.
+
+Two other fixes were weighed. A diode beside every SRAM input, placed
+after global route as the slice's input pins' diodes are, would load all
+722 SRAM inputs of a slice where only a few need it, and on the inputs
+where the router joins the diode through a higher metal than the gate it
+protects the gate only from that metal up, as the stricter deck counts
+it. A layer change near the pin does not reach the metal inside the SRAM,
+which alone is 62.7 to 82.4 of the 200 on an address input. Scaling the
+gate area lets the repair place diodes only where the ratio requires them
+and keeps its own check of where each diode joins.
+
+Each SRAM input's ratio with the SRAM's own metal, as OpenROAD reads the
+routed wires (scripts/sram_antenna_report.py, which agrees with the deck to
+within 0.3 on release 1.0's slice), on the final databases:
+
+=================================== ================ ================ =========
+input                               release 1.0      release 1.1      own
+                                    (rebuilt, run    (runs 31 and     metal
+                                    31)              32)
+=================================== ================ ================ =========
+u_state A_ADDR[7], slice            251.8 (deck      128.6            62.7
+                                    252.1)
+u_bank_even A_DIN[38], slice        201.4 (deck      17.9             9.8
+                                    201.7)
+u_bank_even A_ADDR[0], slice        194.4            54.0             45.2
+worst SRAM input of the slice       251.8            184.1 (u_state   9.8
+                                                     A_DIN[16])
+SRAM inputs of the slice over 190   3 of 722         0 of 722
+u_snap_0 A_ADDR[8], top             250.5 (deck      102.9            72.8
+                                    250.9, run 30)
+worst SRAM input of the top         250.5            179.1 (u_snap_0  74.3
+                                                     B_ADDR[4])
+SRAM inputs of the top over 190     not counted      0 of 624
+=================================== ================ ================ =========
+
+The top's figure for release 1.0 is run 30's OpenROAD reading (177.7)
+with the pin's own ratio added; no release 1.0 top database was rebuilt
+for this table. Release 1.1's slice has 208 antenna diodes, 108 at its
+input pins and 100 from the repair, against 204 in release 1.0. The
+stricter deck marks no gate on release 1.1's slice GDS or on its merged
+top GDS (run 31), where it marked four gate polygons on release 1.0's
+slice, two of the state SRAM's A_ADDR[7] at 252.1 and two of a bank's
+A_DIN[38] at 201.7 (run 31, on the rebuilt release 1.0 slice).
+
 Layers
 ------
 

@@ -362,6 +362,32 @@ or inconsistent input, for example a cell that differs between the two
 layouts, an unstitched scan output or a keep-out with supply shapes in it.
 The logs of the openroad sessions are kept in handoff/logs.
 
+Changes from release 1.0 to release 1.1
+---------------------------------------
+
+Release 1.1 is a physical change only: the RTL, the constraints, the
+slice outline and the pins are those of release 1.0. The flow's antenna
+repair now counts the metal that each SRAM input carries inside the SRAM
+(Floorplan, section Antenna protection of the SRAM inputs), so that both
+levels were routed anew with a few more diodes on SRAM input nets.
+
+- Pins and outlines: unchanged at both levels. The slice abstract
+  trk_slice.lef is identical, byte for byte, to release 1.0's (run 31).
+- Layout: the routing of both levels differs from release 1.0's; the
+  slice has 208 antenna diodes against 204, and no gate over the kit's
+  cumulative antenna ratio of 200 remains in the merged top GDS, where
+  release 1.0 had eight inside its SRAMs.
+- Slice timing views: the same 102 output arcs and 213 input constraint
+  arcs. The clock-to-output delays moved by -0.019 to +0.023 ns at fast,
+  -0.035 to +0.039 ns at typ and -0.062 to +0.071 ns at slow (fast 1.030
+  to 1.322 ns, slow 2.233 to 3.096 ns), and the input setup and hold
+  constraints by up to 0.10 ns at fast and 0.32 ns at slow, since the
+  slice's input nets were routed anew. A level above that used release
+  1.0's views has to read release 1.1's.
+- The top's timing models, netlists, parasitics and GDS are rebuilt by
+  ``make handoff`` from release 1.1's databases; the constraints are
+  unchanged.
+
 Open items
 ----------
 
@@ -384,14 +410,6 @@ test plan, section Netlist and layout checks.
 - The clock slew split of the top's last route stage adds a buffer's
   delay to the registers that it moves, after the flow's last hold
   repair; signoff's hold in run 29 is +0.060 ns at the fast corner.
-- Eight gates inside the SRAMs exceed the kit's cumulative antenna ratio
-  of 200 once the SRAM's own metal on the input's net is counted, which
-  signoff's antenna check, OpenROAD's check and the kit's deck do not
-  show. The worst are A_ADDR[7] of each slice's state SRAM (252.1) and
-  A_ADDR[8] of u_snap_0 (250.9), the others lie between 201.7 and 219.6
-  (run record "Run 30" in runs/). The fix, a diode beside each SRAM input
-  whose net exceeds the ratio with the SRAM's metal added, needs a new
-  route and sign-off of both levels.
 - ``make handoff`` built the views of the table above from run 29's
   databases beside its simulations; they are release 1.0's views as the
   README records it.

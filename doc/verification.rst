@@ -446,7 +446,29 @@ current density     run 29: pass at both levels,             an overdriven Metal
                     0.861 in run 25); run 19's top failed    shape between them
                     (48 VDD Metal1 segments and pins over,
                     worst 1.813)
+antenna, stricter   no gate over the kit's cumulative ratio  release 1.0's slice GDS (run 31:
+deck                of 200 on the slice's GDS or the merged  252.1 and 201.7, four gates); a
+                    top GDS; run 31: pass, slice 749 s and   drawn gate under 60 um2 of Metal1,
+                    3.1 GB, top 2,843 s and 5.6 GB           a diode joined only through Metal2,
+                                                             a missing GDS, a truncated or
+                                                             unparsed report (tests)
 =================== ======================================== ====================================
+
+The antenna check (scripts/antenna_check.py, ``make own-antenna``) writes
+the stricter copy of the kit's antenna deck that the signoff command's
+help gives (topic closing, section ihp-sg13g2) at run time, runs it with
+KLayout and reads its report. It fails on any marked gate, on a deck copy
+that lacks one of the help's substitutions, on a KLayout run that fails,
+times out or does not reach the deck's last rule, and on a report that is
+missing, unreadable or holds a value it does not parse. A gate of at most
+220, which the help lets stand, passes only when an allow file lists it
+with a reason; none is listed. In run 31 the check inside ``make
+signoff`` failed on its own report path (KLayout opened a relative path
+from the GDS's folder); the fix has a test that runs the check from a
+relative folder. tests/test_antenna.py draws its cases with KLayout and
+runs the deck on each in seconds. Beside it, scripts/sram_antenna_report.py
+gives each SRAM input's ratio with the SRAM's own metal as OpenROAD reads
+the routed wires, which is a report and not a check.
 
 The floorplan check's routed mode stopped on its first routed database in
 run 19 (a module left unimported), which counted as a failure, and passes at
@@ -707,11 +729,8 @@ record of the ahb run meets the L5 start at one step of the 32, at present
 step 15. A change of the RTL that moves either by more than 11 or 15 cycles
 needs another lead for the reads or the restarts.
 
-Signoff's antenna check passes both levels. Run 30 read the merged top
-GDS with a stricter form of the kit's antenna deck, in which a driver that
-only a higher metal joins gives no protection (run record "Run 30: the release databases rebuilt, the
-slice's corner views, and a stricter antenna deck"). It marks eight gates
-over the cumulative ratio of 200, all inside SRAMs, the worst 252.1 on
-A_ADDR[7] of each slice's state SRAM and 250.9 on A_ADDR[8] of u_snap_0.
-The flow's antenna repair follows OpenROAD's check, which leaves the
-SRAM's own Metal2 on an input's net out of the ratio, and the item is open.
+Signoff's antenna check passes both levels, as OpenROAD's check does; the
+flow's antenna repair reads the SRAMs' input gate areas scaled for their
+own metal since run 31 (Floorplan, section Antenna protection of the SRAM
+inputs). The own antenna check reads the whole GDS, the SRAMs' own layout
+included, with the stricter deck.

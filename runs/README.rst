@@ -67,6 +67,10 @@ first pass.
    29, "make signoff, whole sign-off, SIGNOFF PASS", trk_top, 0.173, 0, 0.060, 0, clean, "own checks all pass; the same as run 27"
    29, "release runs, SIGNOFF PASS", both, 0.173, 0, 0.060, 0, clean, "release 1.0: top 31 checks, slice 30"
    30, "GDS, views and a stricter antenna deck", both, , , , , "8 gates over 200, none in signoff", "release 1.0 databases rebuilt; SRAM inputs up to 252.1"
+   31, "own antenna check", trk_slice, , , , , "4 gates over 200, FAIL", "release 1.0's slice rebuilt (e1274c92): 252.1 and 201.7"
+   31, "make signoff, whole sign-off, SIGNOFF PASS", trk_slice, 0.013, 0, 0.051, 0, clean, "c713ebf; antenna check none over 200 (rerun by hand)"
+   31, "make signoff, whole sign-off, SIGNOFF FAIL", trk_top, 0.062, 0, 0.064, 0, clean, "electrical: u_snap_0 B_DOUT[12] 64.67 fF against 64; antenna check none over 200"
+   32, "make signoff, whole sign-off, SIGNOFF PASS", trk_slice, 0.013, 0, 0.051, 0, clean, "8a424a4; run 31's databases; stopped in the simulations"
 
 The records beside this table are titled by their runs: "Run 1: first
 synthesis of both levels", "Run 2: first placement of both levels", "Runs 3
@@ -83,6 +87,7 @@ runs 20 and 21), "Runs 22 to 25: make signoff with the slice reset tree,
 the centred strap drops and the port registers" and "Runs 26 and 27: make
 signoff with the slice output repeaters, and the clock slew split",
 "Runs 28 and 29: make signoff from an empty build, and the release runs"
-and "Run 30: the release databases rebuilt, the slice's corner views, and
-a stricter antenna deck".
+"Run 30: the release databases rebuilt, the slice's corner views, and
+a stricter antenna deck" and "Runs 31 to 33: SRAM inputs within the
+antenna ratio, and release 1.1".
 Overflow from run 7 on is global route's.

@@ -36,21 +36,31 @@ linked, the clock report, the current-density and the floorplan checks.
 databases (slice 30 checks, top 31).
 
 Run 29 repeated earlier runs: the top's final database has the checksum
-of runs 27 and 28 (run 27 had taken run 26's top through the current last
-route stage in a build folder of its own), and both levels' recorded
-figures in runs/signoff.csv came out unchanged. Run 28, the same command on
-the same commit, built the same databases, and its release runs at both
-levels and its netlist simulations passed, but the machine stopped during
-its top's whole run, so it is not the run of record. What stays open is
-listed in the integration notes, section Open items: known weaknesses of
-the flow and the slice's weak output drivers, none of which fails a check,
-and an antenna finding of run 30. Run 30 rebuilt release 1.0's databases
-on a new machine (the top's with the checksum of run 29) and read the
-merged GDS with a stricter form of the kit's antenna deck. Two SRAM
-address inputs exceed the cumulative antenna ratio of 200 once the SRAM's
-own metal on the net is counted (252.1 on the state SRAM of each slice,
-250.9 on a snapshot SRAM). Signoff's antenna check passes them, and the
-flow's antenna repair does not yet count that metal.
+of runs 27 and 28, and both levels' recorded figures in runs/signoff.csv
+came out unchanged. Run 30 rebuilt release 1.0's databases on a new
+machine (the top's with the checksum of run 29) and read the merged GDS
+with a stricter form of the kit's antenna deck: eight gates inside SRAMs
+exceed the cumulative antenna ratio of 200 once each input's own metal in
+the SRAM is counted (252.1 on the state SRAM of each slice, 250.9 on a
+snapshot SRAM), which signoff's antenna check, OpenROAD's and the kit's
+deck pass.
+
+Release 1.1 is in progress; it is not signed off. The flow's antenna
+repair now reads run-time copies of the SRAMs' LEFs whose input gate
+areas count each input's own metal, and `make signoff` runs an own
+antenna check with the stricter deck on both levels' GDS, which fails on
+release 1.0's slice (run 31: 252.1 and 201.7). In runs 31 and 32 (`make
+signoff` from an empty build at c713ebf and 8a424a4) no SRAM input of
+either level exceeds 190 with its own metal, the check passes on the
+slice's GDS and on the merged top GDS, and the slice's whole run gives
+SIGNOFF PASS (29 checks). The top's whole run failed on one SRAM output's
+load, 64.67 fF against 64 fF (u_snap_0's B_DOUT[12]); the top's last route
+stage now buffers such outputs (commit b100e7c), and run 33, `make
+signoff` at that commit, is the candidate for release 1.1. The run record
+is "Runs 31 to 33: SRAM inputs within the antenna ratio, and release 1.1"
+in runs/. What else stays open is in the integration notes, section Open
+items: known weaknesses of the flow and the slice's weak output drivers,
+none of which fails a check.
 
 ## Targets and results
 
@@ -79,6 +89,7 @@ earlier runs'. The run records are in
 | DRC (main rules), trk_top | clean | clean | run 29, 7c560bb |
 | LVS, routing, antenna, trk_top | clean | clean | run 29, 7c560bb |
 | antenna with the SRAMs' own metal, stricter deck (not a signoff check) | ratio 200 | 252.1 at each slice's state SRAM A_ADDR[7], 250.9 at u_snap_0 A_ADDR[8], six more gates from 201.7 to 219.6, all inside SRAMs; open | run 30, release 1.0 databases |
+| antenna with the SRAMs' own metal, own check (stricter deck), release 1.1 candidate | ratio 200 | no gate over 200 on the slice's GDS or the merged top GDS; worst SRAM input 184.1 (slice), 179.1 (top) | runs 31 and 32, c713ebf and 8a424a4 |
 | static IR drop, trk_top | 0.8% a net | VDD 0.52% (6.20 mV), VSS 0.58% (6.92 mV); run 21: VDD 0.940% | run 29, 7c560bb |
 | IR drop, both levels | 1.6% at the workload | VDD 0.60%, VSS 0.66% | run 29 |
 | current density | 70% of the LEF limit at 1.25x | slice: worst 0.343 of it; top: worst 0.722 (a VDD cell supply pin; 0.861 in run 25), TopVia2 0.481, TopMetal2 0.096, slice straps with their through-current 0.170; none over, none unchecked | own check on run 29 |
@@ -144,8 +155,9 @@ The top die is 4265.76 x 3413.34 um since the revised grid (run 17).
 
 The project needs the installed `signoff` command (the project's sign-off),
 the ORFS flow in `$FLOW_HOME` with OpenROAD and Yosys, the IHP SG13G2 PDK in
-`$PDK_ROOT`, Verilator, Python 3 with pytest and docutils, and KLayout's
-Python module (`$PYTHON_EXE`) for the layout pictures. `.ci/run` installs the
+`$PDK_ROOT`, Verilator, Python 3 with pytest and docutils, KLayout (the
+antenna check runs the kit's deck with it) and KLayout's Python module
+(`$PYTHON_EXE` for the layout pictures, and the tests' drawn cases). `.ci/run` installs the
 Python and Debian packages.
 
 ## Use
@@ -156,6 +168,8 @@ make ci          # test, mutants, the slice flow through global placement with
                  # its checks, and signoff --early at both levels
 make top-final   # both levels from RTL to a routed database and GDS
 make signoff     # both levels to GDS, signoff at each level, then the own checks
+make own-antenna # the stricter antenna deck on the slice's and the merged top's GDS
+make antenna-report   # each SRAM input's antenna ratio with the SRAM's own metal
 make handoff     # the hand-off views from the final databases (integration notes)
 make pictures    # runs/trk_top_route.png and runs/trk_top_ir.png from the last run
 make slice-report top-report   # placed timing by group
@@ -170,8 +184,12 @@ shift, reset and MBIST simulations of the final netlists
 (scripts/netlist_sim.py), flat timing of both levels linked
 (scripts/flat_timing.py), the clock report (scripts/clock_report.py), the
 current-density check on signoff's current files
-(scripts/current_density.py) and the floorplan check on the routed databases
-(scripts/check_floorplan.py).
+(scripts/current_density.py), the floorplan check on the routed databases
+(scripts/check_floorplan.py) and, since run 31, the antenna check with the
+stricter deck on both levels' GDS (scripts/antenna_check.py), which runs
+beside the slice's signoff run and beside the netlist simulations. On
+this machine (15 cores, 47 GB) run 31 took 749 s and 3.1 GB for the slice
+at 3 threads, and 2,843 s and 5.6 GB for the merged top at 6 threads.
 
 The test command is `make ci`, which `.ci/run` calls. `build/` holds all
 results and is not committed.
