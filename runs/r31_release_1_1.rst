@@ -90,4 +90,11 @@ passed all 28, 63 and 33 items, with run 31's setup (+0.062 ns) and hold
 Run 33: make signoff at b100e7c
 -------------------------------
 
-Started at 05:45.
+Started at 05:45 with nothing else of the project on the machine until
+the top's GDS. The slice's final database has run 31's checksum (MD5
+2462f436), and its whole run gave SIGNOFF PASS with 29 checks at 07:51,
+with run 31's figures; its antenna check inside ``make signoff`` passed.
+The top's GDS existed at 07:40 (final database MD5 13fe8e47). The SRAM
+input report read run 31's figures on both levels: none over 190, worst
+184.1 at the slice and 179.1 at the top. Both release runs and ``make
+handoff`` (exit 0) were started beside the netlist simulations.
