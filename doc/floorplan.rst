@@ -387,8 +387,8 @@ within 0.3 on release 1.0's slice), on the final databases:
 
 =================================== ================ ================ =========
 input                               release 1.0      release 1.1      own
-                                    (rebuilt, run    (runs 31 and     metal
-                                    31)              32)
+                                    (rebuilt, run    (runs 31 to      metal
+                                    31)              33)
 =================================== ================ ================ =========
 u_state A_ADDR[7], slice            251.8 (deck      128.6            62.7
                                     252.1)

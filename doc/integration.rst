@@ -391,11 +391,12 @@ levels were routed anew with a few more diodes on SRAM input nets.
 Open items
 ----------
 
-The items below stand at run 29, one ``make signoff`` from an empty build
-at commit 7c560bb (run record "Runs 28 and 29" in runs/). Each level's signoff
-verdict and the figures of its whole run are in the README with the run
-and its commit, and the project's own checks on those databases are in the
-test plan, section Netlist and layout checks.
+The items below stand at run 33, one ``make signoff`` from an empty build
+at commit b100e7c, the candidate for release 1.1 (run record "Runs 31 to
+33" in runs/), as they stood at run 29 for release 1.0. Each level's
+signoff verdict and the figures of its whole run are in the README with
+the run and its commit, and the project's own checks on those databases
+are in the test plan, section Netlist and layout checks.
 
 - The top's flow times scan_en at the core clock's period, since it
   leaves the enable free; its last setup figure (-0.075 ns on
@@ -409,7 +410,7 @@ test plan, section Netlist and layout checks.
   drivers.
 - The clock slew split of the top's last route stage adds a buffer's
   delay to the registers that it moves, after the flow's last hold
-  repair; signoff's hold in run 29 is +0.060 ns at the fast corner.
-- ``make handoff`` built the views of the table above from run 29's
-  databases beside its simulations; they are release 1.0's views as the
-  README records it.
+  repair; signoff's hold is +0.064 ns at the fast corner in run 33 (+0.060 ns in run 29).
+- ``make handoff`` built the views of the table above from run 33's
+  databases (exit 0), beside its netlist simulations; release 1.0's views
+  came from run 29's.

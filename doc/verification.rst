@@ -398,7 +398,9 @@ Netlist and layout checks
 
 Besides signoff, the project runs checks of its own on each level's final
 netlist and routed database. ``make own-checks`` runs them all, and ``make
-signoff`` runs them after both signoff runs. The figures below are from
+signoff`` runs them after both signoff runs. Release 1.1's figures, from
+run 33 (one ``make signoff`` from an empty build at commit b100e7c), are
+given first where it has them; the rest are from
 run 29, one ``make signoff`` from an empty build at commit 7c560bb: the
 simulations ran on its final netlists of both levels, and the layout checks
 on its final databases and its two signoff output folders. Run 28, the same
@@ -414,17 +416,20 @@ check               result                                   shown to fail on
 scan shift          slice: both chains (3,951 and 3,950      an SCD moved to another chain, SCE
                     flops) shift a pattern unchanged; top:   tied low
                     all ten chains through the four slices
-                    (up to 3,951 flops); run 29: pass,
+                    (up to 3,951 flops); run 33: pass,
+                    2,683 s; run 29: pass,
                     4,476 s (run 28: 4,342 s, run 27:
                     4,659 s, run 19: 3,847 s)
 reset, four-state   every control output known after its     a flop without reset on a control
                     reset; dump_ready rises 262 core cycles  output
-                    after the pin releases; run 29: pass,
+                    after the pin releases; run 33: pass,
+                    39 s; run 29: pass,
                     88 s (run 28: 118 s)
 MBIST               all 14 SRAMs written and read on every   a tied BIST write enable, a tied
                     BIST port, and each stuck-bit run names  fail flag, crossed fail wires
                     exactly its SRAMs, on the top netlist
-                    with the slice netlists; run 29: pass,
+                    with the slice netlists; run 33: pass,
+                    359 s; run 29: pass,
                     748 s (run 28: 1,107 s, run 27:
                     669 s)
 floorplan           pass at both levels (outline 1.25:1,     a TopMetal1 signal wire added to
@@ -448,9 +453,9 @@ current density     run 29: pass at both levels,             an overdriven Metal
                     worst 1.813)
 antenna, stricter   no gate over the kit's cumulative ratio  release 1.0's slice GDS (run 31:
 deck                of 200 on the slice's GDS or the merged  252.1 and 201.7, four gates); a
-                    top GDS; run 31: pass, slice 749 s and   drawn gate under 60 um2 of Metal1,
-                    3.1 GB, top 2,843 s and 5.6 GB           a diode joined only through Metal2,
-                                                             a missing GDS, a truncated or
+                    top GDS; run 33: pass, slice 949 s and   drawn gate under 60 um2 of Metal1,
+                    3.2 GB, top 2,554 s and 5.2 GB; run 31:  a diode joined only through Metal2,
+                    pass, slice 749 s, top 2,843 s           a missing GDS, a truncated or
                                                              unparsed report (tests)
 =================== ======================================== ====================================
 

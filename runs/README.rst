@@ -3,8 +3,8 @@ Runs
 
 Each run that decided something has a record beside this table.
 runs/signoff.csv holds the main figures of the last recorded sign-off run of
-each level, as ``signoff run --record`` writes them (run 29 for both levels,
-the same figures as run 26's slice and run 27's top). Timing is at the slow
+each level, as ``signoff run --record`` writes them (run 33 for both levels,
+release 1.1). Timing is at the slow
 corner with 5% derate and 3% setup uncertainty, and hold at the fast corner.
 Placed runs have ideal clocks and estimated parasitics, and no setup repair
 before the clock tree. Overflow is the global placer's final overflow. Run 7
@@ -71,6 +71,11 @@ first pass.
    31, "make signoff, whole sign-off, SIGNOFF PASS", trk_slice, 0.013, 0, 0.051, 0, clean, "c713ebf; antenna check none over 200 (rerun by hand)"
    31, "make signoff, whole sign-off, SIGNOFF FAIL", trk_top, 0.062, 0, 0.064, 0, clean, "electrical: u_snap_0 B_DOUT[12] 64.67 fF against 64; antenna check none over 200"
    32, "make signoff, whole sign-off, SIGNOFF PASS", trk_slice, 0.013, 0, 0.051, 0, clean, "8a424a4; run 31's databases; stopped in the simulations"
+   33, "make signoff, whole sign-off, SIGNOFF PASS", trk_slice, 0.013, 0, 0.051, 0, clean, "b100e7c; run 31's slice; antenna check none over 200"
+   33, "release run, SIGNOFF PASS", trk_slice, 0.013, 0, 0.051, 0, clean, "30 checks"
+   33, "release run, SIGNOFF FAIL", trk_top, 0.062, 0, 0.064, 0, clean, "30 passed; record alone, run before the whole run recorded"
+   33, "make signoff, whole sign-off, SIGNOFF PASS", trk_top, 0.062, 0, 0.064, 0, clean, "b100e7c; own checks all pass; make signoff exit 0"
+   33, "release run, SIGNOFF PASS", trk_top, 0.062, 0, 0.064, 0, clean, "release 1.1: 31 checks, after the whole run recorded"
 
 The records beside this table are titled by their runs: "Run 1: first
 synthesis of both levels", "Run 2: first placement of both levels", "Runs 3

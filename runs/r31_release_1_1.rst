@@ -97,4 +97,74 @@ with run 31's figures; its antenna check inside ``make signoff`` passed.
 The top's GDS existed at 07:40 (final database MD5 13fe8e47). The SRAM
 input report read run 31's figures on both levels: none over 190, worst
 184.1 at the slice and 179.1 at the top. Both release runs and ``make
-handoff`` (exit 0) were started beside the netlist simulations.
+handoff`` (exit 0) were started beside the netlist simulations, in
+output folders of their own.
+
+============================== ============ ======================================
+step                           ended        result
+============================== ============ ======================================
+slice to its views             06:50        MD5 2462f436, as runs 31 and 32
+slice whole signoff run        07:51        SIGNOFF PASS, 29 checks
+slice antenna check            (in make)    ANTENNA PASS, 949 s, 3.2 GB, 3 threads
+top to its GDS                 07:40        MD5 13fe8e47
+top antenna check              (in make)    ANTENNA PASS, 2,554 s, 5.2 GB, 6 threads
+slice release run              08:01        SIGNOFF PASS, 30 checks
+top release run, first         08:14        SIGNOFF FAIL, 30 passed, failed record
+scan shift simulation          (in make)    pass, 2,683 s
+reset simulation               (in make)    pass, 39 s
+============================== ============ ======================================
+
+The top's first release run failed the record check alone: it compares
+each figure with runs/signoff.csv, which still held release 1.0's top
+(11,758 excepted endpoints against 11,762 now), since the top's whole run
+with ``--record`` comes after the simulations in ``make signoff``. Every
+other check passed, among them electrical (28 items), DRC (1,458 s),
+LVS, slack, clocks and IR. Its figures: setup +0.062 ns in func and
+mbist and +2.477 ns in shift at slow, hold +0.064 ns at fast, port skew
+0.376 ns on clk_core and 0.241 ns on clk_fab, clock slew 137.26 ps at
+typical, IR drop 0.51% on VDD and 0.58% on VSS, 250.62 mW, 18,917 placed
+cells, mutants 27 of 30 and 18 of 20 in control. A whole run of the top
+with ``--record`` in an output folder of its own, then a second release
+run, were started at 08:16.
+
+============================== ============ ======================================
+step                           ended        result
+============================== ============ ======================================
+MBIST simulation               (in make)    pass, 359 s, each stuck-bit run names
+                                            its SRAMs
+top whole run, --record        08:41        SIGNOFF PASS, 30 checks (own folder)
+top whole run in make          08:54        SIGNOFF PASS, 30 checks
+own checks after it            09:04        flat timing, clock report, current
+                                            density and floorplan pass
+``make signoff``               09:04        exit status 0
+top release run, second        09:12        SIGNOFF PASS, 31 checks; DRC 1,408 s
+============================== ============ ======================================
+
+The two whole runs of the top read::
+
+   SIGNOFF PASS trk_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+with the figures of the first release run above, and the slice's::
+
+   SIGNOFF PASS trk_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.013 ns, hold +0.051 ns, IR drop 0.084%, 54.98 mW, 60,762
+placed cells. Flat timing of both levels linked passed in every mode at
+both corners: setup +0.017 ns at slow, hold +0.050 ns at fast, the
+rst_core_n bound met by +2.458 ns in shift and mbist, and +0.221 ns on the
+worst path across a slice boundary (u_slice_3's cfg_ack into
+u_cfg_bridge.resp_rdata[25]); release 1.0 had +0.023, +0.055, +2.335 and
++0.390 ns. The current-density check found nothing over its bound and
+nothing unchecked at either level, and the floorplan check passed on both
+routed databases. runs/signoff.csv holds run 33's figures of both levels,
+as its whole runs recorded them.
+
+Setup at the top is 0.111 ns lower than release 1.0's in mbist (+0.062
+against +0.173 ns) and 0.320 ns lower in func. The worst path is the
+top's own, from u_cfg_bridge's request synchronizer to
+u_snapshot.channel_count through a buf_1 with a fanout of 8, whose wires
+were routed anew; it meets. The port skew of clk_core rose from 0.286 to
+0.376 ns at chain 8's last register (u_snapshot.u_to_core.q[2]), within
+the last route stage's margin of 0.4 ns, and the clock slew from 115.97
+to 137.26 ps at u_nco_merge.nco_data[43], under that stage's split bound;
+both are under their limits of 0.5 ns and 150 ps.

@@ -45,64 +45,70 @@ the SRAM is counted (252.1 on the state SRAM of each slice, 250.9 on a
 snapshot SRAM), which signoff's antenna check, OpenROAD's and the kit's
 deck pass.
 
-Release 1.1 is in progress; it is not signed off. The flow's antenna
-repair now reads run-time copies of the SRAMs' LEFs whose input gate
-areas count each input's own metal, and `make signoff` runs an own
-antenna check with the stricter deck on both levels' GDS, which fails on
-release 1.0's slice (run 31: 252.1 and 201.7). In runs 31 and 32 (`make
-signoff` from an empty build at c713ebf and 8a424a4) no SRAM input of
-either level exceeds 190 with its own metal, the check passes on the
-slice's GDS and on the merged top GDS, and the slice's whole run gives
-SIGNOFF PASS (29 checks). The top's whole run failed on one SRAM output's
-load, 64.67 fF against 64 fF (u_snap_0's B_DOUT[12]); the top's last route
-stage now buffers such outputs (commit b100e7c), and run 33, `make
-signoff` at that commit, is the candidate for release 1.1. The run record
-is "Runs 31 to 33: SRAM inputs within the antenna ratio, and release 1.1"
-in runs/. What else stays open is in the integration notes, section Open
-items: known weaknesses of the flow and the slice's weak output drivers,
-none of which fails a check.
+Release 1.1 is signed off at commit b100e7c, tagged v1.1. The flow's
+antenna repair now reads run-time copies of the SRAMs' LEFs whose input
+gate areas count each input's own metal (Floorplan, section Antenna
+protection of the SRAM inputs), and `make signoff` runs an own antenna
+check with the stricter deck on both levels' GDS, which fails on release
+1.0's slice (run 31: 252.1 and 201.7). Run 33, one `make signoff` from a
+clean checkout of b100e7c with an empty build folder, gave SIGNOFF PASS
+at `trk_slice` (29 checks) and at `trk_top` (30 checks), and every own
+check passed: the antenna check with no gate over 200 on the slice's GDS
+or the merged top GDS and no SRAM input over 190 with its own metal, the
+scan shift, reset and MBIST simulations of the final netlists, flat
+timing, the clock report, the current-density and the floorplan checks.
+`signoff run --release` gave SIGNOFF PASS at the slice (30 checks) and,
+once a whole run had recorded the top's figures, at the top (31 checks);
+the top's first release run, made before that, failed the record check
+alone. Run 31, the same command at c713ebf, failed the top on one SRAM
+output's load (64.67 fF against 64 fF), which b100e7c buffers; run 32 at
+8a424a4 built the same databases and was stopped before its top's run. The run record is "Runs 31 to 33: SRAM inputs within the
+antenna ratio, and release 1.1" in runs/. What stays open is in the
+integration notes, section Open items: known weaknesses of the flow and
+the slice's weak output drivers, none of which fails a check.
 
 ## Targets and results
 
-All figures are from run 29 (`make signoff` from an empty build, commit
-7c560bb) and its release runs, timing at the slow corner with 5% derate and
-3% setup uncertainty, hold at the fast corner. Figures in brackets are
-earlier runs'. The run records are in
+All figures of release 1.0 are from run 29 (`make signoff` from an empty
+build, commit 7c560bb) and its release runs, and those of release 1.1
+from run 33 (`make signoff` from an empty build, commit b100e7c) and its
+release runs, unless a row names another run. Timing is at the slow
+corner with 5% derate and 3% setup uncertainty, hold at the fast corner.
+Figures in brackets are earlier runs'. The run records are in
 [runs/](runs/README.rst).
 
-| target | limit | measured | run, commit |
+| target | limit | release 1.0 (run 29, 7c560bb) | release 1.1 (run 33, b100e7c) |
 |---|---|---|---|
-| aid latency, L1 prompt to L5 aid words | at most 19 cycles | 17 | signoff bench, run 29, 7c560bb |
-| pilot dump at saturation | 16 / NumBinRot cycles | 15.989 cycles | signoff bench, run 29, 7c560bb |
-| bin rotators per slice (NumBinRot) | 1 to 2 | 1 | run 1, 9509da1 |
-| setup, trk_slice | not negative | +0.018 ns | run 29, 7c560bb |
-| hold, trk_slice | not negative | +0.056 ns | run 29, 7c560bb |
-| DRC (with the extra rules), LVS, antenna, routing, trk_slice | clean | clean | run 29, 7c560bb |
-| static IR drop, trk_slice | 0.8% | 0.084% (1.007 mV) | run 29, 7c560bb |
-| setup, trk_top with the slice views | not negative | +0.173 ns in mbist, +0.382 ns in func, +2.778 ns in shift (+0.019 ns in run 25) | run 29, 7c560bb |
-| hold, trk_top | not negative | +0.060 ns | run 29, 7c560bb |
-| snapshot SRAM port B in mbist (review R7) | not negative | met (-0.775 ns in run 13, -0.233 ns in run 18) | run 29, 7c560bb |
-| clock port skew, trk_top | 0.5 ns | 0.286 ns on clk_core, 0.242 ns on clk_fab | run 29, 7c560bb |
-| clock slew at the clock pins, trk_top | 150 ps at typical | 115.97 ps (156.08 ps in run 26, 144.8 ps in run 25) | run 29, 7c560bb |
-| slew, capacitance, fanout, trk_top | Liberty's limits | no pin over | run 29, 7c560bb |
-| flat timing, both levels linked | not negative; rst_core_n within 8.333 ns in shift and mbist | met in every mode at both corners: setup +0.023 ns, hold +0.055 ns; rst_core_n +2.335 ns (run 25: setup -0.033 ns at u_slice_1's cfg_ack; run 13: rst_core_n -2.904 ns) | own flat timing on run 29 |
-| DRC (main rules), trk_top | clean | clean | run 29, 7c560bb |
-| LVS, routing, antenna, trk_top | clean | clean | run 29, 7c560bb |
-| antenna with the SRAMs' own metal, stricter deck (not a signoff check) | ratio 200 | 252.1 at each slice's state SRAM A_ADDR[7], 250.9 at u_snap_0 A_ADDR[8], six more gates from 201.7 to 219.6, all inside SRAMs; open | run 30, release 1.0 databases |
-| antenna with the SRAMs' own metal, own check (stricter deck), release 1.1 candidate | ratio 200 | no gate over 200 on the slice's GDS or the merged top GDS; worst SRAM input 184.1 (slice), 179.1 (top) | runs 31 and 32, c713ebf and 8a424a4 |
-| static IR drop, trk_top | 0.8% a net | VDD 0.52% (6.20 mV), VSS 0.58% (6.92 mV); run 21: VDD 0.940% | run 29, 7c560bb |
-| IR drop, both levels | 1.6% at the workload | VDD 0.60%, VSS 0.66% | run 29 |
-| current density | 70% of the LEF limit at 1.25x | slice: worst 0.343 of it; top: worst 0.722 (a VDD cell supply pin; 0.861 in run 25), TopVia2 0.481, TopMetal2 0.096, slice straps with their through-current 0.170; none over, none unchecked | own check on run 29 |
-| power, trk_top workload | | 250.6 mW, each slice at 54.98 mW | run 29, 7c560bb |
-| cells, trk_slice | about 50,000 logic cells, corrected (ceiling 100,000) | 50,194 logic cells at synthesis, 60,757 placed | run 29, 7c560bb |
-| cells, trk_top own | about 11,000 (ceiling 22,000) | 12,530 logic cells at synthesis (13,698 with buffers), 18,875 placed | run 29, 7c560bb |
-| top outline | 1.25:1 | 4265.76 x 3413.34 um (1.2497) | run 29, 7c560bb |
-| slice outline | 1719.68 x 1286.30 um at freeze | 1719.68 x 1286.30 um, core 1699.68 x 1266.30 um, 52.0% starting utilization | run 29, 7c560bb |
-| testbench | every run passes, under 15 s together | all runs pass at both levels; their time together was not measured in these runs (17.5 s in run 15) | run 29 |
-| gate-level testbench | passes from random starts | both levels, both netlists, all runs | run 29 |
-| coverage | 90% of lines and branches | slice 99.5% lines, 99.4% branches; top 98.4% lines, 97.7% branches | run 29 |
-| mutants | 85% of 30, 70% of 20 in control | slice 27 of 30 (90%), control 19 of 20; top 27 of 30 (90%), control 18 of 20 | run 29 |
-| scan, reset, MBIST on the final netlists | pass | scan through all ten chains pass (4,476 s), reset pass (88 s), MBIST of all 14 SRAMs with the stuck-bit runs pass (748 s) | own checks on run 29's netlists |
+| aid latency, L1 prompt to L5 aid words | at most 19 cycles | 17 | 17 |
+| pilot dump at saturation | 16 / NumBinRot cycles | 15.989 cycles | 15.989 cycles |
+| bin rotators per slice (NumBinRot) | 1 to 2 | 1 (run 1, 9509da1) | 1 |
+| setup, trk_slice | not negative | +0.018 ns | +0.013 ns (0.005 ns less: the slice routed anew with 4 more diodes on SRAM inputs) |
+| hold, trk_slice | not negative | +0.056 ns | +0.051 ns |
+| DRC (with the extra rules), LVS, antenna, routing, trk_slice | clean | clean | clean |
+| static IR drop, trk_slice | 0.8% | 0.084% (1.007 mV) | 0.084% (1.005 mV) |
+| setup, trk_top with the slice views | not negative | +0.173 ns in mbist, +0.382 ns in func, +2.778 ns in shift (+0.019 ns in run 25) | +0.062 ns in func and mbist, +2.477 ns in shift (0.111 ns less than in mbist: the top's own path from u_cfg_bridge's request synchronizer to u_snapshot.channel_count through a buf_1 of fanout 8, routed anew) |
+| hold, trk_top | not negative | +0.060 ns | +0.064 ns |
+| snapshot SRAM port B in mbist (review R7) | not negative | met (-0.775 ns in run 13, -0.233 ns in run 18) | met |
+| clock port skew, trk_top | 0.5 ns | 0.286 ns on clk_core, 0.242 ns on clk_fab | 0.376 ns on clk_core (0.090 ns more: chain 8's last register u_snapshot.u_to_core.q[2], which the port stage leaves within its 0.4 ns margin), 0.241 ns on clk_fab |
+| clock slew at the clock pins, trk_top | 150 ps at typical | 115.97 ps (156.08 ps in run 26, 144.8 ps in run 25) | 137.26 ps (21 ps more, at u_nco_merge.nco_data[43], under the last route stage's split bound) |
+| slew, capacitance, fanout, trk_top | Liberty's limits | no pin over | no pin over (run 31: u_snap_0 B_DOUT[12] at 64.67 fF against 64 fF) |
+| flat timing, both levels linked | not negative; rst_core_n within 8.333 ns in shift and mbist | met in every mode at both corners: setup +0.023 ns, hold +0.055 ns; rst_core_n +2.335 ns (run 25: setup -0.033 ns at u_slice_1's cfg_ack; run 13: rst_core_n -2.904 ns) | met in every mode at both corners: setup +0.017 ns, hold +0.050 ns; rst_core_n +2.458 ns; +0.221 ns across a slice boundary (0.169 ns less than release 1.0's, the same u_slice_3 cfg_ack path into the cfg bridge with the top's wires routed anew) |
+| DRC (main rules), trk_top | clean | clean | clean |
+| LVS, routing, antenna, trk_top | clean | clean | clean |
+| antenna with the SRAMs' own metal, stricter deck (own check since run 31) | no gate over 200 | 252.1 at each slice's state SRAM A_ADDR[7], 250.9 at u_snap_0 A_ADDR[8], six more gates from 201.7 to 219.6, all inside SRAMs (run 30; run 31 on the rebuilt slice: 252.1 and 201.7) | no gate over 200 on the slice's GDS or the merged top GDS (own check, run 33 inside make signoff for the slice; runs 31 and 33 for the top); worst SRAM input with its own metal 184.1 (slice), 179.1 (top) |
+| static IR drop, trk_top | 0.8% a net | VDD 0.52% (6.20 mV), VSS 0.58% (6.92 mV); run 21: VDD 0.940% | VDD 0.51% (6.17 mV), VSS 0.58% (6.91 mV) |
+| IR drop, both levels | 1.6% at the workload | VDD 0.60%, VSS 0.66% | VDD 0.60%, VSS 0.66% (the sum of the two levels' drops) |
+| current density | 70% of the LEF limit at 1.25x | slice: worst 0.343 of it; top: worst 0.722 (a VDD cell supply pin; 0.861 in run 25), TopVia2 0.481, TopMetal2 0.096, slice straps with their through-current 0.170; none over, none unchecked | slice and top: none over, none unchecked |
+| power, trk_top workload | | 250.6 mW, each slice at 54.98 mW | 250.6 mW, each slice at 54.98 mW |
+| cells, trk_slice | about 50,000 logic cells, corrected (ceiling 100,000) | 50,194 logic cells at synthesis, 60,757 placed | 50,194 logic cells at synthesis, 60,762 placed (5 more, 4 of them diodes) |
+| cells, trk_top own | about 11,000 (ceiling 22,000) | 12,530 logic cells at synthesis (13,698 with buffers), 18,875 placed | 12,530 logic cells at synthesis (13,698 with buffers), 18,917 placed (42 more) |
+| top outline | 1.25:1 | 4265.76 x 3413.34 um (1.2497) | unchanged |
+| slice outline | 1719.68 x 1286.30 um at freeze | 1719.68 x 1286.30 um, core 1699.68 x 1266.30 um, 52.0% starting utilization | unchanged |
+| testbench | every run passes, under 15 s together | all runs pass at both levels; their time together was not measured in these runs (17.5 s in run 15) | all runs pass at both levels |
+| gate-level testbench | passes from random starts | both levels, both netlists, all runs | both levels, both netlists, all runs |
+| coverage | 90% of lines and branches | slice 99.5% lines, 99.4% branches; top 98.4% lines, 97.7% branches | slice 99.5% lines, 99.4% branches; top 98.4% lines, 97.7% branches |
+| mutants | 85% of 30, 70% of 20 in control | slice 27 of 30 (90%), control 19 of 20; top 27 of 30 (90%), control 18 of 20 | slice 28 of 30 (93%), control 19 of 20; top 27 of 30 (90%), control 18 of 20 |
+| scan, reset, MBIST on the final netlists | pass | scan through all ten chains pass (4,476 s), reset pass (88 s), MBIST of all 14 SRAMs with the stuck-bit runs pass (748 s) | scan pass (2,683 s), reset pass (39 s), MBIST with the stuck-bit runs pass (359 s) |
 
 ## Release 1.0
 
@@ -121,6 +127,21 @@ home (test, bench at both levels, mutants, the slice flow through global
 placement with its checks, and signoff --early at both levels, side by
 side).
 
+
+## Release 1.1
+
+Release 1.1 is signed off, with the figures of commit b100e7c, which is
+tagged v1.1. It is a physical change of release 1.0 (the antenna repair
+at the SRAM inputs, and a buffer at an SRAM output of the top); the RTL,
+constraints, outlines and pins are release 1.0's. From a clean checkout
+of that commit with an empty build folder, `make signoff` (run 33) gave
+SIGNOFF PASS at both levels and every own check passed, and `signoff run
+--release` gave SIGNOFF PASS at trk_slice (30 checks) and at trk_top (31
+checks), each in an output folder of its own. The hand-off views were
+built from run 33's final databases by `make handoff`; the integration
+notes, section Changes from release 1.0 to release 1.1, say what changed
+for the chip's integrator. Release 1.0 stays buildable from its commit:
+run 31 rebuilt its slice from 700d9b4 with the checksum of run 30.
 
 ## RTL freeze
 
@@ -175,7 +196,10 @@ make pictures    # runs/trk_top_route.png and runs/trk_top_ir.png from the last 
 make slice-report top-report   # placed timing by group
 ```
 
-`make signoff` took 3 h 12 min to both levels' GDS on 15 cores in run
+In run 33 (release 1.1) `make signoff` took 3 h 19 min from an empty
+build, 05:45 to 09:04, with the antenna checks (slice 949 s and 3.2 GB,
+top 2,554 s and 5.2 GB) inside it; the figures that follow are run 29's
+on an earlier, slower machine. `make signoff` took 3 h 12 min to both levels' GDS on 15 cores in run
 29 (`NUM_CORES=12`, the signoff runs at `-j 6`; the slice 99 minutes, the
 top 93), the slice's whole signoff run 97 minutes beside the top's flow,
 the netlist simulations 89 minutes, the top's whole run 55 minutes alone,
