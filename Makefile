@@ -49,7 +49,7 @@ SLICE_SYNTH = $(SLICE_RTL) sdc/trk_slice.sdc flow/trk_slice/config.mk flow/lib/c
 SLICE_FLOORPLAN = $(FLOW_LIB) flow/trk_slice/outline.tcl flow/trk_slice/floorplan.tcl \
   flow/trk_slice/pdn.tcl
 SLICE_GP = flow/trk_slice/pins.tcl flow/trk_slice/scan.tcl
-SLICE_CTS = flow/trk_slice/pre_cts.tcl flow/lib/pre_cts.tcl flow/lib/reset_tree.tcl flow/lib/post_cts.tcl flow/lib/sram_clock.tcl \
+SLICE_CTS = flow/lib/cts.mk flow/trk_slice/pre_cts.tcl flow/lib/pre_cts.tcl flow/lib/reset_tree.tcl flow/lib/post_cts.tcl flow/lib/sram_clock.tcl \
   flow/lib/report_clock.tcl flow/lib/balance_gates.tcl flow/lib/rebuffer_chains.tcl
 SLICE_GRT = flow/lib/port_diodes.tcl
 SLICE_ROUTE = flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/rebuffer_chains.tcl flow/lib/pin_buffer.tcl
@@ -58,7 +58,7 @@ TOP_FLOORPLAN = $(FLOW_LIB) flow/trk_top/outline.tcl flow/trk_top/floorplan.tcl 
   flow/trk_top/pdn.tcl flow/trk_top/grid.tcl flow/trk_top/fastroute.tcl flow/trk_top/plan.tcl
 TOP_GP = flow/trk_top/pins.tcl flow/trk_top/scan.tcl
 TOP_PLACE = flow/trk_top/release_guide.tcl flow/trk_top/slice_outputs.tcl
-TOP_CTS = flow/trk_top/post_cts.tcl flow/trk_top/pre_cts.tcl flow/trk_top/port_registers.tcl flow/lib/reset_tree.tcl flow/trk_top/port_b_clock.tcl flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/sram_clock.tcl flow/lib/report_clock.tcl \
+TOP_CTS = flow/lib/cts.mk flow/trk_top/post_cts.tcl flow/trk_top/pre_cts.tcl flow/trk_top/port_registers.tcl flow/lib/reset_tree.tcl flow/trk_top/port_b_clock.tcl flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/sram_clock.tcl flow/lib/report_clock.tcl \
   flow/lib/balance_gates.tcl flow/lib/rebuffer_chains.tcl
 TOP_GRT = flow/trk_top/slice_diodes.tcl flow/lib/port_diodes.tcl
 TOP_ROUTE = flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/rebuffer_chains.tcl flow/lib/pin_buffer.tcl
@@ -281,10 +281,7 @@ ci-early-top: private CI_COMMAND = $(call CI_PLACED,2) $(EARLY_TOP)/1_synth.odb 
 # Repair at global route reads setup about 0.6 ns too pessimistic and takes
 # hours at this size, so repair waits for extracted parasitics after the
 # detailed route.
-# The tree builder's dummy loads count against the kit's fanout limit of 8
-# (16 loads on a gated net of u_disc in run 12), so none are inserted.
-CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
-  -sink_clustering_size 8 -dont_use_dummy_load
+include flow/lib/cts.mk
 ROUTE_HOOKS = PRE_CTS_TCL=$(CURDIR)/flow/trk_slice/pre_cts.tcl SKIP_INCREMENTAL_REPAIR=1 \
   CTS_ARGS="$(CTS_ARGS)" \
   PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/lib/port_diodes.tcl \
@@ -458,6 +455,14 @@ antenna-report:
 	mkdir -p $(OWN)
 	python3 scripts/sram_antenna_report.py $(SLICE)/6_final.odb $(OWN)/sram_antenna_slice.txt --scaled
 	python3 scripts/sram_antenna_report.py $(TOP)/6_final.odb $(OWN)/sram_antenna_top.txt --scaled
+
+# workload power by module, clock tree and clock gate, from signoff's
+# power tables and both levels' final netlists
+.PHONY: power-breakdown
+power-breakdown:
+	python3 scripts/power_breakdown.py $(OWN)/power \
+	  --slice-run build/signoff/trk_slice --top-run build/signoff/trk_top \
+	  --slice-netlist $(SLICE)/6_final.v --top-netlist $(TOP)/6_final.v
 
 # the pictures under runs/: the routed top with its slices and snapshot
 # SRAMs outlined and TopMetal2 left out, and the top's IR drop map from

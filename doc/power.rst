@@ -591,3 +591,286 @@ stays near the taps' voltage.
 
 .. image:: ../runs/trk_top_ir.png
    :width: 360
+
+Power at the workload
+=====================
+
+Half of a slice's power is its clock tree, and most of the rest is the
+registers that the tree clocks. The figures below are those of run 33, release 1.1, commit b100e7c. They are signoff's power check at typ
+1.20 V 25 C on the workload run, with the final parasitics and the toggle
+rates of the workload simulation. ``make power-breakdown``
+(scripts/power_breakdown.py) divides signoff's per-instance power table by
+module, and writes the tables below and their TSV forms to build/own/power.
+
+Level figures
+-------------
+
+============= ========= =======
+figure (mW)   trk_slice trk_top
+============= ========= =======
+internal         44.204  23.443
+switching        10.763   7.243
+leakage           0.016   0.006
+clock            27.364  17.432
+sequential       22.289  12.035
+combinational     2.792   1.170
+macro             2.537 219.986
+total            54.983 250.623
+============= ========= =======
+
+At trk_top the internal, switching, leakage, clock, sequential and
+combinational figures cover the top's own cells only. Its macro figure holds
+the four slices, each at the 54.98 mW of the slice's own run, and the two
+snapshot SRAMs (0.055 mW), so the top's own logic draws 30.69 mW. The
+slice's clock figure is its clock tree (27.204 mW) and its 87 clock gates
+(0.160 mW). The top has no clock gates, and its clock figure is its clock
+tree alone.
+
+Assignment to modules
+---------------------
+
+Every instance of the power table is placed in exactly one group, or split
+between several, as follows:
+
+* A register, clock gate, SRAM or other cell that keeps a hierarchical name
+  goes to the RTL instance of its prefix. A register that synthesis left
+  with a flat name goes by the name of the net that it drives (4 registers
+  of u_mbist_ctrl at the top).
+* The two bin rotators (u_cohacc.g_lane[0].u_binrot and
+  u_cohacc.g_lane[1].u_binrot) are counted apart from the rest of
+  u_cohacc.
+* A flat-named combinational cell is followed forward through
+  combinational cells to the registers, clock gates and SRAM pins that its
+  output reaches, and goes to their units. When it reaches more than one
+  unit, its power is split equally between them, and it counts as a
+  fraction of a cell in each. This is 1,892 cells and 0.151 mW in a slice,
+  and 502 cells and 0.022 mW at the top.
+* An output port, and at the top a slice input pin, counts as the unit of
+  the register that drives it, found backward through combinational
+  cells. The top's cells between its units and the slices are therefore
+  top power, and a slice row holds only the slice's own figure.
+* The clock tree is every buffer, inverter and clock mux between a clock
+  port or a clock gate output and a clock pin. It is found by tracing the
+  netlist forward, so it includes the tree builder's buffers, the SRAM
+  clock taps, the delay buffers of gated groups and repair buffers on
+  clock nets.
+* The reset tree and the slice output repeaters are found by the names
+  that the flow gives them. Hold buffers are counted with the unit that
+  they feed, and the hold column gives their share of its total.
+* Fill and antenna cells are kept as a group of their own, which draws
+  less than 5 nW at either level.
+
+The script stops with an error if a cell cannot be assigned, or if the
+groups differ from the report's total power by more than 0.1%. In run 33
+they add up to 54.983 mW and 250.623 mW, as in the reports.
+
+Slice by module
+---------------
+
+Power is in mW, and the share is of the slice's 54.98 mW. The hold column
+is the power of the hold buffers within the row's total. An SRAM row holds
+the macro, the tie cells of its wrapper and the logic whose output reaches
+that SRAM's input pins alone. Its clock tap is in the clock tree.
+
+====================== =========================== ====== ======== ========= ======= ====== ===== =====
+module                 instance                     cells internal switching leakage  total     %  hold
+====================== =========================== ====== ======== ========= ======= ====== ===== =====
+clock tree                                           2079   18.677     8.524   0.003 27.204  49.5
+trk_cohacc             u_cohacc                      3138    4.221     0.451   0.001  4.673   8.5 0.005
+trk_loop               u_loop                        7924    4.173     0.083   0.002  4.258   7.7 0.000
+trk_wipe               u_wipe                        5688    3.488     0.102   0.001  3.592   6.5 0.000
+trk_binrot             u_cohacc.g_lane[*].u_binrot   9689    2.361     1.142   0.001  3.504   6.4 0.001
+trk_disc               u_disc                       11439    2.554     0.151   0.002  2.708   4.9 0.001
+trk_slice_out          u_out                         2876    2.232     0.038   0.001  2.271   4.1 0.000
+trk_slice_cfg          u_cfg                         3990    2.146     0.034   0.001  2.181   4.0 0.000
+trk_sram_512x64        u_bank_odd                     249    1.216     0.030   0.000  1.246   2.3 0.014
+trk_sram_512x64        u_bank_even                    248    1.214     0.025   0.000  1.240   2.3 0.015
+trk_slice_bist         u_bist                        1023    0.927     0.014   0.000  0.941   1.7 0.000
+trk_slice_in           u_in                          1687    0.767     0.075   0.001  0.843   1.5 0.001
+trk_sram_256x32        u_state                       1402    0.129     0.055   0.000  0.185   0.3 0.000
+trk_aid                u_aid                         7923    0.060     0.038   0.001  0.099   0.2 0.000
+trk_slice              own logic                       20    0.027     0.000   0.000  0.027   0.0
+trk_reset_sync         u_reset_sync                     7    0.010     0.000   0.000  0.010   0.0 0.000
+reset tree                                           1174    0.000     0.000   0.000  0.001   0.0
+fill and antenna cells                             203785    0.000     0.000   0.000  0.000   0.0
+total                                              264342   44.204    10.763   0.016 54.983 100.0 0.037
+====================== =========================== ====== ======== ========= ======= ====== ===== =====
+
+Top by module
+-------------
+
+The share is of the top's 250.62 mW. A slice row carries the internal,
+switching and leakage figures of the slice's own run. The totals of those
+columns therefore exceed the top's level figures by four slices.
+
+====================== =============== ====== ======== ========= ======= ======= ===== =====
+module                 instance         cells internal switching leakage   total     %  hold
+====================== =============== ====== ======== ========= ======= ======= ===== =====
+trk_slice              u_slice_0            1   44.204    10.763   0.016  54.983  21.9
+trk_slice              u_slice_1            1   44.204    10.763   0.016  54.983  21.9
+trk_slice              u_slice_2            1   44.204    10.763   0.016  54.983  21.9
+trk_slice              u_slice_3            1   44.204    10.763   0.016  54.983  21.9
+clock tree                                724   11.260     6.171   0.001  17.432   7.0
+trk_dump_dist          u_dump_dist       5400    4.453     0.721   0.001   5.175   2.1 0.000
+trk_nco_merge          u_nco_merge       3930    2.977     0.177   0.001   3.155   1.3 0.007
+trk_mbist_ctrl         u_mbist_ctrl      1643    1.840     0.003   0.000   1.843   0.7 0.000
+trk_cfg_bridge         u_cfg_bridge      2145    1.622     0.021   0.001   1.644   0.7 0.000
+trk_snapshot           u_snapshot        1147    0.940     0.036   0.000   0.976   0.4 0.000
+trk_ahb_regs           u_ahb_regs         943    0.195     0.041   0.000   0.237   0.1
+slice output repeaters                    459    0.025     0.060   0.000   0.086   0.0 0.002
+trk_tap                u_tap              328    0.056     0.000   0.000   0.056   0.0
+trk_sram_2p_512x32     u_snap_1           256    0.033     0.007   0.000   0.040   0.0 0.002
+trk_sram_2p_512x32     u_snap_0           267    0.026     0.006   0.000   0.032   0.0 0.001
+trk_reset_sync         u_rst_core_sync      7    0.011     0.000   0.000   0.011   0.0
+trk_reset_sync         u_rst_fab_sync       8    0.005     0.000   0.000   0.005   0.0
+reset tree                                588    0.000     0.000   0.000   0.000   0.0
+trk_top                own logic           12    0.000     0.000   0.000   0.000   0.0
+fill and antenna cells                 750158    0.000     0.000   0.000   0.000   0.0
+total                                  768019  200.260    50.293   0.070 250.623 100.0 0.012
+====================== =============== ====== ======== ========= ======= ======= ===== =====
+
+Clock tree by unit
+------------------
+
+A leaf buffer drives register, clock gate, SRAM or slice clock pins
+directly, and its power is split between units in proportion to those
+pins. An upper buffer's power is split in proportion to the clock pins
+below it, up to the next clock gate. The leaf cells column counts the leaf
+buffers that drive at least one pin of the unit.
+
+=============== =========================== ========== ===== ===== ===== ====
+module          instance                    leaf cells  leaf upper total    %
+=============== =========================== ========== ===== ===== ===== ====
+trk_loop        u_loop                             316 3.595 1.823 5.418 19.9
+trk_cohacc      u_cohacc                           331 3.072 1.403 4.475 16.5
+trk_wipe        u_wipe                             151 3.008 1.298 4.306 15.8
+trk_disc        u_disc                             264 2.442 1.175 3.616 13.3
+trk_slice_cfg   u_cfg                              233 1.804 0.893 2.697  9.9
+trk_slice_out   u_out                               90 1.756 0.850 2.606  9.6
+trk_binrot      u_cohacc.g_lane[*].u_binrot         90 1.357 0.551 1.908  7.0
+trk_slice_bist  u_bist                              56 0.685 0.314 0.999  3.7
+trk_slice_in    u_in                               143 0.721 0.267 0.988  3.6
+trk_aid         u_aid                               87 0.074 0.016 0.090  0.3
+trk_reset_sync  u_reset_sync                         2 0.042 0.003 0.045  0.2
+trk_slice       own logic                            5 0.015 0.008 0.023  0.1
+trk_sram_512x64 u_bank_even                          1 0.010 0.000 0.011  0.0
+trk_sram_256x32 u_state                              1 0.010 0.000 0.011  0.0
+trk_sram_512x64 u_bank_odd                           1 0.010 0.000 0.011  0.0
+=============== =========================== ========== ===== ===== ===== ====
+
+At the top one leaf buffer (clkbuf_leaf_91_clk_core_regs, 0.017 mW) drives
+nothing. It is counted in the clock tree and appears as the row none.
+
+================== =============== ========== ===== ===== ===== ====
+module             instance        leaf cells  leaf upper total    %
+================== =============== ========== ===== ===== ===== ====
+trk_dump_dist      u_dump_dist            141 3.046 2.340 5.386 30.9
+trk_nco_merge      u_nco_merge            115 2.819 2.151 4.970 28.5
+trk_cfg_bridge     u_cfg_bridge           104 1.153 1.267 2.420 13.9
+trk_mbist_ctrl     u_mbist_ctrl            55 1.287 0.998 2.285 13.1
+trk_snapshot       u_snapshot              41 0.722 0.572 1.294  7.4
+trk_ahb_regs       u_ahb_regs              23 0.154 0.138 0.292  1.7
+trk_slice          u_slice_1                1 0.059 0.078 0.136  0.8
+trk_slice          u_slice_3                1 0.061 0.073 0.134  0.8
+trk_slice          u_slice_0                1 0.060 0.063 0.123  0.7
+trk_slice          u_slice_2                1 0.061 0.057 0.118  0.7
+trk_sram_2p_512x32 u_snap_0                 2 0.021 0.057 0.077  0.4
+trk_sram_2p_512x32 u_snap_1                 2 0.021 0.057 0.077  0.4
+trk_tap            u_tap                    9 0.038 0.036 0.074  0.4
+trk_reset_sync     u_rst_core_sync          1 0.009 0.011 0.020  0.1
+trk_reset_sync     u_rst_fab_sync           2 0.004 0.004 0.008  0.0
+none                                        0             0.017  0.1
+================== =============== ========== ===== ===== ===== ====
+
+Clock gates
+-----------
+
+The open share of a clock gate is the toggle rate of its GCLK output
+divided by that of its CLK input, which is the fraction of clock cycles
+in which it passes the clock. The gates below are grouped by their RTL
+instance, with the generate index left out. The registers column counts
+the registers below each gate, and the per-gate figures are in
+clock_gates.tsv.
+
+================================ ===== ========= ====== ===== =====
+gate                             gates registers mean % min % max %
+================================ ===== ========= ====== ===== =====
+u_aid.u_first_gate                   1       289   1.15  1.15  1.15
+u_aid.u_second_gate                  1       148   1.15  1.15  1.15
+u_cfg.g_control[].u_gate            16       496   0.03  0.03  0.03
+u_cohacc.g_bin_pair[].u_gate         4       512   0.04  0.04  0.04
+u_disc.g_pending[].u_gate           16       400   0.07  0.07  0.07
+u_disc.g_stage[].u_gate              5       264   1.15  1.15  1.15
+u_in.g_pilot_entry[].u_gate          8       432   0.58  0.58  0.58
+u_in.g_tap_entry[].u_gate            4       216   0.87  0.87  0.87
+u_loop.g_average[].u_noise_gate     16       256   0.08  0.04  0.09
+u_loop.g_average[].u_prompt_gate    16       256   0.10  0.10  0.10
+================================ ===== ========= ====== ===== =====
+
+The top has no clock gates.
+
+Registers by clock
+------------------
+
+A register is free-running when its clock pin traces back to a clock port
+without passing a clock gate.
+
+============== =========================== ============ ===== =========
+module         instance                    free-running gated unclocked
+============== =========================== ============ ===== =========
+trk_reset_sync u_reset_sync                           2     0         0
+trk_slice_in   u_in                                 130   648         0
+trk_wipe       u_wipe                               798     0         0
+trk_binrot     u_cohacc.g_lane[*].u_binrot          358     0         0
+trk_cohacc     u_cohacc                             817   512         0
+trk_disc       u_disc                               518   664         0
+trk_loop       u_loop                               895   512         0
+trk_aid        u_aid                                  0   437         0
+trk_slice_out  u_out                                490     0         0
+trk_slice_cfg  u_cfg                                439   496         0
+trk_slice_bist u_bist                               180     0         0
+trk_slice      own logic                              5     0         0
+total                                              4632  3269         0
+============== =========================== ============ ===== =========
+
+Every register of the top is free-running:
+
+============== =============== ============ ===== =========
+module         instance        free-running gated unclocked
+============== =============== ============ ===== =========
+trk_reset_sync u_rst_core_sync            2     0         0
+trk_reset_sync u_rst_fab_sync             2     0         0
+trk_dump_dist  u_dump_dist              959     0         0
+trk_nco_merge  u_nco_merge              637     0         0
+trk_ahb_regs   u_ahb_regs                72     0         0
+trk_cfg_bridge u_cfg_bridge             370     0         0
+trk_snapshot   u_snapshot               196     0         0
+trk_mbist_ctrl u_mbist_ctrl             354     0         0
+trk_tap        u_tap                     52     0         0
+total                                  2644     0         0
+============== =============== ============ ===== =========
+
+Where the power goes
+--------------------
+
+In a slice the clock tree draws 27.20 mW (49.5%), and the 7,901 registers
+draw 22.29 mW (signoff's sequential figure), of which 21.96 mW is
+internal power. Combinational logic draws 2.79 mW and the three
+SRAMs 2.54 mW. Nearly every clock tree cell is a sg13g2_buf_16 (2,071 of
+2,079), and a leaf buffer drives 5.4 clock pins on average. The units with
+the most free-running registers cost most: u_loop, u_cohacc and u_wipe
+draw 3.6 to 4.7 mW each, and each takes 16% to 20% of the tree.
+The gated groups are open in 0.03% to 1.15% of cycles, and their trees cost
+little. The aiding scaler's 437 registers are all gated and its tree
+draws 0.09 mW, against 4.31 mW for the 798 free-running registers of the
+wipe-off.
+
+At the top the four slices draw 219.93 mW (87.8%). Of the top's own
+30.69 mW the clock tree draws 17.43 mW, and dump distribution and NCO
+merge, the two units with the most registers, draw 5.18 and 3.16 mW.
+
+The activity comes from a simulation without cell delays, so glitch power
+is left out. The slices at the top are counted at their own run's figure
+and not with the top's activity. The equal split of a shared cell and the
+division of the clock tree by pin count are not weighted by load. These
+were not checked against another method.

@@ -3,6 +3,11 @@ design = "design.json"
 # the decks and proofs of four 62,000-cell slices and 14 SRAMs in one GDS outlast the default time-outs
 patience = 6
 
+# workload power of release 1.2, against release 1.1's 250.6 mW
+[[goal]]
+figure = "power_mw"
+max = 225
+
 [files]
 synth = "build/flow/trk_top/results/ihp-sg13g2/trk_top/base/1_2_yosys.v"
 odb = "build/flow/trk_top/results/ihp-sg13g2/trk_top/base/6_final.odb"
