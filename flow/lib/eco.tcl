@@ -199,6 +199,11 @@ global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 
 # rerouted long nets break antenna rules again
+# The kit's deck read 200.3 on a gate that OpenROAD's check passed (run 34),
+# so one repair keeps a margin of 5% under the ratio.
+if {[repair_antennas -ratio_margin 5]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+}
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
