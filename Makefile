@@ -464,6 +464,15 @@ power-breakdown:
 	  --slice-run build/signoff/trk_slice --top-run build/signoff/trk_top \
 	  --slice-netlist $(SLICE)/6_final.v --top-netlist $(TOP)/6_final.v
 
+# power of both levels in idle, scan shift and MBIST at the typical corner,
+# from each mode's own simulation of the final netlists, against signoff's
+# workload figure; it reads signoff's parasitics, so it runs after make
+# signoff
+.PHONY: mode-power
+mode-power:
+	mkdir -p $(OWN)
+	python3 scripts/mode_power.py $(OWN)/mode_power --build build --jobs $(NUM_CORES)
+
 # the pictures under runs/: the routed top with its slices and snapshot
 # SRAMs outlined and TopMetal2 left out, and the top's IR drop map from
 # signoff's voltage files

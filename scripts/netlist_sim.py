@@ -524,14 +524,14 @@ def report_chains(level, chains, summary):
 
 # simulators
 
-def run(command, log, timeout):
+def run(command, log, timeout, cwd=ROOT):
     started = time.time()
     with open(log, "w") as handle:
         handle.write(" ".join(str(part) for part in command) + "\n")
         handle.flush()
         try:
             result = subprocess.run([str(part) for part in command], stdout=handle, stderr=subprocess.STDOUT,
-                                    cwd=ROOT, timeout=timeout)
+                                    cwd=cwd, timeout=timeout)
         except subprocess.TimeoutExpired:
             raise CheckError(f"{command[0]} timed out after {timeout} s, see {log}")
         except FileNotFoundError:
