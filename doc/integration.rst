@@ -316,6 +316,76 @@ that channel's carrier aid and code aid at nco_data, at most 19 cycles pass
 without contention, and the L5 loops are designed for that delay. The
 testbench of run 13 measured 17.
 
+Power by mode
+-------------
+
+Signoff measures the block's power at the workload alone. The chip's supply
+budget also needs the idle, scan shift and MBIST modes, which ``make
+mode-power`` measures from each mode's own simulation of the final netlists
+at the typical corner (1.20 V, 25 C), with leakage and with signoff's
+typical extraction. A slice is a macro without power in the top's timing
+view, so the top's figure is that of its own cells plus four times the
+slice's figure in the same mode. The four slices see the same activity in
+these modes. In idle they differ only in the channel words of their set-up,
+in MBIST they run the same engine, and in scan shift every chain shifts
+random data.
+
+The figures are from run 34 (commit 3a9e6d7), the first run with the
+clock tree of release 1.2, whose slice and top differ from a release
+candidate's only in the slice's clock tree spacing (Power grid, section
+Power recovery of release 1.2). Run 33's, release 1.1's, are given beside
+them.
+
+========== ============================== ============================= ========= ========= ======= ========= =========
+mode       clocks                         activity                      slice mW  top mW    ratio   slice mW  top mW
+                                                                        run 34    run 34            run 33    run 33
+========== ============================== ============================= ========= ========= ======= ========= =========
+workload   clk_core 120 MHz, clk_fab      signoff's workload run        39.32     179.8     1.00    54.98     250.6
+           60 MHz, tap_tck 25 MHz
+idle       clk_core 120 MHz, clk_fab      4,000 core cycles after the   35.70     165.1     0.92    51.34     235.9
+           60 MHz, tap_tck 25 MHz         workload's set-up
+scan shift clk_core, clk_fab and tap_tck  1,000 shift cycles of random  32.68     143.2     0.80    38.48     168.2
+           at 25 MHz from the tester      patterns in every chain
+MBIST      clk_core 120 MHz, clk_fab      4,000 core cycles with all 14 55.83     254.2     1.41    71.46     324.9
+           60 MHz, tap_tck 25 MHz         SRAMs under test
+========== ============================== ============================= ========= ========= ======= ========= =========
+
+The ratio is the top's figure against the workload's in run 34. The top's
+own cells draw 22.3 mW in idle, 12.4 mW in scan shift and 30.9 mW in
+MBIST, against 22.5 mW at the workload.
+
+Idle starts after both resets and the workload's set-up over AHB. Its
+activity is recorded over 4,000 core cycles from 400 cycles after the last
+set-up write, with dump_valid low, no NCO word and no AHB transfer.
+tap_tck runs at 25 MHz as in the workload, with the TAP in
+Test-Logic-Reset, and periodic snapshots are off. Idle draws nearly as much
+as the workload because the clock trees and the registers without a clock
+gate stay active. All 87 clock gates of a slice are closed in idle, but
+4,632 of its 7,901 registers are clocked every cycle.
+
+Scan shift is run as the scan shift check runs it, with test_mode and
+scan_en high and one 25 MHz tester clock on clk_core, clk_fab and tap_tck.
+The activity is recorded once the longest chain (3,951 flops) holds random
+data, and scan_out is compared with the shifted pattern over the whole
+window. The top's own activity comes from a run in which each slice is
+replaced by a model with the same two chain lengths and a random value on
+every output each cycle, which is what the slice's boundary flops show
+while they shift.
+
+MBIST is entered as described in section TAP and MBIST and started through
+the TAP. The activity is recorded over 4,000 core cycles from about 550
+cycles after the start, while the slice engines test their SRAMs and the
+top's engine tests port A of both snapshot buffers. This is the run's
+busiest part. After 10,257 cycles the slice engines are done and only the
+snapshot buffers are tested, so the run's average is lower. The SRAMs make
+the difference against the workload. Each 512x64 bank draws 8.47 mW and
+the state SRAM 3.15 mW, 20.1 mW a slice against 2.5 mW at the workload.
+
+The activity comes from simulations without cell delays, so glitch power
+is left out, as in signoff's workload figure. Scan capture cycles, the
+slow and fast corners and the second part of the MBIST run were not
+measured.
+
 Hand-off views
 --------------
 
@@ -411,6 +481,16 @@ are in the test plan, section Netlist and layout checks.
 - The clock slew split of the top's last route stage adds a buffer's
   delay to the registers that it moves, after the flow's last hold
   repair; signoff's hold is +0.064 ns at the fast corner in run 33 (+0.060 ns in run 29).
+- MBIST draws 1.41 times the workload's power with release 1.2's clock
+  tree (254.2 mW against 179.8 mW at the top in run 34, section Power by
+  mode), above the 1.25 times at which the grid's IR drop and current
+  density limits are stated. Its current is about that of release 1.1's
+  workload (250.6 mW), at which both levels' grids passed signoff's IR
+  drop (0.51% and 0.58% at the top) and the current-density check, but no
+  IR run was made with MBIST's activity, whose current gathers at the
+  SRAMs.
+- Release 1.2 is not signed off. Run 34's slice failed fanout and setup
+  and its GDS failed the antenna check (runs 34 and 35 in runs/).
 - ``make handoff`` built the views of the table above from run 33's
   databases (exit 0), beside its netlist simulations; release 1.0's views
   came from run 29's.

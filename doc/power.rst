@@ -874,3 +874,83 @@ is left out. The slices at the top are counted at their own run's figure
 and not with the top's activity. The equal split of a shared cell and the
 division of the clock tree by pin count are not weighted by load. These
 were not checked against another method.
+
+Power recovery of release 1.2
+-----------------------------
+
+Release 1.2's target is at most 225 mW at trk_top on the workload, 10% below
+release 1.1's 250.6 mW (Specification, section Power). The candidates below
+were taken from the breakdown above. Each estimate is OpenROAD's
+report_power on a database after the clock tree stage, with placement
+parasitics and the activity of run 33's workload simulation. On run 33's
+own clock tree stage this estimate reads 55.16 mW for the slice and
+30.79 mW for the top's own cells, against signoff's 54.98 and 30.69 mW.
+
+=========================== ======================= =================================== =====
+candidate                   line of the breakdown   estimate                            taken
+=========================== ======================= =================================== =====
+clock tree of sg13g2_buf_4  clock tree, 27.20 mW a  slice 40.34 mW (-14.82)             yes
+leaves under sg13g2_buf_8,  slice and 17.43 mW at
+buffers 100 um apart        the top
+the same, buffers 200 um    clock tree              slice 39.44 mW (-15.72), top's own  run 34
+apart                                               cells 22.50 mW (-8.29)
+clock tree of sg13g2_buf_4  clock tree              slice 38.04 mW, clock slew 186 ps   no
+alone
+clock tree of sg13g2_buf_2  clock tree              slice 36.48 mW, clock slew 178 ps   no
+leaves under sg13g2_buf_4
+clock tree of sg13g2_buf_8  clock tree              slice 43.67 mW                      no
+alone
+clock gates on the free-    sequential, 22.29 mW a  at most 2.8 uW a register, 13 mW a  no
+running registers           slice                   slice if all 4,632 were gated
+SRAM enables                macro, 2.54 mW a slice  none, since A_MEN is asserted       no
+                                                    exactly in the cycles that read or
+                                                    write
+hold buffers                hold column             under 0.04 mW a level               no
+slice output repeaters      0.086 mW at the top     under 0.1 mW                        no
+=========================== ======================= =================================== =====
+
+The tree builder, given no buffer list, took sg13g2_buf_16 for every level
+of the tree. Its leaves drive at most 8 clock pins within a cluster of
+50 um, for which sg13g2_buf_4 suffices, and a buffer's internal power and
+input capacitance grow with its size. The trees of sg13g2_buf_4 or
+sg13g2_buf_2 alone draw less still, but their clock slew at the registers
+is over signoff's bound of 150 ps at the typical corner. The estimate reads
+155 ps on run 33's own tree at this stage, where signoff read 137 ps on
+the routed top, and 131 ps on the mixed tree in the slice. With buffers
+200 um apart the builder left out the upper levels of three small gated
+trees of u_disc, whose first buffer then drove 16 leaf buffers against
+the fanout limit of 8 (run 34). At 100 um it builds those levels, for
+0.9 mW more a slice.
+
+Clock gates on the free-running registers were left out, because the
+clock tree alone meets the target with the RTL unchanged. Their estimate is
+the internal power of a clocked register that holds its value. How many of
+the 4,632 registers hold their value in most cycles was not measured.
+
+Measured with the new clock tree
+--------------------------------
+
+Run 34 (commit 3a9e6d7, ``make signoff`` from an empty build) built both
+levels with the mixed tree at 200 um. Its figures are signoff's power
+check at the workload, as above. The slice did not pass signoff in run 34
+(Runs 34 and 35 in runs/), so these are not release figures.
+
+============= ============= ============= ============= =============
+figure (mW)   slice, run 33 slice, run 34 top, run 33   top, run 34
+============= ============= ============= ============= =============
+internal      44.204        30.918        23.443        16.641
+switching     10.763        8.386         7.243         5.901
+leakage       0.016         0.014         0.006         0.005
+clock         27.364        11.878        17.432        9.403
+sequential    22.289        22.113        12.035        11.924
+combinational 2.792         2.790         1.170         1.166
+macro         2.537         2.537         219.986       157.325
+total         54.983        39.317        250.623       179.817
+============= ============= ============= ============= =============
+
+The slice's clock tree fell from 27.20 to 11.72 mW (1,873 cells,
+sg13g2_buf_4 at the leaves and sg13g2_buf_8 above), and the top's from 17.43 to 9.40 mW. Every
+module's own figure moved by less than 0.05 mW. In the slice the clock
+tree is now 29.8% of the power and the registers' clock pins 56%, so the
+clock gates of the free-running registers are the next place to look. At
+the top the four slices draw 157.27 mW and the top's own cells 22.49 mW.

@@ -538,3 +538,23 @@ sine table, the arctangent ten 26-bit add-subtract stages, the loop filters
 three 48-bit shifted sums, and the aiding scaler two 48-bit constant
 multiplies. None of this can be cut without cutting function, so the slice
 stays above its estimate.
+
+Power
+-----
+
+Power is measured at the workload of the testbench, in functional mode at
+the typical corner (1.20 V, 25 C), with the final layout's parasitics.
+
+=========== =================== ======================================
+release     trk_top at the      status
+            workload
+=========== =================== ======================================
+1.1         250.6 mW            measured (run 33)
+1.2         at most 225 mW      target
+=========== =================== ======================================
+
+The target of release 1.2 is a recovery of at least 10% of release 1.1's
+figure, with the function, interfaces, outlines and every other target
+unchanged. The grid's IR drop and current-density limits are set at 1.25
+times the workload's power. The breakdown by module and the measured
+figures are in Power grid, section Power at the workload.

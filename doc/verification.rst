@@ -455,8 +455,9 @@ antenna, stricter   no gate over the kit's cumulative ratio  release 1.0's slice
 deck                of 200 on the slice's GDS or the merged  252.1 and 201.7, four gates); a
                     top GDS; run 33: pass, slice 949 s and   drawn gate under 60 um2 of Metal1,
                     3.2 GB, top 2,554 s and 5.2 GB; run 31:  a diode joined only through Metal2,
-                    pass, slice 749 s, top 2,843 s           a missing GDS, a truncated or
-                                                             unparsed report (tests)
+                    pass, slice 749 s, top 2,843 s; run 34:  a missing GDS, a truncated or
+                    fail, one sg13g2_o21ai_1 input at 200.3  unparsed report (tests)
+                    in both GDS
 =================== ======================================== ====================================
 
 The antenna check (scripts/antenna_check.py, ``make own-antenna``) writes
@@ -474,6 +475,23 @@ relative folder. tests/test_antenna.py draws its cases with KLayout and
 runs the deck on each in seconds. Beside it, scripts/sram_antenna_report.py
 gives each SRAM input's ratio with the SRAM's own metal as OpenROAD reads
 the routed wires, which is a report and not a check.
+
+Two power reports read signoff's outputs after ``make signoff``. ``make
+power-breakdown`` (scripts/power_breakdown.py) divides signoff's power
+table of each level by module, clock tree and clock gate, and gives each
+clock gate's open share from the workload's activity (Power grid, section
+Power at the workload). It fails on a missing file or report section, an
+unparsed line, a cell that it cannot assign and groups that differ from
+signoff's total by more than 0.1%, and tests/test_power_breakdown.py shows
+a pass and both failures on small drawn inputs. ``make mode-power``
+(scripts/mode_power.py) simulates idle, scan shift and MBIST on the final
+netlists and computes each mode's power (Integration notes, section Power
+by mode). It fails on a missing tool or input, a failed or timed-out
+simulation, a scan mismatch, an empty or truncated activity file, fewer
+than 95% of pins with an activity and a report it cannot parse, and
+prints any mode over 1.25 times the workload. tests/test_mode_power.py
+covers its parsers and checks. Run 34's outputs passed both (mode power
+336 s at 3 threads).
 
 The floorplan check's routed mode stopped on its first routed database in
 run 19 (a module left unimported), which counted as a failure, and passes at

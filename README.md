@@ -21,7 +21,7 @@ the empty keep-out at the south east corner. `make pictures` draws it.
 
 ## Status
 
-Release 1.0 is signed off at commit 7c560bb, tagged v1.0. One `make
+Release 1.0 is signed off at commit 7c560bb. One `make
 signoff` from a clean checkout of that commit with an empty build folder
 (run 29) built both levels from RTL to GDS, and its whole `signoff run` at
 each level ended in SIGNOFF PASS: the hardened slice `trk_slice` with 29
@@ -45,7 +45,7 @@ the SRAM is counted (252.1 on the state SRAM of each slice, 250.9 on a
 snapshot SRAM), which signoff's antenna check, OpenROAD's and the kit's
 deck pass.
 
-Release 1.1 is signed off at commit b100e7c, tagged v1.1. The flow's
+Release 1.1 is signed off at commit b100e7c. The flow's
 antenna repair now reads run-time copies of the SRAMs' LEFs whose input
 gate areas count each input's own metal (Floorplan, section Antenna
 protection of the SRAM inputs), and `make signoff` runs an own antenna
@@ -66,6 +66,22 @@ output's load (64.67 fF against 64 fF), which b100e7c buffers; run 32 at
 antenna ratio, and release 1.1" in runs/. What stays open is in the
 integration notes, section Open items: known weaknesses of the flow and
 the slice's weak output drivers, none of which fails a check.
+
+Release 1.2 is a power recovery of release 1.1 and is not yet signed
+off. Its target is at most 225 mW at `trk_top` on the workload, against
+release 1.1's 250.6 mW, with every other target held (Specification,
+section Power). Half of each slice's power was its clock tree, built of
+`sg13g2_buf_16` at every level (Power grid, section Power at the
+workload), and the flow now builds both levels' trees of `sg13g2_buf_4`
+leaves under `sg13g2_buf_8`. Run 34, one `make signoff` from an empty
+build at 3a9e6d7, drew 179.8 mW at the top (39.32 mW a slice), and the
+top passed every check but the level check, which failed on the slice's
+verdict. The slice failed on fanout (three gated trees of u_disc whose
+first buffer drove 16) and setup (-0.061 ns on its longest path), and the
+own antenna check read 200.3 on one gate. 455852c builds those trees at
+run 33's buffer spacing and repairs antennas with a margin.
+The run record is "Runs 34 and 35: the clock tree of release 1.2" in
+runs/.
 
 ## Targets and results
 
@@ -99,7 +115,7 @@ Figures in brackets are earlier runs'. The run records are in
 | static IR drop, trk_top | 0.8% a net | VDD 0.52% (6.20 mV), VSS 0.58% (6.92 mV); run 21: VDD 0.940% | VDD 0.51% (6.17 mV), VSS 0.58% (6.91 mV) |
 | IR drop, both levels | 1.6% at the workload | VDD 0.60%, VSS 0.66% | VDD 0.60%, VSS 0.66% (the sum of the two levels' drops) |
 | current density | 70% of the LEF limit at 1.25x | slice: worst 0.343 of it; top: worst 0.722 (a VDD cell supply pin; 0.861 in run 25), TopVia2 0.481, TopMetal2 0.096, slice straps with their through-current 0.170; none over, none unchecked | slice and top: none over, none unchecked |
-| power, trk_top workload | | 250.6 mW, each slice at 54.98 mW | 250.6 mW, each slice at 54.98 mW |
+| power, trk_top workload | at most 225 mW from release 1.2 (none before) | 250.6 mW, each slice at 54.98 mW | 250.6 mW, each slice at 54.98 mW (run 34, not signed off: 179.8 mW, each slice at 39.32 mW) |
 | cells, trk_slice | about 50,000 logic cells, corrected (ceiling 100,000) | 50,194 logic cells at synthesis, 60,757 placed | 50,194 logic cells at synthesis, 60,762 placed (5 more, 4 of them diodes) |
 | cells, trk_top own | about 11,000 (ceiling 22,000) | 12,530 logic cells at synthesis (13,698 with buffers), 18,875 placed | 12,530 logic cells at synthesis (13,698 with buffers), 18,917 placed (42 more) |
 | top outline | 1.25:1 | 4265.76 x 3413.34 um (1.2497) | unchanged |
@@ -112,8 +128,7 @@ Figures in brackets are earlier runs'. The run records are in
 
 ## Release 1.0
 
-Release 1.0 is signed off, with the figures of commit 7c560bb, which is
-tagged v1.0. From a clean checkout of that commit with an empty build
+Release 1.0 is signed off, with the figures of commit 7c560bb. From a clean checkout of that commit with an empty build
 folder, `make signoff` (run 29) gave SIGNOFF PASS at both levels and every
 own script passed, and `signoff run --release` then gave SIGNOFF PASS at
 trk_slice (30 checks; a release leaves out the extra DRC rules above
@@ -130,8 +145,7 @@ side).
 
 ## Release 1.1
 
-Release 1.1 is signed off, with the figures of commit b100e7c, which is
-tagged v1.1. It is a physical change of release 1.0 (the antenna repair
+Release 1.1 is signed off, with the figures of commit b100e7c. It is a physical change of release 1.0 (the antenna repair
 at the SRAM inputs, and a buffer at an SRAM output of the top); the RTL,
 constraints, outlines and pins are release 1.0's. From a clean checkout
 of that commit with an empty build folder, `make signoff` (run 33) gave
@@ -168,7 +182,7 @@ The top die is 4265.76 x 3413.34 um since the revised grid (run 17).
 | tests/ | model tests and the generated test cases |
 | sdc/ | constraints of both levels for the modes func, shift and mbist |
 | flow/ | flow settings, floorplan, grid and scan scripts per level |
-| scripts/ | case generator, sine table generator, flow and floorplan checks, cell count, netlist simulations, flat timing, clock report, current density, grid network, hand-off views, layout picture, IR map |
+| scripts/ | case generator, sine table generator, flow and floorplan checks, cell count, netlist simulations, flat timing, clock report, current density, antenna check, power breakdown, power by mode, grid network, hand-off views, layout picture, IR map |
 | signoff/ | sign-off configurations and the locked limits |
 | runs/ | run table, run records and layout pictures |
 
@@ -192,28 +206,33 @@ make signoff     # both levels to GDS, signoff at each level, then the own check
 make own-antenna # the stricter antenna deck on the slice's and the merged top's GDS
 make antenna-report   # each SRAM input's antenna ratio with the SRAM's own metal
 make handoff     # the hand-off views from the final databases (integration notes)
+make power-breakdown mode-power   # workload power by module, and power by mode
 make pictures    # runs/trk_top_route.png and runs/trk_top_ir.png from the last run
 make slice-report top-report   # placed timing by group
 ```
 
 In run 33 (release 1.1) `make signoff` took 3 h 19 min from an empty
-build, 05:45 to 09:04, with the antenna checks (slice 949 s and 3.2 GB,
-top 2,554 s and 5.2 GB) inside it; the figures that follow are run 29's
-on an earlier, slower machine. `make signoff` took 3 h 12 min to both levels' GDS on 15 cores in run
-29 (`NUM_CORES=12`, the signoff runs at `-j 6`; the slice 99 minutes, the
-top 93), the slice's whole signoff run 97 minutes beside the top's flow,
-the netlist simulations 89 minutes, the top's whole run 55 minutes alone,
-and the own checks after it 18 minutes: 5 h 53 min in all. Its own checks are the scan
+build, 05:45 to 09:04, on a machine with 15 cores and 47 GB
+(`NUM_CORES=12`, the signoff runs at `-j 6`). The antenna checks ran
+inside it, 949 s and 3.2 GB for the slice at 3 threads and 2,554 s and
+5.2 GB for the merged top at 6 threads. Its own checks are the scan
 shift, reset and MBIST simulations of the final netlists
 (scripts/netlist_sim.py), flat timing of both levels linked
 (scripts/flat_timing.py), the clock report (scripts/clock_report.py), the
 current-density check on signoff's current files
 (scripts/current_density.py), the floorplan check on the routed databases
-(scripts/check_floorplan.py) and, since run 31, the antenna check with the
-stricter deck on both levels' GDS (scripts/antenna_check.py), which runs
-beside the slice's signoff run and beside the netlist simulations. On
-this machine (15 cores, 47 GB) run 31 took 749 s and 3.1 GB for the slice
-at 3 threads, and 2,843 s and 5.6 GB for the merged top at 6 threads.
+(scripts/check_floorplan.py) and the antenna check with the stricter deck
+on both levels' GDS (scripts/antenna_check.py), which runs beside the
+slice's signoff run and beside the netlist simulations.
+
+`make power-breakdown` divides signoff's power table of both levels by
+module, clock tree and clock gate, and `make mode-power` gives both
+levels' power in idle, scan shift and MBIST. Both read signoff's outputs,
+so they run after `make signoff`.
+
+A checkout carries no tags. Each release is named by its commit, and
+`git tag -a v1.0 7c560bb` and `git tag -a v1.1 b100e7c` make the tags
+where they are wanted.
 
 The test command is `make ci`, which `.ci/run` calls. `build/` holds all
 results and is not committed.
