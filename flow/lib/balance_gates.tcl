@@ -15,6 +15,23 @@ namespace eval ::trk {
   variable gate_tolerance 0.06e-9
   variable gate_buffer sg13g2_buf_8
   variable gate_delay_max 8
+
+  # The path from u_in into the first stage of u_disc's divider is the
+  # slice's longest, and with the tree of sg13g2_buf_4 leaves it missed by
+  # 0.06 to 0.09 ns (runs 34 and 35), while the stages pass 0.13 ns and
+  # more to each other and 0.91 ns out of the last. The stages' gates are
+  # therefore clocked later than the free registers by this much.
+  variable gate_skew {u_disc.g_stage*.u_gate.u_cell 0.2e-9}
+}
+
+proc ::trk::gate_target {name} {
+  variable gate_skew
+  foreach {pattern skew} $gate_skew {
+    if {[string match $pattern $name]} {
+      return $skew
+    }
+  }
+  return 0.0
 }
 
 proc ::trk::is_gate {inst} {
@@ -149,7 +166,7 @@ proc ::trk::balance_gates {} {
       set moved 0
       set worst 0.0
       dict for {name mean} $gates {
-        set early [expr {$free - $mean}]
+        set early [expr {$free + [::trk::gate_target $name] - $mean}]
         set worst [expr {max($worst, $early)}]
         if {$early <= $gate_tolerance} {
           continue
@@ -178,9 +195,9 @@ proc ::trk::balance_gates {} {
       lassign [::trk::gate_arrivals $clock] free gates
       set spread {}
       dict for {name mean} $gates {
-        lappend spread [expr {($mean - $free) * 1e9}]
+        lappend spread [expr {($mean - $free - [::trk::gate_target $name]) * 1e9}]
       }
-      puts [format "trk: %s gates' registers from %.3f to %.3f ns against the free ones, %d buffers in all" \
+      puts [format "trk: %s gates' registers from %.3f to %.3f ns against their targets, %d buffers in all" \
         $clock_name [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] \
         [tcl::mathop::+ 0 {*}[dict values $added]]]
     }
