@@ -223,6 +223,20 @@ registers' mean gets clock buffers ahead of its clock pin, about 0.1 ns
 each, in up to three passes. The tree is also built without dummy loads,
 which had put 16 loads on one gated net against the kit's fanout limit of 8.
 
+The five gates of ``u_disc``'s divider stages are balanced to 0.2 ns after
+the free registers instead. The path from ``u_in`` into the first stage is
+the slice's longest, and it missed by 0.06 to 0.09 ns at the slow corner
+once the tree was built of ``sg13g2_buf_4`` leaves under ``sg13g2_buf_8``
+(runs 34 and 35), while the stages passed 0.13 ns and more to each other
+and 0.91 ns out of the last. Since all five stages move together, only the
+paths into the first stage and out of the last one see the skew.
+
+The tree's leaves are ``sg13g2_buf_4``, each driving at most 8 clock pins
+within 50 um, with ``sg13g2_buf_8`` above them and buffers at most 100 um
+apart. The tree builder's own choice, ``sg13g2_buf_16`` at every level,
+drew half of each slice's power (Power grid, section Power recovery of
+release 1.2).
+
 At the top, clock wires longer than 250 um are buffered after the tree,
 since the fabric clock's registers lie up to a millimetre apart and a leaf
 wire of 800 um broke the 150 ps clock slew limit at the typical corner in

@@ -490,7 +490,11 @@ are in the test plan, section Netlist and layout checks.
   IR run was made with MBIST's activity, whose current gathers at the
   SRAMs.
 - Release 1.2 is not signed off. Run 34's slice failed fanout and setup
-  and its GDS failed the antenna check (runs 34 and 35 in runs/).
+  and its GDS failed the antenna check. Run 36's slice, with the fixes,
+  passed every check but the record of release 1.1's figures, and the top
+  has not been signed off on it (runs 34 to 36 in runs/). The changes of
+  release 1.2 for the integrator (the slice's timing views, above all)
+  will be given once it is.
 - ``make handoff`` built the views of the table above from run 33's
   databases (exit 0), beside its netlist simulations; release 1.0's views
   came from run 29's.

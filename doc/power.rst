@@ -933,7 +933,7 @@ Measured with the new clock tree
 Run 34 (commit 3a9e6d7, ``make signoff`` from an empty build) built both
 levels with the mixed tree at 200 um. Its figures are signoff's power
 check at the workload, as above. The slice did not pass signoff in run 34
-(Runs 34 and 35 in runs/), so these are not release figures.
+(Runs 34 to 36 in runs/), so these are not release figures.
 
 ============= ============= ============= ============= =============
 figure (mW)   slice, run 33 slice, run 34 top, run 33   top, run 34
@@ -954,3 +954,9 @@ module's own figure moved by less than 0.05 mW. In the slice the clock
 tree is now 29.8% of the power and the registers' clock pins 56%, so the
 clock gates of the free-running registers are the next place to look. At
 the top the four slices draw 157.27 mW and the top's own cells 22.49 mW.
+
+Run 36 (commit b98251f) built the slice again with buffers 100 um apart
+and the divider stages clocked 0.2 ns later. Its signoff power is 40.34 mW
+(clock 12.89 mW, sequential 22.11 mW), 0.9 mW over run 34's, as the
+estimate at the clock tree stage gave. Four such slices and run 34's own
+top cells come to 183.8 mW.

@@ -78,6 +78,8 @@ first pass.
    33, "release run, SIGNOFF PASS", trk_top, 0.062, 0, 0.064, 0, clean, "release 1.1: 31 checks, after the whole run recorded"
    34, "make signoff, whole sign-off, SIGNOFF FAIL", trk_slice, -0.061, -0.109, 0.055, 0, clean, "3a9e6d7; 39.32 mW; fanout 16 at three clock buffers; antenna check 200.3"
    34, "make signoff, whole sign-off, SIGNOFF FAIL", trk_top, 0.110, 0, 0.056, 0, clean, "3a9e6d7; 179.8 mW; level check alone, on the slice's verdict"
+   35, "clock tree to final, signoff stopped", trk_slice, -0.093, -0.310, , 0, , "455852c; fanout and antenna check pass"
+   36, "clock tree to final, whole sign-off, SIGNOFF FAIL", trk_slice, 0.025, 0, 0.048, 0, clean, "b98251f; 40.34 mW; record alone, against release 1.1's figures; antenna check pass"
 
 The records beside this table are titled by their runs: "Run 1: first
 synthesis of both levels", "Run 2: first placement of both levels", "Runs 3
@@ -96,6 +98,6 @@ signoff with the slice output repeaters, and the clock slew split",
 "Runs 28 and 29: make signoff from an empty build, and the release runs"
 "Run 30: the release databases rebuilt, the slice's corner views, and
 a stricter antenna deck" and "Runs 31 to 33: SRAM inputs within the
-antenna ratio, and release 1.1" and "Runs 34 and 35: the clock tree of
+antenna ratio, and release 1.1" and "Runs 34 to 36: the clock tree of
 release 1.2".
 Overflow from run 7 on is global route's.

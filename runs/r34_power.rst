@@ -1,5 +1,5 @@
-Runs 34 and 35: the clock tree of release 1.2
-=============================================
+Runs 34 to 36: the clock tree of release 1.2
+============================================
 
 Release 1.1 drew 250.6 mW at trk_top on the workload (run 33), and release
 1.2 must draw at most 225 mW with every other target held. The breakdown
@@ -79,32 +79,78 @@ Run 35: the slice again from its clock tree
 -------------------------------------------
 
 Run 35 built the slice from run 34's placement with 455852c's clock tree
-and antenna margin (``make NUM_CORES=12 slice-final``), and ran its whole
-signoff run and antenna check. The top was then built again from run 34's
-placement with run 35's slice views, and signed off. This is not a run
-from an empty build.
+and antenna margin (``make NUM_CORES=12 slice-final``, 12:38 to 13:16),
+then began its whole signoff run and the antenna check. No clock buffer
+drove more than 8 pins (electrical passed), and the antenna check passed
+on its GDS. Setup missed again on the same path::
 
-Run 35 was under way when this record was written.
+   fail setup/func/slow_1p08V_125C: -0.092773 ns (at least 0), u_in.main_data[21]$_DFFE_PN0P_/Q to u_disc.g_stage[1].stage_reg[65]$_DFF_PN0_/D; 6 of 16278 endpoints miss, by 0.3098 ns in all
+
+The route stage's first ECO round ended at -0.105 ns and its second, which
+only resizes, read +0.017 ns on the first round's extraction, so the path
+is at the end of what repair can do with this clock skew. OpenROAD on run
+35's final slice and slow extraction read the same -0.09 ns into the first
+divider stage, and the stages' own paths with room to spare:
+
+=================================== ==============
+paths                               worst slack
+=================================== ==============
+into stage 1 (from u_in)            -0.09 ns
+stage 1 to stage 2                  +0.20 ns
+stage 2 to stage 3                  +0.44 ns
+stage 3 to stage 4                  +0.13 ns
+out of stage 4 (u_disc.arct_phase)  +0.91 ns
+=================================== ==============
+
+The five stages' clock gates are now balanced to 0.2 ns after the free
+registers (b98251f, Clocking, section Clock gating). Run 35's signoff run
+and the top built on its views were stopped once this was found.
+
+Run 36: the slice with the divider stages clocked later
+-------------------------------------------------------
+
+Run 36 built the slice again from its clock tree at b98251f (16 gate
+buffers in place of 6) and ran its whole signoff run and the antenna
+check.
+
+The slice flow ran 13:30 to 14:07 and its signoff run 14:07 to 14:51.
+Final database MD5 9bb68e9d. The run was made without ``--record``, so
+its record check compared it with release 1.1's figures in
+runs/signoff.csv and failed on them alone::
+
+   fail cell_area_um2: 1.0076e+06, recorded as 1.0582e+06 (within 2.12e+04)
+   fail power_mw: 40.343, recorded as 54.983 (within 1.1)
+   SIGNOFF FAIL trk_slice (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every other check passed, DRC with the extra rules (2,678 s) and LVS
+among them. Setup is +0.025 ns at the slow corner (u_in.tap_read_ptr into
+u_disc.tap_stage_magnitude), hold +0.048 ns at the fast corner, clock slew
+97.1 ps, port skew 0.214 ns, IR drop 0.059%, power 40.34 mW (clock
+12.89 mW). The antenna check passed on its GDS (no gate over 200). A run
+with ``--record`` followed, and the top was built again on run 36's views
+from run 34's placement.
+
 
 Before and after
 ----------------
 
-Power is signoff's at the workload, typ 1.20 V 25 C. Cells leave out fill,
-tap and antenna cells.
+Power is signoff's at the workload, typ 1.20 V 25 C. Placed cells are
+signoff's count.
 
-=========================== ============ ============ ============ ============
-figure                      slice run 33 slice run 34 top run 33   top run 34
-=========================== ============ ============ ============ ============
-power (mW)                  54.98        39.32        250.62       179.82
-clock (mW)                  27.36        11.88        17.43        9.40
-sequential (mW)             22.29        22.11        12.04        11.92
-combinational (mW)          2.79         2.79         1.17         1.17
-macro (mW)                  2.54         2.54         219.99       157.33
-setup (ns)                  +0.013       -0.061       +0.062       +0.110
-hold (ns)                   +0.051       +0.055       +0.064       +0.056
-cells                       60,557       60,281       17,861       17,722
-cell area (um2)             1,058,214    999,825      348,160      329,337
-=========================== ============ ============ ============ ============
+=========================== ============ ============ ============ ============ ============
+figure                      slice run 33 slice run 34 slice run 36 top run 33   top run 34
+=========================== ============ ============ ============ ============ ============
+power (mW)                  54.98        39.32        40.34        250.62       179.82
+clock (mW)                  27.36        11.88        12.89        17.43        9.40
+sequential (mW)             22.29        22.11        22.11        12.04        11.92
+combinational (mW)          2.79         2.79         2.80         1.17         1.17
+macro (mW)                  2.54         2.54         2.54         219.99       157.33
+setup (ns)                  +0.013       -0.061       +0.025       +0.062       +0.110
+hold (ns)                   +0.051       +0.055       +0.048       +0.064       +0.056
+placed cells                60,762       60,488       60,865       18,917       18,814
+cell area (um2)             1,058,214    999,825      1,007,607    348,160      329,337
+=========================== ============ ============ ============ ============ ============
 
-What was not run: the release runs, ``make handoff`` and the netlist
-simulations of run 35's databases.
+What was not run: a ``make signoff`` from an empty build with the fixes of
+runs 35 and 36, the top on run 36's slice, the release runs and ``make
+handoff``.

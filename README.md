@@ -79,8 +79,15 @@ top passed every check but the level check, which failed on the slice's
 verdict. The slice failed on fanout (three gated trees of u_disc whose
 first buffer drove 16) and setup (-0.061 ns on its longest path), and the
 own antenna check read 200.3 on one gate. 455852c builds those trees at
-run 33's buffer spacing and repairs antennas with a margin.
-The run record is "Runs 34 and 35: the clock tree of release 1.2" in
+run 33's buffer spacing and repairs antennas with a margin, and b98251f
+clocks the discriminator's divider stages 0.2 ns after the free registers
+(Clocking, section Clock gating). Run 36 built the slice again from its
+clock tree at b98251f: every check of its whole signoff run passed but
+the record check, which compared it with release 1.1's figures (power
+40.34 mW, setup +0.025 ns, hold +0.048 ns), and the antenna check
+passed. The top has not been built and signed off on that slice, and no
+`make signoff` from an empty build has been run with these fixes.
+The run record is "Runs 34 to 36: the clock tree of release 1.2" in
 runs/.
 
 ## Targets and results
