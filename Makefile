@@ -433,6 +433,11 @@ own-sims:
 	python3 scripts/netlist_sim.py mbist $(NETLISTS) $(OWN)/mbist --level both --jobs 3 || status=1; \
 	exit $$status
 
+# registers of the qualified crossings in signoff/trk_top.toml, whose
+# reset-domain crossings signoff's crossings check does not judge
+HELD_DATA = u_cfg_bridge.held_addr u_cfg_bridge.reg_wdata u_cfg_bridge.reg_we \
+  u_cfg_bridge.resp_rdata u_cfg_bridge.resp_error u_mbist_ctrl.fail
+
 own-post:
 	mkdir -p $(OWN); status=0; \
 	python3 scripts/flat_timing.py --top-run build/signoff/trk_top --slice-run build/signoff/trk_slice \
@@ -445,6 +450,7 @@ own-post:
 	TRK_ROUTED=1 TRK_START_CELLS=$(call START_CELLS,trk_slice) \
 	  $(CHECK) scripts/check_floorplan.py trk_slice $(SLICE)/6_final.odb || status=1; \
 	TRK_ROUTED=1 $(CHECK) scripts/check_floorplan.py trk_top $(TOP)/6_final.odb || status=1; \
+	python3 scripts/held_data_reset.py $(TOP)/6_final.v $(HELD_DATA) || status=1; \
 	exit $$status
 
 # each SRAM input's antenna ratio with the SRAM's own metal, as OpenROAD

@@ -86,7 +86,8 @@
       "+test=ahb",
       "+test=snapshot",
       "+test=resets",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=ordering"
     ]
   },
   "spec": "doc/specification.rst",

@@ -88,13 +88,11 @@ module trk_cfg_bridge
     .q     (ack_fab)
   );
 
-  // request fields stay stable while req is high
-  always_ff @(posedge clk_fab or negedge rst_fab_n) begin
-    if (!rst_fab_n) begin
-      held_we <= 1'b0;
-      held_addr <= '0;
-      held_wdata <= '0;
-    end else if (fab_start) begin
+  // request fields stay stable while req is high. They have no reset,
+  // because the core can still take them up to three core edges after a
+  // fabric reset has dropped req, and must then see the access as issued.
+  always_ff @(posedge clk_fab) begin
+    if (fab_start) begin
       held_we <= fab_we;
       held_addr <= fab_addr;
       held_wdata <= fab_wdata;
@@ -194,12 +192,24 @@ module trk_cfg_bridge
     end
   end
 
+  // the answer has no reset, because the fabric can take it up to two
+  // fabric edges after a core reset has dropped ack
+  always_ff @(posedge clk_core) begin
+    if (start) begin
+      resp_error <= mbist_active;
+      resp_rdata <= '0;
+      if (!mbist_active && !is_slice && (held_addr[1:0] != 2'd3) && !held_we) begin
+        resp_rdata <= reg_rdata;
+      end
+    end else if ((core_state == CoreBusy) && bridge_done[bridge_slice] && !bridge_we) begin
+      resp_rdata <= cfg_rdata[bridge_slice];
+    end
+  end
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       core_state <= CoreIdle;
       ack <= 1'b0;
-      resp_error <= 1'b0;
-      resp_rdata <= '0;
       bridge_we <= 1'b0;
       bridge_addr <= '0;
       bridge_wdata <= '0;
@@ -208,12 +218,9 @@ module trk_cfg_bridge
       case (core_state)
         CoreIdle: begin
           if (start) begin
-            resp_error <= 1'b0;
-            resp_rdata <= '0;
             bridge_we <= held_we;
             bridge_wdata <= held_wdata;
             if (mbist_active) begin
-              resp_error <= 1'b1;
               ack <= 1'b1;
               core_state <= CoreAck;
             end else if (is_slice) begin
@@ -225,16 +232,12 @@ module trk_cfg_bridge
               bridge_slice <= 2'd0;
               core_state <= CoreBusy;
             end else begin
-              resp_rdata <= held_we ? 32'd0 : reg_rdata;
               ack <= 1'b1;
               core_state <= CoreAck;
             end
           end
         end
         CoreBusy: begin
-          if (bridge_done[bridge_slice] && !bridge_we) begin
-            resp_rdata <= cfg_rdata[bridge_slice];
-          end
           if (bridge_want == '0) begin
             if (armed) begin
               core_state <= CoreIdle;

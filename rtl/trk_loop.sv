@@ -304,6 +304,9 @@ module trk_loop
   logic        status_req;
   logic [3:0]  status_channel;
   logic        status_grant;
+  logic        carrier_hold;
+  logic        update_hold;
+  logic        cfg_hold;
 
   assign port_free = !stop && !clear_busy && !carrier_port;
 
@@ -319,7 +322,7 @@ module trk_loop
   assign status_req = status_dirty != '0;
   assign update_grant = port_free && update_req;
   assign status_grant = port_free && status_req && !update_req;
-  assign cfg_mem_grant = port_free && cfg_mem_req && !status_req && !update_req;
+  assign cfg_mem_grant = port_free && cfg_mem_req && !status_req && !update_req && !cfg_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -369,6 +372,30 @@ module trk_loop
   assign update_we = (update_state == UpdateWriteLow) || (update_state == UpdateWriteHigh);
   assign update_addr = {update_channel, 2'b01, update_l5, (update_state == UpdateReadHigh) || (update_state == UpdateWriteHigh)};
   assign update_wdata = (update_state == UpdateWriteLow) ? update_value[31:0] : {10'd0, update_seq, update_value[47:32]};
+
+  // a cfg write of a word that an update has read waits for its write-back,
+  // since the update would otherwise overwrite it
+  always_comb begin
+    carrier_hold = 1'b0;
+    for (int k = 1; k <= 5; k++) begin
+      if (offset_valid[k] && (offset_channel[k] == cfg_mem_addr[7:4])) begin
+        carrier_hold = 1'b1;
+      end
+    end
+    if (l1_valid && (l1_channel == cfg_mem_addr[7:4])) begin
+      carrier_hold = 1'b1;
+    end
+    if (l2_valid && (l2_channel == cfg_mem_addr[7:4])) begin
+      carrier_hold = 1'b1;
+    end
+    if (cfg_mem_addr[3:1] != 3'd0) begin
+      carrier_hold = 1'b0;
+    end
+  end
+
+  assign update_hold = (update_state != UpdateIdle) && (update_state != UpdateReadLow) && (update_state != UpdateSend)
+                     && (cfg_mem_addr[7:1] == {update_channel, 2'b01, update_l5});
+  assign cfg_hold = cfg_mem_we && (carrier_hold || update_hold);
 
   // read data returns two cycles after the read
   always_ff @(posedge clk or negedge rst_n) begin

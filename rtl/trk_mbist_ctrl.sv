@@ -168,9 +168,16 @@ module trk_mbist_ctrl
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slice_seen <= '0;
-      fail <= '0;
     end else if (running) begin
       slice_seen <= slice_seen | slice_done;
+    end
+  end
+
+  // The fail bits have no reset, because the TAP can still capture them up
+  // to two tap_tck edges after a core reset has cleared done. Every bit is
+  // written during a run before done is set.
+  always_ff @(posedge clk) begin
+    if (running) begin
       for (int s = 0; s < NumSlices; s++) begin
         if (slice_done[s]) begin
           fail[3*s +: 3] <= slice_fail[s];

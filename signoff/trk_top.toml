@@ -55,8 +55,9 @@ reason = "HTRANS[0] only tells a sequential beat from a non-sequential one, and 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_fab_n"]
+to = ["u_rst_core_sync.stage*", "u_rst_fab_sync.stage*"]
 modes = ["func"]
-reason = "each domain's reset is asserted at once and released through its own two-flop reset synchronizer"
+reason = "release only: each domain's reset is released through its own two-flop reset synchronizer, whose stages alone take the pin"
 
 [[crossing]]
 scheme = "reset"
@@ -73,22 +74,22 @@ reason = "test_mode bypasses the core and fabric reset synchronizers, so the tes
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_bridge.req", "u_cfg_bridge.ack", "u_snapshot.handed", "u_snapshot.released", "u_snapshot.core_alive", "u_snapshot.waiting_core", "u_mbist_ctrl.running", "u_mbist_ctrl.done", "u_mbist_ctrl.slice_start[0]", "u_tap.mbist_start"]
-reason = "request, acknowledge, buffer ownership and MBIST start and status levels, each through a two-flop synchronizer (trk_sync)"
+reason = "request, acknowledge, buffer ownership and MBIST start and status levels, each through a two-flop synchronizer (trk_sync); u_mbist_ctrl.slice_start[0] is the MBIST active level, because synthesis merges the register active with the slice start bits, which are set and cleared with it"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_bridge.held_addr", "u_cfg_bridge.reg_wdata", "u_cfg_bridge.reg_we"]
-reason = "register access: address, write data and direction are held in the fabric domain until the synchronized request has been taken"
+reason = "register access: address, write data and direction are written only with the request low and have no reset, so they stay stable from before the synchronized request rises until the core has taken them, across a reset of either domain"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_bridge.resp_rdata", "u_cfg_bridge.resp_error"]
-reason = "access done: read data and error are held in the core domain until the synchronized acknowledge has been taken"
+reason = "access done: read data and error are written only before the acknowledge rises and have no reset, so they stay stable until the fabric has taken them, across a reset of either domain"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist_ctrl.fail"]
-reason = "MBIST fail bits are stable once MBIST status shows done through its synchronizer, and the TAP captures them only then"
+reason = "MBIST fail bits are written only while the run is in progress and have no reset, so they stay stable while the synchronized done is high, which is the only time that the TAP captures them"
 
 [[crossing]]
 scheme = "static"

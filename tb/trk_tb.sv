@@ -308,6 +308,8 @@ module trk_tb;
   int worst_latency = -1;
   int latency_samples = 0;
   bit strict_prompts = 1'b0;
+  bit compare_words = 1'b1;
+  logic [63:0] loose_words [$];
 
   function automatic int key_of(logic [63:0] word);
     return int'(word[63:54]);
@@ -349,7 +351,9 @@ module trk_tb;
     received_count++;
     last_word_cycle = core_cycle;
     emitted[word] = 1'b1;
-    if (expected_queue[key].size() == 0) begin
+    if (!compare_words) begin
+      loose_words.push_back(word);
+    end else if (expected_queue[key].size() == 0) begin
       report_mismatch(key, "no further word", word);
     end else begin
       index = expected_queue[key].pop_front();
@@ -2261,6 +2265,233 @@ module trk_tb;
     final_snapshot();
   endtask
 
+  // A software write of a loop state word meets the loop update of its channel. Each trial starts
+  // from the same pair, and the offset is the core cycle of the write's address phase less that
+  // of the record transfer that starts the update, both read from core_cycle.
+  localparam int OrderingChannel = 13;
+  localparam logic [31:0] OrderingGains = 32'h0002_1443;
+  localparam int OrderingReach = 40;
+  localparam int OrderingFarCycles = 300;
+  localparam int OrderingSettle = 16;
+  localparam int OrderingTimeout = 200;
+  localparam int OrderingTrials = 120;
+  localparam int NoWrite = 0;
+  localparam int FarWrite = 1;
+  localparam int TimedWrite = 2;
+
+  logic [15:0] watched_address = '0;
+  longint watched_cycle = 0;
+  longint transfer_cycle = 0;
+
+  always @(posedge clk_fab)
+    if (ahb_hsel && ahb_htrans[1] && ahb_hready && ahb_hwrite && ahb_haddr == watched_address)
+      watched_cycle <= core_cycle;
+
+  always @(posedge clk_core)
+    if (rst_core_n && dump_valid && dump_ready)
+      transfer_cycle <= core_cycle;
+
+  task automatic send_records(input int records);
+    for (int i = 0; i < records; i++) begin
+      #DriveDelay;
+      present_record(i);
+    end
+    #DriveDelay;
+    dump_valid = 1'b0;
+  endtask
+
+  // pairs are {high word, low word}
+  task automatic read_pair(input int channel, input int word, output logic [63:0] pair);
+    logic [31:0] low;
+    logic [31:0] high;
+    ahb_read(state_address(channel, word), low);
+    ahb_read(state_address(channel, word + 1), high);
+    pair = {high, low};
+  endtask
+
+  function automatic int words_sent(int first_word, logic [9:0] key, output logic [63:0] last);
+    int found;
+    found = 0;
+    last = '0;
+    for (int i = first_word; i < loose_words.size(); i++)
+      if (loose_words[i][63:54] == key) begin
+        last = loose_words[i];
+        found++;
+      end
+    return found;
+  endfunction
+
+  // a timed write is issued after write_lead fab cycles and the records after record_lead core
+  // cycles, both counted from one falling edge of clk_fab
+  task automatic ordering_trial(input int channel, input int word, input logic [63:0] start, input int records,
+                                input int write_kind, input int write_lead, input int record_lead,
+                                input logic [31:0] value, output logic [63:0] pair, output logic [63:0] sent,
+                                output int offset);
+    logic [31:0] unused;
+    logic [9:0] key;
+    bit error;
+    int first_word;
+    int found;
+    longint waited_from;
+
+    // same start for every trial
+    ahb_write(state_address(channel, word), start[31:0]);
+    ahb_write(state_address(channel, word + 1), start[63:32]);
+    first_word = loose_words.size();
+
+    if (write_kind == TimedWrite) begin
+      @(negedge clk_fab);
+      fork
+        begin
+          repeat (write_lead) @(negedge clk_fab);
+          ahb_transfer_now(1'b1, state_address(channel, word), value, unused, error);
+          if (error)
+            fail($sformatf("write of state word %0d of channel %0d ended with ERROR", word, channel));
+        end
+        begin
+          repeat (record_lead) @(posedge clk_core);
+          send_records(records);
+        end
+      join
+    end else begin
+      if (write_kind == FarWrite) begin
+        ahb_write(state_address(channel, word), value);
+        repeat (OrderingFarCycles) @(posedge clk_core);
+      end
+      send_records(records);
+    end
+    offset = int'(watched_cycle - transfer_cycle);
+
+    // the loop word of this update, then the pair once the update has written it back
+    key = {6'(channel), 1'b0, word == 0 ? 3'd0 : 3'd1};
+    waited_from = core_cycle;
+    while (words_sent(first_word, key, sent) == 0 && core_cycle - waited_from < OrderingTimeout)
+      @(posedge clk_core);
+    repeat (OrderingSettle) @(posedge clk_core);
+    read_pair(channel, word, pair);
+    found = words_sent(first_word, key, sent);
+    if (found != 1)
+      fail($sformatf("channel %0d sent %0d words of kind %0d in one trial, expected 1", channel, found, key[2:0]));
+  endtask
+
+  task automatic ordering_sweep(input string what, input int channel, input int word, input logic [63:0] start,
+                                input int records, input logic [31:0] value);
+    logic [63:0] mask;
+    logic [63:0] pair;
+    logic [63:0] sent;
+    logic [63:0] alone;
+    logic [63:0] alone_sent;
+    logic [63:0] first;
+    logic [63:0] first_sent;
+    int outcome [2 * OrderingReach + 1];
+    int offset;
+    int write_lead;
+    int record_lead;
+    int base;
+    int target;
+    int trials;
+    int missing;
+    int result;
+    int counts [4];
+    string lost;
+    string absent;
+
+    // word 5 carries the DLL sequence count, which moves on at every trial
+    mask = word == 0 ? '1 : {32'hFFC0_FFFF, 32'hFFFF_FFFF};
+    watched_address = state_address(channel, word);
+
+    ahb_write(state_address(channel, word), start[31:0]);
+    ahb_write(state_address(channel, word + 1), start[63:32]);
+    read_pair(channel, word, pair);
+    if ((pair & mask) !== start)
+      fail($sformatf("%s: state words %0d and %0d read 0x%016h after a write of 0x%016h", what, word, word + 1, pair, start));
+
+    // references
+    ordering_trial(channel, word, start, records, NoWrite, 0, 0, value, alone, alone_sent, offset);
+    ordering_trial(channel, word, start, records, FarWrite, 0, 0, value, first, first_sent, offset);
+    $display("%s: update alone 0x%016h, write %0d cycles ahead then update 0x%016h", what, alone, -offset, first);
+    if ((alone & mask) == (first & mask) || alone[31:0] == value || (first & mask) == ({alone[63:32], value} & mask)) begin
+      fail($sformatf("%s: the references do not tell the orders apart", what));
+      return;
+    end
+
+    foreach (outcome[i])
+      outcome[i] = 0;
+    missing = 2 * OrderingReach + 1;
+    base = 0;
+    target = -OrderingReach;
+    trials = 0;
+    while (missing > 0 && trials < OrderingTrials && !abort_requested) begin
+      while (outcome[target + OrderingReach] != 0)
+        target = target == OrderingReach ? -OrderingReach : target + 1;
+      write_lead = target > base ? (target - base + 1) / 2 : 0;
+      record_lead = base + 2 * write_lead - target;
+      ordering_trial(channel, word, start, records, TimedWrite, write_lead, record_lead, value, pair, sent, offset);
+      trials++;
+      base = offset - 2 * write_lead + record_lead;
+
+      // write then update, update then write, or neither
+      if ((pair & mask) == (first & mask) && sent[47:0] == first_sent[47:0])
+        result = 1;
+      else if ((pair & mask) == ({alone[63:32], value} & mask) && sent[47:0] == alone_sent[47:0])
+        result = 2;
+      else
+        result = 3;
+      if (result == 3)
+        fail($sformatf("%s: write at offset %0d left 0x%016h and sent 0x%012h, %s",
+                       what, offset, pair, sent[47:0],
+                       (pair & mask) == (alone & mask) ? "the update of the old value, so the write was lost"
+                                                       : "which is neither order"));
+      if (word != 0 && pair[53:48] != sent[53:48])
+        fail($sformatf("%s: word %0d holds sequence %0d, the code word sent %0d", what, word + 1, pair[53:48], sent[53:48]));
+      if (offset >= -OrderingReach && offset <= OrderingReach) begin
+        if (outcome[offset + OrderingReach] == 0)
+          missing--;
+        if (outcome[offset + OrderingReach] != 3)
+          outcome[offset + OrderingReach] = result;
+      end
+    end
+
+    // summary
+    foreach (counts[i])
+      counts[i] = 0;
+    lost = "";
+    absent = "";
+    foreach (outcome[i]) begin
+      counts[outcome[i]]++;
+      if (outcome[i] == 3)
+        lost = {lost, $sformatf(" %0d", i - OrderingReach)};
+      if (outcome[i] == 0)
+        absent = {absent, $sformatf(" %0d", i - OrderingReach)};
+    end
+    $display("%s: %0d trials, offsets %0d to %0d: %0d write then update, %0d update then write, %0d neither",
+             what, trials, -OrderingReach, OrderingReach, counts[1], counts[2], counts[3]);
+    if (counts[3] > 0)
+      $display("%s: wrong result at offsets%s", what, lost);
+    if (counts[0] > 0)
+      fail($sformatf("%s: no trial at offsets%s", what, absent));
+    if (counts[1] == 0 || counts[2] == 0)
+      fail($sformatf("%s: the sweep never reached one of the orders", what));
+  endtask
+
+  task automatic test_ordering();
+    start_all();
+    compare_words = 1'b0;
+    ahb_write(AddrGains, OrderingGains);
+    expect_read(AddrGains, OrderingGains, "gains");
+    ahb_write(control_address(OrderingChannel), 32'h8000_0000);
+
+    // carrier integrator F against a prompt
+    dump_words[0] = {7'd0, 6'(OrderingChannel), 1'b0, 2'd1, 24'sh012345, 24'sh00A000};
+    ordering_sweep("word 0 and the carrier update", OrderingChannel, 0, 64'hC000_0012_0000_1000, 1, 32'h2589_7284);
+
+    // code word C against an early and late pair
+    dump_words[0] = {7'd0, 6'(OrderingChannel), 1'b0, 2'd0, 24'sh030000, 24'sh000000};
+    dump_words[1] = {7'd0, 6'(OrderingChannel), 1'b0, 2'd2, 24'sh010000, 24'sh008000};
+    ordering_sweep("word 4 and the DLL update", OrderingChannel, 4, 64'h0000_0034_FFFF_F000, 2, 32'h6C1E_0F35);
+    $display("%0d aid invariant checks", invariant_checks);
+  endtask
+
   // verdict
   task automatic finish_test();
     if (finished)
@@ -2311,6 +2542,7 @@ module trk_tb;
       "snapshot": test_snapshot();
       "resets": test_resets();
       "mbist": test_mbist();
+      "ordering": test_ordering();
       default: fail({"unknown test ", test_name});
     endcase
     finish_test();
