@@ -125,7 +125,16 @@ Clock-domain crossings
 Every crossing carries held data with a two-flop synchronizer (``trk_sync``)
 on the control signal, the scheme that signoff calls "qualified". The data
 is stable for at least two destination cycles before the synchronized
-control signal samples it.
+control signal samples it, and it stays stable until the destination has
+taken it.
+
+Held data has no reset. A reset of the holding domain drops the control
+signal at once, but the synchronizer can still show it high to the other
+domain for up to three of that domain's edges, and data cleared with it
+would then be taken in part. Without a reset the data stays as written until
+the next access, whichever domain is reset. This covers the request fields
+of a register access, the read data and error of its answer, and the MBIST
+fail bits.
 
 ======================== =========== ============ ==================================
 crossing                 from        to           signals

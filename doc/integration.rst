@@ -165,21 +165,29 @@ synchronizers are bypassed, and each reset acts straight from its pin.
 reset       clock    what it does alone
 =========== ======== ==========================================================
 rst_core_n  clk_core dump_ready and nco_valid stay low, and an AHB access to a
-                     core-domain address, or one in flight, ends with ERROR.
+                     core-domain address ends with ERROR until status bit 0
+                     is set again. An access in flight ends with ERROR when
+                     the reset asserts more than four clk_fab cycles before
+                     the access ends. A reset within those four cycles
+                     leaves the core's answer.
                      After the release the slices clear their state SRAMs,
                      which takes 256 cycles after the slice's
                      synchronizer releases, and only then does dump_ready
                      rise. All channels are disabled and the gains are 0.
                      Snapshot reads end with ERROR until the core hands a
                      buffer over again.
-rst_fab_n   clk_fab  ahb_hreadyout stays low until the cycle after the
-                     synchronizer releases, so no transfer is accepted. The
+rst_fab_n   clk_fab  ahb_hreadyout is low while rst_fab_n is low and rises
+                     at the third rising edge of clk_fab after rst_fab_n
+                     rises, so no transfer is accepted in between. The
                      core keeps tracking. A core-domain access that the core
                      has started is completed and its response dropped. After
                      the release, snapshot reads end with ERROR until the
                      fabric has read the core's hand-over state again.
 tap_trst_n  tap_tck  The TAP is held in Test-Logic-Reset with IDCODE selected.
-                     An MBIST run in progress continues.
+                     The TAP stays in Test-Logic-Reset for the first two
+                     rising edges of tap_tck after tap_trst_n rises, so TMS
+                     is held at 1 for them. An MBIST run in progress
+                     continues.
 =========== ======== ==========================================================
 
 Note that ahb_hreadyout is low during the fabric reset, which departs from
@@ -249,8 +257,10 @@ registers).
 TAP and MBIST
 -------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Instructions
-other than those below select BYPASS.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. The TAP
+stays in Test-Logic-Reset for the first two rising edges of tap_tck after
+tap_trst_n rises, so TMS is held at 1 for them. Instructions other than those
+below select BYPASS.
 
 ====== ============= ======= ==============================================
 IR     name          DR bits contents
@@ -267,8 +277,8 @@ follows.
 
 1. Stop clk_core and clk_fab, set test_mode to 1 and scan_en to 0, and
    start both clocks again at their functional periods.
-2. Load IR 0x8 and shift a 1 into MBIST_CTRL. The run starts at that
-   Update-DR, and only once per core reset. A 1 written while test_mode is
+2. Load IR 0x8 and shift a 0 and then a 1 into MBIST_CTRL. The run starts
+   at the Update-DR of the 1, and only once per core reset. A 1 written while test_mode is
    low is ignored.
 3. Read MBIST_STATUS (IR 0x9) until bit 0 is set. A run takes 21,583
    core cycles, or 180 us at 120 MHz.
@@ -280,9 +290,11 @@ follows.
 5. Stop the clocks, set test_mode to 0, and assert rst_core_n and
    rst_fab_n, because the SRAMs then hold test patterns.
 
-From the start of the run until the next core reset, dump_ready and
-nco_valid are low, and AHB accesses to core-domain addresses and snapshot
-reads end with ERROR.
+From the start of the run until the next core reset, AHB accesses to
+core-domain addresses and snapshot reads end with ERROR. A transfer can still
+take place at the fourth rising edge of clk_core after the tap_tck edge that
+leaves Update-DR; after it, dump_ready and nco_valid are low until the next
+core reset.
 
 NCO words
 ---------

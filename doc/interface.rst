@@ -129,6 +129,30 @@ early and late paired     0    1    L1 code NCO word
 L5 epoch with a prompt    1    0    L5 carrier correction
 ========================= ==== ==== ===========================================
 
+Bits 47:0 of every word are a frequency offset from the NCO's nominal rate
+in units of 2^-32 Hz, so bits 47:32 hold whole hertz (-32,768 to 32,767 Hz).
+Carrier words (kinds 0 and 2) are in hertz of carrier and code words (kinds 1
+and 3) in chips per second, and a larger word makes the NCO run faster. The
+aid words follow from this unit: the L5 carrier Doppler is the L1 carrier
+Doppler times 115/154, and the L5 code Doppler in chips per second is the L5
+carrier Doppler over 115.
+
+======================= ======================================================
+quantity                sign
+======================= ======================================================
+prompt phase            atan2(Q, I) of the L1 prompt record; a positive phase
+                        raises the carrier word W
+early minus late        a record magnitude of early above late raises the code
+                        word C
+L5 FLL error            more power in bins 4 to 7 than in bins 0 to 3 raises
+                        the L5 carrier correction G
+======================= ======================================================
+
+The loops therefore close when the correlator bank forms each record as the
+sum of the input times the conjugate of its replica, so that a signal ahead
+of the replica in carrier phase gives a positive prompt phase and one ahead
+in code gives an early magnitude above the late one.
+
 The sequence number counts the channel's carrier updates in carrier words
 and aid words, its DLL updates in code words and its L5 FLL updates in L5
 correction words, each from 0 after reset (the first update sends 1).
@@ -176,6 +200,13 @@ word and stores the high word in the holding register. A read of word 1, 3,
 5 or 7 returns the holding register, so a 48-bit value is read low half first.
 Other state words are read directly.
 
+A write of a state word that a loop also updates (words 0 and 1 by the
+carrier loop, 4 and 5 by the DLL, 6 and 7 by the L5 FLL) is held while an
+update of that channel has read the word and not yet written it back, and
+is done after the write-back. The result is therefore always that of one of
+the two orders: either the update uses the written value, or the written
+value stands after the update. Software cannot choose between them.
+
 Channel control (0x100+2c), reset value 0
 
 ====== ======================================================================
@@ -183,10 +214,18 @@ bits   field
 ====== ======================================================================
 31     L1 enable
 30     L5 enable; a write that sets it (from 0) restarts the channel's L5 state
+29     reads 0, writes are ignored
 28:24  secondary-code phase of the first L5 code period (0 to 19)
-23:16  integration length N in code periods (20 to 160 specified; 0 reads as 256)
-15:0   bin step h, units of 2 pi / 2^16 per code period
+23:16  integration length N in code periods (20 to 160 specified; 0 reads as
+       256); lengths outside 20 to 160 follow the same rules
+15:0   bin offset unit h (bins at (2b - 7) h), units of 2 pi / 2^16 per
+       code period
 ====== ======================================================================
+
+Records accepted before a control write has completed may be handled under
+the old or the new control. The L1 enable is read as a record leaves the
+slice input register, and the L5 enable as a pilot record leaves the pilot
+queue.
 
 Channel status (0x101+2c)
 
@@ -196,8 +235,10 @@ bits   field
 23:16  code period count n of the current epoch
 12:8   secondary-code phase k
 4      epoch bit
-3      a DLL magnitude is pending (2 early, 3 late in bit 2)
-0      L5 started
+3      a DLL magnitude is pending
+2      the pending DLL magnitude is a late one (0 while bit 3 is 0)
+0      L5 started, set by the first record after a start and cleared by the
+       start
 ====== ======================================================================
 
 Gains (0x120), reset value 0: kp [4:0], ki [9:5], kf [14:10], kc [19:15],
@@ -220,12 +261,14 @@ wait states until the core has done the access.
 address        domain access contents
 ============== ====== ====== ================================================
 0x0000         fabric R      identification 0x4E54524B
-0x0004         fabric R      status: [0] core ready, [1] MBIST running,
-                             [5:4] buffer readable, [6] fabric ready
+0x0004         fabric R      status: [0] core ready, [1] MBIST active,
+                             from the start of a run until the next core
+                             reset, [5:4] buffer readable, [6] fabric ready
 0x0008         fabric W      snapshot release: 1 in bit b releases buffer b
 0x0100         core   RW     snapshot control: [0] request (write 1, reads
                              0), [1] periodic enable
-0x0104         core   RW     snapshot period in core cycles, at least 4,096
+0x0104         core   RW     snapshot period in core cycles, at least 4,096,
+                             reset value 4,096
 0x0108         core   RW     snapshot status: [0] overrun (write 1 clears),
                              [1] writer busy, [5:4] buffer handed over,
                              [31:16] sequence number of the last snapshot
@@ -236,7 +279,8 @@ address        domain access contents
 ============== ====== ====== ================================================
 
 Reads of the release register return 0, unused bits of the gains read 0, and
-a snapshot period below 4,096 is stored as 4,096. Status bit 0 is set once
+a snapshot period below 4,096 is stored as 4,096. A new period applies from
+the end of the current one. Status bit 0 is set once
 the core is out of reset and has exchanged its buffer state with the fabric.
 It does not wait for the state SRAM clear, during which core-domain accesses
 get wait states.
@@ -258,6 +302,10 @@ index contents
 7     snapshot sequence number (32 bits, counts from 1 after reset)
 ===== =======================================================
 
+One snapshot of an idle block takes the writer 3,220 core cycles, as seen at
+the ports, and state SRAM traffic lengthens it. The minimum period and the
+overrun bit depend on this time.
+
 If no buffer is free when a snapshot is due, the writer skips it and sets the
 overrun bit. A skipped snapshot takes no sequence number. After a core reset
 the fabric gives up both buffers, and snapshot reads end with ERROR until the
@@ -267,7 +315,7 @@ synchronized handshake. A snapshot read of a buffer that is not readable ends
 with ERROR. A buffer becomes readable only once the fabric has seen the
 hand-over, so the two SRAM ports never meet on one buffer. In functional
 mode port B runs on clk_fab alone, so a held buffer can be read while
-clk_core is stopped.
+clk_core is stopped. Core-domain accesses wait while clk_core is stopped.
 
 Resets
 ------
@@ -277,14 +325,17 @@ released through its own synchronizer.
 
 While ``rst_core_n`` is low or its synchronizer has not yet released,
 dump_ready and nco_valid are low and AHB accesses to core-domain addresses end
-with ERROR. After release the slices clear their state SRAMs, which takes
+with ERROR until status bit 0 is set again. After release the slices clear their state SRAMs, which takes
 256 cycles after the slice's own reset synchronizer has released; only then
 does dump_ready rise. All channels are disabled, gains are 0, and both
 snapshot buffers are free once the fabric shows that it reads neither.
-A core-domain access in flight when the core reset asserts ends with ERROR.
+A core-domain access ends with ERROR when the core reset asserts more than
+four clk_fab cycles before the access ends. A reset within those four cycles
+leaves the core's answer.
 
-While ``rst_fab_n`` is low, and until the cycle after its synchronizer
-releases, ``ahb_hreadyout`` is low, so no transfer is accepted. This departs
+``ahb_hreadyout`` is low while ``rst_fab_n`` is low and rises at the third
+rising edge of clk_fab after ``rst_fab_n`` rises, so no transfer is accepted
+in between. This departs
 from the usual AHB rule of HREADYOUT high in reset, because no port may accept
 a transfer while the logic behind it is in reset. In a system with several
 slaves the bus's hready must therefore follow this slave during its reset. The core keeps
@@ -294,7 +345,9 @@ hand-over state again before any buffer is readable; snapshot reads before
 then end with ERROR.
 
 While ``tap_trst_n`` is low the TAP is in Test-Logic-Reset with IDCODE
-selected. An MBIST run in progress continues.
+selected. The TAP stays in Test-Logic-Reset for the first two rising edges of
+tap_tck after tap_trst_n rises, so TMS is held at 1 for them. An MBIST run in
+progress continues.
 
 MBIST and TAP
 -------------
@@ -305,9 +358,12 @@ through its BIST port, on a solid and a checkerboard background. A run starts
 when the MBIST_CTRL bit changes from 0 to 1, at most once per core reset. An
 Update-DR of MBIST_CTRL while test_mode is low loads 0, so a start written in
 functional mode is ignored and a later one in mbist mode still starts the run.
-From the start until the next core reset, dump_ready and nco_valid are low,
-no cfg access is acknowledged, and AHB accesses to core-domain addresses and
-snapshot reads end with ERROR. The core and fabric resets are then required,
+An Update-DR of MBIST_CTRL in shift mode stores the bit and starts no run.
+From the start until the next core reset, no cfg access is acknowledged, and
+AHB accesses to core-domain addresses and snapshot reads end with ERROR. A
+transfer can still take place at the fourth rising edge of clk_core after the
+tap_tck edge that leaves Update-DR; after it, dump_ready and nco_valid are low
+until the next core reset. The core and fabric resets are then required,
 because the SRAMs hold test patterns.
 
 The start crosses to clk_core through a two-flop synchronizer and an edge

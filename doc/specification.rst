@@ -133,8 +133,9 @@ The slice input register holds one record. From it, an L1 prompt goes straight
 to the arctangent when the carrier update may start (see the state SRAM
 schedule), other L1 records go to a four-entry L1 tap queue, and pilot records
 go to an eight-entry pilot queue. The register holds its record while the
-destination cannot take it. L1 records therefore never wait behind pilot
-records, because the pilot queue alone absorbs the bin work. Records of a
+destination cannot take it. L1 records wait behind pilot records only while
+the pilot queue is full, as it is under the workload order. The aid latency
+budget holds without that contention. Records of a
 channel and band that is not enabled are accepted and dropped.
 
 L5 code periods
@@ -169,9 +170,10 @@ secondary-code phase above 19 in the channel register starts at that value
 modulo 20. A record of a disabled channel changes nothing, and enabling the
 channel again restarts it. When the start of a channel and one of its records
 meet in one cycle, the record sees the restarted state. The status bit "L5
-started" is set by the first record after a start.
+started" is set by the first record after a start and cleared by the start.
 
-Disabling the L5 path freezes its state. A restart sets only the code-period
+Disabling the L5 path freezes its state. An L5 FLL update requested before a
+disable is still made. A restart sets only the code-period
 state above; the loop states F, C and G and the sequence counts are kept
 until a core reset. A control write while the L5 path stays enabled takes the
 new ``N`` and ``h`` at once, and the new secondary-code phase at the next
@@ -190,9 +192,9 @@ negates the record: ``I5 = -I``, ``Q5 = -Q`` on 25 bits, else
 Bin rotation
 ~~~~~~~~~~~~
 
-The eight bins ``b = 0..7`` are offsets of ``(2b - 7) h / 2`` phase units per
-code period from the aided L5 frequency, with ``h`` the channel's bin step in
-units of 2 pi / 2^16. The bin phase of a record is
+The eight bins ``b = 0..7`` are offsets of ``(2b - 7) h`` phase units per
+code period from the aided L5 frequency, so adjacent bins are ``2h`` apart,
+with ``h`` the channel's bin step in units of 2 pi / 2^16. The bin phase of a record is
 ``phi_b = wrap((2b - 7) * theta, 16)``. The rotator uses
 ``p = phi_b[15:6]`` (ten bits, truncated) and the sine table
 
@@ -259,9 +261,10 @@ of 2 pi / 2^16:
        else:      x, y, z = x - asr(y, i), y + asr(x, i), z - A[i]
    phase = wrap(z, 16)
 
-with ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20``. After ten
-iterations the residual angle is below atan(2^-9), about 21 units (0.11
-degree), which is far below the loop's phase noise. Each iteration is a
+with ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20``. Because the
+shifts truncate, the error against atan2 depends on the prompt's magnitude
+``sqrt(I^2 + Q^2)``. It is at most about 22 units (0.12 degree) from a
+magnitude of 2^16 up, 25 units at 2^12, 93 at 2^8 and 1,243 at 16. Each iteration is a
 26-bit add whose sign steers the next, so two iterations are what one stage
 holds at 120 MHz at the slow corner.
 
@@ -322,7 +325,8 @@ the pending one, replacing any earlier one. On each pair:
    C     = wrap(C + (e_dll << kc), 48)
    seq_dll = (seq_dll + 1) mod 64
 
-``C`` is the L1 code NCO word (band 0, kind code frequency).
+``C`` is the L1 code NCO word (band 0, kind code frequency). An L1 disable
+keeps the pending magnitude.
 
 Noise tap, on every L1 noise record: ``N = N + asr((m_noise >> 9) - N, 4)``
 (16 bits).
@@ -391,7 +395,8 @@ word  contents                                                 writer
 9-15  free for software                                        cfg
 ===== ======================================================== ============
 
-Words 2 to 8 are the channel's seven measurement words. Unused bits read 0.
+Words 2 to 8 are the channel's seven measurement words. The loops and the
+status client write unused bits as 0. A software write stores all 32 bits.
 The three sequence counts of each channel are kept in flip-flops and copied
 into words 3, 5 and 7 by the writes that update those words.
 
@@ -404,10 +409,15 @@ and when the output queue has room for its bundle. Every other client (DLL,
 L5 FLL, cfg and measurement capture) makes single accesses in cycles that the
 reservation register leaves free, so it can never delay a carrier start.
 Among those clients the order is DLL, L5 FLL, status, cfg. Each of the DLL
-and L5 FLL clients handles one update at a time (read, compute, write). P and
+and L5 FLL clients handles one update at a time (read, compute, write). A cfg
+write of a word that a carrier, DLL or L5 FLL update of the channel has read
+and not yet written back waits until that write-back, so that the update
+never overwrites it. P and
 N are kept in flip-flops; the status client writes word 8 from them whenever
 either has changed since the channel's last status write, so the word settles
-to the latest P and N once traffic stops.
+to the latest P and N once traffic stops, unless software has written it
+since. A software write of word 8 stands until P or N next takes a new
+value.
 
 After every core reset the slice writes zero to all 256 words before it
 raises ``dump_ready`` or acknowledges a cfg access. MBIST leaves test
