@@ -307,15 +307,18 @@ $(SLICE)/5_route.odb: $(SLICE)/5_1_grt.odb $(call STAMP,SLICE_ROUTE)
 	$(call ORFS,trk_slice) $(ROUTE_HOOKS) do-5_2_route do-5_3_fillcell
 	$(call ECO_ROUND,trk_slice,$(ROUTE_HOOKS),5_3_fillcell,5_4_eco)
 	$(call ECO_ROUND,trk_slice,$(ROUTE_HOOKS) TRK_ECO_RESIZE_ONLY=1,5_4_eco,5_5_resize)
-	cp $(SLICE)/5_5_resize.odb $(SLICE)/5_route.odb
-	cp $(SLICE)/5_5_resize.sdc $(SLICE)/5_route.sdc
+	$(call ECO_ROUND,trk_slice,$(ROUTE_HOOKS) TRK_ECO_RESIZE_ONLY=1 TRK_ECO_SLOW_DRIVERS=1,5_5_resize,5_6_slow)
+	cp $(SLICE)/5_6_slow.odb $(SLICE)/5_route.odb
+	cp $(SLICE)/5_6_slow.sdc $(SLICE)/5_route.sdc
 
 # The ECO round: extraction of the routed database in a session of its own,
 # then repair on those parasitics and routing of the changed nets. A second
 # round, on the first round's parasitics, only resizes: drivers over their
 # capacitance or slew limit, and gates on setup paths (flow/lib/eco.tcl); a
 # second timing repair with buffering stopped the slice in run 12 (RSZ-0074,
-# no global route tree for a net that the first round had routed).
+# no global route tree for a net that the first round had routed). The
+# slice's third round also buffers gates of one strength that drive a slow
+# edge on a failing path.
 # The slice read 0.24 ns worse at signoff than on the flow's extraction in
 # run 13. The extraction now keeps the kit's via resistances and scales the
 # corners as signoff does, and the ECO repairs setup to a small margin for

@@ -159,6 +159,62 @@ if {![info exists ::env(TRK_ECO_RESIZE_ONLY)]} {
 # the extracted parasitics.
 ::trk::upsize_overloaded 3
 
+# A gate that the kit has in one strength only (sg13g2_a221oi_1,
+# sg13g2_o21ai_1) can be left driving a long wire that no resize reaches,
+# and repair_timing failed to buffer such nets (RSZ-0075): in run 37 an
+# a221oi_1 took 1.18 ns into u_out's output register at 1.39 ns of slew.
+# The third round puts a buffer beside each such driver on a path that
+# misses the margin.
+proc ::trk::buffer_slow_drivers {margin slew_limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set drivers [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        continue
+      }
+      if {[get_property $pin slew_max] > $slew_limit} {
+        dict set drivers [get_full_name $pin] 1
+      }
+    }
+  }
+  set added 0
+  foreach name [dict keys $drivers] {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    if {[string match sg13g2_buf* $cell] || [string match sg13g2_inv* $cell]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set buffer_name "trk_slow_driver_$added"
+    set buffer [odb::dbInst_create $block $master $buffer_name]
+    set feed [odb::dbNet_create $block "${buffer_name}_in"]
+    $iterm disconnect
+    $iterm connect $feed
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "trk: buffered $name ($cell)"
+    incr added
+  }
+  puts "trk: $added slow drivers buffered"
+}
+
+if {[info exists ::env(TRK_ECO_SLOW_DRIVERS)]} {
+  ::trk::buffer_slow_drivers 0.1 0.35
+}
+
 # The first round's rerouted nets can come out slower than its estimate,
 # since it times the nets that it creates or changes without parasitics
 # (top, run 18: +0.075 ns estimated, -0.499 ns on the next extraction;
