@@ -419,8 +419,10 @@ own-checks: own-sims own-post own-antenna
 # top's GDS with the four slices merged in: a diffusion protects a gate
 # only from the layer at which it joins the gate's net. Run 30 took 14 min
 # and 3.3 GB on the slice and 44 min and 6.0 GB on the top, at 3 and 12
-# threads; no gate may stand over the kit's ratio of 200.
-ANTENNA_CHECK = python3 scripts/antenna_check.py
+# threads.
+# A gate between 200 and 220, which the help lets stand, passes only when
+# flow/trk_slice/antenna_allow.txt lists it with its reason.
+ANTENNA_CHECK = python3 scripts/antenna_check.py --allow flow/trk_slice/antenna_allow.txt
 own-antenna: own-antenna-slice own-antenna-top
 
 own-antenna-slice:

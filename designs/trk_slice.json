@@ -65,7 +65,8 @@
       "+test=ahb",
       "+test=snapshot",
       "+test=resets",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=ordering"
     ]
   },
   "spec": "doc/specification.rst",
