@@ -421,8 +421,8 @@ own-checks: own-sims own-post own-antenna
 # and 3.3 GB on the slice and 44 min and 6.0 GB on the top, at 3 and 12
 # threads.
 # A gate between 200 and 220, which the help lets stand, passes only when
-# flow/trk_slice/antenna_allow.txt lists it with its reason.
-ANTENNA_CHECK = python3 scripts/antenna_check.py --allow flow/trk_slice/antenna_allow.txt
+# flow/lib/antenna_allow.txt lists it with its reason.
+ANTENNA_CHECK = python3 scripts/antenna_check.py --allow flow/lib/antenna_allow.txt
 own-antenna: own-antenna-slice own-antenna-top
 
 own-antenna-slice:
