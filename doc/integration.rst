@@ -346,7 +346,7 @@ The figures are from run 34 (commit 3a9e6d7), the first run with the
 clock tree of release 1.2, whose slice and top differ from a release
 candidate's only in the slice's clock tree spacing (Power grid, section
 Power recovery of release 1.2). Run 33's, release 1.1's, are given beside
-them.
+them. Power by mode was not measured on run 38's databases.
 
 ========== ============================== ============================= ========= ========= ======= ========= =========
 mode       clocks                         activity                      slice mW  top mW    ratio   slice mW  top mW
@@ -470,16 +470,50 @@ levels were routed anew with a few more diodes on SRAM input nets.
   ``make handoff`` from release 1.1's databases; the constraints are
   unchanged.
 
+Changes from release 1.1 to release 1.2
+---------------------------------------
+
+Release 1.2 draws less power and mends two faults of register accesses.
+The pins, the outlines and the constraints are those of release 1.1.
+
+- Register accesses: a cfg write of a state word that a loop update has
+  read and not yet written back is held until the write-back (Interface,
+  section cfg bus), and the data that a register access or the MBIST
+  status holds for another clock domain has no reset, so a reset of
+  either domain no longer tears it (Interface, section Resets). Software
+  sees no other change.
+- Clock trees: both levels' trees are built of sg13g2_buf_4 leaves under
+  sg13g2_buf_8 in place of sg13g2_buf_16 (Power grid, section Power
+  recovery of release 1.2). The slice's registers are clocked later,
+  2.57 ns after clk_core on average at the slow corner (run 38's tree
+  stage) against 1.95 ns in run 29, and its clock-to-output arcs moved
+  with them.
+- Slice timing views: the same 102 output arcs. Read at the first entry
+  of each table, clock to output is 1.104 to 1.391 ns at fast, 1.636 to
+  2.117 ns at typ and 2.599 to 3.427 ns at slow in run 38. A level above
+  that used release 1.1's views has to read release 1.2's.
+- Layout: both levels were placed and routed anew from the new netlists,
+  and the slice's route stage has a third ECO round that buffers slow
+  single-strength gates (run record "Runs 37 and 38" in runs/).
+
 Open items
 ----------
 
-The items below stand at run 33, one ``make signoff`` from an empty build
-at commit b100e7c, the candidate for release 1.1 (run record "Runs 31 to
-33" in runs/), as they stood at run 29 for release 1.0. Each level's
-signoff verdict and the figures of its whole run are in the README with
-the run and its commit, and the project's own checks on those databases
-are in the test plan, section Netlist and layout checks.
+The items below stand at run 38, the candidate for release 1.2 (run
+record "Runs 37 and 38" in runs/), as they stood at run 33 for release
+1.1. Each level's signoff verdict and the figures of its whole run are in
+the README with the run and its commit, and the project's own checks on
+those databases are in the test plan, section Netlist and layout checks.
 
+- Release 1.2 is not signed off. In run 38 the slice passed its whole
+  signoff run and the top failed hold at one endpoint, by 0.029 ns at the
+  fast corner and 0.010 ns at typical, from
+  ``u_snapshot.buffer_wdata[16]`` into ``u_snap_1``'s A_DIN[16], whose
+  hold time is 0.34 ns. The top's route stage repairs hold in its first
+  ECO round alone. That round read the endpoint at -0.020 ns and repaired
+  it, and the second round's extraction read -0.029 ns after the changed
+  nets were routed again, which no later round repairs. Run 38 was also
+  not made from an empty build, and no release run was made.
 - The top's flow times scan_en at the core clock's period, since it
   leaves the enable free; its last setup figure (-0.075 ns on
   u_slice_0/scan_en in run 26) is that artifact, while signoff times
@@ -492,7 +526,7 @@ are in the test plan, section Netlist and layout checks.
   drivers.
 - The clock slew split of the top's last route stage adds a buffer's
   delay to the registers that it moves, after the flow's last hold
-  repair; signoff's hold is +0.064 ns at the fast corner in run 33 (+0.060 ns in run 29).
+  repair (+0.064 ns of hold in run 33).
 - MBIST draws 1.41 times the workload's power with release 1.2's clock
   tree (254.2 mW against 179.8 mW at the top in run 34, section Power by
   mode), above the 1.25 times at which the grid's IR drop and current
@@ -501,12 +535,14 @@ are in the test plan, section Netlist and layout checks.
   drop (0.51% and 0.58% at the top) and the current-density check, but no
   IR run was made with MBIST's activity, whose current gathers at the
   SRAMs.
-- Release 1.2 is not signed off. Run 34's slice failed fanout and setup
-  and its GDS failed the antenna check. Run 36's slice, with the fixes,
-  passed every check but the record of release 1.1's figures, and the top
-  has not been signed off on it (runs 34 to 36 in runs/). The changes of
-  release 1.2 for the integrator (the slice's timing views, above all)
-  will be given once it is.
+- The testbench's twelve runs take longer together than the plan's 15 s
+  (19.9 s in the bench check of release 1.2's RTL, 16.4 s for the first
+  eleven), and twelve is the most that signoff's bench allows.
+- The 4,632 registers of each slice without a clock gate, up to about
+  13 mW a slice by the estimate in Power grid, section Power recovery of
+  release 1.2, keep their
+  free clock, since release 1.2 changes the RTL only for the register
+  access mends.
 - ``make handoff`` built the views of the table above from run 33's
   databases (exit 0), beside its netlist simulations; release 1.0's views
-  came from run 29's.
+  came from run 29's. No views were built from run 38's databases.

@@ -960,3 +960,28 @@ and the divider stages clocked 0.2 ns later. Its signoff power is 40.34 mW
 (clock 12.89 mW, sequential 22.11 mW), 0.9 mW over run 34's, as the
 estimate at the clock tree stage gave. Four such slices and run 34's own
 top cells come to 183.8 mW.
+
+Run 38 (commits 7d88549 and b3ea2fc) built both levels with release 1.2's
+RTL, whose register access mends add a few cells to the loop and take
+the reset off 93 registers of the top, and with the slice's third ECO
+round. Its figures are signoff's power check at the workload, the slice's
+from its whole run and the top's from a run of power and IR drop made
+after the whole run, with the slices' verdict in place. Release 1.2 is not
+signed off (Runs 37 and 38 in runs/), so these are not release figures
+either.
+
+============= ============= =============
+figure (mW)   slice, run 38 top, run 38
+============= ============= =============
+internal      31.814        17.109
+switching     8.574         6.203
+leakage       0.014         0.005
+clock         13.015        10.137
+sequential    22.066        11.926
+combinational 2.786         1.199
+macro         2.534         161.663
+total         40.402        184.925
+============= ============= =============
+
+The top draws 184.9 mW against the target of 225 mW, 26.2% less than
+release 1.1's 250.6 mW. ``make power-breakdown`` was not run on run 38.

@@ -214,10 +214,22 @@ mbist        short        IDCODE, BYPASS and other IR values, a start in        
                           gains, channel control) ending with ERROR and a TAP
                           reset during the run, the run length, then both
                           resets and the case against the model.
+ordering     none         A write of state word 0 of channel 13 whose address
+                          phase lies at every core cycle from 40 before to 40
+                          after the transfer of that channel's L1 prompt, and
+                          of word 4 around the late record that completes an
+                          early and late pair. Each trial starts from the
+                          same words 0 and 1 (4 and 5) and reads the pair
+                          after the update. The pair and the NCO word sent
+                          must be those of the write followed by the update
+                          (a trial with the write 326 cycles ahead), or the
+                          written word must stand with the rest as the update
+                          alone leaves it (a trial without the write). Every
+                          offset from -40 to +40 must be covered.
 ============ ============ ===================================================== ==========
 
 The slice is tested where it stands. Its own sign-off run builds this
-testbench with the top's RTL, runs all eleven runs, and takes power from
+testbench with the top's RTL, runs all twelve runs, and takes power from
 ``dut.u_slice_0`` of the workload run. Findings R6, R8 and R10 concern the
 power grid and the shift-mode constraints and have no testbench run.
 
@@ -244,8 +256,18 @@ ahb          pass     103 us        0.7 s
 snapshot     pass     448 us        2.3 s
 resets       pass     105 us        0.4 s
 mbist        pass     333 us        1.1 s
-total                 3,178 us      14.3 s
+ordering     pass     258 us        1.5 s
+total                 3,436 us      15.8 s
 ============ ======== ============= =========== =========================
+
+The ordering run was added later and timed alone on the RTL of release 1.2,
+so its line is not from the same bench check as the others. With it the
+runs together take longer than the plan's 15 s, and the twelve runs are the
+most that signoff's bench allows. In the bench check of release 1.2's RTL,
+on a machine without layout runs, the twelve runs took 19.9 s together
+(16.4 s for the first eleven). The ordering run sorted its 81 offsets of
+word 0 into 33 trials of the write followed by the update and 48 of the
+update followed by the write, and those of word 4 into 54 and 27.
 
 The pilot dump rate of 16 cycles per record matches 16/NumBinRot. The worst
 aid latency of 17 cycles is the code aid, one cycle after the carrier aid,
@@ -299,6 +321,10 @@ MBIST tail of snapshot buffer   MBIST_STATUS still shows running 17 cycles
 MBIST lead and tail of the      MBIST_STATUS shows done 26 cycles before
 snapshot engines cut, 54 cycles the end of the run
 shorter
+cfg writes granted between a    ordering: the write is lost at offsets -7
+loop update's read and its      to 0 of word 0 and 14 to 18 of word 4 (the
+write-back (the loop of release loop of release 1.1)
+1.1)
 =============================== ===========================================
 
 Mutants
@@ -458,7 +484,37 @@ deck                of 200 on the slice's GDS or the merged  252.1 and 201.7, fo
                     pass, slice 749 s, top 2,843 s; run 34:  a missing GDS, a truncated or
                     fail, one sg13g2_o21ai_1 input at 200.3  unparsed report (tests)
                     in both GDS
+held data reset     the 93 registers that hold data for      the synthesized netlist of release
+                    another clock domain (the register       1.1's RTL (all 93 with a reset); a
+                    access's address, write data and         reset pin on a reset net, a name
+                    direction, its read data and error, and  that matches no register, a missing
+                    the MBIST fail bits) have their reset    netlist (tests)
+                    pins tied high in the top's final
+                    netlist; run 38: pass
 =================== ======================================== ====================================
+
+On run 38, the release 1.2 candidate, the scan shift (3,353 s), reset
+(65 s) and MBIST (501 s) simulations, the clock report, the current-density
+check, the floorplan checks at both levels, the held data check and, with
+the allow file, the antenna check passed. Flat timing failed on hold at
+the fast corner in every mode, by 0.029 ns at the one endpoint that the
+top's own run also misses (u_snapshot.buffer_wdata[16] into u_snap_1's
+A_DIN[16]); setup is +0.101 ns at slow, rst_core_n's bound has +3.328 ns,
+and the worst path across a slice boundary has +0.192 ns. The top's
+current density was checked again on a run of power and IR drop made after
+the whole run, because the whole run's power had left out the slices
+(worst 0.511 of the limit, none over).
+
+The held data check (scripts/held_data_reset.py) stands in for a judgment
+that signoff's crossings check does not make. That check proves the
+structure of each crossing, but its help lists reset-domain crossings as
+not judged, and it passed on the synthesized netlist of release 1.1's RTL with the reset entry
+narrowed to the synchronizers' release, although a reset of the holding
+domain there cleared data that the other domain could still take (Clocks,
+resets and test, section Clock-domain crossings). A zero-delay simulation
+clears every bit at one instant, so the testbench cannot show it either.
+The check reads the registers of the qualified crossings by name and fails
+on any whose reset or set pin is not tied high.
 
 The antenna check (scripts/antenna_check.py, ``make own-antenna``) writes
 the stricter copy of the kit's antenna deck that the signoff command's
@@ -468,7 +524,10 @@ that lacks one of the help's substitutions, on a KLayout run that fails,
 times out or does not reach the deck's last rule, and on a report that is
 missing, unreadable or holds a value it does not parse. A gate of at most
 220, which the help lets stand, passes only when an allow file lists it
-with a reason; none is listed. In run 31 the check inside ``make
+with a reason. flow/lib/antenna_allow.txt lists two since run 38: one
+sg13g2_buf_1 input of the slice at 200.6 from Metal4 and one
+sg13g2_nor2_1 input of the top at 200.2 from Metal2, each drawn as two
+shapes, which OpenROAD's check and the kit's deck pass. In run 31 the check inside ``make
 signoff`` failed on its own report path (KLayout opened a relative path
 from the GDS's folder); the fix has a test that runs the check from a
 relative folder. tests/test_antenna.py draws its cases with KLayout and

@@ -3,8 +3,10 @@ Runs
 
 Each run that decided something has a record beside this table.
 runs/signoff.csv holds the main figures of the last recorded sign-off run of
-each level, as ``signoff run --record`` writes them (run 33 for both levels,
-release 1.1). Timing is at the slow
+each level, as ``signoff run --record`` writes them: run 38 for the slice,
+and run 33 (release 1.1) for the top, since run 38's whole top run recorded
+the top's power without the slices' (the slices' verdict was being
+rewritten). Timing is at the slow
 corner with 5% derate and 3% setup uncertainty, and hold at the fast corner.
 Placed runs have ideal clocks and estimated parasitics, and no setup repair
 before the clock tree. Overflow is the global placer's final overflow. Run 7
@@ -80,6 +82,9 @@ first pass.
    34, "make signoff, whole sign-off, SIGNOFF FAIL", trk_top, 0.110, 0, 0.056, 0, clean, "3a9e6d7; 179.8 mW; level check alone, on the slice's verdict"
    35, "clock tree to final, signoff stopped", trk_slice, -0.093, -0.310, , 0, , "455852c; fanout and antenna check pass"
    36, "clock tree to final, whole sign-off, SIGNOFF FAIL", trk_slice, 0.025, 0, 0.048, 0, clean, "b98251f; 40.34 mW; record alone, against release 1.1's figures; antenna check pass"
+   37, "make signoff, slice sign-off, stopped", trk_slice, -0.275, -1.095, , 0, clean, "da4d2cc; register access mends; 22 endpoints behind single-strength gates"
+   38, "route to final, whole sign-off, SIGNOFF PASS", trk_slice, 0.060, 0, 0.048, 0, clean, "7d88549 and b3ea2fc; third ECO round; 40.40 mW"
+   38, "make signoff, whole sign-off, SIGNOFF FAIL", trk_top, 0.168, 0, -0.029, 0, "see note", "7d88549; hold at one SRAM input; 184.9 mW; DRC and LVS rerun alone"
 
 The records beside this table are titled by their runs: "Run 1: first
 synthesis of both levels", "Run 2: first placement of both levels", "Runs 3
@@ -98,6 +103,7 @@ signoff with the slice output repeaters, and the clock slew split",
 "Runs 28 and 29: make signoff from an empty build, and the release runs"
 "Run 30: the release databases rebuilt, the slice's corner views, and
 a stricter antenna deck" and "Runs 31 to 33: SRAM inputs within the
-antenna ratio, and release 1.1" and "Runs 34 to 36: the clock tree of
-release 1.2".
+antenna ratio, and release 1.1", "Runs 34 to 36: the clock tree of
+release 1.2" and "Runs 37 and 38: register accesses, and the slice's
+third ECO round".
 Overflow from run 7 on is global route's.

@@ -2,19 +2,19 @@ name,figure,value
 trk_slice,bench_aid_latency_cycles,17
 trk_slice,bench_bin_rotators,1
 trk_slice,bench_pilot_dump_cycles,15.989
-trk_slice,cell_area_um2,1.05821e+06
+trk_slice,cell_area_um2,1.01104e+06
 trk_slice,core_area_um2,2.14527e+06
 trk_slice,die_area_um2,2.21202e+06
-trk_slice,excepted_endpoints,31808
+trk_slice,excepted_endpoints,31788
 trk_slice,exceptions,6
-trk_slice,hold_slack_ns,0.0509
+trk_slice,hold_slack_ns,0.048423
 trk_slice,max_delays_ns,8.333
 trk_slice,period_ns,8.333
-trk_slice,power_mw,54.9826
-trk_slice,setup_slack_ns,0.012664
-trk_slice,synth_cells,104704
-trk_slice,timed_endpoints,72841
-trk_slice,wire_length_um,3.10291e+06
+trk_slice,power_mw,40.4018
+trk_slice,setup_slack_ns,0.059599
+trk_slice,synth_cells,104820
+trk_slice,timed_endpoints,72796
+trk_slice,wire_length_um,2.96503e+06
 trk_top,bench_aid_latency_cycles,17
 trk_top,bench_bin_rotators,1
 trk_top,bench_pilot_dump_cycles,15.989

@@ -67,71 +67,91 @@ antenna ratio, and release 1.1" in runs/. What stays open is in the
 integration notes, section Open items: known weaknesses of the flow and
 the slice's weak output drivers, none of which fails a check.
 
-Release 1.2 is a power recovery of release 1.1 and is not yet signed
-off. Its target is at most 225 mW at `trk_top` on the workload, against
-release 1.1's 250.6 mW, with every other target held (Specification,
-section Power). Half of each slice's power was its clock tree, built of
-`sg13g2_buf_16` at every level (Power grid, section Power at the
-workload), and the flow now builds both levels' trees of `sg13g2_buf_4`
-leaves under `sg13g2_buf_8`. Run 34, one `make signoff` from an empty
-build at 3a9e6d7, drew 179.8 mW at the top (39.32 mW a slice), and the
-top passed every check but the level check, which failed on the slice's
-verdict. The slice failed on fanout (three gated trees of u_disc whose
-first buffer drove 16) and setup (-0.061 ns on its longest path), and the
-own antenna check read 200.3 on one gate. 455852c builds those trees at
-run 33's buffer spacing and repairs antennas with a margin, and b98251f
-clocks the discriminator's divider stages 0.2 ns after the free registers
-(Clocking, section Clock gating). Run 36 built the slice again from its
-clock tree at b98251f: every check of its whole signoff run passed but
-the record check, which compared it with release 1.1's figures (power
-40.34 mW, setup +0.025 ns, hold +0.048 ns), and the antenna check
-passed. The top has not been built and signed off on that slice, and no
-`make signoff` from an empty build has been run with these fixes.
-The run record is "Runs 34 to 36: the clock tree of release 1.2" in
-runs/.
+Release 1.2 is not signed off. It draws less power than release 1.1 and
+mends two faults of register accesses, and its target is at most 225 mW
+at `trk_top` on the workload, with every other target held
+(Specification, section Power). Both levels' clock trees are now built of
+`sg13g2_buf_4` leaves under `sg13g2_buf_8` (Power grid, section Power
+recovery of release 1.2). A cfg write of a loop state word now waits for
+an update that has read the word, and the data that a register access or
+the MBIST status holds for another clock domain has no reset (Interface,
+sections cfg bus and Resets). Runs 34 to 36 built the clock tree (run
+record "Runs 34 to 36: the clock tree of release 1.2"), and runs 37 and 38
+the mends (run record "Runs 37 and 38: register accesses, and the slice's
+third ECO round").
+
+Run 37, one `make signoff` from an empty build at da4d2cc, failed the
+slice on setup (-0.275 ns at 22 endpoints behind single-strength gates
+that drove long wires), and the slice's route stage now has a third ECO
+round that buffers such gates (7d88549). Run 38 made the same command at
+7d88549 in a build folder that held run 37's slice stages up to global
+route, whose inputs were unchanged, so it is not a run from an empty
+build.
+
+The slice passed its whole signoff run in run 38: SIGNOFF PASS,
+28 checks, with setup +0.060 ns, hold +0.048 ns and 40.40 mW, from a
+checkout of b3ea2fc, which adds the ordering run to the slice's bench.
+The top failed it on hold at one endpoint, by 0.029 ns at the fast corner
+and 0.010 ns at typical, from `u_snapshot.buffer_wdata[16]` into a
+snapshot SRAM's data input: the top's route stage repairs hold in its
+first ECO round alone, and the rerouted net came out slower. The top drew
+184.9 mW on the workload with the slices' own 40.4 mW each, so the power
+target is met. The top's whole run also failed DRC, LVS and the level
+check for reasons outside the design: the out-of-memory killer stopped
+one DRC deck beside the slice's second run, and LVS and the level check
+found no slice verdict while that run rewrote it. Runs of those checks
+alone followed (LVS and the level check pass, DRC below), as did one of
+power and IR drop with the slices' verdict in place. The own antenna
+check passed once two gates at 200.6 and 200.2 were listed in
+flow/lib/antenna_allow.txt, which the signoff command's help allows up to
+220. No release run was made, and `make handoff` was not run for release
+1.2. What stays open is in the integration notes, section Open items.
 
 ## Targets and results
 
 All figures of release 1.0 are from run 29 (`make signoff` from an empty
 build, commit 7c560bb) and its release runs, and those of release 1.1
 from run 33 (`make signoff` from an empty build, commit b100e7c) and its
-release runs, unless a row names another run. Timing is at the slow
+release runs, unless a row names another run. The release 1.2 candidate's
+are from run 38 (the same command at 7d88549 on run 37's slice stages up
+to global route, with the slice's whole run repeated at b3ea2fc) and the
+runs of single checks after it, and release 1.2 is not signed off. Timing is at the slow
 corner with 5% derate and 3% setup uncertainty, hold at the fast corner.
 Figures in brackets are earlier runs'. The run records are in
 [runs/](runs/README.rst).
 
-| target | limit | release 1.0 (run 29, 7c560bb) | release 1.1 (run 33, b100e7c) |
-|---|---|---|---|
-| aid latency, L1 prompt to L5 aid words | at most 19 cycles | 17 | 17 |
-| pilot dump at saturation | 16 / NumBinRot cycles | 15.989 cycles | 15.989 cycles |
-| bin rotators per slice (NumBinRot) | 1 to 2 | 1 (run 1, 9509da1) | 1 |
-| setup, trk_slice | not negative | +0.018 ns | +0.013 ns (0.005 ns less: the slice routed anew with 4 more diodes on SRAM inputs) |
-| hold, trk_slice | not negative | +0.056 ns | +0.051 ns |
-| DRC (with the extra rules), LVS, antenna, routing, trk_slice | clean | clean | clean |
-| static IR drop, trk_slice | 0.8% | 0.084% (1.007 mV) | 0.084% (1.005 mV) |
-| setup, trk_top with the slice views | not negative | +0.173 ns in mbist, +0.382 ns in func, +2.778 ns in shift (+0.019 ns in run 25) | +0.062 ns in func and mbist, +2.477 ns in shift (0.111 ns less than in mbist: the top's own path from u_cfg_bridge's request synchronizer to u_snapshot.channel_count through a buf_1 of fanout 8, routed anew) |
-| hold, trk_top | not negative | +0.060 ns | +0.064 ns |
-| snapshot SRAM port B in mbist (review R7) | not negative | met (-0.775 ns in run 13, -0.233 ns in run 18) | met |
-| clock port skew, trk_top | 0.5 ns | 0.286 ns on clk_core, 0.242 ns on clk_fab | 0.376 ns on clk_core (0.090 ns more: chain 8's last register u_snapshot.u_to_core.q[2], which the port stage leaves within its 0.4 ns margin), 0.241 ns on clk_fab |
-| clock slew at the clock pins, trk_top | 150 ps at typical | 115.97 ps (156.08 ps in run 26, 144.8 ps in run 25) | 137.26 ps (21 ps more, at u_nco_merge.nco_data[43], under the last route stage's split bound) |
-| slew, capacitance, fanout, trk_top | Liberty's limits | no pin over | no pin over (run 31: u_snap_0 B_DOUT[12] at 64.67 fF against 64 fF) |
-| flat timing, both levels linked | not negative; rst_core_n within 8.333 ns in shift and mbist | met in every mode at both corners: setup +0.023 ns, hold +0.055 ns; rst_core_n +2.335 ns (run 25: setup -0.033 ns at u_slice_1's cfg_ack; run 13: rst_core_n -2.904 ns) | met in every mode at both corners: setup +0.017 ns, hold +0.050 ns; rst_core_n +2.458 ns; +0.221 ns across a slice boundary (0.169 ns less than release 1.0's, the same u_slice_3 cfg_ack path into the cfg bridge with the top's wires routed anew) |
-| DRC (main rules), trk_top | clean | clean | clean |
-| LVS, routing, antenna, trk_top | clean | clean | clean |
-| antenna with the SRAMs' own metal, stricter deck (own check since run 31) | no gate over 200 | 252.1 at each slice's state SRAM A_ADDR[7], 250.9 at u_snap_0 A_ADDR[8], six more gates from 201.7 to 219.6, all inside SRAMs (run 30; run 31 on the rebuilt slice: 252.1 and 201.7) | no gate over 200 on the slice's GDS or the merged top GDS (own check, run 33 inside make signoff for the slice; runs 31 and 33 for the top); worst SRAM input with its own metal 184.1 (slice), 179.1 (top) |
-| static IR drop, trk_top | 0.8% a net | VDD 0.52% (6.20 mV), VSS 0.58% (6.92 mV); run 21: VDD 0.940% | VDD 0.51% (6.17 mV), VSS 0.58% (6.91 mV) |
-| IR drop, both levels | 1.6% at the workload | VDD 0.60%, VSS 0.66% | VDD 0.60%, VSS 0.66% (the sum of the two levels' drops) |
-| current density | 70% of the LEF limit at 1.25x | slice: worst 0.343 of it; top: worst 0.722 (a VDD cell supply pin; 0.861 in run 25), TopVia2 0.481, TopMetal2 0.096, slice straps with their through-current 0.170; none over, none unchecked | slice and top: none over, none unchecked |
-| power, trk_top workload | at most 225 mW from release 1.2 (none before) | 250.6 mW, each slice at 54.98 mW | 250.6 mW, each slice at 54.98 mW (run 34, not signed off: 179.8 mW, each slice at 39.32 mW) |
-| cells, trk_slice | about 50,000 logic cells, corrected (ceiling 100,000) | 50,194 logic cells at synthesis, 60,757 placed | 50,194 logic cells at synthesis, 60,762 placed (5 more, 4 of them diodes) |
-| cells, trk_top own | about 11,000 (ceiling 22,000) | 12,530 logic cells at synthesis (13,698 with buffers), 18,875 placed | 12,530 logic cells at synthesis (13,698 with buffers), 18,917 placed (42 more) |
-| top outline | 1.25:1 | 4265.76 x 3413.34 um (1.2497) | unchanged |
-| slice outline | 1719.68 x 1286.30 um at freeze | 1719.68 x 1286.30 um, core 1699.68 x 1266.30 um, 52.0% starting utilization | unchanged |
-| testbench | every run passes, under 15 s together | all runs pass at both levels; their time together was not measured in these runs (17.5 s in run 15) | all runs pass at both levels |
-| gate-level testbench | passes from random starts | both levels, both netlists, all runs | both levels, both netlists, all runs |
-| coverage | 90% of lines and branches | slice 99.5% lines, 99.4% branches; top 98.4% lines, 97.7% branches | slice 99.5% lines, 99.4% branches; top 98.4% lines, 97.7% branches |
-| mutants | 85% of 30, 70% of 20 in control | slice 27 of 30 (90%), control 19 of 20; top 27 of 30 (90%), control 18 of 20 | slice 28 of 30 (93%), control 19 of 20; top 27 of 30 (90%), control 18 of 20 |
-| scan, reset, MBIST on the final netlists | pass | scan through all ten chains pass (4,476 s), reset pass (88 s), MBIST of all 14 SRAMs with the stuck-bit runs pass (748 s) | scan pass (2,683 s), reset pass (39 s), MBIST with the stuck-bit runs pass (359 s) |
+| target | limit | release 1.0 (run 29, 7c560bb) | release 1.1 (run 33, b100e7c) | release 1.2 candidate (run 38, 7d88549 and b3ea2fc, not signed off) |
+|---|---|---|---|---|
+| aid latency, L1 prompt to L5 aid words | at most 19 cycles | 17 | 17 | 17 |
+| pilot dump at saturation | 16 / NumBinRot cycles | 15.989 cycles | 15.989 cycles | 15.989 cycles |
+| bin rotators per slice (NumBinRot) | 1 to 2 | 1 (run 1, 9509da1) | 1 | 1 |
+| setup, trk_slice | not negative | +0.018 ns | +0.013 ns (0.005 ns less: the slice routed anew with 4 more diodes on SRAM inputs) | +0.060 ns (run 37: -0.275 ns at 22 endpoints, before the third ECO round) |
+| hold, trk_slice | not negative | +0.056 ns | +0.051 ns | +0.048 ns |
+| DRC (with the extra rules), LVS, antenna, routing, trk_slice | clean | clean | clean | clean |
+| static IR drop, trk_slice | 0.8% | 0.084% (1.007 mV) | 0.084% (1.005 mV) | 0.063% (0.759 mV) |
+| setup, trk_top with the slice views | not negative | +0.173 ns in mbist, +0.382 ns in func, +2.778 ns in shift (+0.019 ns in run 25) | +0.062 ns in func and mbist, +2.477 ns in shift (0.111 ns less than in mbist: the top's own path from u_cfg_bridge's request synchronizer to u_snapshot.channel_count through a buf_1 of fanout 8, routed anew) | +0.168 ns in mbist, +0.216 ns in func, +1.996 ns in shift |
+| hold, trk_top | not negative | +0.060 ns | +0.064 ns | **-0.029 ns** at the fast corner and -0.010 ns at typical, one endpoint (u_snapshot.buffer_wdata[16] into u_snap_1 A_DIN[16]) |
+| snapshot SRAM port B in mbist (review R7) | not negative | met (-0.775 ns in run 13, -0.233 ns in run 18) | met | met |
+| clock port skew, trk_top | 0.5 ns | 0.286 ns on clk_core, 0.242 ns on clk_fab | 0.376 ns on clk_core (0.090 ns more: chain 8's last register u_snapshot.u_to_core.q[2], which the port stage leaves within its 0.4 ns margin), 0.241 ns on clk_fab | 0.243 ns on clk_core, 0.014 ns on clk_fab |
+| clock slew at the clock pins, trk_top | 150 ps at typical | 115.97 ps (156.08 ps in run 26, 144.8 ps in run 25) | 137.26 ps (21 ps more, at u_nco_merge.nco_data[43], under the last route stage's split bound) | 137.22 ps |
+| slew, capacitance, fanout, trk_top | Liberty's limits | no pin over | no pin over (run 31: u_snap_0 B_DOUT[12] at 64.67 fF against 64 fF) | no pin over |
+| flat timing, both levels linked | not negative; rst_core_n within 8.333 ns in shift and mbist | met in every mode at both corners: setup +0.023 ns, hold +0.055 ns; rst_core_n +2.335 ns (run 25: setup -0.033 ns at u_slice_1's cfg_ack; run 13: rst_core_n -2.904 ns) | met in every mode at both corners: setup +0.017 ns, hold +0.050 ns; rst_core_n +2.458 ns; +0.221 ns across a slice boundary (0.169 ns less than release 1.0's, the same u_slice_3 cfg_ack path into the cfg bridge with the top's wires routed anew) | **hold -0.029 ns** at the fast corner (the top's endpoint); setup +0.101 ns; rst_core_n +3.328 ns; +0.192 ns across a slice boundary |
+| DRC (main rules), trk_top | clean | clean | clean | @DRC@ |
+| LVS, routing, antenna, trk_top | clean | clean | clean | clean (LVS in a run of its own after the whole run, which read no slice verdict) |
+| antenna with the SRAMs' own metal, stricter deck (own check since run 31) | no gate over 200 | 252.1 at each slice's state SRAM A_ADDR[7], 250.9 at u_snap_0 A_ADDR[8], six more gates from 201.7 to 219.6, all inside SRAMs (run 30; run 31 on the rebuilt slice: 252.1 and 201.7) | no gate over 200 on the slice's GDS or the merged top GDS (own check, run 33 inside make signoff for the slice; runs 31 and 33 for the top); worst SRAM input with its own metal 184.1 (slice), 179.1 (top) | two gates over 200 and listed in flow/lib/antenna_allow.txt: 200.6 at an sg13g2_buf_1 input of the slice, 200.2 at an sg13g2_nor2_1 input of the top; no other |
+| static IR drop, trk_top | 0.8% a net | VDD 0.52% (6.20 mV), VSS 0.58% (6.92 mV); run 21: VDD 0.940% | VDD 0.51% (6.17 mV), VSS 0.58% (6.91 mV) | VDD 0.41% (4.96 mV), VSS 0.43% (5.12 mV), in a run of power and IR drop after the whole run |
+| IR drop, both levels | 1.6% at the workload | VDD 0.60%, VSS 0.66% | VDD 0.60%, VSS 0.66% (the sum of the two levels' drops) | VDD 0.47%, VSS 0.49% |
+| current density | 70% of the LEF limit at 1.25x | slice: worst 0.343 of it; top: worst 0.722 (a VDD cell supply pin; 0.861 in run 25), TopVia2 0.481, TopMetal2 0.096, slice straps with their through-current 0.170; none over, none unchecked | slice and top: none over, none unchecked | slice and top: none over, none unchecked; top worst 0.511 of it with the slices' current (a check on the power and IR drop run after the whole run) |
+| power, trk_top workload | at most 225 mW from release 1.2 (none before) | 250.6 mW, each slice at 54.98 mW | 250.6 mW, each slice at 54.98 mW (run 34, not signed off: 179.8 mW, each slice at 39.32 mW) | 184.9 mW, each slice at 40.40 mW; goal met |
+| cells, trk_slice | about 50,000 logic cells, corrected (ceiling 100,000) | 50,194 logic cells at synthesis, 60,757 placed | 50,194 logic cells at synthesis, 60,762 placed (5 more, 4 of them diodes) | 50,254 logic cells at synthesis, 60,950 placed |
+| cells, trk_top own | about 11,000 (ceiling 22,000) | 12,530 logic cells at synthesis (13,698 with buffers), 18,875 placed | 12,530 logic cells at synthesis (13,698 with buffers), 18,917 placed (42 more) | 12,513 logic cells at synthesis, 19,103 placed |
+| top outline | 1.25:1 | 4265.76 x 3413.34 um (1.2497) | unchanged | unchanged |
+| slice outline | 1719.68 x 1286.30 um at freeze | 1719.68 x 1286.30 um, core 1699.68 x 1266.30 um, 52.0% starting utilization | unchanged | unchanged |
+| testbench | every run passes, under 15 s together | all runs pass at both levels; their time together was not measured in these runs (17.5 s in run 15) | all runs pass at both levels | all twelve runs pass at both levels; 19.9 s together in the bench check of the RTL, **over 15 s** |
+| gate-level testbench | passes from random starts | both levels, both netlists, all runs | both levels, both netlists, all runs | both levels, both netlists, all runs |
+| coverage | 90% of lines and branches | slice 99.5% lines, 99.4% branches; top 98.4% lines, 97.7% branches | slice 99.5% lines, 99.4% branches; top 98.4% lines, 97.7% branches | slice 99.5% lines, 99.5% branches; top 98.5% lines, 97.8% branches |
+| mutants | 85% of 30, 70% of 20 in control | slice 27 of 30 (90%), control 19 of 20; top 27 of 30 (90%), control 18 of 20 | slice 28 of 30 (93%), control 19 of 20; top 27 of 30 (90%), control 18 of 20 | slice 27 of 30 (90%), control 19 of 20; top 26 of 30 (87%), control 18 of 20 |
+| scan, reset, MBIST on the final netlists | pass | scan through all ten chains pass (4,476 s), reset pass (88 s), MBIST of all 14 SRAMs with the stuck-bit runs pass (748 s) | scan pass (2,683 s), reset pass (39 s), MBIST with the stuck-bit runs pass (359 s) | scan pass (3,353 s), reset pass (65 s), MBIST with the stuck-bit runs pass (501 s) |
 
 ## Release 1.0
 
@@ -177,6 +197,7 @@ The top die is 4265.76 x 3413.34 um since the revised grid (run 17).
 |---|---|---|
 | the clock gates of the channel control registers and of the prompt and noise averages are open while the slice reset is asserted | signoff gatesim of run 11: BENCH FAIL from random starts 2 and 3, since gated registers saw no reset edge; gatesim passes at both levels in run 13 | b8e6614 |
 | the NCO merge registers each slice's stream in two merge registers and drives the slice's nco_ready from a register | own flat timing of run 13: -0.244 ns from u_nco_merge.last_grant into u_slice_1's output registers, where the plan registers every slice port; flat func setup +0.054 ns in run 19 | fe44b5b |
+| a cfg write of a state word that a loop update has read waits for the update's write-back, and the register access's request fields and answer and the MBIST fail bits have no reset | the ordering run of the testbench lost the write at 8 offsets of word 0 and 5 of word 4; a reset of the holding domain could clear crossing data while the other domain took it, which scripts/held_data_reset.py finds in release 1.1's netlist | e558e0b |
 
 ## Layout of the repository
 
@@ -189,7 +210,7 @@ The top die is 4265.76 x 3413.34 um since the revised grid (run 17).
 | tests/ | model tests and the generated test cases |
 | sdc/ | constraints of both levels for the modes func, shift and mbist |
 | flow/ | flow settings, floorplan, grid and scan scripts per level |
-| scripts/ | case generator, sine table generator, flow and floorplan checks, cell count, netlist simulations, flat timing, clock report, current density, antenna check, power breakdown, power by mode, grid network, hand-off views, layout picture, IR map |
+| scripts/ | case generator, sine table generator, flow and floorplan checks, cell count, netlist simulations, flat timing, clock report, current density, antenna check, held data check, power breakdown, power by mode, grid network, hand-off views, layout picture, IR map |
 | signoff/ | sign-off configurations and the locked limits |
 | runs/ | run table, run records and layout pictures |
 
@@ -228,14 +249,28 @@ shift, reset and MBIST simulations of the final netlists
 (scripts/flat_timing.py), the clock report (scripts/clock_report.py), the
 current-density check on signoff's current files
 (scripts/current_density.py), the floorplan check on the routed databases
-(scripts/check_floorplan.py) and the antenna check with the stricter deck
+(scripts/check_floorplan.py), the antenna check with the stricter deck
 on both levels' GDS (scripts/antenna_check.py), which runs beside the
-slice's signoff run and beside the netlist simulations.
+slice's signoff run and beside the netlist simulations, and the held data
+check on the top's final netlist (scripts/held_data_reset.py).
+
+signoff's crossings check proves the structure of every crossing but
+leaves reset-domain crossings unjudged, as its help says, so it cannot
+show a register that holds data for another clock domain and is cleared
+by its own domain's reset. The held data check stands in for that: it
+fails when any register of the qualified crossings in
+signoff/trk_top.toml has its reset pin on a net, and it failed on release
+1.1's synthesized netlist (all 93 registers). No pending row is kept for
+it, because signoff's crossings check passes and a row under which
+nothing fails must be removed.
 
 `make power-breakdown` divides signoff's power table of both levels by
 module, clock tree and clock gate, and `make mode-power` gives both
 levels' power in idle, scan shift and MBIST. Both read signoff's outputs,
 so they run after `make signoff`.
+
+`.ci/run` passed at 63772ec in 508 s from an emptied cache folder in a
+fresh clone with an empty home.
 
 A checkout carries no tags. Each release is named by its commit, and
 `git tag -a v1.0 7c560bb` and `git tag -a v1.1 b100e7c` make the tags
