@@ -84,7 +84,7 @@ first pass.
    36, "clock tree to final, whole sign-off, SIGNOFF FAIL", trk_slice, 0.025, 0, 0.048, 0, clean, "b98251f; 40.34 mW; record alone, against release 1.1's figures; antenna check pass"
    37, "make signoff, slice sign-off, stopped", trk_slice, -0.275, -1.095, , 0, clean, "da4d2cc; register access mends; 22 endpoints behind single-strength gates"
    38, "route to final, whole sign-off, SIGNOFF PASS", trk_slice, 0.060, 0, 0.048, 0, clean, "7d88549 and b3ea2fc; third ECO round; 40.40 mW"
-   38, "make signoff, whole sign-off, SIGNOFF FAIL", trk_top, 0.168, 0, -0.029, 0, "see note", "7d88549; hold at one SRAM input; 184.9 mW; DRC and LVS rerun alone"
+   38, "make signoff, whole sign-off, SIGNOFF FAIL", trk_top, 0.168, 0, -0.029, 0, clean, "7d88549; hold at one SRAM input; 184.9 mW; DRC, LVS and power rerun alone"
 
 The records beside this table are titled by their runs: "Run 1: first
 synthesis of both levels", "Run 2: first placement of both levels", "Runs 3

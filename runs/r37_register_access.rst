@@ -122,7 +122,7 @@ extraction.
   the out-of-memory killer stopped a KLayout DRC deck of the top beside
   that run's DRC. Runs of LVS and the level check (both pass), of power
   and IR drop (184.9 mW, IR drop 0.41% on VDD and 0.43% on VSS) and of
-  DRC were made alone afterwards. runs/signoff.csv keeps release 1.1's
+  DRC (clean, 1,612 s) were made alone afterwards. runs/signoff.csv keeps release 1.1's
   figures for the top, since the whole run recorded the power without the
   slices.
 - Own checks on run 38's databases: the scan shift (3,353 s), reset

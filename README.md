@@ -100,12 +100,15 @@ target is met. The top's whole run also failed DRC, LVS and the level
 check for reasons outside the design: the out-of-memory killer stopped
 one DRC deck beside the slice's second run, and LVS and the level check
 found no slice verdict while that run rewrote it. Runs of those checks
-alone followed (LVS and the level check pass, DRC below), as did one of
+alone followed, in which DRC, LVS and the level check pass, as did one of
 power and IR drop with the slices' verdict in place. The own antenna
 check passed once two gates at 200.6 and 200.2 were listed in
 flow/lib/antenna_allow.txt, which the signoff command's help allows up to
-220. No release run was made, and `make handoff` was not run for release
-1.2. What stays open is in the integration notes, section Open items.
+220. Flat timing fails on the same hold endpoint, and every other own
+check passes on run 38's databases: the scan shift, reset and MBIST
+simulations, the clock report, current density, the floorplan checks and
+the held data check. No release run was
+made, and `make handoff` was not run for release 1.2. What stays open is in the integration notes, section Open items.
 
 ## Targets and results
 
@@ -136,7 +139,7 @@ Figures in brackets are earlier runs'. The run records are in
 | clock slew at the clock pins, trk_top | 150 ps at typical | 115.97 ps (156.08 ps in run 26, 144.8 ps in run 25) | 137.26 ps (21 ps more, at u_nco_merge.nco_data[43], under the last route stage's split bound) | 137.22 ps |
 | slew, capacitance, fanout, trk_top | Liberty's limits | no pin over | no pin over (run 31: u_snap_0 B_DOUT[12] at 64.67 fF against 64 fF) | no pin over |
 | flat timing, both levels linked | not negative; rst_core_n within 8.333 ns in shift and mbist | met in every mode at both corners: setup +0.023 ns, hold +0.055 ns; rst_core_n +2.335 ns (run 25: setup -0.033 ns at u_slice_1's cfg_ack; run 13: rst_core_n -2.904 ns) | met in every mode at both corners: setup +0.017 ns, hold +0.050 ns; rst_core_n +2.458 ns; +0.221 ns across a slice boundary (0.169 ns less than release 1.0's, the same u_slice_3 cfg_ack path into the cfg bridge with the top's wires routed anew) | **hold -0.029 ns** at the fast corner (the top's endpoint); setup +0.101 ns; rst_core_n +3.328 ns; +0.192 ns across a slice boundary |
-| DRC (main rules), trk_top | clean | clean | clean | @DRC@ |
+| DRC (main rules), trk_top | clean | clean | clean | clean, in a run of its own after the whole run (1,612 s) |
 | LVS, routing, antenna, trk_top | clean | clean | clean | clean (LVS in a run of its own after the whole run, which read no slice verdict) |
 | antenna with the SRAMs' own metal, stricter deck (own check since run 31) | no gate over 200 | 252.1 at each slice's state SRAM A_ADDR[7], 250.9 at u_snap_0 A_ADDR[8], six more gates from 201.7 to 219.6, all inside SRAMs (run 30; run 31 on the rebuilt slice: 252.1 and 201.7) | no gate over 200 on the slice's GDS or the merged top GDS (own check, run 33 inside make signoff for the slice; runs 31 and 33 for the top); worst SRAM input with its own metal 184.1 (slice), 179.1 (top) | two gates over 200 and listed in flow/lib/antenna_allow.txt: 200.6 at an sg13g2_buf_1 input of the slice, 200.2 at an sg13g2_nor2_1 input of the top; no other |
 | static IR drop, trk_top | 0.8% a net | VDD 0.52% (6.20 mV), VSS 0.58% (6.92 mV); run 21: VDD 0.940% | VDD 0.51% (6.17 mV), VSS 0.58% (6.91 mV) | VDD 0.41% (4.96 mV), VSS 0.43% (5.12 mV), in a run of power and IR drop after the whole run |
