@@ -473,8 +473,19 @@ levels were routed anew with a few more diodes on SRAM input nets.
 Changes from release 1.1 to release 1.2
 ---------------------------------------
 
-Release 1.2 draws less power and mends two faults of register accesses.
-The pins, the outlines and the constraints are those of release 1.1.
+Release 1.2 draws less power, mends two faults of register accesses and
+makes the L1 code loop a second-order loop. The pins, the outlines and the
+constraints are those of release 1.1.
+
+- Code loop: the L1 code word (band 0, kind 1) is now the code frequency
+  integrator plus a proportional term of the early-minus-late error, set
+  by the new gain field kd in bits 29:25 of the gains register
+  (Specification, section Loop filters). State words 4 and 5 hold the
+  integrator, which is no longer the word sent. With release 1.1's code
+  word, the integrator alone, the loop has two integrators and no zero,
+  so its code phase error does not settle at any kc. Software that wrote
+  the gains with bits 29:25 at 0 gets kd = 0, a proportional term of
+  e_dll itself.
 
 - Register accesses: a cfg write of a state word that a loop update has
   read and not yet written back is held until the write-back (Interface,

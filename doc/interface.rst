@@ -143,7 +143,7 @@ quantity                sign
 prompt phase            atan2(Q, I) of the L1 prompt record; a positive phase
                         raises the carrier word W
 early minus late        a record magnitude of early above late raises the code
-                        word C
+                        word V and the code integrator C
 L5 FLL error            more power in bins 4 to 7 than in bins 0 to 3 raises
                         the L5 carrier correction G
 ======================= ======================================================
@@ -242,7 +242,8 @@ bits   field
 ====== ======================================================================
 
 Gains (0x120), reset value 0: kp [4:0], ki [9:5], kf [14:10], kc [19:15],
-k5 [24:20], each a left shift of 0 to 31.
+k5 [24:20], kd [29:25], each a left shift of 0 to 31. kc and kd are the
+DLL's integral and proportional gains.
 
 Capture status: bit 0 torn (the capture restarted 16 times), bits 7:4 the
 number of restarts. The capture buffer is owned by the snapshot writer: AHB

@@ -297,7 +297,8 @@ Loop filters
 ~~~~~~~~~~~~
 
 Gains are left shifts from the gain register: ``kp``, ``ki``, ``kf`` for the
-carrier loop, ``kc`` for the DLL and ``k5`` for the L5 FLL, each 0 to 31.
+carrier loop, ``kc`` and ``kd`` for the DLL and ``k5`` for the L5 FLL, each 0
+to 31.
 ``<<`` is a left shift on 48 bits.
 
 Carrier loop, on every L1 prompt of an enabled channel:
@@ -323,10 +324,22 @@ the pending one, replacing any earlier one. On each pair:
 
    e_dll = div14(m_early - m_late, m_early + m_late)
    C     = wrap(C + (e_dll << kc), 48)
+   V     = wrap(C + (e_dll << kd), 48)
    seq_dll = (seq_dll + 1) mod 64
 
-``C`` is the L1 code NCO word (band 0, kind code frequency). An L1 disable
-keeps the pending magnitude.
+``C`` is the code frequency integrator and ``V`` the L1 code NCO word (band
+0, kind code frequency), the integral and proportional paths of a second-order
+code loop. The correlator bank integrates ``V`` into code phase, so the
+proportional path is what lets the loop settle: with ``C`` alone as the word
+the loop would be two integrators without a zero and would oscillate at
+every ``kc``. For a signal ``tau`` chips ahead of the replica with
+``abs(tau) < 1/2``, ``e_dll`` is ``32768 * tau``, so at a code period of
+``T`` seconds the proportional path corrects ``2^(kd - 17) * T`` of the code
+phase error per update and the integral path adds ``2^(kc - 17) * T`` times
+the error to the code rate. The loop is damped when ``2^kc`` is near
+``2^(2 * kd - 19) * T`` or below it; at ``T`` = 1 ms, ``kd`` = 24 and ``kc``
+= 19 give 0.128 and 0.004 per update. An L1 disable keeps the pending
+magnitude.
 
 Noise tap, on every L1 noise record: ``N = N + asr((m_noise >> 9) - N, 4)``
 (16 bits).
@@ -387,7 +400,7 @@ word  contents                                                 writer
 1     prev_phase[15:0] in bits 31:16, F[47:32] in bits 15:0    carrier
 2     W[31:0], L1 carrier NCO word                             carrier
 3     seq_carrier in bits 21:16, W[47:32] in bits 15:0         carrier
-4     C[31:0], L1 code NCO word                                DLL
+4     C[31:0], code frequency integrator                       DLL
 5     seq_dll in bits 21:16, C[47:32] in bits 15:0             DLL
 6     G[31:0], L5 carrier correction                           L5 FLL
 7     seq_l5 in bits 21:16, G[47:32] in bits 15:0              L5 FLL

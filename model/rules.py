@@ -245,9 +245,11 @@ def dll_pair(pending, tap, tap_magnitude):
     return (tap, tap_magnitude), None
 
 
-def dll_filter(code_word, early, late, gains):
+def dll_filter(integrator, early, late, gains):
     e_dll = div14(early - late, early + late)
-    return e_dll, wrap(code_word + shift48(e_dll, gains.kc), 48)
+    integrator = wrap(integrator + shift48(e_dll, gains.kc), 48)
+    word = wrap(integrator + shift48(e_dll, gains.kd), 48)
+    return e_dll, integrator, word
 
 
 def l5_bin_magnitudes(prompt_bins):

@@ -46,16 +46,17 @@ def state_ahb_address(channel, word):
 
 class Gains:
     def __init__(self, word=0):
-        self.word = word & 0x1FFFFFF
+        self.word = word & 0x3FFFFFFF
         self.kp = word & 31
         self.ki = (word >> 5) & 31
         self.kf = (word >> 10) & 31
         self.kc = (word >> 15) & 31
         self.k5 = (word >> 20) & 31
+        self.kd = (word >> 25) & 31
 
     @staticmethod
-    def pack(kp=0, ki=0, kf=0, kc=0, k5=0):
-        return kp | (ki << 5) | (kf << 10) | (kc << 15) | (k5 << 20)
+    def pack(kp=0, ki=0, kf=0, kc=0, k5=0, kd=0):
+        return kp | (ki << 5) | (kf << 10) | (kc << 15) | (k5 << 20) | (kd << 25)
 
 
 class ChannelControl:
@@ -324,14 +325,14 @@ class Tracker:
             return []
 
         early, late = pair
-        code_word = slice_unit.read_pair(local, 4)
-        e_dll, code_word = rules.dll_filter(code_word, early, late, slice_unit.gains)
+        integrator = slice_unit.read_pair(local, 4)
+        e_dll, integrator, code_word = rules.dll_filter(integrator, early, late, slice_unit.gains)
         state.seq_dll = (state.seq_dll + 1) % 64
-        slice_unit.write_pair(local, 4, code_word, state.seq_dll)
+        slice_unit.write_pair(local, 4, integrator, state.seq_dll)
 
         word = rules.nco_word(channel, 0, rules.KIND_CODE, state.seq_dll, code_word)
         self.log(channel, f"  div14({early - late}, {early + late}) = {e_dll}")
-        self.log(channel, f"  C {code_word} seq {state.seq_dll}")
+        self.log(channel, f"  C {integrator} V {code_word} seq {state.seq_dll}")
         self.log(channel, f"  out {word:016x}")
         return [word]
 

@@ -18,6 +18,7 @@ module trk_loop
   input  logic [4:0]               gain_ki,
   input  logic [4:0]               gain_kf,
   input  logic [4:0]               gain_kc,
+  input  logic [4:0]               gain_kd,
   input  logic [4:0]               gain_k5,
 
   input  logic                     noise_valid,
@@ -355,6 +356,7 @@ module trk_loop
   logic          update_l5;
   logic [3:0]    update_channel;
   logic [47:0]   update_term;
+  logic signed [15:0] update_error;
   logic [47:0]   update_value;
   logic [5:0]    update_seq;
   logic [5:0]    seq_dll [16];
@@ -424,6 +426,7 @@ module trk_loop
       update_l5 <= 1'b0;
       update_channel <= '0;
       update_term <= '0;
+      update_error <= '0;
       update_value <= '0;
       update_seq <= '0;
       for (int c = 0; c < 16; c++) begin
@@ -437,11 +440,13 @@ module trk_loop
             update_l5 <= 1'b0;
             update_channel <= dll_channel;
             update_term <= 48'(dll_error) << gain_kc;
+            update_error <= dll_error;
             update_state <= UpdateReadLow;
           end else if (l5_valid) begin
             update_l5 <= 1'b1;
             update_channel <= l5_channel;
             update_term <= 48'(l5_error) << gain_k5;
+            update_error <= '0;
             update_state <= UpdateReadLow;
           end
         end
@@ -460,8 +465,11 @@ module trk_loop
             update_state <= UpdateAdd;
           end
         end
+        // the integrator C (G) is written back, and the dll's code word V
+        // adds the proportional term to it after the write
         UpdateAdd: begin
           update_value <= update_value + update_term;
+          update_term <= 48'(update_error) << gain_kd;
           update_seq <= (update_l5 ? seq_l5[update_channel] : seq_dll[update_channel]) + 6'd1;
           update_state <= UpdateWriteLow;
         end
@@ -472,6 +480,7 @@ module trk_loop
         end
         UpdateWriteHigh: begin
           if (update_grant) begin
+            update_value <= update_value + update_term;
             if (update_l5) begin
               seq_l5[update_channel] <= update_seq;
             end else begin

@@ -84,6 +84,7 @@ module trk_slice
   logic [4:0]        gain_kf;
   logic [4:0]        gain_kc;
   logic [4:0]        gain_k5;
+  logic [4:0]        gain_kd;
   logic              clear_busy;
 
   // input split
@@ -321,6 +322,7 @@ module trk_slice
     .gain_ki          (gain_ki),
     .gain_kf          (gain_kf),
     .gain_kc          (gain_kc),
+    .gain_kd          (gain_kd),
     .gain_k5          (gain_k5),
     .noise_valid      (noise_valid),
     .noise_channel    (noise_channel),
@@ -424,6 +426,7 @@ module trk_slice
     .gain_ki          (gain_ki),
     .gain_kf          (gain_kf),
     .gain_kc          (gain_kc),
+    .gain_kd          (gain_kd),
     .gain_k5          (gain_k5),
     .ch_period        (ch_period),
     .ch_sec_k         (ch_sec_k),

@@ -21,6 +21,7 @@ module trk_slice_cfg (
   output logic [4:0]       gain_ki,
   output logic [4:0]       gain_kf,
   output logic [4:0]       gain_kc,
+  output logic [4:0]       gain_kd,
   output logic [4:0]       gain_k5,
 
   input  logic [15:0][7:0] ch_period,
@@ -143,13 +144,13 @@ module trk_slice_cfg (
   end
 
   // gains
-  logic [24:0] gains;
+  logic [29:0] gains;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gains <= '0;
     end else if (start && request_we && is_gains) begin
-      gains <= request_wdata[24:0];
+      gains <= request_wdata[29:0];
     end
   end
 
@@ -158,6 +159,7 @@ module trk_slice_cfg (
   assign gain_kf = gains[14:10];
   assign gain_kc = gains[19:15];
   assign gain_k5 = gains[24:20];
+  assign gain_kd = gains[29:25];
 
   // state sram reads in passes of one word, a pair or words 2 to 8
   logic [3:0]  read_channel;
@@ -260,7 +262,7 @@ module trk_slice_cfg (
       register_rdata[2] = dll_pending_late[request_channel];
       register_rdata[0] = ch_started[request_channel];
     end else if (is_gains) begin
-      register_rdata = {7'd0, gains};
+      register_rdata = {2'd0, gains};
     end else if (is_buffer) begin
       register_rdata = capture_buffer[request_addr[2:0]];
     end else if (is_holding || (is_state && state_pair_high)) begin

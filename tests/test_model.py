@@ -460,3 +460,40 @@ def test_case_layout():
         assert len(setup) <= 4096 and 0 < len(dumps) <= 32768
         assert all(word >> 48 == 0 for word in setup)
         assert all(word >> 64 == 0 for word in dumps + expect)
+
+
+# code loop
+
+def code_loop_error(kc, kd, periods=600, old_rule=False):
+    """Largest code phase error (chips) over the last 100 periods of a
+    closed code loop: a signal 0.2 chip ahead of the replica at a code
+    Doppler of 3 Hz / 1540, records of amplitude 2^20 with the carrier
+    aligned, and each period's code word acting on the next period."""
+    gains = Gains(Gains.pack(kc=kc, kd=kd))
+    period = 1e-3
+    doppler = 3.0 / 1540
+    tau = 0.2
+    integrator = 0
+    word = 0
+    errors = []
+    for _ in range(periods):
+        early = round(2**20 * max(0.0, 1 - abs(tau - 0.5)))
+        late = round(2**20 * max(0.0, 1 - abs(tau + 0.5)))
+        _, integrator, word = rules.dll_filter(integrator, early, late, gains)
+        if old_rule:
+            word = integrator
+        rate = (word - (1 << 48) if word >= 1 << 47 else word) * 2.0**-32
+        tau += (doppler - rate) * period
+        errors.append(abs(tau))
+    return max(errors[-100:])
+
+
+def test_code_loop_settles():
+    assert code_loop_error(kc=19, kd=24) < 0.001
+    assert code_loop_error(kc=16, kd=22) < 0.001
+
+
+def test_code_loop_without_proportional_path_does_not_settle():
+    # the word sent is the integrator alone: two integrators, no zero
+    for kc in range(14, 29, 2):
+        assert code_loop_error(kc=kc, kd=24, old_rule=True) > 0.02
