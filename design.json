@@ -81,13 +81,13 @@
       "+test=invariant",
       "+test=backpressure",
       "+test=taps",
-      "+test=epochs",
-      "+test=presets",
+      "+test=epochs,presets",
       "+test=ahb",
       "+test=snapshot",
       "+test=resets",
       "+test=mbist",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=codeloop"
     ]
   },
   "spec": "doc/specification.rst",

@@ -87,7 +87,17 @@ aiding invariant             For every bundle,
 48-bit reads                 Every 48-bit value read back (direct reads of
                              state words 2 to 7, and snapshot indices 0 to 5)
                              is, together with its sequence number, a word
-                             that the channel sent, or zero.
+                             that the channel sent, or zero. Words 4 and 5
+                             hold the code integrator C, which is not sent:
+                             the bench rebuilds each channel's C from the
+                             code words sent, the gains in force and the
+                             last write of words 4 and 5 (0 after a core
+                             reset), since each code word V less the previous
+                             C is e_dll times 2^kc + 2^kd with abs(e_dll) at
+                             most 16,384. A code word that is no such
+                             multiple is an error, and a value read from
+                             words 4 and 5 must be one of the rebuilt C with
+                             the sequence number that it was written with.
 aid latency                  Cycles from the handshake of an L1 prompt to the
                              handshake of the channel's carrier aid and code
                              aid of the same sequence number.
@@ -177,8 +187,9 @@ backpressure backpressure Random nco_ready stalls (up to 48 cycles) and extra
 taps         taps         Shuffled, duplicated and dropped taps, then the case  R5
                           again from reset, moved to local channels 9 and 14,
                           and once more on 6 and 4.
-epochs       epochs       Integration lengths from 20 to 256 and epoch flips.   R11
-presets      presets      Every state word written before traffic, idle
+epochs,      epochs,      One run of two tests, each from its own reset:        R11
+presets      presets      integration lengths from 20 to 256 and epoch flips,
+                          then every state word written before traffic, idle
                           channels, partial tap sets, gains per slice.
 ahb          none         Identification, status, every size but word, unmapped R14
                           and read-only addresses, capture addresses, channel
@@ -226,6 +237,20 @@ ordering     none         A write of state word 0 of channel 13 whose address
                           written word must stand with the rest as the update
                           alone leaves it (a trial without the write). Every
                           offset from -40 to +40 must be covered.
+codeloop     none         A closed L1 carrier and code loop on channel 22. The
+                          bench models the correlator bank: each 1 ms code
+                          period it sends early, prompt and late records of
+                          amplitude 2^20 for a signal at 3.2 Hz of carrier
+                          Doppler and 3.2/1540 chip/s of code Doppler, that
+                          starts 0.2 chip ahead of the replica, and moves the
+                          signal's carrier and code phase by the latest
+                          carrier word W and code word V. Gains kp 24, ki 21,
+                          kf 8, kc 19, kd 24; 400 periods. Over the last 100
+                          the code phase error must stay under 0.02 chip, the
+                          carrier phase error under 0.01 rad and the mean W
+                          within 0.01 Hz of the Doppler. Then state words 4
+                          and 5 must hold the integrator that the words sent
+                          imply.
 ============ ============ ===================================================== ==========
 
 The slice is tested where it stands. Its own sign-off run builds this
@@ -258,14 +283,23 @@ resets       pass     105 us        0.4 s
 mbist        pass     333 us        1.1 s
 ordering     pass     258 us        1.5 s
 total                 3,436 us      15.8 s
+codeloop     pass     132 us        0.9 s       largest code phase error
+                                                0.000027 chip over the
+                                                last 100 periods
 ============ ======== ============= =========== =========================
 
-The ordering run was added later and timed alone on the RTL of release 1.2,
-so its line is not from the same bench check as the others. With it the
+The ordering and codeloop runs were added later and timed alone on the RTL
+of release 1.2, so their lines are not from the same bench check as the
+others, and epochs and presets now run one after the other in one run
+(515 us simulated). The codeloop run's carrier loop held its phase error
+under 0.00035 rad and its mean W at 3.20004 Hz for 3.2 Hz; on the loop of
+release 1.1, whose code word was the integrator alone, its code phase
+error reached 0.200 chip over the last 100 periods and the run failed. With it the
 runs together take longer than the plan's 15 s, and the twelve runs are the
 most that signoff's bench allows. In the bench check of release 1.2's RTL,
 on a machine without layout runs, the twelve runs took 19.9 s together
-(16.4 s for the first eleven). The ordering run sorted its 81 offsets of
+(16.4 s for the first eleven) before the codeloop run, and 19.7 s with it
+and with epochs and presets in one run. The ordering run sorted its 81 offsets of
 word 0 into 33 trials of the write followed by the update and 48 of the
 update followed by the write, and those of word 4 into 54 and 27.
 
@@ -324,6 +358,18 @@ shorter
 cfg writes granted between a    ordering: the write is lost at offsets -7
 loop update's read and its      to 0 of word 0 and 14 to 18 of word 4 (the
 write-back (the loop of release loop of release 1.1)
+1.1)
+the code word sent as the       codeloop: the code loop did not settle,
+integrator C alone (the loop of code phase up to 0.200 chip over the last
+release 1.1)                    100 periods; the traffic runs: code words
+                                that are not the integrator plus the
+                                proportional term
+sequence number of word 5 one   invariant: 148 of 153 integrator reads not
+update behind                   among the rebuilt values
+the low half of V written as    workload: all 256 integrator reads not
+C's low half                    among the rebuilt values
+gains bits 29:25 not stored     ahb: gains read back without kd
+(the gains register of release
 1.1)
 =============================== ===========================================
 

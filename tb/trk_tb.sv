@@ -310,6 +310,8 @@ module trk_tb;
   bit strict_prompts = 1'b0;
   bit compare_words = 1'b1;
   logic [63:0] loose_words [$];
+  int words_of_key [1024];
+  logic [63:0] latest_of_key [1024];
 
   function automatic int key_of(logic [63:0] word);
     return int'(word[63:54]);
@@ -350,7 +352,11 @@ module trk_tb;
     key = key_of(word);
     received_count++;
     last_word_cycle = core_cycle;
+    words_of_key[key]++;
+    latest_of_key[key] = word;
     emitted[word] = 1'b1;
+    if (word[57:54] == 4'b0001)
+      follow_code_word(word);
     if (!compare_words) begin
       loose_words.push_back(word);
     end else if (expected_queue[key].size() == 0) begin
@@ -581,6 +587,93 @@ module trk_tb;
     return {channel[5:0], band, kind[2:0], high[21:16], high[15:0], low};
   endfunction
 
+  // The code integrator C in words 4 and 5 is never sent, so it is rebuilt from the code words.
+  // V_n - C_(n-1) is exactly e_n (2^kc + 2^kd), which gives e_n and then C_n = C_(n-1) + (e_n << kc).
+  logic [29:0] slice_gains [4];
+  logic [47:0] integrator [64];
+  logic [31:0] integrator_high [64];
+  bit integrator_lost [64];
+  bit integrator_values [logic [63:0]];
+  int integrator_steps = 0;
+  int unexplained_count = 0;
+  string first_unexplained = "";
+
+  function automatic void keep_integrator(int channel);
+    integrator_values[word_of(channel, 1'b0, 1, integrator[channel][31:0], integrator_high[channel])] = 1'b1;
+  endfunction
+
+  function automatic void clear_integrators();
+    integrator_values.delete();
+    foreach (slice_gains[slice])
+      slice_gains[slice] = '0;
+    for (int channel = 0; channel < channel_count; channel++) begin
+      integrator[channel] = '0;
+      integrator_high[channel] = '0;
+      integrator_lost[channel] = 1'b0;
+      keep_integrator(channel);
+    end
+  endfunction
+
+  always @(negedge rst_core_n)
+    clear_integrators();
+
+  function automatic void follow_code_word(logic [63:0] word);
+    int channel;
+    logic [4:0] gain_kc;
+    logic [4:0] gain_kd;
+    logic [47:0] difference;
+    longint step;
+    longint error_value;
+    channel = int'(word[63:58]);
+    gain_kc = slice_gains[channel % 4][19:15];
+    gain_kd = slice_gains[channel % 4][29:25];
+    step = (longint'(1) << gain_kc) + (longint'(1) << gain_kd);
+    difference = word[47:0] - integrator[channel];
+    error_value = longint'($signed(difference)) / step;
+    if (integrator_lost[channel] || error_value * step != longint'($signed(difference))
+        || error_value > 16384 || error_value < -16384) begin
+      unexplained_count++;
+      if (unexplained_count == 1)
+        first_unexplained = integrator_lost[channel]
+            ? $sformatf("0x%016h, after an earlier code word of the channel that was not", word)
+            : $sformatf("0x%016h, which is 0x%012h past the integrator 0x%012h with kc %0d and kd %0d",
+                        word, difference, integrator[channel], gain_kc, gain_kd);
+      integrator_lost[channel] = 1'b1;
+      return;
+    end
+    integrator[channel] = integrator[channel] + 48'(error_value << gain_kc);
+    integrator_high[channel] = {10'd0, word[53:48], integrator[channel][47:32]};
+    integrator_steps++;
+    keep_integrator(channel);
+  endfunction
+
+  // gains and integrator presets written over AHB
+  function automatic void follow_write(logic [15:0] address, logic [31:0] data);
+    int slice;
+    int cfg_address;
+    int channel;
+    if (address == AddrGains) begin
+      foreach (slice_gains[index])
+        slice_gains[index] = data[29:0];
+      return;
+    end
+    if (address[15:14] != 2'b01)
+      return;
+    slice = int'(address[13:12]);
+    cfg_address = int'(address[11:2]);
+    channel = (cfg_address / 16) * 4 + slice;
+    if (cfg_address == 'h120) begin
+      slice_gains[slice] = data[29:0];
+    end else if (cfg_address < 'h100 && cfg_address % 16 == 4) begin
+      integrator[channel][31:0] = data;
+      keep_integrator(channel);
+    end else if (cfg_address < 'h100 && cfg_address % 16 == 5) begin
+      integrator[channel][47:32] = data[15:0];
+      integrator_high[channel] = data;
+      keep_integrator(channel);
+    end
+  endfunction
+
   function automatic void observe_state(int channel, int word, logic [31:0] low, logic [31:0] high);
     case (word)
       2: observed_words.push_back(word_of(channel, 1'b0, 0, low, high));
@@ -593,16 +686,33 @@ module trk_tb;
 
   task automatic check_observed();
     int torn;
+    int integrators;
+    bit code_integrator;
     torn = 0;
+    integrators = 0;
     foreach (observed_words[i]) begin
-      if (observed_words[i][53:0] != 0 && !emitted.exists(observed_words[i])) begin
-        torn++;
-        if (torn == 1)
-          fail($sformatf("48-bit value read as 0x%016h {channel, band, kind, sequence, word} was never sent on nco_data",
-                         observed_words[i]));
-      end
+      code_integrator = observed_words[i][57:54] == 4'b0001;
+      if (code_integrator)
+        integrators++;
+      if (observed_words[i][53:0] == 0)
+        continue;
+      if (code_integrator ? integrator_values.exists(observed_words[i]) : emitted.exists(observed_words[i]))
+        continue;
+      torn++;
+      if (torn == 1)
+        fail($sformatf("48-bit value read as 0x%016h {channel, band, kind, sequence, word} %s",
+                       observed_words[i], code_integrator ? "is no code integrator that the code words sent give"
+                                                          : "was never sent on nco_data"));
     end
-    $display("%0d 48-bit values read back, %0d not among the words sent", observed_words.size(), torn);
+    $display("%0d 48-bit values read back, %0d of them code integrators, %0d match no word sent or integrator",
+             observed_words.size(), integrators, torn);
+    $display("%0d code integrator steps rebuilt from the code words, %0d code words not explained",
+             integrator_steps, unexplained_count);
+    if (unexplained_count > 0)
+      fail($sformatf("%0d code words are not the integrator plus the proportional term, first %s",
+                     unexplained_count, first_unexplained));
+    integrator_steps = 0;
+    unexplained_count = 0;
   endtask
 
   // protocol assertions
@@ -732,6 +842,8 @@ module trk_tb;
       ahb_aborted = ahb_abort;
       ahb_result_data = ahb_hrdata;
       ahb_result_error = ahb_hresp || ahb_aborted;
+      if (ahb_request_select && ahb_request_write && !ahb_result_error)
+        follow_write(ahb_request_address, ahb_request_data);
     end
     if (ahb_wait_cycles >= AhbTimeout) begin
       fail($sformatf("AHB %0s of 0x%04h still waiting after %0d clk_fab cycles",
@@ -1596,14 +1708,14 @@ module trk_tb;
     expect_read(slice_address(1, 'h3FF), 32'h0, "unused slice address");
 
     // gains broadcast, read back from slice 0
-    ahb_write(AddrGains, 32'h01A2_B3C4);
-    expect_read(AddrGains, 32'h01A2_B3C4, "gains");
+    ahb_write(AddrGains, 32'hF5A2_B3C4);
+    expect_read(AddrGains, 32'h35A2_B3C4, "gains");
     for (int slice = 0; slice < 4; slice++)
-      expect_read(slice_address(slice, 'h120), 32'h01A2_B3C4, $sformatf("gains of slice %0d", slice));
-    ahb_write(slice_address(2, 'h120), 32'h0012_3456);
-    expect_read(slice_address(2, 'h120), 32'h0012_3456, "gains of slice 2 alone");
-    expect_read(slice_address(3, 'h120), 32'h01A2_B3C4, "gains of slice 3 after a write to slice 2");
-    expect_read(AddrGains, 32'h01A2_B3C4, "gains read from slice 0");
+      expect_read(slice_address(slice, 'h120), 32'h35A2_B3C4, $sformatf("gains of slice %0d", slice));
+    ahb_write(slice_address(2, 'h120), 32'hC812_3456);
+    expect_read(slice_address(2, 'h120), 32'h0812_3456, "gains of slice 2 alone");
+    expect_read(slice_address(3, 'h120), 32'h35A2_B3C4, "gains of slice 3 after a write to slice 2");
+    expect_read(AddrGains, 32'h35A2_B3C4, "gains read from slice 0");
 
     // read-write registers
     ahb_write(AddrSnapshotPeriod, 32'd50000);
@@ -1635,7 +1747,7 @@ module trk_tb;
     ahb_request(1'b0, 1'b0, 1'b1, AddrGains, 32'h0000_0001, 3'd2, data, error);
     if (error)
       fail("a transfer with ahb_hsel low got an ERROR response");
-    expect_read(AddrGains, 32'h01A2_B3C4, "gains after an unselected write");
+    expect_read(AddrGains, 32'h35A2_B3C4, "gains after an unselected write");
 
     // pipelined write and read of one register
     @(negedge clk_fab);
@@ -1647,7 +1759,7 @@ module trk_tb;
     do @(posedge clk_fab);
     while (!ahb_hready);
     #DriveDelay;
-    ahb_hwdata = 32'h0155_AA55;
+    ahb_hwdata = 32'h7D55_AA55;
     ahb_hwrite = 1'b0;
     do @(posedge clk_fab);
     while (!ahb_hready);
@@ -1658,7 +1770,7 @@ module trk_tb;
     ahb_htrans = 2'b00;
     do @(posedge clk_fab);
     while (!ahb_hready);
-    if (ahb_hresp || ahb_hrdata != 32'h0155_AA55)
+    if (ahb_hresp || ahb_hrdata != 32'h3D55_AA55)
       fail($sformatf("pipelined read after a write of the gains returned 0x%08h, error %0d", ahb_hrdata, ahb_hresp));
     expect_read(AddrIdentification, Identification, "identification after pipelined transfers");
 
@@ -2492,6 +2604,132 @@ module trk_tb;
     $display("%0d aid invariant checks", invariant_checks);
   endtask
 
+  // The bench stands in for the correlator bank of one channel. Each code period it forms the
+  // early, prompt and late records of a signal that moves against the replica by the latest
+  // carrier and code words, and the carrier and code loops close through the block.
+  localparam int LoopChannel = 22;
+  localparam int LoopPeriods = 400;
+  localparam int LoopWindow = 100;
+  localparam int LoopTrace = 50;
+  localparam int LoopTimeout = 400;
+  localparam real Pi = 3.14159265358979;
+  localparam real LoopDoppler = 3.2;
+  localparam real LoopCodeStart = 0.2;
+  localparam real LoopAmplitude = 1048576.0;
+  localparam real CodePeriodSeconds = 1.0e-3;
+  localparam real CarrierPerChip = 1540.0;
+  localparam real WordUnit = 1.0 / 4294967296.0;
+  localparam real LoopCodeLimit = 0.02;
+  localparam real LoopPhaseLimit = 0.01;
+  localparam real LoopDopplerLimit = 0.01;
+
+  // kp 24, ki 21, kf 8, kc 19, k5 0 and kd 24. At 1 ms, kd 24 and kc 19 give 0.128 and 0.004
+  // per update, close to critical damping of the code loop
+  localparam logic [31:0] LoopGains = {2'd0, 5'd24, 5'd0, 5'd19, 5'd8, 5'd21, 5'd24};
+
+  function automatic logic [23:0] rounded(real value);
+    return 24'($rtoi(value >= 0.0 ? value + 0.5 : value - 0.5));
+  endfunction
+
+  function automatic real triangle(real offset);
+    real distance;
+    distance = offset < 0.0 ? -offset : offset;
+    return distance < 1.0 ? 1.0 - distance : 0.0;
+  endfunction
+
+  function automatic real wrapped_phase(real value);
+    return value - 2.0 * Pi * $floor(value / (2.0 * Pi) + 0.5);
+  endfunction
+
+  function automatic real magnitude_of(real value);
+    return value < 0.0 ? -value : value;
+  endfunction
+
+  function automatic logic [63:0] loop_record(int tap, real amplitude, real phase);
+    return {7'd0, 6'(LoopChannel), 1'b0, 2'(tap), rounded(amplitude * $cos(phase)), rounded(amplitude * $sin(phase))};
+  endfunction
+
+  task automatic test_codeloop();
+    int carrier_key;
+    int code_key;
+    int waited;
+    real phase;
+    real code_phase;
+    real carrier_word;
+    real code_word;
+    real worst_code;
+    real worst_phase;
+    real doppler_sum;
+    real doppler_mean;
+    start_all();
+    compare_words = 1'b0;
+    carrier_key = LoopChannel << 4;
+    code_key = (LoopChannel << 4) | 1;
+    foreach (words_of_key[key])
+      words_of_key[key] = 0;
+    ahb_write(AddrGains, LoopGains);
+    ahb_write(control_address(LoopChannel), 32'h8000_0000);
+    ahb_write(state_address(LoopChannel, 0), 32'h0);
+    ahb_write(state_address(LoopChannel, 1), 32'h0);
+    ahb_write(state_address(LoopChannel, 4), 32'h0);
+    ahb_write(state_address(LoopChannel, 5), 32'h0);
+    $display("codeloop: channel %0d, carrier Doppler %.3f Hz, code Doppler %.6f chip/s, code phase %.3f chip ahead, gains 0x%08h",
+             LoopChannel, LoopDoppler, LoopDoppler / CarrierPerChip, LoopCodeStart, LoopGains);
+
+    // phase and code phase at the middle of each period
+    phase = 0.0;
+    code_phase = LoopCodeStart;
+    worst_code = 0.0;
+    worst_phase = 0.0;
+    doppler_sum = 0.0;
+    for (int period = 0; period < LoopPeriods && !abort_requested; period++) begin
+      dump_words[0] = loop_record(0, LoopAmplitude * triangle(code_phase - 0.5), phase);
+      dump_words[1] = loop_record(1, LoopAmplitude, phase);
+      dump_words[2] = loop_record(2, LoopAmplitude * triangle(code_phase + 0.5), phase);
+      send_records(3);
+      waited = 0;
+      while ((words_of_key[carrier_key] <= period || words_of_key[code_key] <= period) && waited < LoopTimeout) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (words_of_key[carrier_key] != period + 1 || words_of_key[code_key] != period + 1) begin
+        fail($sformatf("codeloop period %0d: %0d carrier words and %0d code words after %0d cycles, expected %0d of each",
+                       period, words_of_key[carrier_key], words_of_key[code_key], waited, period + 1));
+        abort_requested = 1'b1;
+        return;
+      end
+      carrier_word = real'(longint'($signed(latest_of_key[carrier_key][47:0]))) * WordUnit;
+      code_word = real'(longint'($signed(latest_of_key[code_key][47:0]))) * WordUnit;
+      if (period >= LoopPeriods - LoopWindow) begin
+        if (magnitude_of(code_phase) > worst_code)
+          worst_code = magnitude_of(code_phase);
+        if (magnitude_of(wrapped_phase(phase)) > worst_phase)
+          worst_phase = magnitude_of(wrapped_phase(phase));
+        doppler_sum += carrier_word;
+      end
+      if (period % LoopTrace == 0)
+        $display("codeloop period %0d: code phase %.6f chip, carrier phase %.6f rad, W %.5f Hz, V %.6f chip/s",
+                 period, code_phase, wrapped_phase(phase), carrier_word, code_word);
+      phase += 2.0 * Pi * (LoopDoppler - carrier_word) * CodePeriodSeconds;
+      code_phase += (LoopDoppler / CarrierPerChip - code_word) * CodePeriodSeconds;
+    end
+
+    // settled over the last periods
+    doppler_mean = doppler_sum / LoopWindow;
+    $display("codeloop: over the last %0d of %0d periods, largest |code phase| %.6f chip (limit %.3f), largest |carrier phase| %.6f rad (limit %.3f), mean W %.5f Hz against %.5f Hz",
+             LoopWindow, LoopPeriods, worst_code, LoopCodeLimit, worst_phase, LoopPhaseLimit, doppler_mean, LoopDoppler);
+    if (worst_code >= LoopCodeLimit)
+      fail($sformatf("codeloop: the code loop did not settle, code phase up to %.6f chip over the last %0d periods",
+                     worst_code, LoopWindow));
+    if (worst_phase >= LoopPhaseLimit || magnitude_of(doppler_mean - LoopDoppler) >= LoopDopplerLimit)
+      fail($sformatf("codeloop: the carrier loop is not locked, phase up to %.6f rad, mean W %.5f Hz against %.5f Hz",
+                     worst_phase, doppler_mean, LoopDoppler));
+
+    // integrator and words read back
+    read_pairs(LoopChannel);
+    check_observed();
+  endtask
+
   // verdict
   task automatic finish_test();
     if (finished)
@@ -2507,30 +2745,52 @@ module trk_tb;
     $finish;
   endtask
 
-  // watchdog
+  // watchdog, for each test of the run
   realtime watchdog_limit = 1.5ms;
+  realtime test_start = 0;
+  string current_test = "";
 
   initial begin
-    while ($realtime < watchdog_limit && !abort_requested)
+    while ($realtime - test_start < watchdog_limit && !abort_requested)
       #1us;
     if (!abort_requested)
-      fail($sformatf("watchdog: test %s still running after %0t", test_name, $time));
+      fail($sformatf("watchdog: test %s still running %0t after its start", current_test, $realtime - test_start));
     finish_test();
   end
 
-  initial begin
-    int seed;
-    $timeformat(-9, 1, " ns", 0);
-    if ($value$plusargs("seed=%d", seed))
-      void'($urandom(seed));
-    void'($value$plusargs("cases=%s", case_root));
-    if (!$value$plusargs("test=%s", test_name)) begin
-      fail("no +test=NAME given");
-      abort_requested = 1'b1;
-    end
+  // +test= takes one test or several separated by commas, each from its own reset
+  string test_list [$];
+
+  function automatic void split_tests(string text);
+    int first;
+    first = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text.getc(i) == ",") begin
+        if (i > first)
+          test_list.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
+  // bench state that a test may leave behind
+  task automatic prepare_test();
+    dump_abort = 1'b0;
+    dump_valid = 1'b0;
+    nco_ready = 1'b1;
+    strict_prompts = 1'b0;
+    compare_words = 1'b1;
+    loose_words.delete();
+    reader_stop = 1'b0;
+    stall_stop = 1'b0;
+    snapshots_read = 0;
+    direct_reads = 0;
+    marker_value = '0;
+    unexplained_count = 0;
     use_channel_map(0, 1, 2, 3);
-    $display("test %s, clk_core period %.3f ns, %0d bin rotators", test_name, core_period_ns, NumBinRot);
-    case (test_name)
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "latency": test_latency();
       "invariant": test_invariant();
@@ -2543,8 +2803,40 @@ module trk_tb;
       "resets": test_resets();
       "mbist": test_mbist();
       "ordering": test_ordering();
-      default: fail({"unknown test ", test_name});
+      "codeloop": test_codeloop();
+      default: begin
+        fail({"unknown test ", name});
+        abort_requested = 1'b1;
+      end
     endcase
+  endtask
+
+  initial begin
+    int seed;
+    $timeformat(-9, 1, " ns", 0);
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    void'($value$plusargs("cases=%s", case_root));
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test=NAME given");
+      abort_requested = 1'b1;
+    end
+    split_tests(test_name);
+    if (test_list.size() == 0 && !abort_requested) begin
+      fail("+test= names no test");
+      abort_requested = 1'b1;
+    end
+    $display("test %s, clk_core period %.3f ns, %0d bin rotators", test_name, core_period_ns, NumBinRot);
+    foreach (test_list[i]) begin
+      if (abort_requested)
+        break;
+      current_test = test_list[i];
+      test_start = $realtime;
+      prepare_test();
+      run_test(current_test);
+      if (test_list.size() > 1)
+        $display("test %s ended at %0t, %0d errors so far", current_test, $time, error_count);
+    end
     finish_test();
   end
 
