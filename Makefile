@@ -52,7 +52,10 @@ SLICE_GP = flow/trk_slice/pins.tcl flow/trk_slice/scan.tcl
 SLICE_CTS = flow/lib/cts.mk flow/trk_slice/pre_cts.tcl flow/lib/pre_cts.tcl flow/lib/reset_tree.tcl flow/lib/post_cts.tcl flow/lib/sram_clock.tcl \
   flow/lib/report_clock.tcl flow/lib/balance_gates.tcl flow/lib/rebuffer_chains.tcl
 SLICE_GRT = flow/lib/port_diodes.tcl
-SLICE_ROUTE = flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/rebuffer_chains.tcl flow/lib/pin_buffer.tcl
+SLICE_ROUTE = flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/load_extracted.tcl flow/lib/rebuffer_chains.tcl \
+  flow/lib/pin_buffer.tcl
+SLICE_HOLD = flow/lib/extract.tcl flow/lib/hold_check.tcl flow/lib/eco.tcl flow/lib/load_extracted.tcl \
+  flow/lib/pin_buffer.tcl
 TOP_SYNTH = $(RTL) sdc/trk_top.sdc flow/trk_top/config.mk flow/lib/common.mk scripts/sram_antenna_lef.py
 TOP_FLOORPLAN = $(FLOW_LIB) flow/trk_top/outline.tcl flow/trk_top/floorplan.tcl \
   flow/trk_top/pdn.tcl flow/trk_top/grid.tcl flow/trk_top/fastroute.tcl flow/trk_top/plan.tcl
@@ -61,9 +64,12 @@ TOP_PLACE = flow/trk_top/release_guide.tcl flow/trk_top/slice_outputs.tcl
 TOP_CTS = flow/lib/cts.mk flow/trk_top/post_cts.tcl flow/trk_top/pre_cts.tcl flow/trk_top/port_registers.tcl flow/lib/reset_tree.tcl flow/trk_top/port_b_clock.tcl flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/sram_clock.tcl flow/lib/report_clock.tcl \
   flow/lib/balance_gates.tcl flow/lib/rebuffer_chains.tcl
 TOP_GRT = flow/trk_top/slice_diodes.tcl flow/lib/port_diodes.tcl
-TOP_ROUTE = flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/rebuffer_chains.tcl flow/lib/pin_buffer.tcl
+TOP_ROUTE = flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/load_extracted.tcl flow/lib/rebuffer_chains.tcl \
+  flow/lib/pin_buffer.tcl
 TOP_PORTS = flow/lib/extract.tcl flow/trk_top/port_eco.tcl flow/trk_top/port_registers.tcl \
   flow/lib/sram_clock.tcl flow/lib/plan.tcl flow/lib/rebuffer_chains.tcl flow/lib/pin_buffer.tcl
+TOP_HOLD = flow/lib/extract.tcl flow/lib/hold_check.tcl flow/lib/eco.tcl flow/lib/load_extracted.tcl \
+  flow/lib/pin_buffer.tcl
 TOP_FINAL = flow/trk_top/grid_snap.py
 
 .PHONY: all slice-synth slice-floorplan slice-gp slice-place slice-abstract \
@@ -303,13 +309,14 @@ $(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb $(call STAMP,SLICE_GRT)
 
 # timing is repaired once more on extracted parasitics of the routed
 # database, and the changed nets routed again (flow/lib/eco.tcl)
-$(SLICE)/5_route.odb: $(SLICE)/5_1_grt.odb $(call STAMP,SLICE_ROUTE)
+$(SLICE)/5_6_slow.odb: $(SLICE)/5_1_grt.odb $(call STAMP,SLICE_ROUTE)
 	$(call ORFS,trk_slice) $(ROUTE_HOOKS) do-5_2_route do-5_3_fillcell
 	$(call ECO_ROUND,trk_slice,$(ROUTE_HOOKS),5_3_fillcell,5_4_eco)
 	$(call ECO_ROUND,trk_slice,$(ROUTE_HOOKS) TRK_ECO_RESIZE_ONLY=1,5_4_eco,5_5_resize)
 	$(call ECO_ROUND,trk_slice,$(ROUTE_HOOKS) TRK_ECO_RESIZE_ONLY=1 TRK_ECO_SLOW_DRIVERS=1,5_5_resize,5_6_slow)
-	cp $(SLICE)/5_6_slow.odb $(SLICE)/5_route.odb
-	cp $(SLICE)/5_6_slow.sdc $(SLICE)/5_route.sdc
+
+$(SLICE)/5_route.odb: $(SLICE)/5_6_slow.odb $(call STAMP,SLICE_HOLD)
+	$(call HOLD_LOOP,trk_slice,$(ROUTE_HOOKS),5_6_slow)
 
 # The ECO round: extraction of the routed database in a session of its own,
 # then repair on those parasitics and routing of the changed nets. A second
@@ -328,6 +335,45 @@ ECO_ROUND = $(call ORFS,$(1)) $(2) TRK_ROUTED=$(3) RUN_SCRIPT=$(CURDIR)/flow/lib
 	  > $(BUILD)/$(1)/extract_$(3).log && \
 	$(call ORFS,$(1)) $(2) $(ECO_MARGIN) TRK_ROUTED=$(3) TRK_ECO=$(4) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl run \
 	  > $(BUILD)/$(1)/eco_$(4).log
+
+# Only the first ECO round repairs hold, and every later round changes
+# cells and routes nets again. The route stage therefore ends with a loop
+# that extracts the last round's database and checks hold on it at every
+# corner that signoff times (flow/lib/hold_check.tcl). While a corner's
+# worst hold slack is under HOLD_GUARD, a hold round (TRK_ECO_HOLD in
+# flow/lib/eco.tcl) repairs it, and the result is extracted and checked
+# again, three rounds at most. A hold round can itself move a neighbour's
+# slack, since a rerouted wire of a bus changes the coupling of the wires
+# beside it. The stage's database is the one that passed, and a database
+# that passes the first check is kept as it is.
+# The guard lies under the repair's HOLD_SLACK_MARGIN of 0.05 ns, so that a
+# layout within the margin is left alone. The check read run 38's hold as
+# signoff did at every corner, and flat timing of the hierarchy reads hold
+# inside the slice 4 to 6 ps worse than the slice alone, which the guard
+# covers.
+HOLD_GUARD = 0.02
+HOLD_CORNERS = slow typ fast
+HOLD_CHECK = $(call ORFS,$(1)) $(2) TRK_ROUTED=$(3) RUN_SCRIPT=$(CURDIR)/flow/lib/extract.tcl run \
+	  > $(BUILD)/$(1)/extract_$(3).log && \
+	$(call ORFS,$(1)) $(2) CORNERS="$(HOLD_CORNERS)" TRK_ROUTED=$(3) TRK_HOLD_GUARD=$(HOLD_GUARD) \
+	  RUN_SCRIPT=$(CURDIR)/flow/lib/hold_check.tcl run > $(BUILD)/$(1)/hold_$(3).log
+HOLD_LOOP = stem=$(3); \
+	for round in 1 2 3 4; do \
+	  $(call HOLD_CHECK,$(1),$(2),$$stem) || { echo "trk: extraction or hold check of $$stem failed"; exit 1; }; \
+	  log=$(BUILD)/$(1)/hold_$$stem.log; \
+	  grep '^trk: hold ' $$log; \
+	  if grep -qx 'trk: hold check passed' $$log; then \
+	    cp $(call RESULTS,$(1))/$$stem.odb $(call RESULTS,$(1))/5_route.odb && \
+	    cp $(call RESULTS,$(1))/$$stem.sdc $(call RESULTS,$(1))/5_route.sdc; \
+	    exit; \
+	  fi; \
+	  grep -qx 'trk: hold check missed' $$log || { echo "trk: no hold verdict in $$log"; exit 1; }; \
+	  [ $$round -le 3 ] || { echo "trk: hold under $(HOLD_GUARD) ns after three hold rounds"; exit 1; }; \
+	  $(call ORFS,$(1)) $(2) $(ECO_MARGIN) CORNERS="$(HOLD_CORNERS)" TRK_ECO_HOLD=1 TRK_ROUTED=$$stem \
+	    TRK_ECO=5_7_hold_$$round RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl run \
+	    > $(BUILD)/$(1)/eco_5_7_hold_$$round.log || exit 1; \
+	  stem=5_7_hold_$$round; \
+	done
 
 $(SLICE)/6_final.odb: $(SLICE)/5_route.odb
 	$(call ORFS,trk_slice) $(ROUTE_HOOKS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
@@ -364,17 +410,18 @@ $(TOP)/5_5_resize.odb: $(TOP)/5_1_grt.odb $(call STAMP,TOP_ROUTE)
 	$(call ECO_ROUND,trk_top,$(TOP_HOOKS),5_3_fillcell,5_4_eco)
 	$(call ECO_ROUND,trk_top,$(TOP_HOOKS) TRK_ECO_RESIZE_ONLY=1,5_4_eco,5_5_resize)
 
-# A last round on the second round's extraction moves any port register
+# A third round on the second round's extraction moves any port register
 # that arrives late, by signoff's count of port registers, up a level, and
 # puts a clock buffer before the registers of any clock net whose slew at
 # their pins is over the bound (flow/trk_top/port_eco.tcl).
-$(TOP)/5_route.odb: $(TOP)/5_5_resize.odb $(call STAMP,TOP_PORTS)
+$(TOP)/5_6_ports.odb: $(TOP)/5_5_resize.odb $(call STAMP,TOP_PORTS)
 	$(call ORFS,trk_top) $(TOP_HOOKS) TRK_ROUTED=5_5_resize RUN_SCRIPT=$(CURDIR)/flow/lib/extract.tcl run \
 	  > $(BUILD)/trk_top/extract_5_5_resize.log
 	$(call ORFS,trk_top) $(TOP_HOOKS) TRK_ROUTED=5_5_resize TRK_ECO=5_6_ports \
 	  RUN_SCRIPT=$(CURDIR)/flow/trk_top/port_eco.tcl run > $(BUILD)/trk_top/eco_5_6_ports.log
-	cp $(TOP)/5_6_ports.odb $(TOP)/5_route.odb
-	cp $(TOP)/5_6_ports.sdc $(TOP)/5_route.sdc
+
+$(TOP)/5_route.odb: $(TOP)/5_6_ports.odb $(call STAMP,TOP_HOLD)
+	$(call HOLD_LOOP,trk_top,$(TOP_HOOKS),5_6_ports)
 
 # The grid ECO moves any supply shape or pin that lies off the
 # manufacturing grid onto it before the final stage (run 19's tap pads;

@@ -1,16 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(TRK_ROOT)/flow/lib/pin_buffer.tcl
+source $::env(TRK_ROOT)/flow/lib/load_extracted.tcl
 set stem $::env(TRK_ROUTED)
-load_design $stem.odb 5_1_grt.sdc
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc $::env(TRK_SDC)
-
-# parasitics of the routed wires, from the kit's one extraction model,
-# scaled for each corner
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/$stem.$corner.spef
-}
+::trk::load_extracted $stem 5_1_grt.sdc
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
@@ -136,7 +128,10 @@ global_route -start_incremental
 # repair keeps a margin on capacitance and slew.
 # The second round only resizes, since a second timing repair stopped the
 # slice of run 12 (RSZ-0074).
-if {![info exists ::env(TRK_ECO_RESIZE_ONLY)]} {
+# A hold round repairs hold alone and keeps setup above its margin.
+if {[info exists ::env(TRK_ECO_HOLD)]} {
+  repair_timing_helper -hold
+} elseif {![info exists ::env(TRK_ECO_RESIZE_ONLY)]} {
   repair_design -cap_margin 20 -slew_margin 20
   source $::env(TRK_ROOT)/flow/lib/rebuffer_chains.tcl
   repair_timing_helper -setup
@@ -156,8 +151,11 @@ if {![info exists ::env(TRK_ECO_RESIZE_ONLY)]} {
 # Routed nets that detour round the macros can exceed the capacitance or
 # slew limit while repair_design's placement estimate passes them (408 fF
 # against 300 at a top wire buffer in run 12). Their drivers are upsized on
-# the extracted parasitics.
-::trk::upsize_overloaded 3
+# the extracted parasitics. A hold round leaves them, since a larger driver
+# takes hold slack back.
+if {![info exists ::env(TRK_ECO_HOLD)]} {
+  ::trk::upsize_overloaded 3
+}
 
 # A gate that the kit has in one strength only (sg13g2_a221oi_1,
 # sg13g2_o21ai_1) can be left driving a long wire that no resize reaches,
