@@ -327,6 +327,19 @@ and three NCO output registers at 165.2 to 165.6 ps on a wire buffer's
 net; the buffer adds its delay to those registers only, which the port
 skew and the hold of signoff's run judge.
 
+Hold is repaired in the first ECO round of each level's route stage, and
+the later rounds (resizing, the slice's slow-driver buffers, the top's
+port register moves, clock buffers and SRAM output buffers) change cells
+and route nets again. Each level's route stage therefore ends with a hold
+loop: the last round's database is extracted and its hold read at slow,
+typ and fast (flow/lib/hold_check.tcl); while any corner reads under
+0.02 ns, a hold-only ECO round repairs it with setup held at its 0.1 ns
+margin, and the result is extracted and read again, three rounds at most,
+or the stage fails. A database that passes the first reading is kept as
+it is. In run 39 both levels passed the first reading, the slice at
++0.048 ns and the top at +0.053 ns at fast, and signoff's runs read the
+same hold.
+
 Up to run 22 the step compared each register with the mean of its clock's
 port registers alone and moved it one level only. The flow's estimate at
 that stage runs about 0.2 ns short of signoff's extraction on these

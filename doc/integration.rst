@@ -342,29 +342,27 @@ these modes. In idle they differ only in the channel words of their set-up,
 in MBIST they run the same engine, and in scan shift every chain shifts
 random data.
 
-The figures are from run 34 (commit 3a9e6d7), the first run with the
-clock tree of release 1.2, whose slice and top differ from a release
-candidate's only in the slice's clock tree spacing (Power grid, section
-Power recovery of release 1.2). Run 33's, release 1.1's, are given beside
-them. Power by mode was not measured on run 38's databases.
+The figures are from run 39 (commit 2197242), release 1.2, with ``make
+mode-power`` on its final netlists (587 s at 4 threads). Run 33's,
+release 1.1's, are given beside them.
 
 ========== ============================== ============================= ========= ========= ======= ========= =========
 mode       clocks                         activity                      slice mW  top mW    ratio   slice mW  top mW
-                                                                        run 34    run 34            run 33    run 33
+                                                                        run 39    run 39            run 33    run 33
 ========== ============================== ============================= ========= ========= ======= ========= =========
-workload   clk_core 120 MHz, clk_fab      signoff's workload run        39.32     179.8     1.00    54.98     250.6
+workload   clk_core 120 MHz, clk_fab      signoff's workload run        40.20     183.7     1.00    54.98     250.6
            60 MHz, tap_tck 25 MHz
-idle       clk_core 120 MHz, clk_fab      4,000 core cycles after the   35.70     165.1     0.92    51.34     235.9
+idle       clk_core 120 MHz, clk_fab      4,000 core cycles after the   36.65     169.3     0.92    51.34     235.9
            60 MHz, tap_tck 25 MHz         workload's set-up
-scan shift clk_core, clk_fab and tap_tck  1,000 shift cycles of random  32.68     143.2     0.80    38.48     168.2
+scan shift clk_core, clk_fab and tap_tck  1,000 shift cycles of random  32.84     143.9     0.78    38.48     168.2
            at 25 MHz from the tester      patterns in every chain
-MBIST      clk_core 120 MHz, clk_fab      4,000 core cycles with all 14 55.83     254.2     1.41    71.46     324.9
+MBIST      clk_core 120 MHz, clk_fab      4,000 core cycles with all 14 56.75     258.3     1.41    71.46     324.9
            60 MHz, tap_tck 25 MHz         SRAMs under test
 ========== ============================== ============================= ========= ========= ======= ========= =========
 
-The ratio is the top's figure against the workload's in run 34. The top's
-own cells draw 22.3 mW in idle, 12.4 mW in scan shift and 30.9 mW in
-MBIST, against 22.5 mW at the workload.
+The ratio is the top's figure against the workload's in run 39. The top's
+own cells draw 22.7 mW in idle, 12.5 mW in scan shift and 31.3 mW in
+MBIST, against 22.9 mW at the workload.
 
 Idle starts after both resets and the workload's set-up over AHB. Its
 activity is recorded over 4,000 core cycles from 400 cycles after the last
@@ -373,7 +371,8 @@ tap_tck runs at 25 MHz as in the workload, with the TAP in
 Test-Logic-Reset, and periodic snapshots are off. Idle draws nearly as much
 as the workload because the clock trees and the registers without a clock
 gate stay active. All 87 clock gates of a slice are closed in idle, but
-4,632 of its 7,901 registers are clocked every cycle.
+4,632 of its 7,901 registers are clocked every cycle (run 34's count;
+run 39's slice has 7,917).
 
 Scan shift is run as the scan shift check runs it, with test_mode and
 scan_en high and one 25 MHz tester clock on clk_core, clk_fab and tap_tck.
@@ -390,8 +389,9 @@ cycles after the start, while the slice engines test their SRAMs and the
 top's engine tests port A of both snapshot buffers. This is the run's
 busiest part. After 10,257 cycles the slice engines are done and only the
 snapshot buffers are tested, so the run's average is lower. The SRAMs make
-the difference against the workload. Each 512x64 bank draws 8.47 mW and
-the state SRAM 3.15 mW, 20.1 mW a slice against 2.5 mW at the workload.
+the difference against the workload. In run 34 each 512x64 bank drew
+8.47 mW and the state SRAM 3.15 mW, 20.1 mW a slice against 2.5 mW at the
+workload.
 
 The activity comes from simulations without cell delays, so glitch power
 is left out, as in signoff's workload figure. Scan capture cycles, the
@@ -402,7 +402,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into the handoff folder of the build
-folder (build/flow/handoff, or BUILD/handoff when BUILD is given). It reads
+folder (build/flow/handoff, or BUILD/handoff when BUILD is given). Release
+1.2's views were built from run 39's databases (exit 0), release 1.1's
+from run 33's and release 1.0's from run 29's. It reads
 the final databases of both levels and reaches them through the flow's
 rules, and it starts no stage of the flow while they are current. Nothing of
 it is committed.
@@ -495,36 +497,28 @@ constraints are those of release 1.1.
   sees no other change.
 - Clock trees: both levels' trees are built of sg13g2_buf_4 leaves under
   sg13g2_buf_8 in place of sg13g2_buf_16 (Power grid, section Power
-  recovery of release 1.2). The slice's registers are clocked later,
-  2.57 ns after clk_core on average at the slow corner (run 38's tree
-  stage) against 1.95 ns in run 29, and its clock-to-output arcs moved
-  with them.
+  recovery of release 1.2). The slice's clock arrives at its port
+  registers 2.04 ns after clk_core on average at the slow corner in run
+  39's signoff, and its clock-to-output arcs moved with it.
 - Slice timing views: the same 102 output arcs. Read at the first entry
-  of each table, clock to output is 1.104 to 1.391 ns at fast, 1.636 to
-  2.117 ns at typ and 2.599 to 3.427 ns at slow in run 38. A level above
+  of each table, clock to output is 1.020 to 1.302 ns at fast, 1.485 to
+  1.972 ns at typ and 2.327 to 3.175 ns at slow in run 39. A level above
   that used release 1.1's views has to read release 1.2's.
-- Layout: both levels were placed and routed anew from the new netlists,
-  and the slice's route stage has a third ECO round that buffers slow
-  single-strength gates (run record "Runs 37 and 38" in runs/).
+- Layout: both levels were placed and routed anew from the new netlists.
+  The slice's route stage has a third ECO round that buffers slow
+  single-strength gates, and both levels' route stages end with a hold
+  loop on the extracted database (Clocks, resets and test, section Port
+  registers).
 
 Open items
 ----------
 
-The items below stand at run 38, the candidate for release 1.2 (run
-record "Runs 37 and 38" in runs/), as they stood at run 33 for release
-1.1. Each level's signoff verdict and the figures of its whole run are in
-the README with the run and its commit, and the project's own checks on
-those databases are in the test plan, section Netlist and layout checks.
+The items below stand at run 39, release 1.2 (run record "Run 39" in
+runs/). Each level's signoff verdict and the figures of its whole run are
+in the README with the run and its commit, and the project's own checks
+on those databases are in the test plan, section Netlist and layout
+checks. None of them fails a check.
 
-- Release 1.2 is not signed off. In run 38 the slice passed its whole
-  signoff run and the top failed hold at one endpoint, by 0.029 ns at the
-  fast corner and 0.010 ns at typical, from
-  ``u_snapshot.buffer_wdata[16]`` into ``u_snap_1``'s A_DIN[16], whose
-  hold time is 0.34 ns. The top's route stage repairs hold in its first
-  ECO round alone. That round read the endpoint at -0.020 ns and repaired
-  it, and the second round's extraction read -0.029 ns after the changed
-  nets were routed again, which no later round repairs. Run 38 was also
-  not made from an empty build, and no release run was made.
 - The top's flow times scan_en at the core clock's period, since it
   leaves the enable free; its last setup figure (-0.075 ns on
   u_slice_0/scan_en in run 26) is that artifact, while signoff times
@@ -535,25 +529,20 @@ those databases are in the test plan, section Netlist and layout checks.
   slice output pin (Floorplan, section Slice output repeaters); a level
   above that placed the slice without them would see the same weak
   drivers.
-- The clock slew split of the top's last route stage adds a buffer's
-  delay to the registers that it moves, after the flow's last hold
-  repair (+0.064 ns of hold in run 33).
 - MBIST draws 1.41 times the workload's power with release 1.2's clock
-  tree (254.2 mW against 179.8 mW at the top in run 34, section Power by
+  tree (258.3 mW against 183.7 mW at the top in run 39, section Power by
   mode), above the 1.25 times at which the grid's IR drop and current
   density limits are stated. Its current is about that of release 1.1's
   workload (250.6 mW), at which both levels' grids passed signoff's IR
   drop (0.51% and 0.58% at the top) and the current-density check, but no
   IR run was made with MBIST's activity, whose current gathers at the
   SRAMs.
-- The testbench's twelve runs take longer together than the plan's 15 s
-  (19.9 s in the bench check of release 1.2's RTL, 16.4 s for the first
-  eleven), and twelve is the most that signoff's bench allows.
+- The testbench's twelve runs, twelve being the most that signoff's
+  bench allows, come near the plan's 15 s: their Verilator wall times add
+  up to 13.7 s in run 39's top bench, while bench checks of the same RTL
+  read 19.7 to 22.3 s by the runs' whole wall time.
 - The 4,632 registers of each slice without a clock gate, up to about
   13 mW a slice by the estimate in Power grid, section Power recovery of
   release 1.2, keep their
   free clock, since release 1.2 changes the RTL only for the register
-  access mends.
-- ``make handoff`` built the views of the table above from run 33's
-  databases (exit 0), beside its netlist simulations; release 1.0's views
-  came from run 29's. No views were built from run 38's databases.
+  access mends and the code loop.

@@ -581,13 +581,14 @@ SRAM supply pins and their vias        0.020
 The slice's own check on run 29's slice passes: worst 0.343 (a VDD cell
 supply pin), Metal1 rails 0.238, vias 0.043, SRAM pins 0.009.
 
-runs/trk_top_ir.png is the map of run 29's two voltage files (``make
+runs/trk_top_ir.png is the map of run 39's two voltage files (``make
 pictures``, scripts/ir_map.py), VDD on the left and VSS on the right, white
 at no drop and black at 9.6 mV, blue above it; the files hold the cells'
 supply pins, so the map shows the bands and the slices' centre points. The
-deepest drop on VDD lies in the middle band (6.20 mV, at a clock buffer
-near the snapshot SRAMs) and on VSS at u_slice_1 (6.92 mV); the east band
-stays near the taps' voltage.
+deepest drop on VDD lies in the middle band (5.15 mV, at a clock buffer)
+and on VSS at u_slice_1 (5.09 mV); the east band stays near the taps'
+voltage. Run 29's map read 6.20 mV and 6.92 mV at release 1.0's higher
+power.
 
 .. image:: ../runs/trk_top_ir.png
    :width: 360
@@ -961,27 +962,27 @@ and the divider stages clocked 0.2 ns later. Its signoff power is 40.34 mW
 estimate at the clock tree stage gave. Four such slices and run 34's own
 top cells come to 183.8 mW.
 
-Run 38 (commits 7d88549 and b3ea2fc) built both levels with release 1.2's
-RTL, whose register access mends add a few cells to the loop and take
-the reset off 93 registers of the top, and with the slice's third ECO
-round. Its figures are signoff's power check at the workload, the slice's
-from its whole run and the top's from a run of power and IR drop made
-after the whole run, with the slices' verdict in place. Release 1.2 is not
-signed off (Runs 37 and 38 in runs/), so these are not release figures
-either.
+Run 39 (commit 2197242), the ``make signoff`` from an empty build that
+signs off release 1.2, built both levels with release 1.2's RTL: the
+clock trees above, the register access mends, which add a few cells to
+the loop and take the reset off 93 registers of the top, and the
+second-order code loop, which adds a 48-bit shift and a 16-bit register
+to the loop's update engine. Its figures are signoff's power check at the
+workload in each level's whole run.
 
 ============= ============= =============
-figure (mW)   slice, run 38 top, run 38
+figure (mW)   slice, run 39 top, run 39
 ============= ============= =============
-internal      31.814        17.109
-switching     8.574         6.203
+internal      31.698        16.827
+switching     8.492         6.033
 leakage       0.014         0.005
-clock         13.015        10.137
-sequential    22.066        11.926
-combinational 2.786         1.199
-macro         2.534         161.663
-total         40.402        184.925
+clock         12.750        9.791
+sequential    22.132        11.869
+combinational 2.788         1.150
+macro         2.535         160.872
+total         40.204        183.682
 ============= ============= =============
 
-The top draws 184.9 mW against the target of 225 mW, 26.2% less than
-release 1.1's 250.6 mW. ``make power-breakdown`` was not run on run 38.
+The top draws 183.7 mW against the target of 225 mW, 26.7% less than
+release 1.1's 250.6 mW. Its macro figure, 160.9 mW, holds the four slices
+at 40.2 mW each and the two snapshot SRAMs.

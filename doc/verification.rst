@@ -536,20 +536,21 @@ held data reset     the 93 registers that hold data for      the synthesized net
                     direction, its read data and error, and  that matches no register, a missing
                     the MBIST fail bits) have their reset    netlist (tests)
                     pins tied high in the top's final
-                    netlist; run 38: pass
+                    netlist; runs 38 and 39: pass
 =================== ======================================== ====================================
 
-On run 38, the release 1.2 candidate, the scan shift (3,353 s), reset
-(65 s) and MBIST (501 s) simulations, the clock report, the current-density
-check, the floorplan checks at both levels, the held data check and, with
-the allow file, the antenna check passed. Flat timing failed on hold at
-the fast corner in every mode, by 0.029 ns at the one endpoint that the
-top's own run also misses (u_snapshot.buffer_wdata[16] into u_snap_1's
-A_DIN[16]); setup is +0.101 ns at slow, rst_core_n's bound has +3.328 ns,
-and the worst path across a slice boundary has +0.192 ns. The top's
-current density was checked again on a run of power and IR drop made after
-the whole run, because the whole run's power had left out the slices
-(worst 0.511 of the limit, none over).
+On run 39, release 1.2, every own check of ``make signoff`` passed: the
+antenna check (slice 858 s and 3.2 GB, top 2,633 s and 5.5 GB, no gate
+over 200 and none allowed), the scan shift (2,700 s), reset (56 s) and
+MBIST (479 s) simulations, flat timing in every mode at both corners
+(setup +0.050 ns at slow, hold +0.044 ns at fast, rst_core_n's bound with
++3.062 ns, +0.152 ns on the worst path across a slice boundary), the clock
+report, the current-density check (none over, none unchecked; slice
+worst 0.214, top worst 0.699 of the limit with the slices' current), the
+floorplan checks at both levels and the held data check. The route
+stage's hold check (flow/lib/hold_check.tcl) read run 38's top at
+-0.029 ns at fast and failed it, and fails on a database without its
+extraction.
 
 The held data check (scripts/held_data_reset.py) stands in for a judgment
 that signoff's crossings check does not make. That check proves the
@@ -570,10 +571,9 @@ that lacks one of the help's substitutions, on a KLayout run that fails,
 times out or does not reach the deck's last rule, and on a report that is
 missing, unreadable or holds a value it does not parse. A gate of at most
 220, which the help lets stand, passes only when an allow file lists it
-with a reason. flow/lib/antenna_allow.txt lists two since run 38: one
-sg13g2_buf_1 input of the slice at 200.6 from Metal4 and one
-sg13g2_nor2_1 input of the top at 200.2 from Metal2, each drawn as two
-shapes, which OpenROAD's check and the kit's deck pass. In run 31 the check inside ``make
+with a reason. flow/lib/antenna_allow.txt lists none for run 39; run 38's
+layout needed two there (200.6 and 200.2), which commit 996eed4 lists. In
+run 31 the check inside ``make
 signoff`` failed on its own report path (KLayout opened a relative path
 from the GDS's folder); the fix has a test that runs the check from a
 relative folder. tests/test_antenna.py draws its cases with KLayout and

@@ -3,10 +3,8 @@ Runs
 
 Each run that decided something has a record beside this table.
 runs/signoff.csv holds the main figures of the last recorded sign-off run of
-each level, as ``signoff run --record`` writes them: run 38 for the slice,
-and run 33 (release 1.1) for the top, since run 38's whole top run recorded
-the top's power without the slices' (the slices' verdict was being
-rewritten). Timing is at the slow
+each level, as ``signoff run --record`` writes them: run 39 (release 1.2)
+for both levels. Timing is at the slow
 corner with 5% derate and 3% setup uncertainty, and hold at the fast corner.
 Placed runs have ideal clocks and estimated parasitics, and no setup repair
 before the clock tree. Overflow is the global placer's final overflow. Run 7
@@ -85,6 +83,8 @@ first pass.
    37, "make signoff, slice sign-off, stopped", trk_slice, -0.275, -1.095, , 0, clean, "da4d2cc; register access mends; 22 endpoints behind single-strength gates"
    38, "route to final, whole sign-off, SIGNOFF PASS", trk_slice, 0.060, 0, 0.048, 0, clean, "7d88549 and b3ea2fc; third ECO round; 40.40 mW"
    38, "make signoff, whole sign-off, SIGNOFF FAIL", trk_top, 0.168, 0, -0.029, 0, clean, "7d88549; hold at one SRAM input; 184.9 mW; DRC, LVS and power rerun alone"
+   39, "make signoff from empty, whole sign-off, SIGNOFF PASS", trk_slice, 0.079, 0, 0.048, 0, clean, "2197242; second-order code loop; 40.20 mW; release PASS"
+   39, "make signoff from empty, whole sign-off, SIGNOFF PASS", trk_top, 0.181, 0, 0.053, 0, clean, "2197242; hold loop passed at its first check; 183.7 mW; release PASS"
 
 The records beside this table are titled by their runs: "Run 1: first
 synthesis of both levels", "Run 2: first placement of both levels", "Runs 3
@@ -104,6 +104,7 @@ signoff with the slice output repeaters, and the clock slew split",
 "Run 30: the release databases rebuilt, the slice's corner views, and
 a stricter antenna deck" and "Runs 31 to 33: SRAM inputs within the
 antenna ratio, and release 1.1", "Runs 34 to 36: the clock tree of
-release 1.2" and "Runs 37 and 38: register accesses, and the slice's
-third ECO round".
+release 1.2", "Runs 37 and 38: register accesses, and the slice's
+third ECO round" and "Run 39: the second-order code loop, and the closing
+hold loop".
 Overflow from run 7 on is global route's.
