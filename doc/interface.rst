@@ -244,6 +244,9 @@ bits   field
 Gains (0x120), reset value 0: kp [4:0], ki [9:5], kf [14:10], kc [19:15],
 k5 [24:20], kd [29:25], each a left shift of 0 to 31. kc and kd are the
 DLL's integral and proportional gains.
+Records accepted before a gains write has completed may be handled under the
+old or the new gains, and a DLL update can take kc from the old gains and kd
+from the new. Records accepted after the write use the new gains.
 
 Capture status: bit 0 torn (the capture restarted 16 times), bits 7:4 the
 number of restarts. The capture buffer is owned by the snapshot writer: AHB

@@ -335,8 +335,9 @@ the loop would be two integrators without a zero and would oscillate at
 every ``kc``. For a signal ``tau`` chips ahead of the replica with
 ``abs(tau) < 1/2``, ``e_dll`` is ``32768 * tau``, so at a code period of
 ``T`` seconds the proportional path corrects ``2^(kd - 17) * T`` of the code
-phase error per update and the integral path adds ``2^(kc - 17) * T`` times
-the error to the code rate. The loop is damped when ``2^kc`` is near
+phase error per update and the integral path adds ``2^(kc - 17)`` times the
+error to the code rate in chips per second (``2^(kc - 17) * T`` chip per
+period). The loop is damped when ``2^kc`` is near
 ``2^(2 * kd - 19) * T`` or below it; at ``T`` = 1 ms, ``kd`` = 24 and ``kc``
 = 19 give 0.128 and 0.004 per update. An L1 disable keeps the pending
 magnitude.
