@@ -435,11 +435,11 @@ $(TOP)/6_final.odb: $(TOP)/5_route.odb $(call STAMP,TOP_FINAL)
 # Sign-off of both levels and the own checks, each run even when an earlier
 # one fails; the target fails at the end if any did. The slice's run and
 # its antenna check go alongside the top's flow, and the netlist
-# simulations and the top's antenna check alongside the slice's run once
-# the top is built. The top's run comes last and alone,
+# simulations, the top's antenna check and its extra rules check alongside
+# the slice's run once the top is built. The top's run comes last and alone,
 # because each of its DRC decks' KLayout takes about 15 GB (run 13's was
 # stopped by the out-of-memory killer beside other runs).
-.PHONY: signoff own-checks own-sims own-post own-antenna own-antenna-slice own-antenna-top
+.PHONY: signoff own-checks own-sims own-post own-antenna own-antenna-slice own-antenna-top own-extra-rules
 signoff: $(SLICE)/trk_slice.lef
 	mkdir -p $(OWN); status=0; \
 	$(SIGNOFF) signoff/trk_slice.toml --record > $(OWN)/signoff_slice.log 2>&1 & slice=$$!; \
@@ -447,10 +447,12 @@ signoff: $(SLICE)/trk_slice.lef
 	$(MAKE) --no-print-directory top-final || status=1; \
 	$(MAKE) --no-print-directory own-sims > $(OWN)/sims.log 2>&1 & sims=$$!; \
 	$(MAKE) --no-print-directory own-antenna-top > $(OWN)/antenna_top.log 2>&1 & antenna_top=$$!; \
+	$(MAKE) --no-print-directory own-extra-rules > $(OWN)/extra_rules.log 2>&1 & extra_rules=$$!; \
 	wait $$slice || status=1; cat $(OWN)/signoff_slice.log; \
 	wait $$antenna_slice || status=1; cat $(OWN)/antenna_slice.log; \
 	wait $$sims || status=1; cat $(OWN)/sims.log; \
 	wait $$antenna_top || status=1; cat $(OWN)/antenna_top.log; \
+	wait $$extra_rules || status=1; cat $(OWN)/extra_rules.log; \
 	$(SIGNOFF) signoff/trk_top.toml --record || status=1; \
 	$(MAKE) --no-print-directory own-post || status=1; \
 	exit $$status
@@ -459,7 +461,7 @@ signoff: $(SLICE)/trk_slice.lef
 # signoff's outputs, each run even when an earlier one fails
 OWN := build/own
 NETLISTS = $(TOP)/6_final.v $(SLICE)/6_final.v
-own-checks: own-sims own-post own-antenna
+own-checks: own-sims own-post own-antenna own-extra-rules
 
 # The kit's antenna rules in the stricter form of the signoff command's
 # help (topic closing, section ihp-sg13g2), on the slice's GDS and on the
@@ -477,6 +479,16 @@ own-antenna-slice:
 
 own-antenna-top:
 	$(ANTENNA_CHECK) $(TOP)/6_final.gds trk_top $(OWN)/antenna_top --threads 6 --timeout 10800
+
+# The kit's main and extra rules on the top's margins outside the core
+# (north and south 102.06 um, east and west 203.52 um, Floorplan, section
+# Top size), cut out of its GDS with 60 um of context
+# (scripts/extra_rules.py). signoff's runs of the top leave the extra
+# rules out, and they hold the slit rules, which the ring's rails broke
+# until they were slotted. The slices' own runs keep them.
+own-extra-rules:
+	python3 scripts/extra_rules.py $(TOP)/6_final.gds trk_top $(OWN)/extra_rules \
+	  --margins 102.06,102.06,203.52,203.52 --halo 60 --threads 3 --timeout 3600
 
 own-sims:
 	mkdir -p $(OWN); status=0; \

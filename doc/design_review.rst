@@ -219,8 +219,8 @@ since run 22.
        TopMetal2 stub at 86% of the LEF limit and eight TopVia2 cuts at 81%.
      - serious
      - Every tap pad and drop is checked at the current of the busiest tap
-       of a solved network, not at an equal fifth. The pads are 40 x 30 um,
-       and each inner-net tap drops through 260 TopVia2 cuts. The busiest
+       of a solved network, not at an equal fifth. The pads are 40 x 26.5 um,
+       and each inner-net tap drops through 220 TopVia2 cuts. The busiest
        tap (N3) carries 61.9 mA at 1.25 times.
      - grid network: worst pad 10.6% and worst tap drop 2.2% of the LEF
        limit at 1.25 times, with the table of tap currents (Power grid,
@@ -235,8 +235,9 @@ since run 22.
        to TopMetal2's limit. At 52 mA a 4.7 um stub carries 11.06 mA/um
        against TopMetal1's 10.5.
      - serious
-     - The TopMetal1 under an inner-net tap is the 75 um inner rail, and it
-       is held to TopMetal1's own limit of 15 mA/um (10.5 mA/um at 70%).
+     - The TopMetal1 under an inner-net tap is the inner rail's 22.5 um
+       outer strip, joined to the rail's other strips by 20 um bridges, and
+       it is held to TopMetal1's own limit of 15 mA/um (10.5 mA/um at 70%).
      - as R15: TopMetal1 under a tap at 1.69 mA/um at 1.25 times (11.3% of
        the LEF limit, under S4); run 19's own check: the TopMetal1 inner
        rails at 0.065 of the bound, 40.8 mA under tap S2; runs 25's, 27's
@@ -252,7 +253,9 @@ since run 22.
      - The rails, drops and tap pads are sized from a solved network that
        includes them. The outer rail is 50 um of TopMetal2 and the inner
        rail 75 um of TopMetal1 under it, the outer one notched around the
-       other net's taps.
+       other net's taps. Both are drawn as strips of at most 22.5 um with
+       5 um slots and bridges, since the kit requires a slit in a shape
+       wider than 30 um.
      - grid network: 4.52 mV on VDD, 2.37 mV of it in the rails, and
        11.69 mV with a 10 um outer rail, which fails. Signoff's ir on run
        19: 0.57% on VSS; 0.94% on VDD, where its network leaves the south

@@ -103,7 +103,7 @@ points, and its busiest elements at the taps are tap N1's TopMetal2 pad
 within their limits (Power grid, section Routed top, runs 22, 25, 27 and 29). The
 x positions are rounded to the kit's 5 nm grid.
 
-Every tap is a TopMetal2 pad 40 um wide and 30 um deep at the die edge,
+Every tap is a TopMetal2 pad 40 um wide and 26.5 um deep at the die edge,
 centred on the x given. The north taps lie at (i + 0.5) W / 5 and the south
 taps at (i + 0.5) (W - 400) / 5, with W the die width, so that none falls in
 the keep-out. On each edge the net of the outer TopMetal2 rail has three

@@ -85,15 +85,32 @@ south outer VSS       TopMetal2 4 to 54                4 to 4,261.76
 south inner VDD       TopMetal1 4 to 79                4 to 3,860.76
 =========== ========= ========= ====================== ======================
 
+The kit requires a slit in any TopMetal1 or TopMetal2 shape wider than
+30 um (rule Slt.c of its extra rules), so no supply shape is drawn that
+wide. Each rail is drawn as strips with 5 um slots between them, and
+bridges 20 um wide join the strips of a rail:
+
+=========== ======================================= ===================
+rail        strips, in um from the die edge          metal of the width
+=========== ======================================= ===================
+outer       4 to 26.5, 31.5 to 54                   45 of 50 um
+inner       4 to 26.5, 31.5 to 54, landing 59 to 79 65 of 75 um
+=========== ======================================= ===================
+
 The outer rail is 50 um of TopMetal2, 4 um inside the die edge. The inner
 rail lies under it and reaches a 20 um landing beyond it, after a 5 um gap,
-so it is 75 um wide. The straps of the outer rail's net run 5 um into that
-rail on TopMetal2. The straps of the other net stop 5 um short of the outer
-rail and drop onto the landing through a TopVia2 array over their last
-20 um, 10 x 10 cuts at 1.96 um pitch. The VDD straps thus run from
-y = 59 to 3,364.34 um and the VSS straps from y = 49 to 3,354.34 um. The
-rails take 79 um of each 102.06 um margin, which leaves 23.06 um to the
-core. VDD and VSS never cross on one layer.
+so it is 75 um wide. The straps of the outer rail's net run through both
+of its strips to 4 um from the die edge, and so bridge them every 75.6 um.
+A strap that comes within 5 um of a notch stops at the outer edge of the
+inner strip, 5 um short of the other net's tap pad: the VDD straps at
+x = 1,247.80 and 2,986.60 um and the VSS straps at x = 1,134.40 and
+2,722.00 um. The straps of the other net stop 5 um short of the outer rail
+and drop onto the landing through a TopVia2 array over their last 20 um,
+and under each of them a TopMetal1 bridge of the strap's width joins the
+inner rail's three strips. The VDD straps thus run from y = 59 to
+3,409.34 um and the VSS straps from y = 4 to 3,354.34 um. The rails take
+79 um of each 102.06 um margin, which leaves 23.06 um to the core. VDD
+and VSS never cross on one layer.
 
 The south inner rail stops 5 um short of the keep-out, so the five VDD
 straps east of it (x = 3,893.80 to 4,196.20 um) end in the margin without a
@@ -108,27 +125,35 @@ strap (10,700 cuts); signoff's ir network split those straps' ends from
 the rest (Routed top, run 22), and at the workload a drop carries about
 4 mA at 1.25 times, 0.6% of its cuts' limit, either way.
 
-A tap of the outer rail's net is a TopMetal2 pad 40 um wide and 30 um deep
-at the die edge, which is part of that rail. A tap of the inner rail's net
-is a pad of the same size in a notch cut into the outer rail with 5 um
-clearance. The notch is 50 um wide and reaches 35 um in from the die edge,
-so the outer rail keeps a neck of 19 um beside it. Where the pad lies over
-the inner rail (40 x 26 um) it drops onto it through a TopVia2 array at
-1.96 um pitch with 0.55 um enclosure, 20 x 13 = 260 cuts.
+A tap of the outer rail's net is a TopMetal2 pad 40 um wide and 26.5 um
+deep at the die edge, over the rail's outer strip, and a 20 um bridge at
+its centre joins it to the inner strip. A tap of the inner rail's net is a
+pad of the same size in a notch cut into the outer strip with 5 um
+clearance. The notch is 50 um wide, and the inner strip runs on past it
+5 um from the pad. Where the pad lies over the inner rail's outer strip
+(40 x 22.5 um) it drops onto it through a TopVia2 array at 1.96 um pitch
+with 0.55 um enclosure, 20 x 11 = 220 cuts, and a 20 um TopMetal1 bridge
+under its centre joins the inner rail's strips. A tap's bridge is left out
+where a strap's bridge of its net lies within 5 um of it, since two
+bridges side by side would make a shape wider than 30 um; the strap then
+joins the strips there. Of the ten taps, N4 has a TopMetal1 bridge and S3
+a TopMetal2 bridge of their own, and the other eight are joined by a strap
+(floorplan log of run 40).
 
-The five sizes are set in flow/trk_top/plan.tcl. The grid network's
+The sizes are set in flow/trk_top/plan.tcl; the tap pad depth follows
+from the 4 um edge margin and the 22.5 um outer strip. The grid network's
 defaults are the least round values that work (Top grid network), and the
 flow draws larger ones for margin:
 
-============================ ====== ======= ================================
-size                         flow   default set by
-============================ ====== ======= ================================
-strap width                  20 um  20 um   drop along the straps
-outer rail width             50 um  30 um   drop along the rails
-landing                      20 um  15 um   inner rail width, rail drop cuts
-tap pad width                40 um  30 um   tap drop
-tap pad depth                30 um  20 um   tap drop cuts, outer rail neck
-============================ ====== ======= ================================
+============================ ======= ======= ================================
+size                         flow    default set by
+============================ ======= ======= ================================
+strap width                  20 um   20 um   drop along the straps
+outer rail width             50 um   30 um   drop along the rails
+landing                      20 um   15 um   inner rail width, rail drop cuts
+tap pad width                40 um   30 um   tap drop
+tap pad depth                26.5 um 20 um   tap drop cuts
+============================ ======= ======= ================================
 
 Slice grid
 ----------
@@ -239,7 +264,10 @@ rail drops six cuts wide, --drop-width 12) and at the flow's sizes
 is named. With drops across the whole strap, as in runs 17 to 21, each
 figure was at most 0.02 mV lower (4.52 mV on VDD, 4.04 mV on VSS). The
 routed figures, signoff's ir and the own current-density check, are those
-of the routed tops below.
+of the routed tops below. The network models each rail as solid metal of its full
+width and a 30 um pad depth, as the grid was drawn up to run 39. It has
+not been solved for the slotted rails, which carry 45 of the outer rail's
+50 um and 65 of the inner rail's 75 um in metal, or for the 26.5 um pads.
 
 The network holds, for each net alone, every TopMetal2 strap, every slice
 TopMetal1 strap and band TopMetal1 strap under it with its TopVia2 joins,

@@ -24,8 +24,8 @@ import os
 import re
 import subprocess
 import sys
-import time
-import xml.etree.ElementTree as ET
+
+import klayout_deck
 
 DECKS = "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks"
 # the help's substitutions, as sed expressions
@@ -70,44 +70,19 @@ def strict_deck(outdir):
 
 def run_deck(deck, gds, topcell, outdir, threads, timeout):
     report = os.path.join(outdir, "antenna.lyrdb")
-    log = os.path.join(outdir, "antenna.log")
-    for stale in (report, log):
-        if os.path.exists(stale):
-            os.remove(stale)
-    command = ["klayout", "-b", "-r", deck, "-rd", f"input={gds}", "-rd", f"topcell={topcell}",
-               "-rd", f"report={report}", "-rd", f"threads={threads}"]
-    start = time.time()
-    with open(log, "w") as out:
-        try:
-            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout)
-        except subprocess.TimeoutExpired:
-            raise Fail(f"KLayout did not finish in {timeout} s; log in {log}")
-        except FileNotFoundError:
-            raise Fail("klayout is not on the PATH")
-    seconds = time.time() - start
-    if result.returncode != 0:
-        raise Fail(f"KLayout exited with {result.returncode}; log in {log}")
-    with open(log) as f:
-        text = f.read()
-    if LAST_RULE not in text:
-        raise Fail(f"the deck did not reach its last rule ('{LAST_RULE}'); log in {log}")
-    peak = max((int(k) for k in re.findall(r"Memory Usage \((\d+)K\)", text)), default=0)
+    if os.path.exists(report):
+        os.remove(report)
+    seconds, peak = klayout_deck.run(deck, {"input": gds, "topcell": topcell, "report": report, "threads": threads},
+                                     os.path.join(outdir, "antenna.log"), timeout, LAST_RULE, Fail)
     return report, seconds, peak
 
 
 def read_report(report, topcell):
-    if not os.path.isfile(report):
-        raise Fail(f"no report: {report}")
-    try:
-        root = ET.parse(report).getroot()
-    except ET.ParseError as error:
-        raise Fail(f"the report cannot be read: {error}")
+    root = klayout_deck.open_report(report, topcell, Fail)
     names = {c.findtext("name") for c in root.iter("category")}
     for needed in ["Ant.a", "Ant.c", "Ant.g", "Ant.h", "Ant.i"] + [f"Ant.b_{m}" for m in STEP_RATIO]:
         if needed not in names:
             raise Fail(f"the report has no category {needed}")
-    if root.findtext("top-cell") != topcell:
-        raise Fail(f"the report's top cell is {root.findtext('top-cell')}, not {topcell}")
     items = root.find("items")
     if items is None:
         raise Fail("the report has no items section")

@@ -7,7 +7,9 @@ source $::env(TRK_ROOT)/flow/trk_top/plan.tcl
 # has the outer rail on TopMetal2 and VSS the inner one on TopMetal1, in
 # the south the other way round, so VDD and VSS never cross on one layer.
 # A tap of the inner net sits in a notch of the outer rail and drops onto
-# the TopMetal1 rail under it.
+# the TopMetal1 rail under it. Each rail is drawn as strips with slots
+# between them and bridges across them, so that no supply shape is wide
+# enough to need the kit's slits (plan.tcl).
 set block [::trk::block]
 set tech [[ord::get_db] getTech]
 set top1 [$tech findLayer TopMetal1]
@@ -19,11 +21,27 @@ set gap $::trk::rail_gap
 set rail $::trk::outer_rail
 set landing $::trk::landing
 set tap_half [expr {$::trk::tap_width / 2.0}]
-set tap_depth $::trk::tap_depth
 set keepout_x [expr {$die_x2 - $::trk::keepout}]
-if {$tap_depth + $gap >= $edge + $rail} {
-  error "trk: a tap notch of $tap_depth um would cut the $rail um outer rail through"
+set slot $::trk::rail_slot
+set strip [expr {($rail - ($::trk::rail_strips - 1) * $slot) / $::trk::rail_strips}]
+set bridge_half [expr {$::trk::bridge_width / 2.0}]
+foreach {what width} [list "rail strip" $strip landing $landing bridge $::trk::bridge_width \
+    strap $::trk::strap_width] {
+  if {$width > $::trk::slit_width - 2.0} {
+    error "trk: a $what of $width um is within 2 um of the kit's $::trk::slit_width um slit width"
+  }
 }
+# the strips as distances from the die edge: the outer rail's, and the
+# inner rail's, which adds the landing
+set outer_strips {}
+for {set i 0} {$i < $::trk::rail_strips} {incr i} {
+  set d1 [expr {$edge + $i * ($strip + $slot)}]
+  lappend outer_strips [list $d1 [expr {$d1 + $strip}]]
+}
+set landing_d1 [expr {$edge + $rail + $gap}]
+set inner_strips [concat $outer_strips [list [list $landing_d1 [expr {$landing_d1 + $landing}]]]]
+# a tap pad covers the outermost strip and the edge margin
+set tap_depth [expr {$edge + $strip}]
 
 proc ::trk::rect {swire layer x1 y1 x2 y2} {
   odb::dbSBox_create $swire $layer [::trk::dbu $x1] [::trk::dbu $y1] [::trk::dbu $x2] [::trk::dbu $y2] STRIPE
@@ -57,6 +75,25 @@ proc ::trk::drop_span {x1 x2} {
   set centre [expr {($x1 + $x2) / 2.0}]
   set half [expr {min($::trk::drop_width, $x2 - $x1) / 2.0}]
   return [list [expr {$centre - $half}] [expr {$centre + $half}]]
+}
+
+# y range at a distance d1 to d2 from the north or south die edge
+proc ::trk::from_edge {side d1 d2} {
+  lassign [::trk::die_box] die_x1 die_y1 die_x2 die_y2
+  if {$side eq "north"} {
+    return [list [expr {$die_y2 - $d2}] [expr {$die_y2 - $d1}]]
+  }
+  return [list [expr {$die_y1 + $d1}] [expr {$die_y1 + $d2}]]
+}
+
+# whether x1 to x2 comes within margin of any of the ranges
+proc ::trk::in_notch {x1 x2 ranges {margin 0.0}} {
+  foreach {range_x1 range_x2} $ranges {
+    if {$x2 + $margin > $range_x1 && $x1 - $margin < $range_x2} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # x ranges left of, between and right of the notches
@@ -180,58 +217,86 @@ set vdd_wire [odb::dbSWire_create [$block findNet VDD] ROUTED]
 set vss_wire [odb::dbSWire_create [$block findNet VSS] ROUTED]
 set rail_x1 [expr {$die_x1 + $edge}]
 set rail_x2 [expr {$die_x2 - $edge}]
-
-# north rails: VDD outer on TopMetal2, VSS inner on TopMetal1 under it
-set north_outer_y1 [expr {$die_y2 - $edge - $rail}]
-set north_notch_y [expr {$die_y2 - $tap_depth - $gap}]
-set north_inner_y1 [expr {$north_outer_y1 - $gap - $landing}]
-::trk::rect $vdd_wire $top2 $rail_x1 $north_outer_y1 $rail_x2 $north_notch_y
-foreach {x1 x2} [::trk::between $rail_x1 $rail_x2 $north_notches] {
-  ::trk::rect $vdd_wire $top2 $x1 $north_notch_y $x2 [expr {$die_y2 - $edge}]
-}
-::trk::rect $vss_wire $top1 $rail_x1 $north_inner_y1 $rail_x2 [expr {$die_y2 - $edge}]
-
-# south rails: VSS outer on TopMetal2 over the full width, VDD inner on
-# TopMetal1, which stops at the keep-out
-set south_outer_y2 [expr {$die_y1 + $edge + $rail}]
-set south_notch_y [expr {$die_y1 + $tap_depth + $gap}]
-set south_inner_y2 [expr {$south_outer_y2 + $gap + $landing}]
 set south_inner_x2 [expr {$keepout_x - $gap}]
-::trk::rect $vss_wire $top2 $rail_x1 $south_notch_y $rail_x2 $south_outer_y2
-foreach {x1 x2} [::trk::between $rail_x1 $rail_x2 $south_notches] {
-  ::trk::rect $vss_wire $top2 $x1 [expr {$die_y1 + $edge}] $x2 $south_notch_y
-}
-::trk::rect $vdd_wire $top1 $rail_x1 [expr {$die_y1 + $edge}] $south_inner_x2 $south_inner_y2
+set rail_depth [expr {$edge + $rail}]
+set inner_depth [expr {$landing_d1 + $landing}]
 
-# Straps. A strap of the outer rail's net runs 5 um into that rail, short
-# of the notches. A strap of the inner rail's net ends a gap short of the
-# outer rail and drops onto its own TopMetal1 rail over the landing, with
-# cuts on its centre line (drop_width).
+# Rails: in the north VDD outer on TopMetal2 and VSS inner on TopMetal1
+# under it, in the south VSS outer and VDD inner, whose TopMetal1 stops at
+# the keep-out. The outer rail's outermost strip is cut at the notches of
+# the other net's taps; its other strips run on past them.
+foreach {side outer_wire inner_wire notches inner_x2} [list \
+    north $vdd_wire $vss_wire $north_notches $rail_x2 \
+    south $vss_wire $vdd_wire $south_notches $south_inner_x2] {
+  set first 1
+  foreach span $outer_strips {
+    lassign [::trk::from_edge $side {*}$span] y1 y2
+    if {$first} {
+      foreach {x1 x2} [::trk::between $rail_x1 $rail_x2 $notches] {
+        ::trk::rect $outer_wire $top2 $x1 $y1 $x2 $y2
+      }
+    } else {
+      ::trk::rect $outer_wire $top2 $rail_x1 $y1 $rail_x2 $y2
+    }
+    set first 0
+  }
+  foreach span $inner_strips {
+    lassign [::trk::from_edge $side {*}$span] y1 y2
+    ::trk::rect $inner_wire $top1 $rail_x1 $y1 $inner_x2 $y2
+  }
+}
+lassign [::trk::from_edge north $rail_depth $rail_depth] north_outer_y1
+lassign [::trk::from_edge north $inner_depth $inner_depth] north_inner_y1
+lassign [::trk::from_edge south $rail_depth $rail_depth] south_outer_y2
+lassign [::trk::from_edge south $inner_depth $inner_depth] south_inner_y2
+
+# Straps. A strap of the outer rail's net runs through all of that rail's
+# strips, and so bridges them; beside a notch it stops at the outer edge
+# of the strip that the notch leaves. A strap of the inner rail's net ends
+# a gap short of the outer rail and drops onto the landing, with cuts on
+# its centre line (drop_width); under it a TopMetal1 bridge joins the inner
+# rail's strips.
+set second_d [expr {$edge + $strip + $slot}]
 set straps {}
 set rail_cuts 0
+set bridges 0
+# x ranges of the bridges under or of the straps, by edge and layer
+set bridged [dict create north,TopMetal1 {} north,TopMetal2 {} south,TopMetal1 {} south,TopMetal2 {}]
 foreach x [dict get $strap_x VDD] {
   set x1 [expr {$x - $half}]
   set x2 [expr {$x + $half}]
   set y1 [expr {$south_outer_y2 + $gap}]
-  set y2 [expr {$north_outer_y1 + 5.0}]
+  set end_d [expr {[::trk::in_notch $x1 $x2 $north_notches] ? $second_d : $edge}]
+  lassign [::trk::from_edge north $end_d $end_d] y2
   ::trk::rect $vdd_wire $top2 $x1 $y1 $x2 $y2
+  dict lappend bridged north,TopMetal2 $x1 $x2
   lappend straps [list VDD $x1 $y1 $x2 $y2]
   set drop_x2 [expr {min($x2, $south_inner_x2)}]
   if {$drop_x2 > $x1} {
     lassign [::trk::drop_span $x1 $drop_x2] cut_x1 cut_x2
     incr rail_cuts [::trk::cuts $vdd_wire $via $cut_x1 $y1 $cut_x2 $south_inner_y2 $::trk::cut_pitch]
+    ::trk::rect $vdd_wire $top1 $x1 [expr {$die_y1 + $edge}] $drop_x2 $south_inner_y2
+    dict lappend bridged south,TopMetal1 $x1 $drop_x2
+    incr bridges
   }
 }
 foreach x [dict get $strap_x VSS] {
   set x1 [expr {$x - $half}]
   set x2 [expr {$x + $half}]
-  set y1 [expr {$south_outer_y2 - 5.0}]
+  set end_d [expr {[::trk::in_notch $x1 $x2 $south_notches] ? $second_d : $edge}]
+  lassign [::trk::from_edge south $end_d $end_d] y1
   set y2 [expr {$north_outer_y1 - $gap}]
   ::trk::rect $vss_wire $top2 $x1 $y1 $x2 $y2
+  dict lappend bridged south,TopMetal2 $x1 $x2
   lappend straps [list VSS $x1 $y1 $x2 $y2]
   lassign [::trk::drop_span $x1 $x2] cut_x1 cut_x2
   incr rail_cuts [::trk::cuts $vss_wire $via $cut_x1 $north_inner_y1 $cut_x2 $y2 $::trk::cut_pitch]
+  ::trk::rect $vss_wire $top1 $x1 $north_inner_y1 $x2 [expr {$die_y2 - $edge}]
+  dict lappend bridged north,TopMetal1 $x1 $x2
+  incr bridges
 }
+puts [format "trk: rails of %d strips of %.2f um with %.1f um slots, and the landing; %d TopMetal1 bridges under straps" \
+  $::trk::rail_strips $strip $slot $bridges]
 
 # joins to the TopMetal1 straps of the same net under each strap: the
 # slices' pins and the bands' stripes
@@ -265,9 +330,12 @@ foreach strap $straps {
 }
 puts [format "trk: %d TopVia2 cuts on strap joins, %d on rail drops" $strap_cuts $rail_cuts]
 
-# Taps. A tap of the outer rail's net is a pad joined to that rail; one of
-# the inner rail's net sits in the outer rail's notch and drops onto the
-# TopMetal1 rail under it.
+# Taps. A tap of the outer rail's net is a pad over the rail's outermost
+# strip, bridged to its other strips; one of the inner rail's net sits in
+# the outer rail's notch, drops onto the TopMetal1 strip under it, and a
+# TopMetal1 bridge under it joins that rail's strips. A tap's bridge is
+# left out where a strap's bridge lies within a slot of it, which already
+# joins the strips there and would widen the bridge past the slit width.
 foreach {side index name x} $taps {
   set net [$block findNet $name]
   set swire [expr {$name eq "VDD" ? $vdd_wire : $vss_wire}]
@@ -288,8 +356,20 @@ foreach {side index name x} $taps {
   }
   ::trk::rect $swire $top2 $x1 $y1 $x2 $y2
   set cuts 0
+  set bridge_x1 [expr {$x - $bridge_half}]
+  set bridge_x2 [expr {$x + $bridge_half}]
   if {$inner} {
     set cuts [::trk::cuts $swire $via $x1 $cut_y1 $x2 $cut_y2 $::trk::cut_pitch]
+    set bridge_layer $top1
+    lassign [::trk::from_edge $side $edge $inner_depth] bridge_y1 bridge_y2
+  } else {
+    set bridge_layer $top2
+    lassign [::trk::from_edge $side $edge $rail_depth] bridge_y1 bridge_y2
+  }
+  set bridge "joined by a strap"
+  if {![::trk::in_notch $bridge_x1 $bridge_x2 [dict get $bridged $side,[$bridge_layer getName]] $slot]} {
+    ::trk::rect $swire $bridge_layer $bridge_x1 $bridge_y1 $bridge_x2 $bridge_y2
+    set bridge "a [$bridge_layer getName] bridge"
   }
   set bterm [odb::dbBTerm_create $net "${name}_${side}_$index"]
   $bterm setIoType INOUT
@@ -297,6 +377,6 @@ foreach {side index name x} $taps {
   set bpin [odb::dbBPin_create $bterm]
   odb::dbBox_create $bpin $top2 [::trk::dbu $x1] [::trk::dbu $y1] [::trk::dbu $x2] [::trk::dbu $y2]
   $bpin setPlacementStatus FIRM
-  puts [format "trk: tap %s at %.1f um on the %s edge, %d drop cuts" $name $x $side $cuts]
+  puts [format "trk: tap %s at %.1f um on the %s edge, %d drop cuts, %s" $name $x $side $cuts $bridge]
 }
 puts [format "trk: ring margins %.2f um east and west, %.2f um north and south" $::trk::margin $::trk::ring]

@@ -15,7 +15,17 @@ namespace eval ::trk {
   variable rail_gap 5.0
   variable edge 4.0
   variable tap_width 40.0
-  variable tap_depth 30.0
+  # The kit requires a slit in any TopMetal1 or TopMetal2 shape wider than
+  # 30 um (Slt.c in its extra rules). The rails are therefore drawn as
+  # strips of at most 22.5 um with 5 um slots between them: the outer rail
+  # as two strips, and the inner rail as the same two strips under them
+  # and the landing. Bridges of bridge_width join the strips of a rail.
+  # A tap pad spans the outermost strip and the edge margin, so it is
+  # edge + 22.5 um deep.
+  variable rail_strips 2
+  variable rail_slot 5.0
+  variable bridge_width 20.0
+  variable slit_width 30.0
   variable strap_cut_step 5.88
   variable cut_pitch 1.96
   # A strap's drop onto its TopMetal1 rail holds six columns of cuts on the

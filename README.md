@@ -174,7 +174,7 @@ The top die is 4265.76 x 3413.34 um since the revised grid (run 17).
 | tests/ | model tests and the generated test cases |
 | sdc/ | constraints of both levels for the modes func, shift and mbist |
 | flow/ | flow settings, floorplan, grid and scan scripts per level |
-| scripts/ | case generator, sine table generator, flow and floorplan checks, cell count, netlist simulations, flat timing, clock report, current density, antenna check, held data check, power breakdown, power by mode, grid network, hand-off views, layout picture, IR map |
+| scripts/ | case generator, sine table generator, flow and floorplan checks, cell count, netlist simulations, flat timing, clock report, current density, antenna check, extra rules check, held data check, power breakdown, power by mode, grid network, hand-off views, layout picture, IR map |
 | signoff/ | sign-off configurations and the locked limits |
 | runs/ | run table, run records and layout pictures |
 
@@ -183,7 +183,7 @@ The top die is 4265.76 x 3413.34 um since the revised grid (run 17).
 The project needs the installed `signoff` command (the project's sign-off),
 the ORFS flow in `$FLOW_HOME` with OpenROAD and Yosys, the IHP SG13G2 PDK in
 `$PDK_ROOT`, Verilator, Python 3 with pytest and docutils, KLayout (the
-antenna check runs the kit's deck with it) and KLayout's Python module
+antenna check and the extra rules check run the kit's decks with it) and KLayout's Python module
 (`$PYTHON_EXE` for the layout pictures, and the tests' drawn cases). `.ci/run` installs the
 Python and Debian packages.
 
