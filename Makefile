@@ -339,10 +339,12 @@ ECO_ROUND = $(call ORFS,$(1)) $(2) TRK_ROUTED=$(3) RUN_SCRIPT=$(CURDIR)/flow/lib
 # Only the first ECO round repairs hold, and every later round changes
 # cells and routes nets again. The route stage therefore ends with a loop
 # that extracts the last round's database and checks hold on it at every
-# corner that signoff times (flow/lib/hold_check.tcl). While a corner's
-# worst hold slack is under HOLD_GUARD, a hold round (TRK_ECO_HOLD in
-# flow/lib/eco.tcl) repairs it, and the result is extracted and checked
-# again, three rounds at most. A hold round can itself move a neighbour's
+# corner that signoff times, and every pin's capacitance and slew against
+# its limit (flow/lib/hold_check.tcl). While a corner's worst hold slack
+# is under HOLD_GUARD or a pin is over its limit, a hold round
+# (TRK_ECO_HOLD in flow/lib/eco.tcl) repairs hold and upsizes the
+# overloaded drivers, and the result is extracted and checked again,
+# three rounds at most. A hold round can itself move a neighbour's
 # slack, since a rerouted wire of a bus changes the coupling of the wires
 # beside it. The stage's database is the one that passed, and a database
 # that passes the first check is kept as it is.
@@ -361,7 +363,7 @@ HOLD_LOOP = stem=$(3); \
 	for round in 1 2 3 4; do \
 	  $(call HOLD_CHECK,$(1),$(2),$$stem) || { echo "trk: extraction or hold check of $$stem failed"; exit 1; }; \
 	  log=$(BUILD)/$(1)/hold_$$stem.log; \
-	  grep '^trk: hold ' $$log; \
+	  grep -E '^trk: (hold|electrical) ' $$log; \
 	  if grep -qx 'trk: hold check passed' $$log; then \
 	    cp $(call RESULTS,$(1))/$$stem.odb $(call RESULTS,$(1))/5_route.odb && \
 	    cp $(call RESULTS,$(1))/$$stem.sdc $(call RESULTS,$(1))/5_route.sdc; \
@@ -488,7 +490,7 @@ own-antenna-top:
 # until they were slotted. The slices' own runs keep them.
 own-extra-rules:
 	python3 scripts/extra_rules.py $(TOP)/6_final.gds trk_top $(OWN)/extra_rules \
-	  --margins 102.06,102.06,203.52,203.52 --halo 60 --threads 3 --timeout 3600
+	  --margins 102.06,102.06,203.52,203.52 --halo 60 --jobs 4 --timeout 3600
 
 own-sims:
 	mkdir -p $(OWN); status=0; \

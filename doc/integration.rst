@@ -510,6 +510,24 @@ constraints are those of release 1.1.
   loop on the extracted database (Clocks, resets and test, section Port
   registers).
 
+Changes after release 1.2
+-------------------------
+
+Release 1.2's top GDS breaks the kit's slit rules Slt.c.TM1 and
+Slt.c.TM2, since its north and south supply rails are solid TopMetal1
+75 um wide and TopMetal2 50 um wide, where the kit requires a slit in any
+shape wider than 30 um; so do those of releases 1.0 and 1.1, whose rails
+are the same. signoff's runs of the top leave those rules out. Run 40
+(commit 8afbd34 and later) draws each rail as strips of at most 22.5 um
+with 5 um slots and 20 um bridges (Power grid, section Top grid).
+
+- Supply taps: the same ten taps at the same x, on TopMetal2 at the die
+  edge, 40 um wide and now 26.5 um deep in place of 30 um.
+- The RTL, constraints, pins, outlines and the slice are release 1.2's.
+  The slice's final database of run 40 has the checksum of run 39's
+  (c1ad3d97), so its views are the same; the top was placed and routed
+  anew on the new grid.
+
 Open items
 ----------
 

@@ -530,6 +530,14 @@ deck                of 200 on the slice's GDS or the merged  252.1 and 201.7, fo
                     pass, slice 749 s, top 2,843 s; run 34:  a missing GDS, a truncated or
                     fail, one sg13g2_o21ai_1 input at 200.3  unparsed report (tests)
                     in both GDS
+extra rules, top    no marker of the kit's main deck or its  the early top's grid of release
+margins             extra rules (sg13g2_maximal.drc) in the  1.2 (15 markers, Slt.c.TM1 and
+                    four margins outside the top's core, cut Slt.c.TM2 on every margin); a
+                    out of its GDS with 60 um of context;    drawn 75 um plate, a doubled
+                    run 40: pass, 1,446 s north, 1,402 s     bridge, a plate in a placed cell
+                    south, 273 s east, 350 s west, side by   placed wrongly by a deep run, a
+                    side, at most 2.3 GB                     missing cell or GDS, a broken
+                                                             report (tests)
 held data reset     the 93 registers that hold data for      the synthesized netlist of release
                     another clock domain (the register       1.1's RTL (all 93 with a reset); a
                     access's address, write data and         reset pin on a reset net, a name
@@ -580,6 +588,33 @@ relative folder. tests/test_antenna.py draws its cases with KLayout and
 runs the deck on each in seconds. Beside it, scripts/sram_antenna_report.py
 gives each SRAM input's ratio with the SRAM's own metal as OpenROAD reads
 the routed wires, which is a report and not a check.
+
+The extra rules check (scripts/extra_rules.py, ``make own-extra-rules``)
+runs the kit's main deck and its extra rules, sg13g2_maximal.drc, on the
+top's four margins outside the core: the north and south 102.06 um and
+the east and west 203.52 um, which hold the supply rails, the tap pads
+and the pins. signoff's runs of the top leave the extra rules out (the
+top's configuration sets extra_rules to false for their time on the
+whole die, and a release of over 10,000 cells leaves them out in any
+case), and among them are the slit rules, which no metal shape wider
+than 30 um without a slit may break. The top's rails were solid until
+run 40 and broke Slt.c.TM1 and Slt.c.TM2 on every margin (Power grid,
+section Top grid). The check cuts each margin out of the GDS with 60 um
+of context, runs both decks on the cut flat with KLayout, and fails on
+any marker that reaches into the margin; markers wholly in the context
+come from the cut, which breaks cells and wires at its edge, and on run
+40 every one of them lay within 0.7 um of the cut line, except 136 of the
+main deck's pin off-grid markers inside the NW slice's cut, up to 48 um
+from it. It fails on a KLayout run that fails, times out or does not
+print the deck's end, and on a report that is missing, unreadable, of
+another cell or holds an item in a cell other than the cut's top cell,
+whose place it would not know: run in KLayout's deep mode, the decks
+placed markers in their own cells' coordinates, and the first run of the
+check inside run 40's ``make signoff`` counted cut cells' markers in the
+south margin. tests/test_extra_rules.py draws its cases. The core of the
+top is not checked against the extra rules: the slices' own signoff runs
+keep them, and the top's bands and snapshot SRAMs are read only by the
+main deck in signoff's run.
 
 Two power reports read signoff's outputs after ``make signoff``. ``make
 power-breakdown`` (scripts/power_breakdown.py) divides signoff's power

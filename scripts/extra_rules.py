@@ -7,24 +7,28 @@ out of its other runs too, for their time on the whole die. Among them are
 the slit rules (Slt.*), which hold the width of every metal shape that has
 no slit to 30 um; the main deck has none of them. This check cuts windows
 out of the GDS, each with a halo of context around it, and runs both decks
-on each cut with KLayout:
+on each cut with KLayout, flat, so that every marker is placed in the cut's
+top cell:
 
     python3 scripts/extra_rules.py GDS TOPCELL OUTDIR
         (--window NAME:X1,Y1,X2,Y2 ... | --margins N,S,E,W)
-        [--halo UM] [--threads N] [--timeout S]
+        [--halo UM] [--jobs N] [--threads N] [--timeout S]
 
 --margins gives four windows from the top cell's bounding box: the bands
-that many um deep along the north, south, east and west edges. A marker
-counts when it reaches into its window; one that lies wholly in the halo
-is left to the window that holds it, or outside every window, since a cut
-makes false markers at its edge.
+that many um deep along the north, south, east and west edges. The decks
+run flat, where KLayout's threads help little, so --jobs checks that many
+windows side by side. A marker counts when it reaches into its window; one
+that lies wholly in the halo is left to the window that holds it, or
+outside every window, since a cut makes false markers at its edge.
 
 It fails on any marker that counts, and on a window that holds no shape,
 a deck that is missing, a KLayout run that fails, times out or does not
 print its end, and a report that is missing, unreadable, of another top
-cell, without an items section or with an item that it does not parse.
+cell, without an items section, with an item that it does not parse or
+with an item in another cell, whose place it would not know.
 """
 import argparse
+import concurrent.futures
 import os
 import re
 import sys
@@ -102,7 +106,7 @@ def run_deck(kind, gds, topcell, outdir, threads, timeout):
     if os.path.exists(report):
         os.remove(report)
     variables = {"input": gds, "topcell": topcell, "report": report,
-                 "log": os.path.join(outdir, f"{kind}_deck.log"), "threads": threads, "run_mode": "deep"}
+                 "log": os.path.join(outdir, f"{kind}_deck.log"), "threads": threads, "run_mode": "flat"}
     seconds, peak = klayout_deck.run(deck, variables, os.path.join(outdir, f"{kind}.log"), timeout, last_line, Fail)
     return report, seconds, peak
 
@@ -120,6 +124,10 @@ def read_report(report, topcell):
     markers = []
     for item in items.findall("item"):
         rule = (item.findtext("category") or "").strip("'")
+        cell = item.findtext("cell")
+        if cell != topcell:
+            raise Fail(f"an item of {rule} in {report} lies in cell {cell}, not in the top cell {topcell}, "
+                       "so its place is not known")
         corners = []
         for value in item.iter("value"):
             text = (value.text or "").strip()
@@ -148,6 +156,29 @@ def reaches(marker, window):
     return c >= x1 and a <= x2 and d >= y1 and b <= y2
 
 
+def check_window(name, window, folder, path, cell_name, box, threads, timeout):
+    """both decks on one window's cut; returns the lines to print and the
+    number of markers that count"""
+    lines = [f"window {name}: {window[0]:.2f},{window[1]:.2f} to {window[2]:.2f},{window[3]:.2f} um, "
+             f"cut {box.left:.2f},{box.bottom:.2f} to {box.right:.2f},{box.top:.2f} um"]
+    failed = 0
+    for kind in RUNS:
+        report, seconds, peak = run_deck(kind, path, cell_name, folder, threads, timeout)
+        markers = read_report(report, cell_name)
+        counted = [m for m in markers if reaches(m, window)]
+        rules = {}
+        for m in counted:
+            rules.setdefault(m[0], []).append(m)
+        lines.append(f"  {kind} rules: {len(markers)} markers, {len(counted)} in the window, "
+                     f"{seconds:.0f} s, {peak / 1024:.0f} MB")
+        for rule in sorted(rules):
+            first = rules[rule][0]
+            lines.append(f"    {rule}: {len(rules[rule])}, first at {first[1]:.3f},{first[2]:.3f} "
+                         f"to {first[3]:.3f},{first[4]:.3f} um")
+        failed += len(counted)
+    return lines, failed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("gds")
@@ -156,7 +187,8 @@ def main():
     parser.add_argument("--window", action="append", default=[], help="NAME:X1,Y1,X2,Y2 in um")
     parser.add_argument("--margins", help="N,S,E,W: depths of the edge windows in um")
     parser.add_argument("--halo", type=float, default=60.0, help="context around each window (um)")
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--threads", type=int, default=1, help="KLayout's threads for each deck")
+    parser.add_argument("--jobs", type=int, default=1, help="windows checked side by side")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each deck on each window")
     args = parser.parse_args()
     args.outdir = os.path.abspath(args.outdir)
@@ -192,24 +224,12 @@ def main():
             cell_name, box = cut(layout, top, name, window, args.halo, path)
             cuts.append((name, window, folder, path, cell_name, box))
         del layout
+        with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            results = list(pool.map(lambda c: check_window(*c, args.threads, args.timeout), cuts))
         failed = 0
-        for name, window, folder, path, cell_name, box in cuts:
-            print(f"window {name}: {window[0]:.2f},{window[1]:.2f} to {window[2]:.2f},{window[3]:.2f} um, "
-                  f"cut {box.left:.2f},{box.bottom:.2f} to {box.right:.2f},{box.top:.2f} um")
-            for kind in RUNS:
-                report, seconds, peak = run_deck(kind, path, cell_name, folder, args.threads, args.timeout)
-                markers = read_report(report, cell_name)
-                counted = [m for m in markers if reaches(m, window)]
-                rules = {}
-                for m in counted:
-                    rules.setdefault(m[0], []).append(m)
-                print(f"  {kind} rules: {len(markers)} markers, {len(counted)} in the window, "
-                      f"{seconds:.0f} s, {peak / 1024:.0f} MB")
-                for rule in sorted(rules):
-                    first = rules[rule][0]
-                    print(f"    {rule}: {len(rules[rule])}, first at {first[1]:.3f},{first[2]:.3f} "
-                          f"to {first[3]:.3f},{first[4]:.3f} um")
-                failed += len(counted)
+        for lines, counted in results:
+            print("\n".join(lines))
+            failed += counted
         if failed:
             print(f"extra rules check failed: {failed} markers in the windows")
             return 1

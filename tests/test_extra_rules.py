@@ -18,13 +18,19 @@ import extra_rules  # noqa: E402
 TOP1, TOP2 = (126, 0), (134, 0)
 
 
-def draw(path, boxes):
-    """boxes: (layer, x1, y1, x2, y2) in um"""
+def draw(path, boxes, placed=()):
+    """boxes: (layer, x1, y1, x2, y2) in um; placed: (x, y, boxes) of a
+    cell SUB placed at x, y, whose boxes are in its own coordinates"""
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("TOP")
     for layer, *box in boxes:
         top.shapes(layout.layer(*layer)).insert(db.DBox(*box))
+    for number, (x, y, sub_boxes) in enumerate(placed):
+        sub = layout.create_cell(f"SUB{number}")
+        for layer, *box in sub_boxes:
+            sub.shapes(layout.layer(*layer)).insert(db.DBox(*box))
+        top.insert(db.DCellInstArray(sub.cell_index(), db.DTrans(db.DVector(x, y))))
     layout.write(str(path))
 
 
@@ -76,10 +82,24 @@ def test_margins_and_halo(tmp_path):
     # margin windows but inside their halo: it is left alone; with a wider
     # margin it counts
     draw(tmp_path / "a.gds", [(TOP1, 0, 0, 2, 2), (TOP1, 998, 998, 1000, 1000), (TOP1, 450, 150, 550, 200)])
-    code, out = run(tmp_path, tmp_path / "a.gds", "--margins", "100,100,100,100", "--halo", "60")
+    code, out = run(tmp_path, tmp_path / "a.gds", "--margins", "100,100,100,100", "--halo", "60", "--jobs", "4")
     assert code == 0 and "no marker in 4 windows" in out
-    code, out = run(tmp_path, tmp_path / "a.gds", "--margins", "100,160,100,100", "--halo", "60")
+    assert [line.split(":")[0] for line in out.split("\n") if line.startswith("window")] == \
+        ["window north", "window south", "window east", "window west"]
+    code, out = run(tmp_path, tmp_path / "a.gds", "--margins", "100,160,100,100", "--halo", "60", "--jobs", "4")
     assert code == 1 and "Slt.c.TM1: 1" in out
+
+
+def test_markers_in_placed_cells_are_placed(tmp_path):
+    # a wide plate inside a placed cell is reported where it lies on the
+    # top cell, not at its own cell's coordinates: placed 500 um up it is
+    # outside a window at the origin, and inside one at 500 um
+    plate = [(TOP1, 0, 0, 100, 50)]
+    draw(tmp_path / "a.gds", [(TOP1, 0, 0, 2, 2)], placed=[(0, 500, plate)])
+    code, out = run(tmp_path, tmp_path / "a.gds", "--window", "low:0,0,100,50", "--halo", "10")
+    assert code == 0 and "no marker in 1 windows" in out
+    code, out = run(tmp_path, tmp_path / "a.gds", "--window", "high:0,500,100,550", "--halo", "10")
+    assert code == 1 and "Slt.c.TM1: 1, first at 0.000,500.000" in out
 
 
 def test_missing_inputs_fail(tmp_path):
@@ -106,6 +126,7 @@ def test_broken_reports_fail(tmp_path):
         "unparsed": report.replace("polygon: (", "shape: (", 1),
         "truncated": report[: len(report) // 2],
         "no items": report.replace("<items>", "<things>").replace("</items>", "</things>"),
+        "other cell": report.replace("<cell>TOP_all</cell>", "<cell>SUB</cell>", 1),
     }
     for name, text in cases.items():
         path = tmp_path / f"{name}.lyrdb"

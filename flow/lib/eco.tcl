@@ -12,20 +12,6 @@ namespace eval ::trk {
   variable buffered [dict create]
 }
 
-# pins over their slew or capacitance limit at any corner
-proc ::trk::overloaded_pins {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name]} {
-      lappend pins $name
-    }
-  }
-  return [lsort -unique $pins]
-}
-
 # the next larger cell of the same function, by the kit's drive suffix
 proc ::trk::larger_master {name} {
   if {![regexp {^(.*)_(\d+)$} $name -> stem drive]} {
@@ -151,11 +137,10 @@ if {[info exists ::env(TRK_ECO_HOLD)]} {
 # Routed nets that detour round the macros can exceed the capacitance or
 # slew limit while repair_design's placement estimate passes them (408 fF
 # against 300 at a top wire buffer in run 12). Their drivers are upsized on
-# the extracted parasitics. A hold round leaves them, since a larger driver
-# takes hold slack back.
-if {![info exists ::env(TRK_ECO_HOLD)]} {
-  ::trk::upsize_overloaded 3
-}
+# the extracted parasitics. A hold round upsizes them too, since the
+# closing check fails on them; a larger driver can take hold slack back,
+# which that check reads again.
+::trk::upsize_overloaded 3
 
 # A gate that the kit has in one strength only (sg13g2_a221oi_1,
 # sg13g2_o21ai_1) can be left driving a long wire that no resize reaches,

@@ -35,4 +35,16 @@ foreach corner $::env(CORNERS) {
     set missed 1
   }
 }
+# Pins over their capacitance or slew limit at any corner. A round that
+# resizes and reroutes nets changes the coupling of the wires beside them:
+# in run 40 the last resize round left two wire buffers of the top at 323
+# and 307 fF against 300 fF, which the flow's extraction and signoff read
+# alike.
+set overloaded [::trk::overloaded_pins]
+puts [format "trk: electrical %d pins over their capacitance or slew limit%s" [llength $overloaded] \
+  [expr {[llength $overloaded] ? ": [join $overloaded {, }]" : ""}]]
+if {[llength $overloaded]} {
+  report_check_types -max_slew -max_capacitance -violators
+  set missed 1
+}
 puts "trk: hold check [expr {$missed ? "missed" : "passed"}]"
