@@ -553,5 +553,6 @@ pictures:
 	$(PYTHON_EXE) scripts/layout_png.py --hide=TopMetal2,TopVia2 --frame=trk_slice,RM_IHPSG13_2P_512x32_c2_bm_bist \
 	  $(TOP)/6_final.def runs/trk_top_route.png $(SLICE)/trk_slice.lef
 	python3 scripts/ir_map.py build/signoff/trk_top/ir runs/trk_top_ir.png --width 360
+	$(PYTHON_EXE) scripts/ring_png.py $(TOP)/6_final.gds runs/trk_top_ring.png 1800,-5,2066,128
 
 include flow/handoff.mk

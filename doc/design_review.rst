@@ -228,7 +228,9 @@ since run 22.
        pads at 0.153 and tap drops at 0.452 of the 70% bound, on signoff's
        current files; runs 25's, 27's and 29's: TopMetal2 rails and tap pads at
        0.096 (25.7 mA at tap N1) and TopVia2 at 0.481 (one cut at tap
-       S4), nothing over
+       S4), nothing over; run 41, with the slotted rails and 220-cut
+       drops: TopVia2 at 0.704 (one cut of tap S4's drop), TopMetal2 at
+       0.126, nothing over
    * - R16
      - A tap of the inner rail's net drops to TopMetal1 under the outer
        rail, so its whole current spreads on TopMetal1, which the plan held
@@ -241,7 +243,8 @@ since run 22.
      - as R15: TopMetal1 under a tap at 1.69 mA/um at 1.25 times (11.3% of
        the LEF limit, under S4); run 19's own check: the TopMetal1 inner
        rails at 0.065 of the bound, 40.8 mA under tap S2; runs 25's, 27's
-       and 29's: 0.057, 35.8 mA under tap S4
+       and 29's: 0.057, 35.8 mA under tap S4; run 41's, on the 22.5 um
+       strip and its bridge: 0.210, 35.3 mA under tap N2
    * - R17
      - The plan's rail drop took taps 430 um apart, but one net's taps on an
        edge are 1,552 to 1,712 um apart and the south rails run 1,164 um

@@ -526,7 +526,10 @@ with 5 um slots and 20 um bridges (Power grid, section Top grid).
 - The RTL, constraints, pins, outlines and the slice are release 1.2's.
   The slice's final database of run 40 has the checksum of run 39's
   (c1ad3d97), so its views are the same; the top was placed and routed
-  anew on the new grid.
+  anew on the new grid, and its route stage's closing check now also
+  repairs pins over their capacitance or slew limit. Run 41 signed off
+  that top (SIGNOFF PASS, 30 checks), but no release was made of it, so
+  the hand-off views of release 1.2 were not built again.
 
 Open items
 ----------

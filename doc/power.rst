@@ -414,6 +414,8 @@ top IR drop (0.8%), revised grid signoff ir of the routed trk_top, run 19     0.
 top IR drop (0.8%), centred      signoff ir of the routed trk_top, runs 22,   0.52% VDD, 0.57% VSS (run
 drops                            25 and 27                                    22); 0.52% VDD, 0.58% VSS
                                                                               (runs 25 and 27), met
+top IR drop (0.8%), slotted      signoff ir of the routed trk_top, runs 40    0.45% VDD (5.40 mV), 0.43%
+rails                            and 41                                       VSS (5.17 mV), met
 top IR drop (0.8%), first grid   signoff ir of the routed trk_top, fed at     0.96% VDD, 0.93% VSS in run
                                  the ten taps                                 11 without the slices'
                                                                               current; 7.92% VDD, 5.22% VSS
@@ -426,6 +428,12 @@ current density, revised grid    grid network at run 17's geometry, Top grid  wo
 current density, revised grid    own check on run 21's current files          48 VDD Metal1 segments and pins
                                                                               over (worst 1.811), 107
                                                                               solver links unchecked
+current density, slotted rails   own check on run 41's current files          none over, none unchecked;
+                                                                              worst 0.713 (a VDD Metal1
+                                                                              segment); TopVia2 0.704 (one
+                                                                              cut of tap S4's drop; 0.481
+                                                                              in run 29), TopMetal1 rails
+                                                                              0.210, TopMetal2 0.126
 current density, centred drops   own check on runs 22 and 25's current files  none over, none unchecked;
                                                                               worst 0.861 (a VDD cell pin)
                                                                               in both, met
@@ -609,17 +617,32 @@ SRAM supply pins and their vias        0.020
 The slice's own check on run 29's slice passes: worst 0.343 (a VDD cell
 supply pin), Metal1 rails 0.238, vias 0.043, SRAM pins 0.009.
 
-runs/trk_top_ir.png is the map of run 39's two voltage files (``make
+runs/trk_top_ir.png is the map of run 41's two voltage files (``make
 pictures``, scripts/ir_map.py), VDD on the left and VSS on the right, white
 at no drop and black at 9.6 mV, blue above it; the files hold the cells'
 supply pins, so the map shows the bands and the slices' centre points. The
-deepest drop on VDD lies in the middle band (5.15 mV, at a clock buffer)
-and on VSS at u_slice_1 (5.09 mV); the east band stays near the taps'
-voltage. Run 29's map read 6.20 mV and 6.92 mV at release 1.0's higher
-power.
+deepest drop on VDD lies in the middle band (5.40 mV, at x = 2,768 um,
+y = 1,807 um) and on VSS also in the middle band (5.17 mV, at a register
+of the dump distribution, x = 938 um); the east band stays near the taps'
+voltage. Run 39's map, with the rails drawn solid, read 5.15 mV and
+5.09 mV at the same power, and run 29's 6.20 mV and 6.92 mV at release
+1.0's higher power.
+
 
 .. image:: ../runs/trk_top_ir.png
    :width: 360
+
+runs/trk_top_ring.png shows the slotted rails of run 41 at the south
+edge around tap S3 (x = 1,800 to 2,066 um, y = -5 to 128 um; ``make
+pictures``, scripts/ring_png.py): TopMetal1 filled in blue, TopMetal2
+outlined in orange and TopVia2 cuts in white. From the bottom: the tap
+pad at the die edge with its TopMetal2 bridge, the outer rail's two
+TopMetal2 strips with the inner rail's two TopMetal1 strips under them,
+the landing with the VDD straps' drop arrays, and the straps running
+north; a TopMetal1 bridge under each VDD strap fills the slots.
+
+.. image:: ../runs/trk_top_ring.png
+   :width: 480
 
 Power at the workload
 =====================

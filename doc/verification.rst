@@ -534,9 +534,9 @@ extra rules, top    no marker of the kit's main deck or its  the early top's gri
 margins             extra rules (sg13g2_maximal.drc) in the  1.2 (15 markers, Slt.c.TM1 and
                     four margins outside the top's core, cut Slt.c.TM2 on every margin); a
                     out of its GDS with 60 um of context;    drawn 75 um plate, a doubled
-                    run 40: pass, 1,446 s north, 1,402 s     bridge, a plate in a placed cell
-                    south, 273 s east, 350 s west, side by   placed wrongly by a deep run, a
-                    side, at most 2.3 GB                     missing cell or GDS, a broken
+                    runs 40 and 41: pass; run 41: 1,668 s    bridge, a plate in a placed cell
+                    north, 1,650 s south, 310 s east, 404 s  placed wrongly by a deep run, a
+                    west, side by side, at most 2.3 GB       missing cell or GDS, a broken
                                                              report (tests)
 held data reset     the 93 registers that hold data for      the synthesized netlist of release
                     another clock domain (the register       1.1's RTL (all 93 with a reset); a

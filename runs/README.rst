@@ -3,8 +3,8 @@ Runs
 
 Each run that decided something has a record beside this table.
 runs/signoff.csv holds the main figures of the last recorded sign-off run of
-each level, as ``signoff run --record`` writes them: run 39 (release 1.2)
-for both levels. Timing is at the slow
+each level, as ``signoff run --record`` writes them: run 40 for the slice,
+whose figures are those of run 39 (release 1.2), and run 41 for the top. Timing is at the slow
 corner with 5% derate and 3% setup uncertainty, and hold at the fast corner.
 Placed runs have ideal clocks and estimated parasitics, and no setup repair
 before the clock tree. Overflow is the global placer's final overflow. Run 7
@@ -85,6 +85,9 @@ first pass.
    38, "make signoff, whole sign-off, SIGNOFF FAIL", trk_top, 0.168, 0, -0.029, 0, clean, "7d88549; hold at one SRAM input; 184.9 mW; DRC, LVS and power rerun alone"
    39, "make signoff from empty, whole sign-off, SIGNOFF PASS", trk_slice, 0.079, 0, 0.048, 0, clean, "2197242; second-order code loop; 40.20 mW; release PASS"
    39, "make signoff from empty, whole sign-off, SIGNOFF PASS", trk_top, 0.181, 0, 0.053, 0, clean, "2197242; hold loop passed at its first check; 183.7 mW; release PASS"
+   40, "make signoff from empty, whole sign-off, SIGNOFF PASS", trk_slice, 0.079, 0, 0.048, 0, clean, "8afbd34; run 39's database; 40.20 mW"
+   40, "make signoff from empty, whole sign-off, SIGNOFF FAIL", trk_top, 0.270, 0, 0.056, 0, "clean, main rules", "8afbd34; slotted rails; two wire buffers over 300 fF"
+   41, "closing check and final stage, whole sign-off, SIGNOFF PASS", trk_top, 0.269, 0, 0.056, 0, "clean, main rules; margins clean with the extra rules", "e268f50; IR 0.45% VDD, 0.43% VSS; 183.7 mW"
 
 The records beside this table are titled by their runs: "Run 1: first
 synthesis of both levels", "Run 2: first placement of both levels", "Runs 3
@@ -106,5 +109,6 @@ a stricter antenna deck" and "Runs 31 to 33: SRAM inputs within the
 antenna ratio, and release 1.1", "Runs 34 to 36: the clock tree of
 release 1.2", "Runs 37 and 38: register accesses, and the slice's
 third ECO round" and "Run 39: the second-order code loop, and the closing
-hold loop".
+hold loop" and "Runs 40 and 41: slotted ring rails, and the closing
+check's capacitance".
 Overflow from run 7 on is global route's.

@@ -10,9 +10,9 @@ of the hardened slice `trk_slice` (16 channels each), and holds dump
 distribution, the NCO merge, an AHB-Lite register file, a double-buffered
 measurement snapshot, MBIST and a TAP. There are 14 SRAMs.
 
-<img src="runs/trk_top_route.png" width="480" alt="trk_top after routing, run 39">
+<img src="runs/trk_top_route.png" width="480" alt="trk_top after routing, run 41">
 
-The routed top of run 39 (commit 2197242), TopMetal2 left out: the four
+The routed top of run 41 (commit e268f50), TopMetal2 left out: the four
 slices outlined in their 2x2 array, the middle band with dump distribution
 and the NCO merge at its west end and the two snapshot SRAMs (outlined) at
 its east end, the 19.12 um channel between the slice columns with the test
@@ -20,6 +20,35 @@ pins at its foot, the east band with the AHB-Lite slave under its pins, and
 the empty keep-out at the south east corner. `make pictures` draws it.
 
 ## Status
+
+Release 1.2's top GDS breaks the kit's slit rules Slt.c.TM1 and
+Slt.c.TM2: its north and south supply rails are solid, 75 um of TopMetal1
+and 50 um of TopMetal2, where the kit requires a slit in any shape wider
+than 30 um. Releases 1.0 and 1.1 have the same rails. signoff's runs of
+the top leave out the kit's extra rules, which hold the slit rules
+(`extra_rules = false` in signoff/trk_top.toml for their time on the
+whole die, and a release of over 10,000 cells leaves them out in any
+case), so their SIGNOFF PASS did not show it. Since commit 8afbd34 each
+rail is drawn as strips of at most 22.5 um with 5 um slots and bridges
+(Power grid, section Top grid), and an own check runs the kit's main deck
+and extra rules on the top's four margins cut out of its GDS
+(scripts/extra_rules.py). Run 40, `make signoff` at 8afbd34, gave SIGNOFF
+PASS at `trk_slice` (29 checks, the database of run 39) and SIGNOFF FAIL
+at `trk_top` on electrical alone: two wire buffers at 323.2 and 306.7 fF
+against 300 fF, left by the route stage's last resize round. The route
+stage's closing check now fails on any pin over its capacitance or slew
+limit and repairs it (commit e268f50). Run 41 ran that check and the
+final stage on run 40's top, and `signoff run` gave SIGNOFF PASS at
+`trk_top` with 30 checks: setup +0.269 ns, hold +0.056 ns, IR drop 0.45%
+on VDD and 0.43% on VSS, 183.7 mW, DRC with the main rules and LVS clean.
+The own checks of that top passed: the extra rules check on its four
+margins, the antenna check with the stricter deck on the merged GDS, the
+scan shift, reset and MBIST simulations of the final netlists, flat
+timing of both levels linked, the clock report, current density, the
+floorplan checks and the held data check. No release has been made since
+release 1.2, and no `--release` run was made of these runs. The run
+record is "Runs 40 and 41: slotted ring rails, and the closing check's
+capacitance" in runs/.
 
 Release 1.2 is signed off at commit 2197242. One `make signoff` from a
 clean checkout of that commit with an empty build folder (run 39) built
@@ -84,6 +113,7 @@ corner. Figures in brackets are earlier runs'. The run records are in
 | slew, capacitance, fanout, trk_top | Liberty's limits | no pin over | no pin over (run 31: u_snap_0 B_DOUT[12] at 64.67 fF against 64 fF) | no pin over |
 | flat timing, both levels linked | not negative; rst_core_n within 8.333 ns in shift and mbist | met in every mode at both corners: setup +0.023 ns, hold +0.055 ns; rst_core_n +2.335 ns (run 25: setup -0.033 ns at u_slice_1's cfg_ack; run 13: rst_core_n -2.904 ns) | met in every mode at both corners: setup +0.017 ns, hold +0.050 ns; rst_core_n +2.458 ns; +0.221 ns across a slice boundary (0.169 ns less than release 1.0's, the same u_slice_3 cfg_ack path into the cfg bridge with the top's wires routed anew) | met in every mode at both corners: setup +0.050 ns, hold +0.044 ns; rst_core_n +3.062 ns; +0.152 ns across a slice boundary |
 | DRC (main rules), trk_top | clean | clean | clean | clean (1,486 s) |
+| DRC, the kit's main and extra rules on the top's four margins outside the core (own check since run 40) | clean | not run; the same solid rails as release 1.2 | not run; the same solid rails as release 1.2 | not run by signoff; the solid rails break Slt.c.TM1 and Slt.c.TM2 on every margin (15 markers on the TopMetal shapes of its grid at floorplan). Slotted rails: clean on runs 40 and 41 |
 | LVS, routing, antenna, trk_top | clean | clean | clean | clean |
 | antenna with the SRAMs' own metal, stricter deck (own check since run 31) | no gate over 200 | 252.1 at each slice's state SRAM A_ADDR[7], 250.9 at u_snap_0 A_ADDR[8], six more gates from 201.7 to 219.6, all inside SRAMs (run 30; run 31 on the rebuilt slice: 252.1 and 201.7) | no gate over 200 on the slice's GDS or the merged top GDS (own check, run 33 inside make signoff for the slice; runs 31 and 33 for the top); worst SRAM input with its own metal 184.1 (slice), 179.1 (top) | no gate over 200 on the slice's GDS or the merged top GDS, and none listed as allowed |
 | static IR drop, trk_top | 0.8% a net | VDD 0.52% (6.20 mV), VSS 0.58% (6.92 mV); run 21: VDD 0.940% | VDD 0.51% (6.17 mV), VSS 0.58% (6.91 mV) | VDD 0.43% (5.15 mV), VSS 0.42% (5.09 mV) |
@@ -199,7 +229,7 @@ make own-antenna # the stricter antenna deck on the slice's and the merged top's
 make antenna-report   # each SRAM input's antenna ratio with the SRAM's own metal
 make handoff     # the hand-off views from the final databases (integration notes)
 make power-breakdown mode-power   # workload power by module, and power by mode
-make pictures    # runs/trk_top_route.png and runs/trk_top_ir.png from the last run
+make pictures    # runs/trk_top_route.png, runs/trk_top_ir.png and runs/trk_top_ring.png from the last run
 make slice-report top-report   # placed timing by group
 ```
 
@@ -215,8 +245,10 @@ current-density check on signoff's current files
 (scripts/current_density.py), the floorplan check on the routed databases
 (scripts/check_floorplan.py), the antenna check with the stricter deck
 on both levels' GDS (scripts/antenna_check.py), which runs beside the
-slice's signoff run and beside the netlist simulations, and the held data
-check on the top's final netlist (scripts/held_data_reset.py).
+slice's signoff run and beside the netlist simulations, the extra rules
+check on the top's margins (scripts/extra_rules.py, since run 40), and
+the held data check on the top's final netlist
+(scripts/held_data_reset.py).
 
 signoff's crossings check proves the structure of every crossing but
 leaves reset-domain crossings unjudged, as its help says, so it cannot
