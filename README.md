@@ -265,7 +265,7 @@ module, clock tree and clock gate, and `make mode-power` gives both
 levels' power in idle, scan shift and MBIST. Both read signoff's outputs,
 so they run after `make signoff`.
 
-`.ci/run` passed at c852fe7 in 562 s from an emptied cache folder in a
+`.ci/run` passed at eb7f73e in 550 s from an emptied cache folder in a
 fresh clone with an empty home.
 
 A checkout carries no tags. Each release is named by its commit, and
